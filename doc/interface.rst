@@ -1,0 +1,748 @@
+Interface of the back-invalidate handler
+========================================
+
+The handler ``bih`` has one clock domain per side of the register port and
+talks to three neighbours: the port's link layer on the west edge, the mesh
+stop on the east edge and the register bus on the north edge. This page
+gives every port, message field and register, and the outcome wherever two
+requests can meet on one line, set, entry, channel or cycle. Bit ranges are
+inclusive, and a field marked *reserved* is driven as zero and ignored on
+input.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Description
+   * - ``clk_core``
+     - in
+     - 800 MHz (1.25 ns). The link layer, the mesh stop and the pass-through
+       are synchronous to it.
+   * - ``clk_reg``
+     - in
+     - 100 MHz (10 ns), asynchronous to ``clk_core``. Only the register
+       port uses it.
+   * - ``rst_core_n``
+     - in
+     - Active-low core reset, asynchronous at the pin. It is synchronized
+       by two flops in ``clk_core``, so the core logic enters and leaves
+       reset two to three ``clk_core`` edges after the pin.
+   * - ``rst_reg_n``
+     - in
+     - Active-low register reset, asynchronous at the pin, synchronized by
+       two flops in ``clk_reg``.
+   * - ``scan_en``
+     - in
+     - Scan shift enable. Held low in functional operation.
+   * - ``scan_in[16:0]``
+     - in
+     - Scan chain inputs. Chains 0 to 15 are on ``clk_core``, chain 16 on
+       ``clk_reg``.
+   * - ``scan_out[16:0]``
+     - out
+     - Scan chain outputs, in the same order. Low until the chains are
+       stitched.
+
+Both clocks must run while their reset is asserted. Every flop is reset
+synchronously or not at all.
+
+Channel rules
+-------------
+
+**Credit channels (west).** A sender may send one message per cycle by
+raising ``valid`` for that cycle, and only while it holds a credit for the
+channel. The receiver returns one credit per cycle in which it raises
+``crd``. Both sides start with zero credits after the core reset.
+
+**Valid/ready channels (east).** The east channels use valid/ready with a
+ready latency of one cycle: the sender may raise ``valid`` in cycle *t* only
+if ``ready`` was high in cycle *t - 1*, and every cycle with ``valid`` high is
+one transfer. The receiver that raises ``ready`` in cycle *t - 1* must take a
+message in cycle *t*. This lets both sides drive and sample the signals
+straight from flops.
+
+**Register port (north).** A four-phase handshake on ``clk_reg``. The bus
+raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
+and keeps them stable until ``reg_ack`` rises. The handler raises
+``reg_ack`` when the access is done, with ``reg_rdata`` valid for a read (zero
+for a write). The bus then drops ``reg_req``, and the handler drops
+``reg_ack``. A new access starts only after ``reg_ack`` has fallen.
+
+Every input goes straight to a flop, and every output comes straight from a
+flop.
+
+Ports
+-----
+
+West edge, port link layer
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s2m_bisnp_valid``
+     - in
+     - 1
+     - S2M BISnp message
+   * - ``s2m_bisnp_data``
+     - in
+     - 88
+     - BISnp fields
+   * - ``s2m_bisnp_crd``
+     - out
+     - 1
+     - BISnp credit return (32 credits, the FIFO depth)
+   * - ``s2m_ndr_valid``
+     - in
+     - 1
+     - S2M NDR message
+   * - ``s2m_ndr_data``
+     - in
+     - 88
+     - NDR fields
+   * - ``s2m_ndr_crd``
+     - out
+     - 1
+     - NDR credit return (8 credits)
+   * - ``s2m_drs_valid``
+     - in
+     - 1
+     - S2M DRS completion tag (the data itself uses the pass-through)
+   * - ``s2m_drs_tag``
+     - in
+     - 16
+     - DRS tag
+   * - ``s2m_drs_crd``
+     - out
+     - 1
+     - DRS tag credit return (8 credits)
+   * - ``m2s_req_valid``
+     - out
+     - 1
+     - M2S Req message
+   * - ``m2s_req_data``
+     - out
+     - 88
+     - M2S Req fields
+   * - ``m2s_req_crd``
+     - in
+     - 1
+     - M2S Req credit from the link layer (at most 32 outstanding)
+   * - ``m2s_birsp_valid``
+     - out
+     - 1
+     - M2S BIRsp message
+   * - ``m2s_birsp_data``
+     - out
+     - 88
+     - BIRsp fields
+   * - ``m2s_birsp_crd``
+     - in
+     - 1
+     - M2S BIRsp credit from the link layer (at most 32 outstanding)
+   * - ``dp_s2m_in``
+     - in
+     - 576
+     - Device-to-host data path, entry side
+   * - ``dp_m2s_out``
+     - out
+     - 576
+     - Host-to-device data path, exit side
+
+East edge, mesh stop
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``host_req_valid``
+     - in
+     - 1
+     - Host request
+   * - ``host_req_data``
+     - in
+     - 96
+     - Host request fields
+   * - ``host_req_ready``
+     - out
+     - 1
+     - The handler takes a host request in the next cycle
+   * - ``snp_req_valid``
+     - out
+     - 1
+     - Snoop to the host caches
+   * - ``snp_req_data``
+     - out
+     - 80
+     - Snoop fields
+   * - ``snp_req_ready``
+     - in
+     - 1
+     - The mesh takes a snoop in the next cycle
+   * - ``snp_rsp_valid``
+     - in
+     - 1
+     - Snoop response
+   * - ``snp_rsp_data``
+     - in
+     - 24
+     - Snoop response fields
+   * - ``snp_rsp_ready``
+     - out
+     - 1
+     - The handler takes a snoop response in the next cycle
+   * - ``dp_s2m_out``
+     - out
+     - 576
+     - Device-to-host data path, exit side
+   * - ``dp_m2s_in``
+     - in
+     - 576
+     - Host-to-device data path, entry side
+
+North edge, register port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``reg_req``
+     - in
+     - 1
+     - Access request
+   * - ``reg_write``
+     - in
+     - 1
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 16
+     - Byte address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - Write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - Access done
+   * - ``reg_rdata``
+     - out
+     - 32
+     - Read data, valid while ``reg_ack`` is high
+
+Message formats
+---------------
+
+A line address is the 46-bit physical line address, PA[51:6].
+
+Host request (``host_req_data``, 96 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 45:0
+     - ``addr``
+     - Line address
+   * - 49:46
+     - ``opcode``
+     - Bit 49 set: a write, which completes on NDR (Cmp). Bit 49 clear: a
+       read, which completes on DRS. Bits 48:46 are passed to the device
+       unchanged.
+   * - 61:50
+     - ``req_id``
+     - Requester ID
+   * - 77:62
+     - ``cmd_tag``
+     - The requester's command tag
+   * - 95:78
+     - reserved
+     -
+
+M2S Req (``m2s_req_data``, 88 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 45:0
+     - ``addr``
+     - Line address
+   * - 49:46
+     - ``opcode``
+     - The host request's opcode, or ``4'hF`` for BIConflict
+   * - 65:50
+     - ``tag``
+     - Host request: its tracker entry ``{set[7:0], way[1:0]}`` in bits
+       9:0. BIConflict: its snoop entry index in bits 6:0. The other bits
+       are zero.
+   * - 87:66
+     - reserved
+     -
+
+A host request never carries opcode ``4'hF``, because the opcode's bit 49
+set with bits 48:46 all ones is not a host opcode. A host request with that
+opcode is forwarded like any write, and the device tells the two apart by
+the value alone only if the mesh obeys this rule.
+
+S2M BISnp (``s2m_bisnp_data``, 88 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 45:0
+     - ``addr``
+     - Line address
+   * - 47:46
+     - ``opcode``
+     - 0 BISnpCur, 1 BISnpData, 2 BISnpInv, 3 taken as BISnpInv
+   * - 59:48
+     - ``bi_tag``
+     - BITag, returned in the BIRsp
+   * - 71:60
+     - ``bi_id``
+     - BI-ID, returned in the BIRsp
+   * - 87:72
+     - reserved
+     -
+
+S2M NDR (``s2m_ndr_data``, 88 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 2:0
+     - ``opcode``
+     - 0 Cmp, 1 Cmp-S, 2 Cmp-E (each a completion), 4 BIConflictAck. Other
+       values are dropped and set the error bit ``ndr_opcode``.
+   * - 18:3
+     - ``tag``
+     - Completion: the tracker entry in bits 9:0. BIConflictAck: the snoop
+       entry index in bits 6:0.
+   * - 87:19
+     - reserved
+     -
+
+S2M DRS tag (``s2m_drs_tag``, 16 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bits 9:0 name the tracker entry whose read completes. Bits 15:10 are
+reserved.
+
+Snoop (``snp_req_data``, 80 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 45:0
+     - ``addr``
+     - Line address
+   * - 47:46
+     - ``kind``
+     - 0 SnpCur, 1 SnpData, 2 SnpInv, from the BISnp opcode
+   * - 54:48
+     - ``snoop_id``
+     - Snoop entry index, returned in the response
+   * - 55
+     - ``after``
+     - 1 when at least one colliding host request completed before the
+       BIConflictAck, so the snoop is ordered after it and must also reach
+       its requester
+   * - 58:56
+     - ``after_count``
+     - Number of colliding host requests that completed first (0 to 4)
+   * - 70:59
+     - ``req_id``
+     - Requester ID of the first of them (lowest way), zero when none
+   * - 79:71
+     - reserved
+     -
+
+Snoop response (``snp_rsp_data``, 24 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 6:0
+     - ``snoop_id``
+     - The snoop's entry index
+   * - 8:7
+     - ``state``
+     - What the host caches keep: 0 invalid, 1 shared, 2 exclusive, 3 taken
+       as exclusive
+   * - 23:9
+     - reserved
+     -
+
+M2S BIRsp (``m2s_birsp_data``, 88 bits)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 1:0
+     - ``opcode``
+     - 0 BIRspI, 1 BIRspS, 2 BIRspE, from the response state
+   * - 13:2
+     - ``bi_tag``
+     - The BISnp's BITag
+   * - 25:14
+     - ``bi_id``
+     - The BISnp's BI-ID
+   * - 71:26
+     - ``addr``
+     - The BISnp's line address
+   * - 87:72
+     - reserved
+     -
+
+Normal operation
+----------------
+
+**Host requests.** Every accepted host request is given a tracker entry in
+the set that its line address hashes to, and leaves on M2S Req with that
+entry as its tag. The set index is
+
+``set = addr[7:0] ^ addr[15:8] ^ addr[23:16] ^ addr[31:24]``
+
+and the stored tag is ``addr[45:8]``. The way is the lowest free way of the
+set. An entry is free when neither its ``valid`` nor its ``open`` bit is set.
+The entry stays valid until its completion arrives: a DRS tag for a read, an
+NDR completion (Cmp, Cmp-S or Cmp-E) for a write.
+
+**BISnps.** Every BISnp is looked up in the tracker. It collides with every
+valid or open entry of its set whose tag equals its line's. A BISnp that
+collides with nothing is snooped to the host at once. A BISnp that collides
+sends one BIConflict on M2S Req with its snoop entry index as the tag, and
+waits for the BIConflictAck on NDR. For each colliding entry, the first of
+its completion and the ack to arrive decides the order:
+
+- completion first: the snoop is ordered after the host request and also
+  covers its requester (``after`` = 1);
+- ack first: the snoop is ordered ahead of the host request.
+
+A completion on DRS and an ack on NDR taken in the same cycle count as
+completion first. A completion and an ack on NDR arrive in NDR order. When
+the ack has arrived, the ``open`` bits of the colliding entries clear and the
+snoop is issued. The handler answers with one BIRsp per BISnp once the
+snoop response has arrived and every host write attached to the snoop has
+completed.
+
+**Pipeline order.** Host requests and BISnps enter one pipeline, one message
+per cycle. When both are waiting the arbiter alternates. A message's place
+in this pipeline is its *pipeline order*. M2S Req carries host requests and
+BIConflicts in pipeline order.
+
+Fixed latencies
+---------------
+
+Edges are counted on ``clk_core`` from E0, the edge that samples
+``s2m_bisnp_valid`` high. The figures hold when nothing contends: the FIFO is
+empty, no host request is waiting, a snoop entry is free, the quiet time is
+over, the output channel is free and has a credit or ``ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Edge
+   * - BISnp leaves the FIFO and reserves its snoop entry
+     - E2
+   * - Registered hit/miss decision (the lookup)
+     - E5, so the lookup takes 5 cycles
+   * - Miss: ``snp_req_valid`` driven high
+     - from E6
+   * - Hit: BIConflict driven on ``m2s_req_valid``
+     - from E6
+   * - Snoop response sampled at edge R: ``m2s_birsp_valid`` driven high
+     - from R + 2 (no attached write outstanding)
+   * - The snoop entry can be reserved again by a FIFO read
+     - at R + 3
+
+A bench therefore sees a miss's snoop 6 cycles after it drives the BISnp,
+and the lookup is that figure less one. An entry's turnaround, from its
+reservation to the next reservation, is the mesh's delay plus 8 cycles,
+where the mesh's delay counts from the edge at which it samples the snoop
+to the edge at which the handler samples the response. The planned round
+trip of 80 cycles is thus a mesh delay of 72 cycles.
+
+A host request sampled at edge H0 is driven on ``m2s_req_valid`` no later
+than H0 + 6 when nothing contends. Its latency is not a target.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Host read to a line with an open BISnp (one that has left the FIFO
+       and has not sent its BIRsp)
+     - The read is parked in the one-entry read park and waits until that
+       BIRsp has been sent. A later write is accepted past it. A later read
+       while the park is full waits at the port (``host_req_ready`` low).
+   * - Host write to a line with an open BISnp
+     - Never held for the BISnp. It is forwarded as usual and attached to
+       the BISnp, whose BIRsp waits for the write's NDR completion.
+   * - Host request to a line with a BISnp still in the FIFO
+     - No check. The BISnp is behind the request in pipeline order, so its
+       lookup collides with the request.
+   * - Host request to a set with no free way
+     - Waits (in the park for a parked read, at the port otherwise) until a
+       way is free.
+   * - Host request with M2S Req credits at or below the reserve
+     - Waits. The reserve (``CTRL.reserve``, 2 after reset) is kept for
+       BIConflicts. Credits promised to requests and BIConflicts already in
+       the pipeline count as spent.
+   * - Two BISnps to one line
+     - The device must not send a second BISnp to a line before the first
+       one's BIRsp. If it does, the second waits at the FIFO head until the
+       first one's BIRsp has been sent, and BISnps behind it wait too.
+   * - BISnp with no snoop entry free
+     - Waits at the FIFO head. Entries are reserved when a BISnp leaves the
+       FIFO, so a BISnp that has left the FIFO always has one.
+   * - Completion of a colliding entry between the lookup's read and its
+       decision
+     - Counts as completion first.
+   * - Completion of an entry before the lookup's read
+     - The entry is no longer valid, so the BISnp does not collide with it.
+   * - Completion on DRS and BIConflictAck on NDR in one cycle
+     - Completion first.
+   * - Completion and BIConflictAck both on NDR
+     - NDR order decides.
+   * - Several colliding entries
+     - One BIConflict. Each entry is ordered on its own, and ``after_count``
+       counts those that completed first.
+   * - Conflict table write and a pending snoop-build read in one cycle
+     - The write goes first and the read waits. Nothing is lost.
+   * - Allocation of a way that a BISnp in flight has hit
+     - Never. The free-way search treats every way that a BISnp between
+       its read and its decision may hit as taken.
+   * - Several snoop entries ready to snoop, or to answer
+     - The lowest index goes first.
+   * - Snoop responses for the same entry twice
+     - The second finds the entry not waiting and is an error.
+
+Credits
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Credits
+     - Handler's rule
+   * - S2M BISnp
+     - 32
+     - One credit returned per BISnp read from the FIFO.
+   * - S2M NDR
+     - 8
+     - One credit returned in the cycle after each NDR message is taken.
+   * - S2M DRS
+     - 8
+     - One credit returned in the cycle after each DRS tag is taken.
+   * - M2S Req
+     - up to 32
+     - Counter starts at zero, one added per ``m2s_req_crd`` cycle, one
+       spent per message sent.
+   * - M2S BIRsp
+     - up to 32
+     - As for M2S Req.
+
+After the core reset is released, the handler waits 8 cycles and then
+returns its initial receive credits one per cycle on each of its three
+receive channels (32 on BISnp, 8 on NDR and 8 on DRS). The link layer must
+do the same for M2S Req and M2S BIRsp, because its own synchronizer can
+release a cycle apart from the handler's.
+
+Errors
+------
+
+Each error drops the message without any change of state, sets its sticky
+bit in ``ERR_STATUS`` and, if no error is captured yet, fills ``ERR_CAPTURE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Cause
+     - Captured value
+   * - 0
+     - ``drs_free``
+     - DRS tag for a tracker entry that is not valid
+     - the tag's bits 9:0
+   * - 1
+     - ``ndr_free``
+     - NDR completion for a tracker entry that is not valid
+     - the tag's bits 9:0
+   * - 2
+     - ``ack_unopen``
+     - BIConflictAck for a snoop entry with no BIConflict waiting
+     - the tag's bits 6:0
+   * - 3
+     - ``rsp_idle``
+     - Snoop response for a snoop entry that is not waiting for one
+     - the snoop ID
+   * - 4
+     - ``req_crd``
+     - M2S Req credit beyond 32
+     - 0
+   * - 5
+     - ``birsp_crd``
+     - M2S BIRsp credit beyond 32
+     - 0
+   * - 6
+     - ``bisnp_over``
+     - BISnp with the FIFO full (sent without a credit)
+     - 0
+   * - 7
+     - ``ndr_opcode``
+     - NDR message with an unknown opcode
+     - the opcode
+
+A tag whose reserved bits (15:10 of a completion tag, 15:7 of an ack tag)
+are not zero names no entry, and counts as a tag for a free entry.
+
+Registers
+---------
+
+Registers are 32 bits wide at byte addresses that are multiples of 4. Every
+other address reads as zero and ignores writes. All registers live in the
+``clk_core`` domain and are reset by the core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0xB1C0_0100``
+     - Block identifier and version
+   * - ``0x0004``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0002``
+     - [3:0] ``reserve``: M2S Req credits kept for BIConflicts (0 to 15).
+       Other bits read as zero.
+   * - ``0x0008``
+     - ``STATUS``
+     - RO
+     - 
+     - [10:0] tracker entries in use (valid or open, 0 to 1,024); [23:16]
+       snoop entries in use; [24] quiet time active
+   * - ``0x000C``
+     - ``ERR_STATUS``
+     - RW1C
+     - 0
+     - Sticky error bits 7:0 as in the error table. Writing 1 clears a bit.
+   * - ``0x0010``
+     - ``ERR_CAPTURE``
+     - RO
+     - 0
+     - [15:0] captured value, [18:16] the error's bit number, [31] valid.
+       Cleared when ``ERR_STATUS`` becomes zero.
+   * - ``0x0014``
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - Snoop responses dropped during the quiet time, saturating at
+       ``0xFFFF_FFFF``
+   * - ``0x0018``
+     - ``BISNP_COUNT``
+     - RO
+     - 0
+     - BISnps taken, wrapping
+   * - ``0x001C``
+     - ``CONFLICT_COUNT``
+     - RO
+     - 0
+     - BISnps that collided (BIConflicts sent), wrapping
+
+Resets
+------
+
+**Core reset alone.** The tracker, the snoop engine, the FIFO pointers, all
+credit counters and the control and status registers clear. While it is
+asserted, ``host_req_ready`` and ``snp_rsp_ready`` are low, no credit is
+returned and nothing is sent. After release the handler returns its initial
+credits as above. For the quiet time of 512 cycles after release, snoop
+responses are taken and dropped (each counts in ``DROP_COUNT``) and no
+snoop is issued. BISnps and host requests are taken as usual. The mesh
+stop's longest snoop delay, from a snoop to its response, must be under 500
+cycles. A register access that the handler accepted before the core reset
+completes with the data that it read before the reset. A new access waits
+until the core reset has been released.
+
+**Register reset alone.** The ``clk_reg`` side of the register port clears:
+``reg_ack`` and ``reg_rdata`` go low, and no access starts while it is
+asserted. The core-side handshake flops are reset by this reset,
+synchronized into ``clk_core``, so an access in flight is dropped and its
+write may or may not have taken effect. Nothing else changes.
+
+Neighbours' duties
+------------------
+
+- The link layer resets with ``rst_core_n``, starts with zero credits, and
+  returns its initial M2S credits no sooner than 8 cycles after it leaves
+  reset.
+- The device keeps at most one BISnp outstanding per line.
+- The mesh answers every snoop within 500 cycles, and answers a snoop that
+  finds a dirty line only after the host port has accepted that line's
+  writeback.
+- The mesh never sends host opcode ``4'hF``.
+
+Data path pass-through
+----------------------
+
+``dp_s2m_out`` equals ``dp_s2m_in`` delayed by exactly 2 ``clk_core`` cycles,
+and ``dp_m2s_out`` equals ``dp_m2s_in`` delayed by exactly 2 cycles, in all
+576 bits, every cycle, with no stall and no reset.
