@@ -1,0 +1,22 @@
+// Single-port 256x32 SRAM wrapper
+module bih_sram_256x32 (
+  input         clk,
+  input         ce,
+  input         we,
+  input  [7:0]  addr,
+  input  [31:0] wdata,
+  output [31:0] rdata
+);
+
+  // The macro overwrites the whole word on a write. The PDK's behavioural
+  // model ORs the new word into the old one, so simulate with our own model.
+  fakeram7_256x32 u_macro (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (ce)
+  );
+
+endmodule
