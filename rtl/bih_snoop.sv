@@ -1,0 +1,659 @@
+// Snoop engine. Every BISnp holds one entry from its FIFO read to its BIRsp, and the
+// entry keeps its record, hit ways, completion order and attached writes in flops, so
+// that host addresses, completions and acks are matched against all entries in one cycle.
+// A miss is offered to the snoop port in the cycle of its decision, a hit waits for its
+// ack (and for its conflict table row when ways completed first), and the BIRsp is staged
+// the cycle after the snoop response arrives and sent the cycle after that.
+module bih_snoop #(parameter ENTRIES = 64) (
+  input clk, input rst, input scan_en,
+
+  // allocation at the FIFO read (E2)
+  output        alloc_ready,      // an entry is free this cycle (already excludes an entry allocated at the previous edge)
+  output [6:0]  alloc_id,         // lowest free entry, valid with alloc_ready
+  input         alloc,            // the pipeline reserves alloc_id at the next edge (only when alloc_ready)
+
+  // record, written when the BISnp enters stage A (E3); from then on the entry's line counts as open
+  input         rec_valid,
+  input  [6:0]  rec_id,
+  input  [45:0] rec_addr,
+  input  [1:0]  rec_opcode,       // BISnp opcode
+  input  [11:0] rec_bi_tag,
+  input  [11:0] rec_bi_id,
+  input  [7:0]  rec_set,
+
+  // same-line compares, combinational, against every entry recorded and not yet released
+  input  [45:0] host_addr,        // host request arbitrating for stage A
+  output        host_line_open,
+  output [6:0]  host_line_id,     // the matching entry (at most one, see the two-BISnp rule)
+  input  [45:0] fifo_addr,        // BISnp at the FIFO output register
+  input  [6:0]  fifo_id,          // its own entry, excluded from the compare
+  output        fifo_line_open,
+
+  // write attached to an open BISnp, when the write enters stage A
+  input         attach_valid,
+  input  [6:0]  attach_id,
+  input  [1:0]  attach_way,
+
+  // decision (registered at E5, presented in the cycle after E5)
+  input         dec_valid,
+  input  [6:0]  dec_id,
+  input  [3:0]  dec_hit,          // ways collided (0 = miss)
+  input  [3:0]  dec_first,        // hit ways whose completion arrived between the read and the decision (completion first)
+  input  [127:0] dec_payload,     // the four ways' payloads read at E4, way 0 in [31:0]
+
+  // completions and acks, in the cycle after their input registers
+  input         drs_cmp_valid,    // a DRS completion of a valid tracker entry
+  input  [9:0]  drs_cmp_index,
+  input         ndr_cmp_valid,    // an NDR completion of a valid tracker entry
+  input  [9:0]  ndr_cmp_index,
+  input         ack_valid,        // BIConflictAck (reserved tag bits already checked: zero)
+  input  [6:0]  ack_id,
+
+  // conflict resolved: clear the open bits of these ways of this set (registered output)
+  output        resolve_valid,
+  output [7:0]  resolve_set,
+  output [3:0]  resolve_ways,
+
+  // east edge: snoops out, responses in (ports; registered at the edge inside this module)
+  output        snp_req_valid, output [79:0] snp_req_data, input snp_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input         snp_rsp_valid, input [23:0] snp_rsp_data, output snp_rsp_ready,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // west edge: BIRsp out with its credit counter
+  output        m2s_birsp_valid, output [87:0] m2s_birsp_data, input m2s_birsp_crd,
+
+  // status and errors
+  output        quiet,            // quiet time after the core reset (512 cycles)
+  output [7:0]  used,             // entries not free
+  output        err_ack_unopen, output [6:0] err_ack_id,
+  output        err_rsp_idle,   output [6:0] err_rsp_id,
+  output        err_birsp_crd,
+  output        cnt_drop
+);
+
+  localparam int QUIET_CYCLES = 512;
+  localparam int BIRSP_CREDITS = 32;
+
+  // entry state, one bit per entry
+  logic [ENTRIES-1:0] entry_busy;
+  logic [ENTRIES-1:0] entry_open;
+  logic [ENTRIES-1:0] entry_wait_ack;
+  logic [ENTRIES-1:0] entry_wait_table;
+  logic [ENTRIES-1:0] entry_snoop_ready;
+  logic [ENTRIES-1:0] entry_wait_rsp;
+  logic [ENTRIES-1:0] entry_rsp_in;
+
+  // entry order state and record
+  logic [ENTRIES-1:0][3:0]  entry_hit;
+  logic [ENTRIES-1:0][3:0]  entry_first;
+  logic [ENTRIES-1:0][3:0]  entry_attach;
+  logic [ENTRIES-1:0][1:0]  entry_birsp_opcode;
+  logic [ENTRIES-1:0][45:0] entry_line;
+  logic [ENTRIES-1:0][1:0]  entry_kind;
+  logic [ENTRIES-1:0][11:0] entry_bi_tag;
+  logic [ENTRIES-1:0][11:0] entry_bi_id;
+  logic [ENTRIES-1:0][7:0]  entry_set;
+
+  // per-entry events of this cycle
+  logic [ENTRIES-1:0] alloc_take;
+  logic [ENTRIES-1:0] record_take;
+  logic [ENTRIES-1:0] decide_take;
+  logic [ENTRIES-1:0] decide_hit;
+  logic [ENTRIES-1:0] decide_miss;
+  logic [ENTRIES-1:0] ack_match;
+  logic [ENTRIES-1:0] ack_take;
+  logic [ENTRIES-1:0] ack_first;
+  logic [ENTRIES-1:0] response_match;
+  logic [ENTRIES-1:0] response_take;
+  logic [ENTRIES-1:0] issue_take;
+  logic [ENTRIES-1:0] table_take;
+  logic [ENTRIES-1:0] built_take;
+  logic [ENTRIES-1:0] stage_select;
+  logic [ENTRIES-1:0] release_take;
+  logic [ENTRIES-1:0] attach_any;
+  logic [ENTRIES-1:0] host_match;
+  logic [ENTRIES-1:0] fifo_match;
+  logic [ENTRIES-1:0][3:0] attach_ways;
+  logic [ENTRIES-1:0][3:0] drs_ways;
+  logic [ENTRIES-1:0][3:0] ndr_ways;
+  logic [ENTRIES-1:0][3:0] first_now;
+  logic [ENTRIES-1:0][3:0] first_final;
+  logic [ENTRIES-1:0][1:0] birsp_opcode_now;
+
+  // edge input registers
+  logic       response_valid;
+  logic [6:0] response_id;
+  logic [1:0] response_state;
+  logic       credit_return;
+
+  // quiet time, snoop output, table read, BIRsp stage
+  logic [8:0]  quiet_count;
+  logic        quiet_time;
+  logic        response_ready;
+  logic        out_full;
+  logic        out_valid;
+  logic [70:0] out_data;
+  logic        table_reading;
+  logic [6:0]  table_read_id;
+  logic        built_valid;
+  logic [11:0] built_req_id;
+  logic        stage_valid;
+  logic [6:0]  stage_id;
+  logic [71:0] stage_data;
+  logic        birsp_valid;
+  logic [71:0] birsp_data;
+  logic [5:0]  birsp_credit;
+  logic [7:0]  used_count;
+
+  // registered outputs
+  logic        resolve_valid_q;
+  logic [7:0]  resolve_set_q;
+  logic [3:0]  resolve_ways_q;
+  logic        err_ack_unopen_q;
+  logic [6:0]  err_ack_id_q;
+  logic        err_rsp_idle_q;
+  logic [6:0]  err_rsp_id_q;
+  logic        err_birsp_crd_q;
+  logic        cnt_drop_q;
+
+  // response and credit pins
+  always_ff @(posedge clk) begin
+    response_valid <= snp_rsp_valid;
+    response_id <= snp_rsp_data[6:0];
+    response_state <= snp_rsp_data[8:7];
+    credit_return <= m2s_birsp_crd;
+  end
+
+  // Shared decodes
+  logic [3:0] drs_way_onehot;
+  logic [3:0] ndr_way_onehot;
+  logic [3:0] attach_way_onehot;
+  logic [1:0] response_opcode;
+
+  assign drs_way_onehot = 4'b0001 << drs_cmp_index[1:0];
+  assign ndr_way_onehot = 4'b0001 << ndr_cmp_index[1:0];
+  assign attach_way_onehot = 4'b0001 << attach_way;
+  assign response_opcode = {response_state[1], response_state[0] & ~response_state[1]};
+
+  // Entries
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    localparam logic [6:0] ID = 7'(i);
+
+    logic       record_clk;
+    logic [3:0] order_ways;
+
+    assign record_take[i] = rec_valid & (rec_id == ID);
+    assign decide_take[i] = dec_valid & (dec_id == ID);
+    assign ack_match[i] = ack_valid & (ack_id == ID);
+    assign response_match[i] = response_id == ID;
+    assign stage_select[i] = stage_valid & (stage_id == ID);
+    assign attach_ways[i] = {4{attach_valid & (attach_id == ID)}} & attach_way_onehot;
+
+    // same-line compares
+    assign host_match[i] = entry_open[i] & (entry_line[i] == host_addr);
+    assign fifo_match[i] = entry_open[i] & (entry_line[i] == fifo_addr) & (fifo_id != ID);
+
+    // completions of the entry's set
+    assign drs_ways[i] = {4{drs_cmp_valid & (drs_cmp_index[9:2] == entry_set[i])}} & drs_way_onehot;
+    assign ndr_ways[i] = {4{ndr_cmp_valid & (ndr_cmp_index[9:2] == entry_set[i])}} & ndr_way_onehot;
+
+    // A completion in the decision cycle is not in dec_first, so it is matched here.
+    assign order_ways = decide_take[i] ? dec_hit : (entry_wait_ack[i] ? entry_hit[i] : 4'b0000);
+    assign first_now[i] = (drs_ways[i] | ndr_ways[i]) & order_ways;
+    assign first_final[i] = entry_first[i] | first_now[i];
+    assign ack_first[i] = |first_final[i];
+    assign attach_any[i] = |entry_attach[i];
+    assign birsp_opcode_now[i] = response_take[i] ? response_opcode : entry_birsp_opcode[i];
+
+    // order state
+    logic [3:0]  hit;
+    logic [3:0]  first;
+    logic [3:0]  attach;
+    logic [1:0]  birsp_opcode;
+
+    always_ff @(posedge clk) begin
+      if (decide_take[i]) begin
+        hit <= dec_hit;
+      end
+      if (record_take[i]) begin
+        first <= 4'b0000;
+      end else if (decide_take[i]) begin
+        first <= (dec_first | first_now[i]) & dec_hit;
+      end else if (entry_wait_ack[i]) begin
+        first <= first_final[i];
+      end
+      if (record_take[i]) begin
+        attach <= 4'b0000;
+      end else begin
+        attach <= (attach & ~ndr_ways[i]) | attach_ways[i];
+      end
+      if (response_take[i]) begin
+        birsp_opcode <= response_opcode;
+      end
+    end
+
+    assign entry_hit[i] = hit;
+    assign entry_first[i] = first;
+    assign entry_attach[i] = attach;
+    assign entry_birsp_opcode[i] = birsp_opcode;
+
+    // record
+    logic [45:0] line;
+    logic [1:0]  kind;
+    logic [11:0] bi_tag;
+    logic [11:0] bi_id;
+    logic [7:0]  set;
+
+    bih_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(record_take[i]),
+      .scan_en(scan_en),
+      .gclk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      line <= rec_addr;
+      kind <= {rec_opcode[1], rec_opcode[0] & ~rec_opcode[1]};
+      bi_tag <= rec_bi_tag;
+      bi_id <= rec_bi_id;
+      set <= rec_set;
+    end
+
+    assign entry_line[i] = line;
+    assign entry_kind[i] = kind;
+    assign entry_bi_tag[i] = bi_tag;
+    assign entry_bi_id[i] = bi_id;
+    assign entry_set[i] = set;
+  end
+
+  // Allocation
+  logic [ENTRIES-1:0] alloc_grant;
+
+  bih_snoop_pick #(
+    .WIDTH(ENTRIES)
+  ) u_alloc_pick (
+    .request(~entry_busy),
+    .grant(alloc_grant),
+    .any(alloc_ready),
+    .index(alloc_id)
+  );
+
+  assign alloc_take = alloc_grant & {ENTRIES{alloc}};
+
+  // Line compares
+  assign host_line_open = |host_match;
+  assign fifo_line_open = |fifo_match;
+
+  bih_snoop_index #(
+    .WIDTH(ENTRIES)
+  ) u_host_index (
+    .onehot(host_match),
+    .index(host_line_id)
+  );
+
+  // Decisions and acks
+  assign decide_hit = decide_take & {ENTRIES{|dec_hit}};
+  assign decide_miss = decide_take & {ENTRIES{~|dec_hit}};
+  assign ack_take = ack_match & entry_wait_ack;
+
+  // Snoop issue
+  logic [ENTRIES-1:0] issue_request;
+  logic [ENTRIES-1:0] issue_grant;
+  logic               issue_any;
+  logic [6:0]         issue_index;
+  logic               issue_load;
+  logic               out_hold;
+  logic [45:0]        issue_line;
+  logic [1:0]         issue_kind;
+  logic [3:0]         issue_first;
+  logic               issue_after;
+  logic [2:0]         issue_count;
+  logic [11:0]        issue_req_id;
+  logic               snoop_clk;
+
+  // A miss joins the search in its decision cycle, so its snoop leaves from E6.
+  assign issue_request = entry_snoop_ready | decide_miss;
+
+  bih_snoop_pick #(
+    .WIDTH(ENTRIES)
+  ) u_issue_pick (
+    .request(issue_request),
+    .grant(issue_grant),
+    .any(issue_any),
+    .index(issue_index)
+  );
+
+  assign out_hold = out_full & ~out_valid;
+  assign issue_load = issue_any & ~quiet_time & ~out_hold;
+  assign issue_take = issue_grant & {ENTRIES{issue_load}};
+
+  always_comb begin
+    issue_line = '0;
+    issue_kind = '0;
+    issue_first = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      issue_line = issue_line | (entry_line[i] & {46{issue_grant[i]}});
+      issue_kind = issue_kind | (entry_kind[i] & {2{issue_grant[i]}});
+      issue_first = issue_first | (entry_first[i] & {4{issue_grant[i]}});
+    end
+  end
+
+  // Only the entry whose row was read can be ready with completion-first ways.
+  assign issue_after = |issue_first;
+  assign issue_count = 3'(issue_first[0]) + 3'(issue_first[1]) + 3'(issue_first[2]) + 3'(issue_first[3]);
+  assign issue_req_id = issue_after ? built_req_id : 12'd0;
+
+  bih_clock_gate u_snoop_gate (
+    .clk(clk),
+    .enable(issue_load),
+    .scan_en(scan_en),
+    .gclk(snoop_clk)
+  );
+
+  always_ff @(posedge snoop_clk) begin
+    out_data <= {issue_req_id, issue_count, issue_after, issue_index, issue_kind, issue_line};
+  end
+
+  // The ready pin gates the valid flop directly. With ready latency one, a valid raised
+  // from the registered ready would be a cycle late to see ready drop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_full <= 1'b0;
+      out_valid <= 1'b0;
+    end else begin
+      out_full <= out_hold | issue_load;
+      out_valid <= (out_hold | issue_load) & snp_req_ready;
+    end
+  end
+
+  assign snp_req_valid = out_valid;
+  assign snp_req_data = {9'd0, out_data};
+
+  // Conflict table
+  logic [ENTRIES-1:0] table_grant;
+  logic               table_any;
+  logic [6:0]         table_index;
+  logic               table_write;
+  logic               table_read;
+  logic [3:0]         table_first;
+  logic [1:0]         table_way;
+  logic [11:0]        table_req_id;
+
+  bih_snoop_pick #(
+    .WIDTH(ENTRIES)
+  ) u_table_pick (
+    .request(entry_wait_table),
+    .grant(table_grant),
+    .any(table_any),
+    .index(table_index)
+  );
+
+  // The row write of a hit decision takes the port, and a read waits for a free cycle.
+  assign table_write = dec_valid & (|dec_hit);
+  assign table_read = table_any & ~table_write & ~table_reading & ~built_valid;
+  assign table_take = table_grant & {ENTRIES{table_read}};
+
+  always_comb begin
+    table_first = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      table_first = table_first | (entry_first[i] & {4{table_grant[i]}});
+    end
+  end
+
+  // lowest completion-first way
+  always_comb begin
+    if (table_first[0]) begin
+      table_way = 2'd0;
+    end else if (table_first[1]) begin
+      table_way = 2'd1;
+    end else if (table_first[2]) begin
+      table_way = 2'd2;
+    end else begin
+      table_way = 2'd3;
+    end
+  end
+
+  bih_conflict u_conflict (
+    .clk(clk),
+    .write(table_write),
+    .write_row(dec_id),
+    .write_payload(dec_payload),
+    .read(table_read),
+    .read_row(table_index),
+    .read_way(table_way),
+    .read_req_id(table_req_id)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_reading <= 1'b0;
+      built_valid <= 1'b0;
+    end else begin
+      table_reading <= table_read;
+      built_valid <= (built_valid & ~(issue_load & issue_after)) | table_reading;
+    end
+    if (table_read) begin
+      table_read_id <= table_index;
+    end
+    if (table_reading) begin
+      built_req_id <= table_req_id;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_built
+    assign built_take[i] = table_reading & (table_read_id == 7'(i));
+  end
+
+  // Snoop responses
+  logic response_idle;
+  logic response_drop;
+
+  assign response_take = response_match & entry_wait_rsp & {ENTRIES{response_valid & ~quiet_time}};
+  assign response_idle = response_valid & ~quiet_time & ~|(response_match & entry_wait_rsp);
+  assign response_drop = response_valid & quiet_time;
+
+  // BIRsp stage
+  // The BIRsp is picked into a stage register and sent the cycle after, so that a write
+  // attached in the send cycle can still hold it back without a long path from the
+  // host compare. The staged entry takes one credit ahead.
+  logic [ENTRIES-1:0] birsp_request;
+  logic [ENTRIES-1:0] birsp_grant;
+  logic               birsp_any;
+  logic [6:0]         birsp_index;
+  logic               stage_credit;
+  logic               stage_load;
+  logic               stage_cancel;
+  logic               birsp_send;
+  logic               credit_over;
+  logic               credit_add;
+  logic [1:0]         stage_opcode;
+  logic [11:0]        stage_bi_tag;
+  logic [11:0]        stage_bi_id;
+  logic [45:0]        stage_line;
+  logic               stage_clk;
+  logic               birsp_clk;
+
+  assign birsp_request = (entry_rsp_in | response_take) & ~attach_any & ~stage_select;
+
+  bih_snoop_pick #(
+    .WIDTH(ENTRIES)
+  ) u_birsp_pick (
+    .request(birsp_request),
+    .grant(birsp_grant),
+    .any(birsp_any),
+    .index(birsp_index)
+  );
+
+  assign stage_credit = birsp_credit > {5'd0, stage_valid};
+  assign stage_load = birsp_any & stage_credit;
+
+  always_comb begin
+    stage_opcode = '0;
+    stage_bi_tag = '0;
+    stage_bi_id = '0;
+    stage_line = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      stage_opcode = stage_opcode | (birsp_opcode_now[i] & {2{birsp_grant[i]}});
+      stage_bi_tag = stage_bi_tag | (entry_bi_tag[i] & {12{birsp_grant[i]}});
+      stage_bi_id = stage_bi_id | (entry_bi_id[i] & {12{birsp_grant[i]}});
+      stage_line = stage_line | (entry_line[i] & {46{birsp_grant[i]}});
+    end
+  end
+
+  bih_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_load),
+    .scan_en(scan_en),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_id <= birsp_index;
+    stage_data <= {stage_line, stage_bi_id, stage_bi_tag, stage_opcode};
+  end
+
+  assign stage_cancel = (|(stage_select & attach_any)) | (attach_valid & (attach_id == stage_id));
+  assign birsp_send = stage_valid & ~stage_cancel;
+  assign release_take = stage_select & {ENTRIES{birsp_send}};
+
+  bih_clock_gate u_birsp_gate (
+    .clk(clk),
+    .enable(birsp_send),
+    .scan_en(scan_en),
+    .gclk(birsp_clk)
+  );
+
+  always_ff @(posedge birsp_clk) begin
+    birsp_data <= stage_data;
+  end
+
+  assign m2s_birsp_valid = birsp_valid;
+  assign m2s_birsp_data = {16'd0, birsp_data};
+
+  // BIRsp credits
+  assign credit_over = credit_return & (birsp_credit == 6'(BIRSP_CREDITS)) & ~birsp_send;
+  assign credit_add = credit_return & ~credit_over;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+      birsp_valid <= 1'b0;
+      birsp_credit <= '0;
+    end else begin
+      stage_valid <= stage_load;
+      birsp_valid <= birsp_send;
+      birsp_credit <= birsp_credit + 6'(credit_add) - 6'(birsp_send);
+    end
+  end
+
+  // Entry state
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      entry_busy <= '0;
+      entry_open <= '0;
+      entry_wait_ack <= '0;
+      entry_wait_table <= '0;
+      entry_snoop_ready <= '0;
+      entry_wait_rsp <= '0;
+      entry_rsp_in <= '0;
+    end else begin
+      entry_busy <= (entry_busy | alloc_take) & ~release_take;
+      entry_open <= (entry_open | record_take) & ~release_take;
+      entry_wait_ack <= (entry_wait_ack | decide_hit) & ~ack_take;
+      entry_wait_table <= (entry_wait_table | (ack_take & ack_first)) & ~table_take;
+      entry_snoop_ready <= (issue_request | (ack_take & ~ack_first) | built_take) & ~issue_take;
+      entry_wait_rsp <= (entry_wait_rsp | issue_take) & ~response_take;
+      entry_rsp_in <= (entry_rsp_in | response_take) & ~release_take;
+    end
+  end
+
+  // Quiet time after the core reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      quiet_count <= '0;
+      quiet_time <= 1'b1;
+      response_ready <= 1'b0;
+    end else begin
+      response_ready <= 1'b1;
+      if (quiet_time) begin
+        quiet_count <= quiet_count + 9'd1;
+        if (quiet_count == 9'(QUIET_CYCLES - 1)) begin
+          quiet_time <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign quiet = quiet_time;
+  assign snp_rsp_ready = response_ready;
+
+  // Resolve
+  logic [7:0] ack_set;
+  logic [3:0] ack_ways;
+
+  always_comb begin
+    ack_set = '0;
+    ack_ways = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      ack_set = ack_set | (entry_set[i] & {8{ack_match[i]}});
+      ack_ways = ack_ways | (entry_hit[i] & {4{ack_match[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      resolve_valid_q <= 1'b0;
+    end else begin
+      resolve_valid_q <= |ack_take;
+    end
+    if (|ack_take) begin
+      resolve_set_q <= ack_set;
+      resolve_ways_q <= ack_ways;
+    end
+  end
+
+  assign resolve_valid = resolve_valid_q;
+  assign resolve_set = resolve_set_q;
+  assign resolve_ways = resolve_ways_q;
+
+  // Occupancy
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      used_count <= '0;
+    end else begin
+      used_count <= used_count + 8'(alloc & alloc_ready) - 8'(birsp_send);
+    end
+  end
+
+  assign used = used_count;
+
+  // Errors and drop count
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      err_ack_unopen_q <= 1'b0;
+      err_rsp_idle_q <= 1'b0;
+      err_birsp_crd_q <= 1'b0;
+      cnt_drop_q <= 1'b0;
+    end else begin
+      err_ack_unopen_q <= ack_valid & ~|ack_take;
+      err_rsp_idle_q <= response_idle;
+      err_birsp_crd_q <= credit_over;
+      cnt_drop_q <= response_drop;
+    end
+    if (ack_valid) begin
+      err_ack_id_q <= ack_id;
+    end
+    if (response_valid) begin
+      err_rsp_id_q <= response_id;
+    end
+  end
+
+  assign err_ack_unopen = err_ack_unopen_q;
+  assign err_ack_id = err_ack_id_q;
+  assign err_rsp_idle = err_rsp_idle_q;
+  assign err_rsp_id = err_rsp_id_q;
+  assign err_birsp_crd = err_birsp_crd_q;
+  assign cnt_drop = cnt_drop_q;
+
+endmodule
