@@ -720,7 +720,11 @@ snoop is issued. BISnps and host requests are taken as usual. The mesh
 stop's longest snoop delay, from a snoop to its response, must be under 500
 cycles. A register access that the handler accepted before the core reset
 completes with the data that it read before the reset. A new access waits
-until the core reset has been released.
+until the core reset has been released. The handler accepts an access in
+the ``clk_core`` cycle after the second ``clk_reg`` edge that samples
+``reg_req`` high. A core reset pin that falls before that ``clk_reg`` edge
+makes the access wait, and one that falls more than one ``clk_core`` cycle
+after it leaves the access to complete with pre-reset data.
 
 **Register reset alone.** The ``clk_reg`` side of the register port clears:
 ``reg_ack`` and ``reg_rdata`` go low, and no access starts while it is
