@@ -1,10 +1,8 @@
 // Register port and control registers. The clk_reg side registers the pins
-// and sends each access to clk_core as a request level through a synchronizer,
-// while the bus holds address and data stable. The core side samples them once
-// the synchronized request rises, performs the access, holds the read data and
-// raises an ack level that crosses back, and the clk_reg side then takes the
-// read data and raises reg_ack. The core-side handshake follows the register
-// reset, not the core reset, so an access the core has taken still completes.
+// and passes each access to clk_core as a request level through a synchronizer
+// while the bus holds address and data stable, and an ack level comes back the
+// same way with the read data held behind it. We reset the core-side handshake
+// with the register reset, so an access the core has taken survives a core reset.
 module bih_regs (
   input          clk_reg,
   input          rst_reg,
