@@ -1,0 +1,205 @@
+Design review of the back-invalidate handler
+============================================
+
+The plan was reviewed before any design work by working concrete cases
+through it and recomputing its budgets. R1 to R10 come from that review.
+R11 onwards were found later, while the interface and the specification
+were written, and the architecture changes they brought get the same
+treatment. Each row gives the failing case, the fix now in the
+specification (or why there is none), and the testbench run or other check
+that covers it. Testbench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one snoop entry free, BISnp B1 leaves the FIFO at E2 but took
+       its entry only at E5, so B2 to B4, leaving in the next three cycles,
+       also saw it free, and B2 reached its decision without one. Three
+       back-to-back host requests passed a credit check at reserve + 1 the
+       same way, and two requests passed a set with one free way.
+     - high
+     - Resources are reserved at admission. A BISnp takes its entry at the
+       FIFO read, a host request its way and credit as it enters stage A,
+       and every check counts what is in flight ahead.
+     - ``limits``, pipeline model
+   * - R2
+     - A BISnp hitting two ways owed two conflict records in one cycle, and
+       a second colliding BISnp in the next cycle made three writes in two
+       cycles on the single-port table that acks also read. A record was
+       lost and its snoop never resolved.
+     - high
+     - One conflict and one BIConflict per BISnp, tagged with its snoop
+       entry. Hit mask and order stay in the entry's flops, and the table
+       row holds the four payloads, written once and read once.
+     - ``conflicts`` (four-way hit, colliding BISnps back to back)
+   * - R3
+     - Ack at cycle t, DRS completion at t + 1. The ack waited for a table
+       read while the completion was matched in flops at t + 2, so the
+       snoop was ordered after the request although the ack came first.
+       An NDR completion behind the ack was reordered the same way.
+     - high
+     - Acks, DRS tags and NDR completions are matched against the snoop
+       entries in the cycle after their input registers. NDR keeps its
+       arrival order, and a DRS completion with an ack in one cycle is
+       completion first.
+     - ``conflicts`` (a cycle apart both ways and in one cycle, on DRS and
+       NDR), message model
+   * - R4
+     - A core evicts dirty line X while BISnpInv(X) is open. The write was
+       held until BIRsp, so the snoop found the line gone, BIRsp told the
+       device that memory was current, and the write landed after stale
+       data was used. A mesh that answers a dirty snoop only after its
+       writeback is taken hung the port.
+     - high
+     - Only reads are held. A host write to an open line is forwarded and
+       attached, and the BIRsp waits for its NDR completion.
+     - ``conflicts`` (eviction during a BISnp), message model
+   * - R5
+     - The handler and the link layer leave a core reset up to a cycle
+       apart, and a credit returned in that cycle was lost for good. Snoop
+       responses still in the mesh matched new entries after the reset, so
+       a BIRsp went out before the host caches were snooped.
+     - high
+     - Both sides return credits from 8 cycles after release. For 512
+       cycles after release, responses are dropped and counted and no
+       snoop is issued, and the mesh answers within 500 cycles.
+     - ``reset_core``
+   * - R6
+     - A core reset during a register read cleared the ack and read-data
+       flops while the register side, a synchronizer stage behind, took the
+       ack and latched zero, or sampled the data as it changed.
+     - medium
+     - The core-side handshake flops are reset by the register reset
+       synchronized into ``clk_core``. An accepted access completes with
+       its pre-reset data, and the core reset only holds off new ones.
+     - ``reset_core`` (reset during a read), sign-off crossing check
+   * - R7
+     - At 768 entries with uniformly random lines, about 35% of arrivals
+       find their set full and the in-order host port waits, so the rate
+       falls to about 0.3 message per cycle.
+     - medium
+     - None in the structure. Parking those requests would take about 64
+       entries in flops, which the size target rules out. The goal holds
+       for evenly spread lines, and random rates are reported without a
+       goal.
+     - ``workload``, ``random``
+   * - R8
+     - A snoop entry was promised at the FIFO read, three cycles before
+       its allocation, and could be promised again only a cycle after its
+       release, so it turned over in 84 cycles and 64 entries gave 762
+       BISnps per 1,000 cycles.
+     - medium
+     - The round trip is defined as the entry's turnaround from reservation
+       to reservation, which is the mesh's delay plus 8 cycles, and the
+       bench's mesh answers in 72.
+     - ``workload`` (``bisnp_per_kcycle`` against 12.5 x
+       ``snoop_entries``)
+   * - R9
+     - About 120 flops, a 46-bit line compare and the completion matches
+       make a snoop entry about 400 cells, not 250, so 64 entries put the
+       block near 55,000 placed cells.
+     - medium
+     - The estimate is revised, and the first synthesis sets
+       ``SNOOP_ENTRIES`` within 48 to 96.
+     - first synthesis's cell count in the run records
+   * - R10
+     - With bit 575 taken as a valid, flit A followed by flit B with bit
+       575 low left as A's 575 bits with B's bit 575.
+     - medium
+     - The pass-through stages load every cycle and are not clock-gated.
+     - ``passthru``
+   * - R11
+     - BISnpInv(X) is open and its snoop finds X dirty, so the mesh queues
+       the writeback of X and answers only once it is taken. A read of X
+       ahead of it held the whole in-order host port, so the writeback was
+       never taken and the port deadlocked. R4's rule that a write is
+       never held cannot hold on an in-order port while a read ahead of it
+       is held.
+     - high
+     - A host read to an open line goes to a one-entry read park, and
+       later requests are taken past it.
+     - message model (the plan's rule deadlocks), ``conflicts`` (parked
+       read passed by a write)
+   * - R12
+     - The plan left a second BISnp to an open line undefined. With one
+       ``open`` bit per tracker entry, two conflicts on one entry cleared
+       each other's bit, so the way could be reused while the second
+       conflict still waited.
+     - high
+     - The second BISnp waits at the FIFO head, with those behind it,
+       until the first one's BIRsp has gone. The device must not send it.
+     - ``conflicts`` (two BISnps to one line), pipeline model
+   * - R13
+     - BISnp(X) enters stage A at t and host write W(X) at t + 1. The plan
+       queued host requests for M2S Req at E3, two edges after their stage
+       A, while the BIConflict could follow only its decision at t + 2, so
+       both reached the queue at t + 3 and W could leave first.
+     - high
+     - Host requests pass the same stages as BISnps and enter the M2S Req
+       queue at stage D, so M2S Req is in pipeline order.
+     - ``conflicts`` (write right behind a BISnp to its line), pipeline
+       model
+   * - R14
+     - BISnps to X and Z are open, both lines dirty in host caches. The
+       mesh sends reads of X and Z, then the two writebacks. The read of X
+       takes the read park, the read of Z waits at the port, and neither
+       writeback can be taken, so neither snoop is answered. The same
+       happens with two reads of X.
+     - high
+     - Open. The interface fixes one park entry. A read slot per snoop
+       entry, with a mesh duty of one read per line in flight, would
+       remove the case.
+     - not covered yet. A ``conflicts`` case with two open dirty lines
+       would hang today.
+   * - R15
+     - A host read in entry set 0x12, way 1 (tag 0x049) is forwarded before
+       a core reset. After it, a new request takes the same entry, and the
+       device's DRS tag 0x049 for the old read retires the new request
+       before its data has come.
+     - high
+     - The port side delivers no S2M message that answers an M2S message
+       sent before the reset, and expects no BIRsp for an earlier BISnp.
+       The specification and integration notes state it as a duty.
+     - ``reset_core``, whose device model drops its messages in flight at
+       the reset
+   * - R16
+     - The plan relied on forwarding the decision at E5 to the free-way
+       search. A completion frees way w of set s between BISnp B's read
+       and its decision, a search that runs in that cycle hands w to a new
+       request, and B's hit then sets ``open`` on the new entry and counts
+       its completion as the colliding one.
+     - medium
+     - The search treats every way valid or open in the E4 snapshot of a
+       BISnp between read and decision as taken.
+     - pipeline model, ``conflicts`` (completion between read and
+       decision with a request to the same set)
+   * - R17
+     - The 8 um channel between a facing SRAM pair leaves rows a few
+       microns long between the halos. The flow's tap step skips rows that
+       short beside a macro, so the compare cells there have no tap within
+       30 um on their well.
+     - medium
+     - The floorplan places a tap in every row of each channel.
+     - early sign-off in CI (tap rule), floorplan check
+   * - R18
+     - The plan split 13,000 flops into 17 chains of about 750. The
+       ``clk_reg`` domain has only about 100, and chains do not mix
+       clocks, so the core chains hold about 810 and a load takes 8% longer.
+     - low
+     - Sixteen ``clk_core`` chains of about 810 flops and one ``clk_reg``
+       chain of about 100.
+     - scan shift simulation, floorplan and scan check
+   * - R19
+     - The plan allowed merging stage A into E2 if timing allowed. That
+       makes the lookup 4 cycles, which meets the goal but breaks the fixed
+       latencies that the testbench checks.
+     - low
+     - The merge is dropped, and the lookup is five cycles.
+     - ``latency``

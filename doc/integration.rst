@@ -1,0 +1,215 @@
+Integration notes for the back-invalidate handler
+=================================================
+
+``bih`` is delivered as one hard macro, placed once per CXL x8 port, eight
+times on the chip. Its west edge faces the port's link layer, its east edge
+the mesh stop and its north edge the register bus, and the south edge has
+no pins. The core is about 207 x 138 um with the long edges north and
+south, and the first synthesis fixes the final size. The macro's ports,
+message fields, registers and ordering rules are in *Interface of the
+back-invalidate handler*, and its design, floorplan and budgets in the
+specification, *Back-invalidate handler*.
+
+Pins
+----
+
+Signal pins stand on M4 and M6 on the west and east edges and on M5 on the
+north edge. Within an edge they are grouped by bus, and bit i of each
+pass-through direction enters and leaves at the same height, so the data
+path can run straight across the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 12 18
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - west
+     - ``s2m_bisnp_*``, ``s2m_ndr_*``, ``s2m_drs_*``, ``m2s_req_*``,
+       ``m2s_birsp_*``, ``dp_s2m_in``, ``dp_m2s_out``
+     - 1,530
+     - M4, M6
+   * - east
+     - ``host_req_*``, ``snp_req_*``, ``snp_rsp_*``, ``dp_s2m_out``,
+       ``dp_m2s_in``
+     - 1,358
+     - M4, M6
+   * - north
+     - ``reg_*``, ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
+       ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
+     - 122
+     - M5
+   * - M8, M9
+     - ``VDD``, ``VSS``
+     - straps
+     - M8, M9
+
+Every input goes straight into a flop and every output comes straight from
+one, so the timing at each pin is a buffer and some wire. The neighbour and
+the wire to the pin may use the outside delays below, counted from the mean
+clock arrival at the block's port registers, which lie within 62 ps of that
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Clock
+     - Outside delay, in and out
+   * - ``s2m_*``, ``m2s_*``
+     - ``clk_core``
+     - 560 ps
+   * - ``host_*``, ``snp_*``
+     - ``clk_core``
+     - 625 ps
+   * - ``dp_*``
+     - ``clk_core``
+     - 500 ps
+   * - ``reg_*``
+     - ``clk_reg``
+     - 4 ns
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Pin
+     - What the chip provides
+   * - ``clk_core``
+     - 800 MHz from the port's clock. The link layer and the mesh stop must
+       be synchronous to it. The Liberty views give its insertion delay,
+       and the chip balances the neighbours' registers against it.
+   * - ``clk_reg``
+     - 100 MHz, asynchronous to ``clk_core``, used only by the register
+       port
+   * - ``rst_core_n``
+     - Active low, asynchronous at the pin, synchronized inside. The port's
+       link layer must be reset by the same signal.
+   * - ``rst_reg_n``
+     - Active low, asynchronous at the pin, synchronized inside
+
+Both clocks must run while their reset is asserted. A core reset alone
+clears the handler's transaction state, the credit counters and the
+registers, and a register reset alone clears only the register port's bus
+side. The specification's section on clocks, resets and modes gives the
+full behaviour.
+
+Neighbours' duties
+------------------
+
+The handler works only if its neighbours keep these rules, all from the
+interface except the last one of the port side, which follows from the
+link layer sharing the core reset.
+
+**Port link layer and device.**
+
+- Send on a credit channel only while holding a credit, and keep at most 32
+  credits outstanding on M2S Req and on M2S BIRsp.
+- Reset with ``rst_core_n``, start with zero credits, and return the
+  initial M2S Req and M2S BIRsp credits no sooner than 8 cycles after
+  leaving reset.
+- Keep at most one BISnp outstanding per line.
+- After a core reset, deliver no S2M message that answers an M2S message
+  sent before it (DRS tags, NDR completions and BIConflictAcks), and expect
+  no BIRsp for a BISnp sent before it. A stale completion would retire the
+  new request that holds the same tracker entry. *Interface* does not yet
+  list this rule.
+
+**Mesh stop.**
+
+- Keep the valid/ready rule with a ready latency of one cycle.
+- Answer every snoop within 500 cycles, and answer a snoop that finds a
+  dirty line only after the host port has accepted that line's writeback.
+- Never send host opcode ``4'hF``.
+- Expect the mesh stop not to be reset with the core. Responses to snoops
+  sent before a core reset are taken and dropped for 512 cycles after it.
+
+**Register bus.** Use the four-phase handshake on ``clk_reg``, keep the
+request, address and data stable until ``reg_ack`` rises, and start a new
+access only after ``reg_ack`` has fallen.
+
+Note that the handler can deadlock when two host reads to lines with open
+BISnps stand at its host port ahead of a writeback that one of those
+snoops waits for, as the design review describes under R14. The fix is
+open.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS``. Its pins are its M8 and M9
+straps, and M8 and M9 are the chip's grid, so the chip's grid lands on the
+block's M9 straps. Signals use M2 to M7 only. The static drop of 3% per rail
+is the block's own, measured from its M9 pins at the typical corner (0.70
+V), with 1.5 mW counted for each single-port SRAM and 1.0 mW for each
+register file. The chip grid's drop above those pins adds to it and must be
+budgeted at chip level.
+
+Pass-through
+------------
+
+``dp_s2m_in`` reaches ``dp_s2m_out`` and ``dp_m2s_in`` reaches
+``dp_m2s_out`` after exactly 2 ``clk_core`` cycles, in all 576 bits,
+every cycle. The stages have no reset, no stall and no clock gate, so they
+keep running through a core reset, and the port team's format needs no
+qualifier bit. Their flops are on our scan chains.
+
+Scan
+----
+
+The block has 17 mux-D scan chains, stitched by placement. Chains 0 to 15
+are on ``clk_core`` and chain 16 on ``clk_reg``, with ports ``scan_in[i]``
+and ``scan_out[i]``. ``scan_en`` selects shift and is also the clock gates'
+test enable, so the chip must hold it low in functional operation. Shift
+runs both clocks at 100 MHz. The ASAP7 scan flop has only an inverted
+output, so the data inverts from flop to flop along a chain. The chain
+lengths are in the specification. In the RTL the scan outputs are tied low,
+and only the delivered netlist has the chains.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block. The SRAM and register file instances are empty
+       cells, because the kit ships no layout for them, and the chip
+       merges the memory layouts.
+   * - LEF
+     - abstract with pins, obstructions on M1 to M7, and the M8 and M9
+       supply straps
+   * - Liberty
+     - timing views at the slow (SS) and fast (FF) corners, each written
+       with one corner loaded and without a driving cell on the clock port
+   * - netlist
+     - the final Verilog netlist with scan chains, for timing, equivalence
+       and ATPG at chip level
+   * - SPEF
+     - extracted parasitics of the routed block
+   * - SDC
+     - the block's constraints in ``func`` and ``shift`` mode
+
+The Makefile builds all six from a clean checkout.
+
+What rests on estimates
+-----------------------
+
+- SRAM and register file timing comes from typical-only models (0.70 V,
+  25 C) with a 10% derate, so every slack through a macro, the lookup cycle
+  above all, is an estimate.
+- SRAM power is the fixed 1.5 mW and 1.0 mW per instance, not a model
+  figure, and the cells' power comes from one workload run, so the IR
+  figure is an estimate too.
+- The GDS holds no memory layout, so DRC and LVS of the memories are the
+  chip's.
+- Sizes and the cell count follow the first synthesis, which also sets the
+  number of snoop entries, and with it the sustained BISnp rate.

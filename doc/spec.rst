@@ -1,0 +1,807 @@
+Back-invalidate handler
+=======================
+
+``bih`` is the back-invalidate handler of one CXL x8 port of the home agent,
+and the chip has one per port, eight in all. It sits between the port's link
+layer on the west edge and the mesh stop on the east edge, checks every
+back-invalidate snoop from the device against the host requests that the
+port has in flight, and carries the port's 576-bit data path through in both
+directions. It runs on ``clk_core`` at 800 MHz, the rate at which a x8 link
+at 64 GT/s delivers about one 64-byte line after flit overhead.
+
+Ports, message fields, registers, credits, errors and the outcome of every
+case where two requests meet are given in *Interface of the back-invalidate
+handler*. That document is binding for the RTL and the testbench, and this
+one does not repeat it. Where a section of it is meant, it is named, for
+example *Interface*, "Where requests meet".
+
+Normal operation
+----------------
+
+**Host requests.** The mesh stop sends every host read and write to device
+memory through the handler. The handler gives each one a tracker entry in
+the set that its line address hashes to, and forwards it on M2S Req with
+that entry as its tag. The entry stays valid until the device completes the
+request, with a DRS tag for a read and an NDR completion for a write. The
+tracker has 1,024 entries, 256 sets of 4 ways.
+
+**BISnps.** The device sends a back-invalidate snoop (S2M BISnp) when it
+wants a line back from the host caches. The handler looks the line up in the
+tracker. When no host request to the line is in flight, the lookup misses,
+and the handler snoops the host caches through the mesh stop and answers the
+device with M2S BIRsp when the snoop response arrives.
+
+**Conflicts.** When a host request to the line is in flight, the lookup hits,
+and the device and the host have crossed. The handler sends one BIConflict
+on M2S Req and waits for the BIConflictAck on NDR. For each colliding
+request, the first to arrive of its completion and the ack decides the
+order. A completion first means the device served the host request before
+the snoop, so the snoop is ordered after it and also reaches that requester.
+An ack first means the snoop goes ahead of the request. The snoop is then
+issued and answered as for a miss.
+
+As an example, a core reads line X, which takes set 0x12, way 1, and leaves
+on M2S Req with tag 0x049. Before the data returns, the device sends
+BISnpInv for X. The lookup hits way 1, and the BIConflict goes out tagged
+with the BISnp's snoop entry, say 5. The DRS tag 0x049 arrives three cycles
+before the ack, so the way is ordered completion first, and the snoop
+carries ``after`` = 1, ``after_count`` = 1 and the reader's requester ID. If
+the ack had come first, the snoop would carry ``after`` = 0.
+
+**Host requests to an open line.** A BISnp is open from the moment it leaves
+the FIFO until its BIRsp is sent. A host read to an open line would fetch
+the line that the device is taking back, so it waits in a one-entry read
+park until the BIRsp has gone, and later host requests are taken past it. A
+host write to an open line is a writeback that the snoop may depend on, so
+it is never held. It is forwarded as usual and attached to the BISnp, whose
+BIRsp then waits for the write's NDR completion. The device therefore never
+sees the BIRsp ahead of the data.
+
+**Rate.** Host requests and BISnps share one pipeline, which takes one new
+message per cycle. The sustained BISnp rate is set by the snoop entries,
+each of which is held for one host snoop round trip, as derived under
+Budgets.
+
+Units and pipeline
+------------------
+
+The block is one flat level, top module ``bih``, hardened as one macro. It
+has no partitions, so flat timing across a hierarchy does not apply to it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Unit
+     - Module
+     - Contents
+   * - ingress
+     - ``bih_ingress``
+     - host request input register, skid and read park, BISnp input
+       register and FIFO, BISnp credit return, set-index hash, arbiter,
+       same-line holds
+   * - tracker
+     - ``bih_tracker``
+     - tag and payload arrays, 1,024-bit ``valid`` and ``open`` vectors,
+       free-way search, lookup compare, updates from allocation, completion,
+       collision and resolution
+   * - snoop engine
+     - ``bih_snoop``
+     - ``SNOOP_ENTRIES`` entries in flops with their state, line address and
+       tracker matches, ack and completion ordering, snoop issue, responses,
+       BIRsp build
+   * - conflict table
+     - ``bih_conflict``
+     - one 128-bit row per snoop entry holding the four ways' payloads, read
+       when a snoop is built
+   * - egress
+     - ``bih_egress``
+     - M2S Req queue in pipeline order with its credit counter and reserve,
+       NDR and DRS input registers and credit returns, completion and ack
+       broadcast
+   * - register port
+     - ``bih_regs``
+     - ``clk_reg`` request/acknowledge port, handshake synchronizers,
+       registers in ``clk_core``
+   * - pass-through
+     - ``bih_passthru``
+     - two register stages, one instance per direction
+   * - wrappers
+     - ``bih_sram_256x32``, ``bih_sram_128x64``, ``bih_regfile_32x46``,
+       ``bih_clock_gate``, ``bih_sync``, ``bih_reset_sync``
+     - the only modules that name kit cells and macros
+
+Every flop is reset synchronously or not at all, because no ASAP7 scan flop
+has an asynchronous reset. Only control state (valid bits, states,
+counters, pointers) is reset.
+
+Addresses and the tracker
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lines are named by their 46-bit line address. The set index is an XOR fold
+of the low four bytes of it (the formula is in *Interface*, "Normal
+operation"), so that strides of 256 lines or more still spread over the
+sets. The stored tag is the upper 38 bits, which with the index gives back
+the address. A way holds the tag and 8 state bits, 46 bits, and its payload
+(requester ID, opcode, command tag) in 32 bits.
+
+Each entry has two bits in flops. ``valid`` is set at allocation and cleared
+at completion. ``open`` is set when a BISnp collides with the entry and
+cleared when that conflict is resolved by the ack. A way is free only when
+both are clear, so an entry that completes while its conflict is open is
+not reused before the ack.
+
+The pipeline
+~~~~~~~~~~~~
+
+Both kinds of message use the single-port tag and payload arrays once. A
+host request writes its way, which it found in the flop vectors without a
+read, and a BISnp reads all four ways of its set. Completions touch only the
+flop vectors. A BISnp's edges count on ``clk_core`` from E0, the edge that
+samples it, and a host request's from H0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - Step
+     - BISnp
+     - Host request
+   * - input register
+     - E0
+     - H0
+   * - written into the FIFO
+     - E1
+     -
+   * - read from the FIFO, snoop entry reserved
+     - E2
+     -
+   * - stage A: hash done, arbitration, record to the snoop engine or way
+       and credit reserved
+     - E3
+     - H1 or H2
+   * - arrays read (BISnp) or written (host), ``valid`` and ``open`` of the
+       set registered
+     - E4
+     - A + 1
+   * - stage D: decision registered, M2S Req queue entered
+     - E5
+     - A + 2
+   * - snoop, BIConflict or M2S Req driven
+     - from E6
+     - from A + 3
+
+A host request may take an extra cycle for its hash before stage A, and its
+latency is not a target. What matters is that it passes the same stages as
+a BISnp and joins the M2S Req queue at stage D, so that M2S Req carries host
+requests and BIConflicts in pipeline order. The lookup is the five edges
+from E0 to E5. When both sources wait, the arbiter alternates, so a
+contended BISnp can lose one cycle.
+
+The cycle from E4 to E5 holds the SRAM access, the wire to the compare, the
+two half-tag compares of each way, the way select and the hit. Its budget
+is under Budgets.
+
+Hazards
+~~~~~~~
+
+The pipeline reads tracker state at E4 and acts on it at E5 and later, so
+every update made between a check and its use must reach the message.
+
+- Resources are reserved when a message is admitted, never checked then and
+  taken later. A BISnp takes its snoop entry, and with it its conflict table
+  row, when it leaves the FIFO. A host request takes its way and its M2S Req
+  credit as it enters stage A, and the set-full and credit checks count
+  everything still in flight ahead of it.
+- A completion of a way between a BISnp's read and its decision reaches the
+  decision, and the hit on that way counts as completion first.
+- The free-way search treats as taken every way that a BISnp between its
+  read and its decision may hit, that is every way valid or open in that
+  BISnp's E4 snapshot. A way freed by a completion in that window is
+  therefore not handed out before the hit sets its ``open`` bit.
+- The same-line check of a host request compares against every recorded
+  snoop entry, which covers BISnps from stage A on.
+- A BISnp at the FIFO head whose line is already open waits there, with the
+  BISnps behind it, until the first one's BIRsp has gone. The device must
+  not send such a BISnp, but one ``open`` bit per entry could not carry two
+  conflicts.
+
+Conflicts and order
+~~~~~~~~~~~~~~~~~~~
+
+A BISnp that hits one or more ways opens one conflict and sends one
+BIConflict, tagged with its snoop entry index. The hit-way mask and the
+order state stay in the entry's flops. The conflict table row of the same
+index gets the four ways' payloads (4 x 32 bits) from the E4 read, written
+once after the decision. The row is read once, when a snoop with
+completion-first ways is built, for the requester ID of the lowest such way
+and their count. A write takes the table's port first and a pending read
+waits for a free cycle, so E5 never stalls.
+
+The order is decided where the messages arrive. Each BIConflictAck, DRS tag
+and NDR completion is matched against every snoop entry in the cycle after
+its input register. NDR is one ordered channel, so its arrival order stands.
+A DRS completion and an ack in the same cycle count as completion first,
+which is the safe choice because the snoop then also covers the requester.
+When the ack has arrived, the snoop engine clears the ``open`` bits of the
+hit ways and issues the snoop.
+
+Snoop engine
+~~~~~~~~~~~~
+
+Each entry holds the line address, BITag, BI-ID, opcode, set, hit-way mask,
+completion-first mask, attached-write mask and response state, about 120
+flops, in flops because every new host request is compared with every open
+line and every completion and ack with every open entry in one cycle.
+``SNOOP_ENTRIES`` is 48 to 96, and the snoop ID is 7 bits for any value. The
+conflict table's 128 rows cover the largest value. When several entries are
+ready to snoop or to answer, the lowest index goes first.
+
+Host request rules
+~~~~~~~~~~~~~~~~~~
+
+A host read to an open line goes to the read park, and a later read while
+the park is full waits at the port. A host write to an open line is
+forwarded and attached. Any host request also waits while its set has no
+free way, and while M2S Req has no credit above the reserve (``CTRL.reserve``,
+2 after reset). BIConflicts need only one credit, so a device that withholds
+credits from host requests cannot stall a conflict handshake.
+
+Note that one park entry is enough only while at most one read to an open
+line stands ahead of the writeback that a snoop waits for. With BISnps open
+to lines X and Z, both dirty in host caches, and the mesh sending reads to X
+and to Z ahead of the two writebacks, the read to X takes the park, the read
+to Z waits at the port, and neither writeback can be taken. Neither snoop
+is then answered, so the port stops. This case is open in the design review
+table.
+
+**After a core reset.** The tracker and the snoop engine start empty, so the
+port side must deliver no S2M message that answers an M2S message sent
+before the reset (DRS tags, NDR completions and acks), and expects no BIRsp
+for a BISnp sent before it. Otherwise a stale completion would retire the
+new request that has taken the same tracker entry. The mesh side is covered
+by the quiet time described under Clocks, resets and modes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 8 46
+
+   * - Store
+     - Macro
+     - Count
+     - Organization
+   * - tracker tag and state
+     - ``fakeram7_256x32``
+     - 8
+     - two per way: tag bits 0 to 22 in the low macro, tag bits 23 to 37
+       and the 8 state bits in the high one
+   * - tracker payload
+     - ``fakeram7_256x32``
+     - 4
+     - one per way
+   * - conflict table
+     - ``fakeram7_128x64``
+     - 2
+     - 128 rows x 128 bits, side by side
+   * - BISnp FIFO
+     - ``fakeregfile_32x46``
+     - 2
+     - 32 entries x 92 bits (88 used), ``wclk`` and ``rclk`` on ``clk_core``
+
+The new memory release withdraws the single-port 256x64 shape
+(``fakeram_256x64``, 16.72 x 42.0 um), which held one tag way each. We
+rebank each way onto two ``fakeram7_256x32`` (8.36 x 42.0 um) side by side,
+which give the same 64 bits per set in the same footprint. The split is in
+width, not depth. Both macros of a way get the same address and are read
+together, and each holds different bits of the entry, so no address bit
+selects between them and there is no bank mux on the read path. Each macro
+compares its own half of the tag next to its pins, and the two half-matches
+are ANDed. Tag and payload now use one shape and share one address bus.
+
+The flow's setup step makes a run-time copy of the platform's views with
+every ``fakeram_256x64`` view removed and nothing else changed, and a check
+holds every netlist and placed design free of it. The SRAM Liberty files
+are typical-only (0.70 V, 25 C), so SRAM timing carries a 10% derate, and
+every figure that rests on it is marked as an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 1.25 ns
+     - set by the port. The link layer, the mesh stop and the pass-through
+       run on it, and so does every register of the block except the
+       register port's bus side.
+   * - ``clk_reg``
+     - 10 ns
+     - register bus, asynchronous to ``clk_core``
+
+Crossings between the two clocks go only through the register port's
+handshake synchronizers, with the address and data held stable by the
+handshake. Each is bounded by one ``clk_core`` period.
+
+Each domain has its own active-low reset pin, ``rst_core_n`` and
+``rst_reg_n``, asynchronous at the pin and synchronized by two flops in its
+own clock. Each reset is also synchronized into the other domain for the
+register port.
+
+**Core reset alone.** The tracker, the snoop engine, the FIFO pointers, the
+credit counters and the registers clear (``CTRL.reserve`` returns to 2).
+While it is asserted the handler takes no host request or snoop response,
+returns no credit and sends nothing. The link layer resets with the same
+pin, so both sides restart with zero credits. Each side synchronizes the
+pin itself and may leave reset a cycle apart, so each waits 8 cycles after
+release before it returns its initial credits, one per cycle. The mesh stop
+is not reset, and it may still answer snoops sent before the reset. For 512
+cycles after release the handler takes snoop responses and drops them
+(counting each in ``DROP_COUNT``) and issues no snoop, while it takes BISnps
+and host requests as usual. The mesh's longest snoop delay must therefore
+stay under 500 cycles. A register access accepted before the reset
+completes with the data it read before the reset, because the core-side
+handshake flops are reset by the register reset, and a new access waits
+until the core reset is released. The pass-through has no reset and keeps
+running.
+
+**Register reset alone.** The ``clk_reg`` side of the register port clears,
+``reg_ack`` and ``reg_rdata`` go low, and no access starts while it is
+asserted. The core-side handshake flops are reset by the same reset,
+synchronized into ``clk_core``, so an access in flight is dropped and its
+write may or may not have taken effect. The registers keep their values and
+traffic goes on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Mode
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - ``clk_core`` 1.25 ns, ``clk_reg`` 10 ns
+   * - ``shift``
+     - 1
+     - both at 10 ns
+
+The scan flops are mux-D, so capture uses the functional paths and needs no
+timing of its own.
+
+Floorplan and clocking
+----------------------
+
+**Core size.** Synthesis estimates about 8,500 um2 of cells with scan flops.
+From the LEF sizes, the macros take
+
+- 12 x ``fakeram7_256x32`` at 8.36 x 42.0 um: 4,213 um2,
+- 2 x ``fakeram7_128x64`` at 16.72 x 21.6 um: 722 um2,
+- 2 x ``fakeregfile_32x46`` at 6.08 x 16.8 um: 204 um2,
+
+which is 5,140 um2. At a starting utilization of 48%, counting macros, the
+core is (8,500 + 5,140) / 0.48 = 28,420 um2. With a 3:2 aspect ratio and the
+long edges north and south, it is 206.5 um wide and 137.6 um high. The
+first synthesis fixes the cell area, and the floorplan script derives the
+core from the netlist the same way. The low utilization leaves channel for
+the through bus.
+
+**Tracker row.** The 12 ``fakeram7_256x32`` stand in a row flush with the
+south core edge, in six facing pairs. All their pins are on the left edge,
+on M4, so the left macro of a pair is mirrored (MY) and the right one is not
+(R0), and the pair's pins face each other across an 8 um channel. Pairs
+stand back to back. The row is 12 x 8.36 + 6 x 8 = 148.3 um long, which
+centred leaves 29 um to the west and east edges. A tag pair's channel holds
+that way's two half-compares, and a payload pair's channel its read and
+write muxes. Ways 0 and 1 sit west of the four payload macros and ways 2
+and 3 east of them, so the four hit bits meet at the row's centre, where
+stage D sits. The channels also take the hold buffers of the macro inputs,
+which need 50 ps of hold in the SRAM model.
+
+Note that a channel's rows are only a few microns long between the macros'
+halos, and the flow's tap step leaves rows that short without a tap. The
+floorplan therefore places a tap in every row of every channel, because
+every cell must lie within 30 um of a tap of its own well.
+
+**North-west.** The BISnp FIFO and the conflict table sit flush with the
+north edge about 20 um from the west edge, pins facing the logic, close to
+the link-layer registers that feed them.
+
+**Bands.** The west band holds the link-layer registers, the egress and the
+conflict logic. The centre holds the pipeline, the flop vectors above the
+tag pairs, and the snoop engine toward the east. The east band holds the
+ingress, snoop issue and responses. The register port and the registers sit
+at the north centre.
+
+**Through bus.** The 1,152 pass-through bits cross between the tracker row
+and the north-west macros on M4 and M6, and over the row on M6, since the
+macros block only M1 to M4. No macro touches the west or east edge, so the
+pins have each edge's full height. Stage 1 of each direction sits at its
+entry edge and stage 2 at its exit edge, so the crossing gets a full cycle.
+
+**Pins.** West and east pins go on the horizontal layers M4 (0.048 um
+track pitch) and M6 (0.064 um), split evenly between them, ordered by bus
+and spread over the edge. Bit i of each pass-through direction enters and
+leaves at the same height. The north edge needs vertical layers, M5 (0.048
+um) and M7 (0.064 um). The south edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Pins
+     - Count
+     - Spacing
+   * - west
+     - ``s2m_bisnp_``, ``s2m_ndr_``, ``m2s_req_``, ``m2s_birsp_`` (90
+       each), ``s2m_drs_`` (18), ``dp_s2m_in``, ``dp_m2s_out`` (1,152)
+     - 1,530
+     - 0.180 um per layer, one pin in 3.7 M4 or 2.8 M6 tracks
+   * - east
+     - ``host_req_`` (98), ``snp_req_`` (82), ``snp_rsp_`` (26),
+       ``dp_s2m_out``, ``dp_m2s_in`` (1,152)
+     - 1,358
+     - 0.203 um per layer, one pin in 4.2 M4 or 3.2 M6 tracks
+   * - north
+     - ``reg_`` (83), clocks and resets (4), ``scan_en``, ``scan_in``,
+       ``scan_out`` (35)
+     - 122
+     - 1.7 um on M5 alone
+
+The spacing per layer is the edge length over half the pins, for example
+137.6 um / 765 = 0.180 um on the west edge. The short edges have 2,866 M4
+and 2,150 M6 tracks, so the west edge uses 30% of them.
+
+**Power.** M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the
+SRAMs' M4 rails, and M7 to M9 straps. M8 and M9 are the chip's grid and
+carry the block's supply pins. Signals stay on M2 to M7. The strap pitch
+follows from the drop budget under Budgets.
+
+**Clock.** ``clk_core`` enters at the north centre. Its tree is balanced
+over the port registers of both short edges, within 5% of the period
+(62 ps) of their mean arrival, as sign-off holds port registers. The SRAM
+clock pins hang on the register tree, not on a macro tree of their own,
+because the lookup cycle assumes that a macro and stage D are clocked
+together. ``clk_reg`` gets its own small tree at the register port.
+
+Test
+----
+
+Full scan with mux-D flops, stitched by placement. The clock gates' test
+enable is ``scan_en``, and no chain ends on a synchronizer's first stage.
+The pass-through, which the port team owns, is scanned with our chains.
+
+The block has about 13,000 flops at 64 snoop entries, and about 100 of them
+(the register port's bus side and its synchronizers) are on ``clk_reg``.
+Chains do not mix clocks, so ``clk_reg`` gets one chain of about 100 flops
+and ``clk_core`` sixteen of about (13,000 - 100) / 16 = 810. A load then
+takes 810 shift cycles, 8.1 us at 100 MHz. Fewer snoop entries shorten the
+core chains at about 120 flops per entry.
+
+Verification plan
+-----------------
+
+**Protocol models.** Two Murphi models come before the RTL. The message
+model has one line, a host read, a host writeback, one BISnp and the
+handshake, with both arrival orders of ack and completion, and it also runs
+the plan's original rule, under which a held read blocked the host port, to
+record that deadlock. The pipeline model holds the tracker state and stages
+E0 to E5 cycle by cycle, with the reservations, forwarding and holds above.
+They are described, with what they leave out and what they found, in
+*Protocol models of the back-invalidate handler*.
+
+**Model findings.** No finding of the models has changed this specification
+so far. Each counterexample becomes a testbench case, listed there and in
+the design review table.
+
+**Testbench.** A SystemVerilog reference model at message level drives a
+self-checking testbench, written from this specification and the interface
+independently of the RTL. The device and mesh models
+keep the neighbours' duties of the interface, and the scoreboard checks
+every output message, credit, error and register value. Where the order is
+free, it checks the set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Run
+     - Covers
+     - Figures
+   * - ``workload``
+     - sustained traffic at 75% occupancy with evenly spread lines, mesh
+       delay of 72 cycles, and the activity for power
+     - ``msgs_per_kcycle``, ``occupancy_pct``, ``bisnp_per_kcycle``,
+       ``snoop_entries``
+   * - ``latency``
+     - uncontended misses and hits
+     - ``lookup_cycles``
+   * - ``random``
+     - uniformly random lines at 25%, 50% and 75% occupancy
+     - ``random_msgs_per_kcycle_25``, ``_50``, ``_75``, no goal
+   * - ``conflicts``
+     - ack and completion in both orders and in one cycle, on DRS and NDR,
+       four-way hits, colliding BISnps back to back, eviction during a
+       BISnp, a parked read passed by a write, two BISnps to one line
+     -
+   * - ``limits``
+     - one free snoop entry, one free way, credit at reserve + 1 with
+       back-to-back messages, zero credits, full FIFO, full set, reserve
+       changed through ``CTRL``
+     -
+   * - ``errors``
+     - every error of the interface's table, capture and clearing
+     -
+   * - ``registers``
+     - every register and unmapped addresses
+     -
+   * - ``reset_core``
+     - core reset alone in mid-traffic with snoops in the mesh, during a
+       register read, and an access of each kind in the first cycle after
+     -
+   * - ``reset_reg``
+     - register reset alone in mid-traffic, and an access in the first
+       cycle after
+     -
+   * - ``passthru``
+     - random data in all 576 bits both ways, latency 2 every cycle
+     -
+
+The runs are checked on the RTL and on the synthesized and final netlists.
+Our own scripts add a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset,
+and checks that no netlist or placed design contains the withdrawn shape,
+that SLVT cells stay within 25%, and that the placed design keeps the
+floorplan and scan targets. Equivalence is proved between the RTL and the
+last netlist of the flow. The sign-off run covers the rest: coverage,
+mutants, crossings, timing in both modes at the slow and fast corners,
+electrical rules, power, IR drop, DRC and LVS.
+
+Budgets
+-------
+
+The setup corner is SS, 0.63 V, 100 C, with 5% OCV on cells and nets, 10%
+on the typical-only SRAMs and 40 ps of uncertainty. Hold is checked at SS
+and FF with 10 ps. SLVT cells are at most 25% of the cells, and LVT is
+unrestricted.
+
+Lookup cycle
+~~~~~~~~~~~~
+
+The figures for the logic come from the SS Liberty (LVT) for a compare
+synthesized alone, and the wire from the platform's per-micron estimate.
+All are estimates until the placed design is timed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - E4 to E5
+     - ps
+   * - SRAM clock to read data, 218 ps typical plus 10%
+     - 240
+   * - wire from the macro pin to the compare in the channel
+     - 5
+   * - half-tag compare, 23 bits, both halves in parallel
+     - 131
+   * - AND of the two halves with ``valid`` or ``open``
+     - 52
+   * - wire from the way to the row centre, about 65 um with one buffer
+     - 45
+   * - way select and hit
+     - 81
+   * - 5% OCV on the logic and wires above (314 ps)
+     - 16
+   * - scan flop setup
+     - 25
+   * - clock uncertainty
+     - 40
+   * - total
+     - 635
+   * - margin in 1,250 ps
+     - 615
+
+The margin would absorb an SRAM three times slower than its typical model, so the lookup stays at five cycles without a bank mux or a
+second compare stage.
+
+Ports
+~~~~~
+
+Port delays count from the mean clock arrival at the port registers. An
+input leaves the period less the outside delay, the uncertainty and the
+scan flop's setup for the path from pin to flop. An output leaves the
+period less the outside delay and the uncertainty for clock to Q (about 70
+ps at SS) and the path to the pin. A port register clocked early or late by
+up to the 62 ps of the port-register skew loses that much more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports
+     - Outside
+     - Pin to flop
+     - Flop to pin
+   * - port side, ``s2m_``, ``m2s_``
+     - 560 ps
+     - 625 ps
+     - 650 ps
+   * - mesh side, ``host_``, ``snp_``
+     - 625 ps
+     - 560 ps
+     - 585 ps
+   * - pass-through, ``dp_``
+     - 500 ps
+     - 685 ps
+     - 710 ps
+   * - register port, ``reg_`` on ``clk_reg``
+     - 4 ns
+     - 5,935 ps
+     - 5,960 ps
+
+No logic stands between a pin and its flop, so these paths are a buffer
+and some wire, and the margin is large. The minimum delays are zero, so an
+input whose register is clocked late by the skew needs hold buffers for
+that much. The pass-through's crossing from stage 1 to stage 2 has 1,250 -
+40 - 25 - 70 = 1,115 ps for about 210 um of repeated wire. Crossings
+between the clocks and the asynchronous reset pins are bounded by
+``set_max_delay`` of one ``clk_core`` period, with their hold checks
+removed.
+
+IR drop
+~~~~~~~
+
+Sign-off takes power from the workload run at the typical corner, TT,
+0.70 V, 25 C, so the 3% limit is 21 mV on each rail. The macros add 14 x
+1.5 mW for the single-port ones and 2 x 1.0 mW for the two-clock register
+files, 23 mW, which is 33 mA at 0.70 V. The cells' own power comes from the
+workload run on the final netlist. At the SS supply of 0.63 V, the same
+power draws 11% more current against a limit 10% lower, so a grid that
+holds at TT with 24% to spare also holds there.
+
+The drop builds up layer by layer from the M9 pins down to the rails. A
+strap layer with straps of one net at pitch p, width w and sheet resistance
+rho, fed by the layer above at pitch P and loaded evenly at a power density
+q, drops at most
+
+  dV = (q / V) x p x P\ :sup:`2` x rho / (8 w)
+
+midway between two feeds. The sheet resistances follow from the platform's
+per-micron figures at minimum width (about 0.46 ohm/sq on M5 and 0.4 on M6
+to M8). For a starting grid with the platform's M5 and M6 straps, M7 straps
+0.544 um wide and M8 and M9 straps 1.6 um wide, each net's drop per W/mm2
+is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Layer
+     - Width
+     - p
+     - P
+     - mV per W/mm2
+   * - M1 and M2 rails
+     - 0.018 um
+     - 0.54 um
+     - 5.4 um
+     - 0.08
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - 5.4 um
+     - 0.11
+   * - M6
+     - 0.288 um
+     - 5.4 um
+     - 10.8 um
+     - 0.15
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - 21.6 um
+     - 0.66
+   * - M8
+     - 1.6 um
+     - 21.6 um
+     - 21.6 um
+     - 0.38
+   * - total
+     -
+     -
+     -
+     - 1.38
+
+The block's densest spot is the tracker row, where the macros alone put 18
+mW on 4,213 um2, 4.3 W/mm2, before the compare logic in the channels. At
+that density the grid above drops about 6 mV, and the margin to 21 mV has
+to cover the current crowding and vias that this one-dimensional estimate
+leaves out, and the logic. The drop grows with the square of the feeding
+pitch, so the upper layers are the lever. Over the tracker row we tighten
+M7, which runs north to south and leaves the east-west through bus alone,
+and keep M6 at its base pitch, because the bus crosses the row on M6. The
+layout sets the final pitches, and its run record gives them with the
+measured drop. Note that the chip's own grid drops more above the M9 pins,
+and that drop adds to ours.
+
+Throughput and snoop rate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Host requests.** With lines that the hash spreads evenly, as sequential
+and strided streams are, 75% occupancy is 768 entries in flight, three in
+every set, so every request finds a free way and the pipeline takes one
+message per cycle. M2S Req carries host requests and BIConflicts at one per
+cycle at most, so a workload must keep the two together under that.
+
+With uniformly random lines, the number of entries in a set is close to
+Poisson with a mean of 4 times the occupancy, and an arrival finds its set
+full with a probability P(N >= 4) = 1 - e\ :sup:`-m` (1 + m + m\ :sup:`2`/2 +
+m\ :sup:`3`/6). That is 35% at 75% occupancy (m = 3), 14% at 50% and 2% at
+25%. The in-order host port then waits for a way. Parking such requests
+would take about 64 entries in flops, which the size target rules out, so
+the random figures are reported without a goal.
+
+**BISnps.** Every BISnp holds a snoop entry from its FIFO read until its
+BIRsp has gone and the entry can be reserved again. From *Interface*,
+"Fixed latencies", the entry spends 8 cycles of its own in that loop: 3
+from the reservation at E2 to the decision at E5, 2 until the mesh samples
+the snoop, and 3 from the response until the next reservation. The rest is
+the mesh's delay. The bench's mesh answers after 72 cycles, so an entry
+turns around in 80 cycles, and the sustained rate is ``SNOOP_ENTRIES`` / 80
+per cycle, 12.5 per 1,000 cycles per entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``SNOOP_ENTRIES``
+     - BISnps per 1,000 cycles
+   * - 48
+     - 600
+   * - 64
+     - 800
+   * - 96
+     - 1,000, the pipeline's limit
+
+Size and snoop entries
+~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate counts about 400 synthesized cells per snoop entry (120 flops,
+a 46-bit line compare and the completion matches) and 21,900 for the rest:
+tracker vectors and updates 9,000, pass-through 2,400, ingress and egress
+2,500 each, register port 2,000, pipeline and forwarding 2,000, conflict
+logic 1,500. At 64 entries that is 47,500 synthesized, and the clock tree
+and repair add about 16%, which gives 55,000 placed. The 50,000 target
+then falls at 1.16 x (21,900 + 400 N) = 50,000, N = 53, about 660 BISnps
+per 1,000 cycles. These are estimates. The first synthesis sets
+``SNOOP_ENTRIES``, within 48 to 96, to the value that comes nearest 50,000
+placed cells, and its run record gives the count.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure (testbench)
+     - Goal
+   * - ``lookup_cycles``
+     - at most 5
+   * - ``msgs_per_kcycle``
+     - at least 1,000
+   * - ``occupancy_pct``
+     - at least 75
+   * - ``bisnp_per_kcycle``
+     - at least min(1,000, 12.5 x ``snoop_entries``)
+
+The design review, with every fault found in the plan and the test or run
+that covers it, is in *Design review of the back-invalidate handler*.
