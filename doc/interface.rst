@@ -47,7 +47,7 @@ Clocks and resets
      - Scan chain outputs, in the same order. Low until the chains are
        stitched.
 
-Both clocks must run while their reset is asserted. Every flop is reset
+Both clocks must run while their reset is asserted, and each reset pin must stay low for at least 3 cycles of its own clock (``rst_reg_n`` also for at least 3 ``clk_core`` cycles), so that every synchronizer sees it. Every flop is reset
 synchronously or not at all.
 
 Channel rules
