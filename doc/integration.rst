@@ -41,7 +41,7 @@ path can run straight across the chip.
        ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
      - 122
      - M5
-   * - M8, M9
+   * - over the block
      - ``VDD``, ``VSS``
      - straps
      - M8, M9
@@ -94,11 +94,13 @@ Clocks and resets
    * - ``rst_reg_n``
      - Active low, asynchronous at the pin, synchronized inside
 
-Both clocks must run while their reset is asserted. A core reset alone
-clears the handler's transaction state, the credit counters and the
-registers, and a register reset alone clears only the register port's bus
-side. The specification's section on clocks, resets and modes gives the
-full behaviour.
+Both clocks must run while their reset is asserted, and each reset pin must
+stay low for at least 3 cycles of its clock (``rst_reg_n`` also for at least
+3 ``clk_core`` cycles), so that every synchronizer sees it. A core reset
+alone clears the handler's transaction state, the credit counters and the
+registers, and a register reset alone clears only the register port's
+handshake. The specification's section on clocks, resets and modes gives
+the full behaviour.
 
 Neighbours' duties
 ------------------

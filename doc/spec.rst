@@ -3,22 +3,22 @@ Back-invalidate handler
 
 ``bih`` is the back-invalidate handler of one CXL x8 port of the home agent,
 and the chip has one per port, eight in all. It sits between the port's link
-layer on the west edge and the mesh stop on the east edge, checks every
+layer on the west edge and the mesh stop on the east edge, checks each
 back-invalidate snoop from the device against the host requests that the
 port has in flight, and carries the port's 576-bit data path through in both
 directions. It runs on ``clk_core`` at 800 MHz, the rate at which a x8 link
 at 64 GT/s delivers about one 64-byte line after flit overhead.
 
-Ports, message fields, registers, credits, errors and the outcome of every
+Ports, message fields, registers, credits, errors and the outcome of each
 case where two requests meet are given in *Interface of the back-invalidate
 handler*. That document is binding for the RTL and the testbench, and this
-one does not repeat it. Where a section of it is meant, it is named, for
-example *Interface*, "Where requests meet".
+one does not repeat it. Its sections are cited by name, as in *Interface*,
+"Where requests meet".
 
 Normal operation
 ----------------
 
-**Host requests.** The mesh stop sends every host read and write to device
+**Host requests.** The mesh stop sends all host reads and writes to device
 memory through the handler. The handler gives each one a tracker entry in
 the set that its line address hashes to, and forwards it on M2S Req with
 that entry as its tag. The entry stays valid until the device completes the
@@ -35,27 +35,27 @@ device with M2S BIRsp when the snoop response arrives.
 and the device and the host have crossed. The handler sends one BIConflict
 on M2S Req and waits for the BIConflictAck on NDR. For each colliding
 request, the first to arrive of its completion and the ack decides the
-order. A completion first means the device served the host request before
-the snoop, so the snoop is ordered after it and also reaches that requester.
-An ack first means the snoop goes ahead of the request. The snoop is then
-issued and answered as for a miss.
+order. A completion first means that the device served the host request
+before the snoop. The snoop is then ordered after it and also reaches that
+requester. An ack first means that the snoop goes ahead of the request.
+Once the ack is in, the snoop is issued and answered as for a miss.
 
 As an example, a core reads line X, which takes set 0x12, way 1, and leaves
 on M2S Req with tag 0x049. Before the data returns, the device sends
 BISnpInv for X. The lookup hits way 1, and the BIConflict goes out tagged
 with the BISnp's snoop entry, say 5. The DRS tag 0x049 arrives three cycles
-before the ack, so the way is ordered completion first, and the snoop
+before the ack. The way is ordered completion first, and the snoop
 carries ``after`` = 1, ``after_count`` = 1 and the reader's requester ID. If
 the ack had come first, the snoop would carry ``after`` = 0.
 
 **Host requests to an open line.** A BISnp is open from the moment it leaves
 the FIFO until its BIRsp is sent. A host read to an open line would fetch
-the line that the device is taking back, so it waits in a one-entry read
-park until the BIRsp has gone, and later host requests are taken past it. A
-host write to an open line is a writeback that the snoop may depend on, so
-it is never held. It is forwarded as usual and attached to the BISnp, whose
-BIRsp then waits for the write's NDR completion. The device therefore never
-sees the BIRsp ahead of the data.
+the line that the device is taking back. It waits in a one-entry read park
+until the BIRsp has gone, and later host requests are taken past it. A host
+write to an open line is a writeback that the snoop may depend on, and it is
+not held. It is forwarded as usual and attached to the BISnp, whose BIRsp
+then waits for the write's NDR completion. The device thus sees the data
+before the BIRsp.
 
 **Rate.** Host requests and BISnps share one pipeline, which takes one new
 message per cycle. The sustained BISnp rate is set by the snoop entries,
@@ -65,8 +65,8 @@ Budgets.
 Units and pipeline
 ------------------
 
-The block is one flat level, top module ``bih``, hardened as one macro. It
-has no partitions, so flat timing across a hierarchy does not apply to it.
+The block is one flat level, top module ``bih``, hardened as one macro.
+Since it has no partitions, flat timing across a hierarchy does not apply.
 
 .. list-table::
    :header-rows: 1
@@ -111,24 +111,24 @@ has no partitions, so flat timing across a hierarchy does not apply to it.
        ``bih_clock_gate``, ``bih_sync``, ``bih_reset_sync``
      - the only modules that name kit cells and macros
 
-Every flop is reset synchronously or not at all, because no ASAP7 scan flop
-has an asynchronous reset. Only control state (valid bits, states,
-counters, pointers) is reset.
+Flops are reset synchronously or not at all, because no ASAP7 scan flop has
+an asynchronous reset. Only control state (valid bits, states, counters,
+pointers) is reset.
 
 Addresses and the tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lines are named by their 46-bit line address. The set index is an XOR fold
 of the low four bytes of it (the formula is in *Interface*, "Normal
-operation"), so that strides of 256 lines or more still spread over the
-sets. The stored tag is the upper 38 bits, which with the index gives back
+operation"), which spreads strides of 256 lines or more over the sets as
+well. The stored tag is the upper 38 bits, which with the index gives back
 the address. A way holds the tag and 8 state bits, 46 bits, and its payload
 (requester ID, opcode, command tag) in 32 bits.
 
 Each entry has two bits in flops. ``valid`` is set at allocation and cleared
 at completion. ``open`` is set when a BISnp collides with the entry and
 cleared when that conflict is resolved by the ack. A way is free only when
-both are clear, so an entry that completes while its conflict is open is
+both are clear. An entry that completes while its conflict is open is thus
 not reused before the ack.
 
 The pipeline
@@ -173,9 +173,9 @@ samples it, and a host request's from H0.
 
 A host request may take an extra cycle for its hash before stage A, and its
 latency is not a target. What matters is that it passes the same stages as
-a BISnp and joins the M2S Req queue at stage D, so that M2S Req carries host
+a BISnp and joins the M2S Req queue at stage D. M2S Req then carries host
 requests and BIConflicts in pipeline order. The lookup is the five edges
-from E0 to E5. When both sources wait, the arbiter alternates, so a
+from E0 to E5. When both sources wait, the arbiter alternates, and a
 contended BISnp can lose one cycle.
 
 The cycle from E4 to E5 holds the SRAM access, the wire to the compare, the
@@ -185,22 +185,22 @@ is under Budgets.
 Hazards
 ~~~~~~~
 
-The pipeline reads tracker state at E4 and acts on it at E5 and later, so
-every update made between a check and its use must reach the message.
+The pipeline reads tracker state at E4 and acts on it at E5 and later. Any
+update made between a check and its use must reach the message.
 
-- Resources are reserved when a message is admitted, never checked then and
+- Resources are reserved when a message is admitted, not checked then and
   taken later. A BISnp takes its snoop entry, and with it its conflict table
   row, when it leaves the FIFO. A host request takes its way and its M2S Req
   credit as it enters stage A, and the set-full and credit checks count
   everything still in flight ahead of it.
 - A completion of a way between a BISnp's read and its decision reaches the
   decision, and the hit on that way counts as completion first.
-- The free-way search treats as taken every way that a BISnp between its
-  read and its decision may hit, that is every way valid or open in that
+- The free-way search treats as taken all ways that a BISnp between its
+  read and its decision may hit, which are the ways valid or open in that
   BISnp's E4 snapshot. A way freed by a completion in that window is
   therefore not handed out before the hit sets its ``open`` bit.
-- The same-line check of a host request compares against every recorded
-  snoop entry, which covers BISnps from stage A on.
+- The same-line check of a host request compares against all recorded
+  snoop entries, which covers BISnps from stage A on.
 - A BISnp at the FIFO head whose line is already open waits there, with the
   BISnps behind it, until the first one's BIRsp has gone. The device must
   not send such a BISnp, but one ``open`` bit per entry could not carry two
@@ -216,13 +216,14 @@ index gets the four ways' payloads (4 x 32 bits) from the E4 read, written
 once after the decision. The row is read once, when a snoop with
 completion-first ways is built, for the requester ID of the lowest such way
 and their count. A write takes the table's port first and a pending read
-waits for a free cycle, so E5 never stalls.
+waits for a free cycle. E5 thus never stalls.
 
 The order is decided where the messages arrive. Each BIConflictAck, DRS tag
-and NDR completion is matched against every snoop entry in the cycle after
-its input register. NDR is one ordered channel, so its arrival order stands.
-A DRS completion and an ack in the same cycle count as completion first,
-which is the safe choice because the snoop then also covers the requester.
+and NDR completion is matched against all snoop entries in the cycle after
+its input register. NDR is one ordered channel, and its arrival order
+stands. A DRS completion and an ack in the same cycle count as completion
+first, which is the safe choice because the snoop then also covers the
+requester.
 When the ack has arrived, the snoop engine clears the ``open`` bits of the
 hit ways and issues the snoop.
 
@@ -231,8 +232,8 @@ Snoop engine
 
 Each entry holds the line address, BITag, BI-ID, opcode, set, hit-way mask,
 completion-first mask, attached-write mask and response state, about 120
-flops, in flops because every new host request is compared with every open
-line and every completion and ack with every open entry in one cycle.
+flops. They are flops because a new host request is compared with all open
+lines, and a completion or ack with all open entries, in one cycle.
 ``SNOOP_ENTRIES`` is 48 to 96, and the snoop ID is 7 bits for any value. The
 conflict table's 128 rows cover the largest value. When several entries are
 ready to snoop or to answer, the lowest index goes first.
@@ -243,21 +244,22 @@ Host request rules
 A host read to an open line goes to the read park, and a later read while
 the park is full waits at the port. A host write to an open line is
 forwarded and attached. Any host request also waits while its set has no
-free way, and while M2S Req has no credit above the reserve (``CTRL.reserve``,
-2 after reset). BIConflicts need only one credit, so a device that withholds
-credits from host requests cannot stall a conflict handshake.
+free way, and while M2S Req has no credit above the reserve
+(``CTRL.reserve``, 2 after reset). BIConflicts need only one credit. A
+device that withholds credits from host requests therefore cannot stall a
+conflict handshake.
 
 Note that one park entry is enough only while at most one read to an open
 line stands ahead of the writeback that a snoop waits for. With BISnps open
 to lines X and Z, both dirty in host caches, and the mesh sending reads to X
 and to Z ahead of the two writebacks, the read to X takes the park, the read
 to Z waits at the port, and neither writeback can be taken. Neither snoop
-is then answered, so the port stops. This case is open in the design review
+is answered and the port stops. This case is open in the design review
 table.
 
-**After a core reset.** The tracker and the snoop engine start empty, so the
-port side must deliver no S2M message that answers an M2S message sent
-before the reset (DRS tags, NDR completions and acks), and expects no BIRsp
+**After a core reset.** The tracker and the snoop engine start empty. The
+port side must then deliver no S2M message that answers an M2S message sent
+before the reset (DRS tags, NDR completions and acks), and expect no BIRsp
 for a BISnp sent before it. Otherwise a stale completion would retire the
 new request that has taken the same tracker entry. The mesh side is covered
 by the quiet time described under Clocks, resets and modes.
@@ -296,16 +298,16 @@ The new memory release withdraws the single-port 256x64 shape
 rebank each way onto two ``fakeram7_256x32`` (8.36 x 42.0 um) side by side,
 which give the same 64 bits per set in the same footprint. The split is in
 width, not depth. Both macros of a way get the same address and are read
-together, and each holds different bits of the entry, so no address bit
-selects between them and there is no bank mux on the read path. Each macro
-compares its own half of the tag next to its pins, and the two half-matches
+together, and each holds different bits of the entry. No address bit
+selects between them, and there is no bank mux on the read path. Each macro
+compares its half of the tag next to its pins, and the two half-matches
 are ANDed. Tag and payload now use one shape and share one address bus.
 
-The flow's setup step makes a run-time copy of the platform's views with
-every ``fakeram_256x64`` view removed and nothing else changed, and a check
-holds every netlist and placed design free of it. The SRAM Liberty files
-are typical-only (0.70 V, 25 C), so SRAM timing carries a 10% derate, and
-every figure that rests on it is marked as an estimate.
+The flow's setup step makes a run-time copy of the platform's views without
+``fakeram_256x64`` and with nothing else changed, and a check holds the
+netlists and placed designs free of it. The SRAM Liberty files are
+typical-only (0.70 V, 25 C). SRAM timing carries a 10% derate, and the
+figures that rest on it are marked as estimates.
 
 Clocks, resets and modes
 ------------------------
@@ -320,7 +322,7 @@ Clocks, resets and modes
    * - ``clk_core``
      - 1.25 ns
      - set by the port. The link layer, the mesh stop and the pass-through
-       run on it, and so does every register of the block except the
+       run on it, and so do all registers of the block except the
        register port's bus side.
    * - ``clk_reg``
      - 10 ns
@@ -328,21 +330,23 @@ Clocks, resets and modes
 
 Crossings between the two clocks go only through the register port's
 handshake synchronizers, with the address and data held stable by the
-handshake. Each is bounded by one ``clk_core`` period.
+handshake, and through the reset synchronizers. Each is bounded by one
+``clk_core`` period.
 
-Each domain has its own active-low reset pin, ``rst_core_n`` and
-``rst_reg_n``, asynchronous at the pin and synchronized by two flops in its
-own clock. Each reset is also synchronized into the other domain for the
+Each domain has an active-low reset pin, ``rst_core_n`` and ``rst_reg_n``,
+asynchronous at the pin and synchronized by two flops in the domain's
+clock. Each reset is also synchronized into the other domain for the
 register port.
 
 **Core reset alone.** The tracker, the snoop engine, the FIFO pointers, the
 credit counters and the registers clear (``CTRL.reserve`` returns to 2).
 While it is asserted the handler takes no host request or snoop response,
 returns no credit and sends nothing. The link layer resets with the same
-pin, so both sides restart with zero credits. Each side synchronizes the
-pin itself and may leave reset a cycle apart, so each waits 8 cycles after
-release before it returns its initial credits, one per cycle. The mesh stop
-is not reset, and it may still answer snoops sent before the reset. For 512
+pin, and both sides restart with zero credits. Each side synchronizes the
+pin itself and may leave reset a cycle apart. Each therefore waits 8 cycles
+after release before it returns its initial credits, one per cycle. The
+mesh stop is not reset, and it may still answer snoops sent before the
+reset. For 512
 cycles after release the handler takes snoop responses and drops them
 (counting each in ``DROP_COUNT``) and issues no snoop, while it takes BISnps
 and host requests as usual. The mesh's longest snoop delay must therefore
@@ -355,7 +359,7 @@ running.
 **Register reset alone.** The ``clk_reg`` side of the register port clears,
 ``reg_ack`` and ``reg_rdata`` go low, and no access starts while it is
 asserted. The core-side handshake flops are reset by the same reset,
-synchronized into ``clk_core``, so an access in flight is dropped and its
+synchronized into ``clk_core``. An access in flight is dropped, and its
 write may or may not have taken effect. The registers keep their values and
 traffic goes on.
 
@@ -373,8 +377,8 @@ traffic goes on.
      - 1
      - both at 10 ns
 
-The scan flops are mux-D, so capture uses the functional paths and needs no
-timing of its own.
+The scan flops are mux-D. Capture uses the functional paths and needs no
+separate timing.
 
 Floorplan and clocking
 ----------------------
@@ -395,20 +399,20 @@ the through bus.
 
 **Tracker row.** The 12 ``fakeram7_256x32`` stand in a row flush with the
 south core edge, in six facing pairs. All their pins are on the left edge,
-on M4, so the left macro of a pair is mirrored (MY) and the right one is not
+on M4. The left macro of a pair is mirrored (MY) and the right one is not
 (R0), and the pair's pins face each other across an 8 um channel. Pairs
 stand back to back. The row is 12 x 8.36 + 6 x 8 = 148.3 um long, which
 centred leaves 29 um to the west and east edges. A tag pair's channel holds
 that way's two half-compares, and a payload pair's channel its read and
 write muxes. Ways 0 and 1 sit west of the four payload macros and ways 2
-and 3 east of them, so the four hit bits meet at the row's centre, where
+and 3 east of them, and the four hit bits meet at the row's centre, where
 stage D sits. The channels also take the hold buffers of the macro inputs,
 which need 50 ps of hold in the SRAM model.
 
 Note that a channel's rows are only a few microns long between the macros'
 halos, and the flow's tap step leaves rows that short without a tap. The
-floorplan therefore places a tap in every row of every channel, because
-every cell must lie within 30 um of a tap of its own well.
+floorplan therefore places a tap in each row of each channel, because a
+cell must lie within 30 um of a tap on its well.
 
 **North-west.** The BISnp FIFO and the conflict table sit flush with the
 north edge about 20 um from the west edge, pins facing the logic, close to
@@ -422,9 +426,10 @@ at the north centre.
 
 **Through bus.** The 1,152 pass-through bits cross between the tracker row
 and the north-west macros on M4 and M6, and over the row on M6, since the
-macros block only M1 to M4. No macro touches the west or east edge, so the
+macros block only M1 to M4. No macro touches the west or east edge, and the
 pins have each edge's full height. Stage 1 of each direction sits at its
-entry edge and stage 2 at its exit edge, so the crossing gets a full cycle.
+entry edge and stage 2 at its exit edge, which gives the crossing a full
+cycle.
 
 **Pins.** West and east pins go on the horizontal layers M4 (0.048 um
 track pitch) and M6 (0.064 um), split evenly between them, ordered by bus
@@ -458,7 +463,7 @@ um) and M7 (0.064 um). The south edge has no pins.
 
 The spacing per layer is the edge length over half the pins, for example
 137.6 um / 765 = 0.180 um on the west edge. The short edges have 2,866 M4
-and 2,150 M6 tracks, so the west edge uses 30% of them.
+and 2,150 M6 tracks, of which the west edge uses 30%.
 
 **Power.** M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the
 SRAMs' M4 rails, and M7 to M9 straps. M8 and M9 are the chip's grid and
@@ -468,9 +473,9 @@ follows from the drop budget under Budgets.
 **Clock.** ``clk_core`` enters at the north centre. Its tree is balanced
 over the port registers of both short edges, within 5% of the period
 (62 ps) of their mean arrival, as sign-off holds port registers. The SRAM
-clock pins hang on the register tree, not on a macro tree of their own,
+clock pins hang on the register tree, not on a separate macro tree,
 because the lookup cycle assumes that a macro and stage D are clocked
-together. ``clk_reg`` gets its own small tree at the register port.
+together. ``clk_reg`` gets a small tree of its own at the register port.
 
 Test
 ----
@@ -481,8 +486,8 @@ The pass-through, which the port team owns, is scanned with our chains.
 
 The block has about 13,000 flops at 64 snoop entries, and about 100 of them
 (the register port's bus side and its synchronizers) are on ``clk_reg``.
-Chains do not mix clocks, so ``clk_reg`` gets one chain of about 100 flops
-and ``clk_core`` sixteen of about (13,000 - 100) / 16 = 810. A load then
+Chains do not mix clocks. ``clk_reg`` gets one chain of about 100 flops and
+``clk_core`` sixteen of about (13,000 - 100) / 16 = 810. A load then
 takes 810 shift cycles, 8.1 us at 100 MHz. Fewer snoop entries shorten the
 core chains at about 120 flops per entry.
 
@@ -504,10 +509,10 @@ the design review table.
 
 **Testbench.** A SystemVerilog reference model at message level drives a
 self-checking testbench, written from this specification and the interface
-independently of the RTL. The device and mesh models
-keep the neighbours' duties of the interface, and the scoreboard checks
-every output message, credit, error and register value. Where the order is
-free, it checks the set.
+independently of the RTL. The device and mesh models keep the neighbours'
+duties of the interface, and the scoreboard checks all output messages,
+credits, errors and register values. Where the order is free, it checks
+the set.
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +543,10 @@ free, it checks the set.
        changed through ``CTRL``
      -
    * - ``errors``
-     - every error of the interface's table, capture and clearing
+     - each error of the interface's table, capture and clearing
      -
    * - ``registers``
-     - every register and unmapped addresses
+     - all registers and unmapped addresses
      -
    * - ``reset_core``
      - core reset alone in mid-traffic with snoops in the mesh, during a
@@ -552,12 +557,12 @@ free, it checks the set.
        cycle after
      -
    * - ``passthru``
-     - random data in all 576 bits both ways, latency 2 every cycle
+     - random data in all 576 bits both ways, latency 2 in each cycle
      -
 
 The runs are checked on the RTL and on the synthesized and final netlists.
-Our own scripts add a scan shift simulation through every chain, a short
-four-state simulation in which no control output is unknown after reset,
+The project's scripts add a scan shift simulation through each chain, a
+short four-state simulation in which no control output is unknown after reset,
 and checks that no netlist or placed design contains the withdrawn shape,
 that SLVT cells stay within 25%, and that the placed design keeps the
 floorplan and scan targets. Equivalence is proved between the RTL and the
@@ -609,8 +614,9 @@ All are estimates until the placed design is timed.
    * - margin in 1,250 ps
      - 615
 
-The margin would absorb an SRAM three times slower than its typical model, so the lookup stays at five cycles without a bank mux or a
-second compare stage.
+The margin would absorb an SRAM three times slower than its typical model.
+The lookup therefore stays at five cycles without a bank mux or a second
+compare stage.
 
 Ports
 ~~~~~
@@ -647,8 +653,8 @@ up to the 62 ps of the port-register skew loses that much more.
      - 5,935 ps
      - 5,960 ps
 
-No logic stands between a pin and its flop, so these paths are a buffer
-and some wire, and the margin is large. The minimum delays are zero, so an
+No logic stands between a pin and its flop. These paths are a buffer and
+some wire, and the margin is large. Because the minimum delays are zero, an
 input whose register is clocked late by the skew needs hold buffers for
 that much. The pass-through's crossing from stage 1 to stage 2 has 1,250 -
 40 - 25 - 70 = 1,115 ps for about 210 um of repeated wire. Crossings
@@ -660,12 +666,12 @@ IR drop
 ~~~~~~~
 
 Sign-off takes power from the workload run at the typical corner, TT,
-0.70 V, 25 C, so the 3% limit is 21 mV on each rail. The macros add 14 x
+0.70 V, 25 C, where the 3% limit is 21 mV on each rail. The macros add 14 x
 1.5 mW for the single-port ones and 2 x 1.0 mW for the two-clock register
-files, 23 mW, which is 33 mA at 0.70 V. The cells' own power comes from the
-workload run on the final netlist. At the SS supply of 0.63 V, the same
-power draws 11% more current against a limit 10% lower, so a grid that
-holds at TT with 24% to spare also holds there.
+files, 23 mW, which is 33 mA at 0.70 V. The power of the cells comes from
+the workload run on the final netlist. At the SS supply of 0.63 V, the same
+power draws 11% more current against a limit 10% lower. A grid that holds
+at TT with 24% to spare also holds there.
 
 The drop builds up layer by layer from the M9 pins down to the rails. A
 strap layer with straps of one net at pitch p, width w and sheet resistance
@@ -725,36 +731,40 @@ mW on 4,213 um2, 4.3 W/mm2, before the compare logic in the channels. At
 that density the grid above drops about 6 mV, and the margin to 21 mV has
 to cover the current crowding and vias that this one-dimensional estimate
 leaves out, and the logic. The drop grows with the square of the feeding
-pitch, so the upper layers are the lever. Over the tracker row we tighten
-M7, which runs north to south and leaves the east-west through bus alone,
-and keep M6 at its base pitch, because the bus crosses the row on M6. The
+pitch, which makes the upper layers the lever. Over the tracker row we
+tighten M7, which runs north to south and leaves the east-west through bus
+alone, and keep M6 at its base pitch, because the bus crosses the row on
+M6. The
 layout sets the final pitches, and its run record gives them with the
-measured drop. Note that the chip's own grid drops more above the M9 pins,
-and that drop adds to ours.
+measured drop. Note that the drop of the chip's grid above the M9 pins adds
+to ours.
 
 Throughput and snoop rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 **Host requests.** With lines that the hash spreads evenly, as sequential
 and strided streams are, 75% occupancy is 768 entries in flight, three in
-every set, so every request finds a free way and the pipeline takes one
+each set. A request always finds a free way, and the pipeline takes one
 message per cycle. M2S Req carries host requests and BIConflicts at one per
-cycle at most, so a workload must keep the two together under that.
+cycle at most, and a workload must keep the two together under that.
 
 With uniformly random lines, the number of entries in a set is close to
 Poisson with a mean of 4 times the occupancy, and an arrival finds its set
-full with a probability P(N >= 4) = 1 - e\ :sup:`-m` (1 + m + m\ :sup:`2`/2 +
-m\ :sup:`3`/6). That is 35% at 75% occupancy (m = 3), 14% at 50% and 2% at
+full with a probability
+
+  P(N >= 4) = 1 - e\ :sup:`-m` (1 + m + m\ :sup:`2`/2 + m\ :sup:`3`/6)
+
+for a mean m. That is 35% at 75% occupancy (m = 3), 14% at 50% and 2% at
 25%. The in-order host port then waits for a way. Parking such requests
 would take about 64 entries in flops, which the size target rules out, so
 the random figures are reported without a goal.
 
-**BISnps.** Every BISnp holds a snoop entry from its FIFO read until its
-BIRsp has gone and the entry can be reserved again. From *Interface*,
-"Fixed latencies", the entry spends 8 cycles of its own in that loop: 3
-from the reservation at E2 to the decision at E5, 2 until the mesh samples
-the snoop, and 3 from the response until the next reservation. The rest is
-the mesh's delay. The bench's mesh answers after 72 cycles, so an entry
+**BISnps.** A BISnp holds a snoop entry from its FIFO read until its BIRsp
+has gone and the entry can be reserved again. From *Interface*, "Fixed
+latencies", the handler adds 8 fixed cycles to that loop: 3 from the
+reservation at E2 to the decision at E5, 2 until the mesh samples the
+snoop, and 3 from the response until the next reservation. The rest is
+the mesh's delay. The bench's mesh answers after 72 cycles. An entry then
 turns around in 80 cycles, and the sustained rate is ``SNOOP_ENTRIES`` / 80
 per cycle, 12.5 per 1,000 cycles per entry.
 
@@ -779,9 +789,9 @@ a 46-bit line compare and the completion matches) and 21,900 for the rest:
 tracker vectors and updates 9,000, pass-through 2,400, ingress and egress
 2,500 each, register port 2,000, pipeline and forwarding 2,000, conflict
 logic 1,500. At 64 entries that is 47,500 synthesized, and the clock tree
-and repair add about 16%, which gives 55,000 placed. The 50,000 target
-then falls at 1.16 x (21,900 + 400 N) = 50,000, N = 53, about 660 BISnps
-per 1,000 cycles. These are estimates. The first synthesis sets
+and repair add about 16%, which gives 55,000 placed. Solving 1.16 x
+(21,900 + 400 N) = 50,000 gives N = 53, about 660 BISnps per 1,000
+cycles. These are estimates. The first synthesis sets
 ``SNOOP_ENTRIES``, within 48 to 96, to the value that comes nearest 50,000
 placed cells, and its run record gives the count.
 
@@ -803,5 +813,5 @@ Goals
    * - ``bisnp_per_kcycle``
      - at least min(1,000, 12.5 x ``snoop_entries``)
 
-The design review, with every fault found in the plan and the test or run
-that covers it, is in *Design review of the back-invalidate handler*.
+The design review, with the faults found in the plan and the test or run
+that covers each, is in *Design review of the back-invalidate handler*.
