@@ -10,7 +10,11 @@
     "rtl/bih_regfile_32x46.sv",
     "rtl/bih_regs.sv",
     "rtl/bih_conflict.sv",
+    "rtl/bih_snoop_index.sv",
+    "rtl/bih_snoop_pick.sv",
     "rtl/bih_snoop.sv",
+    "rtl/bih_credit_return.sv",
+    "rtl/bih_usage_count.sv",
     "rtl/bih_ingress.sv",
     "rtl/bih_tracker.sv",
     "rtl/bih_egress.sv",

@@ -1,0 +1,515 @@
+// Ingress. Host requests pass the input register, a three-entry skid and the hash
+// stage into the port head, and BISnps pass the input register and the FIFO into a
+// two-entry FIFO head, where each takes its snoop entry. Every cycle the arbiter moves
+// one of them into stage A, alternating when both wait. A host read whose line turns
+// out open is moved to the one-entry park instead, and writes may pass it there.
+module bih_ingress (
+  input               clk,
+  input               rst,
+  input               scan_en,
+
+  // host request port
+  input               host_req_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input        [95:0] host_req_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output              host_req_ready,
+
+  // BISnp port
+  input               s2m_bisnp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input        [87:0] s2m_bisnp_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output              s2m_bisnp_crd,
+  input               credit_start,
+
+  // snoop engine
+  input               alloc_ready,
+  input         [6:0] alloc_id,
+  output              alloc,
+  output              rec_valid,
+  output        [6:0] rec_id,
+  output       [45:0] rec_addr,
+  output        [1:0] rec_opcode,
+  output       [11:0] rec_bi_tag,
+  output       [11:0] rec_bi_id,
+  output        [7:0] rec_set,
+  output       [45:0] host_addr,
+  input               host_line_open,
+  input         [6:0] host_line_id,
+  output       [45:0] fifo_addr,
+  output        [6:0] fifo_id,
+  input               fifo_line_open,
+  output              attach_valid,
+  output        [6:0] attach_id,
+  output        [1:0] attach_way,
+
+  // free-way search in the tracker
+  output        [7:0] hash_set,
+  output              port_load,
+  output        [7:0] port_set,
+  output              park_load,
+  output        [7:0] park_set,
+  output              cand_park,
+  input               cand_free,
+  input         [1:0] cand_way,
+  input               park_way_free,
+
+  // admission limits from the egress
+  input               host_credit_ok,
+  input               slot_ok,
+
+  // stage A entry
+  output              a_load,
+  output              a_host,
+  output              a_bisnp,
+  output       [45:0] a_addr,
+  output        [7:0] a_set,
+  output        [1:0] a_way,
+  output        [3:0] a_opcode,
+  output       [11:0] a_req_id,
+  output       [15:0] a_cmd_tag,
+  output        [6:0] a_id,
+
+  output              cnt_bisnp,
+  output              err_bisnp_over
+);
+
+  localparam int SKID_DEPTH = 3;
+  localparam int FIFO_DEPTH = 32;
+
+  function automatic logic [7:0] set_of(input logic [31:0] addr);
+    return addr[7:0] ^ addr[15:8] ^ addr[23:16] ^ addr[31:24];
+  endfunction
+
+  // Host request fields: {cmd_tag, req_id, opcode, addr}
+  typedef struct packed {
+    logic [15:0] cmd_tag;
+    logic [11:0] req_id;
+    logic [3:0]  opcode;
+    logic [45:0] addr;
+  } host_request_t;
+
+  //--------------------------------------------------------------------------
+  // Host input register
+  logic          host_in_valid;
+  host_request_t host_in;
+  logic          host_in_take;
+
+  always_ff @(posedge clk) begin
+    host_in_valid <= host_req_valid;
+    host_in <= host_req_data[77:0];
+  end
+
+  assign host_in_take = host_in_valid & ~rst;
+
+  //--------------------------------------------------------------------------
+  // Skid, hash stage, port head and park state
+  logic          skid_empty;
+  logic          skid_full;
+  logic [1:0]    skid_count;
+  logic [1:0]    skid_write_ptr;
+  logic [1:0]    skid_read_ptr;
+  logic          skid_fill;
+  logic          skid_push;
+  logic          skid_pop;
+  host_request_t skid_data [SKID_DEPTH];
+  host_request_t skid_head;
+
+  logic          hash_valid;
+  logic          hash_free;
+  logic          hash_from_input;
+  logic          hash_load;
+  host_request_t hash_source;
+  host_request_t hash_req;
+  logic [7:0]    hash_set_q;
+
+  logic          port_valid;
+  logic          port_free;
+  logic          port_leave;
+  host_request_t port_req;
+  logic [7:0]    port_set_q;
+  logic          port_write;
+
+  logic          park_valid;
+  logic          park_open;
+  logic          park_try;
+  logic          park_leave;
+  logic          park_port;
+  host_request_t park_req;
+  logic [7:0]    park_set_q;
+
+  logic          host_grant;
+  logic          bisnp_grant;
+
+  assign skid_empty = skid_count == 2'd0;
+  assign skid_full = skid_count == 2'(SKID_DEPTH);
+  assign skid_head = skid_data[skid_read_ptr];
+
+  // Host stage moves; port_leave comes from the arbiter late in the cycle
+  assign port_write = port_req.opcode[3];
+  assign port_leave = host_grant & ~park_try;
+  assign port_free = ~port_valid | port_leave;
+  assign port_load = hash_valid & port_free;
+  assign hash_free = ~hash_valid | port_load;
+  assign hash_from_input = hash_free & skid_empty & host_in_take;
+  assign hash_load = (hash_free & ~skid_empty) | hash_from_input;
+  assign skid_fill = host_in_take & ~skid_full;
+  assign skid_push = skid_fill & ~hash_from_input;
+  assign skid_pop = hash_free & ~skid_empty;
+
+  // Skid entries, written ahead of the push so the gate enable stays early
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
+    logic          entry_clk;
+    host_request_t entry;
+
+    bih_clock_gate u_gate (
+      .clk(clk),
+      .enable(skid_fill & (skid_write_ptr == 2'(i))),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= host_in;
+    end
+
+    assign skid_data[i] = entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_write_ptr <= '0;
+      skid_read_ptr <= '0;
+    end else begin
+      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      if (skid_push) begin
+        skid_write_ptr <= (skid_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write_ptr + 2'd1;
+      end
+      if (skid_pop) begin
+        skid_read_ptr <= (skid_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read_ptr + 2'd1;
+      end
+    end
+  end
+
+  // Hash stage
+  logic hash_clk;
+
+  assign hash_source = skid_empty ? host_in : skid_head;
+
+  bih_clock_gate u_hash_gate (
+    .clk(clk),
+    .enable(hash_load),
+    .scan_en(scan_en),
+    .gclk(hash_clk)
+  );
+
+  always_ff @(posedge hash_clk) begin
+    hash_req <= hash_source;
+    hash_set_q <= set_of(hash_source.addr[31:0]);
+  end
+
+  // Port head
+  logic port_clk;
+
+  bih_clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_load),
+    .scan_en(scan_en),
+    .gclk(port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    port_req <= hash_req;
+    port_set_q <= hash_set_q;
+  end
+
+  // Park, loaded from the port head while empty and kept when a read parks
+  logic park_clk;
+
+  bih_clock_gate u_park_gate (
+    .clk(clk),
+    .enable(~park_valid & port_valid & ~port_write),
+    .scan_en(scan_en),
+    .gclk(park_clk)
+  );
+
+  always_ff @(posedge park_clk) begin
+    park_req <= port_req;
+    park_set_q <= port_set_q;
+  end
+
+  //--------------------------------------------------------------------------
+  // Host candidate for stage A
+  // The park goes first once its line was seen closed and its set has a free way.
+  // It also takes the line compare whenever the port head is not a write, which
+  // keeps its open flag fresh while it waits.
+  logic          cand_write;
+  logic          host_ready_static;
+  logic          host_eligible;
+  logic          squash;
+  logic [3:0]    cand_opcode;
+  logic [11:0]   cand_req_id;
+  logic [15:0]   cand_cmd_tag;
+
+  assign park_try = park_valid & ~park_open & park_way_free;
+  assign park_port = park_valid & (park_try | ~(port_valid & port_write));
+  assign host_addr = park_port ? park_req.addr : port_req.addr;
+  assign cand_opcode = park_try ? park_req.opcode : port_req.opcode;
+  assign cand_req_id = park_try ? park_req.req_id : port_req.req_id;
+  assign cand_cmd_tag = park_try ? park_req.cmd_tag : port_req.cmd_tag;
+  assign cand_write = ~park_try & port_write;
+  assign host_ready_static = park_try | (port_valid & (port_write | ~park_valid));
+  assign host_eligible = host_ready_static & cand_free & host_credit_ok & slot_ok;
+
+  // A granted read whose line is open does not enter stage A: it parks or stays parked.
+  assign squash = ~cand_write & host_line_open;
+  assign park_load = host_grant & ~park_try & ~port_write & host_line_open;
+  assign park_leave = host_grant & park_try & ~host_line_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hash_valid <= 1'b0;
+      port_valid <= 1'b0;
+      park_valid <= 1'b0;
+      park_open <= 1'b0;
+    end else begin
+      hash_valid <= hash_load | (hash_valid & ~port_load);
+      port_valid <= port_load | (port_valid & ~port_leave);
+      park_valid <= park_load | (park_valid & ~park_leave);
+      if (park_load) begin
+        park_open <= 1'b1;
+      end else if (park_port) begin
+        park_open <= host_line_open;
+      end
+    end
+  end
+
+  assign hash_set = hash_set_q;
+  assign port_set = port_set_q;
+  assign park_set = park_set_q;
+  assign cand_park = park_try;
+
+  // Ready accounting
+  // A ready cycle can still bring a request two edges later, so the skid and the
+  // hash stage must hold everything promised by the last two ready cycles.
+  logic       ready_out;
+  logic       ready_last;
+  logic [2:0] host_held;
+  logic [2:0] host_promised;
+  logic       ready_if_stay;
+  logic       ready_if_leave;
+
+  assign host_held = 3'(skid_count) + 3'(hash_valid) + 3'(skid_fill);
+  assign host_promised = host_held + 3'(ready_out) + 3'(ready_last);
+  assign ready_if_stay = host_promised <= 3'(SKID_DEPTH);
+  assign ready_if_leave = host_promised <= 3'(SKID_DEPTH + 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_out <= 1'b0;
+      ready_last <= 1'b0;
+    end else begin
+      ready_out <= port_load ? ready_if_leave : ready_if_stay;
+      ready_last <= ready_out;
+    end
+  end
+
+  assign host_req_ready = ready_out;
+
+  //--------------------------------------------------------------------------
+  // BISnp input register and FIFO
+  logic        bisnp_in_valid;
+  logic [71:0] bisnp_in;
+  logic        bisnp_in_take;
+  logic [5:0]  fifo_count;
+  logic [4:0]  fifo_write_ptr;
+  logic [4:0]  fifo_read_ptr;
+  logic        fifo_full;
+  logic        fifo_write;
+  logic        fifo_read;
+  logic [45:0] fifo_addr_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [45:0] fifo_info_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_ff @(posedge clk) begin
+    bisnp_in_valid <= s2m_bisnp_valid;
+    bisnp_in <= s2m_bisnp_data[71:0];
+  end
+
+  assign bisnp_in_take = bisnp_in_valid & ~rst;
+  assign fifo_full = fifo_count == 6'(FIFO_DEPTH);
+  assign fifo_write = bisnp_in_take & ~fifo_full;
+
+  // Address in one macro, {bi_id, bi_tag, opcode} in the other
+  bih_regfile_32x46 u_fifo_addr (
+    .clk(clk),
+    .we(fifo_write),
+    .waddr(fifo_write_ptr),
+    .wdata(bisnp_in[45:0]),
+    .re(fifo_read),
+    .raddr(fifo_read_ptr),
+    .rdata(fifo_addr_out)
+  );
+
+  bih_regfile_32x46 u_fifo_info (
+    .clk(clk),
+    .we(fifo_write),
+    .waddr(fifo_write_ptr),
+    .wdata({20'd0, bisnp_in[71:46]}),
+    .re(fifo_read),
+    .raddr(fifo_read_ptr),
+    .rdata(fifo_info_out)
+  );
+
+  //--------------------------------------------------------------------------
+  // FIFO head: the macro's read register and a skid behind it
+  // The FIFO is read whenever a head slot is free, so the read enable does not
+  // wait for the arbiter and the line compare.
+  typedef struct packed {
+    logic [6:0]  id;
+    logic [11:0] bi_id;
+    logic [11:0] bi_tag;
+    logic [1:0]  opcode;
+    logic [45:0] addr;
+  } bisnp_head_t;
+
+  logic        read_valid;
+  logic [6:0]  read_id;
+  bisnp_head_t read_head;
+  logic        back_valid;
+  bisnp_head_t back_head;
+  logic        back_load;
+  bisnp_head_t head;
+  logic        head_valid;
+  logic        head_blocked;
+  logic        bisnp_eligible;
+  logic        head_pop;
+  logic [7:0]  head_set;
+
+  assign fifo_read = (fifo_count != '0) & alloc_ready & ~(read_valid & back_valid) & ~rst;
+  assign read_head = {read_id, fifo_info_out[25:0], fifo_addr_out};
+  assign back_load = fifo_read & read_valid & ~back_valid;
+  assign head = back_valid ? back_head : read_head;
+  assign head_valid = read_valid | back_valid;
+  assign head_set = set_of(head.addr[31:0]);
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      read_id <= alloc_id;
+    end
+  end
+
+  logic back_clk;
+
+  bih_clock_gate u_back_gate (
+    .clk(clk),
+    .enable(back_load),
+    .scan_en(scan_en),
+    .gclk(back_clk)
+  );
+
+  always_ff @(posedge back_clk) begin
+    back_head <= read_head;
+  end
+
+  // A head whose line is open stays, and a new head is tried without waiting for its compare.
+  assign bisnp_eligible = head_valid & ~head_blocked & slot_ok;
+  assign head_pop = bisnp_grant & ~fifo_line_open;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+      fifo_write_ptr <= '0;
+      fifo_read_ptr <= '0;
+      read_valid <= 1'b0;
+      back_valid <= 1'b0;
+      head_blocked <= 1'b0;
+    end else begin
+      fifo_count <= fifo_count + 6'(fifo_write) - 6'(fifo_read);
+      fifo_write_ptr <= fifo_write_ptr + 5'(fifo_write);
+      fifo_read_ptr <= fifo_read_ptr + 5'(fifo_read);
+      read_valid <= fifo_read | (read_valid & ~(head_pop & ~back_valid));
+      back_valid <= back_valid ? ~head_pop : (back_load & ~head_pop);
+      head_blocked <= head_valid & fifo_line_open & ~head_pop;
+    end
+  end
+
+  assign alloc = fifo_read;
+  assign fifo_addr = head.addr;
+  assign fifo_id = head.id;
+
+  bih_credit_return #(
+    .INITIAL(FIFO_DEPTH)
+  ) u_bisnp_credit (
+    .clk(clk),
+    .rst(rst),
+    .start(credit_start),
+    .taken(fifo_read),
+    .crd(s2m_bisnp_crd)
+  );
+
+  //--------------------------------------------------------------------------
+  // Arbiter
+  logic bisnp_first;
+
+  assign bisnp_grant = bisnp_eligible & (~host_eligible | bisnp_first);
+  assign host_grant = host_eligible & (~bisnp_eligible | ~bisnp_first);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bisnp_first <= 1'b0;
+    end else if (bisnp_grant) begin
+      bisnp_first <= 1'b0;
+    end else if (host_grant) begin
+      bisnp_first <= 1'b1;
+    end
+  end
+
+  // Stage A entry
+  // When the host wins, host_addr already carries the candidate's address.
+  assign a_load = bisnp_eligible | host_eligible;
+  assign a_host = host_grant & ~squash;
+  assign a_bisnp = head_pop;
+  assign a_addr = bisnp_grant ? head.addr : host_addr;
+  assign a_set = bisnp_grant ? head_set : (park_try ? park_set_q : port_set_q);
+  assign a_way = cand_way;
+  assign a_opcode = cand_opcode;
+  assign a_req_id = cand_req_id;
+  assign a_cmd_tag = cand_cmd_tag;
+  assign a_id = head.id;
+
+  // Snoop record and attached writes
+  assign rec_valid = head_pop;
+  assign rec_id = head.id;
+  assign rec_addr = head.addr;
+  assign rec_opcode = head.opcode;
+  assign rec_bi_tag = head.bi_tag;
+  assign rec_bi_id = head.bi_id;
+  assign rec_set = head_set;
+
+  assign attach_valid = host_grant & cand_write & host_line_open;
+  assign attach_id = host_line_id;
+  assign attach_way = cand_way;
+
+  //--------------------------------------------------------------------------
+  // Count and overflow error
+  logic bisnp_taken;
+  logic bisnp_over;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bisnp_taken <= 1'b0;
+      bisnp_over <= 1'b0;
+    end else begin
+      bisnp_taken <= fifo_write;
+      bisnp_over <= bisnp_in_take & fifo_full;
+    end
+  end
+
+  assign cnt_bisnp = bisnp_taken;
+  assign err_bisnp_over = bisnp_over;
+
+endmodule

@@ -1,0 +1,441 @@
+// Tracker of the in-flight host requests: 256 sets of 4 ways, tag and payload in
+// twelve 256x32 macros on one address, valid and open bits in flops. A host request
+// writes its way one edge after stage A, and a BISnp reads all four ways there (E4)
+// and registers its decision at E5. The port head and the park each keep a copy of
+// their set's valid and open bits, updated with every change, so the free-way search
+// in the arbitration cycle starts from flops.
+module bih_tracker (
+  input           clk,
+  input           rst,
+  input           scan_en,
+
+  // free-way search
+  input  [7:0]    hash_set,
+  input           port_load,
+  input  [7:0]    port_set,
+  input           park_load,
+  input  [7:0]    park_set,
+  input           cand_park,
+  output          cand_free,
+  output logic [1:0] cand_way,
+  output          park_way_free,
+
+  // stage A entry
+  input           a_load,
+  input           a_host,
+  input           a_bisnp,
+  input  [45:0]   a_addr,
+  input  [7:0]    a_set,
+  input  [1:0]    a_way,
+  input  [3:0]    a_opcode,
+  input  [11:0]   a_req_id,
+  input  [15:0]   a_cmd_tag,
+  input  [6:0]    a_id,
+
+  // completions and resolution
+  input           drs_clear,
+  input  [9:0]    drs_index,
+  input           ndr_clear,
+  input  [9:0]    ndr_index,
+  output          drs_entry_valid,
+  output          ndr_entry_valid,
+  input           drs_cmp_valid,
+  input           ndr_cmp_valid,
+  input           resolve_valid,
+  input  [7:0]    resolve_set,
+  input  [3:0]    resolve_ways,
+
+  // decision to the snoop engine
+  output          dec_valid,
+  output [6:0]    dec_id,
+  output [3:0]    dec_hit,
+  output [3:0]    dec_first,
+  output [127:0]  dec_payload,
+
+  // M2S Req message leaving E5
+  output          m5_valid,
+  output [45:0]   m5_addr,
+  output [3:0]    m5_opcode,
+  output [9:0]    m5_tag,
+  output          m5_conflict,
+
+  // pipeline occupancy and status
+  output          a_busy,
+  output          e4_busy,
+  output [10:0]   used
+);
+
+  function automatic logic [3:0] way_bit(input logic [1:0] way);
+    return 4'b0001 << way;
+  endfunction
+
+  //--------------------------------------------------------------------------
+  // Stage A register
+  logic        a_host_q;
+  logic        a_bisnp_q;
+  logic [45:0] a_addr_q;
+  logic [7:0]  a_set_q;
+  logic [1:0]  a_way_q;
+  logic [3:0]  a_opcode_q;
+  logic [11:0] a_req_id_q;
+  logic [15:0] a_cmd_tag_q;
+  logic [6:0]  a_id_q;
+  logic        a_clk;
+
+  bih_clock_gate u_a_gate (
+    .clk(clk),
+    .enable(a_load),
+    .scan_en(scan_en),
+    .gclk(a_clk)
+  );
+
+  always_ff @(posedge a_clk) begin
+    a_addr_q <= a_addr;
+    a_set_q <= a_set;
+    a_way_q <= a_way;
+    a_opcode_q <= a_opcode;
+    a_req_id_q <= a_req_id;
+    a_cmd_tag_q <= a_cmd_tag;
+    a_id_q <= a_id;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_host_q <= 1'b0;
+      a_bisnp_q <= 1'b0;
+    end else begin
+      a_host_q <= a_host;
+      a_bisnp_q <= a_bisnp;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // E5 register, declared here for the update events
+  logic         dec_valid_q;
+  logic [6:0]   dec_id_q;
+  logic [7:0]   dec_set_q;
+  logic [3:0]   dec_hit_q;
+  logic [3:0]   dec_first_q;
+  logic [127:0] dec_payload_q;
+  logic         m5_valid_q;
+  logic [45:0]  m5_addr_q;
+  logic [3:0]   m5_opcode_q;
+  logic [9:0]   m5_tag_q;
+  logic         m5_conflict_q;
+
+  //--------------------------------------------------------------------------
+  // Valid and open bits, updated at the coming edge:
+  // valid set one edge after stage A, valid cleared by completions, open set one
+  // edge after the decision, open cleared by resolution.
+  logic [255:0][3:0] valid_bits;
+  logic [255:0][3:0] open_bits;
+  logic [255:0]      a_set_hot;
+  logic [255:0]      drs_set_hot;
+  logic [255:0]      ndr_set_hot;
+  logic [255:0]      dec_set_hot;
+  logic [255:0]      resolve_set_hot;
+  logic [3:0]        valid_set_ways;
+  logic [3:0]        drs_clear_ways;
+  logic [3:0]        ndr_clear_ways;
+  logic [3:0]        open_set_ways;
+  logic [3:0]        open_clear_ways;
+
+  assign a_set_hot = 256'd1 << a_set_q;
+  assign drs_set_hot = 256'd1 << drs_index[9:2];
+  assign ndr_set_hot = 256'd1 << ndr_index[9:2];
+  assign dec_set_hot = 256'd1 << dec_set_q;
+  assign resolve_set_hot = 256'd1 << resolve_set;
+
+  assign valid_set_ways = {4{a_host_q}} & way_bit(a_way_q);
+  assign drs_clear_ways = {4{drs_clear}} & way_bit(drs_index[1:0]);
+  assign ndr_clear_ways = {4{ndr_clear}} & way_bit(ndr_index[1:0]);
+  assign open_set_ways = {4{dec_valid_q}} & dec_hit_q;
+  assign open_clear_ways = {4{resolve_valid}} & resolve_ways;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_bits <= '0;
+      open_bits <= '0;
+    end else begin
+      for (int s = 0; s < 256; s++) begin
+        valid_bits[s] <= (valid_bits[s] & ~(drs_clear_ways & {4{drs_set_hot[s]}}) & ~(ndr_clear_ways & {4{ndr_set_hot[s]}}))
+                       | (valid_set_ways & {4{a_set_hot[s]}});
+        open_bits[s] <= (open_bits[s] & ~(open_clear_ways & {4{resolve_set_hot[s]}}))
+                      | (open_set_ways & {4{dec_set_hot[s]}});
+      end
+    end
+  end
+
+  // The same updates applied to one set's copy, {open, valid}
+  function automatic logic [7:0] updated(input logic [7:0] state, input logic [7:0] set);
+    logic [3:0] valid;
+    logic [3:0] open;
+    valid = state[3:0];
+    open = state[7:4];
+    if (drs_index[9:2] == set) begin
+      valid = valid & ~drs_clear_ways;
+    end
+    if (ndr_index[9:2] == set) begin
+      valid = valid & ~ndr_clear_ways;
+    end
+    if (a_set_q == set) begin
+      valid = valid | valid_set_ways;
+    end
+    if (resolve_set == set) begin
+      open = open & ~open_clear_ways;
+    end
+    if (dec_set_q == set) begin
+      open = open | open_set_ways;
+    end
+    return {open, valid};
+  endfunction
+
+  // Completion checks read the valid bit of the named entry
+  assign drs_entry_valid = valid_bits[drs_index[9:2]][drs_index[1:0]];
+  assign ndr_entry_valid = valid_bits[ndr_index[9:2]][ndr_index[1:0]];
+
+  //--------------------------------------------------------------------------
+  // Set copies of the port head and the park
+  logic [7:0] port_state;
+  logic [7:0] park_state;
+  logic [7:0] port_state_next;
+  logic [7:0] park_state_kept;
+  logic       park_free_kept;
+
+  assign port_state_next = updated(port_state, port_set);
+  assign park_state_kept = updated(park_state, park_set);
+  assign park_free_kept = |(~park_state_kept[3:0] & ~park_state_kept[7:4]);
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_state <= updated({open_bits[hash_set], valid_bits[hash_set]}, hash_set);
+    end else begin
+      port_state <= port_state_next;
+    end
+    if (park_load) begin
+      park_state <= port_state_next;
+    end else begin
+      park_state <= park_state_kept;
+    end
+  end
+
+  // A fresh park entry waits for its line first, so only the kept copy is looked at.
+  logic park_free_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_free_q <= 1'b0;
+    end else begin
+      park_free_q <= park_free_kept;
+    end
+  end
+
+  assign park_way_free = park_free_q;
+
+  //--------------------------------------------------------------------------
+  // Free-way search of the candidate
+  // Besides its copy, a way is taken when the request in stage A reserved it, when
+  // the decision in E5 hit it (open not yet set), or when the BISnp in E4 may hit it.
+  logic [7:0]  e4_set_q;
+  logic        e4_bisnp_q;
+  logic [3:0]  e4_hitable_q;
+  logic [7:0]  cand_set;
+  logic [7:0]  cand_state;
+  logic [3:0]  cand_taken;
+  logic [3:0]  cand_open_ways;
+
+  assign cand_set = cand_park ? park_set : port_set;
+  assign cand_state = cand_park ? park_state : port_state;
+  assign cand_taken = cand_state[3:0]
+                    | cand_state[7:4]
+                    | ((a_set_q == cand_set) ? valid_set_ways : 4'b0000)
+                    | ((dec_set_q == cand_set) ? open_set_ways : 4'b0000)
+                    | ((e4_bisnp_q & (e4_set_q == cand_set)) ? e4_hitable_q : 4'b0000);
+  assign cand_open_ways = ~cand_taken;
+  assign cand_free = |cand_open_ways;
+
+  always_comb begin
+    if (cand_open_ways[0]) begin
+      cand_way = 2'd0;
+    end else if (cand_open_ways[1]) begin
+      cand_way = 2'd1;
+    end else if (cand_open_ways[2]) begin
+      cand_way = 2'd2;
+    end else begin
+      cand_way = 2'd3;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Tag and payload macros
+  // A host request writes its way's three macros, a BISnp reads all twelve.
+  logic [3:0][31:0] tag_low_data;
+  logic [3:0][31:0] tag_high_data;
+  logic [3:0][31:0] payload_data;
+  logic [31:0]      tag_low_word;
+  logic [31:0]      tag_high_word;
+  logic [31:0]      payload_word;
+
+  // Tag bits 0..22 low, tag bits 23..37 and the state byte high; the state is the opcode
+  assign tag_low_word = {9'd0, a_addr_q[30:8]};
+  assign tag_high_word = {9'd0, 4'd0, a_opcode_q, a_addr_q[45:31]};
+  assign payload_word = {a_cmd_tag_q, a_req_id_q, a_opcode_q};
+
+  for (genvar w = 0; w < 4; w++) begin : g_way
+    logic enable;
+
+    assign enable = a_bisnp_q | (a_host_q & (a_way_q == 2'(w)));
+
+    bih_sram_256x32 u_tag_low (
+      .clk(clk),
+      .ce(enable),
+      .we(a_host_q),
+      .addr(a_set_q),
+      .wdata(tag_low_word),
+      .rdata(tag_low_data[w])
+    );
+
+    bih_sram_256x32 u_tag_high (
+      .clk(clk),
+      .ce(enable),
+      .we(a_host_q),
+      .addr(a_set_q),
+      .wdata(tag_high_word),
+      .rdata(tag_high_data[w])
+    );
+
+    bih_sram_256x32 u_payload (
+      .clk(clk),
+      .ce(enable),
+      .we(a_host_q),
+      .addr(a_set_q),
+      .wdata(payload_word),
+      .rdata(payload_data[w])
+    );
+  end
+
+  //--------------------------------------------------------------------------
+  // E4 register
+  // The snapshot of the set is taken with this edge's completions applied, so a
+  // completion matched in the cycle before the read does not collide.
+  logic        e4_host_q;
+  logic [45:0] e4_addr_q;
+  logic [1:0]  e4_way_q;
+  logic [3:0]  e4_opcode_q;
+  logic [6:0]  e4_id_q;
+  logic [3:0]  snapshot_clear;
+  logic [3:0]  snapshot;
+  logic        e4_clk;
+
+  assign snapshot_clear = ((drs_index[9:2] == a_set_q) ? drs_clear_ways : 4'b0000)
+                        | ((ndr_index[9:2] == a_set_q) ? ndr_clear_ways : 4'b0000);
+  assign snapshot = (valid_bits[a_set_q] & ~snapshot_clear) | open_bits[a_set_q];
+
+  bih_clock_gate u_e4_gate (
+    .clk(clk),
+    .enable(a_host_q | a_bisnp_q),
+    .scan_en(scan_en),
+    .gclk(e4_clk)
+  );
+
+  always_ff @(posedge e4_clk) begin
+    e4_addr_q <= a_addr_q;
+    e4_set_q <= a_set_q;
+    e4_way_q <= a_way_q;
+    e4_opcode_q <= a_opcode_q;
+    e4_id_q <= a_id_q;
+    e4_hitable_q <= snapshot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e4_host_q <= 1'b0;
+      e4_bisnp_q <= 1'b0;
+    end else begin
+      e4_host_q <= a_host_q;
+      e4_bisnp_q <= a_bisnp_q;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Compare, each macro against its own half of the tag
+  // A completion of a hit way matched in this cycle is forwarded as completion first.
+  logic [3:0] hit;
+  logic [3:0] first;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      hit[w] = e4_hitable_q[w]
+             & (tag_low_data[w][22:0] == e4_addr_q[30:8])
+             & (tag_high_data[w][14:0] == e4_addr_q[45:31]);
+      first[w] = (drs_cmp_valid & (drs_index == {e4_set_q, 2'(w)}))
+               | (ndr_cmp_valid & (ndr_index == {e4_set_q, 2'(w)}));
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // E5 register
+  logic e5_clk;
+  logic payload_clk;
+
+  bih_clock_gate u_e5_gate (
+    .clk(clk),
+    .enable(e4_host_q | e4_bisnp_q),
+    .scan_en(scan_en),
+    .gclk(e5_clk)
+  );
+
+  bih_clock_gate u_payload_gate (
+    .clk(clk),
+    .enable(e4_bisnp_q),
+    .scan_en(scan_en),
+    .gclk(payload_clk)
+  );
+
+  always_ff @(posedge e5_clk) begin
+    dec_id_q <= e4_id_q;
+    dec_set_q <= e4_set_q;
+    dec_hit_q <= hit & {4{e4_bisnp_q}};
+    dec_first_q <= hit & first;
+    m5_addr_q <= e4_addr_q;
+    m5_opcode_q <= e4_host_q ? e4_opcode_q : 4'hF;
+    m5_tag_q <= e4_host_q ? {e4_set_q, e4_way_q} : {3'd0, e4_id_q};
+    m5_conflict_q <= ~e4_host_q;
+  end
+
+  always_ff @(posedge payload_clk) begin
+    dec_payload_q <= payload_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dec_valid_q <= 1'b0;
+      m5_valid_q <= 1'b0;
+    end else begin
+      dec_valid_q <= e4_bisnp_q;
+      m5_valid_q <= e4_host_q | (e4_bisnp_q & |hit);
+    end
+  end
+
+  assign dec_valid = dec_valid_q;
+  assign dec_id = dec_id_q;
+  assign dec_hit = dec_hit_q;
+  assign dec_first = dec_first_q;
+  assign dec_payload = dec_payload_q;
+  assign m5_valid = m5_valid_q;
+  assign m5_addr = m5_addr_q;
+  assign m5_opcode = m5_opcode_q;
+  assign m5_tag = m5_tag_q;
+  assign m5_conflict = m5_conflict_q;
+  assign a_busy = a_host_q | a_bisnp_q;
+  assign e4_busy = e4_host_q | e4_bisnp_q;
+
+  //--------------------------------------------------------------------------
+  // Entries in use
+  bih_usage_count u_usage (
+    .clk(clk),
+    .in_use(valid_bits | open_bits),
+    .count(used)
+  );
+
+endmodule
