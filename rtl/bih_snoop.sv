@@ -485,7 +485,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
     .index(birsp_index)
   );
 
-  assign stage_credit = birsp_credit > {5'd0, stage_valid};
+  assign stage_credit = (7'(birsp_credit) + 7'(credit_return)) > 7'(stage_valid);
   assign stage_load = birsp_any & stage_credit;
 
   always_comb begin
