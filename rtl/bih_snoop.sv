@@ -1,9 +1,9 @@
 // Snoop engine. Every BISnp holds one entry from its FIFO read to its BIRsp, and the
 // entry keeps its record, hit ways, completion order and attached writes in flops, so
 // that host addresses, completions and acks are matched against all entries in one cycle.
-// A miss is offered to the snoop port in the cycle of its decision, a hit waits for its
-// ack (and for its conflict table row when ways completed first), and the BIRsp is staged
-// the cycle after the snoop response arrives and sent the cycle after that.
+// A miss competes for the snoop port in its decision cycle, a hit waits for its ack (and
+// for its conflict table row when ways completed first), and the BIRsp leaves two cycles
+// after the snoop response is sampled.
 module bih_snoop #(parameter ENTRIES = 64) (
   input clk, input rst, input scan_en,
 
@@ -109,7 +109,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0] issue_take;
   logic [ENTRIES-1:0] table_take;
   logic [ENTRIES-1:0] built_take;
-  logic [ENTRIES-1:0] stage_select;
+  logic [ENTRIES-1:0] built_select;
   logic [ENTRIES-1:0] release_take;
   logic [ENTRIES-1:0] attach_any;
   logic [ENTRIES-1:0] host_match;
@@ -119,7 +119,6 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0][3:0] ndr_ways;
   logic [ENTRIES-1:0][3:0] first_now;
   logic [ENTRIES-1:0][3:0] first_final;
-  logic [ENTRIES-1:0][1:0] birsp_opcode_now;
 
   // edge input registers
   logic       response_valid;
@@ -127,23 +126,28 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [1:0] response_state;
   logic       credit_return;
 
-  // quiet time, snoop output, table read, BIRsp stage
+  // quiet time, snoop output, conflict table read, BIRsp
   logic [8:0]  quiet_count;
   logic        quiet_time;
   logic        response_ready;
   logic        out_full;
   logic        out_valid;
   logic [70:0] out_data;
+  logic        table_request;
+  logic [6:0]  table_request_id;
+  logic [1:0]  table_request_way;
+  logic [2:0]  table_request_count;
   logic        table_reading;
   logic [6:0]  table_read_id;
+  logic [2:0]  table_read_count;
   logic        built_valid;
+  logic [6:0]  built_id;
+  logic [2:0]  built_count;
   logic [11:0] built_req_id;
-  logic        stage_valid;
-  logic [6:0]  stage_id;
-  logic [71:0] stage_data;
   logic        birsp_valid;
   logic [71:0] birsp_data;
   logic [5:0]  birsp_credit;
+  logic        alloc_done;
   logic [7:0]  used_count;
 
   // registered outputs
@@ -187,7 +191,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
     assign decide_take[i] = dec_valid & (dec_id == ID);
     assign ack_match[i] = ack_valid & (ack_id == ID);
     assign response_match[i] = response_id == ID;
-    assign stage_select[i] = stage_valid & (stage_id == ID);
+    assign built_take[i] = table_reading & (table_read_id == ID);
+    assign built_select[i] = built_valid & (built_id == ID);
     assign attach_ways[i] = {4{attach_valid & (attach_id == ID)}} & attach_way_onehot;
 
     // same-line compares
@@ -204,13 +209,12 @@ module bih_snoop #(parameter ENTRIES = 64) (
     assign first_final[i] = entry_first[i] | first_now[i];
     assign ack_first[i] = |first_final[i];
     assign attach_any[i] = |entry_attach[i];
-    assign birsp_opcode_now[i] = response_take[i] ? response_opcode : entry_birsp_opcode[i];
 
     // order state
-    logic [3:0]  hit;
-    logic [3:0]  first;
-    logic [3:0]  attach;
-    logic [1:0]  birsp_opcode;
+    logic [3:0] hit;
+    logic [3:0] first;
+    logic [3:0] attach;
+    logic [1:0] birsp_opcode;
 
     always_ff @(posedge clk) begin
       if (decide_take[i]) begin
@@ -298,7 +302,11 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign ack_take = ack_match & entry_wait_ack;
 
   // Snoop issue
-  logic [ENTRIES-1:0] issue_request;
+  logic [ENTRIES-1:0] ready_grant;
+  logic               ready_any;
+  logic [6:0]         ready_index;
+  logic               miss_now;
+  logic               miss_first;
   logic [ENTRIES-1:0] issue_grant;
   logic               issue_any;
   logic [6:0]         issue_index;
@@ -306,23 +314,27 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic               out_hold;
   logic [45:0]        issue_line;
   logic [1:0]         issue_kind;
-  logic [3:0]         issue_first;
   logic               issue_after;
   logic [2:0]         issue_count;
   logic [11:0]        issue_req_id;
   logic               snoop_clk;
 
-  // A miss joins the search in its decision cycle, so its snoop leaves from E6.
-  assign issue_request = entry_snoop_ready | decide_miss;
-
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
-  ) u_issue_pick (
-    .request(issue_request),
-    .grant(issue_grant),
-    .any(issue_any),
-    .index(issue_index)
+  ) u_ready_pick (
+    .request(entry_snoop_ready),
+    .grant(ready_grant),
+    .any(ready_any),
+    .index(ready_index)
   );
+
+  // A miss competes in its decision cycle, so its snoop leaves from E6. Only the lowest
+  // ready entry and the miss are compared, which keeps dec_id off the long search.
+  assign miss_now = dec_valid & ~|dec_hit;
+  assign miss_first = miss_now & (~ready_any | (dec_id < ready_index));
+  assign issue_grant = miss_first ? decide_miss : ready_grant;
+  assign issue_any = ready_any | miss_now;
+  assign issue_index = miss_first ? dec_id : ready_index;
 
   assign out_hold = out_full & ~out_valid;
   assign issue_load = issue_any & ~quiet_time & ~out_hold;
@@ -331,17 +343,15 @@ module bih_snoop #(parameter ENTRIES = 64) (
   always_comb begin
     issue_line = '0;
     issue_kind = '0;
-    issue_first = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       issue_line = issue_line | (entry_line[i] & {46{issue_grant[i]}});
       issue_kind = issue_kind | (entry_kind[i] & {2{issue_grant[i]}});
-      issue_first = issue_first | (entry_first[i] & {4{issue_grant[i]}});
     end
   end
 
-  // Only the entry whose row was read can be ready with completion-first ways.
-  assign issue_after = |issue_first;
-  assign issue_count = 3'(issue_first[0]) + 3'(issue_first[1]) + 3'(issue_first[2]) + 3'(issue_first[3]);
+  // Only the entry whose conflict table row was read has completion-first ways.
+  assign issue_after = |(issue_grant & built_select);
+  assign issue_count = issue_after ? built_count : 3'd0;
   assign issue_req_id = issue_after ? built_req_id : 12'd0;
 
   bih_clock_gate u_snoop_gate (
@@ -374,10 +384,12 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0] table_grant;
   logic               table_any;
   logic [6:0]         table_index;
+  logic               table_start;
   logic               table_write;
   logic               table_read;
   logic [3:0]         table_first;
   logic [1:0]         table_way;
+  logic [2:0]         table_count;
   logic [11:0]        table_req_id;
 
   bih_snoop_pick #(
@@ -389,10 +401,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
     .index(table_index)
   );
 
-  // The row write of a hit decision takes the port, and a read waits for a free cycle.
-  assign table_write = dec_valid & (|dec_hit);
-  assign table_read = table_any & ~table_write & ~table_reading & ~built_valid;
-  assign table_take = table_grant & {ENTRIES{table_read}};
+  // One row read at a time: requested, read, then held until its snoop is issued.
+  assign table_start = table_any & ~table_request & ~table_reading & ~built_valid;
+  assign table_take = table_grant & {ENTRIES{table_start}};
 
   always_comb begin
     table_first = '0;
@@ -414,35 +425,47 @@ module bih_snoop #(parameter ENTRIES = 64) (
     end
   end
 
+  assign table_count = 3'(table_first[0]) + 3'(table_first[1]) + 3'(table_first[2]) + 3'(table_first[3]);
+
+  // The row write of a hit decision takes the port, and the read waits for a free cycle.
+  assign table_write = dec_valid & (|dec_hit);
+  assign table_read = table_request & ~table_write;
+
   bih_conflict u_conflict (
     .clk(clk),
     .write(table_write),
     .write_row(dec_id),
     .write_payload(dec_payload),
     .read(table_read),
-    .read_row(table_index),
-    .read_way(table_way),
+    .read_row(table_request_id),
+    .read_way(table_request_way),
     .read_req_id(table_req_id)
   );
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      table_request <= 1'b0;
       table_reading <= 1'b0;
       built_valid <= 1'b0;
     end else begin
+      table_request <= table_start | (table_request & ~table_read);
       table_reading <= table_read;
       built_valid <= (built_valid & ~(issue_load & issue_after)) | table_reading;
     end
+    if (table_start) begin
+      table_request_id <= table_index;
+      table_request_way <= table_way;
+      table_request_count <= table_count;
+    end
     if (table_read) begin
-      table_read_id <= table_index;
+      table_read_id <= table_request_id;
+      table_read_count <= table_request_count;
     end
     if (table_reading) begin
+      built_id <= table_read_id;
+      built_count <= table_read_count;
       built_req_id <= table_req_id;
     end
-  end
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_built
-    assign built_take[i] = table_reading & (table_read_id == 7'(i));
   end
 
   // Snoop responses
@@ -453,79 +476,59 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign response_idle = response_valid & ~quiet_time & ~|(response_match & entry_wait_rsp);
   assign response_drop = response_valid & quiet_time;
 
-  // BIRsp stage
-  // The BIRsp is picked into a stage register and sent the cycle after, so that a write
-  // attached in the send cycle can still hold it back without a long path from the
-  // host compare. The staged entry takes one credit ahead.
-  logic [ENTRIES-1:0] birsp_request;
+  // BIRsp
   logic [ENTRIES-1:0] birsp_grant;
   logic               birsp_any;
   logic [6:0]         birsp_index;
-  logic               stage_credit;
-  logic               stage_load;
-  logic               stage_cancel;
+  logic               birsp_load;
+  logic               birsp_cancel;
   logic               birsp_send;
   logic               credit_over;
   logic               credit_add;
-  logic [1:0]         stage_opcode;
-  logic [11:0]        stage_bi_tag;
-  logic [11:0]        stage_bi_id;
-  logic [45:0]        stage_line;
-  logic               stage_clk;
+  logic [1:0]         birsp_opcode;
+  logic [11:0]        birsp_bi_tag;
+  logic [11:0]        birsp_bi_id;
+  logic [45:0]        birsp_line;
   logic               birsp_clk;
-
-  assign birsp_request = (entry_rsp_in | response_take) & ~attach_any & ~stage_select;
 
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_birsp_pick (
-    .request(birsp_request),
+    .request(entry_rsp_in & ~attach_any),
     .grant(birsp_grant),
     .any(birsp_any),
     .index(birsp_index)
   );
 
-  assign stage_credit = (7'(birsp_credit) + 7'(credit_return)) > 7'(stage_valid);
-  assign stage_load = birsp_any & stage_credit;
+  // A write attached in this very cycle holds the BIRsp back. The data register may
+  // still load, because valid stays low.
+  assign birsp_load = birsp_any & ((birsp_credit != 6'd0) | credit_return);
+  assign birsp_cancel = attach_valid & (attach_id == birsp_index);
+  assign birsp_send = birsp_load & ~birsp_cancel;
+  assign release_take = birsp_grant & {ENTRIES{birsp_send}};
 
   always_comb begin
-    stage_opcode = '0;
-    stage_bi_tag = '0;
-    stage_bi_id = '0;
-    stage_line = '0;
+    birsp_opcode = '0;
+    birsp_bi_tag = '0;
+    birsp_bi_id = '0;
+    birsp_line = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      stage_opcode = stage_opcode | (birsp_opcode_now[i] & {2{birsp_grant[i]}});
-      stage_bi_tag = stage_bi_tag | (entry_bi_tag[i] & {12{birsp_grant[i]}});
-      stage_bi_id = stage_bi_id | (entry_bi_id[i] & {12{birsp_grant[i]}});
-      stage_line = stage_line | (entry_line[i] & {46{birsp_grant[i]}});
+      birsp_opcode = birsp_opcode | (entry_birsp_opcode[i] & {2{birsp_grant[i]}});
+      birsp_bi_tag = birsp_bi_tag | (entry_bi_tag[i] & {12{birsp_grant[i]}});
+      birsp_bi_id = birsp_bi_id | (entry_bi_id[i] & {12{birsp_grant[i]}});
+      birsp_line = birsp_line | (entry_line[i] & {46{birsp_grant[i]}});
     end
   end
 
-  bih_clock_gate u_stage_gate (
-    .clk(clk),
-    .enable(stage_load),
-    .scan_en(scan_en),
-    .gclk(stage_clk)
-  );
-
-  always_ff @(posedge stage_clk) begin
-    stage_id <= birsp_index;
-    stage_data <= {stage_line, stage_bi_id, stage_bi_tag, stage_opcode};
-  end
-
-  assign stage_cancel = (|(stage_select & attach_any)) | (attach_valid & (attach_id == stage_id));
-  assign birsp_send = stage_valid & ~stage_cancel;
-  assign release_take = stage_select & {ENTRIES{birsp_send}};
-
   bih_clock_gate u_birsp_gate (
     .clk(clk),
-    .enable(birsp_send),
+    .enable(birsp_load),
     .scan_en(scan_en),
     .gclk(birsp_clk)
   );
 
   always_ff @(posedge birsp_clk) begin
-    birsp_data <= stage_data;
+    birsp_data <= {birsp_line, birsp_bi_id, birsp_bi_tag, birsp_opcode};
   end
 
   assign m2s_birsp_valid = birsp_valid;
@@ -537,11 +540,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage_valid <= 1'b0;
       birsp_valid <= 1'b0;
       birsp_credit <= '0;
     end else begin
-      stage_valid <= stage_load;
       birsp_valid <= birsp_send;
       birsp_credit <= birsp_credit + 6'(credit_add) - 6'(birsp_send);
     end
@@ -562,7 +563,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
       entry_open <= (entry_open | record_take) & ~release_take;
       entry_wait_ack <= (entry_wait_ack | decide_hit) & ~ack_take;
       entry_wait_table <= (entry_wait_table | (ack_take & ack_first)) & ~table_take;
-      entry_snoop_ready <= (issue_request | (ack_take & ~ack_first) | built_take) & ~issue_take;
+      entry_snoop_ready <= (entry_snoop_ready | decide_miss | (ack_take & ~ack_first) | built_take) & ~issue_take;
       entry_wait_rsp <= (entry_wait_rsp | issue_take) & ~response_take;
       entry_rsp_in <= (entry_rsp_in | response_take) & ~release_take;
     end
@@ -617,12 +618,14 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign resolve_set = resolve_set_q;
   assign resolve_ways = resolve_ways_q;
 
-  // Occupancy
+  // Occupancy, counted from registered events and so a cycle behind the entries
   always_ff @(posedge clk) begin
     if (rst) begin
+      alloc_done <= 1'b0;
       used_count <= '0;
     end else begin
-      used_count <= used_count + 8'(alloc & alloc_ready) - 8'(birsp_send);
+      alloc_done <= alloc & alloc_ready;
+      used_count <= used_count + 8'(alloc_done) - 8'(birsp_valid);
     end
   end
 
