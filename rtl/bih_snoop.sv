@@ -502,7 +502,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   // A write attached in this very cycle holds the BIRsp back. The data register may
   // still load, because valid stays low.
-  assign birsp_load = birsp_any & ((birsp_credit != 6'd0) | credit_return);
+  assign birsp_load = birsp_any & ((birsp_credit > 6'(birsp_valid)) | credit_return);
   assign birsp_cancel = attach_valid & (attach_id == birsp_index);
   assign birsp_send = birsp_load & ~birsp_cancel;
   assign release_take = birsp_grant & {ENTRIES{birsp_send}};
@@ -535,7 +535,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign m2s_birsp_data = {16'd0, birsp_data};
 
   // BIRsp credits
-  assign credit_over = credit_return & (birsp_credit == 6'(BIRSP_CREDITS)) & ~birsp_send;
+  // The credit of a BIRsp is taken off in the cycle after it is sent, from the valid
+  // flop, to keep the late cancel away from the counter. The count can read 33 then.
+  assign credit_over = credit_return & (birsp_credit == 6'(BIRSP_CREDITS) + 6'(birsp_valid));
   assign credit_add = credit_return & ~credit_over;
 
   always_ff @(posedge clk) begin
@@ -544,7 +546,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
       birsp_credit <= '0;
     end else begin
       birsp_valid <= birsp_send;
-      birsp_credit <= birsp_credit + 6'(credit_add) - 6'(birsp_send);
+      birsp_credit <= birsp_credit + 6'(credit_add) - 6'(birsp_valid);
     end
   end
 
