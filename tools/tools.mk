@@ -1,0 +1,33 @@
+# Tools of the bih flow and their command lines
+
+SYNTHESIS := gatesyn
+ROUTER := /usr/local/bin/laypnr
+SIMULATOR := poppy
+EQUIVALENCE := eqcheck
+
+# The flow runs the router in place of OpenROAD.
+export OPENROAD_EXE := $(ROUTER)
+
+SYNTH_THREADS ?= 8
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE_BUDGET_S ?= 1800
+
+# synthesis: $(call synth_run,OUT,SDC,SOURCES)
+synth_run = $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl \
+	$(PLATFORM_DIR) $(1) $(2) $(SYNTH_THREADS) "$(DONT_USE_CELLS)" $(3)
+
+# reference of the RTL for the equivalence check: $(call reference_run,FILE,SOURCES)
+reference_run = $(SYNTHESIS) ref --top $(TOP) \
+	$(foreach lib,$(EQUIVALENCE_BOX_LIBS),--lib $(lib)) \
+	$(foreach port,$(EQUIVALENCE_DROPPED_PORTS),--remove-port $(port)) \
+	--findings $(1).findings -o $(1) $(2)
+
+# job file of the equivalence check: $(call equivalence_job,TEMPLATE,JOB)
+equivalence_job = sed -e "s|@TOP@|$(TOP)|" \
+	-e "s|@LIBERTY@|$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)',)|; s|,\]|]|" \
+	-e "s|@CLOCKS@|$(foreach clock,$(CLOCK_PORTS),'$(clock)',)|; s|,\]|]|" \
+	-e "s|@THREADS@|$(EQUIVALENCE_THREADS)|" \
+	-e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" $(1) > $(2)
+
+# equivalence check, run inside its own folder: $(call equivalence_run,FOLDER)
+equivalence_run = cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml
