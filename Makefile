@@ -1,0 +1,149 @@
+# bih: back-invalidate handler block
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build
+design = $(shell python3 -c 'import json, sys; top = json.load(sys.stdin); print(*$(1))' < design.json)
+TOP := $(call design,[top["top"]])
+RTL := $(call design,top["files"])
+CLOCK_PORTS := $(call design,[clock["port"] for clock in top["clocks"]])
+SDC_FUNC := constraints/bih_func.sdc
+SDC_SHIFT := constraints/bih_shift.sdc
+SIGNOFF_CONFIG := signoff/bih.toml
+
+# The flow's own list, and DFFHQx4 because it has no scan twin. Scan flops and
+# clock gates are placed by the scan step and by the RTL alone.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
+export DONT_USE_CELLS
+
+# content stamps: $(call stamp,NAME,WORDS,FILES) names a file that changes only with the contents
+stamp = $(shell scripts/content_stamp.sh $(BUILD)/stamps/$(1) "$(2)" $(3))
+
+include tools/tools.mk
+
+# platform copy without the withdrawn SRAM shape
+PLATFORM_DIR := $(abspath $(BUILD))/platform/asap7
+export PLATFORM_DIR
+PLATFORM_DONE := $(PLATFORM_DIR).done
+LIBERTY_DIR = $(realpath $(PLATFORM_DIR))/lib/NLDM
+MACROS := fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46
+
+.PHONY: platform
+platform: $(PLATFORM_DONE)
+
+$(PLATFORM_DONE): $$(call stamp,platform,,scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7)
+	mkdir -p $(BUILD)/platform
+	scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR) > $(BUILD)/platform/setup.log
+	cp $< $@
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/bih.v
+SYNTH_INPUTS = $(RTL) $(SDC_FUNC) tools/synth.tcl
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
+
+$(SYNTH_NETLIST): $$(call stamp,synth,$(call synth_run,,,) $(RTL),$(SYNTH_INPUTS)) $(PLATFORM_DONE)
+	rm -rf $(SYNTH_DIR)/stages $@
+	mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$(SYNTH_DIR),$(SDC_FUNC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]|Warning' $(SYNTH_DIR)/synth.log || true
+
+$(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST)
+	scripts/netlist_cells.py $< > $@
+	scripts/netlist_cells.py --modules $(SYNTH_DIR)/reports/bih_modules.v | sed -n '/^module/,$$p' >> $@
+	cat $@
+
+# reference model
+.PHONY: model
+model:
+	$(MAKE) -C model
+
+# testbench on the RTL
+.PHONY: bench
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench --out $(BUILD)/signoff-bench
+
+# equivalence of the flow's last netlist with the RTL
+EQ_DIR := $(BUILD)/eq
+EQ_NETLIST ?= $(or $(PLACED_NETLIST),$(SYNTH_NETLIST))
+EQUIVALENCE_DROPPED_PORTS := scan_out
+EQUIVALENCE_BOX_LIBS = $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	$(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
+EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIBERTY_DIR)/,\
+	asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+	asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
+
+.PHONY: eqcheck
+eqcheck: $(EQ_DIR)/pass
+
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level down.
+$(EQ_DIR)/pass: $(EQ_NETLIST) $$(call stamp,eq,$(EQ_NETLIST) $(RTL),$(RTL) tools/eqcheck_job.yaml scripts/drop_output_port.py)
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(call reference_run,$(EQ_DIR)/in/reference.v,$(RTL)) > $(EQ_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	scripts/drop_output_port.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v --top $(TOP) \
+	    $(addprefix --port ,$(EQUIVALENCE_DROPPED_PORTS))
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(call equivalence_job,tools/eqcheck_job.yaml,$(EQ_DIR)/job.yaml)
+	$(call equivalence_run,$(EQ_DIR)) > $(abspath $(EQ_DIR))/run.log 2>&1 \
+	    || { tail -5 $(EQ_DIR)/run.log; exit 1; }
+	grep -h 'Verdict' $(EQ_DIR)/run.log
+	touch $@
+
+# own checks on every netlist and placed design
+FLOW_RESULTS = $(wildcard $(BUILD)/flow/results/*.v $(BUILD)/flow/results/*.def $(BUILD)/flow/results/*.odb)
+NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(FLOW_RESULTS))
+
+.PHONY: checks check-withdrawn check-vt
+checks: check-withdrawn check-vt
+
+check-withdrawn: $(SYNTH_NETLIST)
+	scripts/check_withdrawn.py $(SYNTH_NETLIST) $(FLOW_RESULTS)
+	! ls $(PLATFORM_DIR)/*/*fakeram_256x64* $(PLATFORM_DIR)/*/*/*fakeram_256x64* 2>/dev/null
+
+check-vt: $(SYNTH_NETLIST)
+	scripts/check_vt_share.py --max-percent 25 $(NETLISTS)
+
+# Each own check must fail on a deliberately bad copy.
+.PHONY: checks-fail
+checks-fail: $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/checks-bad
+	sed 's/^  fakeram7_256x32 /  fakeram_256x64 /' $(SYNTH_NETLIST) > $(BUILD)/checks-bad/withdrawn.v
+	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(BUILD)/checks-bad/slvt.v
+	! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.v
+	! scripts/check_vt_share.py $(BUILD)/checks-bad/slvt.v
+
+-include flow/flow.mk
+
+# what CI runs on every landing
+CI_SIGNOFF := lock,design,bench
+CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
+
+.PHONY: ci signoff-rtl signoff-early
+ci:
+	scripts/ci_steps.sh $(MAKE) $(CI_STEPS)
+
+signoff-rtl:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(BUILD)/signoff-ci
+
+signoff-early: $$(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+# full rebuild to GDS and the whole sign-off run
+.PHONY: signoff
+signoff: synth flow-final
+	signoff run $(SIGNOFF_CONFIG)
+
+.PHONY: clean
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/stamps $(BUILD)/checks-bad
