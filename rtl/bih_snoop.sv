@@ -110,7 +110,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0] table_take;
   logic [ENTRIES-1:0] built_take;
   logic [ENTRIES-1:0] built_select;
-  logic [ENTRIES-1:0] release_take;
+  logic [ENTRIES-1:0] released;
   logic [ENTRIES-1:0] attach_any;
   logic [ENTRIES-1:0] host_match;
   logic [ENTRIES-1:0] fifo_match;
@@ -145,6 +145,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [2:0]  built_count;
   logic [11:0] built_req_id;
   logic        birsp_valid;
+  logic [6:0]  birsp_sent_id;
   logic [71:0] birsp_data;
   logic [5:0]  birsp_credit;
   logic        alloc_done;
@@ -193,11 +194,12 @@ module bih_snoop #(parameter ENTRIES = 64) (
     assign response_match[i] = response_id == ID;
     assign built_take[i] = table_reading & (table_read_id == ID);
     assign built_select[i] = built_valid & (built_id == ID);
+    assign released[i] = birsp_valid & (birsp_sent_id == ID);
     assign attach_ways[i] = {4{attach_valid & (attach_id == ID)}} & attach_way_onehot;
 
     // same-line compares
-    assign host_match[i] = entry_open[i] & (entry_line[i] == host_addr);
-    assign fifo_match[i] = entry_open[i] & (entry_line[i] == fifo_addr) & (fifo_id != ID);
+    assign host_match[i] = entry_open[i] & ~released[i] & (entry_line[i] == host_addr);
+    assign fifo_match[i] = entry_open[i] & ~released[i] & (entry_line[i] == fifo_addr) & (fifo_id != ID);
 
     // completions of the entry's set
     assign drs_ways[i] = {4{drs_cmp_valid & (drs_cmp_index[9:2] == entry_set[i])}} & drs_way_onehot;
@@ -272,12 +274,14 @@ module bih_snoop #(parameter ENTRIES = 64) (
   end
 
   // Allocation
+  // An entry is released in the cycle after its BIRsp is sent and can be allocated in
+  // that same cycle.
   logic [ENTRIES-1:0] alloc_grant;
 
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_alloc_pick (
-    .request(~entry_busy),
+    .request(~entry_busy | released),
     .grant(alloc_grant),
     .any(alloc_ready),
     .index(alloc_id)
@@ -303,6 +307,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   // Snoop issue
   logic [ENTRIES-1:0] ready_grant;
+  logic               ready_next_any;
+  logic [6:0]         ready_next_index;
   logic               ready_any;
   logic [6:0]         ready_index;
   logic               miss_now;
@@ -319,17 +325,51 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [11:0]        issue_req_id;
   logic               snoop_clk;
 
+  // The lowest ready entry is registered so that the output mux gets its select early.
+  // An entry that turns ready therefore competes from the cycle after. The next one is
+  // searched both with and without the current one, and whether it leaves picks late.
+  logic       other_any;
+  logic [6:0] other_index;
+  logic       ready_taken;
+
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_ready_pick (
-    .request(entry_snoop_ready),
-    .grant(ready_grant),
-    .any(ready_any),
-    .index(ready_index)
+    .request(entry_snoop_ready & ~ready_grant),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .grant(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .any(other_any),
+    .index(other_index)
   );
 
-  // A miss competes in its decision cycle, so its snoop leaves from E6. Only the lowest
-  // ready entry and the miss are compared, which keeps dec_id off the long search.
+  always_comb begin
+    if (ready_taken | ~ready_any) begin
+      ready_next_any = other_any;
+      ready_next_index = other_index;
+    end else if (other_any & (other_index < ready_index)) begin
+      ready_next_any = 1'b1;
+      ready_next_index = other_index;
+    end else begin
+      ready_next_any = 1'b1;
+      ready_next_index = ready_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_any <= 1'b0;
+    end else begin
+      ready_any <= ready_next_any;
+    end
+    ready_index <= ready_next_index;
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_ready
+    assign ready_grant[i] = ready_any & (ready_index == 7'(i));
+  end
+
+  // A miss competes in its decision cycle, so its snoop leaves from E6.
   assign miss_now = dec_valid & ~|dec_hit;
   assign miss_first = miss_now & (~ready_any | (dec_id < ready_index));
   assign issue_grant = miss_first ? decide_miss : ready_grant;
@@ -339,6 +379,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign out_hold = out_full & ~out_valid;
   assign issue_load = issue_any & ~quiet_time & ~out_hold;
   assign issue_take = issue_grant & {ENTRIES{issue_load}};
+  assign ready_taken = issue_load & ~miss_first;
 
   always_comb begin
     issue_line = '0;
@@ -494,7 +535,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_birsp_pick (
-    .request(entry_rsp_in & ~attach_any),
+    .request(entry_rsp_in & ~attach_any & ~released),
     .grant(birsp_grant),
     .any(birsp_any),
     .index(birsp_index)
@@ -505,7 +546,6 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign birsp_load = birsp_any & ((birsp_credit > 6'(birsp_valid)) | credit_return);
   assign birsp_cancel = attach_valid & (attach_id == birsp_index);
   assign birsp_send = birsp_load & ~birsp_cancel;
-  assign release_take = birsp_grant & {ENTRIES{birsp_send}};
 
   always_comb begin
     birsp_opcode = '0;
@@ -528,6 +568,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   );
 
   always_ff @(posedge birsp_clk) begin
+    birsp_sent_id <= birsp_index;
     birsp_data <= {birsp_line, birsp_bi_id, birsp_bi_tag, birsp_opcode};
   end
 
@@ -561,13 +602,13 @@ module bih_snoop #(parameter ENTRIES = 64) (
       entry_wait_rsp <= '0;
       entry_rsp_in <= '0;
     end else begin
-      entry_busy <= (entry_busy | alloc_take) & ~release_take;
-      entry_open <= (entry_open | record_take) & ~release_take;
+      entry_busy <= (entry_busy & ~released) | alloc_take;
+      entry_open <= (entry_open & ~released) | record_take;
       entry_wait_ack <= (entry_wait_ack | decide_hit) & ~ack_take;
       entry_wait_table <= (entry_wait_table | (ack_take & ack_first)) & ~table_take;
       entry_snoop_ready <= (entry_snoop_ready | decide_miss | (ack_take & ~ack_first) | built_take) & ~issue_take;
       entry_wait_rsp <= (entry_wait_rsp | issue_take) & ~response_take;
-      entry_rsp_in <= (entry_rsp_in | response_take) & ~release_take;
+      entry_rsp_in <= (entry_rsp_in | response_take) & ~released;
     end
   end
 
