@@ -1,0 +1,195 @@
+# Block pins by edge
+
+source $::env(FLOW_SCRIPTS)/macro_plan.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr { double([$die xMax]) / $dbu }]
+set die_height [expr { double([$die yMax]) / $dbu }]
+
+# Port bits of one bus, lowest bit first
+proc bus_bits { block base } {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { $name == $base } {
+      lappend bits [list -1 $name]
+    } elseif { [regexp "^$base\\\[(\\d+)\\\]$" $name -> index] } {
+      lappend bits [list $index $name]
+    }
+  }
+  if { $bits == {} } {
+    utl::error FLW 920 "No port named $base."
+  }
+  set names {}
+  foreach bit [lsort -integer -index 0 $bits] {
+    lappend names [lindex $bit 1]
+  }
+  return $names
+}
+
+proc expand_buses { block bases } {
+  set names {}
+  foreach base $bases {
+    lappend names {*}[bus_bits $block $base]
+  }
+  return $names
+}
+
+# Track positions of a layer across an edge, every step-th track
+proc track_slots { block layer_name axis low high step } {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set grid [$block findTrackGrid $layer]
+  set dbu [$block getDbUnitsPerMicron]
+  set coords [expr { $axis == "y" ? [$grid getGridY] : [$grid getGridX] }]
+  set slots {}
+  set count 0
+  foreach coord $coords {
+    set um [expr { double($coord) / $dbu }]
+    if { $um < $low || $um > $high } {
+      continue
+    }
+    if { $count % $step == 0 } {
+      lappend slots $um
+    }
+    incr count
+  }
+  return $slots
+}
+
+# West and east slots: every second M4 and M6 track along the core's height
+# M6 slots stay 0.1 um clear of the M6 supply straps, which run to the core's
+# edge on the same tracks.
+set core_ly [expr { double([$core yMin]) / $dbu }]
+set core_uy [expr { double([$core yMax]) / $dbu }]
+lassign $::env(PDN_M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
+set strap_span [expr { 2 * $strap_width + $strap_spacing }]
+set side_slots {}
+foreach y [track_slots $block M4 y $core_ly $core_uy 2] {
+  lappend side_slots [list $y M4]
+}
+foreach y [track_slots $block M6 y $core_ly $core_uy 2] {
+  set phase [expr { fmod($y - $core_ly - $strap_offset + 0.1, $strap_pitch) }]
+  if { $phase < 0 } {
+    set phase [expr { $phase + $strap_pitch }]
+  }
+  if { $phase > $strap_span + 0.2 } {
+    lappend side_slots [list $y M6]
+  }
+}
+set side_slots [lsort -real -index 0 $side_slots]
+
+# Zones, south to north
+# The pass-through takes the middle zone on both edges with the same slots,
+# so bit i of each direction enters and leaves the block at the same height.
+set west_zones {
+  {m2s_birsp_crd m2s_birsp_valid m2s_birsp_data m2s_req_crd m2s_req_valid m2s_req_data
+   s2m_drs_crd s2m_drs_valid s2m_drs_tag}
+  {dp_s2m_in dp_m2s_out}
+  {s2m_ndr_crd s2m_ndr_valid s2m_ndr_data s2m_bisnp_crd s2m_bisnp_valid s2m_bisnp_data}
+}
+set east_zones {
+  {snp_rsp_ready snp_rsp_valid snp_rsp_data snp_req_ready snp_req_valid snp_req_data}
+  {dp_s2m_out dp_m2s_in}
+  {host_req_ready host_req_valid host_req_data}
+}
+
+set west_pins {}
+foreach zone $west_zones {
+  lappend west_pins [expand_buses $block $zone]
+}
+set east_pins {}
+foreach zone $east_zones {
+  lappend east_pins [expand_buses $block $zone]
+}
+if { [llength [lindex $west_pins 1]] != [llength [lindex $east_pins 1]] } {
+  utl::error FLW 921 "The pass-through has different widths on the west and east edges."
+}
+
+set slot_count [llength $side_slots]
+set west_total 0
+foreach zone $west_pins {
+  incr west_total [llength $zone]
+}
+if { $west_total > $slot_count } {
+  utl::error FLW 922 "The west edge needs $west_total pins and has $slot_count slots."
+}
+set zone_start 0
+set zone_bounds {}
+foreach zone $west_pins {
+  set zone_end [expr { $zone_start + round(double($slot_count) * [llength $zone] / $west_total) }]
+  lappend zone_bounds [list $zone_start [expr { min($zone_end, $slot_count) }]]
+  set zone_start $zone_end
+}
+
+proc place_side { pins_by_zone zone_bounds slots x } {
+  foreach names $pins_by_zone bounds $zone_bounds {
+    lassign $bounds first last
+    set count [llength $names]
+    if { $count > $last - $first } {
+      utl::error FLW 923 "A zone of $count pins has only [expr { $last - $first }] slots."
+    }
+    set k 0
+    foreach name $names {
+      set slot [lindex $slots [expr { $first + int(($k + 0.5) * ($last - $first) / $count) }]]
+      lassign $slot y layer
+      place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+      incr k
+    }
+  }
+}
+
+place_side $west_pins $zone_bounds $side_slots 0.0
+place_side $east_pins $zone_bounds $side_slots $die_width
+
+# North edge on M5
+# clk_core enters at the centre. No pin lands over the north-west macros.
+set north_keepout 0.0
+foreach macro [macro_plan $block] {
+  lassign $macro inst x y orient width height
+  if { $y + $height > $core_uy - 0.01 } {
+    set north_keepout [expr { max($north_keepout, $x + $width + 4.0) }]
+  }
+}
+set core_ux [expr { double([$core xMax]) / $dbu }]
+set north_pins [expand_buses $block {rst_reg_n clk_reg reg_req reg_write reg_addr reg_wdata
+  reg_ack reg_rdata rst_core_n scan_en scan_in scan_out}]
+set slots [track_slots $block M5 x $north_keepout [expr { $core_ux - 4.0 }] 4]
+set count [expr { [llength $north_pins] + 1 }]
+if { $count > [llength $slots] } {
+  utl::error FLW 924 "The north edge has [llength $slots] slots for $count pins."
+}
+set chosen {}
+for { set k 0 } { $k < $count } { incr k } {
+  lappend chosen [lindex $slots [expr { int(($k + 0.5) * [llength $slots] / $count) }]]
+}
+set centre [expr { $die_width / 2.0 }]
+set clock_index 0
+foreach x $chosen {
+  if { abs($x - $centre) < abs([lindex $chosen $clock_index] - $centre) } {
+    set clock_index [lsearch -exact $chosen $x]
+  }
+}
+place_pin -pin_name clk_core -layer M5 -location [list [lindex $chosen $clock_index] $die_height] \
+  -force_to_die_boundary
+foreach name $north_pins x [lreplace $chosen $clock_index $clock_index] {
+  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+}
+
+# Every port placed
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if { [[$bterm getNet] getSigType] in {POWER GROUND} } {
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if { [llength $bpins] == 0 } {
+    lappend unplaced [$bterm getName]
+  }
+}
+if { $unplaced != {} } {
+  utl::error FLW 925 "[llength $unplaced] ports have no pin, such as [lindex $unplaced 0]."
+}
+utl::info FLW 926 "Placed [llength [$block getBTerms]] pins."

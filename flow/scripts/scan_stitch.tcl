@@ -1,0 +1,238 @@
+# Scan chains by location, and the scan_en tree
+
+# Chains invert at every flop, since SDFH has only QN.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Scan flops of one clock, with their centres in um
+proc clock_flops { block clock } {
+  set dbu [$block getDbUnitsPerMicron]
+  set flops {}
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered] {
+    set inst [$block findInst [get_full_name $cell]]
+    if { $inst == "NULL" || [$inst findITerm SI] == "NULL" } {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend flops [list $inst \
+      [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  }
+  return $flops
+}
+
+# Splits items {inst x y} into count groups of equal size, in strips of one
+# axis, each then split along the other.
+proc split_even { items count index } {
+  set sorted [lsort -real -index $index $items]
+  set groups {}
+  set total [llength $sorted]
+  for { set k 0 } { $k < $count } { incr k } {
+    set first [expr { $k * $total / $count }]
+    set last [expr { ($k + 1) * $total / $count - 1 }]
+    lappend groups [lrange $sorted $first $last]
+  }
+  return $groups
+}
+
+# Orders a group in bands 2.7 um high, north to south, alternating east and west
+proc serpentine { items } {
+  set keyed {}
+  set top [tcl::mathfunc::max {*}[lmap item $items { lindex $item 2 }]]
+  foreach item $items {
+    lassign $item inst x y
+    set band [expr { int(($top - $y) / 2.7) }]
+    set key [expr { $band % 2 == 0 ? $x : -$x }]
+    lappend keyed [list $band $key $item]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] { lindex $entry 2 }]
+}
+
+# A chain never ends on the first stage of a synchronizer, whose output
+# would then reach scan_out without a second stage.
+proc chain_end_clear { chain } {
+  set last [expr { [llength $chain] - 1 }]
+  for { set k $last } { $k >= 0 } { incr k -1 } {
+    if { ![regexp {[./]stage1\M} [[lindex $chain $k 0] getName]] } {
+      break
+    }
+  }
+  if { $k < 0 } {
+    utl::error FLW 940 "A chain holds only synchronizer first stages."
+  }
+  if { $k != $last } {
+    set chain [linsert [lreplace $chain $k $k] end [lindex $chain $k]]
+  }
+  return $chain
+}
+
+proc port_net { block port_name } {
+  set bterm [$block findBTerm $port_name]
+  if { $bterm == "NULL" } {
+    utl::error FLW 941 "The netlist has no port $port_name."
+  }
+  set net [$bterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block $port_name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net { block inst pin } {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block "[$inst getName]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Chains per clock
+# clk_core flops fall into a 4 x 4 grid of regions of equal count, one chain
+# each, and clk_reg flops form chain 16.
+set core_flops [clock_flops $block clk_core]
+set register_flops [clock_flops $block clk_reg]
+set chains {}
+foreach column [split_even $core_flops 4 1] {
+  foreach region [lreverse [split_even $column 4 2]] {
+    lappend chains [serpentine $region]
+  }
+}
+lappend chains [serpentine $register_flops]
+
+# Stitching
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-9s %6s  %-40s %s" chain clock flops first last]
+set stitched 0
+set index 0
+foreach chain $chains {
+  set chain [chain_end_clear $chain]
+  set previous [port_net $block "scan_in\[$index\]"]
+  foreach item $chain {
+    set inst [lindex $item 0]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [output_net $block $inst QN]
+    incr stitched
+  }
+
+  # scan_out leaves its tie cell for the last flop
+  set scan_output [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$scan_output getNet]
+  $scan_output disconnect
+  $scan_output connect $previous
+  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if { [llength [[$driver getMaster] getMTerms]] <= 3 && [string match TIE* [[$driver getMaster] getName]] } {
+        odb::dbInst_destroy $driver
+      }
+    }
+    if { [llength [$old_net getITerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
+  }
+
+  puts $report [format "%-6d %-9s %6d  %-40s %s" $index \
+    [expr { $index < 16 ? "clk_core" : "clk_reg" }] [llength $chain] \
+    [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
+  incr index
+}
+close $report
+utl::info FLW 942 "Stitched $stitched scan flops into $index chains."
+
+# scan_en tree
+# The buffers and inverters that placement put on scan_en come out. The loads are then split by place
+# into groups of at most 24, each driven by a buffer at its centre, level by
+# level, until one buffer at the top takes the port.
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+proc bisect { items limit } {
+  if { [llength $items] <= $limit } {
+    return [list $items]
+  }
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -real -index [expr { $width >= $height ? 1 : 2 }] $items]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [bisect [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [bisect [lrange $sorted $half end] $limit]]
+}
+
+set enable_net [port_net $block scan_en]
+set loads {}
+set old_buffers 0
+set queue [list [list $enable_net 0]]
+while { $queue != {} } {
+  set queue [lassign $queue entry]
+  lassign $entry net inverted
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { [regexp {^(BUF|INV)} $master_name -> kind] } {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr { $kind == "INV" ? !$inverted : $inverted }]]
+      continue
+    }
+    if { $inverted } {
+      utl::error FLW 944 "[$inst getName] takes scan_en inverted."
+    }
+    set box [$inst getBBox]
+    lappend loads [list $iterm [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }] \
+      [expr { ([$box yMin] + [$box yMax]) / 2.0 / $dbu }]]
+  }
+  if { $net != $enable_net } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr old_buffers
+  }
+}
+
+set level 0
+set buffers 0
+while { [llength $loads] > 1 } {
+  set next {}
+  set group_index 0
+  foreach group [bisect $loads 24] {
+    set name "scan_en_tree_${level}_$group_index"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $net
+      set x [expr { $x + [lindex $load 1] }]
+      set y [expr { $y + [lindex $load 2] }]
+    }
+    set x [expr { $x / [llength $group] }]
+    set y [expr { $y / [llength $group] }]
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $enable_net
+    $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr group_index
+    incr buffers
+  }
+  set loads $next
+  incr level
+}
+global_connect
+utl::info FLW 943 "Buffered scan_en with $buffers buffers in $level levels, in place of $old_buffers."
