@@ -290,8 +290,6 @@ module bih #(
     .ndr_index(ndr_index),
     .drs_entry_valid(drs_entry_valid),
     .ndr_entry_valid(ndr_entry_valid),
-    .drs_cmp_valid(drs_cmp_valid),
-    .ndr_cmp_valid(ndr_cmp_valid),
     .resolve_valid(resolve_valid),
     .resolve_set(resolve_set),
     .resolve_ways(resolve_ways),

@@ -12,21 +12,21 @@ module bih_credit_return #(
   localparam int WIDTH = $clog2(INITIAL + 2) + 1;
 
   logic [WIDTH-1:0] owed;
-  logic [WIDTH-1:0] owed_total;
-  logic             return_now;
+  logic [WIDTH-1:0] owed_added;
+  logic [WIDTH-1:0] owed_returned;
   logic             crd_out;
 
-  assign owed_total = owed + (start ? WIDTH'(INITIAL) : '0) + WIDTH'(taken);
-  assign return_now = owed_total != '0;
+  // A message taken in a cycle pays for that cycle's credit, so taken only selects.
+  assign owed_added = owed + (start ? WIDTH'(INITIAL) : '0);
+  assign owed_returned = owed_added - WIDTH'((owed != '0) | start);
 
-  // one credit per cycle at most
   always_ff @(posedge clk) begin
     if (rst) begin
       owed <= '0;
       crd_out <= 1'b0;
     end else begin
-      owed <= owed_total - WIDTH'(return_now);
-      crd_out <= return_now;
+      owed <= taken ? owed_added : owed_returned;
+      crd_out <= (owed != '0) | start | taken;
     end
   end
 

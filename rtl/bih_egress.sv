@@ -193,21 +193,17 @@ module bih_egress (
 
   // Checks in the cycle after the input registers
   // A tag with reserved bits set names no entry.
-  logic ndr_taken;
-  logic drs_taken;
   logic ndr_completion;
   logic ndr_ack;
   logic ndr_bad_opcode;
   logic ack_tag_ok;
 
-  assign ndr_taken = ndr_in_valid & ~rst;
-  assign drs_taken = drs_in_valid & ~rst;
-  assign ndr_completion = ndr_taken & (ndr_in_opcode <= 3'd2);
-  assign ndr_ack = ndr_taken & (ndr_in_opcode == 3'd4);
-  assign ndr_bad_opcode = ndr_taken & ~(ndr_in_opcode <= 3'd2) & ~(ndr_in_opcode == 3'd4);
+  assign ndr_completion = ndr_in_valid & (ndr_in_opcode <= 3'd2);
+  assign ndr_ack = ndr_in_valid & (ndr_in_opcode == 3'd4);
+  assign ndr_bad_opcode = ndr_in_valid & ~(ndr_in_opcode <= 3'd2) & ~(ndr_in_opcode == 3'd4);
   assign ack_tag_ok = ndr_in_tag[15:7] == '0;
 
-  assign drs_clear = drs_taken & (drs_in_tag[15:10] == '0);
+  assign drs_clear = drs_in_valid & (drs_in_tag[15:10] == '0);
   assign drs_index = drs_in_tag[9:0];
   assign ndr_clear = ndr_completion & (ndr_in_tag[15:10] == '0);
   assign ndr_index = ndr_in_tag[9:0];
@@ -237,7 +233,7 @@ module bih_egress (
     .clk(clk),
     .rst(rst),
     .start(credit_start),
-    .taken(ndr_taken),
+    .taken(ndr_in_valid),
     .crd(s2m_ndr_crd)
   );
 
@@ -247,7 +243,7 @@ module bih_egress (
     .clk(clk),
     .rst(rst),
     .start(credit_start),
-    .taken(drs_taken),
+    .taken(drs_in_valid),
     .crd(s2m_drs_crd)
   );
 
@@ -272,7 +268,7 @@ module bih_egress (
       ndr_opcode_q <= 1'b0;
       conflict_q <= 1'b0;
     end else begin
-      drs_free_q <= drs_taken & ~drs_cmp_valid;
+      drs_free_q <= drs_in_valid & ~drs_cmp_valid;
       ndr_free_q <= ndr_completion & ~ndr_cmp_valid;
       ack_tag_q <= ndr_ack & ~ack_tag_ok;
       req_crd_q <= credit_in & credit_over;

@@ -94,14 +94,11 @@ module bih_ingress (
   // Host input register
   logic          host_in_valid;
   host_request_t host_in;
-  logic          host_in_take;
 
   always_ff @(posedge clk) begin
     host_in_valid <= host_req_valid;
     host_in <= host_req_data[77:0];
   end
-
-  assign host_in_take = host_in_valid & ~rst;
 
   //--------------------------------------------------------------------------
   // Skid, hash stage, port head and park state
@@ -135,7 +132,6 @@ module bih_ingress (
   logic          park_open;
   logic          park_try;
   logic          park_leave;
-  logic          park_port;
   host_request_t park_req;
   logic [7:0]    park_set_q;
 
@@ -148,13 +144,13 @@ module bih_ingress (
 
   // Host stage moves; port_leave comes from the arbiter late in the cycle
   assign port_write = port_req.opcode[3];
-  assign port_leave = host_grant & ~park_try;
+  assign port_leave = host_grant & ~probe_park;
   assign port_free = ~port_valid | port_leave;
   assign port_load = hash_valid & port_free;
   assign hash_free = ~hash_valid | port_load;
-  assign hash_from_input = hash_free & skid_empty & host_in_take;
+  assign hash_from_input = hash_free & skid_empty & host_in_valid;
   assign hash_load = (hash_free & ~skid_empty) | hash_from_input;
-  assign skid_fill = host_in_take & ~skid_full;
+  assign skid_fill = host_in_valid & ~skid_full;
   assign skid_push = skid_fill & ~hash_from_input;
   assign skid_pop = hash_free & ~skid_empty;
 
@@ -242,9 +238,15 @@ module bih_ingress (
 
   //--------------------------------------------------------------------------
   // Host candidate for stage A
-  // The park goes first once its line was seen closed and its set has a free way.
-  // It also takes the line compare whenever the port head is not a write, which
-  // keeps its open flag fresh while it waits.
+  // The snoop engine compares one host address a cycle, the probe, which is chosen
+  // a cycle ahead so that the compare starts from a register. The park takes the
+  // probe when it may go (line seen closed, a free way) and whenever the port head is
+  // not a write, which keeps its open flag fresh; the candidate must own the probe.
+  logic          probe_park;
+  logic          probe_park_next;
+  logic          port_write_next;
+  logic [45:0]   probe_addr;
+  logic          park_ready;
   logic          cand_write;
   logic          host_ready_static;
   logic          host_eligible;
@@ -253,20 +255,33 @@ module bih_ingress (
   logic [11:0]   cand_req_id;
   logic [15:0]   cand_cmd_tag;
 
-  assign park_try = park_valid & ~park_open & park_way_free;
-  assign park_port = park_valid & (park_try | ~(port_valid & port_write));
-  assign host_addr = park_port ? park_req.addr : port_req.addr;
-  assign cand_opcode = park_try ? park_req.opcode : port_req.opcode;
-  assign cand_req_id = park_try ? park_req.req_id : port_req.req_id;
-  assign cand_cmd_tag = park_try ? park_req.cmd_tag : port_req.cmd_tag;
-  assign cand_write = ~park_try & port_write;
-  assign host_ready_static = park_try | (port_valid & (port_write | ~park_valid));
+  assign park_ready = park_valid & ~park_open & park_way_free;
+  assign park_try = probe_park & park_ready;
+  assign host_ready_static = park_try | (~probe_park & port_valid & (port_write | ~park_valid));
   assign host_eligible = host_ready_static & cand_free & host_credit_ok & slot_ok;
+  assign cand_write = ~probe_park & port_write;
+  assign cand_opcode = probe_park ? park_req.opcode : port_req.opcode;
+  assign cand_req_id = probe_park ? park_req.req_id : port_req.req_id;
+  assign cand_cmd_tag = probe_park ? park_req.cmd_tag : port_req.cmd_tag;
 
   // A granted read whose line is open does not enter stage A: it parks or stays parked.
   assign squash = ~cand_write & host_line_open;
-  assign park_load = host_grant & ~park_try & ~port_write & host_line_open;
-  assign park_leave = host_grant & park_try & ~host_line_open;
+  assign park_load = host_grant & ~probe_park & ~port_write & host_line_open;
+  assign park_leave = host_grant & probe_park & ~host_line_open;
+
+  // A write arriving at the port head takes the probe at once.
+  assign port_write_next = port_load ? hash_req.opcode[3] : (port_valid & ~port_leave & port_write);
+  assign probe_park_next = park_valid & ~(host_grant & probe_park) & (park_ready | ~port_write_next);
+
+  always_ff @(posedge clk) begin
+    if (probe_park_next) begin
+      probe_addr <= park_req.addr;
+    end else if (port_load) begin
+      probe_addr <= hash_req.addr;
+    end else begin
+      probe_addr <= port_req.addr;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -274,22 +289,25 @@ module bih_ingress (
       port_valid <= 1'b0;
       park_valid <= 1'b0;
       park_open <= 1'b0;
+      probe_park <= 1'b0;
     end else begin
       hash_valid <= hash_load | (hash_valid & ~port_load);
       port_valid <= port_load | (port_valid & ~port_leave);
       park_valid <= park_load | (park_valid & ~park_leave);
       if (park_load) begin
         park_open <= 1'b1;
-      end else if (park_port) begin
+      end else if (probe_park) begin
         park_open <= host_line_open;
       end
+      probe_park <= probe_park_next;
     end
   end
 
+  assign host_addr = probe_addr;
   assign hash_set = hash_set_q;
   assign port_set = port_set_q;
   assign park_set = park_set_q;
-  assign cand_park = park_try;
+  assign cand_park = probe_park;
 
   // Ready accounting
   // A ready cycle can still bring a request two edges later, so the skid and the
@@ -322,7 +340,6 @@ module bih_ingress (
   // BISnp input register and FIFO
   logic        bisnp_in_valid;
   logic [71:0] bisnp_in;
-  logic        bisnp_in_take;
   logic [5:0]  fifo_count;
   logic [4:0]  fifo_write_ptr;
   logic [4:0]  fifo_read_ptr;
@@ -339,9 +356,8 @@ module bih_ingress (
     bisnp_in <= s2m_bisnp_data[71:0];
   end
 
-  assign bisnp_in_take = bisnp_in_valid & ~rst;
   assign fifo_full = fifo_count == 6'(FIFO_DEPTH);
-  assign fifo_write = bisnp_in_take & ~fifo_full;
+  assign fifo_write = bisnp_in_valid & ~fifo_full;
 
   // Address in one macro, {bi_id, bi_tag, opcode} in the other
   bih_regfile_32x46 u_fifo_addr (
@@ -389,7 +405,7 @@ module bih_ingress (
   logic        head_pop;
   logic [7:0]  head_set;
 
-  assign fifo_read = (fifo_count != '0) & alloc_ready & ~(read_valid & back_valid) & ~rst;
+  assign fifo_read = (fifo_count != '0) & alloc_ready & ~(read_valid & back_valid);
   assign read_head = {read_id, fifo_info_out[25:0], fifo_addr_out};
   assign back_load = fifo_read & read_valid & ~back_valid;
   assign head = back_valid ? back_head : read_head;
@@ -469,12 +485,12 @@ module bih_ingress (
   end
 
   // Stage A entry
-  // When the host wins, host_addr already carries the candidate's address.
+  // When the host wins, the probe is the candidate's address.
   assign a_load = bisnp_eligible | host_eligible;
   assign a_host = host_grant & ~squash;
   assign a_bisnp = head_pop;
   assign a_addr = bisnp_grant ? head.addr : host_addr;
-  assign a_set = bisnp_grant ? head_set : (park_try ? park_set_q : port_set_q);
+  assign a_set = bisnp_grant ? head_set : (probe_park ? park_set_q : port_set_q);
   assign a_way = cand_way;
   assign a_opcode = cand_opcode;
   assign a_req_id = cand_req_id;
@@ -505,7 +521,7 @@ module bih_ingress (
       bisnp_over <= 1'b0;
     end else begin
       bisnp_taken <= fifo_write;
-      bisnp_over <= bisnp_in_take & fifo_full;
+      bisnp_over <= bisnp_in_valid & fifo_full;
     end
   end
 

@@ -39,8 +39,6 @@ module bih_tracker (
   input  [9:0]    ndr_index,
   output          drs_entry_valid,
   output          ndr_entry_valid,
-  input           drs_cmp_valid,
-  input           ndr_cmp_valid,
   input           resolve_valid,
   input  [7:0]    resolve_set,
   input  [3:0]    resolve_ways,
@@ -323,13 +321,16 @@ module bih_tracker (
   logic [1:0]  e4_way_q;
   logic [3:0]  e4_opcode_q;
   logic [6:0]  e4_id_q;
+  logic [3:0]  e4_valid_q;
   logic [3:0]  snapshot_clear;
+  logic [3:0]  snapshot_valid;
   logic [3:0]  snapshot;
   logic        e4_clk;
 
   assign snapshot_clear = ((drs_index[9:2] == a_set_q) ? drs_clear_ways : 4'b0000)
                         | ((ndr_index[9:2] == a_set_q) ? ndr_clear_ways : 4'b0000);
-  assign snapshot = (valid_bits[a_set_q] & ~snapshot_clear) | open_bits[a_set_q];
+  assign snapshot_valid = valid_bits[a_set_q] & ~snapshot_clear;
+  assign snapshot = snapshot_valid | open_bits[a_set_q];
 
   bih_clock_gate u_e4_gate (
     .clk(clk),
@@ -345,6 +346,7 @@ module bih_tracker (
     e4_opcode_q <= a_opcode_q;
     e4_id_q <= a_id_q;
     e4_hitable_q <= snapshot;
+    e4_valid_q <= snapshot_valid;
   end
 
   always_ff @(posedge clk) begin
@@ -360,6 +362,8 @@ module bih_tracker (
   //--------------------------------------------------------------------------
   // Compare, each macro against its own half of the tag
   // A completion of a hit way matched in this cycle is forwarded as completion first.
+  // Until the decision the way's valid bit changes only by that completion, so the
+  // snapshot stands in for the lookup of the valid vector.
   logic [3:0] hit;
   logic [3:0] first;
 
@@ -368,8 +372,8 @@ module bih_tracker (
       hit[w] = e4_hitable_q[w]
              & (tag_low_data[w][22:0] == e4_addr_q[30:8])
              & (tag_high_data[w][14:0] == e4_addr_q[45:31]);
-      first[w] = (drs_cmp_valid & (drs_index == {e4_set_q, 2'(w)}))
-               | (ndr_cmp_valid & (ndr_index == {e4_set_q, 2'(w)}));
+      first[w] = e4_valid_q[w]
+               & ((drs_clear & (drs_index == {e4_set_q, 2'(w)})) | (ndr_clear & (ndr_index == {e4_set_q, 2'(w)})));
     end
   end
 
