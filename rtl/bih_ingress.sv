@@ -337,34 +337,68 @@ module bih_ingress (
   assign host_req_ready = ready_out;
 
   //--------------------------------------------------------------------------
-  // BISnp input register and FIFO
-  logic        bisnp_in_valid;
-  logic [71:0] bisnp_in;
-  logic [5:0]  fifo_count;
-  logic [4:0]  fifo_write_ptr;
-  logic [4:0]  fifo_read_ptr;
-  logic        fifo_full;
-  logic        fifo_write;
-  logic        fifo_read;
-  logic [45:0] fifo_addr_out;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [45:0] fifo_info_out;
-  /* verilator lint_on UNUSEDSIGNAL */
+  // BISnp input register
+  typedef struct packed {
+    logic [11:0] bi_id;
+    logic [11:0] bi_tag;
+    logic [1:0]  opcode;
+    logic [45:0] addr;
+  } bisnp_t;
+
+  logic   bisnp_in_valid;
+  bisnp_t bisnp_in;
 
   always_ff @(posedge clk) begin
     bisnp_in_valid <= s2m_bisnp_valid;
     bisnp_in <= s2m_bisnp_data[71:0];
   end
 
-  assign fifo_full = fifo_count == 6'(FIFO_DEPTH);
+  //--------------------------------------------------------------------------
+  // FIFO: the register files, their read register, the next register and the head
+  // The head and the next BISnp sit in flops, so the line compare at the head starts
+  // from a register. An empty FIFO passes a BISnp straight to the next register (E1),
+  // and it becomes the head as it takes its snoop entry (E2). Behind them the register
+  // files are read whenever the read register and the next register hold at most one
+  // BISnp, which needs no look at the arbiter.
+  logic [5:0]  fifo_count;
+  logic [4:0]  fifo_write_ptr;
+  logic [4:0]  fifo_read_ptr;
+  logic        fifo_full;
+  logic        fifo_write;
+  logic        fifo_push;
+  logic        fifo_read;
+  logic [45:0] fifo_addr_out;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [45:0] fifo_info_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        read_valid;
+  bisnp_t      read_data;
+  logic        next_valid;
+  bisnp_t      next_data;
+  logic        head_valid;
+  bisnp_t      head;
+  logic [6:0]  head_id;
+  logic        head_blocked;
+  logic        head_pop;
+  logic        head_free;
+  logic        head_load;
+  logic        bypass;
+  logic        next_from_read;
+  logic        next_load;
+  logic        bisnp_eligible;
+  logic [7:0]  head_set;
+
+  // Held ahead of the head; a BISnp on the input with all of them taken is an overflow.
+  assign fifo_full = (fifo_count + 6'(read_valid) + 6'(next_valid)) == 6'(FIFO_DEPTH);
   assign fifo_write = bisnp_in_valid & ~fifo_full;
 
-  // Address in one macro, {bi_id, bi_tag, opcode} in the other
+  // Address in one macro, {bi_id, bi_tag, opcode} in the other. Every BISnp on the
+  // input is written, and the write pointer moves only for those that do not bypass.
   bih_regfile_32x46 u_fifo_addr (
     .clk(clk),
     .we(fifo_write),
     .waddr(fifo_write_ptr),
-    .wdata(bisnp_in[45:0]),
+    .wdata(bisnp_in.addr),
     .re(fifo_read),
     .raddr(fifo_read_ptr),
     .rdata(fifo_addr_out)
@@ -374,66 +408,47 @@ module bih_ingress (
     .clk(clk),
     .we(fifo_write),
     .waddr(fifo_write_ptr),
-    .wdata({20'd0, bisnp_in[71:46]}),
+    .wdata({20'd0, bisnp_in.bi_id, bisnp_in.bi_tag, bisnp_in.opcode}),
     .re(fifo_read),
     .raddr(fifo_read_ptr),
     .rdata(fifo_info_out)
   );
 
-  //--------------------------------------------------------------------------
-  // FIFO head: the macro's read register and a skid behind it
-  // The FIFO is read whenever a head slot is free, so the read enable does not
-  // wait for the arbiter and the line compare.
-  typedef struct packed {
-    logic [6:0]  id;
-    logic [11:0] bi_id;
-    logic [11:0] bi_tag;
-    logic [1:0]  opcode;
-    logic [45:0] addr;
-  } bisnp_head_t;
+  assign read_data = {fifo_info_out[25:0], fifo_addr_out};
+  assign fifo_read = (fifo_count != '0) & ~(read_valid & next_valid);
 
-  logic        read_valid;
-  logic [6:0]  read_id;
-  bisnp_head_t read_head;
-  logic        back_valid;
-  bisnp_head_t back_head;
-  logic        back_load;
-  bisnp_head_t head;
-  logic        head_valid;
-  logic        head_blocked;
-  logic        bisnp_eligible;
-  logic        head_pop;
-  logic [7:0]  head_set;
-
-  assign fifo_read = (fifo_count != '0) & alloc_ready & ~(read_valid & back_valid);
-  assign read_head = {read_id, fifo_info_out[25:0], fifo_addr_out};
-  assign back_load = fifo_read & read_valid & ~back_valid;
-  assign head = back_valid ? back_head : read_head;
-  assign head_valid = read_valid | back_valid;
+  // Moves at the coming edge; head_pop comes from the arbiter and the line compare.
+  assign head_pop = bisnp_grant & ~fifo_line_open;
+  assign head_free = ~head_valid | head_pop;
+  assign head_load = head_free & (next_valid | read_valid) & alloc_ready;
+  assign next_from_read = read_valid & fifo_read & ~(head_load & ~next_valid);
+  assign bypass = bisnp_in_valid & (fifo_count == '0) & ~read_valid & (~next_valid | head_load);
+  assign next_load = next_from_read | bypass;
+  assign fifo_push = fifo_write & ~bypass;
   assign head_set = set_of(head.addr[31:0]);
 
   always_ff @(posedge clk) begin
-    if (fifo_read) begin
-      read_id <= alloc_id;
+    if (next_load) begin
+      next_data <= next_from_read ? read_data : bisnp_in;
     end
   end
 
-  logic back_clk;
+  logic head_clk;
 
-  bih_clock_gate u_back_gate (
+  bih_clock_gate u_head_gate (
     .clk(clk),
-    .enable(back_load),
+    .enable(head_load),
     .scan_en(scan_en),
-    .gclk(back_clk)
+    .gclk(head_clk)
   );
 
-  always_ff @(posedge back_clk) begin
-    back_head <= read_head;
+  always_ff @(posedge head_clk) begin
+    head <= next_valid ? next_data : read_data;
+    head_id <= alloc_id;
   end
 
   // A head whose line is open stays, and a new head is tried without waiting for its compare.
   assign bisnp_eligible = head_valid & ~head_blocked & slot_ok;
-  assign head_pop = bisnp_grant & ~fifo_line_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -441,21 +456,23 @@ module bih_ingress (
       fifo_write_ptr <= '0;
       fifo_read_ptr <= '0;
       read_valid <= 1'b0;
-      back_valid <= 1'b0;
+      next_valid <= 1'b0;
+      head_valid <= 1'b0;
       head_blocked <= 1'b0;
     end else begin
-      fifo_count <= fifo_count + 6'(fifo_write) - 6'(fifo_read);
-      fifo_write_ptr <= fifo_write_ptr + 5'(fifo_write);
+      fifo_count <= fifo_count + 6'(fifo_push) - 6'(fifo_read);
+      fifo_write_ptr <= fifo_write_ptr + 5'(fifo_push);
       fifo_read_ptr <= fifo_read_ptr + 5'(fifo_read);
-      read_valid <= fifo_read | (read_valid & ~(head_pop & ~back_valid));
-      back_valid <= back_valid ? ~head_pop : (back_load & ~head_pop);
+      read_valid <= fifo_read | (read_valid & ~(head_load & ~next_valid));
+      next_valid <= next_load | (next_valid & ~head_load);
+      head_valid <= head_load | (head_valid & ~head_pop);
       head_blocked <= head_valid & fifo_line_open & ~head_pop;
     end
   end
 
-  assign alloc = fifo_read;
+  assign alloc = head_load;
   assign fifo_addr = head.addr;
-  assign fifo_id = head.id;
+  assign fifo_id = head_id;
 
   bih_credit_return #(
     .INITIAL(FIFO_DEPTH)
@@ -463,7 +480,7 @@ module bih_ingress (
     .clk(clk),
     .rst(rst),
     .start(credit_start),
-    .taken(fifo_read),
+    .taken(head_load),
     .crd(s2m_bisnp_crd)
   );
 
@@ -495,11 +512,11 @@ module bih_ingress (
   assign a_opcode = cand_opcode;
   assign a_req_id = cand_req_id;
   assign a_cmd_tag = cand_cmd_tag;
-  assign a_id = head.id;
+  assign a_id = head_id;
 
   // Snoop record and attached writes
   assign rec_valid = head_pop;
-  assign rec_id = head.id;
+  assign rec_id = head_id;
   assign rec_addr = head.addr;
   assign rec_opcode = head.opcode;
   assign rec_bi_tag = head.bi_tag;
