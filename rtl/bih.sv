@@ -160,6 +160,8 @@ module bih #(
 
   // egress side
   logic         credit_start;
+  logic         credit_take;
+  logic         credit_refund;
   logic         host_credit_ok;
   logic         slot_ok;
   logic         m5_valid;
@@ -257,6 +259,8 @@ module bih #(
     .a_req_id(a_req_id),
     .a_cmd_tag(a_cmd_tag),
     .a_id(a_id),
+    .credit_take(credit_take),
+    .credit_refund(credit_refund),
     .cnt_bisnp(cnt_bisnp),
     .err_bisnp_over(err_bisnp_over)
   );
@@ -385,7 +389,8 @@ module bih #(
     .m5_opcode(m5_opcode),
     .m5_tag(m5_tag),
     .m5_conflict(m5_conflict),
-    .a_host(a_host),
+    .credit_take(credit_take),
+    .credit_refund(credit_refund),
     .a_busy(a_busy),
     .e4_busy(e4_busy),
     .ctrl_reserve(ctrl_reserve),

@@ -29,7 +29,8 @@ module bih_egress (
   input  [3:0]   m5_opcode,
   input  [9:0]   m5_tag,
   input          m5_conflict,
-  input          a_host,
+  input          credit_take,
+  input          credit_refund,
   input          a_busy,
   input          e4_busy,
   input  [3:0]   ctrl_reserve,
@@ -73,9 +74,9 @@ module bih_egress (
 
   //--------------------------------------------------------------------------
   // Credit counter and the free credits left for host requests
-  // free = credits held - credits promised; a host request promises one as it enters
-  // stage A, a BIConflict as it leaves E5. It can go below zero, since BIConflicts
-  // need only a credit at the queue head.
+  // free = credits held - credits promised; a host request promises one as it is
+  // granted stage A, a BIConflict as it leaves E5. It can go below zero, since
+  // BIConflicts need only a credit at the queue head.
   logic              credit_in;
   logic [5:0]        credit_count;
   logic signed [7:0] free_count;
@@ -90,16 +91,16 @@ module bih_egress (
 
   assign credit_over = credit_in & (credit_count == 6'(REQ_CREDITS)) & ~send;
   assign credit_add = credit_in & ~credit_over;
-  assign free_base = free_count + $signed({7'd0, credit_add}) - $signed({7'd0, m5_valid & m5_conflict});
+  assign free_base = free_count + $signed({7'd0, credit_add}) + $signed({7'd0, credit_refund}) - $signed({7'd0, m5_valid & m5_conflict});
 
-  // a_host arrives late, so both results are ready before it selects
+  // The grant arrives late, so both results are ready before it selects.
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_count <= '0;
       free_count <= '0;
     end else begin
       credit_count <= credit_count + 6'(credit_add) - 6'(send);
-      free_count <= a_host ? free_base - 8'sd1 : free_base;
+      free_count <= credit_take ? free_base - 8'sd1 : free_base;
     end
   end
 

@@ -70,6 +70,8 @@ module bih_ingress (
   output       [11:0] a_req_id,
   output       [15:0] a_cmd_tag,
   output        [6:0] a_id,
+  output              credit_take,
+  output              credit_refund,
 
   output              cnt_bisnp,
   output              err_bisnp_over
@@ -513,6 +515,21 @@ module bih_ingress (
   assign a_req_id = cand_req_id;
   assign a_cmd_tag = cand_cmd_tag;
   assign a_id = head_id;
+
+  // A host request takes its M2S Req credit when granted, and a squashed one gives
+  // it back a cycle later, which keeps the line compare out of the credit count.
+  logic squashed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      squashed <= 1'b0;
+    end else begin
+      squashed <= host_grant & squash;
+    end
+  end
+
+  assign credit_take = host_grant;
+  assign credit_refund = squashed;
 
   // Snoop record and attached writes
   assign rec_valid = head_pop;
