@@ -133,6 +133,7 @@ module bih_ingress (
   logic          park_valid;
   logic          park_open;
   logic          park_try;
+  logic          probe_park;
   logic          park_leave;
   host_request_t park_req;
   logic [7:0]    park_set_q;
@@ -244,7 +245,6 @@ module bih_ingress (
   // a cycle ahead so that the compare starts from a register. The park takes the
   // probe when it may go (line seen closed, a free way) and whenever the port head is
   // not a write, which keeps its open flag fresh; the candidate must own the probe.
-  logic          probe_park;
   logic          probe_park_next;
   logic          port_write_next;
   logic [45:0]   probe_addr;
