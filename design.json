@@ -29,11 +29,13 @@
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
   "bench": {
     "top": "bih_tb",
-    "files": ["tb/bih_tb.sv"],
+    "files": ["tb/bih_ref.sv", "tb/bih_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=conflicts",
+                 "+test=limits", "+test=errors", "+test=registers", "+test=reset_core",
+                 "+test=reset_reg", "+test=passthru", "+test=mixed +seed=1"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/bih_ref.sv",
