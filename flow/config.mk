@@ -39,9 +39,11 @@ export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Macros and keep-outs
+# Rows stop 4 um short of a macro's side, so the 8 um pin channels hold no
+# cells, and 1.08 um above and below it.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO    = 1.08 1.08
-export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_PLACE_HALO    = 4.0 1.08
+export MACRO_ROWS_HALO_X   = 4.0
 export MACRO_ROWS_HALO_Y   = 1.08
 
 # Power grid

@@ -4,13 +4,9 @@ foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/M2" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# Cells, macros and pins, with the supply grid left out
+set die [[ord::get_db_block] getDieArea]
+set width_um [expr { double([$die dx]) / [[ord::get_db_block] getDbUnitsPerMicron] }]
+save_image -resolution [expr { $width_um / 1200.0 }] \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

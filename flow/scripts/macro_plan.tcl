@@ -3,16 +3,16 @@
 # Roles, west to east, as {master name_pattern orientation}
 # Each pair faces its pins into one channel: MY on the west, R0 on the east.
 set ::tracker_row {
-  {fakeram7_256x32 {g_way\[0\]\.u_tag_lo\.}  MY} {fakeram7_256x32 {g_way\[0\]\.u_tag_hi\.}  R0}
-  {fakeram7_256x32 {g_way\[1\]\.u_tag_lo\.}  MY} {fakeram7_256x32 {g_way\[1\]\.u_tag_hi\.}  R0}
-  {fakeram7_256x32 {g_way\[0\]\.u_payload\.} MY} {fakeram7_256x32 {g_way\[1\]\.u_payload\.} R0}
-  {fakeram7_256x32 {g_way\[2\]\.u_payload\.} MY} {fakeram7_256x32 {g_way\[3\]\.u_payload\.} R0}
-  {fakeram7_256x32 {g_way\[2\]\.u_tag_lo\.}  MY} {fakeram7_256x32 {g_way\[2\]\.u_tag_hi\.}  R0}
-  {fakeram7_256x32 {g_way\[3\]\.u_tag_lo\.}  MY} {fakeram7_256x32 {g_way\[3\]\.u_tag_hi\.}  R0}
+  {fakeram7_256x32 {u_tracker\.g_way\[0\]\.u_tag_low\.}  MY} {fakeram7_256x32 {u_tracker\.g_way\[0\]\.u_tag_high\.} R0}
+  {fakeram7_256x32 {u_tracker\.g_way\[1\]\.u_tag_low\.}  MY} {fakeram7_256x32 {u_tracker\.g_way\[1\]\.u_tag_high\.} R0}
+  {fakeram7_256x32 {u_tracker\.g_way\[0\]\.u_payload\.}  MY} {fakeram7_256x32 {u_tracker\.g_way\[1\]\.u_payload\.}  R0}
+  {fakeram7_256x32 {u_tracker\.g_way\[2\]\.u_payload\.}  MY} {fakeram7_256x32 {u_tracker\.g_way\[3\]\.u_payload\.}  R0}
+  {fakeram7_256x32 {u_tracker\.g_way\[2\]\.u_tag_low\.}  MY} {fakeram7_256x32 {u_tracker\.g_way\[2\]\.u_tag_high\.} R0}
+  {fakeram7_256x32 {u_tracker\.g_way\[3\]\.u_tag_low\.}  MY} {fakeram7_256x32 {u_tracker\.g_way\[3\]\.u_tag_high\.} R0}
 }
 set ::north_west_group {
-  {fakeregfile_32x46 {u_fifo_lo\.} MY} {fakeregfile_32x46 {u_fifo_hi\.} R0}
-  {fakeram7_128x64   {u_ct_lo\.}   MY} {fakeram7_128x64   {u_ct_hi\.}   R0}
+  {fakeregfile_32x46 {u_ingress\.u_fifo_addr\.}     MY} {fakeregfile_32x46 {u_ingress\.u_fifo_info\.}     R0}
+  {fakeram7_128x64   {u_snoop\.u_conflict\.u_low\.} MY} {fakeram7_128x64   {u_snoop\.u_conflict\.u_high\.} R0}
 }
 set ::pin_channel_um 8.0
 set ::north_west_inset_um 20.0

@@ -47,6 +47,17 @@ puts $mix [format "all %7d" $total]
 close $mix
 report_design_area
 
+# Static IR drop at the slow corner, from Liberty's power at default activity
+# The platform gives M8 and M9 no resistance (PSM-0021), so they take the
+# extraction rules' values here.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+report_power -corner slow > $::env(REPORTS_DIR)/3_place_power.rpt
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow \
+    -voltage_file $::env(REPORTS_DIR)/3_place_ir_$net.csv >> $::env(REPORTS_DIR)/3_place_power.rpt
+}
+
 # Congestion by a trial global route, which is not saved
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -congestion_iterations 30 \

@@ -1,3 +1,5 @@
-# DEF of a stage's database, for sign-off's early run and the checks
+# DEF and netlist of a stage's database
 read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
-write_def $::env(RESULTS_DIR)/[file rootname $::env(STAGE_ODB)].def
+set stem $::env(RESULTS_DIR)/[file rootname $::env(STAGE_ODB)]
+write_def $stem.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $stem.v
