@@ -55,6 +55,9 @@ module bih #(
   output [31:0]  reg_rdata
 );
 
+  // Snoop entry IDs are 7 bits at the ports and as wide as the entries need inside
+  localparam int SNOOP_ID_WIDTH = $clog2(SNOOP_ENTRIES);
+
   // Chains are stitched in the layout flow
   assign scan_out = '0;
 
@@ -208,7 +211,9 @@ module bih #(
 
   //--------------------------------------------------------------------------
   // Units
-  bih_ingress u_ingress (
+  bih_ingress #(
+    .ID_WIDTH(SNOOP_ID_WIDTH)
+  ) u_ingress (
     .clk(clk_core),
     .rst(rst_core),
     .scan_en(scan_en),
@@ -265,7 +270,9 @@ module bih #(
     .err_bisnp_over(err_bisnp_over)
   );
 
-  bih_tracker u_tracker (
+  bih_tracker #(
+    .ID_WIDTH(SNOOP_ID_WIDTH)
+  ) u_tracker (
     .clk(clk_core),
     .rst(rst_core),
     .scan_en(scan_en),

@@ -3,7 +3,9 @@
 // two-entry FIFO head, where each takes its snoop entry. Every cycle the arbiter moves
 // one of them into stage A, alternating when both wait. A host read whose line turns
 // out open is moved to the one-entry park instead, and writes may pass it there.
-module bih_ingress (
+module bih_ingress #(
+  parameter int ID_WIDTH = 7
+) (
   input               clk,
   input               rst,
   input               scan_en,
@@ -25,7 +27,9 @@ module bih_ingress (
 
   // snoop engine
   input               alloc_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
   input         [6:0] alloc_id,
+  /* verilator lint_on UNUSEDSIGNAL */
   output              alloc,
   output              rec_valid,
   output        [6:0] rec_id,
@@ -379,7 +383,7 @@ module bih_ingress (
   bisnp_t      next_data;
   logic        head_valid;
   bisnp_t      head;
-  logic [6:0]  head_id;
+  logic [ID_WIDTH-1:0] head_id;
   logic        head_blocked;
   logic        head_pop;
   logic        head_free;
@@ -446,7 +450,7 @@ module bih_ingress (
 
   always_ff @(posedge head_clk) begin
     head <= next_valid ? next_data : read_data;
-    head_id <= alloc_id;
+    head_id <= alloc_id[ID_WIDTH-1:0];
   end
 
   // A head whose line is open stays, and a new head is tried without waiting for its compare.
@@ -474,7 +478,7 @@ module bih_ingress (
 
   assign alloc = head_load;
   assign fifo_addr = head.addr;
-  assign fifo_id = head_id;
+  assign fifo_id = 7'(head_id);
 
   bih_credit_return #(
     .INITIAL(FIFO_DEPTH)
@@ -514,7 +518,7 @@ module bih_ingress (
   assign a_opcode = cand_opcode;
   assign a_req_id = cand_req_id;
   assign a_cmd_tag = cand_cmd_tag;
-  assign a_id = head_id;
+  assign a_id = 7'(head_id);
 
   // A host request takes its M2S Req credit when granted, and a squashed one gives
   // it back a cycle later, which keeps the line compare out of the credit count.
@@ -533,7 +537,7 @@ module bih_ingress (
 
   // Snoop record and attached writes
   assign rec_valid = head_pop;
-  assign rec_id = head_id;
+  assign rec_id = 7'(head_id);
   assign rec_addr = head.addr;
   assign rec_opcode = head.opcode;
   assign rec_bi_tag = head.bi_tag;

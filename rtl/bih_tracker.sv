@@ -4,7 +4,9 @@
 // and registers its decision at E5. The port head and the park each keep a copy of
 // their set's valid and open bits, updated with every change, so the free-way search
 // in the arbitration cycle starts from flops.
-module bih_tracker (
+module bih_tracker #(
+  parameter int ID_WIDTH = 7
+) (
   input           clk,
   input           rst,
   input           scan_en,
@@ -30,7 +32,9 @@ module bih_tracker (
   input  [3:0]    a_opcode,
   input  [11:0]   a_req_id,
   input  [15:0]   a_cmd_tag,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  [6:0]    a_id,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // completions and resolution
   input           drs_clear,
@@ -77,7 +81,7 @@ module bih_tracker (
   logic [3:0]  a_opcode_q;
   logic [11:0] a_req_id_q;
   logic [15:0] a_cmd_tag_q;
-  logic [6:0]  a_id_q;
+  logic [ID_WIDTH-1:0] a_id_q;
   logic        a_clk;
 
   bih_clock_gate u_a_gate (
@@ -94,7 +98,7 @@ module bih_tracker (
     a_opcode_q <= a_opcode;
     a_req_id_q <= a_req_id;
     a_cmd_tag_q <= a_cmd_tag;
-    a_id_q <= a_id;
+    a_id_q <= a_id[ID_WIDTH-1:0];
   end
 
   always_ff @(posedge clk) begin
@@ -110,7 +114,7 @@ module bih_tracker (
   //--------------------------------------------------------------------------
   // E5 register, declared here for the update events
   logic         dec_valid_q;
-  logic [6:0]   dec_id_q;
+  logic [ID_WIDTH-1:0] dec_id_q;
   logic [7:0]   dec_set_q;
   logic [3:0]   dec_hit_q;
   logic [3:0]   dec_first_q;
@@ -320,7 +324,7 @@ module bih_tracker (
   logic [45:0] e4_addr_q;
   logic [1:0]  e4_way_q;
   logic [3:0]  e4_opcode_q;
-  logic [6:0]  e4_id_q;
+  logic [ID_WIDTH-1:0] e4_id_q;
   logic [3:0]  e4_valid_q;
   logic [3:0]  snapshot_clear;
   logic [3:0]  snapshot_valid;
@@ -403,7 +407,7 @@ module bih_tracker (
     dec_first_q <= hit & first;
     m5_addr_q <= e4_addr_q;
     m5_opcode_q <= e4_host_q ? e4_opcode_q : 4'hF;
-    m5_tag_q <= e4_host_q ? {e4_set_q, e4_way_q} : {3'd0, e4_id_q};
+    m5_tag_q <= e4_host_q ? {e4_set_q, e4_way_q} : 10'(e4_id_q);
     m5_conflict_q <= ~e4_host_q;
   end
 
@@ -422,7 +426,7 @@ module bih_tracker (
   end
 
   assign dec_valid = dec_valid_q;
-  assign dec_id = dec_id_q;
+  assign dec_id = 7'(dec_id_q);
   assign dec_hit = dec_hit_q;
   assign dec_first = dec_first_q;
   assign dec_payload = dec_payload_q;
