@@ -433,13 +433,19 @@ module bih_ingress #(
   assign fifo_push = fifo_write & ~bypass;
   assign head_set = set_of(head.addr[31:0]);
 
-  always_ff @(posedge clk) begin
-    if (next_load) begin
-      next_data <= next_from_read ? read_data : bisnp_in;
-    end
-  end
-
+  logic next_clk;
   logic head_clk;
+
+  bih_clock_gate u_next_gate (
+    .clk(clk),
+    .enable(next_load),
+    .scan_en(scan_en),
+    .gclk(next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_data <= next_from_read ? read_data : bisnp_in;
+  end
 
   bih_clock_gate u_head_gate (
     .clk(clk),
