@@ -511,6 +511,11 @@ trip of 80 cycles is thus a mesh delay of 72 cycles.
 A host request sampled at edge H0 is driven on ``m2s_req_valid`` no later
 than H0 + 6 when nothing contends. Its latency is not a target.
 
+The lookup reads the tracker at E4. A completion (DRS tag or NDR Cmp) of a
+colliding entry that is sampled at E4 or later counts as completion first,
+and one sampled at E3 or earlier comes before the read, so that entry does
+not collide.
+
 Where requests meet
 -------------------
 
