@@ -45,21 +45,29 @@ $(PLATFORM_DONE): $$(call stamp,platform,,scripts/setup_platform.sh $(FLOW_HOME)
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/bih.v
 SYNTH_INPUTS = $(RTL) $(SDC_FUNC) tools/synth.tcl
+# Synthesis and the equivalence reference read one copy of the RTL, taken
+# when synthesis starts. The results replace the old ones only when whole.
+SYNTH_RTL = $(addprefix $(SYNTH_DIR)/source/,$(RTL))
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/cells.txt
 
 $(SYNTH_NETLIST): $$(call stamp,synth,$(call synth_run,,,) $(RTL),$(SYNTH_INPUTS)) $(PLATFORM_DONE)
-	rm -rf $(SYNTH_DIR)/stages $@
-	mkdir -p $(SYNTH_DIR)
-	$(call synth_run,$(SYNTH_DIR),$(SDC_FUNC),$(RTL)) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	rm -rf $(SYNTH_DIR).new
+	mkdir -p $(SYNTH_DIR).new/source
+	cp --parents $(RTL) $(SYNTH_DIR).new/source
+	$(call synth_run,$(SYNTH_DIR).new,$(SDC_FUNC),$(addprefix $(SYNTH_DIR).new/source/,$(RTL))) \
+	    > $(SYNTH_DIR).new/synth.log 2>&1 || { tail -20 $(SYNTH_DIR).new/synth.log; exit 1; }
+	rm -rf $(SYNTH_DIR) && mv $(SYNTH_DIR).new $(SYNTH_DIR)
 	grep -E 'FLOW-04[0-2]|Warning' $(SYNTH_DIR)/synth.log || true
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST)
 	scripts/netlist_cells.py $< > $@
 	scripts/netlist_cells.py --modules $(SYNTH_DIR)/reports/bih_modules.v | sed -n '/^module/,$$p' >> $@
 	cat $@
+
+# layout stages, which give PLACED_DEF and PLACED_NETLIST
+-include flow/flow.mk
 
 # reference model
 .PHONY: model
@@ -87,16 +95,16 @@ eqcheck: $(EQ_DIR)/pass
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
-$(EQ_DIR)/pass: $(EQ_NETLIST) $$(call stamp,eq,$(EQ_NETLIST) $(RTL),$(RTL) tools/eqcheck_job.yaml scripts/drop_output_port.py)
+$(EQ_DIR)/pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $$(call stamp,eq,$(EQ_NETLIST),tools/eqcheck_job.yaml scripts/drop_output_port.py)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(call reference_run,$(EQ_DIR)/in/reference.v,$(RTL)) > $(EQ_DIR)/reference.log 2>&1 \
+	$(call reference_run,$(EQ_DIR)/in/reference.v,$(SYNTH_RTL)) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	scripts/drop_output_port.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v --top $(TOP) \
 	    $(addprefix --port ,$(EQUIVALENCE_DROPPED_PORTS))
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	$(call equivalence_job,tools/eqcheck_job.yaml,$(EQ_DIR)/job.yaml)
 	$(call equivalence_run,$(EQ_DIR)) > $(abspath $(EQ_DIR))/run.log 2>&1 \
-	    || { tail -5 $(EQ_DIR)/run.log; exit 1; }
+	    || { tail -5 $(abspath $(EQ_DIR))/run.log; exit 1; }
 	grep -h 'Verdict' $(EQ_DIR)/run.log
 	touch $@
 
@@ -123,8 +131,6 @@ checks-fail: $(SYNTH_NETLIST)
 	! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.v
 	! scripts/check_vt_share.py $(BUILD)/checks-bad/slvt.v
 
--include flow/flow.mk
-
 # what CI runs on every landing
 CI_SIGNOFF := lock,design,bench
 CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
@@ -139,9 +145,10 @@ signoff-rtl:
 signoff-early: $$(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# full rebuild to GDS and the whole sign-off run
+# Full rebuild and the whole sign-off run. The layout stages end at detailed
+# placement for now, so the run fails at the checks that need routing.
 .PHONY: signoff
-signoff: synth flow-final
+signoff: synth flow-place
 	signoff run $(SIGNOFF_CONFIG)
 
 .PHONY: clean
