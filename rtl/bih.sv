@@ -2,7 +2,7 @@
 // pass-through, register port and the message pipeline (ingress, tracker, snoop
 // engine, egress).
 module bih #(
-  parameter int SNOOP_ENTRIES = 64
+  parameter int SNOOP_ENTRIES = 48
 ) (
   input          clk_core,
   input          clk_reg,
