@@ -109,14 +109,15 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $$(call stamp,eq,$(EQ_NETLIST),to
 	touch $@
 
 # own checks on every netlist and placed design
-FLOW_RESULTS = $(wildcard $(BUILD)/flow/results/*.v $(BUILD)/flow/results/*.def $(BUILD)/flow/results/*.odb)
-NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(FLOW_RESULTS))
+PLACED_ODB = $(PLACED_DEF:.def=.odb)
+LAYOUT_OUTPUTS = $(wildcard $(BUILD)/flow/results/*.v $(BUILD)/flow/results/*.def $(BUILD)/flow/results/*.odb)
+NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(LAYOUT_OUTPUTS))
 
 .PHONY: checks check-withdrawn check-vt
 checks: check-withdrawn check-vt
 
 check-withdrawn: $(SYNTH_NETLIST)
-	scripts/check_withdrawn.py $(SYNTH_NETLIST) $(FLOW_RESULTS)
+	scripts/check_withdrawn.py $(SYNTH_NETLIST) $(LAYOUT_OUTPUTS)
 	! ls $(PLATFORM_DIR)/*/*fakeram_256x64* $(PLATFORM_DIR)/*/*/*fakeram_256x64* 2>/dev/null
 
 check-vt: $(SYNTH_NETLIST)
@@ -130,6 +131,11 @@ checks-fail: $(SYNTH_NETLIST)
 	sed 's/_ASAP7_75t_[LR] /_ASAP7_75t_SL /' $(SYNTH_NETLIST) > $(BUILD)/checks-bad/slvt.v
 	! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.v
 	! scripts/check_vt_share.py $(BUILD)/checks-bad/slvt.v
+	$(if $(wildcard $(PLACED_DEF)),sed 's/ fakeram7_256x32 / fakeram_256x64 /' $(PLACED_DEF) \
+	    > $(BUILD)/checks-bad/withdrawn.def && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.def)
+	$(if $(wildcard $(PLACED_ODB)),python3 -c 'import sys; data = open(sys.argv[1], "rb").read(); \
+	    open(sys.argv[2], "wb").write(data.replace(b"fakeram7_256x32", b"fakeram_256x64_", 1))' \
+	    $(PLACED_ODB) $(BUILD)/checks-bad/withdrawn.odb && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.odb)
 
 # what CI runs on every landing
 CI_SIGNOFF := lock,design,bench

@@ -38,6 +38,9 @@ def check(path):
         found = def_instances(text)
     elif name.endswith(".odb"):
         # A database also names the masters that were read, which must not include it either.
+        # Its names are plain bytes, so a file without any cell name was not read as one.
+        if b"_ASAP7_75t_" not in text:
+            raise OSError(0, "no cell names found, so the database can't be searched")
         found = [f"{text.count(WITHDRAWN.encode())} references"] if WITHDRAWN.encode() in text else []
     else:
         sys.exit(f"{path}: not a netlist, DEF or database")
