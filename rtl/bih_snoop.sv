@@ -325,9 +325,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [11:0]        issue_req_id;
   logic               snoop_clk;
 
-  // The lowest ready entry is registered so that the output mux gets its select early.
-  // An entry that turns ready therefore competes from the cycle after. The next one is
-  // searched both with and without the current one, and whether it leaves picks late.
+  // The lowest ready entry is registered so that the output mux gets its select early,
+  // and an entry that turns ready competes from the cycle after. The search runs without
+  // the current candidate, which is kept unless it leaves or a lower entry turned ready.
   logic       other_any;
   logic [6:0] other_index;
   logic       ready_taken;
