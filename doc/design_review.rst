@@ -108,7 +108,8 @@ that covers it. Testbench runs are named by their ``+test`` value.
      - medium
      - The estimate is revised, and the first synthesis sets
        ``SNOOP_ENTRIES`` within 48 to 96.
-     - first synthesis's cell count in the run records
+     - first synthesis's cell count in the run records, which set 48
+       entries
    * - R10
      - With bit 575 taken as a valid, flit A followed by flit B with bit
        575 low left as A's 575 bits with B's bit 575.
@@ -189,12 +190,13 @@ that covers it. Testbench runs are named by their ``+test`` value.
      - The floorplan places a tap in every row of each channel.
      - early sign-off in CI (tap rule), floorplan check
    * - R18
-     - The plan split 13,000 flops into 17 chains of about 750. The
-       ``clk_reg`` domain has only about 100, and chains do not mix
-       clocks, so the core chains hold about 810 and a load takes 8% longer.
+     - The plan split the flops evenly into 17 chains of about 750. The
+       ``clk_reg`` domain has only about 70, and chains do not mix clocks,
+       so one chain is short and the sixteen ``clk_core`` chains carry the
+       rest.
      - low
-     - Sixteen ``clk_core`` chains of about 810 flops and one ``clk_reg``
-       chain of about 100.
+     - Sixteen ``clk_core`` chains of about 735 flops at 48 entries and
+       one ``clk_reg`` chain of about 70.
      - scan shift simulation, floorplan and scan check
    * - R19
      - The plan allowed merging stage A into E2 if timing allowed. That

@@ -213,5 +213,6 @@ What rests on estimates
   figure is an estimate too.
 - The GDS holds no memory layout, so DRC and LVS of the memories are the
   chip's.
-- Sizes and the cell count follow the first synthesis, which also sets the
-  number of snoop entries, and with it the sustained BISnp rate.
+- The core size follows the cell area of the final netlist. The first
+  synthesis set 48 snoop entries, so the block sustains 600 BISnps per
+  1,000 cycles with the bench's mesh delay of 72 cycles.

@@ -234,8 +234,9 @@ Each entry holds the line address, BITag, BI-ID, opcode, set, hit-way mask,
 completion-first mask, attached-write mask and response state, about 120
 flops. They are flops because a new host request is compared with all open
 lines, and a completion or ack with all open entries, in one cycle.
-``SNOOP_ENTRIES`` is 48 to 96, and the snoop ID is 7 bits for any value. The
-conflict table's 128 rows cover the largest value. When several entries are
+``SNOOP_ENTRIES`` may be 48 to 96, and the first synthesis set it to 48.
+The snoop ID is 7 bits for any value, and the conflict table's 128 rows
+cover the largest. When several entries are
 ready to snoop or to answer, the lowest index goes first.
 
 Host request rules
@@ -484,12 +485,11 @@ Full scan with mux-D flops, stitched by placement. The clock gates' test
 enable is ``scan_en``, and no chain ends on a synchronizer's first stage.
 The pass-through, which the port team owns, is scanned with our chains.
 
-The block has about 13,000 flops at 64 snoop entries, and about 100 of them
-(the register port's bus side and its synchronizers) are on ``clk_reg``.
-Chains do not mix clocks. ``clk_reg`` gets one chain of about 100 flops and
-``clk_core`` sixteen of about (13,000 - 100) / 16 = 810. A load then
-takes 810 shift cycles, 8.1 us at 100 MHz. Fewer snoop entries shorten the
-core chains at about 120 flops per entry.
+With 48 snoop entries the first synthesis has 11,824 flops, and about 70 of
+them (the register port's bus side and its synchronizers) are on
+``clk_reg``. Chains do not mix clocks. ``clk_reg`` gets one chain of about
+70 flops and ``clk_core`` sixteen of about (11,824 - 70) / 16 = 735. A load
+then takes 735 shift cycles, 7.4 us at 100 MHz.
 
 Verification plan
 -----------------
@@ -791,9 +791,14 @@ tracker vectors and updates 9,000, pass-through 2,400, ingress and egress
 logic 1,500. At 64 entries that is 47,500 synthesized, and the clock tree
 and repair add about 16%, which gives 55,000 placed. Solving 1.16 x
 (21,900 + 400 N) = 50,000 gives N = 53, about 660 BISnps per 1,000
-cycles. These are estimates. The first synthesis sets
-``SNOOP_ENTRIES``, within 48 to 96, to the value that comes nearest 50,000
-placed cells, and its run record gives the count.
+cycles.
+
+The first synthesis came out larger. It gave 57,952 cells at 64 entries
+and 49,346 at 48, so an entry costs about 540 cells with its share of the
+matching logic, and placement added 14% to the 64-entry netlist. At 48
+entries that is about 56,000 placed cells, the nearest allowed size to
+50,000, so ``SNOOP_ENTRIES`` is 48 and the sustained BISnp rate is 600 per
+1,000 cycles. The run record *First full synthesis* gives the figures.
 
 Goals
 ~~~~~
