@@ -62,8 +62,10 @@ channel. The receiver returns one credit per cycle in which it raises
 ready latency of one cycle: the sender may raise ``valid`` in cycle *t* only
 if ``ready`` was high in cycle *t - 1*, and every cycle with ``valid`` high is
 one transfer. The receiver that raises ``ready`` in cycle *t - 1* must take a
-message in cycle *t*. This lets both sides drive and sample the signals
-straight from flops.
+message in cycle *t*. Each side drives its signals from flops. The one
+input with logic ahead of its flop is ``snp_req_ready``: it gates the load
+of the ``snp_req_valid`` flop, because the handler must know ``ready`` of
+cycle *t - 1* at the edge that starts cycle *t*.
 
 **Register port (north).** A four-phase handshake on ``clk_reg``. The bus
 raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable,
@@ -409,7 +411,11 @@ Snoop response (``snp_rsp_data``, 24 bits)
      - ``state``
      - What the host caches keep: 0 invalid, 1 shared, 2 exclusive, 3 taken
        as exclusive
-   * - 23:9
+   * - 9
+     - ``writeback``
+     - 1 when the host caches held the line dirty and sent its writeback on
+       ``host_req`` before this response
+   * - 23:10
      - reserved
      -
 
@@ -468,7 +474,11 @@ completion first. A completion and an ack on NDR arrive in NDR order. When
 the ack has arrived, the ``open`` bits of the colliding entries clear and the
 snoop is issued. The handler answers with one BIRsp per BISnp once the
 snoop response has arrived and every host write attached to the snoop has
-completed.
+completed. A host write is attached to a BISnp when it enters the pipeline
+while the BISnp's line is open. When the response has ``writeback`` set,
+the BIRsp also waits until at least one write has been attached to the
+BISnp and has completed, so the device never gets the BIRsp ahead of the
+dirty data, however long the writeback waits in the handler's ingress.
 
 **Pipeline order.** Host requests and BISnps enter one pipeline, one message
 per cycle. When both are waiting the arbiter alternates. A message's place
@@ -532,6 +542,9 @@ Where requests meet
    * - Host write to a line with an open BISnp
      - Never held for the BISnp. It is forwarded as usual and attached to
        the BISnp, whose BIRsp waits for the write's NDR completion.
+   * - Snoop response with ``writeback`` set arriving before the writeback
+       has entered the pipeline (it may wait for a free way or a credit)
+     - The BIRsp waits until the write has been attached and has completed.
    * - Host request to a line with a BISnp still in the FIFO
      - No check. The BISnp is behind the request in pipeline order, so its
        lookup collides with the request.
@@ -744,9 +757,9 @@ Neighbours' duties
   returns its initial M2S credits no sooner than 8 cycles after it leaves
   reset.
 - The device keeps at most one BISnp outstanding per line.
-- The mesh answers every snoop within 500 cycles, and answers a snoop that
-  finds a dirty line only after the host port has accepted that line's
-  writeback.
+- The mesh answers every snoop within 500 cycles. When a snoop finds a
+  dirty line, the mesh first sends the line's writeback as a host write and
+  then the response with ``writeback`` set.
 - The mesh never sends host opcode ``4'hF``.
 
 Data path pass-through
