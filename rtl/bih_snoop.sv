@@ -112,6 +112,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0] built_select;
   logic [ENTRIES-1:0] released;
   logic [ENTRIES-1:0] attach_any;
+  logic [ENTRIES-1:0] writeback_hold;
   logic [ENTRIES-1:0] host_match;
   logic [ENTRIES-1:0] fifo_match;
   logic [ENTRIES-1:0][3:0] attach_ways;
@@ -124,6 +125,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic       response_valid;
   logic [6:0] response_id;
   logic [1:0] response_state;
+  logic       response_writeback;
   logic       credit_return;
 
   // quiet time, snoop output, conflict table read, BIRsp
@@ -167,6 +169,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
     response_valid <= snp_rsp_valid;
     response_id <= snp_rsp_data[6:0];
     response_state <= snp_rsp_data[8:7];
+    response_writeback <= snp_rsp_data[9];
     credit_return <= m2s_birsp_crd;
   end
 
@@ -217,6 +220,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
     logic [3:0] first;
     logic [3:0] attach;
     logic [1:0] birsp_opcode;
+    logic       writeback;
+    logic       write_done;
 
     always_ff @(posedge clk) begin
       if (decide_take[i]) begin
@@ -236,8 +241,18 @@ module bih_snoop #(parameter ENTRIES = 64) (
       end
       if (response_take[i]) begin
         birsp_opcode <= response_opcode;
+        writeback <= response_writeback;
+      end
+      if (record_take[i]) begin
+        write_done <= 1'b0;
+      end else if (|(attach & ndr_ways[i])) begin
+        write_done <= 1'b1;
       end
     end
+
+    // A response that reports a writeback holds the BIRsp until a write has been
+    // attached and has completed: the writeback may still wait in the ingress.
+    assign writeback_hold[i] = writeback & ~write_done;
 
     assign entry_hit[i] = hit;
     assign entry_first[i] = first;
@@ -535,7 +550,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_birsp_pick (
-    .request(entry_rsp_in & ~attach_any & ~released),
+    .request(entry_rsp_in & ~attach_any & ~writeback_hold & ~released),
     .grant(birsp_grant),
     .any(birsp_any),
     .index(birsp_index)
