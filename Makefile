@@ -8,16 +8,16 @@ SHELL := /bin/bash
 
 FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
-design = $(shell python3 -c 'import json, sys; top = json.load(sys.stdin); print(*$(1))' < design.json)
-TOP := $(call design,[top["top"]])
-RTL := $(call design,top["files"])
-CLOCK_PORTS := $(call design,[clock["port"] for clock in top["clocks"]])
+from_design = $(shell python3 -c 'import json, sys; design = json.load(sys.stdin); print(*$(1))' < design.json)
+TOP := $(call from_design,[design["top"]])
+RTL := $(call from_design,design["files"])
+CLOCK_PORTS := $(call from_design,[clock["port"] for clock in design["clocks"]])
 SDC_FUNC := constraints/bih_func.sdc
-SDC_SHIFT := constraints/bih_shift.sdc
 SIGNOFF_CONFIG := signoff/bih.toml
 
-# The flow's own list, and DFFHQx4 because it has no scan twin. Scan flops and
-# clock gates are placed by the scan step and by the RTL alone.
+# The platform's list, and the flops that have no scan twin (DFFHQx4, and the
+# one with asynchronous set and reset). Scan flops and clock gates come only
+# from the scan step and the RTL.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
 export DONT_USE_CELLS
 
