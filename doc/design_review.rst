@@ -117,12 +117,12 @@ that covers it. Testbench runs are named by their ``+test`` value.
      - The pass-through stages load every cycle and are not clock-gated.
      - ``passthru``
    * - R11
-     - BISnpInv(X) is open and its snoop finds X dirty, so the mesh queues
-       the writeback of X and answers only once it is taken. A read of X
-       ahead of it held the whole in-order host port, so the writeback was
-       never taken and the port deadlocked. R4's rule that a write is
-       never held cannot hold on an in-order port while a read ahead of it
-       is held.
+     - BISnpInv(X) is open and its snoop finds X dirty, so the mesh sends
+       the writeback of X on the host port, and the BIRsp must wait for it
+       (R4). A read of X ahead of it held the whole in-order host port, so
+       the writeback was never taken and the port deadlocked. R4's rule
+       that a write is never held cannot hold on an in-order port while a
+       read ahead of it is held.
      - high
      - A host read to an open line goes to a one-entry read park, and
        later requests are taken past it.
@@ -151,8 +151,8 @@ that covers it. Testbench runs are named by their ``+test`` value.
      - BISnps to X and Z are open, both lines dirty in host caches. The
        mesh sends reads of X and Z, then the two writebacks. The read of X
        takes the read park, the read of Z waits at the port, and neither
-       writeback can be taken, so neither snoop is answered. The same
-       happens with two reads of X.
+       writeback can be taken, so neither BIRsp can go and the parked read
+       never leaves. The same happens with two reads of X.
      - high
      - Open. The interface fixes one park entry. A read slot per snoop
        entry, with a mesh duty of one read per line in flight, would
@@ -205,3 +205,23 @@ that covers it. Testbench runs are named by their ``+test`` value.
      - low
      - The merge is dropped, and the lookup is five cycles.
      - ``latency``
+   * - R20
+     - A core evicts dirty line X, and the writeback waits in ingress for a
+       free way or a credit. BISnpInv(X) arrives, the snoop finds X gone
+       and the mesh answers at once. No write is attached yet, so the BIRsp
+       goes out and the device reads memory before the data has come.
+     - high
+     - The mesh sends the writeback first and then a response with
+       ``writeback`` set, and such a response holds the BIRsp until a
+       write has been attached and has completed.
+     - message model, ``conflicts`` (eviction during a BISnp)
+   * - R21
+     - The device completes a read of X on DRS and then sends the
+       BIConflictAck on NDR. The link delivers the ack first, the handler
+       orders the snoop ahead of the read, and the reader keeps a copy
+       that the snoop does not reach.
+     - high
+     - The port side delivers a DRS completion no later than an ack sent
+       after it. The specification and integration notes state it as a
+       duty, which *Interface* does not yet list.
+     - message model (with the rule switched off), ``conflicts``

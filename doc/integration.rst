@@ -47,7 +47,8 @@ path can run straight across the chip.
      - M8, M9
 
 Every input goes straight into a flop and every output comes straight from
-one, so the timing at each pin is a buffer and some wire. The neighbour and
+one, except ``snp_req_ready``, which gates the load of the ``snp_req_valid``
+flop. The timing at each pin is thus a buffer and some wire. The neighbour and
 the wire to the pin may use the outside delays below, counted from the mean
 clock arrival at the block's port registers, which lie within 62 ps of that
 mean.
@@ -106,8 +107,8 @@ Neighbours' duties
 ------------------
 
 The handler works only if its neighbours keep these rules, all from the
-interface except the last one of the port side, which follows from the
-link layer sharing the core reset.
+interface except two of the port side, which the design review lists as
+R15 and R21.
 
 **Port link layer and device.**
 
@@ -117,6 +118,9 @@ link layer sharing the core reset.
   initial M2S Req and M2S BIRsp credits no sooner than 8 cycles after
   leaving reset.
 - Keep at most one BISnp outstanding per line.
+- Deliver a DRS completion no later than a BIConflictAck that the device
+  sent after it. The handler orders a conflict by arrival, and the two
+  travel on different channels. *Interface* does not yet list this rule.
 - After a core reset, deliver no S2M message that answers an M2S message
   sent before it (DRS tags, NDR completions and BIConflictAcks), and expect
   no BIRsp for a BISnp sent before it. A stale completion would retire the
@@ -126,8 +130,9 @@ link layer sharing the core reset.
 **Mesh stop.**
 
 - Keep the valid/ready rule with a ready latency of one cycle.
-- Answer every snoop within 500 cycles, and answer a snoop that finds a
-  dirty line only after the host port has accepted that line's writeback.
+- Answer every snoop within 500 cycles. When a snoop finds a dirty line,
+  send the line's writeback as a host write first and then the response
+  with ``writeback`` set.
 - Never send host opcode ``4'hF``.
 - Expect the mesh stop not to be reset with the core. Responses to snoops
   sent before a core reset are taken and dropped for 512 cycles after it.

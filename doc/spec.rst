@@ -54,8 +54,11 @@ the line that the device is taking back. It waits in a one-entry read park
 until the BIRsp has gone, and later host requests are taken past it. A host
 write to an open line is a writeback that the snoop may depend on, and it is
 not held. It is forwarded as usual and attached to the BISnp, whose BIRsp
-then waits for the write's NDR completion. The device thus sees the data
-before the BIRsp.
+then waits for the write's NDR completion. A mesh that finds the line dirty
+sends its writeback first and then a response with ``writeback`` set. Such
+a response also holds the BIRsp until a write has been attached and has
+completed, which covers a writeback still waiting in ingress for a way or a
+credit. The device thus sees the data before the BIRsp.
 
 **Rate.** Host requests and BISnps share one pipeline, which takes one new
 message per cycle. The sustained BISnp rate is set by the snoop entries,
@@ -223,7 +226,9 @@ and NDR completion is matched against all snoop entries in the cycle after
 its input register. NDR is one ordered channel, and its arrival order
 stands. A DRS completion and an ack in the same cycle count as completion
 first, which is the safe choice because the snoop then also covers the
-requester.
+requester. Because the order is taken from arrival and DRS and NDR are
+separate channels, the port side must deliver a DRS completion no later
+than a BIConflictAck that the device sent after it.
 When the ack has arrived, the snoop engine clears the ``open`` bits of the
 hit ways and issues the snoop.
 
@@ -250,13 +255,13 @@ free way, and while M2S Req has no credit above the reserve
 device that withholds credits from host requests therefore cannot stall a
 conflict handshake.
 
-Note that one park entry is enough only while at most one read to an open
-line stands ahead of the writeback that a snoop waits for. With BISnps open
-to lines X and Z, both dirty in host caches, and the mesh sending reads to X
-and to Z ahead of the two writebacks, the read to X takes the park, the read
-to Z waits at the port, and neither writeback can be taken. Neither snoop
-is answered and the port stops. This case is open in the design review
-table.
+Note that one park entry is enough only while at most one read to an open line
+stands ahead of the writeback that a BIRsp waits for. With BISnps open to lines
+X and Z, both dirty in host caches, and the mesh sending reads to X and to Z
+ahead of the two writebacks, the read to X takes the park, the read to Z waits
+at the port, and neither writeback can be taken. Neither BIRsp can go, the
+parked read never leaves, and the port stops. This case is open in the design
+review table.
 
 **After a core reset.** The tracker and the snoop engine start empty. The
 port side must then deliver no S2M message that answers an M2S message sent
@@ -653,14 +658,15 @@ up to the 62 ps of the port-register skew loses that much more.
      - 5,935 ps
      - 5,960 ps
 
-No logic stands between a pin and its flop. These paths are a buffer and
-some wire, and the margin is large. Because the minimum delays are zero, an
-input whose register is clocked late by the skew needs hold buffers for
-that much. The pass-through's crossing from stage 1 to stage 2 has 1,250 -
-40 - 25 - 70 = 1,115 ps for about 210 um of repeated wire. Crossings
-between the clocks and the asynchronous reset pins are bounded by
-``set_max_delay`` of one ``clk_core`` period, with their hold checks
-removed.
+No logic stands between a pin and its flop, except that ``snp_req_ready`` gates
+the load of the ``snp_req_valid`` flop. These paths are a buffer and some wire,
+or a gate more, and the margin is large. Because the minimum delays are zero,
+an input whose register is clocked late by the skew needs hold buffers for that
+much. The pass-through's crossing from stage 1 to stage 2 has 1,250 ps less
+the uncertainty, the setup and the clock to Q, 1,115 ps, for about 210 um of
+repeated wire. Crossings between the clocks
+and the asynchronous reset pins are bounded by ``set_max_delay`` of one
+``clk_core`` period, with their hold checks removed.
 
 IR drop
 ~~~~~~~
