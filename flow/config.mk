@@ -39,19 +39,19 @@ export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Macros and keep-outs
-# Rows stop 4 um short of a macro's side, so the 8 um pin channels hold no
-# cells, and 1.08 um above and below it.
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO    = 4.0 1.08
-export MACRO_ROWS_HALO_X   = 4.0
+export MACRO_PLACE_HALO    = 1.08 1.08
+export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
 # Power grid
 # Straps as width, spacing, pitch and offset in um; pins.tcl keeps M6 pins
-# off the M6 straps.
+# off the M6 straps. M5 at 2.7 um puts two pairs of straps over each pin
+# channel's short rows.
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
-export PDN_M5_STRAPS = 0.12 0.072 5.4 0.300
+export PDN_M5_STRAPS = 0.12 0.072 2.7 0.300
 export PDN_M6_STRAPS = 0.288 0.096 5.4 0.513
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Pins
 export IO_PLACER_H = M4 M6

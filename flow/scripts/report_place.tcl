@@ -18,6 +18,8 @@ report_worst_slack -min >> $report
 report_tns -min >> $report
 report_checks -path_delay max -corner slow -group_path_count 60 -endpoint_path_count 1 \
   -format end >> $report
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -format summary >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 \
   -fields {slew capacitance fanout} -format full_clock_expanded >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -format end >> $report
@@ -48,14 +50,10 @@ close $mix
 report_design_area
 
 # Static IR drop at the slow corner, from Liberty's power at default activity
-# The platform gives M8 and M9 no resistance (PSM-0021), so they take the
-# extraction rules' values here.
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+source $::env(FLOW_SCRIPTS)/layer_rc.tcl
 report_power -corner slow > $::env(REPORTS_DIR)/3_place_power.rpt
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -corner slow \
-    -voltage_file $::env(REPORTS_DIR)/3_place_ir_$net.csv >> $::env(REPORTS_DIR)/3_place_power.rpt
+  analyze_power_grid -net $net -corner slow -voltage_file $::env(REPORTS_DIR)/3_place_ir_$net.csv
 }
 
 # Congestion by a trial global route, which is not saved
