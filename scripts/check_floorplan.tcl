@@ -179,6 +179,7 @@ set sides {
   north {^(reg_|clk_|rst_|scan_)} {M5}
 }
 set counts [dict create west 0 east 0 north 0 south 0]
+set layer_counts [dict create]
 set heights [dict create]
 set die_box [box_um $die]
 foreach bterm [$block getBTerms] {
@@ -212,6 +213,7 @@ foreach bterm [$block getBTerms] {
     set side south
   }
   dict incr counts $side
+  dict incr layer_counts "$side $layer"
   set expected ""
   foreach {edge pattern layers} $sides {
     if { [regexp $pattern $name] } {
@@ -237,7 +239,14 @@ foreach {entry exit} {dp_s2m_in dp_s2m_out dp_m2s_in dp_m2s_out} {
     lappend problems "no pins of $entry"
   }
 }
-verdict pins $problems "west [dict get $counts west], east [dict get $counts east], north [dict get $counts north], south [dict get $counts south]"
+foreach side {west east} {
+  set m4 [expr { [dict exists $layer_counts "$side M4"] ? [dict get $layer_counts "$side M4"] : 0 }]
+  set m6 [expr { [dict exists $layer_counts "$side M6"] ? [dict get $layer_counts "$side M6"] : 0 }]
+  if { abs($m4 - $m6) > 0.02 * ($m4 + $m6) } {
+    lappend problems "the $side edge has $m4 pins on M4 and $m6 on M6"
+  }
+}
+verdict pins $problems "west [dict get $counts west], east [dict get $counts east], north [dict get $counts north], south [dict get $counts south]; [dict get $layer_counts {west M4}] and [dict get $layer_counts {east M4}] on M4"
 
 # Scan chains
 # Each chain runs from scan_in[k] to scan_out[k] through buffers and

@@ -66,20 +66,17 @@ set core_ly [expr { double([$core yMin]) / $dbu }]
 set core_uy [expr { double([$core yMax]) / $dbu }]
 lassign $::env(PDN_M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
 set strap_span [expr { 2 * $strap_width + $strap_spacing }]
-set side_slots {}
-foreach y [track_slots $block M4 y $core_ly $core_uy 2] {
-  lappend side_slots [list $y M4]
-}
+set m4_slots [track_slots $block M4 y $core_ly $core_uy 2]
+set m6_slots {}
 foreach y [track_slots $block M6 y $core_ly $core_uy 2] {
   set phase [expr { fmod($y - $core_ly - $strap_offset + 0.1, $strap_pitch) }]
   if { $phase < 0 } {
     set phase [expr { $phase + $strap_pitch }]
   }
   if { $phase > $strap_span + 0.2 } {
-    lappend side_slots [list $y M6]
+    lappend m6_slots $y
   }
 }
-set side_slots [lsort -real -index 0 $side_slots]
 
 # Zones, south to north
 # The pass-through takes the middle zone on both edges with the same slots,
@@ -108,41 +105,53 @@ if { [llength [lindex $west_pins 1]] != [llength [lindex $east_pins 1]] } {
   utl::error FLW 921 "The pass-through has different widths on the west and east edges."
 }
 
-set slot_count [llength $side_slots]
+# Zone heights follow the west edge's pin counts, the fuller of the two.
 set west_total 0
 foreach zone $west_pins {
   incr west_total [llength $zone]
 }
-if { $west_total > $slot_count } {
-  utl::error FLW 922 "The west edge needs $west_total pins and has $slot_count slots."
-}
-set zone_start 0
 set zone_bounds {}
+set zone_low $core_ly
+set placed_count 0
 foreach zone $west_pins {
-  set zone_end [expr { $zone_start + round(double($slot_count) * [llength $zone] / $west_total) }]
-  lappend zone_bounds [list $zone_start [expr { min($zone_end, $slot_count) }]]
-  set zone_start $zone_end
+  incr placed_count [llength $zone]
+  set zone_high [expr { $core_ly + ($core_uy - $core_ly) * $placed_count / $west_total }]
+  lappend zone_bounds [list $zone_low $zone_high]
+  set zone_low $zone_high
 }
 
-proc place_side { pins_by_zone zone_bounds slots x } {
-  foreach names $pins_by_zone bounds $zone_bounds {
-    lassign $bounds first last
-    set count [llength $names]
-    if { $count > $last - $first } {
-      utl::error FLW 923 "A zone of $count pins has only [expr { $last - $first }] slots."
+# Half of each zone's pins go on M4 and half on M6, spread over the zone.
+proc zone_slots { m4_slots m6_slots low high count } {
+  set chosen {}
+  foreach layer {M4 M6} slots [list $m4_slots $m6_slots] share [list [expr { ($count + 1) / 2 }] [expr { $count / 2 }]] {
+    set inside {}
+    foreach y $slots {
+      if { $y >= $low && $y < $high } {
+        lappend inside $y
+      }
     }
-    set k 0
-    foreach name $names {
-      set slot [lindex $slots [expr { $first + int(($k + 0.5) * ($last - $first) / $count) }]]
+    if { $share > [llength $inside] } {
+      utl::error FLW 923 "A zone of $count pins has only [llength $inside] $layer slots."
+    }
+    for { set k 0 } { $k < $share } { incr k } {
+      lappend chosen [list [lindex $inside [expr { int(($k + 0.5) * [llength $inside] / $share) }]] $layer]
+    }
+  }
+  return [lsort -real -index 0 $chosen]
+}
+
+proc place_side { pins_by_zone zone_bounds m4_slots m6_slots x } {
+  foreach names $pins_by_zone bounds $zone_bounds {
+    lassign $bounds low high
+    foreach name $names slot [zone_slots $m4_slots $m6_slots $low $high [llength $names]] {
       lassign $slot y layer
       place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
-      incr k
     }
   }
 }
 
-place_side $west_pins $zone_bounds $side_slots 0.0
-place_side $east_pins $zone_bounds $side_slots $die_width
+place_side $west_pins $zone_bounds $m4_slots $m6_slots 0.0
+place_side $east_pins $zone_bounds $m4_slots $m6_slots $die_width
 
 # North edge on M5
 # clk_core enters at the centre. No pin lands over the north-west macros.
