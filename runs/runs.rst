@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run of the layout flow. Timing is setup at the slow corner
+with 5% OCV and 40 ps uncertainty on ideal clocks, hold is the worst of both
+corners before any hold repair, and overflow is the trial global route's
+count of tracks over capacity after placement. Area counts standard cells
+without taps. The SRAM views are typical only, so every figure that rests
+on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 8 8 8 10 6 10 10
+
+   * - Run
+     - Netlist
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tracks)
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - place-1
+     - 64 entries, 57,737 cells
+     - placement
+     - +31
+     - 0
+     - -7
+     - 339
+     - not run
+     - 9,998
+     - :doc:`place_bands_and_grid`
+   * - place-2
+     - 64 entries
+     - placement
+     - +102
+     - 0
+     - -7
+     - 993
+     - not run
+     - 10,108
+     - :doc:`place_bands_and_grid`
+   * - place-3
+     - 64 entries
+     - placement
+     - +83
+     - 0
+     - -7
+     - 267
+     - not run
+     - 10,009
+     - :doc:`place_bands_and_grid`
+   * - place-4
+     - 48 entries, 50,599 cells
+     - placement
+     - +46
+     - 0
+     - -7
+     - 140
+     - not run
+     - 8,765
+     - :doc:`place_bands_and_grid`
