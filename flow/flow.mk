@@ -12,7 +12,8 @@ LAYOUT_LOGS    := $(LAYOUT_BUILD)/logs
 LAYOUT_REPORTS := $(LAYOUT_BUILD)/reports
 LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),$(LAYOUT_ROOT)/build/synth/bih.v)
 LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/bih_func.sdc
-LAYOUT_SCRIPTS := $(wildcard $(LAYOUT_ROOT)/flow/scripts/*.tcl) $(LAYOUT_ROOT)/flow/config.mk
+LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_ROOT)/flow/scripts/,floorplan.tcl pins.tcl macro_plan.tcl \
+  macros.tcl scan_cells.tcl scan_swap.tcl pdn.tcl) $(LAYOUT_ROOT)/flow/config.mk
 
 # The platform's own list replaces DONT_USE_CELLS unless it comes from the
 # command line. DFFHQx4 and the flop with asynchronous set and reset have no
@@ -51,11 +52,11 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 	$(ORFS) do-1_synth
 
 # Floorplan: size, pins, scan swap, macros, taps, power grid
-$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_SCRIPTS)
+$(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_FLOORPLAN)
 	$(ORFS) do-floorplan
 
 # Global placement and scan stitching
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_ROOT)/flow/scripts/scan_stitch.tcl
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
