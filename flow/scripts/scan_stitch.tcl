@@ -103,14 +103,31 @@ foreach column [split_even $core_flops 4 1] {
 }
 lappend chains [serpentine $register_flops]
 
+# A buffer behind a net, placed below a port's pin; returns its output net
+proc buffer_at_port { block net name port_name } {
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] $name]
+  set output [odb::dbNet_create $block $name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
+  set y [expr { min([$pin yMin], [[$block getCoreArea] yMax] - $dbu) }]
+  $buffer setLocation [expr { ([$pin xMin] + [$pin xMax]) / 2 }] $y
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
 # Stitching
+# Each chain starts and ends at a buffer by its port, as every other port has.
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-9s %6s  %-40s %s" chain clock flops first last]
 set stitched 0
 set index 0
 foreach chain $chains {
   set chain [chain_end_clear $chain]
-  set previous [port_net $block "scan_in\[$index\]"]
+  set input_name "scan_in\[$index\]"
+  set output_name "scan_out\[$index\]"
+  set previous [buffer_at_port $block [port_net $block $input_name] scan_in_buffer_$index $input_name]
   foreach item $chain {
     set inst [lindex $item 0]
     set scan_input [$inst findITerm SI]
@@ -121,18 +138,14 @@ foreach chain $chains {
   }
 
   # scan_out leaves its tie cell for the last flop
-  set scan_output [$block findBTerm "scan_out\[$index\]"]
+  set scan_output [$block findBTerm $output_name]
   set old_net [$scan_output getNet]
   $scan_output disconnect
-  $scan_output connect $previous
-  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 } {
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if { [llength [[$driver getMaster] getMTerms]] <= 3 && [string match TIE* [[$driver getMaster] getName]] } {
-        odb::dbInst_destroy $driver
-      }
-    }
-    if { [llength [$old_net getITerms]] == 0 } {
+  $scan_output connect [buffer_at_port $block $previous scan_out_buffer_$index $output_name]
+  if { $old_net != "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1 } {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if { [string match TIE* [[$driver getMaster] getName]] } {
+      odb::dbInst_destroy $driver
       odb::dbNet_destroy $old_net
     }
   }
