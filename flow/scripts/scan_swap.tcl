@@ -1,7 +1,4 @@
-# Scan flop swap
-# Every plain flop becomes a mux-D scan flop of the same drive and Vt, under
-# the same name. SI stays open until the chains are stitched after global
-# placement. SDFH has only QN, so a flop with Q gets an inverter behind it.
+# Scan flop swap, same name, drive and Vt
 
 source $::env(FLOW_SCRIPTS)/scan_cells.tcl
 
@@ -44,7 +41,6 @@ foreach inst [$block getInsts] {
     }
   }
   set name [$inst getName]
-  set location [$inst getLocation]
   odb::dbInst_destroy $inst
 
   set scan_inst [odb::dbInst_create $block [$db findMaster $scan_name] $name]
@@ -53,12 +49,14 @@ foreach inst [$block getInsts] {
       [$scan_inst findITerm $pin] connect [dict get $nets $pin]
     }
   }
+  # SI stays open until the chains are stitched after global placement.
   [$scan_inst findITerm SE] connect $scan_enable_net
   if { $inverter_name == "" } {
     if { [dict exists $nets QN] } {
       [$scan_inst findITerm QN] connect [dict get $nets QN]
     }
   } else {
+    # SDFH has only QN, so a flop with Q gets an inverter behind it.
     set inverter [odb::dbInst_create $block [$db findMaster $inverter_name] ${name}_q]
     set inner [odb::dbNet_create $block ${name}_qn]
     [$scan_inst findITerm QN] connect $inner
