@@ -239,6 +239,36 @@ foreach {entry exit} {dp_s2m_in dp_s2m_out dp_m2s_in dp_m2s_out} {
     lappend problems "no pins of $entry"
   }
 }
+# M6 pins clear of the M6 supply straps
+set strap_bands {}
+foreach net [$block getNets] {
+  if { [$net getSigType] ni {POWER GROUND} } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if { ![$shape isVia] && [[$shape getTechLayer] getName] == "M6" && [$shape getDX] > [$shape getDY] } {
+        lappend strap_bands [list [$shape yMin] [$shape yMax]]
+      }
+    }
+  }
+}
+set clearance [expr { round(0.05 * $dbu) }]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if { [[$box getTechLayer] getName] != "M6" } {
+        continue
+      }
+      foreach band $strap_bands {
+        if { [$box yMax] > [lindex $band 0] - $clearance && [$box yMin] < [lindex $band 1] + $clearance } {
+          lappend problems "[$bterm getName] lies on an M6 supply strap"
+          break
+        }
+      }
+    }
+  }
+}
 foreach side {west east} {
   set m4 [expr { [dict exists $layer_counts "$side M4"] ? [dict get $layer_counts "$side M4"] : 0 }]
   set m6 [expr { [dict exists $layer_counts "$side M6"] ? [dict get $layer_counts "$side M6"] : 0 }]

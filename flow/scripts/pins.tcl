@@ -61,7 +61,7 @@ proc track_slots { block layer_name axis low high step } {
 
 # West and east slots: every second M4 and M6 track along the core's height
 # M6 slots stay 0.1 um clear of the M6 supply straps, which run to the core's
-# edge on the same tracks.
+# edge on the same tracks. A strap's offset is that of its centre.
 set core_ly [expr { double([$core yMin]) / $dbu }]
 set core_uy [expr { double([$core yMax]) / $dbu }]
 lassign $::env(PDN_M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
@@ -69,7 +69,7 @@ set strap_span [expr { 2 * $strap_width + $strap_spacing }]
 set m4_slots [track_slots $block M4 y $core_ly $core_uy 2]
 set m6_slots {}
 foreach y [track_slots $block M6 y $core_ly $core_uy 2] {
-  set phase [expr { fmod($y - $core_ly - $strap_offset + 0.1, $strap_pitch) }]
+  set phase [expr { fmod($y - $core_ly - $strap_offset + $strap_width / 2.0 + 0.1, $strap_pitch) }]
   if { $phase < 0 } {
     set phase [expr { $phase + $strap_pitch }]
   }
