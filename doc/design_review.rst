@@ -3,9 +3,8 @@ Design review of the back-invalidate handler
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. R1 to R10 come from that review.
-R11 onwards were found later, while the interface and the specification
-were written, and the architecture changes they brought get the same
-treatment. Each row gives the failing case, the fix now in the
+R11 onwards were found later, while the interface, the specification and
+the protocol models were written. Each row gives the failing case, the fix now in the
 specification (or why there is none), and the testbench run or other check
 that covers it. Testbench runs are named by their ``+test`` value.
 
@@ -142,7 +141,7 @@ that covers it. Testbench runs are named by their ``+test`` value.
        queued host requests for M2S Req at E3, two edges after their stage
        A, while the BIConflict could follow only its decision at t + 2, so
        both reached the queue at t + 3 and W could leave first.
-     - high
+     - medium
      - Host requests pass the same stages as BISnps and enter the M2S Req
        queue at stage D, so M2S Req is in pipeline order.
      - ``conflicts`` (write right behind a BISnp to its line), pipeline
