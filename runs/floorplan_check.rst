@@ -5,24 +5,28 @@ The floorplan check (``make flow-check``) holds a placed DEF and the flow's
 settings to the floorplan and scan targets. ``make flow-check-fails`` makes
 a faulty copy of the newest placed DEF with ``tests/cases/bad_floorplan.tcl``
 and passes only if the check rejects it. The copy turns the first mirrored
-tracker SRAM to R0, moves ``dp_s2m_in[0]`` to the south edge on M5, and
-takes ``scan_out[16]`` from a synchronizer's first stage.
+tracker SRAM to R0, moves ``dp_s2m_in[0]`` to the south edge on M5, draws
+``dp_m2s_in[1]`` on an M6 supply strap, and takes ``scan_out[16]`` from a
+synchronizer's first stage.
 
-On the place-4 DEF the check passed all six groups, and on its faulty copy
-it failed four:
+On the place-4 DEF at global placement the check passed all six groups,
+and on its faulty copy it failed four:
 
 .. code-block:: text
 
-   PASS utilization  core 205.20 x 136.08 um, 49.8% (cells 8765 um2, macros 5140 um2)
+   PASS utilization  core 205.20 x 136.08 um, 49.7% (cells 8747 um2, macros 5140 um2)
    FAIL keepouts     160 faults, such as: row ROW_0_6 enters a macro halo
    FAIL macros       1 faults, such as: u_tracker.g_way[0].u_payload.u_macro is R0 where the plan has MY
-   FAIL pins         2 faults, such as: dp_s2m_in[0] is on the south edge, not the west edge
-   FAIL chains       1 faults, such as: chain 16 forks or ends wrongly after 66 flops: {port {reg_rdata[30]}}
+   FAIL pins         4 faults, such as: dp_s2m_in[0] is on the south edge, not the west edge
+   FAIL chains       1 faults, such as: chain 16 forks or ends wrongly after 66 flops: {port {reg_rdata[15]}}
    PASS layers       signals M2 to M7, supply on M1 M2 M3 M5 M6 M7 M8 M9
 
 Turning the SRAM in place moves its outline west by its width, onto the
-rows of its neighbour's halo, hence the keep-out faults. The pin fault also
-shows as a pass-through bit that leaves 18 um from where it enters. The
+rows of its neighbour's halo, hence the keep-out faults. The two moved pins
+also show as pass-through bits that leave 20 and 67 um from where they
+enter, and the second as a pin on an M6 strap. The strap rule was added
+after the pin script had been found to leave 42 M6 pins within 0.05 um of
+a strap, since pdngen takes a strap's offset as its centre. The
 chain fault is found as a broken chain, so the rule that no chain ends on a
 synchronizer's first stage has not met a failing case of its own, and the
 utilization and layer groups have been seen to pass only.

@@ -239,30 +239,39 @@ foreach {entry exit} {dp_s2m_in dp_s2m_out dp_m2s_in dp_m2s_out} {
     lappend problems "no pins of $entry"
   }
 }
-# M6 pins clear of the M6 supply straps
-set strap_bands {}
+# Pins clear of the supply straps on their own layer that end within 5 um of them
+set straps {}
 foreach net [$block getNets] {
   if { [$net getSigType] ni {POWER GROUND} } {
     continue
   }
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
-      if { ![$shape isVia] && [[$shape getTechLayer] getName] == "M6" && [$shape getDX] > [$shape getDY] } {
-        lappend strap_bands [list [$shape yMin] [$shape yMax]]
+      if { [$shape isVia] } {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      if { $layer in {M5 M6} } {
+        lappend straps [list $layer [box_um $shape]]
       }
     }
   }
 }
-set clearance [expr { round(0.05 * $dbu) }]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if { [[$box getTechLayer] getName] != "M6" } {
-        continue
-      }
-      foreach band $strap_bands {
-        if { [$box yMax] > [lindex $band 0] - $clearance && [$box yMin] < [lindex $band 1] + $clearance } {
-          lappend problems "[$bterm getName] lies on an M6 supply strap"
+      set layer [[$box getTechLayer] getName]
+      lassign [box_um $box] x0 y0 x1 y1
+      foreach strap $straps {
+        lassign [lindex $strap 1] sx0 sy0 sx1 sy1
+        if { [lindex $strap 0] != $layer } {
+          continue
+        }
+        set reaches [overlaps [list $x0 $y0 $x1 $y1] [list [expr { $sx0 - 5.0 }] [expr { $sy0 - 5.0 }] \
+          [expr { $sx1 + 5.0 }] [expr { $sy1 + 5.0 }]]]
+        if { $reaches && (($layer == "M6" && $y1 > $sy0 - 0.05 && $y0 < $sy1 + 0.05)
+             || ($layer == "M5" && $x1 > $sx0 - 0.05 && $x0 < $sx1 + 0.05)) } {
+          lappend problems "[$bterm getName] lies on an $layer supply strap"
           break
         }
       }

@@ -59,24 +59,29 @@ proc track_slots { block layer_name axis low high step } {
   return $slots
 }
 
+# Slots that stay 0.1 um clear of a layer's supply straps, which run to the
+# core's edge on the same tracks. A strap's offset is that of its centre.
+proc clear_of_straps { slots core_edge straps } {
+  lassign $straps width spacing pitch offset
+  set span [expr { 2 * $width + $spacing }]
+  set clear {}
+  foreach coord $slots {
+    set phase [expr { fmod($coord - $core_edge - $offset + $width / 2.0 + 0.1, $pitch) }]
+    if { $phase < 0 } {
+      set phase [expr { $phase + $pitch }]
+    }
+    if { $phase > $span + 0.2 } {
+      lappend clear $coord
+    }
+  }
+  return $clear
+}
+
 # West and east slots: every second M4 and M6 track along the core's height
-# M6 slots stay 0.1 um clear of the M6 supply straps, which run to the core's
-# edge on the same tracks. A strap's offset is that of its centre.
 set core_ly [expr { double([$core yMin]) / $dbu }]
 set core_uy [expr { double([$core yMax]) / $dbu }]
-lassign $::env(PDN_M6_STRAPS) strap_width strap_spacing strap_pitch strap_offset
-set strap_span [expr { 2 * $strap_width + $strap_spacing }]
 set m4_slots [track_slots $block M4 y $core_ly $core_uy 2]
-set m6_slots {}
-foreach y [track_slots $block M6 y $core_ly $core_uy 2] {
-  set phase [expr { fmod($y - $core_ly - $strap_offset + $strap_width / 2.0 + 0.1, $strap_pitch) }]
-  if { $phase < 0 } {
-    set phase [expr { $phase + $strap_pitch }]
-  }
-  if { $phase > $strap_span + 0.2 } {
-    lappend m6_slots $y
-  }
-}
+set m6_slots [clear_of_straps [track_slots $block M6 y $core_ly $core_uy 2] $core_ly $::env(PDN_M6_STRAPS)]
 
 # Zones, south to north
 # The pass-through takes the middle zone on both edges with the same slots,
@@ -165,7 +170,9 @@ foreach macro [macro_plan $block] {
 set core_ux [expr { double([$core xMax]) / $dbu }]
 set north_pins [expand_buses $block {rst_reg_n clk_reg reg_req reg_write reg_addr reg_wdata
   reg_ack reg_rdata rst_core_n scan_en scan_in scan_out}]
-set slots [track_slots $block M5 x $north_keepout [expr { $core_ux - 4.0 }] 4]
+set core_lx [expr { double([$core xMin]) / $dbu }]
+set slots [clear_of_straps [track_slots $block M5 x $north_keepout [expr { $core_ux - 4.0 }] 4] \
+  $core_lx $::env(PDN_M5_STRAPS)]
 set count [expr { [llength $north_pins] + 1 }]
 if { $count > [llength $slots] } {
   utl::error FLW 924 "The north edge has [llength $slots] slots for $count pins."
