@@ -85,6 +85,22 @@ and the SRAMs' hold buffers that the plan puts there. Core M5 straps at
 With these settings the 48-entry netlist (place-4) gave a core of 205.20 x
 136.08 um at 48.0% (49.8% after placement), +46 ps, no failing endpoint,
 140 tracks of overflow on 0.3% of the die, and a drop of 1.43% on VDD and
-1.12% on VSS. Sign-off's early run passed its five checks on the place-3
-DEF, and the equivalence check proved the scan-stitched netlist at global
-placement equal to the RTL. Neither routing nor the clock tree has run.
+1.12% on VSS. Place-5 is the same netlist after the north pins were moved
+off the M5 straps. It gave +105 ps, with the worst paths on a scan output
+(``scan_out[3]``, 625 ps of output delay) and from the tracker's E4 address
+register to ``u_tracker.dec_first_q`` (+118 ps), and 194 tracks of
+overflow, mostly on M4 (57% used) and M6 (62%). The spread of 60 ps
+between place-4 and place-5 is the placer's, for a change of a few pins.
+
+.. code-block:: text
+
+   u_tracker.e4_addr_q[22]  -> u_tracker.dec_first_q[0]          118.39
+   u_ingress.head[26]       -> u_ingress.fifo_count[5]           127.52
+   u_egress.drs_in_tag[4]   -> u_snoop.entry_wait_table[15]      132.63
+   u_egress.ndr_in_tag[0]   -> u_snoop.entry_snoop_ready[41]     136.04
+
+Sign-off's early run passed its five checks on the place-3 DEF, and the
+equivalence check proved the scan-stitched netlist of place-5 at global
+placement equal to the RTL in under a minute. Hold is not repaired before
+the clock tree, and the worst hold ends are the SRAMs' data inputs
+(-7 ps at the fast corner). Neither routing nor the clock tree has run.

@@ -62,3 +62,13 @@ on them is an estimate.
      - not run
      - 8,765
      - :doc:`place_bands_and_grid`
+   * - place-5
+     - 48 entries, 50,599 cells
+     - placement
+     - +105
+     - 0
+     - -7
+     - 194
+     - not run
+     - 8,770
+     - :doc:`place_bands_and_grid`
