@@ -33,7 +33,7 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT
 PLACED_DEF     = $(LAYOUT_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v
 
-.PHONY: layout_force flow-floorplan flow-global-place flow-place flow-ci flow-check \
+.PHONY: layout_force flow-floorplan flow-global-place flow-place flow-ci flow-ci-fails flow-check \
   flow-check-fails flow-picture flow-clean
 
 # Netlist hand-off
@@ -75,13 +75,23 @@ flow-place: $(LAYOUT_RESULTS)/3_place.def
 	$(call picture,$<)
 
 # CI: through global placement, then the checks that must hold there
+UNMATCHED = "WARNING STA-[0-9]+\] .*(not found|does nothing)"
+
 flow-ci: $(PLACED_DEF) $(PLACED_NETLIST)
-	@echo "Constraints that match nothing:"
-	! grep -E "WARNING STA-[0-9]+\] .*(not found|does nothing)" \
-	  $(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/[23]_*.log
+	! grep -E $(UNMATCHED) $(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/[23]_*.log
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks \
 	  STAGE_ODB=3_3_place_gp.odb
 	$(call check_floorplan,$(PLACED_DEF),0)
+
+# The CI checks must reject a design with a fault of each kind.
+flow-ci-fails: $(LAYOUT_RESULTS)/3_3_place_gp.odb
+	$(ORFS_RUN)=$(LAYOUT_ROOT)/tests/cases/bad_ci.tcl RUN_LOG_NAME_STEM=bad_ci
+	grep -E $(UNMATCHED) $(LAYOUT_LOGS)/bad_ci.log
+	! $(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=bad_ci_checks \
+	  STAGE_ODB=bad_ci.odb
+	grep -q "FAIL constraints: .*unconstrained endpoint" $(LAYOUT_LOGS)/bad_ci_checks.log
+	grep -q "FAIL macros .* overlap" $(LAYOUT_LOGS)/bad_ci_checks.log
+	grep -q "FAIL supply: .* supply pins are unconnected" $(LAYOUT_LOGS)/bad_ci_checks.log
 
 # Floorplan and scan targets on a DEF: $(call check_floorplan,DEF,LEGAL)
 # Cells are held to the keep-outs only once they are legal.

@@ -1,5 +1,5 @@
-Floorplan check on a faulty floorplan
-=====================================
+Floorplan and CI checks on faulty designs
+=========================================
 
 The floorplan check (``make flow-check``) holds a placed DEF and the flow's
 settings to the floorplan and scan targets. ``make flow-check-fails`` makes
@@ -30,3 +30,27 @@ a strap, since pdngen takes a strap's offset as its centre. The
 chain fault is found as a broken chain, so the rule that no chain ends on a
 synchronizer's first stage has not met a failing case of its own, and the
 utilization and layer groups have been seen to pass only.
+
+CI checks
+---------
+
+``make flow-ci-fails`` gives the checks of ``make flow-ci`` a design with a
+fault of each kind, made from the design at global placement by
+``tests/cases/bad_ci.tcl``: a false path from a port that does not exist, a
+scan flop clocked by a tie cell, a tracker SRAM moved onto its neighbour,
+and a tie cell with its supply pins cut. The log of the faulty design's SDC
+shows the unmatched constraint, and the checks failed on the other three:
+
+.. code-block:: text
+
+   [WARNING STA-0366] port 'no_such_port' not found.
+   [WARNING STA-0471] set_false_path does nothing: one of its lists is empty.
+   FAIL constraints: There is 1 unclocked register/latch pin.
+   FAIL constraints: 3 unconstrained endpoints, such as bad_ci_register/D
+   FAIL macros u_tracker.g_way\[0\].u_tag_high.u_macro and u_tracker.g_way\[0\].u_payload.u_macro overlap
+   FAIL supply: 2 supply pins are unconnected
+
+The grid check itself runs in its floorplan form at global placement, since
+the cells are not yet legal, so a cell's cut supply is caught by the count
+of unconnected supply pins, not by the grid check.
+
