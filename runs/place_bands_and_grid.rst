@@ -103,4 +103,18 @@ Sign-off's early run passed its five checks on the place-3 DEF, and the
 equivalence check proved the scan-stitched netlist of place-5 at global
 placement equal to the RTL in under a minute. Hold is not repaired before
 the clock tree, and the worst hold ends are the SRAMs' data inputs
-(-7 ps at the fast corner). Neither routing nor the clock tree has run.
+(-7 ps at the fast corner).
+
+Routing trial
+-------------
+
+To see whether the floorplan routes, place-5 went on through the stock
+clock tree, global route and detailed route in a folder of its own, with
+none of the clock tree's or the router's own settings. It took 1:02 for the
+tree, 0:47 for global route and 0:23 for detailed route, and ended with no
+router violation and no antenna violation. Global route left 1,394 tracks
+over capacity after its repairs, which detailed routing cleared. Setup was
+-34 ps after the tree and -37 ps at global route (TNS -159 ps), on ideal
+port budgets that the tree's latency no longer matches. That run proves
+routability only, and its timing is for the clock tree's own settings to
+improve.

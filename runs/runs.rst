@@ -72,3 +72,13 @@ on them is an estimate.
      - not run
      - 8,770
      - :doc:`place_bands_and_grid`
+   * - route-trial
+     - place-5, stock clock tree
+     - detailed route
+     - -37 (global route)
+     - -159
+     - repaired
+     - 1,394
+     - 0
+     - not read
+     - :doc:`place_bands_and_grid`
