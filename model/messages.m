@@ -5,35 +5,42 @@ const
   PARK_READS : true;
   -- false lets the link deliver a DRS completion behind a later BIConflictAck
   DRS_AHEAD_OF_LATER_ACK : true;
-  -- false lets the mesh answer a clean snoop while its own writeback still waits at the port
-  MESH_WAITS_FOR_QUEUED_WRITEBACK : true;
+  -- false lets the mesh answer with writeback clear while its own eviction still waits at the port
+  MESH_FLAGS_QUEUED_WRITEBACK : true;
+  -- false leaves the order to the ownership and data checks alone
+  CHECK_DEVICE_ORDER : true;
+  -- true adds a second read of the line from another requester
+  SECOND_READ : false;
 
 type
-  Request : enum { Read, Write };
+  Request : enum { Read, Write, SecondRead };
   Place : enum { Unissued, AtPort, Parked, Forwarded, Done };
   Order : enum { Unordered, CompletionFirst, AckFirst };
   Bisnp : enum { NotSent, InFifo, WaitAck, WaitResponse, WaitWrites, ResponseSent, Answered };
-  ReqMessage : enum { ReqRead, ReqWrite, ReqConflict };
-  NdrMessage : enum { NdrCmp, NdrAck };
-  Cache : enum { Invalid, Exclusive, Modified };
   Snoop : enum { NoSnoop, SnoopToMesh, SnoopAtMesh, ResponseToHandler };
-  ReqIndex : 0..2;
-  NdrIndex : 0..1;
-  PortIndex : 0..1;
+  PortIndex : 0..2;
+  ReqIndex : 0..3;
+  NdrIndex : 0..2;
+  DrsIndex : 0..1;
+
+  ReqSlot : record
+    conflict : boolean;
+    request : Request;
+  end;
+
   NdrSlot : record
-    message : NdrMessage;
-    behind_drs : boolean;
+    ack : boolean;
+    drs_ahead : 0..2;
   end;
 
 var
   -- mesh
-  requester : Cache;
-  holder : Cache;
+  holds : array [Request] of boolean;
+  dirty : boolean;
   port : array [PortIndex] of Request;
-  port_count : 0..2;
+  port_count : 0..3;
   snoop : Snoop;
-  snoop_after : boolean;
-  snoop_found_dirty : boolean;
+  snoop_writeback : boolean;
 
   -- handler
   place : array [Request] of Place;
@@ -42,17 +49,19 @@ var
   collided : array [Request] of boolean;
   order : array [Request] of Order;
   attached : boolean;
+  writeback_flagged : boolean;
   bisnp : Bisnp;
 
   -- link
-  req_queue : array [ReqIndex] of ReqMessage;
-  req_count : 0..3;
+  req_queue : array [ReqIndex] of ReqSlot;
+  req_count : 0..4;
   ndr_queue : array [NdrIndex] of NdrSlot;
-  ndr_count : 0..2;
-  drs_pending : boolean;
+  ndr_count : 0..3;
+  drs_queue : array [DrsIndex] of Request;
+  drs_count : 0..2;
 
   -- device
-  blocked_read : boolean;
+  blocked : array [Request] of boolean;
   device_owns : boolean;
   memory_current : boolean;
   served : array [Request] of boolean;
@@ -66,7 +75,7 @@ var
 
 procedure PushPort(r : Request);
 begin
-  assert port_count < 2 "host port overflow";
+  assert port_count < 3 "host port overflow";
   port[port_count] := r;
   port_count := port_count + 1;
   place[r] := AtPort;
@@ -74,17 +83,24 @@ end;
 
 procedure PopPort();
 begin
-  if port_count = 2 then
-    port[0] := port[1];
+  for i : PortIndex do
+    if i + 1 < port_count then
+      port[i] := port[i + 1];
+    end;
   end;
   undefine port[port_count - 1];
   port_count := port_count - 1;
 end;
 
-procedure PushReq(m : ReqMessage);
+procedure PushReq(conflict : boolean; r : Request);
 begin
-  assert req_count < 3 "M2S Req overflow";
-  req_queue[req_count] := m;
+  assert req_count < 4 "M2S Req overflow";
+  req_queue[req_count].conflict := conflict;
+  if conflict then
+    undefine req_queue[req_count].request;
+  else
+    req_queue[req_count].request := r;
+  end;
   req_count := req_count + 1;
 end;
 
@@ -99,50 +115,80 @@ begin
   req_count := req_count - 1;
 end;
 
-procedure PushNdr(m : NdrMessage);
+-- Each NDR message records how many DRS completions the device sent before it.
+procedure PushNdr(ack : boolean);
 begin
-  assert ndr_count < 2 "S2M NDR overflow";
-  ndr_queue[ndr_count].message := m;
-  ndr_queue[ndr_count].behind_drs := drs_pending;
+  assert ndr_count < 3 "S2M NDR overflow";
+  ndr_queue[ndr_count].ack := ack;
+  ndr_queue[ndr_count].drs_ahead := drs_count;
   ndr_count := ndr_count + 1;
 end;
 
 procedure PopNdr();
 begin
-  if ndr_count = 2 then
-    ndr_queue[0] := ndr_queue[1];
+  for i : NdrIndex do
+    if i + 1 < ndr_count then
+      ndr_queue[i] := ndr_queue[i + 1];
+    end;
   end;
   undefine ndr_queue[ndr_count - 1];
   ndr_count := ndr_count - 1;
 end;
 
+procedure PushDrs(r : Request);
+begin
+  assert drs_count < 2 "S2M DRS overflow";
+  drs_queue[drs_count] := r;
+  drs_count := drs_count + 1;
+end;
+
+function PopDrs() : Request;
+var
+  r : Request;
+begin
+  r := drs_queue[0];
+  if drs_count = 2 then
+    drs_queue[0] := drs_queue[1];
+  end;
+  undefine drs_queue[drs_count - 1];
+  drs_count := drs_count - 1;
+  for i : NdrIndex do
+    if i < ndr_count then
+      if ndr_queue[i].drs_ahead > 0 then
+        ndr_queue[i].drs_ahead := ndr_queue[i].drs_ahead - 1;
+      end;
+    end;
+  end;
+  return r;
+end;
+
 -- handler
+
+function IsRead(r : Request) : boolean;
+begin
+  return r != Write;
+end;
 
 function BisnpOpen() : boolean;
 begin
   return bisnp = WaitAck | bisnp = WaitResponse | bisnp = WaitWrites;
 end;
 
+function ParkFull() : boolean;
+begin
+  return exists r : Request do place[r] = Parked end;
+end;
+
 procedure Forward(r : Request);
 begin
   place[r] := Forwarded;
   valid[r] := true;
-  if r = Read then
-    PushReq(ReqRead);
-  else
-    PushReq(ReqWrite);
-  end;
+  PushReq(false, r);
 end;
 
 procedure SendSnoop();
 begin
   snoop := SnoopToMesh;
-  snoop_after := false;
-  for r : Request do
-    if collided[r] & order[r] = CompletionFirst then
-      snoop_after := true;
-    end;
-  end;
   bisnp := WaitResponse;
 end;
 
@@ -159,8 +205,8 @@ begin
   if collided[r] & order[r] = Unordered then
     order[r] := CompletionFirst;
   end;
-  if r = Read then
-    requester := Exclusive;
+  if IsRead(r) then
+    holds[r] := true;
   end;
 end;
 
@@ -176,7 +222,9 @@ begin
       end;
       open[r] := false;
       assert (order[r] = CompletionFirst) = completed[r] "order differs from arrival order";
-      assert (order[r] = CompletionFirst) = served_before_conflict[r] "order differs from the device's order";
+      if CHECK_DEVICE_ORDER then
+        assert (order[r] = CompletionFirst) = served_before_conflict[r] "order differs from the device's order";
+      end;
     end;
   end;
   SendSnoop();
@@ -184,14 +232,14 @@ end;
 
 procedure TakeNdr();
 var
-  m : NdrMessage;
+  ack : boolean;
 begin
-  m := ndr_queue[0].message;
+  ack := ndr_queue[0].ack;
   PopNdr();
-  if m = NdrCmp then
-    TakeCompletion(Write);
-  else
+  if ack then
     TakeAck();
+  else
+    TakeCompletion(Write);
   end;
 end;
 
@@ -202,110 +250,117 @@ begin
   return bisnp != NotSent & bisnp != Answered;
 end;
 
-procedure ServeRead();
+procedure ServeRead(r : Request);
 begin
-  served[Read] := true;
+  served[r] := true;
   device_owns := false;
-  drs_pending := true;
+  PushDrs(r);
 end;
 
 -- start
 
-ruleset dirty : boolean do
+ruleset start_dirty : boolean do
   startstate "start"
   begin
-    requester := Invalid;
-    if dirty then
-      holder := Modified;
-    else
-      holder := Invalid;
-    end;
-    port_count := 0;
-    snoop := NoSnoop;
-    snoop_after := false;
-    snoop_found_dirty := false;
     for r : Request do
+      holds[r] := false;
       place[r] := Unissued;
       valid[r] := false;
       open[r] := false;
       collided[r] := false;
       order[r] := Unordered;
+      blocked[r] := false;
       served[r] := false;
       served_before_conflict[r] := false;
       completed[r] := false;
     end;
+    dirty := start_dirty;
+    undefine port;
+    port_count := 0;
+    snoop := NoSnoop;
+    snoop_writeback := false;
     attached := false;
+    writeback_flagged := false;
     bisnp := NotSent;
+    undefine req_queue;
     req_count := 0;
+    undefine ndr_queue;
     ndr_count := 0;
-    drs_pending := false;
-    blocked_read := false;
+    undefine drs_queue;
+    drs_count := 0;
+    device_owns := !start_dirty;
+    memory_current := !start_dirty;
     same_cycle_ack := false;
-    device_owns := !dirty;
-    memory_current := !dirty;
   end;
 end;
 
 -- mesh
 
 rule "requester sends its read"
-  place[Read] = Unissued & requester = Invalid
+  place[Read] = Unissued
 ==>
 begin
   PushPort(Read);
 end;
 
-rule "holder evicts the dirty line"
-  holder = Modified & place[Write] = Unissued
+rule "second requester sends its read"
+  SECOND_READ & place[SecondRead] = Unissued
 ==>
 begin
-  holder := Invalid;
+  PushPort(SecondRead);
+end;
+
+rule "mesh evicts the dirty line"
+  dirty & place[Write] = Unissued
+==>
+begin
+  dirty := false;
   PushPort(Write);
 end;
 
--- A snoop that finds the line dirty starts its writeback at once and is
--- answered only after the host port has taken that writeback.
+-- A snoop that finds the line dirty, or finds its eviction still waiting at
+-- the port, is answered with writeback set after the writeback is sent.
 rule "mesh takes the snoop"
   snoop = SnoopToMesh
 ==>
 begin
-  snoop_found_dirty := holder = Modified;
-  if holder = Modified then
-    holder := Invalid;
+  snoop_writeback := dirty | (MESH_FLAGS_QUEUED_WRITEBACK & place[Write] = AtPort);
+  if dirty then
+    dirty := false;
     PushPort(Write);
+  end;
+  for r : Request do
+    holds[r] := false;
   end;
   snoop := SnoopAtMesh;
 end;
 
 rule "mesh answers the snoop"
   snoop = SnoopAtMesh
-  & (place[Write] != AtPort | !(MESH_WAITS_FOR_QUEUED_WRITEBACK | snoop_found_dirty))
 ==>
 begin
-  if requester = Exclusive then
-    requester := Invalid;
-  end;
   snoop := ResponseToHandler;
-  snoop_after := false;
-  snoop_found_dirty := false;
 end;
 
 -- handler, host port
 
 rule "handler forwards a read"
-  port_count > 0 & port[0] = Read & !BisnpOpen()
+  port_count > 0 & IsRead(port[0]) & !BisnpOpen()
 ==>
+var
+  r : Request;
 begin
+  r := port[0];
   PopPort();
-  Forward(Read);
+  Forward(r);
 end;
 
 rule "handler parks a read"
-  PARK_READS & port_count > 0 & port[0] = Read & BisnpOpen()
+  PARK_READS & port_count > 0 & IsRead(port[0]) & BisnpOpen() & !ParkFull()
 ==>
 begin
+  place[port[0]] := Parked;
   PopPort();
-  place[Read] := Parked;
 end;
 
 rule "handler forwards a write"
@@ -317,11 +372,13 @@ begin
   attached := BisnpOpen();
 end;
 
-rule "handler releases the parked read"
-  place[Read] = Parked & !BisnpOpen()
-==>
-begin
-  Forward(Read);
+ruleset r : Request do
+  rule "handler releases the parked read"
+    place[r] = Parked & !BisnpOpen()
+  ==>
+  begin
+    Forward(r);
+  end;
 end;
 
 -- handler, BISnp
@@ -337,8 +394,8 @@ begin
       order[r] := Unordered;
     end;
   end;
-  if collided[Read] | collided[Write] then
-    PushReq(ReqConflict);
+  if exists r : Request do collided[r] end then
+    PushReq(true, Read);
     bisnp := WaitAck;
   else
     SendSnoop();
@@ -346,16 +403,15 @@ begin
 end;
 
 rule "handler takes a DRS completion"
-  drs_pending
+  drs_count > 0
 ==>
 begin
-  drs_pending := false;
-  TakeCompletion(Read);
+  TakeCompletion(PopDrs());
 end;
 
 rule "handler takes an NDR message"
   ndr_count > 0
-  & !(DRS_AHEAD_OF_LATER_ACK & ndr_queue[0].behind_drs & drs_pending)
+  & !(DRS_AHEAD_OF_LATER_ACK & ndr_queue[0].drs_ahead > 0)
 ==>
 begin
   TakeNdr();
@@ -363,12 +419,15 @@ end;
 
 -- A DRS completion and an NDR message in the same cycle: completion first.
 rule "handler takes DRS and NDR in one cycle"
-  drs_pending & ndr_count > 0
+  drs_count > 0 & ndr_count > 0
+  & !(DRS_AHEAD_OF_LATER_ACK & ndr_queue[0].drs_ahead > 1)
 ==>
+var
+  r : Request;
 begin
-  drs_pending := false;
-  same_cycle_ack := ndr_queue[0].message = NdrAck & collided[Read];
-  TakeCompletion(Read);
+  r := PopDrs();
+  same_cycle_ack := ndr_queue[0].ack & collided[r];
+  TakeCompletion(r);
   TakeNdr();
 end;
 
@@ -379,16 +438,22 @@ begin
   if bisnp != WaitResponse then
     error "snoop response for an idle snoop entry";
   end;
+  writeback_flagged := snoop_writeback;
   snoop := NoSnoop;
+  snoop_writeback := false;
   bisnp := WaitWrites;
 end;
 
+-- With writeback set, at least one attached write must have completed.
 rule "handler sends the BIRsp"
-  bisnp = WaitWrites & !(attached & valid[Write])
+  bisnp = WaitWrites
+  & !(attached & valid[Write])
+  & !(writeback_flagged & !(attached & place[Write] = Done))
 ==>
 begin
   bisnp := ResponseSent;
   attached := false;
+  writeback_flagged := false;
   for r : Request do
     collided[r] := false;
     order[r] := Unordered;
@@ -410,29 +475,26 @@ rule "device takes an M2S Req"
   req_count > 0
 ==>
 var
-  m : ReqMessage;
+  slot : ReqSlot;
 begin
-  m := req_queue[0];
+  slot := req_queue[0];
   PopReq();
-  switch m
-  case ReqRead:
-    if DeviceBisnpOutstanding() then
-      blocked_read := true;
-    else
-      ServeRead();
-    end;
-  case ReqWrite:
-    served[Write] := true;
-    memory_current := true;
-    PushNdr(NdrCmp);
-  case ReqConflict:
+  if slot.conflict then
     if !DeviceBisnpOutstanding() then
       error "BIConflict with no BISnp outstanding";
     end;
     for r : Request do
       served_before_conflict[r] := served[r];
     end;
-    PushNdr(NdrAck);
+    PushNdr(true);
+  elsif slot.request = Write then
+    served[Write] := true;
+    memory_current := true;
+    PushNdr(false);
+  elsif DeviceBisnpOutstanding() then
+    blocked[slot.request] := true;
+  else
+    ServeRead(slot.request);
   end;
 end;
 
@@ -445,18 +507,25 @@ begin
   bisnp := Answered;
 end;
 
-rule "device serves the blocked read"
-  blocked_read & bisnp = Answered
-==>
+ruleset r : Request do
+  rule "device serves a blocked read"
+    blocked[r] & bisnp = Answered
+  ==>
+  begin
+    blocked[r] := false;
+    ServeRead(r);
+  end;
+end;
+
+function AllDone() : boolean;
 begin
-  blocked_read := false;
-  ServeRead();
+  return bisnp = Answered & port_count = 0 & req_count = 0 & ndr_count = 0
+    & drs_count = 0 & snoop = NoSnoop
+    & forall r : Request do !blocked[r] & place[r] != Parked & place[r] != Forwarded end;
 end;
 
 rule "all done"
-  bisnp = Answered & port_count = 0 & req_count = 0 & ndr_count = 0
-  & !drs_pending & !blocked_read & snoop = NoSnoop
-  & place[Read] != Parked & place[Read] != Forwarded & place[Write] != Forwarded
+  AllDone()
 ==>
 begin
 end;
@@ -464,19 +533,17 @@ end;
 -- properties
 
 invariant "device and host never both own the line"
-  !(device_owns & (requester = Exclusive | holder = Modified));
+  !(device_owns & (dirty | exists r : Request do holds[r] end));
 
 liveness "every BISnp and host request finishes"
-  bisnp = Answered & port_count = 0 & req_count = 0 & ndr_count = 0
-  & !drs_pending & !blocked_read & snoop = NoSnoop
-  & place[Read] != Parked & place[Read] != Forwarded & place[Write] != Forwarded;
+  AllDone();
 
 cover "read parked" place[Read] = Parked;
 cover "write attached and waited for" bisnp = WaitWrites & attached & valid[Write];
+cover "BIRsp held for a flagged writeback" bisnp = WaitWrites & writeback_flagged & place[Write] = AtPort;
 cover "read ordered completion first" collided[Read] & order[Read] = CompletionFirst & bisnp = WaitResponse;
 cover "read ordered ack first" collided[Read] & order[Read] = AckFirst & bisnp = WaitResponse;
 cover "write ordered completion first" collided[Write] & order[Write] = CompletionFirst & bisnp = WaitResponse;
 cover "read and write both collide" collided[Read] & collided[Write];
 cover "DRS completion and ack in one cycle" same_cycle_ack & order[Read] = CompletionFirst;
 cover "DRS completion ahead of the ack" bisnp = WaitAck & order[Read] = CompletionFirst;
-cover "snoop waits for the writeback" snoop = SnoopAtMesh & place[Write] = AtPort;

@@ -1,0 +1,750 @@
+-- Tracker pipeline of bih, one clock edge per step
+
+const
+  WAYS : 2;
+  ENTRIES : 2;
+  RESERVE : 1;
+  CREDITS : 2;
+  FIFO_DEPTH : 2;
+  QUEUE_DEPTH : 4;
+  -- lines that BISnps may name: A, A and B, or A, B and C (C never has host traffic)
+  BISNP_LINES : 3;
+  -- host requests and BISnps per run, 0 for no limit
+  HOST_BUDGET : 0;
+  BISNP_BUDGET : 0;
+  -- false drops the free-way search's exclusion of ways that the BISnp between read and decision may hit
+  EXCLUDE_LOOKUP_WAYS : true;
+  -- false drops the forwarding of completions into the lookup decision
+  FORWARD_COMPLETIONS : true;
+  -- false counts only decided BIConflicts in the credit check, not BISnps between FIFO read and decision
+  COUNT_BISNPS_AS_CONFLICTS : true;
+
+type
+  Line : enum { LineA, LineB, LineC };
+  Way : 0..WAYS - 1;
+  Entry : 0..ENTRIES - 1;
+  Kind : enum { Read, Write };
+  Order : enum { Unordered, CompletionFirst, AckFirst };
+  EntryState : enum { Free, Reserved, WaitAck, WaitResponse, WaitWrites };
+  DeviceRequest : enum { NoRequest, Pending, Blocked };
+  HostIn : enum { NoHost, ReadA, WriteA, ReadB, WriteB };
+  BisnpIn : enum { NoBisnp, BisnpA, BisnpB, BisnpC };
+  HostSource : enum { NoSource, FromPark, FromPort };
+  WayOrNone : 0..WAYS;
+  EntryOrNone : 0..ENTRIES;
+  FifoIndex : 0..FIFO_DEPTH - 1;
+  QueueIndex : 0..QUEUE_DEPTH - 1;
+  WayMask : array [Way] of boolean;
+
+  HostRequest : record
+    full : boolean;
+    line : Line;
+    kind : Kind;
+  end;
+
+  Stage : record
+    full : boolean;
+    bisnp : boolean;
+    line : Line;
+    kind : Kind;
+    way : Way;
+    entry : Entry;
+  end;
+
+  Lookup : record
+    may_hit : WayMask;
+    hit : WayMask;
+    completed : WayMask;
+  end;
+
+  SnoopEntry : record
+    state : EntryState;
+    line : Line;
+    hit : WayMask;
+    order : array [Way] of Order;
+    attached : WayMask;
+  end;
+
+  Message : record
+    conflict : boolean;
+    way : Way;
+    entry : Entry;
+  end;
+
+var
+  -- tracker
+  valid : WayMask;
+  open : WayMask;
+  tag : array [Way] of Line;
+  kind : array [Way] of Kind;
+
+  -- host port and read park
+  port : HostRequest;
+  park : HostRequest;
+
+  -- BISnp FIFO and its output register
+  fifo : array [FifoIndex] of Line;
+  fifo_count : 0..FIFO_DEPTH;
+  head : Stage;
+
+  -- shared pipeline
+  stage_a : Stage;
+  stage_m : Stage;
+  lookup : Lookup;
+  last_bisnp : boolean;
+
+  -- M2S Req
+  queue : array [QueueIndex] of Message;
+  queue_count : 0..QUEUE_DEPTH;
+  credit : 0..CREDITS;
+  promised : 0..QUEUE_DEPTH + 2;
+
+  -- snoop engine
+  snoop : array [Entry] of SnoopEntry;
+
+  -- device, and the end of new arrivals for the deadlock check
+  quiet : boolean;
+  hosts_sent : 0..HOST_BUDGET;
+  bisnps_sent : 0..BISNP_BUDGET;
+  device_request : array [Way] of DeviceRequest;
+  device_line : array [Way] of Line;
+  device_kind : array [Way] of Kind;
+  device_conflict : array [Entry] of boolean;
+  outstanding : array [Line] of boolean;
+
+-- helpers
+
+function HostLine(h : HostIn) : Line;
+begin
+  if h = ReadA | h = WriteA then
+    return LineA;
+  else
+    return LineB;
+  end;
+end;
+
+function HostKind(h : HostIn) : Kind;
+begin
+  if h = ReadA | h = ReadB then
+    return Read;
+  else
+    return Write;
+  end;
+end;
+
+function BisnpLine(b : BisnpIn) : Line;
+begin
+  switch b
+  case BisnpA:
+    return LineA;
+  case BisnpB:
+    return LineB;
+  else
+    return LineC;
+  end;
+end;
+
+-- same-line check against every reserved snoop entry
+function OpenEntry(l : Line) : EntryOrNone;
+begin
+  for s : Entry do
+    if snoop[s].state != Free then
+      if snoop[s].line = l then
+        return s;
+      end;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+function FreeWay() : WayOrNone;
+var
+  taken : boolean;
+begin
+  for w : Way do
+    taken := valid[w] | open[w];
+    if stage_a.full & !stage_a.bisnp then
+      if stage_a.way = w then
+        taken := true;
+      end;
+    end;
+    if EXCLUDE_LOOKUP_WAYS & stage_m.full & stage_m.bisnp then
+      if lookup.may_hit[w] then
+        taken := true;
+      end;
+    end;
+    if !taken then
+      return w;
+    end;
+  end;
+  return WAYS;
+end;
+
+function BisnpsInFlight() : 0..ENTRIES;
+var
+  n : 0..ENTRIES;
+begin
+  n := 0;
+  for s : Entry do
+    if snoop[s].state = Reserved then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function CreditFree() : boolean;
+var
+  spent : 0..QUEUE_DEPTH + 2 + ENTRIES;
+begin
+  spent := promised;
+  if COUNT_BISNPS_AS_CONFLICTS then
+    spent := spent + BisnpsInFlight();
+  end;
+  return credit > spent + RESERVE;
+end;
+
+function Admissible(r : HostRequest) : boolean;
+begin
+  if r.kind = Read & OpenEntry(r.line) != ENTRIES then
+    return false;
+  end;
+  return FreeWay() != WAYS & CreditFree();
+end;
+
+function ChosenHost() : HostSource;
+begin
+  if park.full then
+    if Admissible(park) then
+      return FromPark;
+    end;
+  end;
+  if port.full then
+    if Admissible(port) then
+      return FromPort;
+    end;
+  end;
+  return NoSource;
+end;
+
+function BisnpWins() : boolean;
+begin
+  if !head.full then
+    return false;
+  end;
+  return ChosenHost() = NoSource | !last_bisnp;
+end;
+
+function PortParks() : boolean;
+begin
+  if !port.full | park.full then
+    return false;
+  end;
+  return port.kind = Read & OpenEntry(port.line) != ENTRIES;
+end;
+
+function PortFreed() : boolean;
+begin
+  if !port.full | PortParks() then
+    return true;
+  end;
+  return ChosenHost() = FromPort & !BisnpWins();
+end;
+
+function FreeEntry() : EntryOrNone;
+begin
+  for s : Entry do
+    if snoop[s].state = Free then
+      return s;
+    end;
+  end;
+  return ENTRIES;
+end;
+
+function HeadFreed() : boolean;
+begin
+  return !head.full | BisnpWins();
+end;
+
+procedure ClearStage(var st : Stage);
+begin
+  st.full := false;
+  undefine st.bisnp;
+  undefine st.line;
+  undefine st.kind;
+  undefine st.way;
+  undefine st.entry;
+end;
+
+procedure ClearRequest(var r : HostRequest);
+begin
+  r.full := false;
+  undefine r.line;
+  undefine r.kind;
+end;
+
+procedure ClearEntry(s : Entry);
+begin
+  snoop[s].state := Free;
+  undefine snoop[s].line;
+  for w : Way do
+    snoop[s].hit[w] := false;
+    snoop[s].attached[w] := false;
+    undefine snoop[s].order[w];
+  end;
+end;
+
+procedure Enqueue(m : Message);
+begin
+  assert queue_count < QUEUE_DEPTH "M2S Req queue overflow";
+  queue[queue_count] := m;
+  queue_count := queue_count + 1;
+end;
+
+procedure Dequeue();
+begin
+  for i : QueueIndex do
+    if i + 1 < queue_count then
+      queue[i] := queue[i + 1];
+    end;
+  end;
+  undefine queue[queue_count - 1];
+  queue_count := queue_count - 1;
+end;
+
+-- The tag stays while a lookup in flight has hit the way, so that its
+-- decision still names the line.
+procedure FreeWayIfIdle(w : Way);
+begin
+  if !valid[w] & !open[w] then
+    if !(stage_m.full & stage_m.bisnp) then
+      undefine tag[w];
+      undefine kind[w];
+    elsif !lookup.hit[w] then
+      undefine tag[w];
+      undefine kind[w];
+    end;
+  end;
+end;
+
+-- device side legality of this cycle's inputs, the port check last because
+-- it is the costly one
+function InputsLegal(h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..WAYS + ENTRIES; response : EntryOrNone) : boolean;
+begin
+  if drs < WAYS then
+    if device_request[drs] != Pending then
+      return false;
+    end;
+    if device_kind[drs] != Read then
+      return false;
+    end;
+  end;
+  if ndr < WAYS then
+    if device_request[ndr] != Pending then
+      return false;
+    end;
+    if device_kind[ndr] != Write then
+      return false;
+    end;
+  elsif ndr < WAYS + ENTRIES then
+    if !device_conflict[ndr - WAYS] then
+      return false;
+    end;
+  end;
+  if response < ENTRIES then
+    if snoop[response].state != WaitResponse then
+      return false;
+    end;
+  end;
+  if b != NoBisnp then
+    if quiet then
+      return false;
+    end;
+    if (b = BisnpB & BISNP_LINES < 2) | (b = BisnpC & BISNP_LINES < 3) then
+      return false;
+    end;
+    if BISNP_BUDGET > 0 & bisnps_sent = BISNP_BUDGET then
+      return false;
+    end;
+    if outstanding[BisnpLine(b)] then
+      return false;
+    end;
+    if fifo_count = FIFO_DEPTH then
+      return false;
+    end;
+  end;
+  if h != NoHost then
+    if quiet then
+      return false;
+    end;
+    if HOST_BUDGET > 0 & hosts_sent = HOST_BUDGET then
+      return false;
+    end;
+    if !PortFreed() then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+function Drained() : boolean;
+begin
+  return !port.full & !park.full & fifo_count = 0 & !head.full & !stage_a.full & !stage_m.full
+    & queue_count = 0
+    & (forall s : Entry do snoop[s].state = Free & !device_conflict[s] end)
+    & (forall w : Way do !valid[w] & !open[w] & device_request[w] = NoRequest end);
+end;
+
+-- start
+
+startstate "reset"
+begin
+  quiet := false;
+  hosts_sent := 0;
+  bisnps_sent := 0;
+  for w : Way do
+    valid[w] := false;
+    open[w] := false;
+    undefine tag[w];
+    undefine kind[w];
+    device_request[w] := NoRequest;
+    undefine device_line[w];
+    undefine device_kind[w];
+  end;
+  ClearRequest(port);
+  ClearRequest(park);
+  for i : FifoIndex do
+    undefine fifo[i];
+  end;
+  fifo_count := 0;
+  ClearStage(head);
+  ClearStage(stage_a);
+  ClearStage(stage_m);
+  undefine lookup;
+  last_bisnp := false;
+  undefine queue;
+  queue_count := 0;
+  credit := CREDITS;
+  promised := 0;
+  for s : Entry do
+    ClearEntry(s);
+    device_conflict[s] := false;
+  end;
+  for l : Line do
+    outstanding[l] := false;
+  end;
+end;
+
+-- one clock edge
+
+ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..WAYS + ENTRIES; response : EntryOrNone do
+rule "clock"
+  InputsLegal(h, b, drs, ndr, response)
+==>
+var
+  open_before : WayMask;
+  completed_now : WayMask;
+  source : HostSource;
+  bisnp_wins : boolean;
+  port_parks : boolean;
+  way : WayOrNone;
+  fifo_read : boolean;
+  new_entry : EntryOrNone;
+  send : boolean;
+  birsp_sent : boolean;
+  any_hit : boolean;
+  host : HostRequest;
+  entry : EntryOrNone;
+  m : Message;
+begin
+  -- decisions of the cycle, all on the state before the edge
+  open_before := open;
+  source := ChosenHost();
+  bisnp_wins := BisnpWins();
+  port_parks := PortParks();
+  way := FreeWay();
+  new_entry := FreeEntry();
+  fifo_read := fifo_count > 0 & HeadFreed() & new_entry != ENTRIES;
+  send := queue_count > 0 & credit > 0;
+  if queue_count > 0 & credit = 0 then
+    assert queue[0].conflict "credit promised to a host request was spent";
+  end;
+
+  -- completions, matched in the cycle after their input register
+  for w : Way do
+    completed_now[w] := drs = w | ndr = w;
+  end;
+  for w : Way do
+    if completed_now[w] then
+      if !valid[w] then
+        error "completion for a free tracker entry";
+      end;
+      valid[w] := false;
+      device_request[w] := NoRequest;
+      undefine device_line[w];
+      undefine device_kind[w];
+      credit := credit + 1;
+      for s : Entry do
+        if snoop[s].state = WaitAck & snoop[s].hit[w] then
+          if snoop[s].order[w] = Unordered then
+            snoop[s].order[w] := CompletionFirst;
+          end;
+        end;
+        snoop[s].attached[w] := false;
+      end;
+      if FORWARD_COMPLETIONS & stage_m.full & stage_m.bisnp then
+        lookup.completed[w] := true;
+      end;
+    end;
+  end;
+
+  -- BIConflictAck, after a DRS completion of the same cycle
+  if ndr >= WAYS & ndr < WAYS + ENTRIES then
+    entry := ndr - WAYS;
+    if snoop[entry].state != WaitAck then
+      error "BIConflictAck with no conflict open";
+    end;
+    for w : Way do
+      if snoop[entry].hit[w] then
+        if snoop[entry].order[w] = Unordered then
+          snoop[entry].order[w] := AckFirst;
+        end;
+        assert (snoop[entry].order[w] = CompletionFirst) = !valid[w] "order differs from arrival order";
+        open[w] := false;
+      end;
+    end;
+    snoop[entry].state := WaitResponse;
+    device_conflict[entry] := false;
+    credit := credit + 1;
+  end;
+
+  -- snoop response
+  if response < ENTRIES then
+    snoop[response].state := WaitWrites;
+  end;
+
+  -- BIRsp, lowest entry first
+  birsp_sent := false;
+  for s : Entry do
+    if !birsp_sent & snoop[s].state = WaitWrites then
+      if forall w : Way do !snoop[s].attached[w] end then
+        birsp_sent := true;
+        assert outstanding[snoop[s].line] "BIRsp for a BISnp that was already answered";
+        outstanding[snoop[s].line] := false;
+        for w : Way do
+          if device_request[w] = Blocked then
+            if device_line[w] = snoop[s].line then
+              device_request[w] := Pending;
+            end;
+          end;
+        end;
+        ClearEntry(s);
+      end;
+    end;
+  end;
+
+  -- stage D: lookup decision or M2S Req queue
+  if stage_m.full then
+    if stage_m.bisnp then
+      entry := stage_m.entry;
+      any_hit := false;
+      for w : Way do
+        snoop[entry].hit[w] := lookup.hit[w];
+        if lookup.hit[w] then
+          any_hit := true;
+          open[w] := true;
+          if lookup.completed[w] then
+            snoop[entry].order[w] := CompletionFirst;
+          else
+            snoop[entry].order[w] := Unordered;
+          end;
+        end;
+      end;
+      if any_hit then
+        snoop[entry].state := WaitAck;
+        m.conflict := true;
+        undefine m.way;
+        m.entry := entry;
+        Enqueue(m);
+        promised := promised + 1;
+      else
+        snoop[entry].state := WaitResponse;
+      end;
+    else
+      m.conflict := false;
+      m.way := stage_m.way;
+      undefine m.entry;
+      Enqueue(m);
+    end;
+  end;
+
+  -- stage A to the array: host write or BISnp read
+  undefine lookup;
+  if stage_a.full then
+    if stage_a.bisnp then
+      -- The snapshot takes valid after this edge's completions, so a completion
+      -- matched at E4 comes before the read. Open is taken before the edge.
+      for w : Way do
+        lookup.may_hit[w] := valid[w] | open_before[w];
+        lookup.hit[w] := false;
+        if lookup.may_hit[w] then
+          lookup.hit[w] := tag[w] = stage_a.line;
+        end;
+        assert !(lookup.hit[w] & !valid[w]) "BISnp hits an entry that is only open";
+        lookup.completed[w] := false;
+      end;
+    else
+      assert !valid[stage_a.way] "way allocated twice";
+      assert !open[stage_a.way] "way reallocated while its conflict is open";
+      for s : Entry do
+        assert !(snoop[s].state = WaitAck & snoop[s].hit[stage_a.way]) "way reallocated under a waiting conflict";
+      end;
+      valid[stage_a.way] := true;
+      tag[stage_a.way] := stage_a.line;
+      kind[stage_a.way] := stage_a.kind;
+    end;
+  end;
+  stage_m := stage_a;
+
+  -- arbiter into stage A
+  ClearStage(stage_a);
+  if bisnp_wins then
+    stage_a := head;
+    last_bisnp := true;
+  elsif source != NoSource then
+    if source = FromPark then
+      host := park;
+      ClearRequest(park);
+    else
+      host := port;
+      ClearRequest(port);
+    end;
+    stage_a.full := true;
+    stage_a.bisnp := false;
+    stage_a.line := host.line;
+    stage_a.kind := host.kind;
+    stage_a.way := way;
+    promised := promised + 1;
+    last_bisnp := false;
+    -- An entry that sends its BIRsp at this edge takes no new write.
+    entry := OpenEntry(host.line);
+    if host.kind = Write & entry != ENTRIES then
+      snoop[entry].attached[way] := true;
+    end;
+  end;
+  if port_parks then
+    park := port;
+    ClearRequest(port);
+  end;
+
+  -- FIFO read reserves the snoop entry
+  if bisnp_wins then
+    ClearStage(head);
+  end;
+  if fifo_read then
+    assert snoop[new_entry].state = Free "snoop entry allocated twice";
+    head.full := true;
+    head.bisnp := true;
+    head.line := fifo[0];
+    head.entry := new_entry;
+    snoop[new_entry].state := Reserved;
+    snoop[new_entry].line := fifo[0];
+    for i : FifoIndex do
+      if i + 1 < fifo_count then
+        fifo[i] := fifo[i + 1];
+      end;
+    end;
+    undefine fifo[fifo_count - 1];
+    fifo_count := fifo_count - 1;
+  end;
+
+  -- M2S Req leaves in pipeline order
+  if send then
+    m := queue[0];
+    Dequeue();
+    credit := credit - 1;
+    promised := promised - 1;
+    if m.conflict then
+      device_conflict[m.entry] := true;
+    else
+      device_line[m.way] := tag[m.way];
+      device_kind[m.way] := kind[m.way];
+      if kind[m.way] = Read & outstanding[tag[m.way]] then
+        device_request[m.way] := Blocked;
+      else
+        device_request[m.way] := Pending;
+      end;
+    end;
+  end;
+
+  for w : Way do
+    FreeWayIfIdle(w);
+  end;
+
+  -- arrivals
+  if b != NoBisnp then
+    fifo[fifo_count] := BisnpLine(b);
+    fifo_count := fifo_count + 1;
+    outstanding[BisnpLine(b)] := true;
+    if BISNP_BUDGET > 0 then
+      bisnps_sent := bisnps_sent + 1;
+    end;
+  end;
+  if h != NoHost then
+    if HOST_BUDGET > 0 then
+      hosts_sent := hosts_sent + 1;
+    end;
+    port.full := true;
+    port.line := HostLine(h);
+    port.kind := HostKind(h);
+  end;
+end;
+end;
+
+-- Deadlock check: once arrivals stop, the pipeline must drain. A state
+-- from which only the idle clock is left is reported as a deadlock.
+
+rule "arrivals stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;
+
+rule "arrivals resume"
+  quiet & Drained()
+==>
+begin
+  quiet := false;
+end;
+
+-- Under the E4 rule every way that a lookup in flight hits is still valid or
+-- open while the free-way search runs, so the search would not hand it out
+-- even without excluding the lookup's ways.
+invariant "a way hit by a lookup in flight stays taken"
+  !(stage_m.full & stage_m.bisnp)
+  | forall w : Way do !lookup.hit[w] | valid[w] | open[w] end;
+
+-- scenarios that the run must reach
+
+cover "completion between read and decision"
+  exists s : Entry do snoop[s].state = WaitAck & exists w : Way do snoop[s].hit[w] & snoop[s].order[w] = CompletionFirst & open[w] end end;
+cover "every snoop entry taken with a BISnp waiting"
+  BISNP_LINES <= ENTRIES | fifo_count > 0 & forall s : Entry do snoop[s].state != Free end;
+cover "set full with a host request waiting"
+  CREDITS - RESERVE < WAYS | (HOST_BUDGET > 0 & HOST_BUDGET <= WAYS) | port.full & forall w : Way do valid[w] | open[w] end;
+cover "host request held at the credit reserve"
+  port.full & credit <= promised + RESERVE;
+cover "BIConflict waiting for a credit"
+  BISNP_LINES < 2 | CREDITS - RESERVE < 2 | queue_count > 0 & credit = 0 & queue[0].conflict;
+cover "read parked"
+  park.full;
+cover "write passes a parked read"
+  park.full & stage_a.full & !stage_a.bisnp & stage_a.kind = Write;
+cover "BIRsp waits for an attached write"
+  exists s : Entry do snoop[s].state = WaitWrites & exists w : Way do snoop[s].attached[w] end end;
+cover "one BISnp hits two ways"
+  CREDITS - RESERVE < 2 | exists s : Entry do snoop[s].state = WaitAck
+    & exists w : Way do exists v : Way do w != v & snoop[s].hit[w] & snoop[s].hit[v] end end end;
+cover "read held at the device"
+  exists w : Way do device_request[w] = Blocked end;
