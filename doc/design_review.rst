@@ -4,9 +4,10 @@ Design review of the back-invalidate handler
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. R1 to R10 come from that review.
 R11 onwards were found later, while the interface, the specification and
-the protocol models were written. Each row gives the failing case, the fix now in the
-specification (or why there is none), and the testbench run or other check
-that covers it. Testbench runs are named by their ``+test`` value.
+the protocol models were written. Each row gives the failing case, the fix
+now in the specification (or why there is none), and the testbench run or
+other check that covers it. The models' counterexamples are described as
+testbench cases in *Protocol models of the back-invalidate handler*. Testbench runs are named by their ``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +157,8 @@ that covers it. Testbench runs are named by their ``+test`` value.
      - Open. The interface fixes one park entry. A read slot per snoop
        entry, with a mesh duty of one read per line in flight, would
        remove the case.
-     - not covered yet. A ``conflicts`` case with two open dirty lines
-       would hang today.
+     - message model (a second read of the line deadlocks). The matching
+       ``conflicts`` case would hang today and is not in the bench yet.
    * - R15
      - A host read in entry set 0x12, way 1 (tag 0x049) is forwarded before
        a core reset. After it, a new request takes the same entry, and the
@@ -171,15 +172,17 @@ that covers it. Testbench runs are named by their ``+test`` value.
        the reset
    * - R16
      - The plan relied on forwarding the decision at E5 to the free-way
-       search. A completion frees way w of set s between BISnp B's read
-       and its decision, a search that runs in that cycle hands w to a new
-       request, and B's hit then sets ``open`` on the new entry and counts
-       its completion as the colliding one.
-     - medium
-     - The search treats every way valid or open in the E4 snapshot of a
-       BISnp between read and decision as taken.
-     - pipeline model, ``conflicts`` (completion between read and
-       decision with a request to the same set)
+       search. If a completion freed way w of set s between BISnp B's read
+       and its decision, and a search in that cycle saw it free, w would go
+       to a new request, and B's hit would set ``open`` on the new entry
+       and count its completion as the colliding one.
+     - low
+     - The search treats each way valid or open in the E4 snapshot of a
+       BISnp between read and decision as taken. The pipeline model shows
+       that with the interface's E4 rule the window never opens, so the
+       exclusion is a guard.
+     - pipeline model (with and without the exclusion), ``conflicts``
+       (completion between read and decision)
    * - R17
      - The 8 um channel between a facing SRAM pair leaves rows a few
        microns long between the halos. The flow's tap step skips rows that
@@ -224,3 +227,23 @@ that covers it. Testbench runs are named by their ``+test`` value.
        after it. The specification and integration notes state it as a
        duty, which *Interface* does not yet list.
      - message model (with the rule switched off), ``conflicts``
+   * - R22
+     - ``CTRL.reserve`` = 0 with 2 credits. Two reads of X are forwarded
+       ahead of BISnpInv(X), and the device holds both, with their credits,
+       until the BIRsp. The BIConflict never gets a credit, and nothing
+       moves.
+     - medium
+     - The reserve must be at least 1. The specification and integration
+       notes say so, while *Interface* still allows 0 to 15.
+     - pipeline model (reserve 0 deadlocks). A ``limits`` case at reserve
+       0 would hang and is not in the bench.
+   * - R23
+     - ``CTRL.reserve`` = 1. Two BISnps stand between their FIFO read and
+       their decision when a host write enters stage A, and a credit check
+       that counts only decided BIConflicts admits the write with the
+       credit that the two BIConflicts then take.
+     - medium
+     - The credit check counts each BISnp between its FIFO read and its
+       decision as promised, and every message is sent only with a credit
+       in hand. At the reset value of 2 the case cannot arise.
+     - pipeline model, ``limits`` (reserve changed through ``CTRL``)

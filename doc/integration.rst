@@ -106,9 +106,10 @@ the full behaviour.
 Neighbours' duties
 ------------------
 
-The handler works only if its neighbours keep these rules, all from the
-interface except two of the port side, which the design review lists as
-R15 and R21.
+The handler works only if its neighbours keep these rules. The DRS order,
+the device's reads and writes during a BISnp, the reset rule of the port
+side, and the eviction and fill rules of the mesh come from the design
+review and the protocol models and are not yet in *Interface*.
 
 **Port link layer and device.**
 
@@ -120,26 +121,32 @@ R15 and R21.
 - Keep at most one BISnp outstanding per line.
 - Deliver a DRS completion no later than a BIConflictAck that the device
   sent after it. The handler orders a conflict by arrival, and the two
-  travel on different channels. *Interface* does not yet list this rule.
+  travel on different channels.
+- Serve a host read that arrives while the device's BISnp to the line is
+  outstanding only after the BIRsp, and complete host writes and answer
+  BIConflicts without waiting for any BIRsp.
 - After a core reset, deliver no S2M message that answers an M2S message
   sent before it (DRS tags, NDR completions and BIConflictAcks), and expect
   no BIRsp for a BISnp sent before it. A stale completion would retire the
-  new request that holds the same tracker entry. *Interface* does not yet
-  list this rule.
+  new request that holds the same tracker entry.
 
 **Mesh stop.**
 
 - Keep the valid/ready rule with a ready latency of one cycle.
 - Answer every snoop within 500 cycles. When a snoop finds a dirty line,
   send the line's writeback as a host write first and then the response
-  with ``writeback`` set.
+  with ``writeback`` set. Set it also when the line was already evicted
+  but its writeback has not yet been taken by the host port.
+- Apply a snoop after every read fill that left the handler before it.
 - Never send host opcode ``4'hF``.
 - Expect the mesh stop not to be reset with the core. Responses to snoops
   sent before a core reset are taken and dropped for 512 cycles after it.
 
 **Register bus.** Use the four-phase handshake on ``clk_reg``, keep the
 request, address and data stable until ``reg_ack`` rises, and start a new
-access only after ``reg_ack`` has fallen.
+access only after ``reg_ack`` has fallen. Software must keep
+``CTRL.reserve`` at 1 or more, because at 0 a BIConflict can be left
+without a credit and the port stops.
 
 Note that the handler can deadlock when two host reads to lines with open
 BISnps stand at its host port ahead of a writeback that one of those

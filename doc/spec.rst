@@ -194,8 +194,12 @@ update made between a check and its use must reach the message.
 - Resources are reserved when a message is admitted, not checked then and
   taken later. A BISnp takes its snoop entry, and with it its conflict table
   row, when it leaves the FIFO. A host request takes its way and its M2S Req
-  credit as it enters stage A, and the set-full and credit checks count
-  everything still in flight ahead of it.
+  credit as it enters stage A. The set-full check counts the ways reserved
+  ahead of it. The credit check admits it only while the credits in hand
+  exceed the reserve plus all that is promised: host requests from stage A
+  on, queued BIConflicts, and each BISnp between its FIFO read and its
+  decision, which may still need one. A message of either kind is sent
+  only with a credit in hand.
 - A completion of a way between a BISnp's read and its decision reaches the
   decision, and the hit on that way counts as completion first.
 - The free-way search treats as taken all ways that a BISnp between its
@@ -226,11 +230,10 @@ and NDR completion is matched against all snoop entries in the cycle after
 its input register. NDR is one ordered channel, and its arrival order
 stands. A DRS completion and an ack in the same cycle count as completion
 first, which is the safe choice because the snoop then also covers the
-requester. Because the order is taken from arrival and DRS and NDR are
-separate channels, the port side must deliver a DRS completion no later
-than a BIConflictAck that the device sent after it.
-When the ack has arrived, the snoop engine clears the ``open`` bits of the
-hit ways and issues the snoop.
+requester. Since the order is taken from arrival, and DRS and NDR are
+separate channels, the port side must keep a DRS completion ahead of a
+later ack (see Neighbours below). When the ack has arrived, the snoop
+engine clears the ``open`` bits of the hit ways and issues the snoop.
 
 Snoop engine
 ~~~~~~~~~~~~
@@ -241,19 +244,27 @@ flops. They are flops because a new host request is compared with all open
 lines, and a completion or ack with all open entries, in one cycle.
 ``SNOOP_ENTRIES`` may be 48 to 96, and the first synthesis set it to 48.
 The snoop ID is 7 bits for any value, and the conflict table's 128 rows
-cover the largest. When several entries are
-ready to snoop or to answer, the lowest index goes first.
+cover the largest. When several entries are ready to snoop or to answer,
+the lowest index goes first. A write that enters stage A at the edge at
+which its snoop entry sends the BIRsp is not attached, and the freed entry
+starts clean.
 
 Host request rules
 ~~~~~~~~~~~~~~~~~~
 
 A host read to an open line goes to the read park, and a later read while
-the park is full waits at the port. A host write to an open line is
-forwarded and attached. Any host request also waits while its set has no
-free way, and while M2S Req has no credit above the reserve
-(``CTRL.reserve``, 2 after reset). BIConflicts need only one credit. A
-device that withholds credits from host requests therefore cannot stall a
-conflict handshake.
+the park is full waits at the port. The parked read leaves as soon as no
+snoop entry holds its line, which is tested in each cycle, and it goes
+ahead of the port when it does. A host write to an open line is forwarded
+and attached. Any host request also waits while its set has no free way,
+and while M2S Req has no credit above the reserve (``CTRL.reserve``, 2
+after reset). BIConflicts need only one credit. A device that withholds
+credits from host requests therefore cannot stall a conflict handshake.
+
+The reserve must be at least 1. At 0, two reads of X can be forwarded
+ahead of a BISnp to X and held by the device with both credits until the
+BIRsp, and the BIConflict then never gets a credit. The interface allows
+0, and the design review lists it as R22.
 
 Note that one park entry is enough only while at most one read to an open line
 stands ahead of the writeback that a BIRsp waits for. With BISnps open to lines
@@ -263,12 +274,30 @@ at the port, and neither writeback can be taken. Neither BIRsp can go, the
 parked read never leaves, and the port stops. This case is open in the design
 review table.
 
-**After a core reset.** The tracker and the snoop engine start empty. The
-port side must then deliver no S2M message that answers an M2S message sent
-before the reset (DRS tags, NDR completions and acks), and expect no BIRsp
-for a BISnp sent before it. Otherwise a stale completion would retire the
-new request that has taken the same tracker entry. The mesh side is covered
-by the quiet time described under Clocks, resets and modes.
+Neighbours
+~~~~~~~~~~
+
+The design relies on the neighbours' duties in *Interface*, "Neighbours'
+duties", and on these, which the protocol models and this review added and
+which *Interface* does not list yet.
+
+- The device serves a host read that arrives while its BISnp to the line
+  is outstanding only after it has received the BIRsp. It completes host
+  writes and answers a BIConflict without waiting for any BIRsp, because
+  a BIRsp may wait for that write.
+- The link delivers a DRS completion no later than a BIConflictAck that
+  the device sent after it.
+- After a core reset, the port side delivers no S2M message that answers
+  an M2S message sent before it (DRS tags, NDR completions and acks), and
+  expects no BIRsp for a BISnp sent before it. Otherwise a stale
+  completion would retire the new request that has taken the same tracker
+  entry. The mesh side is covered by the quiet time under Clocks, resets
+  and modes.
+- The mesh applies a snoop after every read fill that left the handler
+  before the snoop. The pass-through's fixed 2 cycles make this hold for
+  the fill data, since every snoop leaves later.
+- The mesh sets ``writeback`` in a response also when the snoop finds the
+  line already evicted but its writeback not yet taken by the host port.
 
 Memories
 --------
@@ -508,9 +537,19 @@ E0 to E5 cycle by cycle, with the reservations, forwarding and holds above.
 They are described, with what they leave out and what they found, in
 *Protocol models of the back-invalidate handler*.
 
-**Model findings.** No finding of the models has changed this specification
-so far. Each counterexample becomes a testbench case, listed there and in
-the design review table.
+**Model findings.** The message model passes as specified and records the
+plan's held-read deadlock (R11). With a duty switched off it shows the
+faults behind R20 and R21, and with a second read of the line it shows
+that the one-entry read park hangs the port (R14, open). The pipeline model
+passes with the reservations, forwarding and holds above. It shows that a
+reserve of 0 deadlocks (R22) and that a credit check that counts only
+decided BIConflicts lets two BISnps spend a host request's credit at a
+reserve of 1 (R23). It also shows that under the E4 rule the free-way
+exclusion never acts, since every way that a BISnp in flight hits is still
+valid or open while the search runs. We keep the exclusion as a guard, and
+it can go if the search path needs the time. The rules the models had to
+decide are now stated here, the duties among them under Neighbours. Each
+counterexample is a testbench case, described in the models' document.
 
 **Testbench.** A SystemVerilog reference model at message level drives a
 self-checking testbench, written from this specification and the interface
