@@ -278,8 +278,8 @@ Neighbours
 ~~~~~~~~~~
 
 The design relies on the neighbours' duties in *Interface*, "Neighbours'
-duties", and on these, which the protocol models and this review added and
-which *Interface* does not list yet.
+duties", and on these, which the protocol models and the design review
+added and which *Interface* does not list yet.
 
 - The device serves a host read that arrives while its BISnp to the line
   is outstanding only after it has received the BIRsp. It completes host
