@@ -113,8 +113,11 @@ PLACED_ODB = $(PLACED_DEF:.def=.odb)
 LAYOUT_OUTPUTS = $(wildcard $(BUILD)/flow/results/*.v $(BUILD)/flow/results/*.def $(BUILD)/flow/results/*.odb)
 NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(LAYOUT_OUTPUTS))
 
+# scan shift and four-state reset simulations of the netlists
+-include scripts/own_checks.mk
+
 .PHONY: checks check-withdrawn check-vt
-checks: check-withdrawn check-vt
+checks: check-withdrawn check-vt own-checks
 
 check-withdrawn: $(SYNTH_NETLIST)
 	scripts/check_withdrawn.py $(SYNTH_NETLIST) $(LAYOUT_OUTPUTS)
@@ -138,7 +141,7 @@ checks-fail: $(SYNTH_NETLIST)
 	    $(PLACED_ODB) $(BUILD)/checks-bad/withdrawn.odb && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.odb)
 
 # what CI runs on every landing
-CI_SIGNOFF := lock,design,bench
+CI_SIGNOFF := lock,design,bench,mutants
 CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
 
 .PHONY: ci signoff-rtl signoff-early
@@ -155,7 +158,7 @@ signoff-early: $$(PLACED_DEF)
 # placement for now, so the run fails at the checks that need routing.
 .PHONY: signoff
 signoff: synth flow-place
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) checks; exit $${status:-0}
 
 .PHONY: clean
 clean:
