@@ -34,7 +34,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Modules stay apart only for counting, and logic is still optimised across them.
+# Modules stay apart only for counting, and logic is still optimized across them.
 set_keep_hierarchy -all -across
 
 read_rtl -top bih {*}$sources
