@@ -536,9 +536,11 @@ Where requests meet
      - Outcome
    * - Host read to a line with an open BISnp (one that has left the FIFO
        and has not sent its BIRsp)
-     - The read is parked in the one-entry read park and waits until that
-       BIRsp has been sent. A later write is accepted past it. A later read
-       while the park is full waits at the port (``host_req_ready`` low).
+     - Not held. The read is forwarded as usual, behind the BISnp's
+       BIConflict in M2S Req order, and the device holds it until it has
+       sent that BISnp's BIRsp (see the neighbours' duties). Holding it in
+       the handler would stop the in-order host port ahead of the writeback
+       that the BIRsp may wait for.
    * - Host write to a line with an open BISnp
      - Never held for the BISnp. It is forwarded as usual and attached to
        the BISnp, whose BIRsp waits for the write's NDR completion.
@@ -549,8 +551,7 @@ Where requests meet
      - No check. The BISnp is behind the request in pipeline order, so its
        lookup collides with the request.
    * - Host request to a set with no free way
-     - Waits (in the park for a parked read, at the port otherwise) until a
-       way is free.
+     - Waits at the port until a way is free.
    * - Host request with M2S Req credits at or below the reserve
      - Waits. The reserve (``CTRL.reserve``, 2 after reset) is kept for
        BIConflicts. Credits promised to requests and BIConflicts already in
@@ -689,7 +690,9 @@ other address reads as zero and ignores writes. All registers live in the
      - ``CTRL``
      - RW
      - ``0x0000_0002``
-     - [3:0] ``reserve``: M2S Req credits kept for BIConflicts (0 to 15).
+     - [3:0] ``reserve``: M2S Req credits kept for BIConflicts (1 to 15; a write of 0 stores 1, because with no reserve a
+       device that holds reads with their credits could starve the
+       BIConflicts).
        Other bits read as zero.
    * - ``0x0008``
      - ``STATUS``
@@ -757,9 +760,20 @@ Neighbours' duties
   returns its initial M2S credits no sooner than 8 cycles after it leaves
   reset.
 - The device keeps at most one BISnp outstanding per line.
+- While a BISnp to a line is outstanding, the device may hold a host read
+  of that line until it has received the BISnp's BIRsp. It completes writes,
+  answers BIConflicts with BIConflictAck, and returns M2S Req credits
+  without waiting for any BIRsp.
+- The port side delivers a DRS completion no later than a BIConflictAck
+  that the device sent after it, so the handler sees the two in the order
+  the device decided them.
+- After a core reset the port side delivers no S2M message that answers an
+  M2S message sent before the reset, and expects no BIRsp for a BISnp sent
+  before it.
 - The mesh answers every snoop within 500 cycles. When a snoop finds a
   dirty line, the mesh first sends the line's writeback as a host write and
-  then the response with ``writeback`` set.
+  then the response with ``writeback`` set. A snoop takes effect after any
+  read fill that the mesh delivered before it.
 - The mesh never sends host opcode ``4'hF``.
 
 Data path pass-through
