@@ -26,6 +26,7 @@ pipeline:
 	$(CHECK) pipeline-no-exclusion pipeline.m stuttering pass CREDITS=3 BISNP_LINES=1 EXCLUDE_LOOKUP_WAYS=false
 	$(CHECK) pipeline-no-forwarding pipeline.m stuttering "order differs from arrival order" CREDITS=3 BISNP_LINES=1 FORWARD_COMPLETIONS=false
 	$(CHECK) pipeline-decided-conflicts-only pipeline.m stuttering "credit promised to a host request was spent" $(THREE_WAYS) COUNT_BISNPS_AS_CONFLICTS=false
+	$(CHECK) pipeline-decided-conflicts-reserve-two pipeline.m stuttering pass $(THREE_WAYS) CREDITS=5 RESERVE=2 COUNT_BISNPS_AS_CONFLICTS=false
 	$(CHECK) pipeline-no-reserve pipeline.m stuttering "deadlock" RESERVE=0 CREDITS=2 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 
 clean:

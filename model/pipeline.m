@@ -736,7 +736,7 @@ cover "set full with a host request waiting"
 cover "host request held at the credit reserve"
   port.full & credit <= promised + RESERVE;
 cover "BIConflict waiting for a credit"
-  BISNP_LINES < 2 | CREDITS - RESERVE < 2 | queue_count > 0 & credit = 0 & queue[0].conflict;
+  BISNP_LINES < 2 | CREDITS - RESERVE < 2 | RESERVE >= ENTRIES | queue_count > 0 & credit = 0 & queue[0].conflict;
 cover "read parked"
   park.full;
 cover "write passes a parked read"
