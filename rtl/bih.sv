@@ -142,12 +142,8 @@ module bih #(
   logic [7:0]   hash_set;
   logic         port_load;
   logic [7:0]   port_set;
-  logic         park_load;
-  logic [7:0]   park_set;
-  logic         cand_park;
   logic         cand_free;
   logic [1:0]   cand_way;
-  logic         park_way_free;
 
   // stage A
   logic         a_load;
@@ -164,7 +160,6 @@ module bih #(
   // egress side
   logic         credit_start;
   logic         credit_take;
-  logic         credit_refund;
   logic         host_credit_ok;
   logic         slot_ok;
   logic         m5_valid;
@@ -246,12 +241,8 @@ module bih #(
     .hash_set(hash_set),
     .port_load(port_load),
     .port_set(port_set),
-    .park_load(park_load),
-    .park_set(park_set),
-    .cand_park(cand_park),
     .cand_free(cand_free),
     .cand_way(cand_way),
-    .park_way_free(park_way_free),
     .host_credit_ok(host_credit_ok),
     .slot_ok(slot_ok),
     .a_load(a_load),
@@ -265,7 +256,6 @@ module bih #(
     .a_cmd_tag(a_cmd_tag),
     .a_id(a_id),
     .credit_take(credit_take),
-    .credit_refund(credit_refund),
     .cnt_bisnp(cnt_bisnp),
     .err_bisnp_over(err_bisnp_over)
   );
@@ -279,12 +269,8 @@ module bih #(
     .hash_set(hash_set),
     .port_load(port_load),
     .port_set(port_set),
-    .park_load(park_load),
-    .park_set(park_set),
-    .cand_park(cand_park),
     .cand_free(cand_free),
     .cand_way(cand_way),
-    .park_way_free(park_way_free),
     .a_load(a_load),
     .a_host(a_host),
     .a_bisnp(a_bisnp),
@@ -397,7 +383,6 @@ module bih #(
     .m5_tag(m5_tag),
     .m5_conflict(m5_conflict),
     .credit_take(credit_take),
-    .credit_refund(credit_refund),
     .a_busy(a_busy),
     .e4_busy(e4_busy),
     .ctrl_reserve(ctrl_reserve),

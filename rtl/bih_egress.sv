@@ -30,7 +30,6 @@ module bih_egress (
   input  [9:0]   m5_tag,
   input          m5_conflict,
   input          credit_take,
-  input          credit_refund,
   input          a_busy,
   input          e4_busy,
   input  [3:0]   ctrl_reserve,
@@ -91,7 +90,7 @@ module bih_egress (
 
   assign credit_over = credit_in & (credit_count == 6'(REQ_CREDITS)) & ~send;
   assign credit_add = credit_in & ~credit_over;
-  assign free_base = free_count + $signed({7'd0, credit_add}) + $signed({7'd0, credit_refund}) - $signed({7'd0, m5_valid & m5_conflict});
+  assign free_base = free_count + $signed({7'd0, credit_add}) - $signed({7'd0, m5_valid & m5_conflict});
 
   // The grant arrives late, so both results are ready before it selects.
   always_ff @(posedge clk) begin

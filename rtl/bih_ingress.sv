@@ -1,8 +1,8 @@
 // Ingress. Host requests pass the input register, a three-entry skid and the hash
 // stage into the port head, and BISnps pass the input register and the FIFO into a
 // two-entry FIFO head, where each takes its snoop entry. Every cycle the arbiter moves
-// one of them into stage A, alternating when both wait. A host read whose line turns
-// out open is moved to the one-entry park instead, and writes may pass it there.
+// one of them into stage A, alternating when both wait. Host requests leave the port
+// head in order, and a write to an open line is attached to that line's snoop entry.
 module bih_ingress #(
   parameter int ID_WIDTH = 7
 ) (
@@ -52,12 +52,8 @@ module bih_ingress #(
   output        [7:0] hash_set,
   output              port_load,
   output        [7:0] port_set,
-  output              park_load,
-  output        [7:0] park_set,
-  output              cand_park,
   input               cand_free,
   input         [1:0] cand_way,
-  input               park_way_free,
 
   // admission limits from the egress
   input               host_credit_ok,
@@ -75,7 +71,6 @@ module bih_ingress #(
   output       [15:0] a_cmd_tag,
   output        [6:0] a_id,
   output              credit_take,
-  output              credit_refund,
 
   output              cnt_bisnp,
   output              err_bisnp_over
@@ -107,7 +102,7 @@ module bih_ingress #(
   end
 
   //--------------------------------------------------------------------------
-  // Skid, hash stage, port head and park state
+  // Skid, hash stage and port head
   logic          skid_empty;
   logic          skid_full;
   logic [1:0]    skid_count;
@@ -134,14 +129,6 @@ module bih_ingress #(
   logic [7:0]    port_set_q;
   logic          port_write;
 
-  logic          park_valid;
-  logic          park_open;
-  logic          park_try;
-  logic          probe_park;
-  logic          park_leave;
-  host_request_t park_req;
-  logic [7:0]    park_set_q;
-
   logic          host_grant;
   logic          bisnp_grant;
 
@@ -151,7 +138,7 @@ module bih_ingress #(
 
   // Host stage moves; port_leave comes from the arbiter late in the cycle
   assign port_write = port_req.opcode[3];
-  assign port_leave = host_grant & ~probe_park;
+  assign port_leave = host_grant;
   assign port_free = ~port_valid | port_leave;
   assign port_load = hash_valid & port_free;
   assign hash_free = ~hash_valid | port_load;
@@ -228,92 +215,27 @@ module bih_ingress #(
     port_set_q <= hash_set_q;
   end
 
-  // Park, loaded from the port head while empty and kept when a read parks
-  logic park_clk;
-
-  bih_clock_gate u_park_gate (
-    .clk(clk),
-    .enable(~park_valid & port_valid & ~port_write),
-    .scan_en(scan_en),
-    .gclk(park_clk)
-  );
-
-  always_ff @(posedge park_clk) begin
-    park_req <= port_req;
-    park_set_q <= port_set_q;
-  end
-
-  //--------------------------------------------------------------------------
-  // Host candidate for stage A
-  // The snoop engine compares one host address a cycle, the probe, which is chosen
-  // a cycle ahead so that the compare starts from a register. The park takes the
-  // probe when it may go (line seen closed, a free way) and whenever the port head is
-  // not a write, which keeps its open flag fresh; the candidate must own the probe.
-  logic          probe_park_next;
-  logic          port_write_next;
-  logic [45:0]   probe_addr;
-  logic          park_ready;
-  logic          cand_write;
-  logic          host_ready_static;
-  logic          host_eligible;
-  logic          squash;
-  logic [3:0]    cand_opcode;
-  logic [11:0]   cand_req_id;
-  logic [15:0]   cand_cmd_tag;
-
-  assign park_ready = park_valid & ~park_open & park_way_free;
-  assign park_try = probe_park & park_ready;
-  assign host_ready_static = park_try | (~probe_park & port_valid & (port_write | ~park_valid));
-  assign host_eligible = host_ready_static & cand_free & host_credit_ok & slot_ok;
-  assign cand_write = ~probe_park & port_write;
-  assign cand_opcode = probe_park ? park_req.opcode : port_req.opcode;
-  assign cand_req_id = probe_park ? park_req.req_id : port_req.req_id;
-  assign cand_cmd_tag = probe_park ? park_req.cmd_tag : port_req.cmd_tag;
-
-  // A granted read whose line is open does not enter stage A: it parks or stays parked.
-  assign squash = ~cand_write & host_line_open;
-  assign park_load = host_grant & ~probe_park & ~port_write & host_line_open;
-  assign park_leave = host_grant & probe_park & ~host_line_open;
-
-  // A write arriving at the port head takes the probe at once.
-  assign port_write_next = port_load ? hash_req.opcode[3] : (port_valid & ~port_leave & port_write);
-  assign probe_park_next = park_valid & ~(host_grant & probe_park) & (park_ready | ~port_write_next);
-
-  always_ff @(posedge clk) begin
-    if (probe_park_next) begin
-      probe_addr <= park_req.addr;
-    end else if (port_load) begin
-      probe_addr <= hash_req.addr;
-    end else begin
-      probe_addr <= port_req.addr;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (rst) begin
       hash_valid <= 1'b0;
       port_valid <= 1'b0;
-      park_valid <= 1'b0;
-      park_open <= 1'b0;
-      probe_park <= 1'b0;
     end else begin
       hash_valid <= hash_load | (hash_valid & ~port_load);
       port_valid <= port_load | (port_valid & ~port_leave);
-      park_valid <= park_load | (park_valid & ~park_leave);
-      if (park_load) begin
-        park_open <= 1'b1;
-      end else if (probe_park) begin
-        park_open <= host_line_open;
-      end
-      probe_park <= probe_park_next;
     end
   end
 
-  assign host_addr = probe_addr;
+  //--------------------------------------------------------------------------
+  // Host candidate for stage A
+  // A read goes whether or not its line is open. The line compare of the port head
+  // only decides whether a write is attached.
+  logic host_eligible;
+
+  assign host_eligible = port_valid & cand_free & host_credit_ok & slot_ok;
+
+  assign host_addr = port_req.addr;
   assign hash_set = hash_set_q;
   assign port_set = port_set_q;
-  assign park_set = park_set_q;
-  assign cand_park = probe_park;
 
   // Ready accounting
   // A ready cycle can still bring a request two edges later, so the skid and the
@@ -514,32 +436,19 @@ module bih_ingress #(
   end
 
   // Stage A entry
-  // When the host wins, the probe is the candidate's address.
   assign a_load = bisnp_eligible | host_eligible;
-  assign a_host = host_grant & ~squash;
+  assign a_host = host_grant;
   assign a_bisnp = head_pop;
-  assign a_addr = bisnp_grant ? head.addr : host_addr;
-  assign a_set = bisnp_grant ? head_set : (probe_park ? park_set_q : port_set_q);
+  assign a_addr = bisnp_grant ? head.addr : port_req.addr;
+  assign a_set = bisnp_grant ? head_set : port_set_q;
   assign a_way = cand_way;
-  assign a_opcode = cand_opcode;
-  assign a_req_id = cand_req_id;
-  assign a_cmd_tag = cand_cmd_tag;
+  assign a_opcode = port_req.opcode;
+  assign a_req_id = port_req.req_id;
+  assign a_cmd_tag = port_req.cmd_tag;
   assign a_id = 7'(head_id);
 
-  // A host request takes its M2S Req credit when granted, and a squashed one gives
-  // it back a cycle later, which keeps the line compare out of the credit count.
-  logic squashed;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      squashed <= 1'b0;
-    end else begin
-      squashed <= host_grant & squash;
-    end
-  end
-
+  // A host request takes its M2S Req credit as it is granted stage A.
   assign credit_take = host_grant;
-  assign credit_refund = squashed;
 
   // Snoop record and attached writes
   assign rec_valid = head_pop;
@@ -550,7 +459,7 @@ module bih_ingress #(
   assign rec_bi_id = head.bi_id;
   assign rec_set = head_set;
 
-  assign attach_valid = host_grant & cand_write & host_line_open;
+  assign attach_valid = host_grant & port_write & host_line_open;
   assign attach_id = host_line_id;
   assign attach_way = cand_way;
 

@@ -1,9 +1,9 @@
 // Tracker of the in-flight host requests: 256 sets of 4 ways, tag and payload in
 // twelve 256x32 macros on one address, valid and open bits in flops. A host request
 // writes its way one edge after stage A, and a BISnp reads all four ways there (E4)
-// and registers its decision at E5. The port head and the park each keep a copy of
-// their set's valid and open bits, updated with every change, so the free-way search
-// in the arbitration cycle starts from flops.
+// and registers its decision at E5. The port head keeps a copy of its set's valid
+// and open bits, updated with every change, so the free-way search in the
+// arbitration cycle starts from flops.
 module bih_tracker #(
   parameter int ID_WIDTH = 7
 ) (
@@ -15,12 +15,8 @@ module bih_tracker #(
   input  [7:0]    hash_set,
   input           port_load,
   input  [7:0]    port_set,
-  input           park_load,
-  input  [7:0]    park_set,
-  input           cand_park,
   output          cand_free,
   output logic [1:0] cand_way,
-  output          park_way_free,
 
   // stage A entry
   input           a_load,
@@ -197,62 +193,32 @@ module bih_tracker #(
   assign ndr_entry_valid = valid_bits[ndr_index[9:2]][ndr_index[1:0]];
 
   //--------------------------------------------------------------------------
-  // Set copies of the port head and the park
+  // Set copy of the port head
   logic [7:0] port_state;
-  logic [7:0] park_state;
-  logic [7:0] port_state_next;
-  logic [7:0] park_state_kept;
-  logic       park_free_kept;
-
-  assign port_state_next = updated(port_state, port_set);
-  assign park_state_kept = updated(park_state, park_set);
-  assign park_free_kept = |(~park_state_kept[3:0] & ~park_state_kept[7:4]);
 
   always_ff @(posedge clk) begin
     if (port_load) begin
       port_state <= updated({open_bits[hash_set], valid_bits[hash_set]}, hash_set);
     end else begin
-      port_state <= port_state_next;
-    end
-    if (park_load) begin
-      park_state <= port_state_next;
-    end else begin
-      park_state <= park_state_kept;
+      port_state <= updated(port_state, port_set);
     end
   end
-
-  // A fresh park entry waits for its line first, so only the kept copy is looked at.
-  logic park_free_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      park_free_q <= 1'b0;
-    end else begin
-      park_free_q <= park_free_kept;
-    end
-  end
-
-  assign park_way_free = park_free_q;
 
   //--------------------------------------------------------------------------
-  // Free-way search of the candidate
+  // Free-way search of the port head
   // Besides its copy, a way is taken when the request in stage A reserved it, when
   // the decision in E5 hit it (open not yet set), or when the BISnp in E4 may hit it.
   logic [7:0]  e4_set_q;
   logic        e4_bisnp_q;
   logic [3:0]  e4_hitable_q;
-  logic [7:0]  cand_set;
-  logic [7:0]  cand_state;
   logic [3:0]  cand_taken;
   logic [3:0]  cand_open_ways;
 
-  assign cand_set = cand_park ? park_set : port_set;
-  assign cand_state = cand_park ? park_state : port_state;
-  assign cand_taken = cand_state[3:0]
-                    | cand_state[7:4]
-                    | ((a_set_q == cand_set) ? valid_set_ways : 4'b0000)
-                    | ((dec_set_q == cand_set) ? open_set_ways : 4'b0000)
-                    | ((e4_bisnp_q & (e4_set_q == cand_set)) ? e4_hitable_q : 4'b0000);
+  assign cand_taken = port_state[3:0]
+                    | port_state[7:4]
+                    | ((a_set_q == port_set) ? valid_set_ways : 4'b0000)
+                    | ((dec_set_q == port_set) ? open_set_ways : 4'b0000)
+                    | ((e4_bisnp_q & (e4_set_q == port_set)) ? e4_hitable_q : 4'b0000);
   assign cand_open_ways = ~cand_taken;
   assign cand_free = |cand_open_ways;
 
