@@ -156,13 +156,18 @@ module bih_regs (
   assign err_clear_write = register_write & (access_index == 3'd3);
 
   // CTRL
+  // A write of 0 stores 1: with no reserve, reads that the device holds with their
+  // credits could leave no credit for a BIConflict.
   logic [3:0] reserve;
+  logic [3:0] reserve_written;
+
+  assign reserve_written = (access_wdata[3:0] == 4'd0) ? 4'd1 : access_wdata[3:0];
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       reserve <= 4'd2;
     end else if (ctrl_write) begin
-      reserve <= access_wdata[3:0];
+      reserve <= reserve_written;
     end
   end
 
