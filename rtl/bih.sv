@@ -169,6 +169,9 @@ module bih #(
   logic         m5_conflict;
   logic         a_busy;
   logic         e4_busy;
+  logic         head_bisnp;
+  logic         a_bisnp_busy;
+  logic         e4_bisnp_busy;
   logic         drs_clear;
   logic [9:0]   drs_index;
   logic         ndr_clear;
@@ -245,6 +248,7 @@ module bih #(
     .cand_way(cand_way),
     .host_credit_ok(host_credit_ok),
     .slot_ok(slot_ok),
+    .head_bisnp(head_bisnp),
     .a_load(a_load),
     .a_host(a_host),
     .a_bisnp(a_bisnp),
@@ -302,6 +306,8 @@ module bih #(
     .m5_conflict(m5_conflict),
     .a_busy(a_busy),
     .e4_busy(e4_busy),
+    .a_bisnp_busy(a_bisnp_busy),
+    .e4_bisnp_busy(e4_bisnp_busy),
     .used(tracker_used)
   );
 
@@ -385,6 +391,9 @@ module bih #(
     .credit_take(credit_take),
     .a_busy(a_busy),
     .e4_busy(e4_busy),
+    .head_bisnp(head_bisnp),
+    .a_bisnp_busy(a_bisnp_busy),
+    .e4_bisnp_busy(e4_bisnp_busy),
     .ctrl_reserve(ctrl_reserve),
     .host_credit_ok(host_credit_ok),
     .slot_ok(slot_ok),

@@ -32,6 +32,9 @@ module bih_egress (
   input          credit_take,
   input          a_busy,
   input          e4_busy,
+  input          head_bisnp,
+  input          a_bisnp_busy,
+  input          e4_bisnp_busy,
   input  [3:0]   ctrl_reserve,
   output         host_credit_ok,
   output         slot_ok,
@@ -103,7 +106,15 @@ module bih_egress (
     end
   end
 
-  assign host_credit_ok = free_count > $signed({4'd0, ctrl_reserve});
+  // A BISnp between its FIFO read and its decision may still send a BIConflict, so the
+  // check counts it as promised, and also a BIConflict in E5, which free_count takes
+  // only as it leaves. Every term is a flop, which keeps the check clear of the grant.
+  logic [2:0] bisnp_promised;
+  logic [4:0] credit_floor;
+
+  assign bisnp_promised = 3'(head_bisnp) + 3'(a_bisnp_busy) + 3'(e4_bisnp_busy) + 3'(m5_valid & m5_conflict);
+  assign credit_floor = 5'(ctrl_reserve) + 5'(bisnp_promised);
+  assign host_credit_ok = free_count > $signed({3'd0, credit_floor});
 
   //--------------------------------------------------------------------------
   // Queue and output register

@@ -58,6 +58,7 @@ module bih_ingress #(
   // admission limits from the egress
   input               host_credit_ok,
   input               slot_ok,
+  output              head_bisnp,
 
   // stage A entry
   output              a_load,
@@ -405,6 +406,7 @@ module bih_ingress #(
   end
 
   assign alloc = head_load;
+  assign head_bisnp = head_valid;
   assign fifo_addr = head.addr;
   assign fifo_id = 7'(head_id);
 

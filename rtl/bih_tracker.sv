@@ -60,6 +60,8 @@ module bih_tracker #(
   // pipeline occupancy and status
   output          a_busy,
   output          e4_busy,
+  output          a_bisnp_busy,
+  output          e4_bisnp_busy,
   output [10:0]   used
 );
 
@@ -403,6 +405,8 @@ module bih_tracker #(
   assign m5_conflict = m5_conflict_q;
   assign a_busy = a_host_q | a_bisnp_q;
   assign e4_busy = e4_host_q | e4_bisnp_q;
+  assign a_bisnp_busy = a_bisnp_q;
+  assign e4_bisnp_busy = e4_bisnp_q;
 
   //--------------------------------------------------------------------------
   // Entries in use
