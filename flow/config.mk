@@ -68,3 +68,6 @@ export PLACE_DENSITY_LB_ADDON        = 0.20
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Clock tree, routing and finishing
+include $(PROJECT_DIR)/flow/route.mk

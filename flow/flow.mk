@@ -1,4 +1,4 @@
-# Layout stages of bih through detailed placement
+# Layout stages of bih, from the netlist to GDS and the hand-off views
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef ROUTER
@@ -33,8 +33,8 @@ ORFS_RUN = $(ORFS) run RUN_SCRIPT
 PLACED_DEF     = $(LAYOUT_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v
 
-.PHONY: layout_force flow-floorplan flow-global-place flow-place flow-ci flow-ci-fails flow-check \
-  flow-check-fails flow-picture flow-clean
+.PHONY: layout_force flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route \
+  flow-final flow-gds flow-ci flow-ci-fails flow-check flow-check-fails flow-picture flow-clean
 
 # Netlist hand-off
 # Copied only when the content changes, so that a new source with an older
@@ -64,6 +64,67 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/report_place.tcl RUN_LOG_NAME_STEM=3_report
 
+# Stages from the clock tree on
+# Each saves its database, and a stage reruns only when the one before it or
+# its own scripts change. Each ends with a timing report.
+LAYOUT_ROUTE := $(LAYOUT_ROOT)/flow/route.mk
+report_stage = $(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report \
+  STAGE_ODB=$(1).odb STAGE_SDC=$(2) STAGE_PARASITICS=$(3)
+
+# Clock tree and repair at both corners
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_ROUTE) \
+  $(addprefix $(LAYOUT_ROOT)/flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_net.tcl)
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call report_stage,4_cts,4_cts.sdc,placement)
+
+# Global route and repair on its wires
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(ORFS) do-5_1_grt
+	$(call report_stage,5_1_grt,5_1_grt.sdc,global_routing)
+
+# Detailed route, antenna repair and fill cells
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, DEF and netlist, written before extraction, then the
+# extracted timing and drop of the flow's own report
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROOT)/flow/scripts/layer_rc.tcl
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, since with
+# several corners loaded every view takes the slow clock-to-output.
+VIEW_DIR := $(LAYOUT_ROOT)/build/views
+VIEW_CORNERS := slow typical fast
+VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).lib) \
+  $(addprefix $(VIEW_DIR)/,bih.lef bih.sdc bih.v bih.spef bih.gds)
+
+$(VIEW_DIR)/bih_driven.sdc: $(LAYOUT_SDC)
+	mkdir -p $(VIEW_DIR)
+	grep -v set_driving_cell $< > $@
+
+$(VIEW_DIR)/bih_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_DIR)/bih_driven.sdc \
+  $(LAYOUT_ROOT)/flow/scripts/write_views.tcl
+	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+	  CORNERS=$* VIEW_SDC=$(VIEW_DIR)/bih_driven.sdc VIEW_DIR=$(VIEW_DIR)
+
+# The slow corner's session also writes the LEF and the SDC.
+$(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.sdc: $(VIEW_DIR)/bih_slow.lib
+	test -f $@
+
+$(VIEW_DIR)/bih.v: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.v $@
+$(VIEW_DIR)/bih.spef: $(LAYOUT_RESULTS)/6_final.odb
+	cp $(LAYOUT_RESULTS)/6_final.spef $@
+$(VIEW_DIR)/bih.gds: $(LAYOUT_RESULTS)/6_final.gds
+	cp $< $@
+
+.PHONY: views
+views: $(VIEWS)
+
 # DEF and netlist of a stage, for sign-off, the checks and equivalence
 $(LAYOUT_RESULTS)/%.def $(LAYOUT_RESULTS)/%.v &: $(LAYOUT_RESULTS)/%.odb
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_write STAGE_ODB=$*.odb
@@ -73,6 +134,11 @@ flow-global-place: $(PLACED_DEF)
 flow-place: $(LAYOUT_RESULTS)/3_place.def
 	$(call check_floorplan,$<,1)
 	$(call picture,$<)
+flow-cts: $(LAYOUT_RESULTS)/4_cts.odb
+flow-grt: $(LAYOUT_RESULTS)/5_1_grt.odb
+flow-route: $(LAYOUT_RESULTS)/5_route.odb
+flow-final: $(LAYOUT_RESULTS)/6_final.odb
+flow-gds: $(LAYOUT_RESULTS)/6_final.gds
 
 # CI: through global placement, then the checks that must hold there
 UNMATCHED = "WARNING STA-[0-9]+\] .*(not found|does nothing)"
