@@ -3,11 +3,13 @@ Design review of the back-invalidate handler
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. R1 to R10 come from that review.
-R11 onwards were found later, while the interface, the specification and
-the protocol models were written. Each row gives the failing case, the fix
-now in the specification (or why there is none), and the testbench run or
-other check that covers it. The models' counterexamples are described as
-testbench cases in *Protocol models of the back-invalidate handler*. Testbench runs are named by their ``+test`` value.
+R11 onwards were found later, while the interface, the specification, the
+protocol models and the layout were worked out. Each row gives the failing
+case, the fix now in the specification (or why there is none), and the
+testbench run or other check that covers it. The models' counterexamples
+are described as testbench cases in *Protocol models of the
+back-invalidate handler*. Testbench runs are named by their ``+test``
+value.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +60,7 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
        data was used. A mesh that answers a dirty snoop only after its
        writeback is taken hung the port.
      - high
-     - Only reads are held. A host write to an open line is forwarded and
+     - A host write to an open line is never held. It is forwarded and
        attached, and the BIRsp waits for its NDR completion.
      - ``conflicts`` (eviction during a BISnp), message model
    * - R5
@@ -119,15 +121,16 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
    * - R11
      - BISnpInv(X) is open and its snoop finds X dirty, so the mesh sends
        the writeback of X on the host port, and the BIRsp must wait for it
-       (R4). A read of X ahead of it held the whole in-order host port, so
-       the writeback was never taken and the port deadlocked. R4's rule
-       that a write is never held cannot hold on an in-order port while a
-       read ahead of it is held.
+       (R4). The plan held a read of X at the in-order host port, so the
+       writeback behind it was never taken and the port deadlocked.
      - high
-     - A host read to an open line goes to a one-entry read park, and
-       later requests are taken past it.
-     - message model (the plan's rule deadlocks), ``conflicts`` (parked
-       read passed by a write)
+     - A one-entry read park was tried first and failed (R14). Host reads
+       to an open line are now forwarded, behind the BISnp's BIConflict in
+       M2S Req order, and the device holds them until the BIRsp while it
+       completes writes, answers BIConflicts and returns credits.
+     - message model (passes with the rule, and the plan's held read
+       deadlocks), ``conflicts`` (a read of an open dirty line ahead of its
+       writeback, reads forwarded behind the BIConflict)
    * - R12
      - The plan left a second BISnp to an open line undefined. With one
        ``open`` bit per tracker entry, two conflicts on one entry cleared
@@ -148,17 +151,18 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
      - ``conflicts`` (write right behind a BISnp to its line), pipeline
        model
    * - R14
-     - BISnps to X and Z are open, both lines dirty in host caches. The
-       mesh sends reads of X and Z, then the two writebacks. The read of X
-       takes the read park, the read of Z waits at the port, and neither
-       writeback can be taken, so neither BIRsp can go and the parked read
-       never leaves. The same happens with two reads of X.
+     - With the read park of R11's first fix, BISnps to X and Z are open
+       and both lines are dirty in host caches. The mesh sends reads of X
+       and Z, then the two writebacks. The read of X takes the park, the
+       read of Z waits at the port, and neither writeback can be taken, so
+       neither BIRsp can go and the parked read never leaves. The same
+       happens with two reads of X.
      - high
-     - Open. The interface fixes one park entry. A read slot per snoop
-       entry, with a mesh duty of one read per line in flight, would
-       remove the case.
-     - message model (a second read of the line deadlocks). The matching
-       ``conflicts`` case would hang today and is not in the bench yet.
+     - The park is removed. Reads are forwarded and held by the device as
+       in R11, so no request waits in the handler for a BIRsp.
+     - message model (two reads of the line pass with the rule and
+       deadlock with the park), ``conflicts`` (two reads of an open dirty
+       line ahead of its writeback)
    * - R15
      - A host read in entry set 0x12, way 1 (tag 0x049) is forwarded before
        a core reset. After it, a new request takes the same entry, and the
@@ -166,8 +170,8 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
        before its data has come.
      - high
      - The port side delivers no S2M message that answers an M2S message
-       sent before the reset, and expects no BIRsp for an earlier BISnp.
-       The specification and integration notes state it as a duty.
+       sent before the reset, and expects no BIRsp for an earlier BISnp,
+       a neighbours' duty in *Interface*.
      - ``reset_core``, whose device model drops its messages in flight at
        the reset
    * - R16
@@ -184,13 +188,16 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
      - pipeline model (with and without the exclusion), ``conflicts``
        (completion between read and decision)
    * - R17
-     - The 8 um channel between a facing SRAM pair leaves rows a few
-       microns long between the halos. The flow's tap step skips rows that
-       short beside a macro, so the compare cells there have no tap within
-       30 um on their well.
+     - The 8 um channel between a facing SRAM pair leaves rows 5.8 um long
+       between the halos, which need a tap within 30 um on their well. The
+       core's M5 straps at 5.4 um often missed these rows, and their cells
+       had the block's worst drop, 3.4%.
      - medium
-     - The floorplan places a tap in every row of each channel.
-     - early sign-off in CI (tap rule), floorplan check
+     - The channel rows are kept for the compare logic and hold buffers.
+       The flow's tap step places a tap in each, and core M5 straps at
+       2.7 um cross every channel, which brings the drop there under 1%.
+     - early sign-off in CI (tap rule), floorplan check, placement run
+       record
    * - R18
      - The plan split the flops evenly into 17 chains of about 750. The
        ``clk_reg`` domain has only about 70, and chains do not mix clocks,
@@ -216,7 +223,8 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
      - The mesh sends the writeback first and then a response with
        ``writeback`` set, and such a response holds the BIRsp until a
        write has been attached and has completed.
-     - message model, ``conflicts`` (eviction during a BISnp)
+     - message model, ``conflicts`` (eviction during a BISnp, an eviction
+       kept at the port by a full set or by credits at the reserve)
    * - R21
      - The device completes a read of X on DRS and then sends the
        BIConflictAck on NDR. The link delivers the ack first, the handler
@@ -224,8 +232,7 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
        that the snoop does not reach.
      - high
      - The port side delivers a DRS completion no later than an ack sent
-       after it. The specification and integration notes state it as a
-       duty, which *Interface* does not yet list.
+       after it, a neighbours' duty in *Interface*.
      - message model (with the rule switched off), ``conflicts``
    * - R22
      - ``CTRL.reserve`` = 0 with 2 credits. Two reads of X are forwarded
@@ -233,17 +240,32 @@ testbench cases in *Protocol models of the back-invalidate handler*. Testbench r
        until the BIRsp. The BIConflict never gets a credit, and nothing
        moves.
      - medium
-     - The reserve must be at least 1. The specification and integration
-       notes say so, while *Interface* still allows 0 to 15.
-     - pipeline model (reserve 0 deadlocks). A ``limits`` case at reserve
-       0 would hang and is not in the bench.
+     - ``CTRL.reserve`` takes 1 to 15, and a write of 0 stores 1. The
+       device also returns M2S Req credits without waiting for any BIRsp.
+     - pipeline model (reserve 0 with held credits deadlocks), ``limits``
+       (after a write of 0 the reserve reads 1 and the model's traffic
+       completes)
    * - R23
      - ``CTRL.reserve`` = 1. Two BISnps stand between their FIFO read and
        their decision when a host write enters stage A, and a credit check
        that counts only decided BIConflicts admits the write with the
        credit that the two BIConflicts then take.
      - medium
-     - The credit check counts each BISnp between its FIFO read and its
-       decision as promised, and every message is sent only with a credit
-       in hand. At the reset value of 2 the case cannot arise.
-     - pipeline model, ``limits`` (reserve changed through ``CTRL``)
+     - The credit check counts as promised each BISnp at the FIFO head,
+       in stage A or at E4, and a BIConflict at E5, and every message is
+       sent only with a credit in hand. At the reset value of 2 the case
+       cannot arise.
+     - pipeline model, ``limits`` (reserve 1, two BISnps back to back and
+       a host write behind them at four spacings)
+   * - R24
+     - The plan put stage 1 of each pass-through direction at its entry
+       edge and stage 2 at its exit edge. Bands 12 um wide along the short
+       edges holding them added 8% of routing demand and took the overflow
+       from 339 to 993 tracks, gathered at mid height where the
+       pass-through pins are densest.
+     - medium
+     - The placer places the stages freely, near the middle of the die.
+       Setup held without the bands, and the long wires are from the pins
+       to the stages.
+     - placement runs place-1 and place-2. Routed timing of the ``dp_``
+       ports with the clock tree is not yet measured.

@@ -106,10 +106,8 @@ the full behaviour.
 Neighbours' duties
 ------------------
 
-The handler works only if its neighbours keep these rules. The DRS order,
-the device's reads and writes during a BISnp, the reset rule of the port
-side, and the eviction and fill rules of the mesh come from the design
-review and the protocol models and are not yet in *Interface*.
+The handler works only if its neighbours keep these rules, which
+*Interface*, "Neighbours' duties", states and the specification explains.
 
 **Port link layer and device.**
 
@@ -122,9 +120,11 @@ review and the protocol models and are not yet in *Interface*.
 - Deliver a DRS completion no later than a BIConflictAck that the device
   sent after it. The handler orders a conflict by arrival, and the two
   travel on different channels.
-- Serve a host read that arrives while the device's BISnp to the line is
-  outstanding only after the BIRsp, and complete host writes and answer
-  BIConflicts without waiting for any BIRsp.
+- Hold a host read of a line whose BISnp is outstanding until the BIRsp
+  for that BISnp has arrived. The handler forwards such a read at once,
+  after the BISnp's BIConflict if there is one. Meanwhile complete host
+  writes, answer BIConflicts and return M2S Req credits without waiting
+  for any BIRsp.
 - After a core reset, deliver no S2M message that answers an M2S message
   sent before it (DRS tags, NDR completions and BIConflictAcks), and expect
   no BIRsp for a BISnp sent before it. A stale completion would retire the
@@ -137,21 +137,15 @@ review and the protocol models and are not yet in *Interface*.
   send the line's writeback as a host write first and then the response
   with ``writeback`` set. Set it also when the line was already evicted
   but its writeback has not yet been taken by the host port.
-- Apply a snoop after every read fill that left the handler before it.
+- Let a snoop take effect after every read fill delivered before it.
 - Never send host opcode ``4'hF``.
 - Expect the mesh stop not to be reset with the core. Responses to snoops
   sent before a core reset are taken and dropped for 512 cycles after it.
 
 **Register bus.** Use the four-phase handshake on ``clk_reg``, keep the
 request, address and data stable until ``reg_ack`` rises, and start a new
-access only after ``reg_ack`` has fallen. Software must keep
-``CTRL.reserve`` at 1 or more, because at 0 a BIConflict can be left
-without a credit and the port stops.
-
-Note that the handler can deadlock when two host reads to lines with open
-BISnps stand at its host port ahead of a writeback that one of those
-snoops waits for, as the design review describes under R14. The fix is
-open.
+access only after ``reg_ack`` has fallen. ``CTRL.reserve`` takes 1 to
+15, and a write of 0 stores 1.
 
 Power
 -----

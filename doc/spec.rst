@@ -49,16 +49,20 @@ carries ``after`` = 1, ``after_count`` = 1 and the reader's requester ID. If
 the ack had come first, the snoop would carry ``after`` = 0.
 
 **Host requests to an open line.** A BISnp is open from the moment it leaves
-the FIFO until its BIRsp is sent. A host read to an open line would fetch
-the line that the device is taking back. It waits in a one-entry read park
-until the BIRsp has gone, and later host requests are taken past it. A host
-write to an open line is a writeback that the snoop may depend on, and it is
-not held. It is forwarded as usual and attached to the BISnp, whose BIRsp
-then waits for the write's NDR completion. A mesh that finds the line dirty
-sends its writeback first and then a response with ``writeback`` set. Such
-a response also holds the BIRsp until a write has been attached and has
-completed, which covers a writeback still waiting in ingress for a way or a
-credit. The device thus sees the data before the BIRsp.
+the FIFO until its BIRsp is sent. The handler holds neither reads nor
+writes to an open line, because the host port is in order and a held
+request would stop a writeback that the BIRsp may wait for. A host read to
+an open line is forwarded as usual, behind the BISnp's BIConflict (if it
+collided) in M2S Req order. The device knows that its BISnp to the line is
+outstanding and holds the read until it has the BIRsp, so the read cannot
+fetch the line that the device is taking back. A host write to an open line
+is a writeback that the snoop may depend on. It is forwarded as usual and
+attached to the BISnp, whose BIRsp then waits for the write's NDR
+completion. A mesh that finds the line dirty sends its writeback first and
+then a response with ``writeback`` set. Such a response also holds the
+BIRsp until a write has been attached and has completed, which covers a
+writeback still waiting in ingress for a way or a credit. The device thus
+sees the data before the BIRsp.
 
 **Rate.** Host requests and BISnps share one pipeline, which takes one new
 message per cycle. The sustained BISnp rate is set by the snoop entries,
@@ -80,9 +84,9 @@ Since it has no partitions, flat timing across a hierarchy does not apply.
      - Contents
    * - ingress
      - ``bih_ingress``
-     - host request input register, skid and read park, BISnp input
-       register and FIFO, BISnp credit return, set-index hash, arbiter,
-       same-line holds
+     - host request input register, three-entry skid, hash stage and port
+       head, BISnp input register, FIFO and head, BISnp credit return,
+       arbiter, write attach, hold of a second BISnp to an open line
    * - tracker
      - ``bih_tracker``
      - tag and payload arrays, 1,024-bit ``valid`` and ``open`` vectors,
@@ -153,16 +157,16 @@ samples it, and a host request's from H0.
    * - input register
      - E0
      - H0
-   * - written into the FIFO
+   * - written into the FIFO (BISnp), hashed (host)
      - E1
-     -
-   * - read from the FIFO, snoop entry reserved
+     - H1
+   * - FIFO head, snoop entry reserved (BISnp), port head (host)
      - E2
-     -
-   * - stage A: hash done, arbitration, record to the snoop engine or way
-       and credit reserved
+     - H2
+   * - stage A: arbitration, record to the snoop engine or way and credit
+       reserved
      - E3
-     - H1 or H2
+     - H3
    * - arrays read (BISnp) or written (host), ``valid`` and ``open`` of the
        set registered
      - E4
@@ -174,12 +178,11 @@ samples it, and a host request's from H0.
      - from E6
      - from A + 3
 
-A host request may take an extra cycle for its hash before stage A, and its
-latency is not a target. What matters is that it passes the same stages as
-a BISnp and joins the M2S Req queue at stage D. M2S Req then carries host
-requests and BIConflicts in pipeline order. The lookup is the five edges
-from E0 to E5. When both sources wait, the arbiter alternates, and a
-contended BISnp can lose one cycle.
+A host request's latency is not a target. What matters is that it passes
+the same stages as a BISnp from stage A on and joins the M2S Req queue at
+stage D. M2S Req then carries host requests and BIConflicts in pipeline
+order. The lookup is the five edges from E0 to E5. When both sources wait,
+the arbiter alternates, and a contended BISnp can lose one cycle.
 
 The cycle from E4 to E5 holds the SRAM access, the wire to the compare, the
 two half-tag compares of each way, the way select and the hit. Its budget
@@ -198,7 +201,9 @@ update made between a check and its use must reach the message.
   ahead of it. The credit check admits it only while the credits in hand
   exceed the reserve plus all that is promised: host requests from stage A
   on, queued BIConflicts, and each BISnp between its FIFO read and its
-  decision, which may still need one. A message of either kind is sent
+  decision, which may still need one (at the FIFO head, in stage A, at E4,
+  and a BIConflict at E5). All of these terms are flops, so the check adds
+  no logic behind the arbiter's grant. A message of either kind is sent
   only with a credit in hand.
 - A completion of a way between a BISnp's read and its decision reaches the
   decision, and the hit on that way counts as completion first.
@@ -206,8 +211,9 @@ update made between a check and its use must reach the message.
   read and its decision may hit, which are the ways valid or open in that
   BISnp's E4 snapshot. A way freed by a completion in that window is
   therefore not handed out before the hit sets its ``open`` bit.
-- The same-line check of a host request compares against all recorded
-  snoop entries, which covers BISnps from stage A on.
+- The same-line check of a host write compares against all recorded
+  snoop entries, which covers BISnps from stage A on, and decides whether
+  the write is attached. Reads are not checked.
 - A BISnp at the FIFO head whose line is already open waits there, with the
   BISnps behind it, until the first one's BIRsp has gone. The device must
   not send such a BISnp, but one ``open`` bit per entry could not carry two
@@ -240,64 +246,62 @@ Snoop engine
 
 Each entry holds the line address, BITag, BI-ID, opcode, set, hit-way mask,
 completion-first mask, attached-write mask and response state, about 120
-flops. They are flops because a new host request is compared with all open
-lines, and a completion or ack with all open entries, in one cycle.
-``SNOOP_ENTRIES`` may be 48 to 96, and the first synthesis set it to 48.
-The snoop ID is 7 bits for any value, and the conflict table's 128 rows
-cover the largest. When several entries are ready to snoop or to answer,
-the lowest index goes first. A write that enters stage A at the edge at
-which its snoop entry sends the BIRsp is not attached, and the freed entry
-starts clean.
+flops. The response state includes the response's ``writeback`` flag and a
+bit that is set when an attached write completes, and a BIRsp with the flag
+set waits for that bit. The entries are in flops because a host write or a
+BISnp at the FIFO head is compared with all open lines, and a completion
+or ack with all open entries, in one cycle. ``SNOOP_ENTRIES`` may be 48 to
+96, and the first synthesis set it to 48. The snoop ID is 7 bits for any
+value, and the conflict table's 128 rows cover the largest. When several
+entries are ready to snoop or to answer, the lowest index goes first. A
+write that enters stage A at the edge at which its snoop entry sends the
+BIRsp is not attached, and the freed entry starts clean.
 
 Host request rules
 ~~~~~~~~~~~~~~~~~~
 
-A host read to an open line goes to the read park, and a later read while
-the park is full waits at the port. The parked read leaves as soon as no
-snoop entry holds its line, which is tested in each cycle, and it goes
-ahead of the port when it does. A host write to an open line is forwarded
-and attached. Any host request also waits while its set has no free way,
-and while M2S Req has no credit above the reserve (``CTRL.reserve``, 2
-after reset). BIConflicts need only one credit. A device that withholds
-credits from host requests therefore cannot stall a conflict handshake.
+Host reads and writes to an open line are forwarded, as described under
+Normal operation. Any host request waits at the port while its set has no
+free way, and while M2S Req has no credit above the reserve
+(``CTRL.reserve``, 2 after reset). BIConflicts need only a credit in hand.
+A device that withholds credits from host requests therefore cannot stall a
+conflict handshake.
 
-The reserve must be at least 1. At 0, two reads of X can be forwarded
-ahead of a BISnp to X and held by the device with both credits until the
-BIRsp, and the BIConflict then never gets a credit. The interface allows
-0, and the design review lists it as R22.
-
-Note that one park entry is enough only while at most one read to an open line
-stands ahead of the writeback that a BIRsp waits for. With BISnps open to lines
-X and Z, both dirty in host caches, and the mesh sending reads to X and to Z
-ahead of the two writebacks, the read to X takes the park, the read to Z waits
-at the port, and neither writeback can be taken. Neither BIRsp can go, the
-parked read never leaves, and the port stops. This case is open in the design
-review table.
+The reserve is at least 1, and a write of 0 stores 1. With no reserve, two
+reads of X forwarded ahead of BISnpInv(X) could take the last two credits,
+and a device that held them with their credits until the BIRsp would leave
+the BIConflict without one (R22). The device must return credits without
+waiting for a BIRsp, and the lower limit keeps the handshake going even
+when it does not.
 
 Neighbours
 ~~~~~~~~~~
 
 The design relies on the neighbours' duties in *Interface*, "Neighbours'
-duties", and on these, which the protocol models and the design review
-added and which *Interface* does not list yet.
+duties". Most of them came from the protocol models and the design review,
+for these reasons.
 
-- The device serves a host read that arrives while its BISnp to the line
-  is outstanding only after it has received the BIRsp. It completes host
-  writes and answers a BIConflict without waiting for any BIRsp, because
-  a BIRsp may wait for that write.
-- The link delivers a DRS completion no later than a BIConflictAck that
-  the device sent after it.
+- The device holds a host read of a line whose BISnp is outstanding until
+  it has the BIRsp. The handler forwards such a read, and a fill served
+  earlier could reach a host cache after the snoop had passed it, which
+  leaves the line with two owners. Meanwhile the device completes writes,
+  answers BIConflicts and returns M2S Req credits, because a BIRsp may wait
+  for a write and a BIConflict for a credit.
+- The port side delivers a DRS completion no later than a BIConflictAck
+  that the device sent after it. The handler takes the order from arrival,
+  and DRS and NDR are separate channels (R21).
 - After a core reset, the port side delivers no S2M message that answers
-  an M2S message sent before it (DRS tags, NDR completions and acks), and
-  expects no BIRsp for a BISnp sent before it. Otherwise a stale
-  completion would retire the new request that has taken the same tracker
-  entry. The mesh side is covered by the quiet time under Clocks, resets
-  and modes.
-- The mesh applies a snoop after every read fill that left the handler
-  before the snoop. The pass-through's fixed 2 cycles make this hold for
-  the fill data, since every snoop leaves later.
-- The mesh sets ``writeback`` in a response also when the snoop finds the
-  line already evicted but its writeback not yet taken by the host port.
+  an M2S message sent before it, and expects no BIRsp for a BISnp sent
+  before it. Otherwise a stale completion would retire the new request
+  that has taken the same tracker entry (R15). The mesh side is covered by
+  the quiet time under Clocks, resets and modes.
+- A snoop takes effect after every read fill delivered before it. The
+  pass-through's fixed 2 cycles make this hold for the fill data, since
+  every snoop leaves later.
+- We read the ``writeback`` field of a snoop response as set also when the
+  snoop finds the line already evicted but its writeback not yet taken by
+  the host port, because the caches held the line dirty and sent its
+  writeback before the response (R20).
 
 Memories
 --------
@@ -444,10 +448,13 @@ and 3 east of them, and the four hit bits meet at the row's centre, where
 stage D sits. The channels also take the hold buffers of the macro inputs,
 which need 50 ps of hold in the SRAM model.
 
-Note that a channel's rows are only a few microns long between the macros'
-halos, and the flow's tap step leaves rows that short without a tap. The
-floorplan therefore places a tap in each row of each channel, because a
-cell must lie within 30 um of a tap on its well.
+Note that a channel's rows are only 5.8 um long between the macros'
+halos. We keep them for the compare logic and the hold buffers, and the
+flow's tap step places a tap in each, because a cell must lie within 30 um
+of a tap on its well (R17). The core's M5 straps at their base pitch of
+5.4 um often missed these rows, and the channel cells had the block's worst
+drop, 3.4%. At 2.7 um two pairs of straps cross every channel, and the
+drop there is under 1%.
 
 **North-west.** The BISnp FIFO and the conflict table sit flush with the
 north edge about 20 um from the west edge, pins facing the logic, close to
@@ -462,9 +469,13 @@ at the north centre.
 **Through bus.** The 1,152 pass-through bits cross between the tracker row
 and the north-west macros on M4 and M6, and over the row on M6, since the
 macros block only M1 to M4. No macro touches the west or east edge, and the
-pins have each edge's full height. Stage 1 of each direction sits at its
-entry edge and stage 2 at its exit edge, which gives the crossing a full
-cycle.
+pins have each edge's full height. The placer places both stages of each
+direction freely, and it puts them near the middle of the die. Bands along
+the short edges that held stage 1 at the entry edge and stage 2 at the exit
+edge gained setup slack but added 8% of routing demand and took the
+overflow from 339 to 993 tracks, gathered where the pass-through pins are
+densest (R24). Setup held without them, so the long wires are now from the
+pins to the stages and the crossing between the stages is short.
 
 **Pins.** West and east pins go on the horizontal layers M4 (0.048 um
 track pitch) and M6 (0.064 um), split evenly between them, ordered by bus
@@ -502,8 +513,8 @@ and 2,150 M6 tracks, of which the west edge uses 30%.
 
 **Power.** M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the
 SRAMs' M4 rails, and M7 to M9 straps. M8 and M9 are the chip's grid and
-carry the block's supply pins. Signals stay on M2 to M7. The strap pitch
-follows from the drop budget under Budgets.
+carry the block's supply pins. Signals stay on M2 to M7. The strap
+pitches follow from the drop budget under Budgets.
 
 **Clock.** ``clk_core`` enters at the north centre. Its tree is balanced
 over the port registers of both short edges, within 5% of the period
@@ -530,25 +541,29 @@ Verification plan
 
 **Protocol models.** Two Murphi models come before the RTL. The message
 model has one line, a host read, a host writeback, one BISnp and the
-handshake, with both arrival orders of ack and completion, and it also runs
-the plan's original rule, under which a held read blocked the host port, to
-record that deadlock. The pipeline model holds the tracker state and stages
-E0 to E5 cycle by cycle, with the reservations, forwarding and holds above.
+handshake, with both arrival orders of ack and completion. It also runs
+the plan's held read and the one-entry read park that followed it, to
+record their deadlocks. The pipeline model holds the tracker state and
+stages E0 to E5 cycle by cycle, with the reservations, forwarding and holds
+above.
 They are described, with what they leave out and what they found, in
 *Protocol models of the back-invalidate handler*.
 
-**Model findings.** The message model passes as specified and records the
-plan's held-read deadlock (R11). With a duty switched off it shows the
-faults behind R20 and R21, and with a second read of the line it shows
-that the one-entry read park hangs the port (R14, open). The pipeline model
-passes with the reservations, forwarding and holds above. It shows that a
-reserve of 0 deadlocks (R22) and that a credit check that counts only
+**Model findings.** The message model passes with reads to an open line
+forwarded and held by the device, also with a second read of the line. It
+deadlocks under the plan's read held at the host port (R11) and under a
+one-entry read park with a second read of the line (R14). With a duty
+switched off it shows the faults behind R20 and R21, and a device that
+serves a read while its BISnp is outstanding leaves the line with two
+owners. The pipeline model passes with the reservations, forwarding and
+holds above. It shows that a reserve of 0 deadlocks when the device holds
+reads with their credits (R22) and that a credit check that counts only
 decided BIConflicts lets two BISnps spend a host request's credit at a
 reserve of 1 (R23). It also shows that under the E4 rule the free-way
 exclusion never acts, since every way that a BISnp in flight hits is still
 valid or open while the search runs. We keep the exclusion as a guard, and
 it can go if the search path needs the time. The rules the models had to
-decide are now stated here, the duties among them under Neighbours. Each
+decide are stated here, the duties among them under Neighbours. Each
 counterexample is a testbench case, described in the models' document.
 
 **Testbench.** A SystemVerilog reference model at message level drives a
@@ -579,12 +594,18 @@ the set.
    * - ``conflicts``
      - ack and completion in both orders and in one cycle, on DRS and NDR,
        four-way hits, colliding BISnps back to back, eviction during a
-       BISnp, a parked read passed by a write, two BISnps to one line
+       BISnp, an eviction kept at the port by a full set or by credits at
+       the reserve, one and two reads of an open dirty line ahead of its
+       writeback, reads of an open line forwarded behind the BIConflict,
+       two BISnps to one line
      -
    * - ``limits``
      - one free snoop entry, one free way, credit at reserve + 1 with
        back-to-back messages, zero credits, full FIFO, full set, reserve
-       changed through ``CTRL``
+       changed through ``CTRL``, reserve 1 with two BISnps back to back
+       ahead of a host write (four spacings), and a write of 0 to the
+       reserve followed by the traffic that deadlocks the pipeline model
+       at reserve 0
      -
    * - ``errors``
      - each error of the interface's table, capture and clearing
@@ -602,6 +623,12 @@ the set.
      -
    * - ``passthru``
      - random data in all 576 bits both ways, latency 2 in each cycle
+     -
+   * - ``mixed``
+     - 8,000 cycles of random host reads and writes and BISnps on a pool of
+       48 lines, 20% of snoops finding the line dirty, with delays, credit
+       gaps and snoop stalls redrawn every 500 cycles, and writes of 0 to
+       4 to ``CTRL.reserve``
      -
 
 The runs are checked on the RTL and on the synthesized and final netlists.
@@ -697,14 +724,17 @@ up to the 62 ps of the port-register skew loses that much more.
      - 5,935 ps
      - 5,960 ps
 
-No logic stands between a pin and its flop, except that ``snp_req_ready`` gates
-the load of the ``snp_req_valid`` flop. These paths are a buffer and some wire,
-or a gate more, and the margin is large. Because the minimum delays are zero,
-an input whose register is clocked late by the skew needs hold buffers for that
-much. The pass-through's crossing from stage 1 to stage 2 has 1,250 ps less
-the uncertainty, the setup and the clock to Q, 1,115 ps, for about 210 um of
-repeated wire. Crossings between the clocks
-and the asynchronous reset pins are bounded by ``set_max_delay`` of one
+No logic stands between a pin and its flop, except that ``snp_req_ready``
+gates the load of the ``snp_req_valid`` flop. Most of these paths are a
+buffer and some wire, or a gate more, and the margin is large. The
+pass-through is the exception, because the placer puts its stages near the
+middle of the die. From a west pin to stage 1, or from stage 2 to a west
+pin, is about 130 um of repeated wire, within 685 ps in and 710 ps out. At
+placement, with ideal clocks, these paths held and the worst paths were
+elsewhere. The routed run with the clock tree decides. Because the minimum
+delays are zero, an input whose register is clocked late by the skew needs
+hold buffers for that much. Crossings between the clocks and the
+asynchronous reset pins are bounded by ``set_max_delay`` of one
 ``clk_core`` period, with their hold checks removed.
 
 IR drop
@@ -776,13 +806,17 @@ mW on 4,213 um2, 4.3 W/mm2, before the compare logic in the channels. At
 that density the grid above drops about 6 mV, and the margin to 21 mV has
 to cover the current crowding and vias that this one-dimensional estimate
 leaves out, and the logic. The drop grows with the square of the feeding
-pitch, which makes the upper layers the lever. Over the tracker row we
-tighten M7, which runs north to south and leaves the east-west through bus
-alone, and keep M6 at its base pitch, because the bus crosses the row on
-M6. The
-layout sets the final pitches, and its run record gives them with the
-measured drop. Note that the drop of the chip's grid above the M9 pins adds
-to ours.
+pitch, which makes the upper layers the lever. The layout halves the M7
+pitch to 5.4 um and the M8 and M9 pitch to 10.8 um over the whole core (M8
+and M9 carry no signals). M6 stays at 5.4 um, because at 10.8 um it freed
+tracks for the through bus but took the drop over 3%. The core's M5 straps
+are at 2.7 um so that they reach the channel rows of the tracker row, and
+the SRAMs have their own M5 grid at 2.16 um over their M4 rails. With this
+grid the placed 48-entry design drops 1.43% on VDD and 1.12% on VSS in the
+placement's own analysis, with the SRAMs' Liberty power and default
+activity, so the figure is an estimate. The run record *Placement:
+pass-through bands, pin channels and grid pitch* gives the steps. Note that
+the drop of the chip's grid above the M9 pins adds to ours.
 
 Throughput and snoop rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
