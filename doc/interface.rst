@@ -74,8 +74,8 @@ and keeps them stable until ``reg_ack`` rises. The handler raises
 for a write). The bus then drops ``reg_req``, and the handler drops
 ``reg_ack``. A new access starts only after ``reg_ack`` has fallen.
 
-Every input goes straight to a flop, and every output comes straight from a
-flop.
+Every input other than ``snp_req_ready`` goes straight to a flop, and every
+output comes straight from a flop.
 
 Ports
 -----
@@ -413,8 +413,10 @@ Snoop response (``snp_rsp_data``, 24 bits)
        as exclusive
    * - 9
      - ``writeback``
-     - 1 when the host caches held the line dirty and sent its writeback on
-       ``host_req`` before this response
+     - 1 when the mesh has sent a writeback of the line on ``host_req``
+       that the handler had not yet accepted (``host_req_ready`` low) when
+       the mesh sent this response: a snoop that found the line dirty, or
+       an eviction still waiting at the port
    * - 23:10
      - reserved
      -
@@ -536,8 +538,8 @@ Where requests meet
      - Outcome
    * - Host read to a line with an open BISnp (one that has left the FIFO
        and has not sent its BIRsp)
-     - Not held. The read is forwarded as usual, behind the BISnp's
-       BIConflict in M2S Req order, and the device holds it until it has
+     - Not held. The read is forwarded as usual, after the BISnp's
+       BIConflict in M2S Req order when it sent one, and the device holds it until it has
        sent that BISnp's BIRsp (see the neighbours' duties). Holding it in
        the handler would stop the in-order host port ahead of the writeback
        that the BIRsp may wait for.
@@ -547,6 +549,12 @@ Where requests meet
    * - Snoop response with ``writeback`` set arriving before the writeback
        has entered the pipeline (it may wait for a free way or a credit)
      - The BIRsp waits until the write has been attached and has completed.
+   * - Snoop response (``writeback`` clear) while a host write to the same
+       line has been accepted at the port but has not yet entered the
+       pipeline
+     - The handler compares the response's line with every write it holds
+       between the port and stage A. On a match the BIRsp waits until that
+       write has been attached and has completed, as for ``writeback``.
    * - Host request to a line with a BISnp still in the FIFO
      - No check. The BISnp is behind the request in pipeline order, so its
        lookup collides with the request.
@@ -760,8 +768,10 @@ Neighbours' duties
   returns its initial M2S credits no sooner than 8 cycles after it leaves
   reset.
 - The device keeps at most one BISnp outstanding per line.
-- While a BISnp to a line is outstanding, the device may hold a host read
-  of that line until it has received the BISnp's BIRsp. It completes writes,
+- While a BISnp to a line is outstanding, the device holds every host read
+  of that line that reaches it after the BISnp's BIConflict (or at all,
+  when the BISnp collided with nothing and sent none) until it has received
+  the BISnp's BIRsp. It completes writes,
   answers BIConflicts with BIConflictAck, and returns M2S Req credits
   without waiting for any BIRsp.
 - The port side delivers a DRS completion no later than a BIConflictAck
