@@ -5,29 +5,41 @@ BUILD ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../build/model)
 export BUILD
 CHECK := ./check.sh
 
-.PHONY: all messages pipeline clean
+.PHONY: all messages pipeline long clean
 all: messages pipeline
 
 # message model, one line
 messages:
 	$(CHECK) messages messages.m stuck pass
-	$(CHECK) messages-held-read messages.m stuck "deadlock" PARK_READS=false
+	$(CHECK) messages-two-reads messages.m stuck pass SECOND_READ=true
+	$(CHECK) messages-held-read messages.m stuck "deadlock" READ_HOLD=2
+	$(CHECK) messages-parked-reads messages.m stuck "deadlock" READ_HOLD=1 SECOND_READ=true
+	$(CHECK) messages-device-serves-reads messages.m stuck "device and host never both own the line" DEVICE_HOLDS_READS=false
 	$(CHECK) messages-late-drs messages.m stuck "order differs from the device's order" DRS_AHEAD_OF_LATER_ACK=false
 	$(CHECK) messages-late-drs-ownership messages.m stuck "device and host never both own the line" DRS_AHEAD_OF_LATER_ACK=false CHECK_DEVICE_ORDER=false
-	$(CHECK) messages-unflagged-eviction messages.m stuck "device uses stale data" MESH_FLAGS_QUEUED_WRITEBACK=false
-	$(CHECK) messages-two-reads messages.m stuck "deadlock" SECOND_READ=true
+	$(CHECK) messages-eviction-in-ingress messages.m stuck "device uses stale data" INGRESS_CHECK=false
+	$(CHECK) messages-eviction-in-mesh messages.m stuck "device uses stale data" MESH_SENDS_ALL_WRITEBACKS_FIRST=false
+	$(CHECK) messages-flag-for-eviction messages.m stuck "deadlock" MESH_FLAG=1
 
 # pipeline model, cycle by cycle
+TWO_CREDITS := CREDITS=3 BISNP_LINES=1 HOST_BUDGET=0 BISNP_BUDGET=0
 THREE_WAYS := WAYS=3 CREDITS=4 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
+NO_RESERVE := RESERVE=0 CREDITS=2 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 pipeline:
 	$(CHECK) pipeline pipeline.m stuttering pass
-	$(CHECK) pipeline-two-credits pipeline.m stuttering pass CREDITS=3 BISNP_LINES=1
+	$(CHECK) pipeline-two-credits pipeline.m stuttering pass $(TWO_CREDITS)
 	$(CHECK) pipeline-three-ways pipeline.m stuttering pass $(THREE_WAYS)
-	$(CHECK) pipeline-no-exclusion pipeline.m stuttering pass CREDITS=3 BISNP_LINES=1 EXCLUDE_LOOKUP_WAYS=false
-	$(CHECK) pipeline-no-forwarding pipeline.m stuttering "order differs from arrival order" CREDITS=3 BISNP_LINES=1 FORWARD_COMPLETIONS=false
+	$(CHECK) pipeline-no-exclusion pipeline.m stuttering pass $(TWO_CREDITS) EXCLUDE_LOOKUP_WAYS=false
+	$(CHECK) pipeline-no-forwarding pipeline.m stuttering "order differs from arrival order" $(TWO_CREDITS) FORWARD_COMPLETIONS=false
 	$(CHECK) pipeline-decided-conflicts-only pipeline.m stuttering "credit promised to a host request was spent" $(THREE_WAYS) COUNT_BISNPS_AS_CONFLICTS=false
+	$(CHECK) pipeline-no-reserve pipeline.m stuttering pass $(NO_RESERVE)
+	$(CHECK) pipeline-no-reserve-credits-held pipeline.m stuttering "deadlock" $(NO_RESERVE) HELD_READS_KEEP_CREDITS=true
+
+# longer runs, outside all: the pipeline without per-run limits, and the
+# credit check without in-flight BISnps at reserve 2
+long:
+	$(CHECK) pipeline-unlimited pipeline.m stuttering pass HOST_BUDGET=0 BISNP_BUDGET=0
 	$(CHECK) pipeline-decided-conflicts-reserve-two pipeline.m stuttering pass $(THREE_WAYS) CREDITS=5 RESERVE=2 COUNT_BISNPS_AS_CONFLICTS=false
-	$(CHECK) pipeline-no-reserve pipeline.m stuttering "deadlock" RESERVE=0 CREDITS=2 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 
 clean:
 	rm -rf $(BUILD)

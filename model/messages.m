@@ -1,12 +1,22 @@
 -- Back-invalidate handshake on one line, message by message
 
 const
-  -- false gives the held read that blocks the host port
-  PARK_READS : true;
+  -- a read of an open line: 0 forwarded for the device to hold, 1 one-entry
+  -- read park in the handler, 2 held at the host port
+  READ_HOLD : 0;
+  -- false lets the device serve a read while its BISnp to the line is outstanding
+  DEVICE_HOLDS_READS : true;
   -- false lets the link deliver a DRS completion behind a later BIConflictAck
   DRS_AHEAD_OF_LATER_ACK : true;
-  -- false lets the mesh answer with writeback clear while its own eviction still waits at the port
-  MESH_FLAGS_QUEUED_WRITEBACK : true;
+  -- writeback flag: 0 only when the snoop finds the line dirty, 1 also for an
+  -- eviction of the line that the mesh sent earlier
+  MESH_FLAG : 0;
+  -- true: the mesh answers a snoop only after every writeback of the line that
+  -- it has sent is through the host port, not only the one the snoop caused
+  MESH_SENDS_ALL_WRITEBACKS_FIRST : true;
+  -- true: the BIRsp also waits for a write of the line that the host port has
+  -- taken and that has not yet entered the pipeline
+  INGRESS_CHECK : true;
   -- false leaves the order to the ownership and data checks alone
   CHECK_DEVICE_ORDER : true;
   -- true adds a second read of the line from another requester
@@ -39,6 +49,8 @@ var
   dirty : boolean;
   port : array [PortIndex] of Request;
   port_count : 0..3;
+  ingress : boolean;
+  evicted : boolean;
   snoop : Snoop;
   snoop_writeback : boolean;
 
@@ -83,6 +95,7 @@ end;
 
 procedure PopPort();
 begin
+  ingress := false;
   for i : PortIndex do
     if i + 1 < port_count then
       port[i] := port[i + 1];
@@ -172,6 +185,24 @@ end;
 function BisnpOpen() : boolean;
 begin
   return bisnp = WaitAck | bisnp = WaitResponse | bisnp = WaitWrites;
+end;
+
+-- a writeback that the mesh has sent but the host port has not taken yet
+function WriteInMesh() : boolean;
+begin
+  for i : PortIndex do
+    if i < port_count then
+      if port[i] = Write & (i > 0 | !ingress) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function WriteInIngress() : boolean;
+begin
+  return ingress & port[0] = Write;
 end;
 
 function ParkFull() : boolean;
@@ -277,6 +308,8 @@ ruleset start_dirty : boolean do
     dirty := start_dirty;
     undefine port;
     port_count := 0;
+    ingress := false;
+    evicted := false;
     snoop := NoSnoop;
     snoop_writeback := false;
     attached := false;
@@ -315,16 +348,24 @@ rule "mesh evicts the dirty line"
 ==>
 begin
   dirty := false;
+  evicted := true;
   PushPort(Write);
 end;
 
--- A snoop that finds the line dirty, or finds its eviction still waiting at
--- the port, is answered with writeback set after the writeback is sent.
+rule "host port takes a request"
+  port_count > 0 & !ingress
+==>
+begin
+  ingress := true;
+end;
+
+-- A snoop that finds the line dirty sends the writeback, and the response
+-- follows once the host port has taken it.
 rule "mesh takes the snoop"
   snoop = SnoopToMesh
 ==>
 begin
-  snoop_writeback := dirty | (MESH_FLAGS_QUEUED_WRITEBACK & place[Write] = AtPort);
+  snoop_writeback := dirty | (MESH_FLAG = 1 & evicted);
   if dirty then
     dirty := false;
     PushPort(Write);
@@ -337,6 +378,7 @@ end;
 
 rule "mesh answers the snoop"
   snoop = SnoopAtMesh
+  & !((MESH_SENDS_ALL_WRITEBACKS_FIRST | snoop_writeback) & WriteInMesh())
 ==>
 begin
   snoop := ResponseToHandler;
@@ -345,7 +387,7 @@ end;
 -- handler, host port
 
 rule "handler forwards a read"
-  port_count > 0 & IsRead(port[0]) & !BisnpOpen()
+  ingress & IsRead(port[0]) & (READ_HOLD = 0 | !BisnpOpen())
 ==>
 var
   r : Request;
@@ -356,7 +398,7 @@ begin
 end;
 
 rule "handler parks a read"
-  PARK_READS & port_count > 0 & IsRead(port[0]) & BisnpOpen() & !ParkFull()
+  READ_HOLD = 1 & ingress & IsRead(port[0]) & BisnpOpen() & !ParkFull()
 ==>
 begin
   place[port[0]] := Parked;
@@ -364,7 +406,7 @@ begin
 end;
 
 rule "handler forwards a write"
-  port_count > 0 & port[0] = Write
+  ingress & port[0] = Write
 ==>
 begin
   PopPort();
@@ -449,6 +491,7 @@ rule "handler sends the BIRsp"
   bisnp = WaitWrites
   & !(attached & valid[Write])
   & !(writeback_flagged & !(attached & place[Write] = Done))
+  & !(INGRESS_CHECK & WriteInIngress())
 ==>
 begin
   bisnp := ResponseSent;
@@ -491,7 +534,7 @@ begin
     served[Write] := true;
     memory_current := true;
     PushNdr(false);
-  elsif DeviceBisnpOutstanding() then
+  elsif DEVICE_HOLDS_READS & DeviceBisnpOutstanding() then
     blocked[slot.request] := true;
   else
     ServeRead(slot.request);
@@ -538,9 +581,11 @@ invariant "device and host never both own the line"
 liveness "every BISnp and host request finishes"
   AllDone();
 
-cover "read parked" place[Read] = Parked;
+cover "read parked" READ_HOLD != 1 | place[Read] = Parked;
+cover "read of an open line held by the device" READ_HOLD != 0 | (blocked[Read] & !collided[Read]);
 cover "write attached and waited for" bisnp = WaitWrites & attached & valid[Write];
 cover "BIRsp held for a flagged writeback" bisnp = WaitWrites & writeback_flagged & place[Write] = AtPort;
+cover "BIRsp held for a write in the ingress" bisnp = WaitWrites & !writeback_flagged & WriteInIngress();
 cover "read ordered completion first" collided[Read] & order[Read] = CompletionFirst & bisnp = WaitResponse;
 cover "read ordered ack first" collided[Read] & order[Read] = AckFirst & bisnp = WaitResponse;
 cover "write ordered completion first" collided[Write] & order[Write] = CompletionFirst & bisnp = WaitResponse;

@@ -10,12 +10,16 @@ const
   -- lines that BISnps may name: A, A and B, or A, B and C (C never has host traffic)
   BISNP_LINES : 3;
   -- host requests and BISnps per run, 0 for no limit
-  HOST_BUDGET : 0;
-  BISNP_BUDGET : 0;
+  HOST_BUDGET : 3;
+  BISNP_BUDGET : 3;
   -- false drops the free-way search's exclusion of ways that the BISnp between read and decision may hit
   EXCLUDE_LOOKUP_WAYS : true;
   -- false drops the forwarding of completions into the lookup decision
   FORWARD_COMPLETIONS : true;
+  -- true parks a read of an open line in the handler instead of forwarding it
+  PARK_READS : false;
+  -- true lets the device keep the credit of a read that it holds until the BIRsp
+  HELD_READS_KEEP_CREDITS : false;
   -- false counts only decided BIConflicts in the credit check, not BISnps between FIFO read and decision
   COUNT_BISNPS_AS_CONFLICTS : true;
 
@@ -109,6 +113,7 @@ var
   device_request : array [Way] of DeviceRequest;
   device_line : array [Way] of Line;
   device_kind : array [Way] of Kind;
+  device_credit : array [Way] of boolean;
   device_conflict : array [Entry] of boolean;
   outstanding : array [Line] of boolean;
 
@@ -206,7 +211,7 @@ end;
 
 function Admissible(r : HostRequest) : boolean;
 begin
-  if r.kind = Read & OpenEntry(r.line) != ENTRIES then
+  if PARK_READS & r.kind = Read & OpenEntry(r.line) != ENTRIES then
     return false;
   end;
   return FreeWay() != WAYS & CreditFree();
@@ -237,7 +242,7 @@ end;
 
 function PortParks() : boolean;
 begin
-  if !port.full | park.full then
+  if !PARK_READS | !port.full | park.full then
     return false;
   end;
   return port.kind = Read & OpenEntry(port.line) != ENTRIES;
@@ -410,6 +415,7 @@ begin
     device_request[w] := NoRequest;
     undefine device_line[w];
     undefine device_kind[w];
+    undefine device_credit[w];
   end;
   ClearRequest(port);
   ClearRequest(park);
@@ -483,7 +489,10 @@ begin
       device_request[w] := NoRequest;
       undefine device_line[w];
       undefine device_kind[w];
-      credit := credit + 1;
+      if device_credit[w] then
+        credit := credit + 1;
+      end;
+      undefine device_credit[w];
       for s : Entry do
         if snoop[s].state = WaitAck & snoop[s].hit[w] then
           if snoop[s].order[w] = Unordered then
@@ -669,8 +678,13 @@ begin
     else
       device_line[m.way] := tag[m.way];
       device_kind[m.way] := kind[m.way];
+      device_credit[m.way] := true;
       if kind[m.way] = Read & outstanding[tag[m.way]] then
         device_request[m.way] := Blocked;
+        if !HELD_READS_KEEP_CREDITS then
+          device_credit[m.way] := false;
+          credit := credit + 1;
+        end;
       else
         device_request[m.way] := Pending;
       end;
@@ -738,9 +752,9 @@ cover "host request held at the credit reserve"
 cover "BIConflict waiting for a credit"
   BISNP_LINES < 2 | CREDITS - RESERVE < 2 | RESERVE >= ENTRIES | queue_count > 0 & credit = 0 & queue[0].conflict;
 cover "read parked"
-  park.full;
+  !PARK_READS | park.full;
 cover "write passes a parked read"
-  park.full & stage_a.full & !stage_a.bisnp & stage_a.kind = Write;
+  !PARK_READS | park.full & stage_a.full & !stage_a.bisnp & stage_a.kind = Write;
 cover "BIRsp waits for an attached write"
   exists s : Entry do snoop[s].state = WaitWrites & exists w : Way do snoop[s].attached[w] end end;
 cover "one BISnp hits two ways"
