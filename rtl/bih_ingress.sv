@@ -135,7 +135,17 @@ module bih_ingress #(
 
   assign skid_empty = skid_count == 2'd0;
   assign skid_full = skid_count == 2'(SKID_DEPTH);
-  assign skid_head = skid_data[skid_read_ptr];
+
+  // The read pointer never reaches 3, but its code exists, so the read is written to
+  // give zero there rather than an index past the last entry.
+  always_comb begin
+    skid_head = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      if (skid_read_ptr == 2'(i)) begin
+        skid_head = skid_data[i];
+      end
+    end
+  end
 
   // Host stage moves; port_leave comes from the arbiter late in the cycle
   assign port_write = port_req.opcode[3];
