@@ -18,7 +18,7 @@ messages:
 	$(CHECK) messages-late-drs messages.m stuck "order differs from the device's order" DRS_AHEAD_OF_LATER_ACK=false
 	$(CHECK) messages-late-drs-ownership messages.m stuck "device and host never both own the line" DRS_AHEAD_OF_LATER_ACK=false CHECK_DEVICE_ORDER=false
 	$(CHECK) messages-eviction-in-ingress messages.m stuck "device uses stale data" INGRESS_CHECK=false
-	$(CHECK) messages-eviction-in-mesh messages.m stuck "device uses stale data" MESH_SENDS_ALL_WRITEBACKS_FIRST=false
+	$(CHECK) messages-eviction-in-mesh messages.m stuck "device uses stale data" MESH_FLAG=0
 	$(CHECK) messages-flag-for-eviction messages.m stuck "deadlock" MESH_FLAG=1
 
 # pipeline model, cycle by cycle

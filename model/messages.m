@@ -8,12 +8,10 @@ const
   DEVICE_HOLDS_READS : true;
   -- false lets the link deliver a DRS completion behind a later BIConflictAck
   DRS_AHEAD_OF_LATER_ACK : true;
-  -- writeback flag: 0 only when the snoop finds the line dirty, 1 also for an
-  -- eviction of the line that the mesh sent earlier
-  MESH_FLAG : 0;
-  -- true: the mesh answers a snoop only after every writeback of the line that
-  -- it has sent is through the host port, not only the one the snoop caused
-  MESH_SENDS_ALL_WRITEBACKS_FIRST : true;
+  -- writeback flag: 0 only when the snoop finds the line dirty, 1 also for
+  -- any eviction of the line sent earlier, 2 for a writeback of the line that
+  -- the host port has not taken when the response leaves
+  MESH_FLAG : 2;
   -- true: the BIRsp also waits for a write of the line that the host port has
   -- taken and that has not yet entered the pipeline
   INGRESS_CHECK : true;
@@ -359,13 +357,15 @@ begin
   ingress := true;
 end;
 
--- A snoop that finds the line dirty sends the writeback, and the response
--- follows once the host port has taken it.
+-- A snoop that finds the line dirty sends the writeback ahead of the response.
 rule "mesh takes the snoop"
   snoop = SnoopToMesh
 ==>
 begin
   snoop_writeback := dirty | (MESH_FLAG = 1 & evicted);
+  if MESH_FLAG = 2 then
+    snoop_writeback := false;
+  end;
   if dirty then
     dirty := false;
     PushPort(Write);
@@ -378,9 +378,11 @@ end;
 
 rule "mesh answers the snoop"
   snoop = SnoopAtMesh
-  & !((MESH_SENDS_ALL_WRITEBACKS_FIRST | snoop_writeback) & WriteInMesh())
 ==>
 begin
+  if MESH_FLAG = 2 then
+    snoop_writeback := WriteInMesh();
+  end;
   snoop := ResponseToHandler;
 end;
 
@@ -514,6 +516,8 @@ end;
 
 -- The device sets a read aside while its BISnp to the line is outstanding,
 -- and completes writes and answers BIConflicts without waiting for the BIRsp.
+-- Reads set aside ahead of the BIConflict may be served before the ack.
+ruleset serve_held : boolean do
 rule "device takes an M2S Req"
   req_count > 0
 ==>
@@ -525,6 +529,14 @@ begin
   if slot.conflict then
     if !DeviceBisnpOutstanding() then
       error "BIConflict with no BISnp outstanding";
+    end;
+    if serve_held then
+      for r : Request do
+        if blocked[r] then
+          blocked[r] := false;
+          ServeRead(r);
+        end;
+      end;
     end;
     for r : Request do
       served_before_conflict[r] := served[r];
@@ -539,6 +551,7 @@ begin
   else
     ServeRead(slot.request);
   end;
+end;
 end;
 
 rule "device takes the BIRsp"

@@ -1,0 +1,474 @@
+Protocol models of the back-invalidate handler
+==============================================
+
+We check the handler's protocol with two small Murphi models beside the
+RTL. The message model follows one line through the BIConflict handshake at
+message level, with the device, the link and the mesh around the handler.
+The pipeline model follows the tracker and the shared pipeline edge by
+edge, with the reservations, forwarding and holds that the specification
+states. Both run in rumur (v2025.02.02-1, Debian package ``rumur``), whose C
+output is compiled with ``gcc -O2 -mcx16`` and run on 4 threads.
+
+``make model`` (or ``make -C model``) builds everything under
+``build/model/`` and runs eighteen configurations. Each one either must
+pass, or must find one named counterexample that we keep on record. The
+target fails if any result differs, if a model does not build, or if a run
+takes more than five minutes. Each run leaves its log, with the full trace
+of a counterexample, in ``build/model/NAME.log``. The message runs take a
+few seconds together and the pipeline runs about five minutes with their
+compilation. ``make -C model long`` adds two longer pipeline runs.
+
+Message model
+-------------
+
+``model/messages.m`` holds one line and these actors:
+
+- the mesh, with a reader that sends one host read (a second reader can be
+  switched in), and a cache that may hold the line dirty and sends its
+  writeback either as an eviction or when snooped;
+- the host port, an in-order queue in the mesh followed by the handler's
+  one-deep ingress;
+- the handler, with a tracker entry per request (``valid``, ``open``, order
+  state), one snoop entry and the attached write;
+- the link, with M2S Req and S2M NDR as ordered channels and S2M DRS as a
+  separate ordered channel;
+- the device, which sends one BISnpInv at any time, holds reads of the line
+  while that BISnp is outstanding, completes writes and answers the
+  BIConflict.
+
+Every step is one message taken or sent. A message that its receiver does
+not expect in its present state (a completion for a free entry, an ack with
+no conflict open, a response for an idle snoop entry, a BIConflict or BIRsp
+with no BISnp outstanding) is an error. The model checks:
+
+- ownership: the device never believes it owns the line while a host cache
+  holds it exclusive or dirty;
+- data: when the device takes the BIRsp, memory holds the latest data, so no
+  BIRsp leaves ahead of a dirty writeback's completion;
+- order: at the ack, each colliding request is ordered completion first
+  exactly when its completion arrived first (a DRS completion in the ack's
+  cycle counts as first), and exactly when the device served it before
+  answering the BIConflict;
+- deadlock: no state is stuck, and from every state all requests and the
+  BISnp can still finish.
+
+Cover points make the run fail unless it reaches a read of an open line
+held by the device, a BIRsp that waits for an attached write, for a flagged
+writeback and for a write in the ingress, both orders of a read's
+completion and the ack, the DRS completion and ack in one cycle, a write
+ordered completion first and a BISnp that collides with both requests.
+
+Constants switch in the rules that we keep on record: where a read of an
+open line waits (``READ_HOLD``: forwarded, the plan's held read, or the
+one-entry read park), a device that serves reads during its BISnp
+(``DEVICE_HOLDS_READS``), a DRS completion delivered behind a later ack
+(``DRS_AHEAD_OF_LATER_ACK``), the meaning of the ``writeback`` flag
+(``MESH_FLAG``), the handler's compare of the response with writes in its
+ingress (``INGRESS_CHECK``), a second reader (``SECOND_READ``) and the
+order check against the device (``CHECK_DEVICE_ORDER``, switched off to show
+the ownership failure behind it).
+
+The message model leaves out BISnpCur and BISnpData, more than one line and
+BISnp, credits, resets and every timing. The host's own coherence is not
+modelled: the readers and the dirty cache send their requests in either
+order, because the handler cannot rely on the mesh's order between agents.
+
+Pipeline model
+--------------
+
+``model/pipeline.m`` takes one clock edge per step. It holds one tracker set
+of ``WAYS`` ways (``valid``, ``open``, tag and kind), the host input
+register, a BISnp FIFO of two with its output register, stage A, the array
+stage (E4) with the lookup's snapshot, the decision at stage D (E5), the
+M2S Req queue with its credit counter and promised count, ``ENTRIES`` snoop
+entries with hit mask, order state and attached-write mask, and a device
+that holds reads of a line with an outstanding BISnp. Host requests name
+lines A and B, read or write, and BISnps name A, B or C (C never has host
+traffic, so a third BISnp can be outstanding). In each step the environment
+may present one host request, one BISnp, one DRS completion, one NDR
+message (Cmp or ack) and one snoop response, in any combination that the
+neighbours' duties allow.
+
+The edges line up with the interface's fixed latencies, counted for each
+message from the edge that samples it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - BISnp
+     - Host request
+   * - E0
+     - (input register, folded into E1)
+     - sampled into the input register
+   * - E1
+     - written into the FIFO
+     - stage A: way and credit reserved, same-line check
+   * - E2
+     - FIFO read, snoop entry reserved
+     - array write (the E4 stage of a BISnp), ``valid`` set
+   * - E3
+     - stage A
+     - stage D: queued for M2S Req
+   * - E4
+     - array read, snapshot of the set registered
+     -
+   * - E5
+     - decision: ``open`` set, BIConflict queued or snoop issued
+     -
+
+A completion or ack changes state at the edge after its input register, so
+a DRS tag sampled at E4 acts at E5. The model checks:
+
+- R1: no snoop entry is taken twice, no way is written while it is valid or
+  open, and a host request that reaches the head of the M2S Req queue finds
+  the credit that it reserved at stage A;
+- no way is written while a conflict on it waits for its ack;
+- a BISnp never hits an entry that is only open, and every way that a lookup
+  in flight hits is still valid or open while the free-way search runs;
+- order: at the ack, a hit way is ordered completion first exactly when its
+  request has completed;
+- one BIRsp per BISnp: each BIRsp answers a BISnp that is outstanding, and
+  the drain check below makes every BISnp get one;
+- deadlock: at any time the environment may stop sending new requests and
+  BISnps, and from then on the pipeline must drain. A state from which
+  only the idle clock is left is reported as a deadlock.
+
+Cover points make the run fail unless it reaches a completion between read
+and decision, every snoop entry taken with a BISnp waiting, a set full with
+a request waiting, a request held at the credit reserve, a BIConflict
+waiting for a credit, a BIRsp waiting for an attached write, one BISnp
+hitting two ways and a read held by the device. Where a configuration
+cannot reach one of them, the cover is written to hold there.
+
+Three configurations carry the checks, and all three pass:
+
+- ``pipeline``: 2 ways, 2 snoop entries, reserve 1 and one credit above it,
+  BISnps to all three lines, three host requests and three BISnps per run.
+  Three BISnps contend for the two entries.
+- ``pipeline-two-credits``: two credits above the reserve, BISnps to line A
+  only and no limit per run. Two host requests are in flight, back to back.
+- ``pipeline-three-ways``: 3 ways, 4 credits, BISnps to A and B, three host
+  requests and two BISnps per run. Two undecided BISnps can stand ahead of
+  an admitted host request.
+
+The pipeline model leaves out the mesh's writebacks and the ``writeback``
+flag (it answers any snoop at any time), snoop and BIRsp channel
+contention, the conflict table's port, a second BISnp to an open line (R12,
+which the device never sends here), resets and error handling. The first
+configuration without its per-run limits passes in ``make -C model long``
+(1,809,260 states, 198 seconds). BISnps to two lines with two credits above
+the reserve and no limits are left out: an earlier form of the model, which
+still parked reads, needed 2.6 million states and 279 seconds there, so the
+case is cut into the second and third configurations.
+
+Decisions
+---------
+
+The models had to fix these points. Each is a rule that the specification
+must state, and the ones marked *new* are not in it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Point
+     - Decision in the models
+   * - Device and reads
+     - *New wording.* The device holds every read of the line that reaches
+       it while its BISnp is outstanding, and may serve those that arrived
+       ahead of the BIConflict when the BIConflict comes, before its ack.
+       It cannot tell on a read's arrival whether a BIConflict will follow.
+   * - Device, writes and credits
+     - The device completes writes, answers BIConflicts and returns M2S Req
+       credits, those of held reads included, without waiting for a BIRsp.
+   * - DRS and ack
+     - The link delivers a DRS completion no later than a BIConflictAck
+       that the device sent after it.
+   * - Fill and snoop
+     - The mesh applies a snoop after every read fill that left the handler
+       before it. The model delivers the fill when the handler takes the
+       DRS tag, because the pass-through is fixed at 2 cycles and every
+       snoop leaves later.
+   * - Writeback flag
+     - ``writeback`` is set for a writeback of the line that the host port
+       has not taken when the response leaves, and the BIRsp then waits for
+       an attached write's completion. A write of the line that the port
+       has taken but that has not entered the pipeline holds the BIRsp in
+       the same way.
+   * - The E4 snapshot
+     - Completions matched at E4 are applied to the snapshot, so they come
+       before the read and do not collide. Acks matched at E4 are not, so
+       the snapshot's ``open`` bits are those before the edge.
+   * - Between read and decision
+     - A completion matched at E5 reaches the decision and counts as
+       completion first.
+   * - Attach and BIRsp in one cycle
+     - *New.* A write that enters stage A at the edge at which its snoop
+       entry sends the BIRsp is not attached, and the freed entry starts
+       clean.
+   * - Credit check
+     - A host request enters stage A only while the credits in hand exceed
+       the reserve plus everything promised: host requests from stage A on
+       and queued BIConflicts. The model also counts every BISnp between
+       its FIFO read and its decision, which matters only below a reserve
+       of 2 (see Findings). Every message, host request or BIConflict, is
+       sent only with a credit in hand.
+   * - Arbitration
+     - The host side and the BISnp side alternate when both are ready.
+   * - M2S Req order
+     - Host requests pass stage D like BISnps and are queued there, so M2S
+       Req keeps pipeline order.
+   * - Back-to-back requests
+     - A new host request can be sampled in the cycle in which the one
+       before it leaves the input register.
+   * - Entry release
+     - One BIRsp per cycle, lowest entry first. The model sends the BIRsp
+       and frees the entry at the edge at which the response arrives,
+       earlier than the interface's R + 2 and R + 3, which only shortens
+       the turnaround.
+
+Results
+-------
+
+Rumur v2025.02.02-1, 4 threads, packed state off. The state count of a run
+that stops at a counterexample varies from run to run with thread timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 38 14 9 7
+
+   * - Run
+     - Setting
+     - Result
+     - States
+     - Seconds
+   * - ``messages``
+     - as specified
+     - pass
+     - 841
+     - 0
+   * - ``messages-two-reads``
+     - a second read of the line
+     - pass
+     - 7,751
+     - 0
+   * - ``messages-held-read``
+     - read held at the port (plan)
+     - deadlock
+     - 117
+     - 0
+   * - ``messages-parked-reads``
+     - one-entry read park, two reads
+     - deadlock
+     - 982
+     - 0
+   * - ``messages-device-serves-reads``
+     - device serves reads during its BISnp
+     - two owners
+     - 68
+     - 0
+   * - ``messages-late-drs``
+     - DRS delivered behind a later ack
+     - order wrong
+     - 43
+     - 0
+   * - ``messages-late-drs-ownership``
+     - the same, order check off
+     - two owners
+     - 89
+     - 0
+   * - ``messages-eviction-in-ingress``
+     - no compare with the ingress
+     - stale data
+     - 361
+     - 0
+   * - ``messages-eviction-in-mesh``
+     - flag only for a dirty line found
+     - stale data
+     - 267
+     - 0
+   * - ``messages-flag-for-eviction``
+     - flag for every earlier eviction
+     - deadlock
+     - 446
+     - 0
+   * - ``pipeline``
+     - 2 ways, reserve 1 + 1, BISnps to A, B, C, 3 + 3 per run
+     - pass
+     - 466,104
+     - 49
+   * - ``pipeline-two-credits``
+     - 2 ways, reserve 1 + 2, BISnps to A
+     - pass
+     - 49,810
+     - 5
+   * - ``pipeline-three-ways``
+     - 3 ways, 4 credits, BISnps to A, B, 3 + 2 per run
+     - pass
+     - 596,456
+     - 98
+   * - ``pipeline-no-exclusion``
+     - two credits, no free-way exclusion
+     - pass
+     - 49,810
+     - 5
+   * - ``pipeline-no-forwarding``
+     - two credits, no forwarding into the decision
+     - order wrong
+     - 12,118
+     - 1
+   * - ``pipeline-decided-conflicts-only``
+     - three ways, credit check without BISnps in flight
+     - credit spent
+     - 327,067
+     - 38
+   * - ``pipeline-no-reserve``
+     - reserve 0, 2 credits, BISnps to A, B
+     - pass
+     - 255,872
+     - 24
+   * - ``pipeline-no-reserve-credits-held``
+     - the same, device keeps held reads' credits
+     - deadlock
+     - 53,232
+     - 3
+   * - ``pipeline-unlimited`` (long)
+     - ``pipeline`` without limits per run
+     - pass
+     - 1,809,260
+     - 198
+   * - ``pipeline-decided-conflicts-reserve-two`` (long)
+     - three ways, reserve 2, 5 credits, without BISnps in flight
+     - pass
+     - 637,416
+     - 100
+
+Counterexamples and testbench cases
+-----------------------------------
+
+Each counterexample below is a testbench case, with what to drive and what
+must come out. The bench's device and mesh models keep the neighbours'
+duties, so where a case breaks a duty, the bench drives the legal case next
+to it and its models check the duty.
+
+**1. Read held at the port (R11).** The plan's rule hangs: BISnpInv(X) is
+open and its snoop finds X dirty, the mesh sends a read of X and then the
+writeback of X, and the held read keeps the writeback out, so the BIRsp
+never leaves. Drive BISnpInv(X) with X dirty in the mesh model, and a host
+read of X sampled at the BISnp's E2 or later. Expect the read on M2S Req
+behind the BIConflict (or right away on a miss), the writeback forwarded
+and attached, the BIRsp after the writeback's NDR Cmp, and the read's DRS
+tag only after that BIRsp.
+
+**2. Two reads of one line (R14).** With the one-entry park, two reads of X
+ahead of X's writeback hang the port: the first takes the park, the second
+waits at the port with the writeback behind it. Drive BISnpInv(X) with X
+dirty and two host reads of X ahead of the writeback. Expect all three
+forwarded, the BIRsp after the writeback completes, and both reads served
+after it.
+
+**3. Device serves a read during its BISnp.** A read of X that reaches the
+device while BISnpInv(X) is outstanding and is served at once ends with two
+owners: the BIRsp says the host has nothing, and the reader then installs
+the line. Note that a read forwarded after the BIRsp left can still reach
+the device first, because M2S Req and M2S BIRsp are separate channels.
+Drive BISnpInv(X) with nothing to collide with and a host read of X
+sampled after its E2, so that the read is forwarded while the BISnp is
+open, and let the device model receive the read before the BIRsp. Expect
+the read's DRS tag only after the device model has taken the BIRsp. The device model must flag any read it serves during
+its BISnp unless the read reached it ahead of the BIConflict.
+
+**4. DRS completion behind a later ack (R21).** The device serves a read of
+X, sends BISnpInv(X), and answers the BIConflict. If the link delivers the
+ack first, the handler orders the snoop ahead of the read, the snoop finds
+the reader empty, BIRspI goes out, and the reader then installs the line
+while the device believes it owns it. Drive a host read of X, let the device
+serve it, then BISnpInv(X), and deliver the DRS tag in the same cycle as the
+ack, and in a second run one cycle before it. Expect completion first in
+both: the snoop has ``after`` = 1, ``after_count`` = 1 and the reader's
+``req_id``. The device model must never deliver the DRS tag later.
+
+**5. Eviction in the ingress (R20).** The cache evicts dirty X, the port
+takes the writeback and it waits ahead of stage A (set full, or M2S Req
+credits at the reserve). BISnpInv(X) arrives, the snoop finds X gone, and
+the mesh answers with ``writeback`` clear. Without the compare of the
+response with the writes in the ingress, the BIRsp leaves before the write.
+Drive exactly that. Expect the BIRsp only after the write has entered the
+pipeline, been attached and completed.
+
+**6. Eviction still in the mesh (R20).** As case 5, but the port has not
+taken the writeback yet when the mesh answers. A flag set only for a dirty
+line found by the snoop lets the BIRsp out ahead of the data. Drive the
+writeback with ``host_req_ready`` low when the response leaves, and the
+response with ``writeback`` set. Expect the BIRsp only after the write has
+been attached and completed.
+
+**7. Flag for an earlier eviction.** The cache evicts dirty X, and the write
+is forwarded and completes before BISnpInv(X) arrives. A mesh that flags
+that earlier eviction holds the BIRsp for an attached write that never
+comes. Drive the eviction, wait for its NDR Cmp, then BISnpInv(X). Expect
+the BISnp to miss, the response with ``writeback`` clear, and the BIRsp
+right after it. The mesh model must not set the flag here.
+
+**8. Completion between read and decision (R16, R3).** Drive a host write of
+X, wait for it on M2S Req, and then drive BISnpInv(X) with nothing
+contending. Sample the write's NDR Cmp at the BISnp's E4. Expect the
+BIConflict from E6 and, after the ack, a snoop with ``after`` = 1. In a
+second run, sample the Cmp at E3: the BISnp then misses and the snoop
+leaves from E6 with no BIConflict. Without the forwarding the model orders
+the first run ack first.
+
+**9. Credit check at reserve 1 (R1).** Set ``CTRL.reserve`` to 1 and give 4
+M2S Req credits. Forward host reads of X and of Z and let the device model
+hold both (their BISnps are outstanding). Drive BISnpInv(X) and BISnpInv(Z)
+so that they enter stage A in consecutive cycles, and a host write of X that
+enters stage A right behind them. Expect M2S Req to carry BIConflict X,
+BIConflict Z and then the write, the write only after a credit has come
+back, and ``m2s_req_valid`` never high without a credit. A credit check that
+counts only decided BIConflicts admits the write with a credit that the two
+BIConflicts then take.
+
+**10. Reserve 0 with credits kept.** With ``CTRL.reserve`` at 0 and 2
+credits, a host read of X and BISnpInv(X) sampled at the same edge and a
+second read of X one cycle later send both reads ahead of the lookup. A
+device that keeps the credits of held reads then leaves the BIConflict
+without a credit, and nothing moves. Drive a write of 0 to ``CTRL.reserve``
+and expect 1 on read-back, and drive the traffic with the device model
+returning credits freely. Expect it to complete.
+
+Findings
+--------
+
+- The device duty in *Interface* says that the device holds reads that
+  reach it after the BIConflict, or all of them when the BISnp collided
+  with nothing. A device cannot know on a read's arrival whether a
+  BIConflict will follow, so in practice it must hold every read of the
+  line while its BISnp is outstanding (case 3), and may serve those that
+  came ahead of the BIConflict once that arrives. The table row under
+  "Where requests meet" also says "until it has sent that BISnp's BIRsp",
+  where the device receives the BIRsp.
+- The mesh duty in *Interface* sets ``writeback`` when a snoop finds the
+  line dirty, while the field's own definition also covers an eviction
+  that the port has not taken. The duty should follow the field: a flag
+  for a found dirty line only leaves case 6 open, and a flag for every
+  earlier eviction hangs case 7.
+- With ``CTRL.reserve`` at 1, now its lowest value, two undecided BISnps
+  ahead of a host request can spend the credit that it reserved at stage A
+  (case 9). Nothing is lost as long as every message is sent only with a
+  credit in hand, but "credits promised count as spent" holds only from a
+  reserve of 2, unless the check also counts the BISnps between FIFO read
+  and decision. The reserve-2 run passes.
+- With the device returning credits freely, a reserve of 0 does not
+  deadlock (``pipeline-no-reserve`` passes). The deadlock behind the
+  lower limit of 1 needs a device that keeps held reads' credits (case
+  10), so the limit guards against a device that breaks its duty.
+- Under the E4 rule the free-way search's exclusion of the ways that a
+  BISnp between read and decision may hit never takes effect. Every way
+  that such a BISnp hits is still valid or open while the search runs, and
+  the run without the exclusion passes. The exclusion is harmless, and it
+  could go if the search path needs the time.
+- The pipeline model does not check R12 (a second BISnp to an open line)
+  and has R13's queueing at stage D built in, so it covers neither case on
+  its own. The message model does cover R14 (cases 2 and
+  ``messages-parked-reads``).
