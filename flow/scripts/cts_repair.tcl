@@ -88,7 +88,7 @@ dict for {key pin_names} $sram_pins {
   }
   set buffer [insert_buffer -buffer_cell $master -load_pins $pins \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name sram_clock -net_name sram_clock]
+    -buffer_name sram_clock_buffer -net_name sram_clock_net]
   utl::info FLW 963 [format "%s: %s from %s, %.1f um from its driver" $inst_name $master \
     [$net getName] [expr { double($nearest_distance) / $dbu }]]
 }

@@ -103,11 +103,13 @@ foreach column [split_even $core_flops 4 1] {
 }
 lappend chains [serpentine $register_flops]
 
-# A buffer behind a net, placed below a port's pin; returns its output net
+# A buffer behind a net, placed below a port's pin; returns its output net.
+# A net never takes its buffer's name: the extracted parasitics of such a
+# net read as pins of the instance and are lost to timing.
 proc buffer_at_port { block net name port_name } {
   set dbu [$block getDbUnitsPerMicron]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_$::env(PRIMARY_VT_TAG)] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block [string map {buffer net} $name]]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
   set pin [[lindex [[$block findBTerm $port_name] getBPins] 0] getBBox]
@@ -222,9 +224,8 @@ while { [llength $loads] > 1 } {
   set next {}
   set group_index 0
   foreach group [bisect $loads 24] {
-    set name "scan_en_tree_${level}_$group_index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$group_index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$group_index"]
     set x 0.0
     set y 0.0
     foreach load $group {
