@@ -1,5 +1,6 @@
 # Hand-off views of the final block at one corner
 
+source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
