@@ -555,6 +555,10 @@ Where requests meet
      - The handler compares the response's line with every write it holds
        between the port and stage A. On a match the BIRsp waits until that
        write has been attached and has completed, as for ``writeback``.
+   * - Host write to an open line entering stage A at the edge at which that
+       line's BIRsp is sent
+     - Not attached: the BISnp is answered, and the write is forwarded as
+       an ordinary write.
    * - Host request to a line with a BISnp still in the FIFO
      - No check. The BISnp is behind the request in pipeline order, so its
        lookup collides with the request.
@@ -769,11 +773,10 @@ Neighbours' duties
   reset.
 - The device keeps at most one BISnp outstanding per line.
 - While a BISnp to a line is outstanding, the device holds every host read
-  of that line that reaches it after the BISnp's BIConflict (or at all,
-  when the BISnp collided with nothing and sent none) until it has received
-  the BISnp's BIRsp. It completes writes,
-  answers BIConflicts with BIConflictAck, and returns M2S Req credits
-  without waiting for any BIRsp.
+  of that line that reaches it until it receives the BISnp's BIRsp. When
+  the BISnp's BIConflict arrives, the reads that reached the device before
+  it may be served. The device completes writes, answers BIConflicts with
+  BIConflictAck, and returns M2S Req credits without waiting for any BIRsp.
 - The port side delivers a DRS completion no later than a BIConflictAck
   that the device sent after it, so the handler sees the two in the order
   the device decided them.
@@ -781,8 +784,9 @@ Neighbours' duties
   M2S message sent before the reset, and expects no BIRsp for a BISnp sent
   before it.
 - The mesh answers every snoop within 500 cycles. When a snoop finds a
-  dirty line, the mesh first sends the line's writeback as a host write and
-  then the response with ``writeback`` set. A snoop takes effect after any
+  dirty line, the mesh first sends the line's writeback as a host write.
+  It sets ``writeback`` in the response whenever it has sent a writeback of
+  the line that the handler had not yet accepted when the response is sent. A snoop takes effect after any
   read fill that the mesh delivered before it.
 - The mesh never sends host opcode ``4'hF``.
 
