@@ -167,25 +167,53 @@ module bih_tracker #(
   end
 
   // The same updates applied to one set's copy, {open, valid}
-  function automatic logic [7:0] updated(input logic [7:0] state, input logic [7:0] set);
+  typedef struct packed {
+    logic [7:0] drs_set;
+    logic [3:0] drs_ways;
+    logic [7:0] ndr_set;
+    logic [3:0] ndr_ways;
+    logic [7:0] alloc_set;
+    logic [3:0] alloc_ways;
+    logic [7:0] resolve_set;
+    logic [3:0] resolve_ways;
+    logic [7:0] open_set;
+    logic [3:0] open_ways;
+  } set_changes_t;
+
+  set_changes_t changes;
+
+  assign changes = '{
+    drs_set: drs_index[9:2],
+    drs_ways: drs_clear_ways,
+    ndr_set: ndr_index[9:2],
+    ndr_ways: ndr_clear_ways,
+    alloc_set: a_set_q,
+    alloc_ways: valid_set_ways,
+    resolve_set: resolve_set,
+    resolve_ways: open_clear_ways,
+    open_set: dec_set_q,
+    open_ways: open_set_ways
+  };
+
+  function automatic logic [7:0] updated(input logic [7:0] state, input logic [7:0] set, input set_changes_t change);
     logic [3:0] valid;
     logic [3:0] open;
     valid = state[3:0];
     open = state[7:4];
-    if (drs_index[9:2] == set) begin
-      valid = valid & ~drs_clear_ways;
+    if (change.drs_set == set) begin
+      valid = valid & ~change.drs_ways;
     end
-    if (ndr_index[9:2] == set) begin
-      valid = valid & ~ndr_clear_ways;
+    if (change.ndr_set == set) begin
+      valid = valid & ~change.ndr_ways;
     end
-    if (a_set_q == set) begin
-      valid = valid | valid_set_ways;
+    if (change.alloc_set == set) begin
+      valid = valid | change.alloc_ways;
     end
-    if (resolve_set == set) begin
-      open = open & ~open_clear_ways;
+    if (change.resolve_set == set) begin
+      open = open & ~change.resolve_ways;
     end
-    if (dec_set_q == set) begin
-      open = open | open_set_ways;
+    if (change.open_set == set) begin
+      open = open | change.open_ways;
     end
     return {open, valid};
   endfunction
@@ -200,9 +228,9 @@ module bih_tracker #(
 
   always_ff @(posedge clk) begin
     if (port_load) begin
-      port_state <= updated({open_bits[hash_set], valid_bits[hash_set]}, hash_set);
+      port_state <= updated({open_bits[hash_set], valid_bits[hash_set]}, hash_set, changes);
     end else begin
-      port_state <= updated(port_state, port_set);
+      port_state <= updated(port_state, port_set, changes);
     end
   end
 
