@@ -539,10 +539,10 @@ Where requests meet
    * - Host read to a line with an open BISnp (one that has left the FIFO
        and has not sent its BIRsp)
      - Not held. The read is forwarded as usual, after the BISnp's
-       BIConflict in M2S Req order when it sent one, and the device holds it until it has
-       sent that BISnp's BIRsp (see the neighbours' duties). Holding it in
-       the handler would stop the in-order host port ahead of the writeback
-       that the BIRsp may wait for.
+       BIConflict in M2S Req order when it sent one, and the device holds
+       it until it receives that BISnp's BIRsp (see the neighbours'
+       duties). Holding it in the handler would stop the in-order host port
+       ahead of the writeback that the BIRsp may wait for.
    * - Host write to a line with an open BISnp
      - Never held for the BISnp. It is forwarded as usual and attached to
        the BISnp, whose BIRsp waits for the write's NDR completion.
