@@ -129,6 +129,8 @@ module bih #(
   logic         attach_valid;
   logic [6:0]   attach_id;
   logic [1:0]   attach_way;
+  logic [5:0]   held_write_valid;
+  logic [275:0] held_write_addr;
   logic         dec_valid;
   logic [6:0]   dec_id;
   logic [3:0]   dec_hit;
@@ -241,6 +243,8 @@ module bih #(
     .attach_valid(attach_valid),
     .attach_id(attach_id),
     .attach_way(attach_way),
+    .held_write_valid(held_write_valid),
+    .held_write_addr(held_write_addr),
     .hash_set(hash_set),
     .port_load(port_load),
     .port_set(port_set),
@@ -336,6 +340,8 @@ module bih #(
     .attach_valid(attach_valid),
     .attach_id(attach_id),
     .attach_way(attach_way),
+    .held_write_valid(held_write_valid),
+    .held_write_addr(held_write_addr),
     .dec_valid(dec_valid),
     .dec_id(dec_id),
     .dec_hit(dec_hit),

@@ -47,6 +47,8 @@ module bih_ingress #(
   output              attach_valid,
   output        [6:0] attach_id,
   output        [1:0] attach_way,
+  output        [5:0] held_write_valid,
+  output      [275:0] held_write_addr,
 
   // free-way search in the tracker
   output        [7:0] hash_set,
@@ -109,6 +111,7 @@ module bih_ingress #(
   logic [1:0]    skid_count;
   logic [1:0]    skid_write_ptr;
   logic [1:0]    skid_read_ptr;
+  logic [SKID_DEPTH-1:0] skid_held;
   logic          skid_fill;
   logic          skid_push;
   logic          skid_pop;
@@ -194,6 +197,21 @@ module bih_ingress #(
     end
   end
 
+  // Occupied skid entries, for the held-write compare
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_held <= '0;
+    end else begin
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        if (skid_push & (skid_write_ptr == 2'(i))) begin
+          skid_held[i] <= 1'b1;
+        end else if (skid_pop & (skid_read_ptr == 2'(i))) begin
+          skid_held[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // Hash stage
   logic hash_clk;
 
@@ -235,6 +253,22 @@ module bih_ingress #(
       port_valid <= port_load | (port_valid & ~port_leave);
     end
   end
+
+  // Writes held ahead of stage A: input register, skid, hash stage, port head.
+  // A snoop response is compared with them, because the mesh reports a writeback
+  // only while the port has not accepted it.
+  assign held_write_valid[0] = host_in_valid & host_in.opcode[3];
+  assign held_write_addr[45:0] = host_in.addr;
+
+  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_held
+    assign held_write_valid[1 + i] = skid_held[i] & skid_data[i].opcode[3];
+    assign held_write_addr[46 * (1 + i) +: 46] = skid_data[i].addr;
+  end
+
+  assign held_write_valid[4] = hash_valid & hash_req.opcode[3];
+  assign held_write_addr[46 * 4 +: 46] = hash_req.addr;
+  assign held_write_valid[5] = port_valid & port_write;
+  assign held_write_addr[46 * 5 +: 46] = port_req.addr;
 
   //--------------------------------------------------------------------------
   // Host candidate for stage A

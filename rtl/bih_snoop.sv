@@ -34,6 +34,10 @@ module bih_snoop #(parameter ENTRIES = 64) (
   input  [6:0]  attach_id,
   input  [1:0]  attach_way,
 
+  // host writes accepted at the port and not yet in stage A (ingress flops)
+  input  [5:0]   held_write_valid,
+  input  [275:0] held_write_addr,
+
   // decision (registered at E5, presented in the cycle after E5)
   input         dec_valid,
   input  [6:0]  dec_id,
@@ -173,6 +177,32 @@ module bih_snoop #(parameter ENTRIES = 64) (
     credit_return <= m2s_birsp_crd;
   end
 
+  // Writes held in the ingress
+  // A write that the port took before the response is one the mesh no longer reports
+  // as a writeback, so a held write to the responding entry's line holds the BIRsp as
+  // the flag does. The line is selected by the registered response ID and the match
+  // is registered with the response, so the BIRsp still leaves at R + 2 otherwise.
+  logic [45:0] response_line;
+  logic        response_write_held;
+  logic        response_hold;
+
+  always_comb begin
+    response_line = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      response_line = response_line | (entry_line[i] & {46{response_match[i]}});
+    end
+  end
+
+  always_comb begin
+    response_write_held = 1'b0;
+    for (int j = 0; j < 6; j++) begin
+      response_write_held = response_write_held
+                          | (held_write_valid[j] & (held_write_addr[46 * j +: 46] == response_line));
+    end
+  end
+
+  assign response_hold = response_writeback | response_write_held;
+
   // Shared decodes
   logic [3:0] drs_way_onehot;
   logic [3:0] ndr_way_onehot;
@@ -241,7 +271,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
       end
       if (response_take[i]) begin
         birsp_opcode <= response_opcode;
-        writeback <= response_writeback;
+        writeback <= response_hold;
       end
       if (record_take[i]) begin
         write_done <= 1'b0;
@@ -250,8 +280,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
       end
     end
 
-    // A response that reports a writeback holds the BIRsp until a write has been
-    // attached and has completed: the writeback may still wait in the ingress.
+    // A response that reports a writeback, or finds one held in the ingress, holds
+    // the BIRsp until a write has been attached and has completed.
     assign writeback_hold[i] = writeback & ~write_done;
 
     assign entry_hit[i] = hit;
