@@ -149,7 +149,14 @@ foreach chain $chains {
     if { [string match TIE* [[$driver getMaster] getName]] } {
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $old_net
+      set old_net "NULL"
     }
+  }
+
+  # A tie net that still drives other outputs may keep the port's name, and
+  # a netlist would then give the port a second driver.
+  if { $old_net != "NULL" && [$old_net getName] == $output_name } {
+    $old_net rename "scan_out_tie_$index"
   }
 
   puts $report [format "%-6d %-9s %6d  %-40s %s" $index \
@@ -161,10 +168,14 @@ close $report
 utl::info FLW 942 "Stitched $stitched scan flops into $index chains."
 
 # scan_en tree
-# The buffers and inverters that placement put on scan_en come out. The loads are then split by place
-# into groups of at most 24, each driven by a buffer at its centre, level by
-# level, until one buffer at the top takes the port.
+# The buffers and inverters that placement put on scan_en come out. The loads
+# are then split by place into groups of at most 24, each driven by a buffer
+# at its centre, and those buffers in groups of at most 8, level by level,
+# until one buffer at the top takes the port. The upper levels span far
+# more wire, so they get stronger buffers: with 24 BUFx4f loads, a level-2
+# net across half the die missed the slew limit by 70 ps once extracted.
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
+set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 proc bisect { items limit } {
   if { [llength $items] <= $limit } {
     return [list $items]
@@ -223,8 +234,15 @@ set buffers 0
 while { [llength $loads] > 1 } {
   set next {}
   set group_index 0
-  foreach group [bisect $loads 24] {
-    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buffer_${level}_$group_index"]
+  if { $level == 0 } {
+    set groups [bisect $loads 24]
+    set master $buffer_master
+  } else {
+    set groups [bisect $loads 8]
+    set master $trunk_master
+  }
+  foreach group $groups {
+    set buffer [odb::dbInst_create $block $master "scan_en_buffer_${level}_$group_index"]
     set net [odb::dbNet_create $block "scan_en_net_${level}_$group_index"]
     set x 0.0
     set y 0.0
