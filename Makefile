@@ -154,10 +154,9 @@ signoff-rtl:
 signoff-early: $$(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
-# Full rebuild and the whole sign-off run. The layout stages end at detailed
-# placement for now, so the run fails at the checks that need routing.
+# Full rebuild to GDS and the hand-off views, and the whole sign-off run
 .PHONY: signoff
-signoff: synth flow-place
+signoff: synth flow-gds views
 	signoff run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) checks; exit $${status:-0}
 
 .PHONY: clean

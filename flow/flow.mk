@@ -102,14 +102,14 @@ VIEW_CORNERS := slow typical fast
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).lib) \
   $(addprefix $(VIEW_DIR)/,bih.lef bih.sdc bih.v bih.spef bih.gds)
 
-$(VIEW_DIR)/bih_driven.sdc: $(LAYOUT_SDC)
+$(VIEW_DIR)/bih_undriven.sdc: $(LAYOUT_SDC)
 	mkdir -p $(VIEW_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEW_DIR)/bih_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_DIR)/bih_driven.sdc \
+$(VIEW_DIR)/bih_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_DIR)/bih_undriven.sdc \
   $(LAYOUT_ROOT)/flow/scripts/write_views.tcl
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  CORNERS=$* VIEW_SDC=$(VIEW_DIR)/bih_driven.sdc VIEW_DIR=$(VIEW_DIR)
+	  CORNERS=$* VIEW_SDC=$(VIEW_DIR)/bih_undriven.sdc VIEW_DIR=$(VIEW_DIR)
 
 # The slow corner's session also writes the LEF and the SDC.
 $(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.sdc: $(VIEW_DIR)/bih_slow.lib
