@@ -203,8 +203,9 @@ while { $queue != {} } {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV)} $master_name -> kind] } {
-      lappend queue [list [[$inst findITerm Y] getNet] [expr { $kind == "INV" ? !$inverted : $inverted }]]
+    # Repair may drive scan_en through clock inverters (CKINVDC) as well.
+    if { [regexp {^(BUF|INV|CKINVDC)} $master_name -> kind] } {
+      lappend queue [list [[$inst findITerm Y] getNet] [expr { $kind == "BUF" ? $inverted : !$inverted }]]
       continue
     }
     if { $inverted } {
