@@ -183,10 +183,13 @@ picture = QT_QPA_PLATFORM=offscreen $(ORFS) run OPENROAD_EXE=$(shell command -v 
 flow-picture:
 	$(call picture,$(LAYOUT_DEF))
 
-# The committed picture of the final layout, cut to 32 colours to stay small
+# The committed picture of the final layout, drawn large, since small cells
+# are not drawn at all at a coarse scale, then shrunk to 32 colours
+.PHONY: layout-picture
+layout-picture: $(LAYOUT_ROOT)/doc/layout.png
 $(LAYOUT_ROOT)/doc/layout.png: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_ROOT)/scripts/picture.tcl
-	$(call picture,$(LAYOUT_RESULTS)/6_final.def) PICTURE_PIXELS=640
-	convert $(LAYOUT_REPORTS)/6_final.png -colors 32 $@
+	$(call picture,$(LAYOUT_RESULTS)/6_final.def)
+	convert $(LAYOUT_REPORTS)/6_final.png -resize 640x -colors 32 $@
 
 flow-clean:
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(LAYOUT_BUILD)/objects
