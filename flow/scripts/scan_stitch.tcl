@@ -174,6 +174,9 @@ utl::info FLW 942 "Stitched $stitched scan flops into $index chains."
 # until one buffer at the top takes the port. The upper levels span far
 # more wire, so they get stronger buffers: with 24 BUFx4f loads, a level-2
 # net across half the die missed the slew limit by 70 ps once extracted.
+# The buffers are kept from resizing, because the functional constraints
+# hold scan_en constant and repair would shrink them to the smallest size
+# (the top one became a BUFx2 and missed the limit by 140 ps).
 set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 set trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$::env(PRIMARY_VT_TAG)]
 proc bisect { items limit } {
@@ -232,6 +235,7 @@ while { $queue != {} } {
 
 set level 0
 set buffers 0
+set tree {}
 while { [llength $loads] > 1 } {
   set next {}
   set group_index 0
@@ -260,12 +264,16 @@ while { [llength $loads] > 1 } {
     [$buffer findITerm A] connect $enable_net
     $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
     $buffer setPlacementStatus PLACED
+    lappend tree $buffer
     lappend next [list [$buffer findITerm A] $x $y]
     incr group_index
     incr buffers
   }
   set loads $next
   incr level
+}
+foreach buffer $tree {
+  $buffer setDoNotTouch 1
 }
 global_connect
 utl::info FLW 943 "Buffered scan_en with $buffers buffers in $level levels, in place of $old_buffers."
