@@ -179,12 +179,14 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   // Writes held in the ingress
   // A write that the port took before the response is one the mesh no longer reports
-  // as a writeback, so a held write to the responding entry's line holds the BIRsp as
-  // the flag does. The line is selected by the registered response ID and the match
-  // is registered with the response, so the BIRsp still leaves at R + 2 otherwise.
+  // as a writeback, so each held write to the responding entry's line is owed to the
+  // BIRsp, as the flag's writeback is. The line is selected by the registered response
+  // ID and the count is registered with the response, so the BIRsp still leaves at
+  // R + 2 otherwise. The mesh has at most one writeback of a line in flight, so a flag
+  // with held writes already counted adds none.
   logic [45:0] response_line;
-  logic        response_write_held;
-  logic        response_hold;
+  logic [2:0]  response_held_count;
+  logic [2:0]  response_owed;
 
   always_comb begin
     response_line = '0;
@@ -194,14 +196,14 @@ module bih_snoop #(parameter ENTRIES = 64) (
   end
 
   always_comb begin
-    response_write_held = 1'b0;
+    response_held_count = '0;
     for (int j = 0; j < 6; j++) begin
-      response_write_held = response_write_held
-                          | (held_write_valid[j] & (held_write_addr[46 * j +: 46] == response_line));
+      response_held_count = response_held_count
+                          + 3'(held_write_valid[j] & (held_write_addr[46 * j +: 46] == response_line));
     end
   end
 
-  assign response_hold = response_writeback | response_write_held;
+  assign response_owed = (response_held_count == 3'd0) ? {2'b00, response_writeback} : response_held_count;
 
   // Shared decodes
   logic [3:0] drs_way_onehot;
@@ -250,8 +252,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
     logic [3:0] first;
     logic [3:0] attach;
     logic [1:0] birsp_opcode;
-    logic       writeback;
-    logic       write_done;
+    logic [2:0] owed;
+    logic       attach_now;
 
     always_ff @(posedge clk) begin
       if (decide_take[i]) begin
@@ -271,18 +273,19 @@ module bih_snoop #(parameter ENTRIES = 64) (
       end
       if (response_take[i]) begin
         birsp_opcode <= response_opcode;
-        writeback <= response_hold;
       end
-      if (record_take[i]) begin
-        write_done <= 1'b0;
-      end else if (|(attach & ndr_ways[i])) begin
-        write_done <= 1'b1;
+      if (response_take[i]) begin
+        owed <= (response_owed == 3'd0) ? 3'd0 : response_owed - 3'(attach_now);
+      end else if (attach_now & (owed != 3'd0)) begin
+        owed <= owed - 3'd1;
       end
     end
 
-    // A response that reports a writeback, or finds one held in the ingress, holds
-    // the BIRsp until a write has been attached and has completed.
-    assign writeback_hold[i] = writeback & ~write_done;
+    // Writes owed to the BIRsp (reported by the flag or held in the ingress at the
+    // response) hold it until each has been attached; attach_any then holds it until
+    // every attached write has completed.
+    assign attach_now = |attach_ways[i];
+    assign writeback_hold[i] = owed != 3'd0;
 
     assign entry_hit[i] = hit;
     assign entry_first[i] = first;
