@@ -2,10 +2,14 @@ Runs
 ====
 
 Each row is one run of the layout flow. Timing is setup at the slow corner
-with 5% OCV and 40 ps uncertainty on ideal clocks, hold is the worst of both
-corners before any hold repair, and overflow is the trial global route's
-count of tracks over capacity after placement. Area counts standard cells
-without taps. The SRAM views are typical only, so every figure that rests
+with 5% OCV and 40 ps uncertainty, and hold is the worst of both corners.
+Up to placement the clocks are ideal, hold is taken before any hold repair,
+and overflow is the trial global route's count of tracks over capacity.
+From the clock tree on, timing is taken after repair with the tree built,
+at the stage named in the column, overflow is the global route's count of
+tracks over its adjusted capacity (all of them with free tracks left), and
+DRC counts the router's violations. Area counts standard cells without
+taps and fill. The SRAM views are typical only, so every figure that rests
 on them is an estimate.
 
 .. list-table::
@@ -82,3 +86,44 @@ on them is an estimate.
      - 0
      - not read
      - :doc:`place_bands_and_grid`
+   * - cts-1
+     - place-5
+     - clock tree
+     - +42.9
+     - 0
+     - +15.0
+     - not run
+     - not run
+     - not read
+     - :doc:`clock_tree_and_routing`
+   * - route-1
+     - 48 entries, RTL of the working tree
+     - detailed route
+     - +61.5 (global route)
+     - 0
+     - +15.0
+     - 197
+     - 0
+     - 9,450
+     - :doc:`clock_tree_and_routing`
+   * - route-2
+     - as route-1
+     - sign-off
+     - +89.1
+     - 0
+     - +7.2
+     - 338
+     - 0
+     - 9,438
+     - :doc:`clock_tree_and_routing`
+   * - route-3
+     - 48 entries, 50,785 cells
+     - sign-off
+     - +71.4
+     - 0
+     - +9.3
+     - 1,387
+     - 0
+     - 9,709
+     - :doc:`clock_tree_and_routing`
+
