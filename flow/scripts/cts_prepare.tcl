@@ -42,9 +42,9 @@ detailed_placement
 utl::info FLW 960 "Moved $moved clock gates to the centre of their registers."
 
 # SRAM clock pins
-# They leave the clock net here and join a leaf net of the register tree
-# once it is built (cts_repair.tcl). Left on, they would get a macro tree of
-# their own, balanced apart from the registers.
+# They leave the clock net here and hang on the register tree once it is
+# built (cts_repair.tcl). Left on, they would get a macro tree of their own,
+# balanced apart from the registers.
 set ::sram_clock_pins {}
 foreach port [concat {*}[lmap clock [all_clocks] { get_property $clock sources }]] {
   set net [[$block findBTerm [get_full_name $port]] getNet]
