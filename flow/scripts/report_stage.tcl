@@ -1,4 +1,4 @@
-# Timing and clock tree of a stage after the clock tree
+# Timing and clock tree of a stage between the clock tree and detailed routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_ODB) $::env(STAGE_SDC)
@@ -8,13 +8,8 @@ set stage [file rootname $::env(STAGE_ODB)]
 set parasitics $::env(STAGE_PARASITICS)
 if { $parasitics == "placement" } {
   set_wire_rc -clock -layer M5
-  estimate_parasitics -placement
-} elseif { $parasitics == "global_routing" } {
-  estimate_parasitics -global_routing
-} else {
-  source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
 }
+estimate_parasitics -$parasitics
 
 # Path groups by interface
 group_path -name input -from [all_inputs]
