@@ -50,6 +50,18 @@ no violation and no antenna fault (the kit has no antenna rules). Signals
 use M2 to M7 only: 844 mm of wire, a quarter of it on M6, where the
 pass-through crosses the tracker row. No ECO was needed after routing.
 
+After global routing the tightest paths are inside the block, from the
+ingress hash into the tracker's port state and from the FIFO head into the
+snoop entries' attach flags. The port paths keep over 80 ps.
+
+.. code-block:: text
+
+   40.05  u_ingress.hash_set_q[2]     -> u_tracker.port_state[1]
+   43.14  u_ingress.head[34]          -> u_snoop.g_entry[0].write_done
+   51.86  u_tracker.u_usage.block_count[32] -> u_tracker.u_usage.total_count[9]
+   56.71  u_tracker.a_set_q[4]        -> u_tracker.e4_hitable_q[1]
+   86.14  u_snoop.out_data[27]        -> snp_req_data[27]
+
 .. list-table::
    :header-rows: 1
 
