@@ -141,7 +141,7 @@ checks-fail: $(SYNTH_NETLIST)
 	    $(PLACED_ODB) $(BUILD)/checks-bad/withdrawn.odb && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.odb)
 
 # what CI runs on every landing
-CI_SIGNOFF := lock,design,bench,mutants
+CI_SIGNOFF := lock,design,bench,coverage,mutants
 CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
 
 .PHONY: ci signoff-rtl signoff-early

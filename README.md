@@ -34,12 +34,14 @@ power rest on typical-only views and are estimates.
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | route-3 |
 | Equivalence | placed netlist equal to the RTL | proved | ci |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | ci |
+| Coverage | 90% of RTL lines and branches | 100% of 582 lines, 100% of 206 branches | coverage run on commit 9977ff7 |
 
 The block is **not signed off**. The whole sign-off run route-3 failed the
 slew limit at seven scan-enable tree pins (fixed in the layout since, and
-passed by a later `--only slack,electrical` run), one bench run (a BIRsp
+passed by a later `--only slack,electrical` run) and one bench run (a BIRsp
 could pass a second write still held in the ingress, fixed in the RTL at
-commit d44684d), and so could not run coverage or mutants on that layout.
+commit d44684d), so coverage and mutants could not run in it; both pass on
+the current RTL in CI.
 The record check has no `runs/signoff.csv` yet. A whole run on the current
 RTL and layout has not been completed. Three mutants survive: an inverted
 clock at one snoop-entry record gate, a stuck bit of the conflict table's
