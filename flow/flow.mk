@@ -78,7 +78,7 @@ $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_ROUTE) \
 	$(call report_stage,4_cts,4_cts.sdc,placement)
 
 # Global route and repair on its wires
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_ROOT)/flow/scripts/grt_repair.tcl
 	$(ORFS) do-5_1_grt
 	$(call report_stage,5_1_grt,5_1_grt.sdc,global_routing)
 

@@ -16,6 +16,7 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
 
 # Routing
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
