@@ -4,8 +4,8 @@ Clock tree, routing and the first sign-off checks of the routed block
 These runs took the 48-entry netlist from detailed placement through the
 clock tree, global and detailed routing, fill cells, the final database and
 the GDS with the project's own flow, on 8 threads. A whole pass from global
-placement to GDS takes about six minutes. For the last layout (route-4)
-the tree took 49 s, global route 36 s, detailed route 1:44, the final
+placement to GDS takes about six minutes. For the last layout (route-6)
+the tree took 49 s, global route 46 s, detailed route 31 s, the final
 report with extraction 12 s and the GDS merge 20 s.
 
 Clock tree
@@ -14,9 +14,9 @@ Clock tree
 ``clk_core`` enters at the north centre. Before the tree is built, each of
 the 72 clock gates moves to the centre of the registers it clocks, and the
 18 SRAM clock pins come off the clock net. The tree builder then balances
-11,713 register and gate pins in 7 levels (853 buffers, latency 293 to 324
-ps at the slow corner on estimated wires, 32 ps of skew). ``clk_reg`` gets
-a tree of two levels at the register port (6 buffers, 206 um of wire, 2
+11,761 register and gate pins in 7 levels (849 buffers, latency 302 to 327
+ps at the slow corner on estimated wires, 25 ps of skew). ``clk_reg`` gets
+a tree of two levels at the register port (5 buffers, 192 um of wire, 2
 ps of skew).
 
 In the first run each SRAM clock pin joined the leaf net whose driver was
@@ -38,57 +38,55 @@ After the tree the constraints are read again, so the port budgets count
 from the register nearest the mean arrival, and timing is repaired at both
 corners. With minimum input delays of zero, every input register clocked
 later than that mean needs hold delay, as do the SRAM inputs (50 ps in their
-model). The repair added 4,512 hold buffers after the tree and 1,943 after
+model). The repair added 5,274 hold buffers after the tree and 2,355 after
 global routing, most of them at the 1,500 input registers.
 
 Routing
 -------
 
-Global routing ends with 1,333 tracks over the adjusted capacity on 1,269
+Global routing ends with 687 tracks over the adjusted capacity on 684
 gcell edges, all with free tracks left, and detailed routing finishes with
 no violation and no antenna fault (the kit has no antenna rules). Signals
-use M2 to M7 only: 844 mm of wire, a quarter of it on M6, where the
+use M2 to M7 only: 814 mm of wire, a quarter of it on M6, where the
 pass-through crosses the tracker row. No ECO was needed after routing.
 
-After global routing the tightest paths are inside the block, from the
-ingress hash into the tracker's port state and from the FIFO head into the
-snoop entries' attach flags. The port paths keep over 80 ps.
+After global routing the tightest paths are the tracker's set compare after
+stage A and the snoop engine's ready pick, then the snoop request outputs.
 
 .. code-block:: text
 
-   40.05  u_ingress.hash_set_q[2]     -> u_tracker.port_state[1]
-   43.14  u_ingress.head[34]          -> u_snoop.g_entry[0].write_done
-   51.86  u_tracker.u_usage.block_count[32] -> u_tracker.u_usage.total_count[9]
-   56.71  u_tracker.a_set_q[4]        -> u_tracker.e4_hitable_q[1]
-   86.14  u_snoop.out_data[27]        -> snp_req_data[27]
+   34.14  u_tracker.a_set_q[5]        -> u_tracker.e4_hitable_q[1]
+   35.72  u_snoop.ready_index[5]      -> u_snoop.ready_index[2]
+   45.92  u_snoop.out_data[1]         -> snp_req_data[1]
+   51.69  u_tracker.dec_payload_q[35] -> scan_out[7]
 
 .. list-table::
    :header-rows: 1
 
-   * - Stage (route-4)
+   * - Stage (route-6)
      - Setup WNS (ps)
      - TNS (ps)
      - Hold WNS (ps)
      - Parasitics
    * - clock tree
-     - +70.4
+     - +39.3
      - 0
      - +15.0 (fast)
      - estimated
    * - global route
-     - +40.0
+     - +34.1
      - 0
-     - +14.7 (fast)
+     - +12.8 (fast)
      - global routes
    * - final
-     - +56.6
+     - +25.4
      - 0
      - met
      - extracted, the flow's report
    * - sign-off
-     - +83.3
+     - +46.1
      - 0
-     - +8.1
+     - +3.3
      - extracted, both modes, SS, TT and FF
 
 Sign-off findings
@@ -175,8 +173,26 @@ layout (route-4) with setup at +83.3 ps and hold at +8.1 ps.
 
 The bench failed one run (``test=mixed``, a BIRsp sent before a write that
 was taken ahead of the response completed), on the RTL and on both
-netlists alike, so coverage and mutants could not run. That is a fault of
-the RTL or the bench, not of the layout.
+netlists alike, so coverage and mutants could not run. That was a fault of
+the RTL, mended before the next run.
+
+The third whole run (route-5) took the RTL with that fix. The bench,
+coverage, mutants, the gate-level runs, equivalence, the RTL check, DRC,
+LVS, routing, power and IR drop (2.26% on VDD, 2.39% on VSS) passed, and
+one pin missed the slew limit:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst hold16801/Y 0.3602 ns (at most 0.32)
+
+The global-route stage's hold repair had put a BUFx2 in front of address
+bit 1 of seven tracker SRAMs, and the stage runs no design repair after its
+timing repair. The flow's own timing of that stage showed the pin at 434 ps
+once asked. A hook after global routing now repairs slew and capacitance
+and then hold again, with incremental routing around both (2 slew misses
+mended, 821 more hold buffers). On the next layout (route-6) the quick run
+passed the electrical and slack checks, with setup at +46.1 ps and hold at
++3.3 ps.
 
 Supply
 ------

@@ -126,4 +126,33 @@ on them is an estimate.
      - 0
      - 9,709
      - :doc:`clock_tree_and_routing`
-
+   * - route-4
+     - as route-3
+     - sign-off
+     - +83.3
+     - 0
+     - +8.1
+     - 1,333
+     - 0
+     - 9,717
+     - :doc:`clock_tree_and_routing`
+   * - route-5
+     - 48 entries, 51,889 cells
+     - final
+     - +36.4
+     - 0
+     - met
+     - 815
+     - 0
+     - 9,744
+     - :doc:`clock_tree_and_routing`
+   * - route-6
+     - as route-5
+     - sign-off
+     - +46.1
+     - 0
+     - +3.3
+     - 687
+     - 0
+     - 9,832
+     - :doc:`clock_tree_and_routing`
