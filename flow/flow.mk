@@ -66,7 +66,8 @@ $(LAYOUT_RESULTS)/3_place.odb: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 
 # Stages from the clock tree on
 # Each saves its database, and a stage reruns only when the one before it or
-# its own scripts change. Each ends with a timing report.
+# its own scripts change. The clock tree and global route stages end with a
+# timing report of their own.
 LAYOUT_ROUTE := $(LAYOUT_ROOT)/flow/route.mk
 report_stage = $(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_NAME_STEM=$(1)_report \
   STAGE_ODB=$(1).odb STAGE_SDC=$(2) STAGE_PARASITICS=$(3)
