@@ -190,9 +190,46 @@ bit 1 of seven tracker SRAMs, and the stage runs no design repair after its
 timing repair. The flow's own timing of that stage showed the pin at 434 ps
 once asked. A hook after global routing now repairs slew and capacitance
 and then hold again, with incremental routing around both (2 slew misses
-mended, 821 more hold buffers). On the next layout (route-6) the quick run
-passed the electrical and slack checks, with setup at +46.1 ps and hold at
-+3.3 ps.
+mended, 821 more hold buffers).
+
+The fourth whole run, on route-6 with ``--record``, passed every check
+and wrote ``runs/signoff.csv`` (55 minutes, most of it in the timing
+audit of 2,800 ports):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 570 s
+   PASS  slack        36 of 36 items passed, 575 s
+   PASS  ir           2 of 2 items passed, 1500 s
+   PASS  clocks       16 of 16 items passed, 3311 s
+   SIGNOFF PASS bih: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-6 at sign-off
+   * - setup slack, worst of both modes and three corners
+     - +46.1 ps
+   * - hold slack
+     - +3.3 ps
+   * - clock latency (mean, SS) and skew
+     - 303 ps, 48 ps
+   * - port-register skew (limit 62.5 ps)
+     - 30 ps
+   * - clock slew at the registers, TT (limit 60 ps)
+     - 34 ps
+   * - placed cells, cell area, utilization
+     - 68,098, 9,832 um2, 53.6%
+   * - router violations, DRC markers beyond a stock block's
+     - 0, 0
+   * - power on the workload
+     - 84.4 mW
+   * - static drop, VSS (limit 3%)
+     - 2.39% (16.7 mV)
+
+The hold margin at sign-off is thin, and it rests on the SRAMs' typical-only
+views at their inputs.
 
 Supply
 ------
@@ -202,13 +239,13 @@ grid. Sign-off feeds that grid where the chip's bumps land, since a feed
 over every strap hides the drop along M9. We take the chip's bump array
 over the block as 16 um pads on a grid of 54 um for each rail (five M9
 strap pitches), with VSS staggered about half a pitch from VDD, in rows 27
-um apart starting at the south edge. Over the 210.8 x 140.4 um die that
+um apart starting at the south edge. Over the 211.7 x 140.4 um die that
 gives 12 pads for each rail, and each pad feeds the two straps of its rail
 under it at up to three points 6 um apart. The chip must bump the block at
 least this densely. The flow's own drop analysis, fed over all straps at
 the slow corner with Liberty's default activity, reads 1.44% on VDD and
 1.13% on VSS, and sign-off, with the workload's power and the
-specification's 23 mW of macro power, 2.26% and 2.40%.
+specification's 23 mW of macro power, 2.26% and 2.39%.
 
 What was not checked
 --------------------
