@@ -86,9 +86,9 @@ dict for {key pin_names} $sram_pins {
     [$inst findITerm $pin_name] connect $net
     lappend pins [get_pins $inst_name/$pin_name]
   }
-  set buffer [insert_buffer -buffer_cell $master -load_pins $pins \
+  insert_buffer -buffer_cell $master -load_pins $pins \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name sram_clock_buffer -net_name sram_clock_net]
+    -buffer_name sram_clock_buffer -net_name sram_clock_net
   utl::info FLW 963 [format "%s: %s from %s, %.1f um from its driver" $inst_name $master \
     [$net getName] [expr { double($nearest_distance) / $dbu }]]
 }
