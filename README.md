@@ -13,41 +13,40 @@ rebanked on 256x32 macros.
 
 ## Targets and results
 
-Figures name the run that made them: `ci` is `make ci` on a clean clone
-of commit d44684d; `route-3` is the whole sign-off run on the block routed
-from commit 58bb053 (runs/clock_tree_and_routing.rst). SRAM timing and
-power rest on typical-only views and are estimates.
+Figures name the run that made them: `route-6` is the whole sign-off run,
+recorded in `runs/signoff.csv`, on the block routed from commit 6689f45
+(runs/clock_tree_and_routing.rst), which ended with **SIGNOFF PASS**; `ci` is
+`make ci` on a clean clone of commit 2d7ffd2. SRAM timing and power rest on
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +71.4 ps (SS, 5% OCV, 40 ps uncertainty), both modes | route-3 |
-| Hold | met at SS and FF, 10 ps uncertainty | +9.3 ps | route-3 |
-| Port budgets | 560 / 625 / 500 ps, 4 ns | constraints pass the sign-off `sdc` check; port-register skew passes `clocks` | route-3 |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +46.1 ps (SS, 5% OCV, 40 ps uncertainty), both modes | route-6 |
+| Hold | met at SS and FF, 10 ps uncertainty | +3.3 ps (an SRAM data input at FF) | route-6 |
+| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 30 ps (limit 62.5 ps) | route-6 |
 | SLVT share | at most 25% of cells | 5.2% (placed) | ci |
-| Starting utilization | 48% | 50.0% at the floorplan check (scan flops counted), 53.4% routed | ci, route-3 |
-| Static IR drop | 3% per rail | 2.26% VDD, 2.40% VSS | route-3 |
+| Starting utilization | 48% | 50.0% at the floorplan check (scan flops counted), 53.6% routed | ci, route-6 |
+| Static IR drop | 3% per rail | 2.26% VDD, 2.39% VSS, fed at assumed M9 bumps | route-6 |
 | Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | ci |
-| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | ci |
-| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% (`msgs_per_kcycle`, `occupancy_pct`) | ci |
-| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | ci |
-| Size | about 50,000 placed cells, 16 SRAMs | 50,785 synthesized, 65,953 placed (about 6,900 hold buffers) | route-3 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | route-3 |
-| Equivalence | placed netlist equal to the RTL | proved | ci |
+| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | route-6 |
+| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% (`msgs_per_kcycle`, `occupancy_pct`) | route-6 |
+| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | route-6 |
+| Size | about 50,000 placed cells, 16 SRAMs | 51,889 synthesized, 68,098 placed (about 6,600 hold buffers) | route-6 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | route-6 |
+| Equivalence | placed netlist equal to the RTL | proved | ci, route-6 |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | ci |
-| Coverage | 90% of RTL lines and branches | 100% of 582 lines, 100% of 206 branches | coverage run on commit 9977ff7 |
+| Coverage | 90% of RTL lines and branches | 100% of 582 lines, 100% of 206 branches | ci |
 
-The block is **not signed off**. The whole sign-off run route-3 failed the
-slew limit at seven scan-enable tree pins (fixed in the layout since, and
-passed by a later `--only slack,electrical` run) and one bench run (a BIRsp
-could pass a second write still held in the ingress, fixed in the RTL at
-commit d44684d), so coverage and mutants could not run in it; both pass on
-the current RTL in CI.
-The record check has no `runs/signoff.csv` yet. A whole run on the current
-RTL and layout has not been completed. Three mutants survive: an inverted
-clock at one snoop-entry record gate, a stuck bit of the conflict table's
-write data, and a stuck group bit of the BIRsp picker (lowest index first
-among ready entries); each needs a sharper test. The Murphi models and their limits are described in
-`doc/models.rst`, and faults found in the plan in `doc/design_review.rst`.
+The block is signed off: the whole sign-off run route-6 passed every check.
+The outline it was signed off with is a die of 211.7 x 140.4 um and a core of
+207.4 x 136.1 um. RTL freeze has not been declared yet. Weak points: hold
+passes by 3.3 ps, resting on the SRAMs' typical-only views; the IR figure
+assumes 16 um bump pads on a 54 um grid per rail, which the chip must match
+or better; three mutants survive (an inverted clock at one snoop-entry
+record gate, a stuck conflict-table write-data bit, a stuck group bit of the
+BIRsp picker) and each needs a sharper test. The Murphi models and their
+limits are described in `doc/models.rst`, and faults found in the plan in
+`doc/design_review.rst`.
 
 ## What is where
 
@@ -79,7 +78,7 @@ checks on the RTL, synthesis and the layout flow through global placement
 with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off run on the placed design, and the project's own checks.
 `make signoff` rebuilds the block from a clean checkout to GDS and the
-hand-off views (LEF, Liberty, netlist, SPEF, SDC) and runs the whole
+hand-off views (LEF, Liberty, netlist, SPEF, SDC; `make views`) and runs the whole
 sign-off and the own checks. `make model` runs the protocol models (it needs
 Debian's `rumur`, and runs outside CI).
 
