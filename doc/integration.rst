@@ -158,6 +158,13 @@ V), with 1.5 mW counted for each single-port SRAM and 1.0 mW for each
 register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
+The block's drop was measured with the supply fed where we take the chip's
+bumps to land: 16 um pads on a 54 um grid for each rail, VSS staggered about
+half a pitch from VDD, three rows of each rail, with VDD along the south edge
+and VSS along the north, and each pad over two straps of its rail. The chip
+must bump the block at least this densely, or the 2.39% read at sign-off no
+longer holds.
+
 Pass-through
 ------------
 
