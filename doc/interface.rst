@@ -62,7 +62,9 @@ channel. The receiver returns one credit per cycle in which it raises
 ready latency of one cycle: the sender may raise ``valid`` in cycle *t* only
 if ``ready`` was high in cycle *t - 1*, and every cycle with ``valid`` high is
 one transfer. The receiver that raises ``ready`` in cycle *t - 1* must take a
-message in cycle *t*. Each side drives its signals from flops. The one
+message in cycle *t*. The host request channel has one ready per kind: the
+mesh stop may send a read in cycle *t* only if ``host_req_rd_ready`` was
+high in cycle *t - 1*, and a write only if ``host_req_wr_ready`` was. Each side drives its signals from flops. The one
 input with logic ahead of its flop is ``snp_req_ready``: it gates the load
 of the ``snp_req_valid`` flop, because the handler must know ``ready`` of
 cycle *t - 1* at the edge that starts cycle *t*.
@@ -177,10 +179,14 @@ East edge, mesh stop
      - in
      - 96
      - Host request fields
-   * - ``host_req_ready``
+   * - ``host_req_rd_ready``
      - out
      - 1
-     - The handler takes a host request in the next cycle
+     - The handler takes a host read in the next cycle
+   * - ``host_req_wr_ready``
+     - out
+     - 1
+     - The handler takes a host write in the next cycle
    * - ``snp_req_valid``
      - out
      - 1
@@ -298,9 +304,10 @@ M2S Req (``m2s_req_data``, 88 bits)
      - The host request's opcode, or ``4'hF`` for BIConflict
    * - 65:50
      - ``tag``
-     - Host request: its tracker entry ``{set[7:0], way[1:0]}`` in bits
-       9:0. BIConflict: its snoop entry index in bits 6:0. The other bits
-       are zero.
+     - Host request: its tracker entry in bits 10:0, which is
+       ``{1'b0, set[7:0], way[1:0]}`` for a way and ``0x400`` for the
+       write spare entry. BIConflict: its snoop entry index in bits 6:0. The
+       other bits are zero.
    * - 87:66
      - reserved
      -
@@ -350,7 +357,7 @@ S2M NDR (``s2m_ndr_data``, 88 bits)
        values are dropped and set the error bit ``ndr_opcode``.
    * - 18:3
      - ``tag``
-     - Completion: the tracker entry in bits 9:0. BIConflictAck: the snoop
+     - Completion: the tracker entry in bits 10:0. BIConflictAck: the snoop
        entry index in bits 6:0.
    * - 87:19
      - reserved
@@ -359,7 +366,7 @@ S2M NDR (``s2m_ndr_data``, 88 bits)
 S2M DRS tag (``s2m_drs_tag``, 16 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Bits 9:0 name the tracker entry whose read completes. Bits 15:10 are
+Bits 10:0 name the tracker entry whose read completes. Bits 15:11 are
 reserved.
 
 Snoop (``snp_req_data``, 80 bits)
@@ -387,10 +394,11 @@ Snoop (``snp_req_data``, 80 bits)
        its requester
    * - 58:56
      - ``after_count``
-     - Number of colliding host requests that completed first (0 to 4)
+     - Number of colliding host requests that completed first (0 to 5)
    * - 70:59
      - ``req_id``
-     - Requester ID of the first of them (lowest way), zero when none
+     - Requester ID of the first of them (lowest way, with the spare entry
+       after way 3), zero when none
    * - 79:71
      - reserved
      -
@@ -413,8 +421,8 @@ Snoop response (``snp_rsp_data``, 24 bits)
        as exclusive
    * - 9
      - ``writeback``
-     - 1 when the mesh has sent a writeback of the line on ``host_req``
-       that the handler had not yet accepted (``host_req_ready`` low) when
+     - 1 when the mesh has a writeback of the line for ``host_req`` that
+       the handler had not yet accepted (``host_req_wr_ready`` low) when
        the mesh sent this response: a snoop that found the line dirty, or
        an eviction still waiting at the port
    * - 23:10
@@ -451,17 +459,26 @@ Normal operation
 
 **Host requests.** Every accepted host request is given a tracker entry in
 the set that its line address hashes to, and leaves on M2S Req with that
-entry as its tag. The set index is
+entry as its tag. The set index is the line address, read as a polynomial
+over GF(2) with bit *i* the coefficient of *x*\ :sup:`i`, modulo
+*x*\ :sup:`8` + *x*\ :sup:`4` + *x*\ :sup:`3` + *x* + 1. For example,
+line ``0x100`` is in set ``0x1B``, ``0x101`` in ``0x1A`` and ``0x12345`` in
+``0x7B``. Every run of 256 lines at a fixed stride below 2\ :sup:`38` lines
+(sequential, power-of-two or padded such as 257) thus takes all 256 sets.
+The stored tag is ``addr[45:8]``, which with the set gives back the
+address. The way is the lowest free way of the set. An entry is free when
+neither its ``valid`` nor its ``open`` bit is set. The entry stays valid
+until its completion arrives: a DRS tag for a read, an NDR completion (Cmp,
+Cmp-S or Cmp-E) for a write.
 
-``set = addr[7:0] ^ addr[15:8] ^ addr[23:16] ^ addr[31:24]``
-
-and the stored tag is ``addr[45:8]``. The way is the lowest free way of the
-set. An entry is free when neither its ``valid`` nor its ``open`` bit is set.
-The entry stays valid until its completion arrives: a DRS tag for a read, an
-NDR completion (Cmp, Cmp-S or Cmp-E) for a write.
+A write whose set has no free way takes the *write spare entry* instead,
+tracker entry ``0x400``, when that is free. It is one entry in flops outside
+the sets and holds writes only, so that a set filled by reads the device is
+holding can never keep a writeback out. Reads never take it.
 
 **BISnps.** Every BISnp is looked up in the tracker. It collides with every
-valid or open entry of its set whose tag equals its line's. A BISnp that
+valid or open entry of its set whose tag equals its line's, and with the
+spare entry when that is valid or open and holds its line. A BISnp that
 collides with nothing is snooped to the host at once. A BISnp that collides
 sends one BIConflict on M2S Req with its snoop entry index as the tag, and
 waits for the BIConflictAck on NDR. For each colliding entry, the first of
@@ -477,14 +494,23 @@ the ack has arrived, the ``open`` bits of the colliding entries clear and the
 snoop is issued. The handler answers with one BIRsp per BISnp once the
 snoop response has arrived and every host write attached to the snoop has
 completed. A host write is attached to a BISnp when it enters the pipeline
-while the BISnp's line is open. When the response has ``writeback`` set,
+while the BISnp's line is open, and when the BISnp collides with it and its
+completion has not arrived by the decision. The BIRsp thus waits for the
+completion of a colliding write whichever of ack and completion comes
+first, since the device has not yet stored the data that the host caches
+gave up. When the response has ``writeback`` set,
 the BIRsp also waits until at least one write has been attached to the
 BISnp and has completed, so the device never gets the BIRsp ahead of the
 dirty data, however long the writeback waits in the handler's ingress.
 
 **Pipeline order.** Host requests and BISnps enter one pipeline, one message
-per cycle. When both are waiting the arbiter alternates. A message's place
-in this pipeline is its *pipeline order*. M2S Req carries host requests and
+per cycle. Host reads and host writes wait in two queues, each in the order
+received, so a read that waits for a way or a credit never stops a write.
+When a BISnp and a host request are both waiting the arbiter alternates, and
+so it does between a read and a write. A read never enters ahead of a write
+to the same line received before it. A write may enter ahead of a read
+received before it, even to the same line. A message's place in this
+pipeline is its *pipeline order*. M2S Req carries host requests and
 BIConflicts in pipeline order.
 
 Fixed latencies
@@ -541,8 +567,8 @@ Where requests meet
      - Not held. The read is forwarded as usual, after the BISnp's
        BIConflict in M2S Req order when it sent one, and the device holds
        it until it receives that BISnp's BIRsp (see the neighbours'
-       duties). Holding it in the handler would stop the in-order host port
-       ahead of the writeback that the BIRsp may wait for.
+       duties). Holding it in the handler would fill the read queue with
+       requests that wait for the BIRsp.
    * - Host write to a line with an open BISnp
      - Never held for the BISnp. It is forwarded as usual and attached to
        the BISnp, whose BIRsp waits for the write's NDR completion.
@@ -562,12 +588,29 @@ Where requests meet
    * - Host request to a line with a BISnp still in the FIFO
      - No check. The BISnp is behind the request in pipeline order, so its
        lookup collides with the request.
-   * - Host request to a set with no free way
-     - Waits at the port until a way is free.
-   * - Host request with M2S Req credits at or below the reserve
+   * - Host read to a set with no free way
+     - Waits at the head of the read queue until a way is free. Writes go
+       on.
+   * - Host write to a set with no free way
+     - Takes the write spare entry, or waits at the head of the write queue
+       while that is taken too. It then waits only for writes, which the
+       device completes without waiting for a BIRsp.
+   * - Host read with M2S Req credits at or below the reserve plus one
      - Waits. The reserve (``CTRL.reserve``, 2 after reset) is kept for
-       BIConflicts. Credits promised to requests and BIConflicts already in
-       the pipeline count as spent.
+       BIConflicts, and one credit above it for writes. Credits promised to
+       requests and BIConflicts already in the pipeline count as spent.
+   * - Host write with M2S Req credits at or below the reserve
+     - Waits, counting promised credits as for a read.
+   * - Host read received after a host write to the same line that has not
+       yet entered the pipeline
+     - Waits until the write has entered.
+   * - Host write received after a host read that is waiting
+     - May enter ahead of it, even to the same line. The mesh stop must not
+       rely on a write staying behind an earlier read.
+   * - BISnp colliding with a host write whose completion has not arrived
+       by the decision
+     - The write is attached. The BIRsp waits for its NDR completion, whether
+       the ack or the completion comes first.
    * - Two BISnps to one line
      - The device must not send a second BISnp to a line before the first
        one's BIRsp. If it does, the second waits at the FIFO head until the
@@ -587,6 +630,9 @@ Where requests meet
    * - Several colliding entries
      - One BIConflict. Each entry is ordered on its own, and ``after_count``
        counts those that completed first.
+   * - BISnp colliding with the write spare entry
+     - As for a way. The spare's ``open`` bit clears when that BISnp's BIRsp
+       is sent, not at the ack, so the spare is not reused before then.
    * - Conflict table write and a pending snoop-build read in one cycle
      - The write goes first and the read waits. Nothing is lost.
    * - Allocation of a way that a BISnp in flight has hit
@@ -645,11 +691,11 @@ bit in ``ERR_STATUS`` and, if no error is captured yet, fills ``ERR_CAPTURE``.
    * - 0
      - ``drs_free``
      - DRS tag for a tracker entry that is not valid
-     - the tag's bits 9:0
+     - the tag's bits 10:0
    * - 1
      - ``ndr_free``
      - NDR completion for a tracker entry that is not valid
-     - the tag's bits 9:0
+     - the tag's bits 10:0
    * - 2
      - ``ack_unopen``
      - BIConflictAck for a snoop entry with no BIConflict waiting
@@ -675,8 +721,9 @@ bit in ``ERR_STATUS`` and, if no error is captured yet, fills ``ERR_CAPTURE``.
      - NDR message with an unknown opcode
      - the opcode
 
-A tag whose reserved bits (15:10 of a completion tag, 15:7 of an ack tag)
-are not zero names no entry, and counts as a tag for a free entry.
+A completion tag from ``0x401`` to ``0x7FF``, or one whose reserved bits
+(15:11) are not zero, names no entry and counts as a tag for a free entry.
+So does an ack tag with any of its reserved bits (15:7) set.
 
 Registers
 ---------
@@ -710,7 +757,8 @@ other address reads as zero and ignores writes. All registers live in the
      - ``STATUS``
      - RO
      - 
-     - [10:0] tracker entries in use (valid or open, 0 to 1,024); [23:16]
+     - [10:0] tracker entries in use (valid or open, 0 to 1,025, the
+       spare included); [23:16]
        snoop entries in use; [24] quiet time active
    * - ``0x000C``
      - ``ERR_STATUS``
@@ -745,7 +793,8 @@ Resets
 
 **Core reset alone.** The tracker, the snoop engine, the FIFO pointers, all
 credit counters and the control and status registers clear. While it is
-asserted, ``host_req_ready`` and ``snp_rsp_ready`` are low, no credit is
+asserted, ``host_req_rd_ready``, ``host_req_wr_ready`` and
+``snp_rsp_ready`` are low, no credit is
 returned and nothing is sent. After release the handler returns its initial
 credits as above. For the quiet time of 512 cycles after release, snoop
 responses are taken and dropped (each counts in ``DROP_COUNT``) and no
@@ -775,8 +824,9 @@ Neighbours' duties
 - While a BISnp to a line is outstanding, the device holds every host read
   of that line that reaches it until it receives the BISnp's BIRsp. When
   the BISnp's BIConflict arrives, the reads that reached the device before
-  it may be served. The device completes writes, answers BIConflicts with
-  BIConflictAck, and returns M2S Req credits without waiting for any BIRsp.
+  it may be served. It may keep such a read's M2S Req credit until then. It
+  completes writes, answers BIConflicts with BIConflictAck, and returns the
+  credits of writes and BIConflicts without waiting for any BIRsp.
 - The port side delivers a DRS completion no later than a BIConflictAck
   that the device sent after it, so the handler sees the two in the order
   the device decided them.

@@ -50,10 +50,10 @@ the ack had come first, the snoop would carry ``after`` = 0.
 
 **Host requests to an open line.** A BISnp is open from the moment it leaves
 the FIFO until its BIRsp is sent. The handler holds neither reads nor
-writes to an open line, because the host port is in order and a held
-request would stop a writeback that the BIRsp may wait for. A host read to
-an open line is forwarded as usual, behind the BISnp's BIConflict (if it
-collided) in M2S Req order. The device knows that its BISnp to the line is
+writes to an open line, because a held request would stop its host queue
+ahead of a writeback that the BIRsp may wait for. A host read to an open
+line is forwarded as usual, behind the BISnp's BIConflict (if it collided)
+in M2S Req order. The device knows that its BISnp to the line is
 outstanding and holds the read until it has the BIRsp, so the read cannot
 fetch the line that the device is taking back. A host write to an open line
 is a writeback that the snoop may depend on. It is forwarded as usual and
@@ -61,8 +61,18 @@ attached to the BISnp, whose BIRsp then waits for the write's NDR
 completion. A mesh that finds the line dirty sends its writeback first and
 then a response with ``writeback`` set. Such a response also holds the
 BIRsp until a write has been attached and has completed, which covers a
-writeback still waiting in ingress for a way or a credit. The device thus
-sees the data before the BIRsp.
+writeback still waiting in ingress for a way or a credit. A host write that
+the BISnp collides with, and that has not completed by the decision, is
+attached in the same way, whichever of ack and completion comes first. The
+device thus sees the data before the BIRsp.
+
+**Reads and writes apart.** Host reads and host writes wait in two queues,
+and each kind has its own ready on the host port. A read that waits for a
+way or a credit therefore never stops a write. A write whose set is full
+takes the tracker's write spare entry, and one M2S Req credit above the
+BIConflict reserve is kept for writes. A writeback thus always gets in,
+even when the device holds every read of a line, with its credit, until
+the BIRsp that waits for that writeback.
 
 **Rate.** Host requests and BISnps share one pipeline, which takes one new
 message per cycle. The sustained BISnp rate is set by the snoop entries,
@@ -84,14 +94,15 @@ Since it has no partitions, flat timing across a hierarchy does not apply.
      - Contents
    * - ingress
      - ``bih_ingress``
-     - host request input register, three-entry skid, hash stage and port
-       head, BISnp input register, FIFO and head, BISnp credit return,
-       arbiter, write attach, hold of a second BISnp to an open line
+     - host request input register, a read queue and a write queue (each a
+       three-entry skid, hash stage and head), BISnp input register, FIFO
+       and head, BISnp credit return, arbiter, write attach, hold of a
+       second BISnp to an open line
    * - tracker
      - ``bih_tracker``
      - tag and payload arrays, 1,024-bit ``valid`` and ``open`` vectors,
-       free-way search, lookup compare, updates from allocation, completion,
-       collision and resolution
+       write spare entry, free-way searches of both heads, lookup compare,
+       updates from allocation, completion, collision and resolution
    * - snoop engine
      - ``bih_snoop``
      - ``SNOOP_ENTRIES`` entries in flops with their state, line address and
@@ -125,18 +136,33 @@ pointers) is reset.
 Addresses and the tracker
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lines are named by their 46-bit line address. The set index is an XOR fold
-of the low four bytes of it (the formula is in *Interface*, "Normal
-operation"), which spreads strides of 256 lines or more over the sets as
-well. The stored tag is the upper 38 bits, which with the index gives back
-the address. A way holds the tag and 8 state bits, 46 bits, and its payload
-(requester ID, opcode, command tag) in 32 bits.
+Lines are named by their 46-bit line address. The set index is the whole
+address reduced modulo a degree-8 irreducible polynomial over GF(2) (given
+in *Interface*, "Normal operation"). The reduction is a bijection on each
+run of 256 lines that differ in a fixed pattern of steps, so sequential
+lines, power-of-two strides and padded strides all spread over the 256
+sets. The plan's XOR fold of the four low bytes did not: a stride of 257
+lines, a 16 KB row padded by one line, gives the same low two bytes n and n
+for the n-th request and put 256 requests in set 0. Each set bit is an XOR
+of about 22 address bits, computed in the hash stage for host requests and
+as a BISnp enters the FIFO head register. The stored tag is the upper 38
+bits, which with the index gives back the address. A way holds the tag and
+8 state bits, 46 bits, and its payload (requester ID, opcode, command tag)
+in 32 bits.
 
 Each entry has two bits in flops. ``valid`` is set at allocation and cleared
 at completion. ``open`` is set when a BISnp collides with the entry and
 cleared when that conflict is resolved by the ack. A way is free only when
 both are clear. An entry that completes while its conflict is open is thus
 not reused before the ack.
+
+The write spare entry, entry ``0x400``, sits in flops beside the arrays:
+``valid``, ``open``, the 46-bit line address and the requester ID. A write
+takes it when its set has no free way. A BISnp's lookup compares its line
+with the spare's in the same cycle as the four tags, and a hit on it counts
+as a fifth way (way 4). Its ``open`` bit is cleared when the colliding
+BISnp's BIRsp is sent rather than at the ack, because the snoop may still
+need its requester ID, which is kept only in its flops.
 
 The pipeline
 ~~~~~~~~~~~~
@@ -160,7 +186,7 @@ samples it, and a host request's from H0.
    * - written into the FIFO (BISnp), hashed (host)
      - E1
      - H1
-   * - FIFO head, snoop entry reserved (BISnp), port head (host)
+   * - FIFO head, snoop entry reserved (BISnp), read or write head (host)
      - E2
      - H2
    * - stage A: arbitration, record to the snoop engine or way and credit
@@ -196,10 +222,11 @@ update made between a check and its use must reach the message.
 
 - Resources are reserved when a message is admitted, not checked then and
   taken later. A BISnp takes its snoop entry, and with it its conflict table
-  row, when it leaves the FIFO. A host request takes its way and its M2S Req
-  credit as it enters stage A. The set-full check counts the ways reserved
-  ahead of it. The credit check admits it only while the credits in hand
-  exceed the reserve plus all that is promised: host requests from stage A
+  row, when it leaves the FIFO. A host request takes its way (or the
+  spare) and its M2S Req credit as it enters stage A. The set-full check
+  counts the ways reserved ahead of it. The credit check admits a write
+  only while the credits in hand exceed the reserve plus all that is
+  promised, and a read only while they exceed that by two: host requests from stage A
   on, queued BIConflicts, and each BISnp between its FIFO read and its
   decision, which may still need one (at the FIFO head, in stage A, at E4,
   and a BIConflict at E5). All of these terms are flops, so the check adds
@@ -213,7 +240,11 @@ update made between a check and its use must reach the message.
   therefore not handed out before the hit sets its ``open`` bit.
 - The same-line check of a host write compares against all recorded
   snoop entries, which covers BISnps from stage A on, and decides whether
-  the write is attached. Reads are not checked.
+  the write is attached. Reads are not checked against snoop entries.
+- A read at the read head is compared with the writes in the write queue
+  and waits while one of them is to its line, so no read passes an earlier
+  write to its line. A later write in the queue holds it too, which costs
+  only a few cycles.
 - A BISnp at the FIFO head whose line is already open waits there, with the
   BISnps behind it, until the first one's BIRsp has gone. The device must
   not send such a BISnp, but one ``open`` bit per entry could not carry two
@@ -228,7 +259,15 @@ order state stay in the entry's flops. The conflict table row of the same
 index gets the four ways' payloads (4 x 32 bits) from the E4 read, written
 once after the decision. The row is read once, when a snoop with
 completion-first ways is built, for the requester ID of the lowest such way
-and their count. A write takes the table's port first and a pending read
+and their count. When the spare entry is the only completion-first one,
+its requester ID comes from its flops and the row is not needed.
+
+At the decision, each colliding way that holds a write (bit 3 of the
+opcode in its state byte) and has not completed is attached to the snoop
+entry, and so is a colliding spare. An attached write's bit clears on its
+NDR completion, and the BIRsp waits until none is left. In the ack-first
+order the device has not stored the write's data at the BIRsp otherwise,
+and the host caches no longer hold it. A write takes the table's port first and a pending read
 waits for a free cycle. E5 thus never stalls.
 
 The order is decided where the messages arrive. Each BIConflictAck, DRS tag
@@ -245,8 +284,8 @@ Snoop engine
 ~~~~~~~~~~~~
 
 Each entry holds the line address, BITag, BI-ID, opcode, set, hit-way mask,
-completion-first mask, attached-write mask and response state, about 120
-flops. The response state includes the response's ``writeback`` flag and a
+completion-first mask, attached-write mask (each of five bits, the spare
+being the fifth) and response state, about 125 flops. The response state includes the response's ``writeback`` flag and a
 bit that is set when an attached write completes, and a BIRsp with the flag
 set waits for that bit. The entries are in flops because a host write or a
 BISnp at the FIFO head is compared with all open lines, and a completion
@@ -261,18 +300,29 @@ Host request rules
 ~~~~~~~~~~~~~~~~~~
 
 Host reads and writes to an open line are forwarded, as described under
-Normal operation. Any host request waits at the port while its set has no
-free way, and while M2S Req has no credit above the reserve
-(``CTRL.reserve``, 2 after reset). BIConflicts need only a credit in hand.
-A device that withholds credits from host requests therefore cannot stall a
-conflict handshake.
+Normal operation. A read waits at the read head while its set has no free
+way, while M2S Req has no more than the reserve plus one credit
+(``CTRL.reserve``, 2 after reset), and while a write to its line waits in
+the write queue. A write waits at the write head while its set has no free
+way and the spare is taken, and while M2S Req has no credit above the
+reserve. BIConflicts need only a credit in hand. A device that withholds
+credits from host reads therefore cannot stall a conflict handshake or a
+writeback.
+
+The queues keep a writeback moving when the device holds reads. Take
+BISnpInv(X) open, X dirty in a host cache, and four reads of X forwarded
+and held by the device with their credits until the BIRsp. Set(X) is full
+and credits may sit at the reserve. With one in-order queue, the next read
+to set(X) waited at the port and the writeback of X behind it never
+entered, so the BIRsp that the device waited for could not be sent. Now
+the writeback passes the waiting read, takes the spare, spends the credit
+kept for writes and completes. Every write that takes the spare or that
+credit completes without waiting for a BIRsp, so both come back.
 
 The reserve is at least 1, and a write of 0 stores 1. With no reserve, two
 reads of X forwarded ahead of BISnpInv(X) could take the last two credits,
 and a device that held them with their credits until the BIRsp would leave
-the BIConflict without one (R22). The device must return credits without
-waiting for a BIRsp, and the lower limit keeps the handshake going even
-when it does not.
+the BIConflict without one (R22).
 
 Neighbours
 ~~~~~~~~~~
@@ -284,9 +334,10 @@ for these reasons.
 - The device holds a host read of a line whose BISnp is outstanding until
   it has the BIRsp. The handler forwards such a read, and a fill served
   earlier could reach a host cache after the snoop had passed it, which
-  leaves the line with two owners. Meanwhile the device completes writes,
-  answers BIConflicts and returns M2S Req credits, because a BIRsp may wait
-  for a write and a BIConflict for a credit.
+  leaves the line with two owners. It may keep the read's credit until
+  then. Meanwhile the device completes writes, answers BIConflicts and
+  returns their credits, because a BIRsp may wait for a write and a
+  BIConflict for a credit.
 - The port side delivers a DRS completion no later than a BIConflictAck
   that the device sent after it. The handler takes the order from arrival,
   and DRS and NDR are separate channels (R21).
@@ -834,7 +885,8 @@ full with a probability
   P(N >= 4) = 1 - e\ :sup:`-m` (1 + m + m\ :sup:`2`/2 + m\ :sup:`3`/6)
 
 for a mean m. That is 35% at 75% occupancy (m = 3), 14% at 50% and 2% at
-25%. The in-order host port then waits for a way. Parking such requests
+25%. A read to a full set then waits at the read head, and a write once
+the spare is taken. Parking such requests
 would take about 64 entries in flops, which the size target rules out, so
 the random figures are reported without a goal.
 
