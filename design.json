@@ -15,6 +15,8 @@
     "rtl/bih_snoop.sv",
     "rtl/bih_credit_return.sv",
     "rtl/bih_usage_count.sv",
+    "rtl/bih_set_hash.sv",
+    "rtl/bih_host_queue.sv",
     "rtl/bih_ingress.sv",
     "rtl/bih_tracker.sv",
     "rtl/bih_egress.sv",

@@ -36,7 +36,8 @@ module bih #(
   // east edge, mesh stop
   input          host_req_valid,
   input  [95:0]  host_req_data,
-  output         host_req_ready,
+  output         host_req_rd_ready,
+  output         host_req_wr_ready,
   output         snp_req_valid,
   output [79:0]  snp_req_data,
   input          snp_req_ready,
@@ -128,24 +129,28 @@ module bih #(
   logic         fifo_line_open;
   logic         attach_valid;
   logic [6:0]   attach_id;
-  logic [1:0]   attach_way;
+  logic [2:0]   attach_way;
   logic [5:0]   held_write_valid;
   logic [275:0] held_write_addr;
   logic         dec_valid;
   logic [6:0]   dec_id;
-  logic [3:0]   dec_hit;
-  logic [3:0]   dec_first;
+  logic [4:0]   dec_hit;
+  logic [4:0]   dec_first;
+  logic [4:0]   dec_write;
   logic [127:0] dec_payload;
+  logic [11:0]  spare_req_id;
+  logic         spare_close;
   logic         resolve_valid;
   logic [7:0]   resolve_set;
   logic [3:0]   resolve_ways;
 
-  // free-way search
-  logic [7:0]   hash_set;
-  logic         port_load;
-  logic [7:0]   port_set;
-  logic         cand_free;
-  logic [1:0]   cand_way;
+  // free-way search, read head first
+  logic [1:0][7:0] hash_set;
+  logic [1:0]   port_load;
+  logic [1:0][7:0] port_set;
+  logic [1:0]   cand_free;
+  logic [1:0][1:0] cand_way;
+  logic         spare_free;
 
   // stage A
   logic         a_load;
@@ -153,7 +158,7 @@ module bih #(
   logic         a_bisnp;
   logic [45:0]  a_addr;
   logic [7:0]   a_set;
-  logic [1:0]   a_way;
+  logic [2:0]   a_way;
   logic [3:0]   a_opcode;
   logic [11:0]  a_req_id;
   logic [15:0]  a_cmd_tag;
@@ -162,12 +167,13 @@ module bih #(
   // egress side
   logic         credit_start;
   logic         credit_take;
-  logic         host_credit_ok;
+  logic         read_credit_ok;
+  logic         write_credit_ok;
   logic         slot_ok;
   logic         m5_valid;
   logic [45:0]  m5_addr;
   logic [3:0]   m5_opcode;
-  logic [9:0]   m5_tag;
+  logic [10:0]  m5_tag;
   logic         m5_conflict;
   logic         a_busy;
   logic         e4_busy;
@@ -175,9 +181,9 @@ module bih #(
   logic         a_bisnp_busy;
   logic         e4_bisnp_busy;
   logic         drs_clear;
-  logic [9:0]   drs_index;
+  logic [10:0]  drs_index;
   logic         ndr_clear;
-  logic [9:0]   ndr_index;
+  logic [10:0]  ndr_index;
   logic         drs_entry_valid;
   logic         ndr_entry_valid;
   logic         drs_cmp_valid;
@@ -195,9 +201,9 @@ module bih #(
   logic         cnt_drop;
   logic         err_bisnp_over;
   logic         err_drs_free;
-  logic [9:0]   err_drs_tag;
+  logic [10:0]  err_drs_tag;
   logic         err_ndr_free;
-  logic [9:0]   err_ndr_tag;
+  logic [10:0]  err_ndr_tag;
   logic         err_ack_tag;
   logic [6:0]   err_ack_value;
   logic         err_req_crd;
@@ -219,7 +225,8 @@ module bih #(
     .scan_en(scan_en),
     .host_req_valid(host_req_valid),
     .host_req_data(host_req_data),
-    .host_req_ready(host_req_ready),
+    .host_req_rd_ready(host_req_rd_ready),
+    .host_req_wr_ready(host_req_wr_ready),
     .s2m_bisnp_valid(s2m_bisnp_valid),
     .s2m_bisnp_data(s2m_bisnp_data),
     .s2m_bisnp_crd(s2m_bisnp_crd),
@@ -250,7 +257,9 @@ module bih #(
     .port_set(port_set),
     .cand_free(cand_free),
     .cand_way(cand_way),
-    .host_credit_ok(host_credit_ok),
+    .spare_free(spare_free),
+    .read_credit_ok(read_credit_ok),
+    .write_credit_ok(write_credit_ok),
     .slot_ok(slot_ok),
     .head_bisnp(head_bisnp),
     .a_load(a_load),
@@ -279,6 +288,7 @@ module bih #(
     .port_set(port_set),
     .cand_free(cand_free),
     .cand_way(cand_way),
+    .spare_free(spare_free),
     .a_load(a_load),
     .a_host(a_host),
     .a_bisnp(a_bisnp),
@@ -298,11 +308,14 @@ module bih #(
     .resolve_valid(resolve_valid),
     .resolve_set(resolve_set),
     .resolve_ways(resolve_ways),
+    .spare_close(spare_close),
     .dec_valid(dec_valid),
     .dec_id(dec_id),
     .dec_hit(dec_hit),
     .dec_first(dec_first),
+    .dec_write(dec_write),
     .dec_payload(dec_payload),
+    .spare_req_id(spare_req_id),
     .m5_valid(m5_valid),
     .m5_addr(m5_addr),
     .m5_opcode(m5_opcode),
@@ -346,7 +359,9 @@ module bih #(
     .dec_id(dec_id),
     .dec_hit(dec_hit),
     .dec_first(dec_first),
+    .dec_write(dec_write),
     .dec_payload(dec_payload),
+    .spare_req_id(spare_req_id),
     .drs_cmp_valid(drs_cmp_valid),
     .drs_cmp_index(drs_index),
     .ndr_cmp_valid(ndr_cmp_valid),
@@ -356,6 +371,7 @@ module bih #(
     .resolve_valid(resolve_valid),
     .resolve_set(resolve_set),
     .resolve_ways(resolve_ways),
+    .spare_close(spare_close),
     .snp_req_valid(snp_req_valid),
     .snp_req_data(snp_req_data),
     .snp_req_ready(snp_req_ready),
@@ -401,7 +417,8 @@ module bih #(
     .a_bisnp_busy(a_bisnp_busy),
     .e4_bisnp_busy(e4_bisnp_busy),
     .ctrl_reserve(ctrl_reserve),
-    .host_credit_ok(host_credit_ok),
+    .read_credit_ok(read_credit_ok),
+    .write_credit_ok(write_credit_ok),
     .slot_ok(slot_ok),
     .drs_clear(drs_clear),
     .drs_index(drs_index),
@@ -440,8 +457,8 @@ module bih #(
                       16'd0,
                       9'd0, err_rsp_id,
                       9'd0, (err_ack_tag ? err_ack_value : err_ack_id),
-                      6'd0, err_ndr_tag,
-                      6'd0, err_drs_tag};
+                      5'd0, err_ndr_tag,
+                      5'd0, err_drs_tag};
 
   bih_regs u_regs (
     .clk_reg(clk_reg),

@@ -27,7 +27,7 @@ module bih_egress (
   input          m5_valid,
   input  [45:0]  m5_addr,
   input  [3:0]   m5_opcode,
-  input  [9:0]   m5_tag,
+  input  [10:0]  m5_tag,
   input          m5_conflict,
   input          credit_take,
   input          a_busy,
@@ -36,14 +36,15 @@ module bih_egress (
   input          a_bisnp_busy,
   input          e4_bisnp_busy,
   input  [3:0]   ctrl_reserve,
-  output         host_credit_ok,
+  output         read_credit_ok,
+  output         write_credit_ok,
   output         slot_ok,
 
   // completions and acks
   output         drs_clear,
-  output [9:0]   drs_index,
+  output [10:0]  drs_index,
   output         ndr_clear,
-  output [9:0]   ndr_index,
+  output [10:0]  ndr_index,
   input          drs_entry_valid,
   input          ndr_entry_valid,
   output         drs_cmp_valid,
@@ -53,9 +54,9 @@ module bih_egress (
 
   // errors and counts
   output         err_drs_free,
-  output [9:0]   err_drs_tag,
+  output [10:0]  err_drs_tag,
   output         err_ndr_free,
-  output [9:0]   err_ndr_tag,
+  output [10:0]  err_ndr_tag,
   output         err_ack_tag,
   output [6:0]   err_ack_value,
   output         err_req_crd,
@@ -69,7 +70,7 @@ module bih_egress (
   localparam int CREDIT_WAIT = 8;
 
   typedef struct packed {
-    logic [9:0]  tag;
+    logic [10:0] tag;
     logic [3:0]  opcode;
     logic [45:0] addr;
   } request_t;
@@ -109,12 +110,17 @@ module bih_egress (
   // A BISnp between its FIFO read and its decision may still send a BIConflict, so the
   // check counts it as promised, and also a BIConflict in E5, which free_count takes
   // only as it leaves. Every term is a flop, which keeps the check clear of the grant.
+  // Reads leave one credit above the reserve to writes, since a device may hold reads
+  // until a BIRsp that waits for a write.
   logic [2:0] bisnp_promised;
   logic [4:0] credit_floor;
+  logic [4:0] read_floor;
 
   assign bisnp_promised = 3'(head_bisnp) + 3'(a_bisnp_busy) + 3'(e4_bisnp_busy) + 3'(m5_valid & m5_conflict);
   assign credit_floor = 5'(ctrl_reserve) + 5'(bisnp_promised);
-  assign host_credit_ok = free_count > $signed({3'd0, credit_floor});
+  assign read_floor = credit_floor + 5'd1;
+  assign write_credit_ok = free_count > $signed({3'd0, credit_floor});
+  assign read_credit_ok = free_count > $signed({3'd0, read_floor});
 
   //--------------------------------------------------------------------------
   // Queue and output register
@@ -184,7 +190,7 @@ module bih_egress (
   end
 
   assign m2s_req_valid = out_valid;
-  assign m2s_req_data = {22'd0, 6'd0, out_request.tag, out_request.opcode, out_request.addr};
+  assign m2s_req_data = {22'd0, 5'd0, out_request.tag, out_request.opcode, out_request.addr};
 
   //--------------------------------------------------------------------------
   // NDR and DRS input registers
@@ -214,10 +220,10 @@ module bih_egress (
   assign ndr_bad_opcode = ndr_in_valid & ~(ndr_in_opcode <= 3'd2) & ~(ndr_in_opcode == 3'd4);
   assign ack_tag_ok = ndr_in_tag[15:7] == '0;
 
-  assign drs_clear = drs_in_valid & (drs_in_tag[15:10] == '0);
-  assign drs_index = drs_in_tag[9:0];
-  assign ndr_clear = ndr_completion & (ndr_in_tag[15:10] == '0);
-  assign ndr_index = ndr_in_tag[9:0];
+  assign drs_clear = drs_in_valid & (drs_in_tag[15:11] == '0);
+  assign drs_index = drs_in_tag[10:0];
+  assign ndr_clear = ndr_completion & (ndr_in_tag[15:11] == '0);
+  assign ndr_index = ndr_in_tag[10:0];
   assign drs_cmp_valid = drs_clear & drs_entry_valid;
   assign ndr_cmp_valid = ndr_clear & ndr_entry_valid;
   assign ack_valid = ndr_ack & ack_tag_ok;
@@ -266,8 +272,8 @@ module bih_egress (
   logic       req_crd_q;
   logic       ndr_opcode_q;
   logic       conflict_q;
-  logic [9:0] drs_tag_q;
-  logic [9:0] ndr_tag_q;
+  logic [10:0] drs_tag_q;
+  logic [10:0] ndr_tag_q;
   logic [2:0] opcode_q;
 
   always_ff @(posedge clk) begin
@@ -287,10 +293,10 @@ module bih_egress (
       conflict_q <= m5_valid & m5_conflict;
     end
     if (drs_in_valid) begin
-      drs_tag_q <= drs_in_tag[9:0];
+      drs_tag_q <= drs_in_tag[10:0];
     end
     if (ndr_in_valid) begin
-      ndr_tag_q <= ndr_in_tag[9:0];
+      ndr_tag_q <= ndr_in_tag[10:0];
       opcode_q <= ndr_in_opcode;
     end
   end

@@ -1,8 +1,10 @@
-// Ingress. Host requests pass the input register, a three-entry skid and the hash
-// stage into the port head, and BISnps pass the input register and the FIFO into a
-// two-entry FIFO head, where each takes its snoop entry. Every cycle the arbiter moves
-// one of them into stage A, alternating when both wait. Host requests leave the port
-// head in order, and a write to an open line is attached to that line's snoop entry.
+// Ingress. Host requests pass the input register and split by kind into a read queue
+// and a write queue, each a skid, a hash stage and a head. BISnps pass the input
+// register and the FIFO into a two-entry FIFO head, where each takes its snoop entry.
+// Every cycle the arbiter moves one head into stage A, alternating BISnps with host
+// requests and reads with writes. A read waits while an earlier write to its line is
+// still in the write queue, and a write to an open line is attached to that line's
+// snoop entry.
 module bih_ingress #(
   parameter int ID_WIDTH = 7
 ) (
@@ -15,7 +17,8 @@ module bih_ingress #(
   /* verilator lint_off UNUSEDSIGNAL */
   input        [95:0] host_req_data,
   /* verilator lint_on UNUSEDSIGNAL */
-  output              host_req_ready,
+  output              host_req_rd_ready,
+  output              host_req_wr_ready,
 
   // BISnp port
   input               s2m_bisnp_valid,
@@ -46,19 +49,21 @@ module bih_ingress #(
   input               fifo_line_open,
   output              attach_valid,
   output        [6:0] attach_id,
-  output        [1:0] attach_way,
+  output        [2:0] attach_way,
   output        [5:0] held_write_valid,
   output      [275:0] held_write_addr,
 
-  // free-way search in the tracker
-  output        [7:0] hash_set,
-  output              port_load,
-  output        [7:0] port_set,
-  input               cand_free,
-  input         [1:0] cand_way,
+  // free-way search in the tracker, read head first
+  output   [1:0][7:0] hash_set,
+  output        [1:0] port_load,
+  output   [1:0][7:0] port_set,
+  input         [1:0] cand_free,
+  input    [1:0][1:0] cand_way,
+  input               spare_free,
 
   // admission limits from the egress
-  input               host_credit_ok,
+  input               read_credit_ok,
+  input               write_credit_ok,
   input               slot_ok,
   output              head_bisnp,
 
@@ -68,7 +73,7 @@ module bih_ingress #(
   output              a_bisnp,
   output       [45:0] a_addr,
   output        [7:0] a_set,
-  output        [1:0] a_way,
+  output        [2:0] a_way,
   output        [3:0] a_opcode,
   output       [11:0] a_req_id,
   output       [15:0] a_cmd_tag,
@@ -79,12 +84,7 @@ module bih_ingress #(
   output              err_bisnp_over
 );
 
-  localparam int SKID_DEPTH = 3;
   localparam int FIFO_DEPTH = 32;
-
-  function automatic logic [7:0] set_of(input logic [31:0] addr);
-    return addr[7:0] ^ addr[15:8] ^ addr[23:16] ^ addr[31:24];
-  endfunction
 
   // Host request fields: {cmd_tag, req_id, opcode, addr}
   typedef struct packed {
@@ -98,216 +98,145 @@ module bih_ingress #(
   // Host input register
   logic          host_in_valid;
   host_request_t host_in;
+  logic          host_in_write;
+  logic [7:0]    host_in_set;
 
   always_ff @(posedge clk) begin
     host_in_valid <= host_req_valid;
     host_in <= host_req_data[77:0];
   end
 
+  assign host_in_write = host_in.opcode[3];
+
+  // The set is hashed once here, a cycle ahead of the hash stage that registers it.
+  bih_set_hash u_host_hash (
+    .line(host_in.addr),
+    .set(host_in_set)
+  );
+
   //--------------------------------------------------------------------------
-  // Skid, hash stage and port head
-  logic          skid_empty;
-  logic          skid_full;
-  logic [1:0]    skid_count;
-  logic [1:0]    skid_write_ptr;
-  logic [1:0]    skid_read_ptr;
-  logic [SKID_DEPTH-1:0] skid_held;
-  logic          skid_fill;
-  logic          skid_push;
-  logic          skid_pop;
-  host_request_t skid_data [SKID_DEPTH];
-  host_request_t skid_head;
+  // Read and write queues
+  logic          rd_leave;
+  logic [45:0]   rd_hash_addr;
+  logic          rd_head_load;
+  logic          rd_head_valid;
+  host_request_t rd_head_req;
+  logic [7:0]    rd_head_set;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic          rd_hash_valid;
+  logic [2:0]    rd_skid_held;
+  logic [137:0]  rd_skid_addr;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  logic          hash_valid;
-  logic          hash_free;
-  logic          hash_from_input;
-  logic          hash_load;
-  host_request_t hash_source;
-  host_request_t hash_req;
-  logic [7:0]    hash_set_q;
+  logic          wr_leave;
+  logic [2:0]    wr_skid_held;
+  logic [137:0]  wr_skid_addr;
+  logic          wr_hash_valid;
+  logic [45:0]   wr_hash_addr;
+  logic          wr_head_load;
+  logic          wr_head_valid;
+  host_request_t wr_head_req;
+  logic [7:0]    wr_head_set;
 
-  logic          port_valid;
-  logic          port_free;
-  logic          port_leave;
-  host_request_t port_req;
-  logic [7:0]    port_set_q;
-  logic          port_write;
-
-  logic          host_grant;
-  logic          bisnp_grant;
-
-  assign skid_empty = skid_count == 2'd0;
-  assign skid_full = skid_count == 2'(SKID_DEPTH);
-
-  // The read pointer never reaches 3, but its code exists, so the read is written to
-  // give zero there rather than an index past the last entry.
-  always_comb begin
-    skid_head = '0;
-    for (int i = 0; i < SKID_DEPTH; i++) begin
-      if (skid_read_ptr == 2'(i)) begin
-        skid_head = skid_data[i];
-      end
-    end
-  end
-
-  // Host stage moves; port_leave comes from the arbiter late in the cycle
-  assign port_write = port_req.opcode[3];
-  assign port_leave = host_grant;
-  assign port_free = ~port_valid | port_leave;
-  assign port_load = hash_valid & port_free;
-  assign hash_free = ~hash_valid | port_load;
-  assign hash_from_input = hash_free & skid_empty & host_in_valid;
-  assign hash_load = (hash_free & ~skid_empty) | hash_from_input;
-  assign skid_fill = host_in_valid & ~skid_full;
-  assign skid_push = skid_fill & ~hash_from_input;
-  assign skid_pop = hash_free & ~skid_empty;
-
-  // Skid entries, written ahead of the push so the gate enable stays early
-  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
-    logic          entry_clk;
-    host_request_t entry;
-
-    bih_clock_gate u_gate (
-      .clk(clk),
-      .enable(skid_fill & (skid_write_ptr == 2'(i))),
-      .scan_en(scan_en),
-      .gclk(entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      entry <= host_in;
-    end
-
-    assign skid_data[i] = entry;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_count <= '0;
-      skid_write_ptr <= '0;
-      skid_read_ptr <= '0;
-    end else begin
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
-      if (skid_push) begin
-        skid_write_ptr <= (skid_write_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_write_ptr + 2'd1;
-      end
-      if (skid_pop) begin
-        skid_read_ptr <= (skid_read_ptr == 2'(SKID_DEPTH - 1)) ? 2'd0 : skid_read_ptr + 2'd1;
-      end
-    end
-  end
-
-  // Occupied skid entries, for the held-write compare
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_held <= '0;
-    end else begin
-      for (int i = 0; i < SKID_DEPTH; i++) begin
-        if (skid_push & (skid_write_ptr == 2'(i))) begin
-          skid_held[i] <= 1'b1;
-        end else if (skid_pop & (skid_read_ptr == 2'(i))) begin
-          skid_held[i] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  // Hash stage
-  logic hash_clk;
-
-  assign hash_source = skid_empty ? host_in : skid_head;
-
-  bih_clock_gate u_hash_gate (
+  bih_host_queue u_read_queue (
     .clk(clk),
-    .enable(hash_load),
+    .rst(rst),
     .scan_en(scan_en),
-    .gclk(hash_clk)
+    .in_valid(host_in_valid & ~host_in_write),
+    .in_req(host_in),
+    .in_set(host_in_set),
+    .leave(rd_leave),
+    .ready(host_req_rd_ready),
+    .skid_held(rd_skid_held),
+    .skid_addr(rd_skid_addr),
+    .hash_valid(rd_hash_valid),
+    .hash_addr(rd_hash_addr),
+    .hash_set(hash_set[0]),
+    .head_load(rd_head_load),
+    .head_valid(rd_head_valid),
+    .head_req(rd_head_req),
+    .head_set(rd_head_set)
   );
 
-  always_ff @(posedge hash_clk) begin
-    hash_req <= hash_source;
-    hash_set_q <= set_of(hash_source.addr[31:0]);
-  end
-
-  // Port head
-  logic port_clk;
-
-  bih_clock_gate u_port_gate (
+  bih_host_queue u_write_queue (
     .clk(clk),
-    .enable(port_load),
+    .rst(rst),
     .scan_en(scan_en),
-    .gclk(port_clk)
+    .in_valid(host_in_valid & host_in_write),
+    .in_req(host_in),
+    .in_set(host_in_set),
+    .leave(wr_leave),
+    .ready(host_req_wr_ready),
+    .skid_held(wr_skid_held),
+    .skid_addr(wr_skid_addr),
+    .hash_valid(wr_hash_valid),
+    .hash_addr(wr_hash_addr),
+    .hash_set(hash_set[1]),
+    .head_load(wr_head_load),
+    .head_valid(wr_head_valid),
+    .head_req(wr_head_req),
+    .head_set(wr_head_set)
   );
 
-  always_ff @(posedge port_clk) begin
-    port_req <= hash_req;
-    port_set_q <= hash_set_q;
-  end
+  assign port_load = {wr_head_load, rd_head_load};
+  assign port_set = {wr_head_set, rd_head_set};
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hash_valid <= 1'b0;
-      port_valid <= 1'b0;
-    end else begin
-      hash_valid <= hash_load | (hash_valid & ~port_load);
-      port_valid <= port_load | (port_valid & ~port_leave);
-    end
-  end
-
-  // Writes held ahead of stage A: input register, skid, hash stage, port head.
+  // Writes held ahead of stage A: input register, write skid, hash stage and head.
   // A snoop response is compared with them, because the mesh reports a writeback
   // only while the port has not accepted it.
-  assign held_write_valid[0] = host_in_valid & host_in.opcode[3];
-  assign held_write_addr[45:0] = host_in.addr;
+  assign held_write_valid = {wr_head_valid, wr_hash_valid, wr_skid_held, host_in_valid & host_in_write};
+  assign held_write_addr = {wr_head_req.addr, wr_hash_addr, wr_skid_addr, host_in.addr};
 
-  for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_held
-    assign held_write_valid[1 + i] = skid_held[i] & skid_data[i].opcode[3];
-    assign held_write_addr[46 * (1 + i) +: 46] = skid_data[i].addr;
-  end
+  // Read behind a write to its line
+  // Every write that came before a read is in the write queue or past it by the
+  // time the read reaches the hash stage. The flag is registered for the read that
+  // will be at the head, from the writes queued now, so a write leaving in this
+  // cycle still holds the read for one cycle.
+  logic [4:0]  queued_write_valid;
+  logic [45:0] queued_write_addr [5];
+  logic        rd_hash_behind;
+  logic        rd_head_behind;
+  logic        rd_blocked;
 
-  assign held_write_valid[4] = hash_valid & hash_req.opcode[3];
-  assign held_write_addr[46 * 4 +: 46] = hash_req.addr;
-  assign held_write_valid[5] = port_valid & port_write;
-  assign held_write_addr[46 * 5 +: 46] = port_req.addr;
+  assign queued_write_valid = {wr_head_valid, wr_hash_valid, wr_skid_held};
+  assign queued_write_addr[0] = wr_skid_addr[45:0];
+  assign queued_write_addr[1] = wr_skid_addr[91:46];
+  assign queued_write_addr[2] = wr_skid_addr[137:92];
+  assign queued_write_addr[3] = wr_hash_addr;
+  assign queued_write_addr[4] = wr_head_req.addr;
 
-  //--------------------------------------------------------------------------
-  // Host candidate for stage A
-  // A read goes whether or not its line is open. The line compare of the port head
-  // only decides whether a write is attached.
-  logic host_eligible;
-
-  assign host_eligible = port_valid & cand_free & host_credit_ok & slot_ok;
-
-  assign host_addr = port_req.addr;
-  assign hash_set = hash_set_q;
-  assign port_set = port_set_q;
-
-  // Ready accounting
-  // A ready cycle can still bring a request two edges later, so the skid and the
-  // hash stage must hold everything promised by the last two ready cycles.
-  logic       ready_out;
-  logic       ready_last;
-  logic [2:0] host_held;
-  logic [2:0] host_promised;
-  logic       ready_if_stay;
-  logic       ready_if_leave;
-
-  assign host_held = 3'(skid_count) + 3'(hash_valid) + 3'(skid_fill);
-  assign host_promised = host_held + 3'(ready_out) + 3'(ready_last);
-  assign ready_if_stay = host_promised <= 3'(SKID_DEPTH);
-  assign ready_if_leave = host_promised <= 3'(SKID_DEPTH + 1);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ready_out <= 1'b0;
-      ready_last <= 1'b0;
-    end else begin
-      ready_out <= port_load ? ready_if_leave : ready_if_stay;
-      ready_last <= ready_out;
+  always_comb begin
+    rd_hash_behind = 1'b0;
+    rd_head_behind = 1'b0;
+    for (int i = 0; i < 5; i++) begin
+      rd_hash_behind = rd_hash_behind | (queued_write_valid[i] & (queued_write_addr[i] == rd_hash_addr));
+      rd_head_behind = rd_head_behind | (queued_write_valid[i] & (queued_write_addr[i] == rd_head_req.addr));
     end
   end
 
-  assign host_req_ready = ready_out;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_blocked <= 1'b0;
+    end else begin
+      rd_blocked <= rd_head_load ? rd_hash_behind : rd_head_behind;
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Host candidates for stage A
+  // A read goes whether or not its line is open and never takes the spare entry.
+  // The line compare of the write head only decides whether it is attached.
+  logic rd_eligible;
+  logic wr_eligible;
+  logic host_eligible;
+  logic host_grant;
+  logic bisnp_grant;
+
+  assign rd_eligible = rd_head_valid & cand_free[0] & read_credit_ok & slot_ok & ~rd_blocked;
+  assign wr_eligible = wr_head_valid & (cand_free[1] | spare_free) & write_credit_ok & slot_ok;
+  assign host_eligible = rd_eligible | wr_eligible;
+
+  assign host_addr = wr_head_req.addr;
 
   //--------------------------------------------------------------------------
   // BISnp input register
@@ -318,8 +247,9 @@ module bih_ingress #(
     logic [45:0] addr;
   } bisnp_t;
 
-  logic   bisnp_in_valid;
-  bisnp_t bisnp_in;
+  logic       bisnp_in_valid;
+  bisnp_t     bisnp_in;
+  logic [7:0] bisnp_in_set;
 
   always_ff @(posedge clk) begin
     bisnp_in_valid <= s2m_bisnp_valid;
@@ -346,8 +276,10 @@ module bih_ingress #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic        read_valid;
   bisnp_t      read_data;
+  logic [7:0]  read_set;
   logic        next_valid;
   bisnp_t      next_data;
+  logic [7:0]  next_set;
   logic        head_valid;
   bisnp_t      head;
   logic [ID_WIDTH-1:0] head_id;
@@ -365,8 +297,15 @@ module bih_ingress #(
   assign fifo_full = (fifo_count + 6'(read_valid) + 6'(next_valid)) == 6'(FIFO_DEPTH);
   assign fifo_write = bisnp_in_valid & ~fifo_full;
 
-  // Address in one macro, {bi_id, bi_tag, opcode} in the other. Every BISnp on the
-  // input is written, and the write pointer moves only for those that do not bypass.
+  // Address in one macro, {set, bi_id, bi_tag, opcode} in the other. Every BISnp on
+  // the input is written, and the write pointer moves only for those that do not
+  // bypass. The set is hashed as the BISnp is written, which keeps it out of the
+  // arbitration cycle.
+  bih_set_hash u_bisnp_hash (
+    .line(bisnp_in.addr),
+    .set(bisnp_in_set)
+  );
+
   bih_regfile_32x46 u_fifo_addr (
     .clk(clk),
     .we(fifo_write),
@@ -381,13 +320,14 @@ module bih_ingress #(
     .clk(clk),
     .we(fifo_write),
     .waddr(fifo_write_ptr),
-    .wdata({20'd0, bisnp_in.bi_id, bisnp_in.bi_tag, bisnp_in.opcode}),
+    .wdata({12'd0, bisnp_in_set, bisnp_in.bi_id, bisnp_in.bi_tag, bisnp_in.opcode}),
     .re(fifo_read),
     .raddr(fifo_read_ptr),
     .rdata(fifo_info_out)
   );
 
   assign read_data = {fifo_info_out[25:0], fifo_addr_out};
+  assign read_set = fifo_info_out[33:26];
   assign fifo_read = (fifo_count != '0) & ~(read_valid & next_valid);
 
   // Moves at the coming edge; head_pop comes from the arbiter and the line compare.
@@ -398,7 +338,6 @@ module bih_ingress #(
   assign bypass = bisnp_in_valid & (fifo_count == '0) & ~read_valid & (~next_valid | head_load);
   assign next_load = next_from_read | bypass;
   assign fifo_push = fifo_write & ~bypass;
-  assign head_set = set_of(head.addr[31:0]);
 
   logic next_clk;
   logic head_clk;
@@ -412,6 +351,7 @@ module bih_ingress #(
 
   always_ff @(posedge next_clk) begin
     next_data <= next_from_read ? read_data : bisnp_in;
+    next_set <= next_from_read ? read_set : bisnp_in_set;
   end
 
   bih_clock_gate u_head_gate (
@@ -423,6 +363,7 @@ module bih_ingress #(
 
   always_ff @(posedge head_clk) begin
     head <= next_valid ? next_data : read_data;
+    head_set <= next_valid ? next_set : read_set;
     head_id <= alloc_id[ID_WIDTH-1:0];
   end
 
@@ -466,10 +407,16 @@ module bih_ingress #(
 
   //--------------------------------------------------------------------------
   // Arbiter
-  logic bisnp_first;
+  logic          bisnp_first;
+  logic          write_first;
+  host_request_t host_req;
+  logic [7:0]    host_set;
+  logic [2:0]    host_way;
 
   assign bisnp_grant = bisnp_eligible & (~host_eligible | bisnp_first);
   assign host_grant = host_eligible & (~bisnp_eligible | ~bisnp_first);
+  assign wr_leave = host_grant & wr_eligible & (~rd_eligible | write_first);
+  assign rd_leave = host_grant & rd_eligible & (~wr_eligible | ~write_first);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -481,16 +428,31 @@ module bih_ingress #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_first <= 1'b0;
+    end else if (wr_leave) begin
+      write_first <= 1'b0;
+    end else if (rd_leave) begin
+      write_first <= 1'b1;
+    end
+  end
+
+  // A write takes the spare entry (way 4) only when its set has no free way.
+  assign host_req = wr_leave ? wr_head_req : rd_head_req;
+  assign host_set = wr_leave ? wr_head_set : rd_head_set;
+  assign host_way = wr_leave ? (cand_free[1] ? {1'b0, cand_way[1]} : 3'd4) : {1'b0, cand_way[0]};
+
   // Stage A entry
   assign a_load = bisnp_eligible | host_eligible;
   assign a_host = host_grant;
   assign a_bisnp = head_pop;
-  assign a_addr = bisnp_grant ? head.addr : port_req.addr;
-  assign a_set = bisnp_grant ? head_set : port_set_q;
-  assign a_way = cand_way;
-  assign a_opcode = port_req.opcode;
-  assign a_req_id = port_req.req_id;
-  assign a_cmd_tag = port_req.cmd_tag;
+  assign a_addr = bisnp_grant ? head.addr : host_req.addr;
+  assign a_set = bisnp_grant ? head_set : host_set;
+  assign a_way = host_way;
+  assign a_opcode = host_req.opcode;
+  assign a_req_id = host_req.req_id;
+  assign a_cmd_tag = host_req.cmd_tag;
   assign a_id = 7'(head_id);
 
   // A host request takes its M2S Req credit as it is granted stage A.
@@ -505,9 +467,9 @@ module bih_ingress #(
   assign rec_bi_id = head.bi_id;
   assign rec_set = head_set;
 
-  assign attach_valid = host_grant & port_write & host_line_open;
+  assign attach_valid = wr_leave & host_line_open;
   assign attach_id = host_line_id;
-  assign attach_way = cand_way;
+  assign attach_way = host_way;
 
   //--------------------------------------------------------------------------
   // Count and overflow error

@@ -1,9 +1,10 @@
 // Snoop engine. Every BISnp holds one entry from its FIFO read to its BIRsp, and the
-// entry keeps its record, hit ways, completion order and attached writes in flops, so
-// that host addresses, completions and acks are matched against all entries in one cycle.
-// A miss competes for the snoop port in its decision cycle, a hit waits for its ack (and
-// for its conflict table row when ways completed first), and the BIRsp leaves two cycles
-// after the snoop response is sampled.
+// entry keeps its record, hit entries (four ways and the spare), completion order and
+// attached writes in flops, so that host addresses, completions and acks are matched
+// against all entries in one cycle. A miss competes for the snoop port in its decision
+// cycle, a hit waits for its ack (and for its conflict table row when entries completed
+// first), and the BIRsp leaves two cycles after the snoop response is sampled, once
+// every write attached to the entry has completed.
 module bih_snoop #(parameter ENTRIES = 64) (
   input clk, input rst, input scan_en,
 
@@ -32,7 +33,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   // write attached to an open BISnp, when the write enters stage A
   input         attach_valid,
   input  [6:0]  attach_id,
-  input  [1:0]  attach_way,
+  input  [2:0]  attach_way,       // way, or 4 for the spare
 
   // host writes accepted at the port and not yet in stage A (ingress flops)
   input  [5:0]   held_write_valid,
@@ -41,15 +42,17 @@ module bih_snoop #(parameter ENTRIES = 64) (
   // decision (registered at E5, presented in the cycle after E5)
   input         dec_valid,
   input  [6:0]  dec_id,
-  input  [3:0]  dec_hit,          // ways collided (0 = miss)
-  input  [3:0]  dec_first,        // hit ways whose completion arrived between the read and the decision (completion first)
+  input  [4:0]  dec_hit,          // ways collided, spare as way 4 (0 = miss)
+  input  [4:0]  dec_first,        // hit ways whose completion arrived between the read and the decision (completion first)
+  input  [4:0]  dec_write,        // hit ways holding a write whose completion has not arrived
   input  [127:0] dec_payload,     // the four ways' payloads read at E4, way 0 in [31:0]
+  input  [11:0] spare_req_id,     // requester ID held by the spare entry
 
   // completions and acks, in the cycle after their input registers
   input         drs_cmp_valid,    // a DRS completion of a valid tracker entry
-  input  [9:0]  drs_cmp_index,
+  input  [10:0] drs_cmp_index,
   input         ndr_cmp_valid,    // an NDR completion of a valid tracker entry
-  input  [9:0]  ndr_cmp_index,
+  input  [10:0] ndr_cmp_index,
   input         ack_valid,        // BIConflictAck (reserved tag bits already checked: zero)
   input  [6:0]  ack_id,
 
@@ -57,6 +60,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   output        resolve_valid,
   output [7:0]  resolve_set,
   output [3:0]  resolve_ways,
+  output        spare_close,      // the BIRsp of the BISnp that hit the spare has been sent
 
   // east edge: snoops out, responses in (ports; registered at the edge inside this module)
   output        snp_req_valid, output [79:0] snp_req_data, input snp_req_ready,
@@ -89,9 +93,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0] entry_rsp_in;
 
   // entry order state and record
-  logic [ENTRIES-1:0][3:0]  entry_hit;
-  logic [ENTRIES-1:0][3:0]  entry_first;
-  logic [ENTRIES-1:0][3:0]  entry_attach;
+  logic [ENTRIES-1:0][4:0]  entry_hit;
+  logic [ENTRIES-1:0][4:0]  entry_first;
+  logic [ENTRIES-1:0][4:0]  entry_attach;
   logic [ENTRIES-1:0][1:0]  entry_birsp_opcode;
   logic [ENTRIES-1:0][45:0] entry_line;
   logic [ENTRIES-1:0][1:0]  entry_kind;
@@ -119,11 +123,11 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [ENTRIES-1:0] writeback_hold;
   logic [ENTRIES-1:0] host_match;
   logic [ENTRIES-1:0] fifo_match;
-  logic [ENTRIES-1:0][3:0] attach_ways;
-  logic [ENTRIES-1:0][3:0] drs_ways;
-  logic [ENTRIES-1:0][3:0] ndr_ways;
-  logic [ENTRIES-1:0][3:0] first_now;
-  logic [ENTRIES-1:0][3:0] first_final;
+  logic [ENTRIES-1:0][4:0] attach_ways;
+  logic [ENTRIES-1:0][4:0] drs_ways;
+  logic [ENTRIES-1:0][4:0] ndr_ways;
+  logic [ENTRIES-1:0][4:0] first_now;
+  logic [ENTRIES-1:0][4:0] first_final;
 
   // edge input registers
   logic       response_valid;
@@ -143,9 +147,11 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [6:0]  table_request_id;
   logic [1:0]  table_request_way;
   logic [2:0]  table_request_count;
+  logic        table_request_spare;
   logic        table_reading;
   logic [6:0]  table_read_id;
   logic [2:0]  table_read_count;
+  logic        table_read_spare;
   logic        built_valid;
   logic [6:0]  built_id;
   logic [2:0]  built_count;
@@ -205,15 +211,15 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   assign response_owed = (response_held_count == 3'd0) ? {2'b00, response_writeback} : response_held_count;
 
-  // Shared decodes
-  logic [3:0] drs_way_onehot;
-  logic [3:0] ndr_way_onehot;
-  logic [3:0] attach_way_onehot;
+  // Shared decodes; a completion of the spare (0x400) is way 4 of every set
+  logic [4:0] drs_way_onehot;
+  logic [4:0] ndr_way_onehot;
+  logic [4:0] attach_way_onehot;
   logic [1:0] response_opcode;
 
-  assign drs_way_onehot = 4'b0001 << drs_cmp_index[1:0];
-  assign ndr_way_onehot = 4'b0001 << ndr_cmp_index[1:0];
-  assign attach_way_onehot = 4'b0001 << attach_way;
+  assign drs_way_onehot = drs_cmp_index[10] ? 5'b10000 : 5'b00001 << drs_cmp_index[1:0];
+  assign ndr_way_onehot = ndr_cmp_index[10] ? 5'b10000 : 5'b00001 << ndr_cmp_index[1:0];
+  assign attach_way_onehot = 5'b00001 << attach_way;
   assign response_opcode = {response_state[1], response_state[0] & ~response_state[1]};
 
   // Entries
@@ -221,7 +227,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
     localparam logic [6:0] ID = 7'(i);
 
     logic       record_clk;
-    logic [3:0] order_ways;
+    logic [4:0] order_ways;
+    logic [4:0] decide_attach;
 
     assign record_take[i] = rec_valid & (rec_id == ID);
     assign decide_take[i] = dec_valid & (dec_id == ID);
@@ -230,27 +237,27 @@ module bih_snoop #(parameter ENTRIES = 64) (
     assign built_take[i] = table_reading & (table_read_id == ID);
     assign built_select[i] = built_valid & (built_id == ID);
     assign released[i] = birsp_valid & (birsp_sent_id == ID);
-    assign attach_ways[i] = {4{attach_valid & (attach_id == ID)}} & attach_way_onehot;
+    assign attach_ways[i] = {5{attach_valid & (attach_id == ID)}} & attach_way_onehot;
 
     // same-line compares
     assign host_match[i] = entry_open[i] & ~released[i] & (entry_line[i] == host_addr);
     assign fifo_match[i] = entry_open[i] & ~released[i] & (entry_line[i] == fifo_addr) & (fifo_id != ID);
 
     // completions of the entry's set
-    assign drs_ways[i] = {4{drs_cmp_valid & (drs_cmp_index[9:2] == entry_set[i])}} & drs_way_onehot;
-    assign ndr_ways[i] = {4{ndr_cmp_valid & (ndr_cmp_index[9:2] == entry_set[i])}} & ndr_way_onehot;
+    assign drs_ways[i] = {5{drs_cmp_valid & (drs_cmp_index[10] | (drs_cmp_index[9:2] == entry_set[i]))}} & drs_way_onehot;
+    assign ndr_ways[i] = {5{ndr_cmp_valid & (ndr_cmp_index[10] | (ndr_cmp_index[9:2] == entry_set[i]))}} & ndr_way_onehot;
 
     // A completion in the decision cycle is not in dec_first, so it is matched here.
-    assign order_ways = decide_take[i] ? dec_hit : (entry_wait_ack[i] ? entry_hit[i] : 4'b0000);
+    assign order_ways = decide_take[i] ? dec_hit : (entry_wait_ack[i] ? entry_hit[i] : 5'b00000);
     assign first_now[i] = (drs_ways[i] | ndr_ways[i]) & order_ways;
     assign first_final[i] = entry_first[i] | first_now[i];
     assign ack_first[i] = |first_final[i];
     assign attach_any[i] = |entry_attach[i];
 
     // order state
-    logic [3:0] hit;
-    logic [3:0] first;
-    logic [3:0] attach;
+    logic [4:0] hit;
+    logic [4:0] first;
+    logic [4:0] attach;
     logic [1:0] birsp_opcode;
     logic [2:0] owed;
     logic       attach_now;
@@ -260,16 +267,16 @@ module bih_snoop #(parameter ENTRIES = 64) (
         hit <= dec_hit;
       end
       if (record_take[i]) begin
-        first <= 4'b0000;
+        first <= 5'b00000;
       end else if (decide_take[i]) begin
         first <= (dec_first | first_now[i]) & dec_hit;
       end else if (entry_wait_ack[i]) begin
         first <= first_final[i];
       end
       if (record_take[i]) begin
-        attach <= 4'b0000;
+        attach <= 5'b00000;
       end else begin
-        attach <= (attach & ~ndr_ways[i]) | attach_ways[i];
+        attach <= ((attach | decide_attach) & ~ndr_ways[i]) | attach_ways[i];
       end
       if (response_take[i]) begin
         birsp_opcode <= response_opcode;
@@ -280,6 +287,10 @@ module bih_snoop #(parameter ENTRIES = 64) (
         owed <= owed - 3'd1;
       end
     end
+
+    // A write in the tracker that the decision hits is attached at once, unless its
+    // completion arrives in that cycle, so the BIRsp also waits for it.
+    assign decide_attach = {5{decide_take[i]}} & dec_write & ~drs_ways[i];
 
     // Writes owed to the BIRsp (reported by the flag or held in the ingress at the
     // response) hold it until each has been attached; attach_any then holds it until
@@ -476,8 +487,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic               table_start;
   logic               table_write;
   logic               table_read;
-  logic [3:0]         table_first;
+  logic [4:0]         table_first;
   logic [1:0]         table_way;
+  logic               table_spare;
   logic [2:0]         table_count;
   logic [11:0]        table_req_id;
 
@@ -497,11 +509,14 @@ module bih_snoop #(parameter ENTRIES = 64) (
   always_comb begin
     table_first = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      table_first = table_first | (entry_first[i] & {4{table_grant[i]}});
+      table_first = table_first | (entry_first[i] & {5{table_grant[i]}});
     end
   end
 
-  // lowest completion-first way
+  // Lowest completion-first way. When only the spare completed first, the row is
+  // read all the same and the requester ID is taken from the spare.
+  assign table_spare = table_first[3:0] == 4'b0000;
+
   always_comb begin
     if (table_first[0]) begin
       table_way = 2'd0;
@@ -514,7 +529,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
     end
   end
 
-  assign table_count = 3'(table_first[0]) + 3'(table_first[1]) + 3'(table_first[2]) + 3'(table_first[3]);
+  assign table_count = 3'(table_first[0]) + 3'(table_first[1]) + 3'(table_first[2]) + 3'(table_first[3])
+                     + 3'(table_first[4]);
 
   // The row write of a hit decision takes the port, and the read waits for a free cycle.
   assign table_write = dec_valid & (|dec_hit);
@@ -545,15 +561,17 @@ module bih_snoop #(parameter ENTRIES = 64) (
       table_request_id <= table_index;
       table_request_way <= table_way;
       table_request_count <= table_count;
+      table_request_spare <= table_spare;
     end
     if (table_read) begin
       table_read_id <= table_request_id;
       table_read_count <= table_request_count;
+      table_read_spare <= table_request_spare;
     end
     if (table_reading) begin
       built_id <= table_read_id;
       built_count <= table_read_count;
-      built_req_id <= table_req_id;
+      built_req_id <= table_read_spare ? spare_req_id : table_req_id;
     end
   end
 
@@ -681,17 +699,22 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign snp_rsp_ready = response_ready;
 
   // Resolve
+  // The spare's open bit is left to the BIRsp.
   logic [7:0] ack_set;
   logic [3:0] ack_ways;
+  logic [ENTRIES-1:0] spare_hit;
 
   always_comb begin
     ack_set = '0;
     ack_ways = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       ack_set = ack_set | (entry_set[i] & {8{ack_match[i]}});
-      ack_ways = ack_ways | (entry_hit[i] & {4{ack_match[i]}});
+      ack_ways = ack_ways | (entry_hit[i][3:0] & {4{ack_match[i]}});
+      spare_hit[i] = entry_hit[i][4];
     end
   end
+
+  assign spare_close = |(released & spare_hit);
 
   always_ff @(posedge clk) begin
     if (rst) begin

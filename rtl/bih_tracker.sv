@@ -1,9 +1,10 @@
 // Tracker of the in-flight host requests: 256 sets of 4 ways, tag and payload in
-// twelve 256x32 macros on one address, valid and open bits in flops. A host request
-// writes its way one edge after stage A, and a BISnp reads all four ways there (E4)
-// and registers its decision at E5. The port head keeps a copy of its set's valid
-// and open bits, updated with every change, so the free-way search in the
-// arbitration cycle starts from flops.
+// twelve 256x32 macros on one address, valid and open bits in flops, and one spare
+// entry for writes (0x400, way 4 of every lookup) wholly in flops. A host request
+// writes its entry one edge after stage A, and a BISnp reads all four ways and the
+// spare there (E4) and registers its decision at E5. The read and write heads each
+// keep a copy of their set's valid and open bits, updated with every change, so the
+// free-way searches in the arbitration cycle start from flops.
 module bih_tracker #(
   parameter int ID_WIDTH = 7
 ) (
@@ -11,12 +12,13 @@ module bih_tracker #(
   input           rst,
   input           scan_en,
 
-  // free-way search
-  input  [7:0]    hash_set,
-  input           port_load,
-  input  [7:0]    port_set,
-  output          cand_free,
-  output logic [1:0] cand_way,
+  // free-way search, read head first
+  input  [1:0][7:0] hash_set,
+  input  [1:0]      port_load,
+  input  [1:0][7:0] port_set,
+  output [1:0]      cand_free,
+  output [1:0][1:0] cand_way,
+  output            spare_free,
 
   // stage A entry
   input           a_load,
@@ -24,7 +26,7 @@ module bih_tracker #(
   input           a_bisnp,
   input  [45:0]   a_addr,
   input  [7:0]    a_set,
-  input  [1:0]    a_way,
+  input  [2:0]    a_way,
   input  [3:0]    a_opcode,
   input  [11:0]   a_req_id,
   input  [15:0]   a_cmd_tag,
@@ -34,27 +36,30 @@ module bih_tracker #(
 
   // completions and resolution
   input           drs_clear,
-  input  [9:0]    drs_index,
+  input  [10:0]   drs_index,
   input           ndr_clear,
-  input  [9:0]    ndr_index,
+  input  [10:0]   ndr_index,
   output          drs_entry_valid,
   output          ndr_entry_valid,
   input           resolve_valid,
   input  [7:0]    resolve_set,
   input  [3:0]    resolve_ways,
+  input           spare_close,
 
   // decision to the snoop engine
   output          dec_valid,
   output [6:0]    dec_id,
-  output [3:0]    dec_hit,
-  output [3:0]    dec_first,
+  output [4:0]    dec_hit,
+  output [4:0]    dec_first,
+  output [4:0]    dec_write,
   output [127:0]  dec_payload,
+  output [11:0]   spare_req_id,
 
   // M2S Req message leaving E5
   output          m5_valid,
   output [45:0]   m5_addr,
   output [3:0]    m5_opcode,
-  output [9:0]    m5_tag,
+  output [10:0]   m5_tag,
   output          m5_conflict,
 
   // pipeline occupancy and status
@@ -75,7 +80,7 @@ module bih_tracker #(
   logic        a_bisnp_q;
   logic [45:0] a_addr_q;
   logic [7:0]  a_set_q;
-  logic [1:0]  a_way_q;
+  logic [2:0]  a_way_q;
   logic [3:0]  a_opcode_q;
   logic [11:0] a_req_id_q;
   logic [15:0] a_cmd_tag_q;
@@ -114,13 +119,14 @@ module bih_tracker #(
   logic         dec_valid_q;
   logic [ID_WIDTH-1:0] dec_id_q;
   logic [7:0]   dec_set_q;
-  logic [3:0]   dec_hit_q;
-  logic [3:0]   dec_first_q;
+  logic [4:0]   dec_hit_q;
+  logic [4:0]   dec_first_q;
+  logic [4:0]   dec_write_q;
   logic [127:0] dec_payload_q;
   logic         m5_valid_q;
   logic [45:0]  m5_addr_q;
   logic [3:0]   m5_opcode_q;
-  logic [9:0]   m5_tag_q;
+  logic [10:0]  m5_tag_q;
   logic         m5_conflict_q;
 
   //--------------------------------------------------------------------------
@@ -146,10 +152,10 @@ module bih_tracker #(
   assign dec_set_hot = 256'd1 << dec_set_q;
   assign resolve_set_hot = 256'd1 << resolve_set;
 
-  assign valid_set_ways = {4{a_host_q}} & way_bit(a_way_q);
-  assign drs_clear_ways = {4{drs_clear}} & way_bit(drs_index[1:0]);
-  assign ndr_clear_ways = {4{ndr_clear}} & way_bit(ndr_index[1:0]);
-  assign open_set_ways = {4{dec_valid_q}} & dec_hit_q;
+  assign valid_set_ways = {4{a_host_q & ~a_way_q[2]}} & way_bit(a_way_q[1:0]);
+  assign drs_clear_ways = {4{drs_clear & ~drs_index[10]}} & way_bit(drs_index[1:0]);
+  assign ndr_clear_ways = {4{ndr_clear & ~ndr_index[10]}} & way_bit(ndr_index[1:0]);
+  assign open_set_ways = {4{dec_valid_q}} & dec_hit_q[3:0];
   assign open_clear_ways = {4{resolve_valid}} & resolve_ways;
 
   always_ff @(posedge clk) begin
@@ -218,51 +224,103 @@ module bih_tracker #(
     return {open, valid};
   endfunction
 
-  // Completion checks read the valid bit of the named entry
-  assign drs_entry_valid = valid_bits[drs_index[9:2]][drs_index[1:0]];
-  assign ndr_entry_valid = valid_bits[ndr_index[9:2]][ndr_index[1:0]];
-
   //--------------------------------------------------------------------------
-  // Set copy of the port head
-  logic [7:0] port_state;
+  // Spare entry
+  // Its open bit is set by a decision that hits it and cleared when that BISnp's
+  // BIRsp leaves, not at the ack, because the snoop may still need the requester ID
+  // that only the spare holds.
+  logic        spare_valid;
+  logic        spare_open;
+  logic        spare_alloc;
+  logic        spare_drs_clear;
+  logic        spare_ndr_clear;
+  logic [45:0] spare_addr;
+  logic [11:0] spare_req_id_q;
+  logic        spare_clk;
+
+  assign spare_alloc = a_host_q & a_way_q[2];
+  assign spare_drs_clear = drs_clear & (drs_index == 11'h400);
+  assign spare_ndr_clear = ndr_clear & (ndr_index == 11'h400);
+
+  bih_clock_gate u_spare_gate (
+    .clk(clk),
+    .enable(spare_alloc),
+    .scan_en(scan_en),
+    .gclk(spare_clk)
+  );
+
+  always_ff @(posedge spare_clk) begin
+    spare_addr <= a_addr_q;
+    spare_req_id_q <= a_req_id_q;
+  end
 
   always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_state <= updated({open_bits[hash_set], valid_bits[hash_set]}, hash_set, changes);
+    if (rst) begin
+      spare_valid <= 1'b0;
+      spare_open <= 1'b0;
     end else begin
-      port_state <= updated(port_state, port_set, changes);
+      spare_valid <= (spare_valid & ~spare_drs_clear & ~spare_ndr_clear) | spare_alloc;
+      spare_open <= (spare_open & ~spare_close) | (dec_valid_q & dec_hit_q[4]);
     end
   end
+
+  assign spare_req_id = spare_req_id_q;
+
+  // Completion checks read the valid bit of the named entry; 0x401 and up name none.
+  assign drs_entry_valid = drs_index[10] ? (drs_index[9:0] == '0) & spare_valid : valid_bits[drs_index[9:2]][drs_index[1:0]];
+  assign ndr_entry_valid = ndr_index[10] ? (ndr_index[9:0] == '0) & spare_valid : valid_bits[ndr_index[9:2]][ndr_index[1:0]];
 
   //--------------------------------------------------------------------------
-  // Free-way search of the port head
+  // Free-way search of each host head, on its own copy of its set
   // Besides its copy, a way is taken when the request in stage A reserved it, when
   // the decision in E5 hit it (open not yet set), or when the BISnp in E4 may hit it.
+  // The spare follows the same rules from its own flops.
   logic [7:0]  e4_set_q;
   logic        e4_bisnp_q;
-  logic [3:0]  e4_hitable_q;
-  logic [3:0]  cand_taken;
-  logic [3:0]  cand_open_ways;
+  logic [4:0]  e4_hitable_q;
 
-  assign cand_taken = port_state[3:0]
-                    | port_state[7:4]
-                    | ((a_set_q == port_set) ? valid_set_ways : 4'b0000)
-                    | ((dec_set_q == port_set) ? open_set_ways : 4'b0000)
-                    | ((e4_bisnp_q & (e4_set_q == port_set)) ? e4_hitable_q : 4'b0000);
-  assign cand_open_ways = ~cand_taken;
-  assign cand_free = |cand_open_ways;
+  for (genvar h = 0; h < 2; h++) begin : g_head
+    logic [7:0] port_state;
+    logic [3:0] taken;
+    logic [3:0] open_ways;
+    logic [1:0] way;
 
-  always_comb begin
-    if (cand_open_ways[0]) begin
-      cand_way = 2'd0;
-    end else if (cand_open_ways[1]) begin
-      cand_way = 2'd1;
-    end else if (cand_open_ways[2]) begin
-      cand_way = 2'd2;
-    end else begin
-      cand_way = 2'd3;
+    always_ff @(posedge clk) begin
+      if (port_load[h]) begin
+        port_state <= updated({open_bits[hash_set[h]], valid_bits[hash_set[h]]}, hash_set[h], changes);
+      end else begin
+        port_state <= updated(port_state, port_set[h], changes);
+      end
     end
+
+    assign taken = port_state[3:0]
+                 | port_state[7:4]
+                 | ((a_set_q == port_set[h]) ? valid_set_ways : 4'b0000)
+                 | ((dec_set_q == port_set[h]) ? open_set_ways : 4'b0000)
+                 | ((e4_bisnp_q & (e4_set_q == port_set[h])) ? e4_hitable_q[3:0] : 4'b0000);
+    assign open_ways = ~taken;
+
+    always_comb begin
+      if (open_ways[0]) begin
+        way = 2'd0;
+      end else if (open_ways[1]) begin
+        way = 2'd1;
+      end else if (open_ways[2]) begin
+        way = 2'd2;
+      end else begin
+        way = 2'd3;
+      end
+    end
+
+    assign cand_free[h] = |open_ways;
+    assign cand_way[h] = way;
   end
+
+  assign spare_free = ~spare_valid
+                    & ~spare_open
+                    & ~spare_alloc
+                    & ~(dec_valid_q & dec_hit_q[4])
+                    & ~(e4_bisnp_q & e4_hitable_q[4]);
 
   //--------------------------------------------------------------------------
   // Tag and payload macros
@@ -282,7 +340,7 @@ module bih_tracker #(
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic enable;
 
-    assign enable = a_bisnp_q | (a_host_q & (a_way_q == 2'(w)));
+    assign enable = a_bisnp_q | (a_host_q & (a_way_q == 3'(w)));
 
     bih_sram_256x32 u_tag_low (
       .clk(clk),
@@ -318,19 +376,20 @@ module bih_tracker #(
   // completion matched in the cycle before the read does not collide.
   logic        e4_host_q;
   logic [45:0] e4_addr_q;
-  logic [1:0]  e4_way_q;
+  logic [2:0]  e4_way_q;
   logic [3:0]  e4_opcode_q;
   logic [ID_WIDTH-1:0] e4_id_q;
-  logic [3:0]  e4_valid_q;
+  logic [4:0]  e4_valid_q;
   logic [3:0]  snapshot_clear;
-  logic [3:0]  snapshot_valid;
-  logic [3:0]  snapshot;
+  logic [4:0]  snapshot_valid;
+  logic [4:0]  snapshot;
   logic        e4_clk;
 
   assign snapshot_clear = ((drs_index[9:2] == a_set_q) ? drs_clear_ways : 4'b0000)
                         | ((ndr_index[9:2] == a_set_q) ? ndr_clear_ways : 4'b0000);
-  assign snapshot_valid = valid_bits[a_set_q] & ~snapshot_clear;
-  assign snapshot = snapshot_valid | open_bits[a_set_q];
+  assign snapshot_valid[3:0] = valid_bits[a_set_q] & ~snapshot_clear;
+  assign snapshot_valid[4] = spare_valid & ~spare_drs_clear & ~spare_ndr_clear;
+  assign snapshot = snapshot_valid | {spare_open, open_bits[a_set_q]};
 
   bih_clock_gate u_e4_gate (
     .clk(clk),
@@ -360,12 +419,13 @@ module bih_tracker #(
   end
 
   //--------------------------------------------------------------------------
-  // Compare, each macro against its own half of the tag
+  // Compare, each macro against its own half of the tag, and the spare's line
   // A completion of a hit way matched in this cycle is forwarded as completion first.
   // Until the decision the way's valid bit changes only by that completion, so the
   // snapshot stands in for the lookup of the valid vector.
-  logic [3:0] hit;
-  logic [3:0] first;
+  logic [4:0] hit;
+  logic [4:0] first;
+  logic [4:0] write;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -373,8 +433,12 @@ module bih_tracker #(
              & (tag_low_data[w][22:0] == e4_addr_q[30:8])
              & (tag_high_data[w][14:0] == e4_addr_q[45:31]);
       first[w] = e4_valid_q[w]
-               & ((drs_clear & (drs_index == {e4_set_q, 2'(w)})) | (ndr_clear & (ndr_index == {e4_set_q, 2'(w)})));
+               & ((drs_clear & (drs_index == {1'b0, e4_set_q, 2'(w)})) | (ndr_clear & (ndr_index == {1'b0, e4_set_q, 2'(w)})));
+      write[w] = tag_high_data[w][18];
     end
+    hit[4] = e4_hitable_q[4] & (spare_addr == e4_addr_q);
+    first[4] = e4_valid_q[4] & (spare_drs_clear | spare_ndr_clear);
+    write[4] = 1'b1;
   end
 
   //--------------------------------------------------------------------------
@@ -399,11 +463,12 @@ module bih_tracker #(
   always_ff @(posedge e5_clk) begin
     dec_id_q <= e4_id_q;
     dec_set_q <= e4_set_q;
-    dec_hit_q <= hit & {4{e4_bisnp_q}};
+    dec_hit_q <= hit & {5{e4_bisnp_q}};
     dec_first_q <= hit & first;
+    dec_write_q <= hit & e4_valid_q & write & ~first & {5{e4_bisnp_q}};
     m5_addr_q <= e4_addr_q;
     m5_opcode_q <= e4_host_q ? e4_opcode_q : 4'hF;
-    m5_tag_q <= e4_host_q ? {e4_set_q, e4_way_q} : 10'(e4_id_q);
+    m5_tag_q <= e4_host_q ? (e4_way_q[2] ? 11'h400 : {1'b0, e4_set_q, e4_way_q[1:0]}) : 11'(e4_id_q);
     m5_conflict_q <= ~e4_host_q;
   end
 
@@ -425,6 +490,7 @@ module bih_tracker #(
   assign dec_id = 7'(dec_id_q);
   assign dec_hit = dec_hit_q;
   assign dec_first = dec_first_q;
+  assign dec_write = dec_write_q;
   assign dec_payload = dec_payload_q;
   assign m5_valid = m5_valid_q;
   assign m5_addr = m5_addr_q;
@@ -441,6 +507,7 @@ module bih_tracker #(
   bih_usage_count u_usage (
     .clk(clk),
     .in_use(valid_bits | open_bits),
+    .spare_in_use(spare_valid | spare_open),
     .count(used)
   );
 
