@@ -51,7 +51,7 @@ set_output_delay {*}$core -min 0 $through_out
 
 # east, mesh stop
 set east_in [get_ports {host_req_valid host_req_data snp_req_ready snp_rsp_valid snp_rsp_data}]
-set east_out [get_ports {host_req_ready snp_req_valid snp_req_data snp_rsp_ready}]
+set east_out [get_ports {host_req_rd_ready host_req_wr_ready snp_req_valid snp_req_data snp_rsp_ready}]
 set_input_delay {*}$core -max 625 $east_in
 set_input_delay {*}$core -min 0 $east_in
 set_output_delay {*}$core -max 625 $east_out

@@ -44,7 +44,7 @@ set core_in [get_ports [concat {s2m_*_valid s2m_*_data s2m_drs_tag m2s_*_crd dp_
                              {host_req_valid host_req_data snp_req_ready snp_rsp_valid snp_rsp_data} \
                              $chain_core_in]]
 set core_out [get_ports [concat {s2m_*_crd m2s_*_valid m2s_*_data dp_s2m_out dp_m2s_out} \
-                              {host_req_ready snp_req_valid snp_req_data snp_rsp_ready} \
+                              {host_req_rd_ready host_req_wr_ready snp_req_valid snp_req_data snp_rsp_ready} \
                               $chain_core_out]]
 set_input_delay {*}$core -max 5000 $core_in
 set_input_delay {*}$core -min 0 $core_in

@@ -58,10 +58,10 @@ reset-x-fail:
 	@test -n "$(OWN_BAD_SOURCE)" || { echo "no placed or routed netlist"; exit 1; }
 	$(OWN_ROOT)/scripts/own_checks_bad.py reset $(RESET_SYNTH_NETLIST) $(OWN_BAD_DIR)/reset_synth.v
 	! $(call RESET_X_BAD,reset_synth)
-	grep -E 'OUTPUT host_req_ready unknown [1-9]' $(OWN_BAD_DIR)/reset_synth.log
+	grep -E 'OUTPUT host_req_rd_ready unknown [1-9]' $(OWN_BAD_DIR)/reset_synth.log
 
 	$(OWN_ROOT)/scripts/own_checks_bad.py reset $(OWN_BAD_SOURCE) $(OWN_BAD_DIR)/reset_placed.v
 	! $(call RESET_X_BAD,reset_placed)
-	grep -E 'OUTPUT host_req_ready unknown [1-9]' $(OWN_BAD_DIR)/reset_placed.log
+	grep -E 'OUTPUT host_req_rd_ready unknown [1-9]' $(OWN_BAD_DIR)/reset_placed.log
 
 own-checks-fail: scan-shift-fail reset-x-fail

@@ -100,7 +100,7 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("copy")
     parser.add_argument("--chain", type=int, default=5)
-    parser.add_argument("--output", default="host_req_ready")
+    parser.add_argument("--output", default="host_req_rd_ready")
     args = parser.parse_args()
 
     if args.fault == "reset":

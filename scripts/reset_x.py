@@ -12,7 +12,7 @@ import gate_netlist  # noqa: E402
 ROOT = gate_netlist.ROOT
 
 # Outputs that must be known, and low while the core reset is asserted
-CONTROLS = ["host_req_ready", "snp_rsp_ready", "s2m_bisnp_crd", "s2m_ndr_crd", "s2m_drs_crd",
+CONTROLS = ["host_req_rd_ready", "host_req_wr_ready", "snp_rsp_ready", "s2m_bisnp_crd", "s2m_ndr_crd", "s2m_drs_crd",
             "m2s_req_valid", "m2s_birsp_valid", "snp_req_valid", "reg_ack"]
 # Inputs at rest: valids, the request and credits low, the mesh ready, data unknown
 IDLE = {"snp_req_ready": "1'b1", "scan_en": "1'b0", "scan_in": "'0"}

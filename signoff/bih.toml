@@ -126,7 +126,7 @@ reason = "no register takes a write above bit 7 (CTRL and ERR_STATUS are the onl
 [[allow]]
 what = "constant_output"
 names = [
-  "m2s_req_data[60]", "m2s_req_data[61]", "m2s_req_data[62]", "m2s_req_data[63]",
+  "m2s_req_data[61]", "m2s_req_data[62]", "m2s_req_data[63]",
   "m2s_req_data[64]", "m2s_req_data[65]", "m2s_req_data[66]", "m2s_req_data[67]",
   "m2s_req_data[68]", "m2s_req_data[69]", "m2s_req_data[70]", "m2s_req_data[71]",
   "m2s_req_data[72]", "m2s_req_data[73]", "m2s_req_data[74]", "m2s_req_data[75]",
@@ -134,7 +134,7 @@ names = [
   "m2s_req_data[80]", "m2s_req_data[81]", "m2s_req_data[82]", "m2s_req_data[83]",
   "m2s_req_data[84]", "m2s_req_data[85]", "m2s_req_data[86]", "m2s_req_data[87]",
 ]
-reason = "an M2S Req tag uses bits 9:0 and the bits above are reserved, all driven as zero"
+reason = "an M2S Req tag uses bits 10:0 and the bits above are reserved, all driven as zero"
 
 [[allow]]
 what = "constant_output"

@@ -95,7 +95,7 @@ set west_zones {
 set east_zones {
   {snp_rsp_ready snp_rsp_valid snp_rsp_data snp_req_ready snp_req_valid snp_req_data}
   {dp_s2m_out dp_m2s_in}
-  {host_req_ready host_req_valid host_req_data}
+  {host_req_rd_ready host_req_wr_ready host_req_valid host_req_data}
 }
 
 set west_pins {}
