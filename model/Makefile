@@ -20,11 +20,14 @@ messages:
 	$(CHECK) messages-eviction-in-ingress messages.m stuck "device uses stale data" INGRESS_CHECK=false
 	$(CHECK) messages-eviction-in-mesh messages.m stuck "device uses stale data" MESH_FLAG=0
 	$(CHECK) messages-flag-for-eviction messages.m stuck "deadlock" MESH_FLAG=1
+	$(CHECK) messages-write-ack-first messages.m stuck "device uses stale data" ATTACH_COLLIDING_WRITES=false
 
 # pipeline model, cycle by cycle
 TWO_CREDITS := CREDITS=3 BISNP_LINES=1 HOST_BUDGET=0 BISNP_BUDGET=0
 THREE_WAYS := WAYS=3 CREDITS=4 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 NO_RESERVE := RESERVE=0 CREDITS=2 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
+HELD_READS := WAYS=2 ENTRIES=1 BISNP_LINES=1 RESERVE=1 CREDITS=4 HOST_BUDGET=4 BISNP_BUDGET=2 WRITEBACK_HOLD=true HELD_READS_KEEP_CREDITS=true
+TWO_QUEUES := $(HELD_READS) HOST_QUEUES=2 SPARE=1 WRITE_CREDIT=1 SPARE_OPEN_TO_BIRSP=false
 pipeline:
 	$(CHECK) pipeline pipeline.m stuttering pass
 	$(CHECK) pipeline-two-credits pipeline.m stuttering pass $(TWO_CREDITS)
@@ -34,6 +37,12 @@ pipeline:
 	$(CHECK) pipeline-decided-conflicts-only pipeline.m stuttering "credit promised to a host request was spent" $(THREE_WAYS) COUNT_BISNPS_AS_CONFLICTS=false
 	$(CHECK) pipeline-no-reserve pipeline.m stuttering pass $(NO_RESERVE)
 	$(CHECK) pipeline-no-reserve-credits-held pipeline.m stuttering "deadlock" $(NO_RESERVE) HELD_READS_KEEP_CREDITS=true
+	$(CHECK) pipeline-host-queues pipeline.m stuttering pass $(TWO_QUEUES)
+	$(CHECK) pipeline-one-host-queue pipeline.m stuttering "deadlock" $(HELD_READS) HOST_QUEUES=1 PORT_DEPTH=2
+	$(CHECK) pipeline-one-queue-with-spare pipeline.m stuttering "deadlock" $(TWO_QUEUES) HOST_QUEUES=1 PORT_DEPTH=2
+	$(CHECK) pipeline-no-spare pipeline.m stuttering "deadlock" $(TWO_QUEUES) SPARE=0
+	$(CHECK) pipeline-no-write-credit pipeline.m stuttering "deadlock" $(TWO_QUEUES) WRITE_CREDIT=0 CREDITS=3
+	$(CHECK) pipeline-spare-open-to-birsp pipeline.m stuttering "deadlock" $(TWO_QUEUES) SPARE_OPEN_TO_BIRSP=true
 
 # longer runs, outside all: the pipeline without per-run limits, and the
 # credit check without in-flight BISnps at reserve 2

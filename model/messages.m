@@ -19,6 +19,9 @@ const
   CHECK_DEVICE_ORDER : true;
   -- true adds a second read of the line from another requester
   SECOND_READ : false;
+  -- false attaches only writes that reach the handler while the BISnp is
+  -- open, not the colliding writes still without their completion
+  ATTACH_COLLIDING_WRITES : true;
 
 type
   Request : enum { Read, Write, SecondRead };
@@ -72,6 +75,7 @@ var
 
   -- device
   blocked : array [Request] of boolean;
+  write_taken : boolean;
   device_owns : boolean;
   memory_current : boolean;
   served : array [Request] of boolean;
@@ -304,6 +308,7 @@ ruleset start_dirty : boolean do
       completed[r] := false;
     end;
     dirty := start_dirty;
+    write_taken := false;
     undefine port;
     port_count := 0;
     ingress := false;
@@ -438,6 +443,9 @@ begin
       order[r] := Unordered;
     end;
   end;
+  if ATTACH_COLLIDING_WRITES & collided[Write] & valid[Write] then
+    attached := true;
+  end;
   if exists r : Request do collided[r] end then
     PushReq(true, Read);
     bisnp := WaitAck;
@@ -543,15 +551,25 @@ begin
     end;
     PushNdr(true);
   elsif slot.request = Write then
-    served[Write] := true;
-    memory_current := true;
-    PushNdr(false);
+    write_taken := true;
   elsif DEVICE_HOLDS_READS & DeviceBisnpOutstanding() then
     blocked[slot.request] := true;
   else
     ServeRead(slot.request);
   end;
 end;
+end;
+
+-- A write is stored and completed some time after it arrives, so a
+-- BIConflict taken meanwhile is acked ahead of its completion.
+rule "device completes the write"
+  write_taken
+==>
+begin
+  write_taken := false;
+  served[Write] := true;
+  memory_current := true;
+  PushNdr(false);
 end;
 
 rule "device takes the BIRsp"
@@ -576,7 +594,7 @@ end;
 function AllDone() : boolean;
 begin
   return bisnp = Answered & port_count = 0 & req_count = 0 & ndr_count = 0
-    & drs_count = 0 & snoop = NoSnoop
+    & drs_count = 0 & snoop = NoSnoop & !write_taken
     & forall r : Request do !blocked[r] & place[r] != Parked & place[r] != Forwarded end;
 end;
 
@@ -602,6 +620,7 @@ cover "BIRsp held for a write in the ingress" bisnp = WaitWrites & !writeback_fl
 cover "read ordered completion first" collided[Read] & order[Read] = CompletionFirst & bisnp = WaitResponse;
 cover "read ordered ack first" collided[Read] & order[Read] = AckFirst & bisnp = WaitResponse;
 cover "write ordered completion first" collided[Write] & order[Write] = CompletionFirst & bisnp = WaitResponse;
+cover "BIRsp waits for a colliding write ordered ack first" collided[Write] & order[Write] = AckFirst & bisnp = WaitWrites & valid[Write];
 cover "read and write both collide" collided[Read] & collided[Write];
 cover "DRS completion and ack in one cycle" same_cycle_ack & order[Read] = CompletionFirst;
 cover "DRS completion ahead of the ack" bisnp = WaitAck & order[Read] = CompletionFirst;

@@ -22,10 +22,24 @@ const
   HELD_READS_KEEP_CREDITS : false;
   -- false counts only decided BIConflicts in the credit check, not BISnps between FIFO read and decision
   COUNT_BISNPS_AS_CONFLICTS : true;
+  -- false attaches only writes that enter stage A while their line is open,
+  -- not the colliding writes still valid at the decision
+  ATTACH_AT_DECISION : true;
+  -- host side: 1 one in-order queue of PORT_DEPTH, 2 a read queue and a write queue of one each
+  HOST_QUEUES : 1;
+  PORT_DEPTH : 1;
+  -- write spare entry (0 or 1), and credits above the reserve that reads leave to writes
+  SPARE : 0;
+  WRITE_CREDIT : 0;
+  -- true: a snoop response holds the BIRsp while a write to its line waits in a host queue
+  WRITEBACK_HOLD : false;
+  -- true keeps the spare's open bit until the BIRsp instead of clearing it at the ack
+  SPARE_OPEN_TO_BIRSP : true;
+  TRACKER : WAYS + SPARE;
 
 type
   Line : enum { LineA, LineB, LineC };
-  Way : 0..WAYS - 1;
+  Way : 0..TRACKER - 1;
   Entry : 0..ENTRIES - 1;
   Kind : enum { Read, Write };
   Order : enum { Unordered, CompletionFirst, AckFirst };
@@ -33,8 +47,8 @@ type
   DeviceRequest : enum { NoRequest, Pending, Blocked };
   HostIn : enum { NoHost, ReadA, WriteA, ReadB, WriteB };
   BisnpIn : enum { NoBisnp, BisnpA, BisnpB, BisnpC };
-  HostSource : enum { NoSource, FromPark, FromPort };
-  WayOrNone : 0..WAYS;
+  HostSource : enum { NoSource, FromPark, FromPort, FromWriteQueue };
+  WayOrNone : 0..TRACKER;
   EntryOrNone : 0..ENTRIES;
   FifoIndex : 0..FIFO_DEPTH - 1;
   QueueIndex : 0..QUEUE_DEPTH - 1;
@@ -67,6 +81,8 @@ type
     hit : WayMask;
     order : array [Way] of Order;
     attached : WayMask;
+    flagged : boolean;
+    written : boolean;
   end;
 
   Message : record
@@ -82,8 +98,12 @@ var
   tag : array [Way] of Line;
   kind : array [Way] of Kind;
 
-  -- host port and read park
+  -- host port (the read queue with two queues), the entry behind its head,
+  -- the write queue, and the read park
   port : HostRequest;
+  port_next : HostRequest;
+  write_port : HostRequest;
+  last_write : boolean;
   park : HostRequest;
 
   -- BISnp FIFO and its output register
@@ -162,12 +182,13 @@ begin
   return ENTRIES;
 end;
 
-function FreeWay() : WayOrNone;
+-- the lowest free way of the set, then the spare for a write
+function FreeWay(k : Kind) : WayOrNone;
 var
   taken : boolean;
 begin
   for w : Way do
-    taken := valid[w] | open[w];
+    taken := valid[w] | open[w] | (w >= WAYS & k = Read);
     if stage_a.full & !stage_a.bisnp then
       if stage_a.way = w then
         taken := true;
@@ -182,7 +203,7 @@ begin
       return w;
     end;
   end;
-  return WAYS;
+  return TRACKER;
 end;
 
 function BisnpsInFlight() : 0..ENTRIES;
@@ -198,13 +219,16 @@ begin
   return n;
 end;
 
-function CreditFree() : boolean;
+function CreditFree(k : Kind) : boolean;
 var
-  spent : 0..QUEUE_DEPTH + 2 + ENTRIES;
+  spent : 0..QUEUE_DEPTH + 2 + ENTRIES + WRITE_CREDIT;
 begin
   spent := promised;
   if COUNT_BISNPS_AS_CONFLICTS then
     spent := spent + BisnpsInFlight();
+  end;
+  if k = Read then
+    spent := spent + WRITE_CREDIT;
   end;
   return credit > spent + RESERVE;
 end;
@@ -214,20 +238,45 @@ begin
   if PARK_READS & r.kind = Read & OpenEntry(r.line) != ENTRIES then
     return false;
   end;
-  return FreeWay() != WAYS & CreditFree();
+  -- no read passes a waiting write to its line
+  if r.kind = Read & write_port.full then
+    if write_port.line = r.line then
+      return false;
+    end;
+  end;
+  return FreeWay(r.kind) != TRACKER & CreditFree(r.kind);
 end;
 
+-- The read and write heads alternate when both can go.
 function ChosenHost() : HostSource;
+var
+  read_ready : boolean;
+  write_ready : boolean;
 begin
   if park.full then
     if Admissible(park) then
       return FromPark;
     end;
   end;
+  read_ready := false;
   if port.full then
-    if Admissible(port) then
+    read_ready := Admissible(port);
+  end;
+  write_ready := false;
+  if write_port.full then
+    write_ready := Admissible(write_port);
+  end;
+  if read_ready & write_ready then
+    if last_write then
       return FromPort;
     end;
+    return FromWriteQueue;
+  end;
+  if read_ready then
+    return FromPort;
+  end;
+  if write_ready then
+    return FromWriteQueue;
   end;
   return NoSource;
 end;
@@ -248,12 +297,43 @@ begin
   return port.kind = Read & OpenEntry(port.line) != ENTRIES;
 end;
 
-function PortFreed() : boolean;
+-- room for a host request of kind k sampled at this edge
+function HostRoom(k : Kind) : boolean;
+var
+  leaves : boolean;
 begin
+  if HOST_QUEUES = 2 & k = Write then
+    return !write_port.full | (ChosenHost() = FromWriteQueue & !BisnpWins());
+  end;
   if !port.full | PortParks() then
     return true;
   end;
-  return ChosenHost() = FromPort & !BisnpWins();
+  leaves := ChosenHost() = FromPort & !BisnpWins();
+  if PORT_DEPTH > 1 then
+    return !port_next.full | leaves;
+  end;
+  return leaves;
+end;
+
+-- a write to line l waiting between the host port and stage A
+function WriteWaiting(l : Line) : boolean;
+begin
+  if port.full then
+    if port.kind = Write & port.line = l then
+      return true;
+    end;
+  end;
+  if port_next.full then
+    if port_next.kind = Write & port_next.line = l then
+      return true;
+    end;
+  end;
+  if write_port.full then
+    if write_port.line = l then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function FreeEntry() : EntryOrNone;
@@ -297,6 +377,8 @@ begin
     snoop[s].attached[w] := false;
     undefine snoop[s].order[w];
   end;
+  snoop[s].flagged := false;
+  snoop[s].written := false;
 end;
 
 procedure Enqueue(m : Message);
@@ -334,9 +416,9 @@ end;
 
 -- device side legality of this cycle's inputs, the port check last because
 -- it is the costly one
-function InputsLegal(h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..WAYS + ENTRIES; response : EntryOrNone) : boolean;
+function InputsLegal(h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone) : boolean;
 begin
-  if drs < WAYS then
+  if drs < TRACKER then
     if device_request[drs] != Pending then
       return false;
     end;
@@ -344,15 +426,15 @@ begin
       return false;
     end;
   end;
-  if ndr < WAYS then
+  if ndr < TRACKER then
     if device_request[ndr] != Pending then
       return false;
     end;
     if device_kind[ndr] != Write then
       return false;
     end;
-  elsif ndr < WAYS + ENTRIES then
-    if !device_conflict[ndr - WAYS] then
+  elsif ndr < TRACKER + ENTRIES then
+    if !device_conflict[ndr - TRACKER] then
       return false;
     end;
   end;
@@ -385,7 +467,7 @@ begin
     if HOST_BUDGET > 0 & hosts_sent = HOST_BUDGET then
       return false;
     end;
-    if !PortFreed() then
+    if !HostRoom(HostKind(h)) then
       return false;
     end;
   end;
@@ -394,7 +476,7 @@ end;
 
 function Drained() : boolean;
 begin
-  return !port.full & !park.full & fifo_count = 0 & !head.full & !stage_a.full & !stage_m.full
+  return !port.full & !port_next.full & !write_port.full & !park.full & fifo_count = 0 & !head.full & !stage_a.full & !stage_m.full
     & queue_count = 0
     & (forall s : Entry do snoop[s].state = Free & !device_conflict[s] end)
     & (forall w : Way do !valid[w] & !open[w] & device_request[w] = NoRequest end);
@@ -418,6 +500,9 @@ begin
     undefine device_credit[w];
   end;
   ClearRequest(port);
+  ClearRequest(port_next);
+  ClearRequest(write_port);
+  last_write := false;
   ClearRequest(park);
   for i : FifoIndex do
     undefine fifo[i];
@@ -443,7 +528,7 @@ end;
 
 -- one clock edge
 
-ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..WAYS + ENTRIES; response : EntryOrNone do
+ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone do
 rule "clock"
   InputsLegal(h, b, drs, ndr, response)
 ==>
@@ -453,6 +538,8 @@ var
   source : HostSource;
   bisnp_wins : boolean;
   port_parks : boolean;
+  read_way : WayOrNone;
+  write_way : WayOrNone;
   way : WayOrNone;
   fifo_read : boolean;
   new_entry : EntryOrNone;
@@ -468,7 +555,8 @@ begin
   source := ChosenHost();
   bisnp_wins := BisnpWins();
   port_parks := PortParks();
-  way := FreeWay();
+  read_way := FreeWay(Read);
+  write_way := FreeWay(Write);
   new_entry := FreeEntry();
   fifo_read := fifo_count > 0 & HeadFreed() & new_entry != ENTRIES;
   send := queue_count > 0 & credit > 0;
@@ -499,6 +587,9 @@ begin
             snoop[s].order[w] := CompletionFirst;
           end;
         end;
+        if WRITEBACK_HOLD & snoop[s].attached[w] then
+          snoop[s].written := true;
+        end;
         snoop[s].attached[w] := false;
       end;
       if FORWARD_COMPLETIONS & stage_m.full & stage_m.bisnp then
@@ -508,8 +599,8 @@ begin
   end;
 
   -- BIConflictAck, after a DRS completion of the same cycle
-  if ndr >= WAYS & ndr < WAYS + ENTRIES then
-    entry := ndr - WAYS;
+  if ndr >= TRACKER & ndr < TRACKER + ENTRIES then
+    entry := ndr - TRACKER;
     if snoop[entry].state != WaitAck then
       error "BIConflictAck with no conflict open";
     end;
@@ -519,7 +610,9 @@ begin
           snoop[entry].order[w] := AckFirst;
         end;
         assert (snoop[entry].order[w] = CompletionFirst) = !valid[w] "order differs from arrival order";
-        open[w] := false;
+        if w < WAYS | !SPARE_OPEN_TO_BIRSP then
+          open[w] := false;
+        end;
       end;
     end;
     snoop[entry].state := WaitResponse;
@@ -527,15 +620,18 @@ begin
     credit := credit + 1;
   end;
 
-  -- snoop response
+  -- snoop response, compared with the writes waiting in the host queues
   if response < ENTRIES then
     snoop[response].state := WaitWrites;
+    if WRITEBACK_HOLD then
+      snoop[response].flagged := WriteWaiting(snoop[response].line);
+    end;
   end;
 
   -- BIRsp, lowest entry first
   birsp_sent := false;
   for s : Entry do
-    if !birsp_sent & snoop[s].state = WaitWrites then
+    if !birsp_sent & snoop[s].state = WaitWrites & !(snoop[s].flagged & !snoop[s].written) then
       if forall w : Way do !snoop[s].attached[w] end then
         birsp_sent := true;
         assert outstanding[snoop[s].line] "BIRsp for a BISnp that was already answered";
@@ -545,6 +641,9 @@ begin
             if device_line[w] = snoop[s].line then
               device_request[w] := Pending;
             end;
+          end;
+          if w >= WAYS & snoop[s].hit[w] then
+            open[w] := false;
           end;
         end;
         ClearEntry(s);
@@ -566,6 +665,9 @@ begin
             snoop[entry].order[w] := CompletionFirst;
           else
             snoop[entry].order[w] := Unordered;
+          end;
+          if ATTACH_AT_DECISION & valid[w] & kind[w] = Write then
+            snoop[entry].attached[w] := true;
           end;
         end;
       end;
@@ -624,9 +726,17 @@ begin
     if source = FromPark then
       host := park;
       ClearRequest(park);
+    elsif source = FromWriteQueue then
+      host := write_port;
+      ClearRequest(write_port);
     else
       host := port;
       ClearRequest(port);
+    end;
+    if host.kind = Read then
+      way := read_way;
+    else
+      way := write_way;
     end;
     stage_a.full := true;
     stage_a.bisnp := false;
@@ -635,6 +745,9 @@ begin
     stage_a.way := way;
     promised := promised + 1;
     last_bisnp := false;
+    if HOST_QUEUES = 2 then
+      last_write := source = FromWriteQueue;
+    end;
     -- An entry that sends its BIRsp at this edge takes no new write.
     entry := OpenEntry(host.line);
     if host.kind = Write & entry != ENTRIES then
@@ -644,6 +757,10 @@ begin
   if port_parks then
     park := port;
     ClearRequest(port);
+  end;
+  if !port.full & port_next.full then
+    port := port_next;
+    ClearRequest(port_next);
   end;
 
   -- FIFO read reserves the snoop entry
@@ -708,9 +825,16 @@ begin
     if HOST_BUDGET > 0 then
       hosts_sent := hosts_sent + 1;
     end;
-    port.full := true;
-    port.line := HostLine(h);
-    port.kind := HostKind(h);
+    host.full := true;
+    host.line := HostLine(h);
+    host.kind := HostKind(h);
+    if HOST_QUEUES = 2 & host.kind = Write then
+      write_port := host;
+    elsif !port.full then
+      port := host;
+    else
+      port_next := host;
+    end;
   end;
 end;
 end;
@@ -746,7 +870,7 @@ cover "completion between read and decision"
 cover "every snoop entry taken with a BISnp waiting"
   BISNP_LINES <= ENTRIES | fifo_count > 0 & forall s : Entry do snoop[s].state != Free end;
 cover "set full with a host request waiting"
-  CREDITS - RESERVE < WAYS | (HOST_BUDGET > 0 & HOST_BUDGET <= WAYS) | port.full & forall w : Way do valid[w] | open[w] end;
+  CREDITS - RESERVE < WAYS | (HOST_BUDGET > 0 & HOST_BUDGET <= WAYS) | port.full & forall w : Way do w >= WAYS | valid[w] | open[w] end;
 cover "host request held at the credit reserve"
   port.full & credit <= promised + RESERVE;
 cover "BIConflict waiting for a credit"
@@ -762,3 +886,17 @@ cover "one BISnp hits two ways"
     & exists w : Way do exists v : Way do w != v & snoop[s].hit[w] & snoop[s].hit[v] end end end;
 cover "read held at the device"
   exists w : Way do device_request[w] = Blocked end;
+cover "colliding write attached at the decision"
+  !ATTACH_AT_DECISION | exists s : Entry do snoop[s].state = WaitAck & exists w : Way do snoop[s].hit[w] & snoop[s].attached[w] end end;
+cover "BIRsp held for a write in a host queue"
+  !WRITEBACK_HOLD | exists s : Entry do snoop[s].state = WaitWrites & snoop[s].flagged & !snoop[s].written end;
+cover "write passes a waiting read"
+  HOST_QUEUES = 1 | port.full & stage_a.full & !stage_a.bisnp & stage_a.kind = Write;
+cover "read waits for a write to its line"
+  HOST_QUEUES = 1 | port.full & write_port.full & port.line = write_port.line;
+cover "write takes the spare with the set full and a read waiting"
+  SPARE = 0 | valid[TRACKER - 1] & port.full & forall w : Way do valid[w] | open[w] end;
+cover "BISnp hits the spare"
+  SPARE = 0 | exists s : Entry do snoop[s].hit[TRACKER - 1] end;
+cover "write passes a read held by the credit kept for writes"
+  WRITE_CREDIT = 0 | port.full & write_port.full & !CreditFree(Read) & CreditFree(Write);
