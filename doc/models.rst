@@ -10,12 +10,12 @@ states. Both run in rumur (v2025.02.02-1, Debian package ``rumur``), whose C
 output is compiled with ``gcc -O2 -mcx16`` and run on 4 threads.
 
 ``make model`` (or ``make -C model``) builds everything under
-``build/model/`` and runs eighteen configurations. Each one either must
+``build/model/`` and runs twenty-five configurations. Each one either must
 pass, or must find one named counterexample that we keep on record. The
 target fails if any result differs, if a model does not build, or if a run
 takes more than five minutes. Each run leaves its log, with the full trace
 of a counterexample, in ``build/model/NAME.log``. The message runs take a
-few seconds together and the pipeline runs about five minutes with their
+few seconds together and the pipeline runs about six minutes with their
 compilation. ``make -C model long`` adds two longer pipeline runs.
 
 Message model
@@ -33,8 +33,9 @@ Message model
 - the link, with M2S Req and S2M NDR as ordered channels and S2M DRS as a
   separate ordered channel;
 - the device, which sends one BISnpInv at any time, holds reads of the line
-  while that BISnp is outstanding, completes writes and answers the
-  BIConflict.
+  while that BISnp is outstanding, answers the BIConflict, and stores and
+  completes a write some time after taking it, so that a BIConflict taken
+  in between is acked ahead of the write's completion.
 
 Every step is one message taken or sent. A message that its receiver does
 not expect in its present state (a completion for a free entry, an ack with
@@ -54,7 +55,8 @@ with no BISnp outstanding) is an error. The model checks:
 
 Cover points make the run fail unless it reaches a read of an open line
 held by the device, a BIRsp that waits for an attached write, for a flagged
-writeback and for a write in the ingress, both orders of a read's
+writeback, for a write in the ingress and for a colliding write ordered ack
+first, both orders of a read's
 completion and the ack, the DRS completion and ack in one cycle, a write
 ordered completion first and a BISnp that collides with both requests.
 
@@ -64,7 +66,10 @@ one-entry read park), a device that serves reads during its BISnp
 (``DEVICE_HOLDS_READS``), a DRS completion delivered behind a later ack
 (``DRS_AHEAD_OF_LATER_ACK``), the meaning of the ``writeback`` flag
 (``MESH_FLAG``), the handler's compare of the response with writes in its
-ingress (``INGRESS_CHECK``), a second reader (``SECOND_READ``) and the
+ingress (``INGRESS_CHECK``), the attach of colliding writes that have not
+completed by the decision (``ATTACH_COLLIDING_WRITES``, switched off for the
+earlier rule, which attached only writes arriving while the BISnp was
+open), a second reader (``SECOND_READ``) and the
 order check against the device (``CHECK_DEVICE_ORDER``, switched off to show
 the ownership failure behind it).
 
@@ -82,7 +87,9 @@ register, a BISnp FIFO of two with its output register, stage A, the array
 stage (E4) with the lookup's snapshot, the decision at stage D (E5), the
 M2S Req queue with its credit counter and promised count, ``ENTRIES`` snoop
 entries with hit mask, order state and attached-write mask, and a device
-that holds reads of a line with an outstanding BISnp. Host requests name
+that holds reads of a line with an outstanding BISnp. At the decision every
+hit way that holds a write still valid is attached, beside the writes that
+enter stage A while their line is open. Host requests name
 lines A and B, read or write, and BISnps name A, B or C (C never has host
 traffic, so a third BISnp can be outstanding). In each step the environment
 may present one host request, one BISnp, one DRS completion, one NDR
@@ -138,8 +145,28 @@ Cover points make the run fail unless it reaches a completion between read
 and decision, every snoop entry taken with a BISnp waiting, a set full with
 a request waiting, a request held at the credit reserve, a BIConflict
 waiting for a credit, a BIRsp waiting for an attached write, one BISnp
-hitting two ways and a read held by the device. Where a configuration
-cannot reach one of them, the cover is written to hold there.
+hitting two ways, a read held by the device and a colliding write attached
+at the decision. Where a configuration cannot reach one of them, the cover
+is written to hold there.
+
+The host side can be built in two ways. With ``HOST_QUEUES`` at 1 it is one
+in-order queue of ``PORT_DEPTH`` entries, the plan's port. With 2 it is a
+read queue and a write queue of one entry each, sampled through their own
+ready: the heads alternate when both can go, a write may pass a waiting
+read, and a read waits while the write queue holds a write to its line.
+``SPARE`` adds the write spare entry as a tracker entry beside the set, which
+only writes take and which lookups compare like a way. ``WRITE_CREDIT`` keeps
+that many credits above the reserve for writes, so a read needs credits
+above reserve + 1 + promised. ``WRITEBACK_HOLD`` compares each snoop response
+with the writes waiting in the host queues, and on a match the BIRsp waits
+until a write attached to the entry has completed, as for a response with
+``writeback`` set. ``SPARE_OPEN_TO_BIRSP`` keeps the spare's ``open`` bit
+until the BIRsp, as the specification states, instead of clearing it at the
+ack like a way's. The host-queue runs cover a write passing a waiting read,
+a read waiting for a write to its line, a write taking the spare while the
+set is full and a read waits, a BISnp hitting the spare, a write passing a
+read that waits at the credit kept for writes, and a BIRsp held for a write
+in a host queue.
 
 Three configurations carry the checks, and all three pass:
 
@@ -152,12 +179,42 @@ Three configurations carry the checks, and all three pass:
   requests and two BISnps per run. Two undecided BISnps can stand ahead of
   an admitted host request.
 
+These three keep one host input register, no spare and no writeback hold.
+The host-queue configurations check the host side against a device that
+holds reads of a line with an outstanding BISnp, together with their
+credits, until the BIRsp. They use 2 ways, since the model has only the one
+set and two held reads fill it as four do in the handler, one snoop entry,
+BISnps to A only, reserve 1, 4 credits, four host requests and two BISnps
+per run:
+
+- ``pipeline-host-queues``: two queues, the spare, one credit kept for
+  writes and the spare's ``open`` bit cleared at the ack. It passes.
+- ``pipeline-one-host-queue``: the plan's one in-order queue of two entries
+  with neither spare nor write credit deadlocks. The device holds two
+  reads of A with their credits, the set is full, and the writeback of A
+  at the head of the port never gets a way. The BIRsp, which the device
+  needs before it serves the reads, waits for that writeback.
+- ``pipeline-one-queue-with-spare``: the same queue with the spare and the
+  write credit deadlocks too. A third read of A waits for a way at the head
+  and the writeback behind it never reaches the spare.
+- ``pipeline-no-spare``: two queues and the write credit without the spare.
+  The writeback waits at the write head for a way of the full set.
+- ``pipeline-no-write-credit``: two queues and the spare with 3 credits and
+  none kept for writes. The two held reads leave the credits at the
+  reserve, and the writeback waits at the write head for a credit while
+  the spare is free.
+- ``pipeline-spare-open-to-birsp``: ``pipeline-host-queues`` with the
+  spare's ``open`` bit kept until the BIRsp deadlocks (see Findings).
+
 The pipeline model leaves out the mesh's writebacks and the ``writeback``
-flag (it answers any snoop at any time), snoop and BIRsp channel
+flag (it answers any snoop at any time). A writeback waiting in the handler
+holds the BIRsp only through ``WRITEBACK_HOLD``, which stands for both. It
+also leaves out the queues' depth of three (one entry each here), the set
+hash, snoop and BIRsp channel
 contention, the conflict table's port, a second BISnp to an open line (R12,
 which the device never sends here), resets and error handling. The first
 configuration without its per-run limits passes in ``make -C model long``
-(1,809,260 states, 198 seconds). BISnps to two lines with two credits above
+(1,804,220 states, 163 seconds). BISnps to two lines with two credits above
 the reserve and no limits are left out: an earlier form of the model, which
 still parked reads, needed 2.6 million states and 279 seconds there, so the
 case is cut into the second and third configurations.
@@ -180,8 +237,10 @@ must state, and the ones marked *new* are not in it yet.
        ahead of the BIConflict when the BIConflict comes, before its ack.
        It cannot tell on a read's arrival whether a BIConflict will follow.
    * - Device, writes and credits
-     - The device completes writes, answers BIConflicts and returns M2S Req
-       credits, those of held reads included, without waiting for a BIRsp.
+     - The device completes writes, answers BIConflicts and returns their
+       M2S Req credits without waiting for a BIRsp. In the host-queue runs
+       it keeps a held read's credit until the BIRsp, and in the others it
+       returns it when it sets the read aside.
    * - DRS and ack
      - The link delivers a DRS completion no later than a BIConflictAck
        that the device sent after it.
@@ -214,14 +273,28 @@ must state, and the ones marked *new* are not in it yet.
        its FIFO read and its decision, which matters only below a reserve
        of 2 (see Findings). Every message, host request or BIConflict, is
        sent only with a credit in hand.
+   * - Colliding writes
+     - At the decision, each hit way that holds a write whose completion
+       has not been matched by that edge is attached to the snoop entry,
+       and the BIRsp waits for its completion whether the ack or the
+       completion comes first.
    * - Arbitration
-     - The host side and the BISnp side alternate when both are ready.
+     - The host side and the BISnp side alternate when both are ready, and
+       so do the read head and the write head.
+   * - Host queues
+     - A read waits at its head while the write queue holds a write to its
+       line. A write whose set is full takes the spare, and a read leaves
+       one credit above the reserve to writes.
+   * - Spare and ``open``
+     - *New.* The spare's ``open`` bit clears at the ack like a way's, when
+       the model issues the snoop that may need the spare's requester ID,
+       and not at the BIRsp (see Findings).
    * - M2S Req order
      - Host requests pass stage D like BISnps and are queued there, so M2S
        Req keeps pipeline order.
    * - Back-to-back requests
      - A new host request can be sampled in the cycle in which the one
-       before it leaves the input register.
+       before it leaves the input register, or the head of its queue.
    * - Entry release
      - One BIRsp per cycle, lowest entry first. The model sends the BIRsp
        and frees the entry at the edge at which the response arrives,
@@ -246,22 +319,22 @@ that stops at a counterexample varies from run to run with thread timing.
    * - ``messages``
      - as specified
      - pass
-     - 841
+     - 1,091
      - 0
    * - ``messages-two-reads``
      - a second read of the line
      - pass
-     - 7,751
+     - 9,976
      - 0
    * - ``messages-held-read``
      - read held at the port (plan)
      - deadlock
-     - 117
+     - 195
      - 0
    * - ``messages-parked-reads``
      - one-entry read park, two reads
      - deadlock
-     - 982
+     - 4,481
      - 0
    * - ``messages-device-serves-reads``
      - device serves reads during its BISnp
@@ -281,68 +354,103 @@ that stops at a counterexample varies from run to run with thread timing.
    * - ``messages-eviction-in-ingress``
      - no compare with the ingress
      - stale data
-     - 361
+     - 296
      - 0
    * - ``messages-eviction-in-mesh``
      - flag only for a dirty line found
      - stale data
-     - 267
+     - 287
      - 0
    * - ``messages-flag-for-eviction``
      - flag for every earlier eviction
      - deadlock
-     - 446
+     - 475
+     - 0
+   * - ``messages-write-ack-first``
+     - only writes arriving while open are attached
+     - stale data
+     - 501
      - 0
    * - ``pipeline``
      - 2 ways, reserve 1 + 1, BISnps to A, B, C, 3 + 3 per run
      - pass
-     - 466,104
-     - 49
+     - 469,700
+     - 39
    * - ``pipeline-two-credits``
      - 2 ways, reserve 1 + 2, BISnps to A
      - pass
-     - 49,810
+     - 48,170
      - 5
    * - ``pipeline-three-ways``
      - 3 ways, 4 credits, BISnps to A, B, 3 + 2 per run
      - pass
-     - 596,456
-     - 98
+     - 591,064
+     - 77
    * - ``pipeline-no-exclusion``
      - two credits, no free-way exclusion
      - pass
-     - 49,810
-     - 5
+     - 48,170
+     - 4
    * - ``pipeline-no-forwarding``
      - two credits, no forwarding into the decision
      - order wrong
-     - 12,118
+     - 11,215
      - 1
    * - ``pipeline-decided-conflicts-only``
      - three ways, credit check without BISnps in flight
      - credit spent
-     - 327,067
-     - 38
+     - 316,003
+     - 30
    * - ``pipeline-no-reserve``
      - reserve 0, 2 credits, BISnps to A, B
      - pass
-     - 255,872
-     - 24
+     - 254,152
+     - 21
    * - ``pipeline-no-reserve-credits-held``
      - the same, device keeps held reads' credits
      - deadlock
-     - 53,232
+     - 53,949
      - 3
+   * - ``pipeline-host-queues``
+     - two queues, spare, write credit, device keeps held reads' credits, 4 + 2 per run
+     - pass
+     - 464,016
+     - 34
+   * - ``pipeline-one-host-queue``
+     - one in-order queue (plan)
+     - deadlock
+     - 25,893
+     - 1
+   * - ``pipeline-one-queue-with-spare``
+     - one in-order queue with spare and write credit
+     - deadlock
+     - 80,550
+     - 4
+   * - ``pipeline-no-spare``
+     - two queues without the spare
+     - deadlock
+     - 42,973
+     - 1
+   * - ``pipeline-no-write-credit``
+     - two queues, 3 credits, no write credit
+     - deadlock
+     - 35,399
+     - 1
+   * - ``pipeline-spare-open-to-birsp``
+     - spare open until the BIRsp
+     - deadlock
+     - 314,447
+     - 21
    * - ``pipeline-unlimited`` (long)
      - ``pipeline`` without limits per run
      - pass
-     - 1,809,260
-     - 198
+     - 1,804,220
+     - 163
    * - ``pipeline-decided-conflicts-reserve-two`` (long)
      - three ways, reserve 2, 5 credits, without BISnps in flight
      - pass
-     - 637,416
-     - 100
+     - 626,000
+     - 81
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -437,6 +545,50 @@ without a credit, and nothing moves. Drive a write of 0 to ``CTRL.reserve``
 and expect 1 on read-back, and drive the traffic with the device model
 returning credits freely. Expect it to complete.
 
+**11. Colliding write ordered ack first (R25).** A cache evicts dirty X and
+the write is forwarded. BISnpInv(X) collides with it, and the device answers
+the BIConflict before it has stored the write, so the ack arrives ahead of
+the write's NDR Cmp. The snoop finds no copy. When only writes arriving
+while the BISnp is open are attached, the BIRsp leaves while memory is
+stale (``messages-write-ack-first``). Drive a host write of X, let the device
+model take it and hold its completion, then drive BISnpInv(X) and return
+the BIConflictAck before the Cmp. Expect a snoop with ``after`` = 0 and the
+BIRsp only after the write's Cmp. In a second run return the Cmp first, and
+expect ``after`` = 1.
+
+**12. Writeback behind held reads (R26).** BISnpInv(X) is open and the
+device holds every read of X that reaches it, with its credit, until the
+BIRsp. Held reads fill set(X) (two in the model, four in the handler) and
+take credits. The writeback of X, for which the BIRsp waits, then finds no
+way at the head of a single port (``pipeline-one-host-queue``), waits behind
+a further read of set(X) at that head although a spare is there
+(``pipeline-one-queue-with-spare``), finds the set full at the write head
+without a spare (``pipeline-no-spare``), or finds the credits at the
+reserve without a credit kept for writes (``pipeline-no-write-credit``).
+Set ``CTRL.reserve`` to 2 and give 7 credits. Drive BISnpInv(X), then four
+host reads of X that the device model holds with their credits, a fifth
+read to set(X), and the writeback of X, with a snoop response that has
+``writeback`` set or that finds the write in the write queue. Expect the
+writeback to pass the fifth read, leave with tag ``0x400``, complete, and
+only then the BIRsp, after which the device model serves the reads and the
+fifth read enters.
+
+**13. Spare open until the BIRsp.** Two reads of X fill set(X) and a write
+of X takes the spare. The device sends BISnpInv(X) before the reads reach
+it, so it holds them with their credits. The write's Cmp is matched at the
+BISnp's E5, so it is ordered completion first and not attached, but the hit
+sets the spare's ``open`` bit. After the ack, the snoop finds X dirty in a
+cache that read it before the BISnp, and that cache's writeback waits in
+the write queue, holding the BIRsp. The set is full of held reads and the
+spare stays open until the BIRsp, so nothing moves
+(``pipeline-spare-open-to-birsp``). With the spare's bit cleared at the ack
+the run passes. In the handler, drive four reads of X and a write of X into
+set(X), BISnpInv(X) so that the device model holds the reads, the write's
+Cmp at the BISnp's E4, and a second writeback of X with the snoop response.
+With the bit cleared as proposed under Findings, expect the second
+writeback to take the spare once the snoop has left, and the BIRsp after
+its Cmp.
+
 Findings
 --------
 
@@ -462,12 +614,31 @@ Findings
 - With the device returning credits freely, a reserve of 0 does not
   deadlock (``pipeline-no-reserve`` passes). The deadlock behind the
   lower limit of 1 needs a device that keeps held reads' credits (case
-  10), so the limit guards against a device that breaks its duty.
+  10), which *Interface* now allows, so the limit is needed.
 - Under the E4 rule the free-way search's exclusion of the ways that a
   BISnp between read and decision may hit never takes effect. Every way
   that such a BISnp hits is still valid or open while the search runs, and
   the run without the exclusion passes. The exclusion is harmless, and it
   could go if the search path needs the time.
+- The message model's device now stores a write some time after taking
+  it, so a colliding write can be ordered ack first. Attaching only the
+  writes that arrive while the BISnp is open then lets the BIRsp overtake
+  the data (case 11). The rule of *Specification* that attaches every
+  colliding write without its completion at the decision passes, in the
+  message model and in every pipeline run.
+- Each part of the host-side fix for R26 is needed. Two queues alone, the
+  spare alone or the write credit alone each leave a deadlock (case 12),
+  and all three together pass with a device that keeps held reads'
+  credits.
+- The spare's ``open`` bit, kept until the BIRsp as *Specification* states,
+  deadlocks (case 13). The bit is set by a hit even when the write's
+  completion arrives between read and decision, so the write is not
+  attached and nothing but the BIRsp clears it, and the BIRsp may wait for
+  a writeback that needs the spare. The bit should clear like a way's, once
+  the snoop has read the spare's requester ID, or the requester ID should
+  be copied into the snoop entry at the decision so the bit can clear at
+  the ack. The model clears it at the ack, where it issues the snoop, and
+  passes.
 - The pipeline model does not check R12 (a second BISnp to an open line)
   and has R13's queueing at stage D built in, so it covers neither case on
   its own. The message model does cover R14 (cases 2 and
