@@ -60,7 +60,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
   output        resolve_valid,
   output [7:0]  resolve_set,
   output [3:0]  resolve_ways,
-  output        spare_close,      // the BIRsp of the BISnp that hit the spare has been sent
+  output        spare_close,      // the snoop of the BISnp that hit the spare has been issued
 
   // east edge: snoops out, responses in (ports; registered at the edge inside this module)
   output        snp_req_valid, output [79:0] snp_req_data, input snp_req_ready,
@@ -699,7 +699,10 @@ module bih_snoop #(parameter ENTRIES = 64) (
   assign snp_rsp_ready = response_ready;
 
   // Resolve
-  // The spare's open bit is left to the BIRsp.
+  // The spare's open bit is left until the colliding BISnp's snoop is issued, since
+  // the snoop may carry the spare's requester ID. Holding it to the BIRsp deadlocks
+  // when that BIRsp waits for a writeback that finds its set full. A miss issues in
+  // its decision cycle, while its hit flops still hold the previous BISnp's.
   logic [7:0] ack_set;
   logic [3:0] ack_ways;
   logic [ENTRIES-1:0] spare_hit;
@@ -714,7 +717,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
     end
   end
 
-  assign spare_close = |(released & spare_hit);
+  assign spare_close = |(issue_take & ~decide_take & spare_hit);
 
   always_ff @(posedge clk) begin
     if (rst) begin
