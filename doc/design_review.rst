@@ -3,8 +3,9 @@ Design review of the back-invalidate handler
 
 The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. R1 to R10 come from that review.
-R11 onwards were found later, while the interface, the specification, the
-protocol models and the layout were worked out. Each row gives the failing
+R11 to R24 were found later, while the interface, the specification, the
+protocol models and the layout were worked out. R25 to R28 come from a
+second review of the plan, which worked cases through it by reading alone. Each row gives the failing
 case, the fix now in the specification (or why there is none), and the
 testbench run or other check that covers it. The models' counterexamples
 are described as testbench cases in *Protocol models of the
@@ -269,3 +270,66 @@ value.
        to the stages.
      - placement runs place-1 and place-2. Routed timing of the ``dp_``
        ports with the clock tree is not yet measured.
+   * - R25
+     - A core has evicted dirty line X, and its write is in the tracker
+       without its NDR completion. BISnpInv(X) collides with it, the ack
+       arrives first, the snoop finds no copy and the BIRsp goes out while
+       the write is still on its way. The device takes stale memory as
+       current, and the write later overwrites its update.
+     - high
+     - At the decision each colliding write that has not completed is
+       attached to the snoop entry, so the BIRsp waits for its completion
+       in either order.
+     - message model (the earlier attach rule gives stale data),
+       ``conflicts`` (a colliding write ordered ack first, then completion
+       first)
+   * - R26
+     - BISnpInv(X) is open and X is dirty in a host cache. The device holds
+       four forwarded reads of X, with their credits, until the BIRsp, so
+       set(X) is full and credits sit at the reserve. The writeback of X,
+       which the BIRsp waits for, could not enter, nor could it pass a read
+       waiting at the head of the in-order host port. Nothing moved.
+     - high
+     - Reads and writes wait in two queues with a ready each. A write whose
+       set is full takes a write spare entry in flops, which BISnps also
+       look up, and one credit above the reserve is kept for writes. A read
+       never passes an earlier write to its line.
+     - pipeline model (one in-order queue, two queues without the spare
+       and two queues without the write credit each deadlock), ``limits``
+       (the device holding reads of an open line with their credits),
+       ``mixed``
+   * - R27
+     - BISnps to X and Y are open and X is dirty. A read of Y waits at the
+       host port, the cache's writeback of X queues behind it, and the
+       response for X arrives first on its own channel. No write is
+       attached, so the BIRsp goes out ahead of the data.
+     - high
+     - Already handled by R20's fix. The mesh sets ``writeback`` while the
+       handler has not taken the write, and a write held between the port
+       and stage A holds the BIRsp by its line. The write no longer waits
+       behind a read either (R26).
+     - ``conflicts`` (a response while the writeback waits behind a held
+       read), pipeline model (a response while a write to its line waits in
+       a host queue)
+   * - R28
+     - The XOR fold of the four low address bytes puts the n-th line of a
+       257-line stride (a 16 KB row padded by one line) in set n ^ n = 0.
+       Four requests fill set 0 and the host port stops with the tracker
+       0.4% full.
+     - medium
+     - The set is the line address modulo a degree-8 irreducible
+       polynomial, which spreads every fixed stride over all 256 sets. The
+       38-bit tag with the set still gives back the address.
+     - ``workload`` (a 257-line stride at 75% occupancy)
+   * - R29
+     - With R26's fix, the spare's ``open`` bit was held until the BIRsp.
+       Two held reads fill set(A) and a write of A is in the spare. Its
+       completion arrives between BISnp(A)'s read and decision, so it is
+       completion first and not attached, but the hit sets the spare's
+       ``open`` bit. A second writeback of A, which the BIRsp waits for,
+       then finds neither a way nor the spare.
+     - high
+     - The spare's ``open`` bit clears when the colliding BISnp's snoop is
+       issued, once the snoop has taken the spare's requester ID. The mesh
+       takes snoops without waiting for a host request to be taken.
+     - pipeline model (held to the BIRsp it deadlocks), ``limits``

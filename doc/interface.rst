@@ -631,8 +631,9 @@ Where requests meet
      - One BIConflict. Each entry is ordered on its own, and ``after_count``
        counts those that completed first.
    * - BISnp colliding with the write spare entry
-     - As for a way. The spare's ``open`` bit clears when that BISnp's BIRsp
-       is sent, not at the ack, so the spare is not reused before then.
+     - As for a way. The spare's ``open`` bit clears when that BISnp's snoop
+       is issued rather than at the ack, because the snoop may carry the
+       spare's requester ID, so the spare is not reused before then.
    * - Conflict table write and a pending snoop-build read in one cycle
      - The write goes first and the read waits. Nothing is lost.
    * - Allocation of a way that a BISnp in flight has hit
@@ -838,6 +839,9 @@ Neighbours' duties
   It sets ``writeback`` in the response whenever it has sent a writeback of
   the line that the handler had not yet accepted when the response is sent. A snoop takes effect after any
   read fill that the mesh delivered before it.
+- The mesh takes snoops without waiting for the handler to take a host
+  request, because a write that waits for the spare entry may wait for a
+  snoop's issue.
 - The mesh never sends host opcode ``4'hF``.
 
 Data path pass-through

@@ -161,8 +161,13 @@ The write spare entry, entry ``0x400``, sits in flops beside the arrays:
 takes it when its set has no free way. A BISnp's lookup compares its line
 with the spare's in the same cycle as the four tags, and a hit on it counts
 as a fifth way (way 4). Its ``open`` bit is cleared when the colliding
-BISnp's BIRsp is sent rather than at the ack, because the snoop may still
-need its requester ID, which is kept only in its flops.
+BISnp's snoop is issued rather than at the ack, because the snoop may still
+need its requester ID, which is kept only in its flops. Holding it until the
+BIRsp deadlocked in the pipeline model (R29): a write in the spare that
+completed between the lookup's read and its decision is not attached, yet
+its ``open`` bit kept out a second writeback that the BIRsp then waited for.
+The issue waits for nothing on the host port, as long as the mesh takes
+snoops while a host write waits.
 
 The pipeline
 ~~~~~~~~~~~~
@@ -353,6 +358,9 @@ for these reasons.
   snoop finds the line already evicted but its writeback not yet taken by
   the host port, because the caches held the line dirty and sent its
   writeback before the response (R20).
+- The mesh takes snoops without waiting for the handler to take a host
+  request. A write waiting for the write spare entry may wait for the issue
+  of the snoop that last collided with the spare (R29).
 
 Memories
 --------
@@ -610,7 +618,20 @@ owners. The pipeline model passes with the reservations, forwarding and
 holds above. It shows that a reserve of 0 deadlocks when the device holds
 reads with their credits (R22) and that a credit check that counts only
 decided BIConflicts lets two BISnps spend a host request's credit at a
-reserve of 1 (R23). It also shows that under the E4 rule the free-way
+reserve of 1 (R23). Since the device may keep a held read's credit, the
+reserve's lower limit of 1 is needed, not only a guard.
+
+The message model's device stores a write some time after taking it, so a
+colliding write can be ordered ack first. Attaching only the writes that
+arrive while the BISnp is open then lets the BIRsp out ahead of the data,
+and attaching at the decision every colliding write that has not completed
+passes (R25). With a device that holds reads of an open line with their
+credits until the BIRsp, the pipeline model deadlocks with one in-order
+host queue, with two queues and no spare entry, and with two queues and no
+credit kept for writes, and passes with all three (R26). It also deadlocks
+when the spare's ``open`` bit is held until the BIRsp (R29). These runs use
+a set of two ways, filled by two held reads as four fill a set of the
+handler. It also shows that under the E4 rule the free-way
 exclusion never acts, since every way that a BISnp in flight hits is still
 valid or open while the search runs. We keep the exclusion as a guard, and
 it can go if the search path needs the time. The rules the models had to
