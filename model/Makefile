@@ -27,7 +27,7 @@ TWO_CREDITS := CREDITS=3 BISNP_LINES=1 HOST_BUDGET=0 BISNP_BUDGET=0
 THREE_WAYS := WAYS=3 CREDITS=4 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 NO_RESERVE := RESERVE=0 CREDITS=2 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 HELD_READS := WAYS=2 ENTRIES=1 BISNP_LINES=1 RESERVE=1 CREDITS=4 HOST_BUDGET=4 BISNP_BUDGET=2 WRITEBACK_HOLD=true HELD_READS_KEEP_CREDITS=true
-TWO_QUEUES := $(HELD_READS) HOST_QUEUES=2 SPARE=1 WRITE_CREDIT=1 SPARE_OPEN_TO_BIRSP=false
+TWO_QUEUES := $(HELD_READS) HOST_QUEUES=2 SPARE=1 WRITE_CREDIT=1 SPARE_CLOSE=AT_ISSUE
 pipeline:
 	$(CHECK) pipeline pipeline.m stuttering pass
 	$(CHECK) pipeline-two-credits pipeline.m stuttering pass $(TWO_CREDITS)
@@ -42,7 +42,9 @@ pipeline:
 	$(CHECK) pipeline-one-queue-with-spare pipeline.m stuttering "deadlock" $(TWO_QUEUES) HOST_QUEUES=1 PORT_DEPTH=2
 	$(CHECK) pipeline-no-spare pipeline.m stuttering "deadlock" $(TWO_QUEUES) SPARE=0
 	$(CHECK) pipeline-no-write-credit pipeline.m stuttering "deadlock" $(TWO_QUEUES) WRITE_CREDIT=0 CREDITS=3
-	$(CHECK) pipeline-spare-open-to-birsp pipeline.m stuttering "deadlock" $(TWO_QUEUES) SPARE_OPEN_TO_BIRSP=true
+	$(CHECK) pipeline-spare-open-to-birsp pipeline.m stuttering "deadlock" $(TWO_QUEUES) SPARE_CLOSE=AT_BIRSP
+	$(CHECK) pipeline-spare-open-to-ack pipeline.m stuttering "spare rewritten before its snoop took the requester ID" $(TWO_QUEUES) SPARE_CLOSE=AT_ACK
+	$(CHECK) pipeline-snoops-behind-writes pipeline.m stuttering "deadlock" $(TWO_QUEUES) SNOOPS_WAIT_FOR_WRITES=true
 
 # longer runs, outside all: the pipeline without per-run limits, and the
 # credit check without in-flight BISnps at reserve 2

@@ -33,8 +33,13 @@ const
   WRITE_CREDIT : 0;
   -- true: a snoop response holds the BIRsp while a write to its line waits in a host queue
   WRITEBACK_HOLD : false;
-  -- true keeps the spare's open bit until the BIRsp instead of clearing it at the ack
-  SPARE_OPEN_TO_BIRSP : true;
+  -- where the spare's open bit clears: at the ack, at the snoop's issue, or at the BIRsp
+  AT_ACK : 0;
+  AT_ISSUE : 1;
+  AT_BIRSP : 2;
+  SPARE_CLOSE : AT_ISSUE;
+  -- true: the mesh takes no snoop while the write queue is full
+  SNOOPS_WAIT_FOR_WRITES : false;
   TRACKER : WAYS + SPARE;
 
 type
@@ -43,7 +48,7 @@ type
   Entry : 0..ENTRIES - 1;
   Kind : enum { Read, Write };
   Order : enum { Unordered, CompletionFirst, AckFirst };
-  EntryState : enum { Free, Reserved, WaitAck, WaitResponse, WaitWrites };
+  EntryState : enum { Free, Reserved, WaitAck, WaitIssue, WaitResponse, WaitWrites };
   DeviceRequest : enum { NoRequest, Pending, Blocked };
   HostIn : enum { NoHost, ReadA, WriteA, ReadB, WriteB };
   BisnpIn : enum { NoBisnp, BisnpA, BisnpB, BisnpC };
@@ -416,8 +421,11 @@ end;
 
 -- device side legality of this cycle's inputs, the port check last because
 -- it is the costly one
-function InputsLegal(h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone) : boolean;
+function InputsLegal(h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone; ready : boolean) : boolean;
 begin
+  if SNOOPS_WAIT_FOR_WRITES & ready & write_port.full then
+    return false;
+  end;
   if drs < TRACKER then
     if device_request[drs] != Pending then
       return false;
@@ -528,9 +536,9 @@ end;
 
 -- one clock edge
 
-ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone do
+ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone; ready : boolean do
 rule "clock"
-  InputsLegal(h, b, drs, ndr, response)
+  InputsLegal(h, b, drs, ndr, response, ready)
 ==>
 var
   open_before : WayMask;
@@ -544,6 +552,7 @@ var
   fifo_read : boolean;
   new_entry : EntryOrNone;
   send : boolean;
+  issued : boolean;
   birsp_sent : boolean;
   any_hit : boolean;
   host : HostRequest;
@@ -598,6 +607,23 @@ begin
     end;
   end;
 
+  -- snoop issue after the ack, lowest entry first, when the mesh is ready.
+  -- A miss has no open way, so its issue is folded into its response.
+  issued := false;
+  if ready then
+    for s : Entry do
+      if !issued & snoop[s].state = WaitIssue then
+        issued := true;
+        snoop[s].state := WaitResponse;
+        for w : Way do
+          if w >= WAYS & snoop[s].hit[w] & SPARE_CLOSE = AT_ISSUE then
+            open[w] := false;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   -- BIConflictAck, after a DRS completion of the same cycle
   if ndr >= TRACKER & ndr < TRACKER + ENTRIES then
     entry := ndr - TRACKER;
@@ -610,12 +636,12 @@ begin
           snoop[entry].order[w] := AckFirst;
         end;
         assert (snoop[entry].order[w] = CompletionFirst) = !valid[w] "order differs from arrival order";
-        if w < WAYS | !SPARE_OPEN_TO_BIRSP then
+        if w < WAYS | SPARE_CLOSE = AT_ACK then
           open[w] := false;
         end;
       end;
     end;
-    snoop[entry].state := WaitResponse;
+    snoop[entry].state := WaitIssue;
     device_conflict[entry] := false;
     credit := credit + 1;
   end;
@@ -642,7 +668,7 @@ begin
               device_request[w] := Pending;
             end;
           end;
-          if w >= WAYS & snoop[s].hit[w] then
+          if w >= WAYS & snoop[s].hit[w] & SPARE_CLOSE = AT_BIRSP then
             open[w] := false;
           end;
         end;
@@ -709,6 +735,11 @@ begin
       assert !open[stage_a.way] "way reallocated while its conflict is open";
       for s : Entry do
         assert !(snoop[s].state = WaitAck & snoop[s].hit[stage_a.way]) "way reallocated under a waiting conflict";
+        -- The spare's requester ID lives only in its flops, and a snoop
+        -- with the spare completion first still has to read it.
+        if stage_a.way >= WAYS & snoop[s].state = WaitIssue & snoop[s].hit[stage_a.way] then
+          assert snoop[s].order[stage_a.way] != CompletionFirst "spare rewritten before its snoop took the requester ID";
+        end;
       end;
       valid[stage_a.way] := true;
       tag[stage_a.way] := stage_a.line;
@@ -898,5 +929,9 @@ cover "write takes the spare with the set full and a read waiting"
   SPARE = 0 | valid[TRACKER - 1] & port.full & forall w : Way do valid[w] | open[w] end;
 cover "BISnp hits the spare"
   SPARE = 0 | exists s : Entry do snoop[s].hit[TRACKER - 1] end;
+cover "write waits for the spare until the snoop's issue"
+  SPARE = 0 | SPARE_CLOSE != AT_ISSUE | write_port.full & open[TRACKER - 1] & !valid[TRACKER - 1]
+    & (forall w : Way do w >= WAYS | valid[w] | open[w] end)
+    & exists s : Entry do snoop[s].state = WaitIssue & snoop[s].hit[TRACKER - 1] end;
 cover "write passes a read held by the credit kept for writes"
   WRITE_CREDIT = 0 | port.full & write_port.full & !CreditFree(Read) & CreditFree(Write);
