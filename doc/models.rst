@@ -10,13 +10,13 @@ states. Both run in rumur (v2025.02.02-1, Debian package ``rumur``), whose C
 output is compiled with ``gcc -O2 -mcx16`` and run on 4 threads.
 
 ``make model`` (or ``make -C model``) builds everything under
-``build/model/`` and runs twenty-five configurations. Each one either must
+``build/model/`` and runs twenty-seven configurations. Each one either must
 pass, or must find one named counterexample that we keep on record. The
 target fails if any result differs, if a model does not build, or if a run
 takes more than five minutes. Each run leaves its log, with the full trace
 of a counterexample, in ``build/model/NAME.log``. The message runs take a
-few seconds together and the pipeline runs about six minutes with their
-compilation. ``make -C model long`` adds two longer pipeline runs.
+few seconds together and the pipeline runs about fourteen minutes with
+their compilation. ``make -C model long`` adds two longer pipeline runs.
 
 Message model
 -------------
@@ -125,12 +125,18 @@ message from the edge that samples it:
      -
 
 A completion or ack changes state at the edge after its input register, so
-a DRS tag sampled at E4 acts at E5. The model checks:
+a DRS tag sampled at E4 acts at E5. After its ack an entry waits for the
+mesh's snoop ready, which the environment may hold low for any number of
+cycles but not for ever, and one snoop is issued per edge, lowest entry
+first. A BISnp that hits nothing has no ``open`` bit set, so the model
+folds its snoop's issue into the response. The model checks:
 
 - R1: no snoop entry is taken twice, no way is written while it is valid or
   open, and a host request that reaches the head of the M2S Req queue finds
   the credit that it reserved at stage A;
-- no way is written while a conflict on it waits for its ack;
+- no way is written while a conflict on it waits for its ack, and the
+  spare is not written while a snoop that has it completion first waits
+  for its issue, since the spare's requester ID is kept only in its flops;
 - a BISnp never hits an entry that is only open, and every way that a lookup
   in flight hits is still valid or open while the free-way search runs;
 - order: at the ack, a hit way is ordered completion first exactly when its
@@ -160,13 +166,16 @@ that many credits above the reserve for writes, so a read needs credits
 above reserve + 1 + promised. ``WRITEBACK_HOLD`` compares each snoop response
 with the writes waiting in the host queues, and on a match the BIRsp waits
 until a write attached to the entry has completed, as for a response with
-``writeback`` set. ``SPARE_OPEN_TO_BIRSP`` keeps the spare's ``open`` bit
-until the BIRsp, as the specification states, instead of clearing it at the
-ack like a way's. The host-queue runs cover a write passing a waiting read,
+``writeback`` set. ``SPARE_CLOSE`` chooses when the spare's ``open`` bit
+clears: ``AT_ACK`` like a way's, ``AT_ISSUE`` when the colliding BISnp's
+snoop is issued, as the specification states, or ``AT_BIRSP``.
+``SNOOPS_WAIT_FOR_WRITES`` gives a mesh that takes no snoop while the write
+queue is full. The host-queue runs cover a write passing a waiting read,
 a read waiting for a write to its line, a write taking the spare while the
 set is full and a read waits, a BISnp hitting the spare, a write passing a
-read that waits at the credit kept for writes, and a BIRsp held for a write
-in a host queue.
+read that waits at the credit kept for writes, a BIRsp held for a write
+in a host queue, and a write that waits for the spare while the set is full
+and the spare's snoop waits to be issued.
 
 Three configurations carry the checks, and all three pass:
 
@@ -188,7 +197,8 @@ BISnps to A only, reserve 1, 4 credits, four host requests and two BISnps
 per run:
 
 - ``pipeline-host-queues``: two queues, the spare, one credit kept for
-  writes and the spare's ``open`` bit cleared at the ack. It passes.
+  writes and the spare's ``open`` bit cleared at the snoop's issue. It
+  passes.
 - ``pipeline-one-host-queue``: the plan's one in-order queue of two entries
   with neither spare nor write credit deadlocks. The device holds two
   reads of A with their credits, the set is full, and the writeback of A
@@ -204,20 +214,28 @@ per run:
   reserve, and the writeback waits at the write head for a credit while
   the spare is free.
 - ``pipeline-spare-open-to-birsp``: ``pipeline-host-queues`` with the
-  spare's ``open`` bit kept until the BIRsp deadlocks (see Findings).
+  spare's ``open`` bit kept until the BIRsp deadlocks (case 13).
+- ``pipeline-spare-open-to-ack``: the same with the bit cleared at the
+  ack, like a way's, lets a write take the spare before the snoop has read
+  its requester ID (case 14).
+- ``pipeline-snoops-behind-writes``: the design's rule with a mesh that
+  takes no snoop while the write queue is full deadlocks (case 15).
 
 The pipeline model leaves out the mesh's writebacks and the ``writeback``
-flag (it answers any snoop at any time). A writeback waiting in the handler
-holds the BIRsp only through ``WRITEBACK_HOLD``, which stands for both. It
-also leaves out the queues' depth of three (one entry each here), the set
-hash, snoop and BIRsp channel
-contention, the conflict table's port, a second BISnp to an open line (R12,
-which the device never sends here), resets and error handling. The first
-configuration without its per-run limits passes in ``make -C model long``
-(1,804,220 states, 163 seconds). BISnps to two lines with two credits above
-the reserve and no limits are left out: an earlier form of the model, which
-still parked reads, needed 2.6 million states and 279 seconds there, so the
-case is cut into the second and third configurations.
+flag (it answers any issued snoop at any time). A writeback waiting in the
+handler holds the BIRsp only through ``WRITEBACK_HOLD``, which stands for
+both. It also leaves out the queues' depth of three (one entry each here),
+the set hash, BIRsp channel contention, the conflict table's port, a second
+BISnp to an open line (R12, which the device never sends here), resets and
+error handling. The first configuration without its per-run limits passed
+in ``make -C model long`` (1,804,220 states, 163 seconds) before the
+snoop's issue was added after the ack. That step adds about a third to the
+states and triples the time of the other runs, so the long runs were not
+repeated on the present model, and the first would now take more than five
+minutes. BISnps to two lines with two credits above the reserve and no
+limits are left out: an earlier form of the model, which still parked
+reads, needed 2.6 million states and 279 seconds there, so the case is cut
+into the second and third configurations.
 
 Decisions
 ---------
@@ -286,9 +304,11 @@ must state, and the ones marked *new* are not in it yet.
        line. A write whose set is full takes the spare, and a read leaves
        one credit above the reserve to writes.
    * - Spare and ``open``
-     - *New.* The spare's ``open`` bit clears at the ack like a way's, when
-       the model issues the snoop that may need the spare's requester ID,
-       and not at the BIRsp (see Findings).
+     - The spare's ``open`` bit clears when the colliding BISnp's snoop is
+       issued, neither at the ack nor at the BIRsp (cases 13 and 14).
+   * - Mesh and snoops
+     - The mesh takes snoops without waiting for the handler to take a
+       host write (case 15).
    * - M2S Req order
      - Host requests pass stage D like BISnps and are queued there, so M2S
        Req keeps pipeline order.
@@ -329,12 +349,12 @@ that stops at a counterexample varies from run to run with thread timing.
    * - ``messages-held-read``
      - read held at the port (plan)
      - deadlock
-     - 195
+     - 594
      - 0
    * - ``messages-parked-reads``
      - one-entry read park, two reads
      - deadlock
-     - 4,481
+     - 4,203
      - 0
    * - ``messages-device-serves-reads``
      - device serves reads during its BISnp
@@ -354,100 +374,110 @@ that stops at a counterexample varies from run to run with thread timing.
    * - ``messages-eviction-in-ingress``
      - no compare with the ingress
      - stale data
-     - 296
+     - 184
      - 0
    * - ``messages-eviction-in-mesh``
      - flag only for a dirty line found
      - stale data
-     - 287
+     - 241
      - 0
    * - ``messages-flag-for-eviction``
      - flag for every earlier eviction
      - deadlock
-     - 475
+     - 511
      - 0
    * - ``messages-write-ack-first``
      - only writes arriving while open are attached
      - stale data
-     - 501
+     - 639
      - 0
    * - ``pipeline``
      - 2 ways, reserve 1 + 1, BISnps to A, B, C, 3 + 3 per run
      - pass
-     - 469,700
-     - 39
+     - 625,412
+     - 119
    * - ``pipeline-two-credits``
      - 2 ways, reserve 1 + 2, BISnps to A
      - pass
-     - 48,170
-     - 5
+     - 70,210
+     - 13
    * - ``pipeline-three-ways``
      - 3 ways, 4 credits, BISnps to A, B, 3 + 2 per run
      - pass
-     - 591,064
-     - 77
+     - 785,836
+     - 227
    * - ``pipeline-no-exclusion``
      - two credits, no free-way exclusion
      - pass
-     - 48,170
-     - 4
+     - 70,210
+     - 12
    * - ``pipeline-no-forwarding``
      - two credits, no forwarding into the decision
      - order wrong
-     - 11,215
-     - 1
+     - 790
+     - 0
    * - ``pipeline-decided-conflicts-only``
      - three ways, credit check without BISnps in flight
      - credit spent
-     - 316,003
-     - 30
+     - 329,002
+     - 67
    * - ``pipeline-no-reserve``
      - reserve 0, 2 credits, BISnps to A, B
      - pass
-     - 254,152
-     - 21
+     - 331,596
+     - 59
    * - ``pipeline-no-reserve-credits-held``
      - the same, device keeps held reads' credits
      - deadlock
-     - 53,949
-     - 3
+     - 52,066
+     - 5
    * - ``pipeline-host-queues``
-     - two queues, spare, write credit, device keeps held reads' credits, 4 + 2 per run
+     - two queues, spare, write credit, device keeps held reads' credits, spare closed at the snoop's issue, 4 + 2 per run
      - pass
-     - 464,016
-     - 34
+     - 598,108
+     - 98
    * - ``pipeline-one-host-queue``
      - one in-order queue (plan)
      - deadlock
-     - 25,893
+     - 28,823
      - 1
    * - ``pipeline-one-queue-with-spare``
      - one in-order queue with spare and write credit
      - deadlock
-     - 80,550
-     - 4
+     - 16,994
+     - 1
    * - ``pipeline-no-spare``
      - two queues without the spare
      - deadlock
-     - 42,973
-     - 1
+     - 14,416
+     - 0
    * - ``pipeline-no-write-credit``
      - two queues, 3 credits, no write credit
      - deadlock
-     - 35,399
-     - 1
+     - 30,266
+     - 3
    * - ``pipeline-spare-open-to-birsp``
-     - spare open until the BIRsp
+     - spare closed at the BIRsp
      - deadlock
-     - 314,447
-     - 21
+     - 451,310
+     - 64
+   * - ``pipeline-spare-open-to-ack``
+     - spare closed at the ack
+     - spare rewritten
+     - 95,937
+     - 10
+   * - ``pipeline-snoops-behind-writes``
+     - mesh takes no snoop while the write queue is full
+     - deadlock
+     - 271,061
+     - 37
    * - ``pipeline-unlimited`` (long)
-     - ``pipeline`` without limits per run
+     - ``pipeline`` without limits per run, before the snoop's issue step
      - pass
      - 1,804,220
      - 163
    * - ``pipeline-decided-conflicts-reserve-two`` (long)
-     - three ways, reserve 2, 5 credits, without BISnps in flight
+     - three ways, reserve 2, 5 credits, without BISnps in flight, before the snoop's issue step
      - pass
      - 626,000
      - 81
@@ -581,13 +611,36 @@ sets the spare's ``open`` bit. After the ack, the snoop finds X dirty in a
 cache that read it before the BISnp, and that cache's writeback waits in
 the write queue, holding the BIRsp. The set is full of held reads and the
 spare stays open until the BIRsp, so nothing moves
-(``pipeline-spare-open-to-birsp``). With the spare's bit cleared at the ack
-the run passes. In the handler, drive four reads of X and a write of X into
-set(X), BISnpInv(X) so that the device model holds the reads, the write's
-Cmp at the BISnp's E4, and a second writeback of X with the snoop response.
-With the bit cleared as proposed under Findings, expect the second
-writeback to take the spare once the snoop has left, and the BIRsp after
-its Cmp.
+(``pipeline-spare-open-to-birsp``). With the bit cleared at the snoop's
+issue the run passes (``pipeline-host-queues``). In the handler, drive four
+reads of X and a write of X into set(X), BISnpInv(X) so that the device
+model holds the reads, the write's Cmp at the BISnp's E4, and a second
+writeback of X with the snoop response. Expect the second writeback to
+take the spare once the snoop has been issued, and the BIRsp after its
+Cmp.
+
+**14. Spare freed at the ack.** As in case 13, two reads of X fill set(X),
+a write of X takes the spare and BISnpInv(X) hits all three, and the
+write's Cmp arrives before the ack, so the spare is ordered completion
+first. Its snoop must carry the write's requester ID, which only the
+spare's flops hold. If the spare's bit clears at the ack like a way's and
+the mesh holds its snoop ready low for two cycles, a second write of X
+finds the set full, takes the spare and overwrites that ID before the
+snoop is issued (``pipeline-spare-open-to-ack``). Drive the traffic of case
+13 with the Cmp before the ack, hold ``snp_req_ready`` low for several
+cycles after the ack, and drive a second write of X. Expect it to wait in
+the write queue until the snoop has left, and the snoop to carry
+``after`` = 1, ``after_count`` = 1 and the first write's requester ID.
+
+**15. Mesh holding snoops behind writes.** With the spare's bit cleared at
+the snoop's issue, a mesh that takes no snoop while it cannot hand over a
+host write deadlocks: the write waits for the spare, the spare waits for
+the snoop's issue and the snoop waits for the write to be taken
+(``pipeline-snoops-behind-writes``). Drive case 14 with the host write
+queue full. Expect the snoop to leave while the writes wait, and the
+second write to take the spare after it. The mesh model must keep
+``snp_req_ready`` independent of ``host_req_rd_ready`` and
+``host_req_wr_ready``.
 
 Findings
 --------
@@ -630,15 +683,15 @@ Findings
   spare alone or the write credit alone each leave a deadlock (case 12),
   and all three together pass with a device that keeps held reads'
   credits.
-- The spare's ``open`` bit, kept until the BIRsp as *Specification* states,
-  deadlocks (case 13). The bit is set by a hit even when the write's
-  completion arrives between read and decision, so the write is not
-  attached and nothing but the BIRsp clears it, and the BIRsp may wait for
-  a writeback that needs the spare. The bit should clear like a way's, once
-  the snoop has read the spare's requester ID, or the requester ID should
-  be copied into the snoop entry at the decision so the bit can clear at
-  the ack. The model clears it at the ack, where it issues the snoop, and
-  passes.
+- The spare's ``open`` bit is set by a hit even when the write's
+  completion arrives between read and decision, so that write is not
+  attached. Kept until the BIRsp, the bit deadlocks when the BIRsp waits
+  for a writeback that needs the spare (case 13). Cleared at the ack like a
+  way's, it lets a second write overwrite the spare's requester ID before
+  a delayed snoop has read it (case 14). Cleared at the snoop's issue, as
+  *Specification* now states, every host-queue check passes. A write may
+  then wait for the issue, so the mesh must take snoops while a host write
+  waits, or it deadlocks (case 15).
 - The pipeline model does not check R12 (a second BISnp to an open line)
   and has R13's queueing at stage D built in, so it covers neither case on
   its own. The message model does cover R14 (cases 2 and
