@@ -332,4 +332,6 @@ value.
      - The spare's ``open`` bit clears when the colliding BISnp's snoop is
        issued, once the snoop has taken the spare's requester ID. The mesh
        takes snoops without waiting for a host request to be taken.
-     - pipeline model (held to the BIRsp it deadlocks), ``limits``
+     - pipeline model (held to the BIRsp it deadlocks, cleared at the ack
+       the requester ID can be lost, and a mesh that holds snoops behind
+       host writes deadlocks), ``limits``

@@ -629,7 +629,11 @@ passes (R25). With a device that holds reads of an open line with their
 credits until the BIRsp, the pipeline model deadlocks with one in-order
 host queue, with two queues and no spare entry, and with two queues and no
 credit kept for writes, and passes with all three (R26). It also deadlocks
-when the spare's ``open`` bit is held until the BIRsp (R29). These runs use
+when the spare's ``open`` bit is held until the BIRsp (R29), lets a new
+write overwrite the spare's requester ID before a delayed snoop has taken
+it when the bit clears at the ack, and passes when it clears at the
+snoop's issue. A mesh that takes no snoop while a host write waits closes
+a loop through the spare and deadlocks, hence that duty. These runs use
 a set of two ways, filled by two held reads as four fill a set of the
 handler. It also shows that under the E4 rule the free-way
 exclusion never acts, since every way that a BISnp in flight hits is still
