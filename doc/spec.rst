@@ -657,10 +657,11 @@ the set.
      - Covers
      - Figures
    * - ``workload``
-     - sustained traffic at 75% occupancy with evenly spread lines, mesh
-       delay of 72 cycles, and the activity for power
-     - ``msgs_per_kcycle``, ``occupancy_pct``, ``bisnp_per_kcycle``,
-       ``snoop_entries``
+     - sustained traffic at 75% occupancy, mesh delay of 72 cycles, and the
+       activity for power, in two windows: sequential lines, then a
+       257-line stride
+     - ``msgs_per_kcycle``, ``occupancy_pct``, ``bisnp_per_kcycle`` over
+       both, ``stride257_msgs_per_kcycle`` for the second, ``snoop_entries``
    * - ``latency``
      - uncontended misses and hits
      - ``lookup_cycles``
@@ -673,7 +674,10 @@ the set.
        BISnp, an eviction kept at the port by a full set or by credits at
        the reserve, one and two reads of an open dirty line ahead of its
        writeback, reads of an open line forwarded behind the BIConflict,
-       two BISnps to one line
+       two BISnps to one line, a colliding write in a way or in the spare
+       ordered ack first and completion first (R25), a writeback passing a
+       read that waits on a full set or on credits, with the response ahead
+       of its entry (R27)
      -
    * - ``limits``
      - one free snoop entry, one free way, credit at reserve + 1 with
@@ -681,13 +685,18 @@ the set.
        changed through ``CTRL``, reserve 1 with two BISnps back to back
        ahead of a host write (four spacings), and a write of 0 to the
        reserve followed by the traffic that deadlocks the pipeline model
-       at reserve 0
+       at reserve 0, the device holding four reads of a snooped dirty line
+       with their credits while the writeback takes the spare (R26), the
+       read and write credit thresholds, a read behind an earlier write to
+       its line, a write passing a waiting read, a write waiting for the
+       spare, and the full tracker with the spare
      -
    * - ``errors``
-     - each error of the interface's table, capture and clearing
+     - each error of the interface's table, capture and clearing, tags
+       beyond the spare and with reserved bits
      -
    * - ``registers``
-     - all registers and unmapped addresses
+     - all registers and unmapped addresses, ``STATUS`` with the spare
      -
    * - ``reset_core``
      - core reset alone in mid-traffic with snoops in the mesh, during a
@@ -703,8 +712,9 @@ the set.
    * - ``mixed``
      - 8,000 cycles of random host reads and writes and BISnps on a pool of
        48 lines, 20% of snoops finding the line dirty, with delays, credit
-       gaps and snoop stalls redrawn every 500 cycles, and writes of 0 to
-       4 to ``CTRL.reserve``
+       gaps and snoop stalls redrawn every 500 cycles, a device keeping the
+       credits of held reads in about half of them, and writes of 0 to 4 to
+       ``CTRL.reserve``
      -
 
 The runs are checked on the RTL and on the synthesized and final netlists.
