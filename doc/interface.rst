@@ -536,6 +536,9 @@ over, the output channel is free and has a credit or ``ready``.
      - from E6
    * - Snoop response sampled at edge R: ``m2s_birsp_valid`` driven high
      - from R + 2 (no attached write outstanding)
+   * - Last attached write's NDR completion sampled at edge C, after the
+       response: ``m2s_birsp_valid`` driven high
+     - from C + 2
    * - The snoop entry can be reserved again by a FIFO read
      - at R + 3
 
@@ -632,8 +635,10 @@ Where requests meet
        counts those that completed first.
    * - BISnp colliding with the write spare entry
      - As for a way. The spare's ``open`` bit clears when that BISnp's snoop
-       is issued rather than at the ack, because the snoop may carry the
-       spare's requester ID, so the spare is not reused before then.
+       is issued, that is loaded into the handler's snoop output register,
+       rather than at the ack, because the snoop may carry the spare's
+       requester ID. The snoop may then still wait there for
+       ``snp_req_ready``, and the spare may be taken again meanwhile.
    * - Conflict table write and a pending snoop-build read in one cycle
      - The write goes first and the read waits. Nothing is lost.
    * - Allocation of a way that a BISnp in flight has hit
