@@ -318,9 +318,12 @@ value.
        0.4% full.
      - medium
      - The set is the line address modulo a degree-8 irreducible
-       polynomial, which spreads every fixed stride over all 256 sets. The
-       38-bit tag with the set still gives back the address.
-     - ``workload`` (a 257-line stride at 75% occupancy)
+       polynomial, so the stride no longer collapses onto one set. The
+       38-bit tag with the set still gives back the address. Carries make a
+       long 257-line stream about as uneven as random lines, so its rate
+       is reported without a goal, as R7's random rate is.
+     - ``workload`` (a 257-line stride from line 0 at 75% occupancy,
+       ``stride257_msgs_per_kcycle``)
    * - R29
      - With R26's fix, the spare's ``open`` bit was held until the BIRsp.
        Two held reads fill set(A) and a write of A is in the spare. Its

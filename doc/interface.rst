@@ -463,9 +463,7 @@ entry as its tag. The set index is the line address, read as a polynomial
 over GF(2) with bit *i* the coefficient of *x*\ :sup:`i`, modulo
 *x*\ :sup:`8` + *x*\ :sup:`4` + *x*\ :sup:`3` + *x* + 1. For example,
 line ``0x100`` is in set ``0x1B``, ``0x101`` in ``0x1A`` and ``0x12345`` in
-``0x7B``. Every run of 256 lines at a fixed stride below 2\ :sup:`38` lines
-(sequential, power-of-two or padded such as 257) thus takes all 256 sets.
-The stored tag is ``addr[45:8]``, which with the set gives back the
+``0x7B``. The stored tag is ``addr[45:8]``, which with the set gives back the
 address. The way is the lowest free way of the set. An entry is free when
 neither its ``valid`` nor its ``open`` bit is set. The entry stays valid
 until its completion arrives: a DRS tag for a read, an NDR completion (Cmp,

@@ -138,12 +138,18 @@ Addresses and the tracker
 
 Lines are named by their 46-bit line address. The set index is the whole
 address reduced modulo a degree-8 irreducible polynomial over GF(2) (given
-in *Interface*, "Normal operation"). The reduction is a bijection on each
-run of 256 lines that differ in a fixed pattern of steps, so sequential
-lines, power-of-two strides and padded strides all spread over the 256
-sets. The plan's XOR fold of the four low bytes did not: a stride of 257
-lines, a 16 KB row padded by one line, gives the same low two bytes n and n
-for the n-th request and put 256 requests in set 0. Each set bit is an XOR
+in *Interface*, "Normal operation"). The plan's XOR fold of the four low
+bytes put a stride of 257 lines, a 16 KB row padded by one line, into one
+set: from line 0 the n-th request has the same low two bytes n and n, and
+256 requests landed in set 0. The reduction is linear over GF(2), so 256
+lines that differ only in their low byte take all 256 sets, as do lines a
+power of two apart and the first 256 lines of that 257-line stride. Integer
+steps carry between address bits, which breaks the linearity, so a long
+257-line stream spreads about as unevenly as random lines do. Its rate is
+therefore a figure without a goal, like the random one (see Throughput and
+snoop rate). No index of a 256-set array spreads every stride: a linear one
+loses to carries, and an integer weighting of the bytes cannot spread both
+a 256-line and a 257-line stride. Each set bit is an XOR
 of about 22 address bits, computed in the hash stage for host requests and
 as a BISnp enters the FIFO head register. The stored tag is the upper 38
 bits, which with the index gives back the address. A way holds the tag and
@@ -921,7 +927,13 @@ full with a probability
 
 for a mean m. That is 35% at 75% occupancy (m = 3), 14% at 50% and 2% at
 25%. A read to a full set then waits at the read head, and a write once
-the spare is taken. Parking such requests
+the spare is taken.
+
+A long stream at a stride that carries between address bits, such as the
+padded 257-line stride, fills the sets about as unevenly as random lines.
+The bench reports its rate at 75% occupancy as a figure without a goal.
+With the plan's XOR fold it fell to about 5 messages per 1,000 cycles, all
+in one set. Parking such requests
 would take about 64 entries in flops, which the size target rules out, so
 the random figures are reported without a goal.
 
