@@ -663,16 +663,19 @@ the set.
      - Covers
      - Figures
    * - ``workload``
-     - sustained traffic at 75% occupancy, mesh delay of 72 cycles, and the
-       activity for power, in two windows: sequential lines, then a
-       257-line stride
-     - ``msgs_per_kcycle``, ``occupancy_pct``, ``bisnp_per_kcycle`` over
-       both, ``stride257_msgs_per_kcycle`` for the second, ``snoop_entries``
+     - sustained traffic at 75% occupancy on sequential lines, mesh delay
+       of 72 cycles, and the activity for power, then host requests alone
+       on a 257-line stride from line 0 at 768 in flight
+     - ``msgs_per_kcycle``, ``occupancy_pct``, ``bisnp_per_kcycle`` from
+       the sequential window, ``snoop_entries``,
+       ``stride257_msgs_per_kcycle`` and ``stride257_occupancy_pct`` with
+       no goal
    * - ``latency``
      - uncontended misses and hits
      - ``lookup_cycles``
    * - ``random``
-     - uniformly random lines at 25%, 50% and 75% occupancy
+     - uniformly random lines at 25%, 50% and 75% occupancy, failing only
+       below one request in 80 cycles
      - ``random_msgs_per_kcycle_25``, ``_50``, ``_75``, no goal
    * - ``conflicts``
      - ack and completion in both orders and in one cycle, on DRS and NDR,
@@ -681,7 +684,10 @@ the set.
        the reserve, one and two reads of an open dirty line ahead of its
        writeback, reads of an open line forwarded behind the BIConflict,
        two BISnps to one line, a colliding write in a way or in the spare
-       ordered ack first and completion first (R25), a writeback passing a
+       ordered ack first and completion first (R25) with the BIRsp two
+       cycles after the write's completion, the spare kept until the ack
+       and taken again while the snoop waits for ``snp_req_ready``, the
+       spare and way 3 both completed first, a writeback passing a
        read that waits on a full set or on credits, with the response ahead
        of its entry (R27)
      -
