@@ -205,8 +205,8 @@ value.
        so one chain is short and the sixteen ``clk_core`` chains carry the
        rest.
      - low
-     - Sixteen ``clk_core`` chains of about 735 flops at 48 entries and
-       one ``clk_reg`` chain of about 70.
+     - Sixteen ``clk_core`` chains of about 780 flops in the frozen RTL
+       and one ``clk_reg`` chain of 66.
      - scan shift simulation, floorplan and scan check
    * - R19
      - The plan allowed merging stage A into E2 if timing allowed. That

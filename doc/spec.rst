@@ -501,6 +501,12 @@ first synthesis fixes the cell area, and the floorplan script derives the
 core from the netlist the same way. The low utilization leaves channel for
 the through bus.
 
+**Outline.** The RTL as frozen synthesizes to 9,142 um2 of cells with scan
+flops, which at 48% gives a core of 212.112 x 140.400 um in a die of
+216.432 x 144.720 um (2.16 um margin). From RTL freeze on, the flow takes
+this outline as given and no longer derives it from the netlist, and the
+floorplan check holds the placed design to it.
+
 **Tracker row.** The 12 ``fakeram7_256x32`` stand in a row flush with the
 south core edge, in six facing pairs. All their pins are on the left edge,
 on M4. The left macro of a pair is mirrored (MY) and the right one is not
@@ -595,11 +601,13 @@ Full scan with mux-D flops, stitched by placement. The clock gates' test
 enable is ``scan_en``, and no chain ends on a synchronizer's first stage.
 The pass-through, which the port team owns, is scanned with our chains.
 
-With 48 snoop entries the first synthesis has 11,824 flops, and about 70 of
-them (the register port's bus side and its synchronizers) are on
-``clk_reg``. Chains do not mix clocks. ``clk_reg`` gets one chain of about
-70 flops and ``clk_core`` sixteen of about (11,824 - 70) / 16 = 735. A load
-then takes 735 shift cycles, 7.4 us at 100 MHz.
+With 48 snoop entries the frozen RTL synthesizes to 12,543 flops, and 66
+of them (the register port's bus side and its synchronizers) are on
+``clk_reg``. Chains do not mix clocks. ``clk_reg`` gets one chain of 66
+flops and ``clk_core`` sixteen of about (12,543 - 66) / 16 = 780. A load
+then takes 780 shift cycles, 7.8 us at 100 MHz. The first synthesis, before
+the host port was split into two queues, had 11,824 flops and chains of
+about 735.
 
 Verification plan
 -----------------
@@ -983,6 +991,14 @@ matching logic, and placement added 14% to the 64-entry netlist. At 48
 entries that is about 56,000 placed cells, the nearest allowed size to
 50,000, so ``SNOOP_ENTRIES`` is 48 and the sustained BISnp rate is 600 per
 1,000 cycles. The run record *First full synthesis* gives the figures.
+
+The fixes of the second review (R25 to R29) added 4,944 cells: a second
+host queue with its skid, hash stage and head (about 1,500), the spare
+entry, a second set copy and free-way search in the tracker (about 1,400),
+and five-bit hit, order and attach masks in every snoop entry (about
+1,300). The frozen RTL synthesizes to 56,833 cells, 12,543 of them flops,
+which is still within the 48-entry choice, since fewer entries would fall
+below the architects' range.
 
 Goals
 ~~~~~
