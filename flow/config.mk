@@ -34,6 +34,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORE_UTILIZATION  = 48
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 2.16
+
+# Outline frozen at RTL freeze (runs/rtl_freeze.rst): the core that 48% gave
+# for the frozen netlist, in a die of 216.432 x 144.720 um.
+export CORE_SIZE = 212.112 140.400
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -174,6 +174,11 @@ flow-check-fails:
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
 	  CHECK_DEF=$(LAYOUT_DEF) BAD_DEF=$(LAYOUT_RESULTS)/bad_floorplan.def
 	! $(call check_floorplan,$(LAYOUT_RESULTS)/bad_floorplan.def,0)
+	! $(call check_floorplan,$(LAYOUT_DEF),0) RUN_LOG_NAME_STEM=bad_outline CORE_SIZE="$(BAD_CORE_SIZE)"
+	grep -q "not the frozen outline" $(LAYOUT_LOGS)/bad_outline.log
+
+# An outline one placement site wider than the frozen one
+BAD_CORE_SIZE = $(shell awk '/^export CORE_SIZE/ { print $$4 + 0.432, $$5 }' $(LAYOUT_ROOT)/flow/config.mk)
 
 # Layout picture of a DEF: $(call picture,DEF)
 # The router draws no pictures, so OpenROAD does.

@@ -61,6 +61,13 @@ set aspect [expr { $core_height / $core_width }]
 if { abs($aspect - $::env(CORE_ASPECT_RATIO)) > 0.02 * $::env(CORE_ASPECT_RATIO) } {
   lappend problems [format "core height over width is %.3f, not %s" $aspect $::env(CORE_ASPECT_RATIO)]
 }
+if { [info exists ::env(CORE_SIZE)] } {
+  lassign $::env(CORE_SIZE) frozen_width frozen_height
+  if { abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001 } {
+    lappend problems [format "core is %.3f x %.3f um, not the frozen outline's %s x %s" \
+      $core_width $core_height $frozen_width $frozen_height]
+  }
+}
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
 set target $::env(CORE_UTILIZATION)
 if { $utilization < $target - 2 || $utilization > $target + 12 } {

@@ -48,6 +48,14 @@ set y_step 2.16
 set x_step 0.432
 set core_height [expr { $y_step * round(sqrt($core_area * $aspect) / $y_step) }]
 set core_width [expr { $x_step * ceil($core_area / $core_height / $x_step) }]
+utl::info FLW 902 [format "Core at %s%% utilization: %.2f x %.2f um" \
+  $::env(CORE_UTILIZATION) $core_width $core_height]
+
+# From RTL freeze on, the outline is the one that the starting utilization
+# gave for the frozen RTL, whatever a later netlist's area.
+if { [info exists ::env(CORE_SIZE)] } {
+  lassign $::env(CORE_SIZE) core_width core_height
+}
 set margin $::env(CORE_MARGIN)
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
