@@ -31,6 +31,20 @@ chain fault is found as a broken chain, so the rule that no chain ends on a
 synchronizer's first stage has not met a failing case of its own, and the
 utilization and layer groups have been seen to pass only.
 
+Frozen outline
+--------------
+
+From RTL freeze the flow takes the outline from ``CORE_SIZE`` and the check
+holds the placed design to it. ``make flow-check-fails`` also runs the
+check on the good placed DEF with an outline one site wider, which it
+rejects. On the frozen RTL's ``3_place.def`` (run route-7) the good design
+passed all six groups, and the wider outline failed its first:
+
+.. code-block:: text
+
+   PASS utilization  core 212.11 x 140.40 um, 50.3% (cells 9831 um2, macros 5140 um2)
+   FAIL utilization  1 faults, such as: core is 212.112 x 140.400 um, not the frozen outline's 212.544 x 140.400
+
 CI checks
 ---------
 
