@@ -683,7 +683,9 @@ the set.
      - ``lookup_cycles``
    * - ``random``
      - uniformly random lines at 25%, 50% and 75% occupancy, failing only
-       below one request in 80 cycles
+       below one request in 80 cycles, with the device completing a request
+       of a full set for a waiting head, and again when the other head
+       takes the way it freed
      - ``random_msgs_per_kcycle_25``, ``_50``, ``_75``, no goal
    * - ``conflicts``
      - ack and completion in both orders and in one cycle, on DRS and NDR,
