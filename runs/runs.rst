@@ -156,3 +156,34 @@ on them is an estimate.
      - 0
      - 9,832
      - :doc:`clock_tree_and_routing`
+   * - route-7
+     - host queues and spare entry, 56,847 cells (6ddc5e3)
+     - sign-off, twelve checks
+     - +60.9
+     - 0
+     - +11.0
+     - not kept
+     - 0
+     - 10,798
+     - :doc:`host_queues`
+   * - route-8
+     - frozen RTL, 56,817 cells (14fb674)
+     - sign-off
+     - +53.7
+     - 0
+     - +9.0
+     - 2,252
+     - 0
+     - 10,827
+     - :doc:`host_queues`
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 14fb674, after route-8's whole sign-off
+passed on it. The outline is the one that the starting utilization of 48%
+gave for it: a core of 212.112 x 140.400 um in a die of 216.432 x 144.720
+um. The flow now takes that outline as given (``CORE_SIZE``), and the
+floorplan check holds the placed design to it. From here on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit. The record *RTL freeze* gives the state at the freeze.
