@@ -4,8 +4,8 @@ Integration notes for the back-invalidate handler
 ``bih`` is delivered as one hard macro, placed once per CXL x8 port, eight
 times on the chip. Its west edge faces the port's link layer, its east edge
 the mesh stop and its north edge the register bus, and the south edge has
-no pins. The core is about 207 x 138 um with the long edges north and
-south, and the first synthesis fixes the final size. The macro's ports,
+no pins. The outline is frozen: a die of 216.432 x 144.720 um with a core
+of 212.112 x 140.400 um, long edges north and south. The macro's ports,
 message fields, registers and ordering rules are in *Interface of the
 back-invalidate handler*, and its design, floorplan and budgets in the
 specification, *Back-invalidate handler*.
@@ -122,9 +122,9 @@ The handler works only if its neighbours keep these rules, which
   travel on different channels.
 - Hold a host read of a line whose BISnp is outstanding until the BIRsp
   for that BISnp has arrived. The handler forwards such a read at once,
-  after the BISnp's BIConflict if there is one. Meanwhile complete host
-  writes, answer BIConflicts and return M2S Req credits without waiting
-  for any BIRsp.
+  after the BISnp's BIConflict if there is one. The read's M2S Req credit
+  may be kept with it. Meanwhile complete host writes, answer BIConflicts
+  and return their credits without waiting for any BIRsp.
 - After a core reset, deliver no S2M message that answers an M2S message
   sent before it (DRS tags, NDR completions and BIConflictAcks), and expect
   no BIRsp for a BISnp sent before it. A stale completion would retire the
@@ -132,7 +132,12 @@ The handler works only if its neighbours keep these rules, which
 
 **Mesh stop.**
 
-- Keep the valid/ready rule with a ready latency of one cycle.
+- Keep the valid/ready rule with a ready latency of one cycle. Send a read
+  only after ``host_req_rd_ready`` and a write only after
+  ``host_req_wr_ready``. Reads and writes may be taken in a different order
+  from the one sent, though never a read ahead of an earlier write to its
+  line.
+- Take snoops without waiting for the handler to take a host request.
 - Answer every snoop within 500 cycles. When a snoop finds a dirty line,
   send the line's writeback as a host write first and then the response
   with ``writeback`` set. Set it also when the line was already evicted
@@ -162,8 +167,9 @@ The block's drop was measured with the supply fed where we take the chip's
 bumps to land: 16 um pads on a 54 um grid for each rail, VSS staggered about
 half a pitch from VDD, three rows of each rail, with VDD along the south edge
 and VSS along the north, and each pad over two straps of its rail. The chip
-must bump the block at least this densely, or the 2.39% read at sign-off no
-longer holds.
+must bump the block at least this densely, or the 2.79% read at sign-off no
+longer holds. The worst drop is at the BISnp FIFO's register files by the
+north edge, furthest from the top rows of bumps.
 
 Pass-through
 ------------

@@ -995,12 +995,14 @@ entries that is about 56,000 placed cells, the nearest allowed size to
 1,000 cycles. The run record *First full synthesis* gives the figures.
 
 The fixes of the second review (R25 to R29) added 4,944 cells: a second
-host queue with its skid, hash stage and head (about 1,500), the spare
-entry, a second set copy and free-way search in the tracker (about 1,400),
-and five-bit hit, order and attach masks in every snoop entry (about
-1,300). The frozen RTL synthesizes to 56,833 cells, 12,543 of them flops,
-which is still within the 48-entry choice, since fewer entries would fall
-below the architects' range.
+host queue with its skid, hash stage and head, and the read's compare with
+queued writes (about 1,700 in ingress), the spare entry, a second set copy
+and free-way search in the tracker (about 1,450), five-bit hit, order and
+attach masks in every snoop entry (about 1,150) and their wiring at the top
+(about 600). The frozen RTL synthesizes to 56,833 cells, 12,543 of them
+flops. ``SNOOP_ENTRIES`` stays at 48, the fewest the architects accept. The
+run record *Host queues, write spare entry and polynomial set index* gives
+the figures.
 
 Goals
 ~~~~~

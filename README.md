@@ -13,39 +13,48 @@ rebanked on 256x32 macros.
 
 ## Targets and results
 
-Figures name the run that made them: `route-6` is the whole sign-off run,
-recorded in `runs/signoff.csv`, on the block routed from commit 6689f45
-(runs/clock_tree_and_routing.rst), which ended with **SIGNOFF PASS**; `ci` is
-`make ci` on a clean clone of commit 2d7ffd2. SRAM timing and power rest on
-typical-only views and are estimates.
+Figures name the run that made them: `route-8` is the whole sign-off run,
+recorded in `runs/signoff.csv`, on the block built from the frozen RTL
+(commit 14fb674) with the flow of commit a1e830a
+(runs/host_queues.rst), which ended with **SIGNOFF PASS**, and the
+project's own checks on the same build; `ci` is `make ci` on a clean clone.
+SRAM timing and power rest on typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +46.1 ps (SS, 5% OCV, 40 ps uncertainty), both modes | route-6 |
-| Hold | met at SS and FF, 10 ps uncertainty | +3.3 ps (an SRAM data input at FF) | route-6 |
-| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 30 ps (limit 62.5 ps) | route-6 |
-| SLVT share | at most 25% of cells | 5.2% (placed) | ci |
-| Starting utilization | 48% | 50.0% at the floorplan check (scan flops counted), 53.6% routed | ci, route-6 |
-| Static IR drop | 3% per rail | 2.26% VDD, 2.39% VSS, fed at assumed M9 bumps | route-6 |
-| Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | ci |
-| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | route-6 |
-| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% (`msgs_per_kcycle`, `occupancy_pct`) | route-6 |
-| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | route-6 |
-| Size | about 50,000 placed cells, 16 SRAMs | 51,889 synthesized, 68,098 placed (about 6,600 hold buffers) | route-6 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | route-6 |
-| Equivalence | placed netlist equal to the RTL | proved | ci, route-6 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 100% (20 of 20) | ci |
-| Coverage | 90% of RTL lines and branches | 100% of 582 lines, 100% of 206 branches | ci |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +53.7 ps (SS, 5% OCV, 40 ps uncertainty), both modes | route-8 |
+| Hold | met at SS and FF, 10 ps uncertainty | +9.0 ps (an SRAM data input at FF) | route-8 |
+| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 19 ps (limit 62.5 ps) | route-8 |
+| SLVT share | at most 25% of cells | 2.4% synthesized, 2.7% placed, 0.9% routed | route-8 |
+| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), 50.3% placed, 54.1% routed | route-8 |
+| Static IR drop | 3% per rail | 2.67% VDD, 2.79% VSS, fed at assumed M9 bumps | route-8 |
+| Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | route-8, ci |
+| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | route-8 |
+| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% on sequential lines (`msgs_per_kcycle`, `occupancy_pct`) | route-8 |
+| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | route-8 |
+| Size | about 50,000 placed cells, 16 SRAMs | 56,817 synthesized, 75,900 placed (8,819 of them hold buffers) | route-8 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | route-8 |
+| Equivalence | placed netlist equal to the RTL | proved | route-8, ci |
+| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | route-8 |
+| Coverage | 90% of RTL lines and branches | 100% of 637 lines, 100% of 244 branches | route-8 |
 
-The block is signed off: the whole sign-off run route-6 passed every check.
-The outline it was signed off with is a die of 211.7 x 140.4 um and a core of
-207.4 x 136.1 um. RTL freeze has not been declared yet. Weak points: hold
-passes by 3.3 ps, resting on the SRAMs' typical-only views; the IR figure
-assumes 16 um bump pads on a 54 um grid per rail, which the chip must match
-or better; three mutants survive (an inverted clock at one snoop-entry
-record gate, a stuck conflict-table write-data bit, a stuck group bit of the
-BIRsp picker) and each needs a sharper test. The Murphi models and their
-limits are described in `doc/models.rst`, and faults found in the plan in
+Figures without a goal, from the same bench: uniformly random lines run at
+966.9, 680.6 and 431.9 messages per 1,000 cycles at 25%, 50% and 75%
+occupancy, and a 257-line stride from line 0 at 464.2 at 75%.
+
+The block is signed off, and the RTL is frozen at commit 14fb674
+(runs/rtl_freeze.rst) with a die of 216.432 x 144.720 um and a core of
+212.112 x 140.400 um, the outline that the 48% starting utilization gave.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. Weak points: hold passes by 9.0 ps,
+resting on the SRAMs' typical-only views; the IR figure assumes 16 um bump
+pads on a 54 um grid per rail, which the chip must match or better; a long
+stride that carries between address bits, such as 257 lines, fills the
+tracker's sets about as unevenly as random lines; two mutants survive that
+no port can observe (a conflict-table write-data bit that is never read
+back, and an inverted clock at one snoop entry's record gate, which loads
+the same values half a cycle early). The Murphi models and their limits are
+described in `doc/models.rst`, and faults found in the plan in
 `doc/design_review.rst`.
 
 ## What is where
