@@ -538,7 +538,7 @@ pipeline, been attached and completed.
 **6. Eviction still in the mesh (R20).** As case 5, but the port has not
 taken the writeback yet when the mesh answers. A flag set only for a dirty
 line found by the snoop lets the BIRsp out ahead of the data. Drive the
-writeback with ``host_req_ready`` low when the response leaves, and the
+writeback with ``host_req_wr_ready`` low when the response leaves, and the
 response with ``writeback`` set. Expect the BIRsp only after the write has
 been attached and completed.
 
