@@ -195,6 +195,18 @@ shifted through the routed netlist, and no control output unknown after
 reset. Their negative forms (``make checks-fail``, ``make own-checks-fail``)
 still fail on their faulty inputs.
 
+``make signoff`` on a clean clone of commit b5db9a4 (the freeze) rebuilt
+the block from the RTL to GDS and the hand-off views and ran the whole
+sign-off and the own checks. It passed again, and this time the record
+check compared its figures with route-8's:
+
+.. code-block:: text
+
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS bih: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SCAN SHIFT PASS: 17 chains, 12543 flops
+   RESET X PASS: 2 netlists
+
 What was not checked
 --------------------
 

@@ -17,8 +17,12 @@ Figures name the run that made them: `route-8` is the whole sign-off run,
 recorded in `runs/signoff.csv`, on the block built from the frozen RTL
 (commit 14fb674) with the flow of commit a1e830a
 (runs/host_queues.rst), which ended with **SIGNOFF PASS**, and the
-project's own checks on the same build; `ci` is `make ci` on a clean clone.
-SRAM timing and power rest on typical-only views and are estimates.
+project's own checks on the same build. `make signoff` on a clean clone
+of commit b5db9a4 then rebuilt the block to GDS and gave **SIGNOFF PASS**
+again, with every figure within 2% of that record, and its own checks
+passed. `ci` is `make ci` on a clean clone of b5db9a4 with an empty HOME
+(5 steps passed in about 10 minutes). SRAM timing and power rest on
+typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
