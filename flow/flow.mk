@@ -98,6 +98,9 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, since with
 # several corners loaded every view takes the slow clock-to-output.
+# The signed-off database, which the views are written from
+FINAL_RESULTS ?= $(LAYOUT_RESULTS)
+
 VIEW_DIR := $(LAYOUT_ROOT)/build/views
 VIEW_CORNERS := slow typical fast
 VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).lib) \
@@ -107,7 +110,7 @@ $(VIEW_DIR)/bih_undriven.sdc: $(LAYOUT_SDC)
 	mkdir -p $(VIEW_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEW_DIR)/bih_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_DIR)/bih_undriven.sdc \
+$(VIEW_DIR)/bih_%.lib: $(FINAL_RESULTS)/6_final.odb $(VIEW_DIR)/bih_undriven.sdc \
   $(LAYOUT_ROOT)/flow/scripts/write_views.tcl
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* VIEW_SDC=$(VIEW_DIR)/bih_undriven.sdc VIEW_DIR=$(VIEW_DIR)
@@ -116,11 +119,11 @@ $(VIEW_DIR)/bih_%.lib: $(LAYOUT_RESULTS)/6_final.odb $(VIEW_DIR)/bih_undriven.sd
 $(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.sdc: $(VIEW_DIR)/bih_slow.lib
 	test -f $@
 
-$(VIEW_DIR)/bih.v: $(LAYOUT_RESULTS)/6_final.odb
-	cp $(LAYOUT_RESULTS)/6_final.v $@
-$(VIEW_DIR)/bih.spef: $(LAYOUT_RESULTS)/6_final.odb
-	cp $(LAYOUT_RESULTS)/6_final.spef $@
-$(VIEW_DIR)/bih.gds: $(LAYOUT_RESULTS)/6_final.gds
+$(VIEW_DIR)/bih.v: $(FINAL_RESULTS)/6_final.odb
+	cp $(FINAL_RESULTS)/6_final.v $@
+$(VIEW_DIR)/bih.spef: $(FINAL_RESULTS)/6_final.odb
+	cp $(FINAL_RESULTS)/6_final.spef $@
+$(VIEW_DIR)/bih.gds: $(FINAL_RESULTS)/6_final.gds
 	cp $< $@
 
 .PHONY: views
