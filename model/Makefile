@@ -48,6 +48,8 @@ pipeline:
 
 # longer runs, outside all: the pipeline without per-run limits, and the
 # credit check without in-flight BISnps at reserve 2
+# They exceed the five minutes of the other runs, so they get four hours.
+long: export TIME_LIMIT = 14400
 long:
 	$(CHECK) pipeline-unlimited pipeline.m stuttering pass HOST_BUDGET=0 BISNP_BUDGET=0
 	$(CHECK) pipeline-decided-conflicts-reserve-two pipeline.m stuttering pass $(THREE_WAYS) CREDITS=5 RESERVE=2 COUNT_BISNPS_AS_CONFLICTS=false

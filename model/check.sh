@@ -8,6 +8,7 @@ deadlock=$3
 expect=$4
 shift 4
 build=${BUILD:?}
+TIME_LIMIT=${TIME_LIMIT:-300}
 mkdir -p "$build"
 source_dir=$(cd "$(dirname "$0")" && pwd)
 
@@ -36,14 +37,14 @@ if ! gcc -std=c11 -O2 -mcx16 -o "$build/$name" "$build/$name.c" -lpthread >> "$l
   exit 1
 fi
 start=$(date +%s)
-timeout 300 "$build/$name" >> "$log" 2>&1
+timeout "$TIME_LIMIT" "$build/$name" >> "$log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -o '[0-9]* states, [0-9]* rules fired' "$log" | tail -1)
 
 # verdict
 if [ $status -eq 124 ]; then
-  echo "$name: FAIL (time-out after 300 s)"
+  echo "$name: FAIL (time-out after $TIME_LIMIT s)"
   exit 1
 fi
 if [ "$expect" = pass ]; then
