@@ -8,6 +8,11 @@ EQUIVALENCE := eqcheck
 # The flow runs the router in place of OpenROAD.
 export OPENROAD_EXE := $(ROUTER)
 
+# Hold repair aims at the margin alone. Otherwise the router also pads
+# every end that meets hold narrowly (1,278 cells on the global routes, for
+# 27 ends that missed).
+export HOLD_REPAIR_ARGS := -hold_missed_only
+
 SYNTH_THREADS ?= 8
 EQUIVALENCE_THREADS ?= 4
 EQUIVALENCE_BUDGET_S ?= 1800
