@@ -12,10 +12,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/bih_func.sdc
 
 # Repair margins in ps
-export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 15
+# Hold is repaired to 5 ps on estimated wires, after the tree and on the
+# global routes, and to 10 ps in the ECO stage, on extracted ones.
+export SETUP_SLACK_MARGIN     = 10
+export HOLD_SLACK_MARGIN      = 5
+export ECO_HOLD_SLACK_MARGIN  = 10
 
 # Routing
+# The stage's own repair gives way to the hook's, which uses the delay cells.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/grt_repair.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

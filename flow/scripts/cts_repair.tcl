@@ -1,6 +1,7 @@
 # After the clock tree: SRAM clocks, port budgets, repair at both corners
 
 source $::env(FLOW_SCRIPTS)/clock_net.tcl
+source $::env(FLOW_SCRIPTS)/hold_repair.tcl
 
 # Upright nets of a clock's register tree that feed leaf buffers, as
 # {net x y master}: the centre of their driver, and the leaf buffers' master
@@ -99,8 +100,12 @@ dict for {key pin_names} $sram_pins {
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 
+estimate_parasitics -placement
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+
 # Repair at both corners
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+hold_repair
 detailed_placement
 check_placement -verbose
