@@ -20,13 +20,15 @@ LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_ROOT)/flow/scripts/,floorplan.tcl pins.
 # scan twin.
 DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's make in a build folder: $(call orfs_in,FOLDER)
+orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
-  WORK_HOME=$(LAYOUT_BUILD) RESULTS_DIR=$(LAYOUT_RESULTS) LOG_DIR=$(LAYOUT_LOGS) \
-  REPORTS_DIR=$(LAYOUT_REPORTS) OBJECTS_DIR=$(LAYOUT_BUILD)/objects \
+  WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
+  REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(LAYOUT_BUILD)/objects \
   OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
   SDC_FILE=$(LAYOUT_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
   $(if $(PLATFORM_DIR),PLATFORM_DIR=$(abspath $(PLATFORM_DIR)))
+ORFS = $(call orfs_in,$(LAYOUT_BUILD))
 ORFS_RUN = $(ORFS) run RUN_SCRIPT
 
 # What CI and the early sign-off read: the design at global placement
@@ -34,7 +36,7 @@ PLACED_DEF     = $(LAYOUT_RESULTS)/3_3_place_gp.def
 PLACED_NETLIST = $(LAYOUT_RESULTS)/3_3_place_gp.v
 
 .PHONY: layout_force flow-floorplan flow-global-place flow-place flow-cts flow-grt flow-route \
-  flow-final flow-gds flow-ci flow-ci-fails flow-check flow-check-fails flow-picture flow-clean
+  flow-final flow-gds flow-eco flow-ci flow-ci-fails flow-check flow-check-fails flow-picture flow-clean
 
 # Netlist hand-off
 # Copied only when the content changes, so that a new source with an older
@@ -74,12 +76,14 @@ report_stage = $(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/report_stage.tcl RUN_LOG_
 
 # Clock tree and repair at both corners
 $(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb $(LAYOUT_ROUTE) \
-  $(addprefix $(LAYOUT_ROOT)/flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_net.tcl)
+  $(addprefix $(LAYOUT_ROOT)/flow/scripts/,cts_prepare.tcl cts_repair.tcl clock_net.tcl \
+  scan_reorder.tcl hold_repair.tcl)
 	$(ORFS) do-4_1_cts do-4_cts
 	$(call report_stage,4_cts,4_cts.sdc,placement)
 
 # Global route and repair on its wires
-$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb $(LAYOUT_ROOT)/flow/scripts/grt_repair.tcl
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb \
+  $(addprefix $(LAYOUT_ROOT)/flow/scripts/,grt_repair.tcl hold_repair.tcl)
 	$(ORFS) do-5_1_grt
 	$(call report_stage,5_1_grt,5_1_grt.sdc,global_routing)
 
@@ -95,11 +99,34 @@ $(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb $(LAYOUT_ROOT)/flow
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
 	$(ORFS) do-gds
 
+# Timing ECO on the routed block
+# It reads the final database with its extracted parasitics and writes its
+# result as the fill stage of a flow folder of its own, from which the
+# flow's final report and GDS stages run again. The signed-off database,
+# netlist and GDS come from there.
+ECO_BUILD   := $(LAYOUT_BUILD)/eco
+ECO_RESULTS := $(ECO_BUILD)/results
+ORFS_ECO    = $(call orfs_in,$(ECO_BUILD))
+
+$(ECO_RESULTS)/6_1_fill.odb: $(LAYOUT_RESULTS)/6_final.odb \
+  $(addprefix $(LAYOUT_ROOT)/flow/scripts/,eco.tcl hold_repair.tcl)
+	mkdir -p $(ECO_RESULTS)
+	$(ORFS_ECO) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SOURCE_DIR=$(LAYOUT_RESULTS)
+	grep -h "FLW-099[01]" $(ECO_BUILD)/logs/eco.log
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_1_fill.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS_ECO) do-gds
+
 # Hand-off views
 # Each corner's Liberty is written in a session of its own, since with
 # several corners loaded every view takes the slow clock-to-output.
 # The signed-off database, which the views are written from
-FINAL_RESULTS ?= $(LAYOUT_RESULTS)
+FINAL_RESULTS ?= $(ECO_RESULTS)
 
 VIEW_DIR := $(LAYOUT_ROOT)/build/views
 VIEW_CORNERS := slow typical fast
@@ -141,8 +168,9 @@ flow-place: $(LAYOUT_RESULTS)/3_place.def
 flow-cts: $(LAYOUT_RESULTS)/4_cts.odb
 flow-grt: $(LAYOUT_RESULTS)/5_1_grt.odb
 flow-route: $(LAYOUT_RESULTS)/5_route.odb
-flow-final: $(LAYOUT_RESULTS)/6_final.odb
-flow-gds: $(LAYOUT_RESULTS)/6_final.gds
+flow-final: $(ECO_RESULTS)/6_final.odb
+flow-gds: $(ECO_RESULTS)/6_final.gds
+flow-eco: $(ECO_RESULTS)/6_1_fill.odb
 
 # CI: through global placement, then the checks that must hold there
 UNMATCHED = "WARNING STA-[0-9]+\] .*(not found|does nothing)"
@@ -196,8 +224,8 @@ flow-picture:
 # are not drawn at all at a coarse scale, then shrunk to 32 colours
 .PHONY: layout-picture
 layout-picture: $(LAYOUT_ROOT)/doc/layout.png
-$(LAYOUT_ROOT)/doc/layout.png: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_ROOT)/scripts/picture.tcl
-	$(call picture,$(LAYOUT_RESULTS)/6_final.def)
+$(LAYOUT_ROOT)/doc/layout.png: $(FINAL_RESULTS)/6_final.odb $(LAYOUT_ROOT)/scripts/picture.tcl
+	$(call picture,$(FINAL_RESULTS)/6_final.def)
 	convert $(LAYOUT_REPORTS)/6_final.png -resize 640x -colors 32 $@
 
 flow-clean:

@@ -9,8 +9,8 @@ SCAN_REPORT ?= $(OWN_ROOT)/build/flow/reports/scan_chains.txt
 RESET_SYNTH_NETLIST ?= $(OWN_ROOT)/build/synth/bih.v
 
 # Netlists under test: by default the newest that placement or routing wrote
-OWN_LAYOUT_NETLIST ?= $(shell ls -t $(addprefix $(OWN_RESULTS)/,6_final.v 5_route.v 4_cts.v 3_place.v 3_3_place_gp.v) \
-    2>/dev/null | head -1)
+OWN_LAYOUT_NETLIST ?= $(shell ls -t $(OWN_ROOT)/build/flow/eco/results/6_final.v \
+    $(addprefix $(OWN_RESULTS)/,6_final.v 5_route.v 4_cts.v 3_place.v 3_3_place_gp.v) 2>/dev/null | head -1)
 RESET_X_NETLISTS ?= $(RESET_SYNTH_NETLIST) $(OWN_LAYOUT_NETLIST)
 
 .PHONY: own-checks scan-shift reset-x own-checks-fail scan-shift-fail reset-x-fail

@@ -5,8 +5,15 @@ patience = 3
 
 [files]
 synth = "build/synth/bih.v"
-def = "build/flow/results/6_final.def"
-gds = "build/flow/results/6_final.gds"
+def = "build/flow/eco/results/6_final.def"
+gds = "build/flow/eco/results/6_final.gds"
+
+# The timing ECO may add and resize cells and route their nets again, and
+# nothing else.
+[frozen]
+start = "build/flow/results/6_final.def"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+reason = "the post-route timing ECO repairs the routed block on its extracted parasitics"
 
 [[mode]]
 name = "func"
