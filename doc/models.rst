@@ -16,7 +16,8 @@ target fails if any result differs, if a model does not build, or if a run
 takes more than five minutes. Each run leaves its log, with the full trace
 of a counterexample, in ``build/model/NAME.log``. The message runs take a
 few seconds together and the pipeline runs about fourteen minutes with
-their compilation. ``make -C model long`` adds two longer pipeline runs.
+their compilation. ``make -C model long`` adds two longer pipeline runs, each with a limit of
+four hours.
 
 Message model
 -------------
@@ -227,12 +228,11 @@ handler holds the BIRsp only through ``WRITEBACK_HOLD``, which stands for
 both. It also leaves out the queues' depth of three (one entry each here),
 the set hash, BIRsp channel contention, the conflict table's port, a second
 BISnp to an open line (R12, which the device never sends here), resets and
-error handling. The first configuration without its per-run limits passed
-in ``make -C model long`` (1,804,220 states, 163 seconds) before the
-snoop's issue was added after the ack. That step adds about a third to the
-states and triples the time of the other runs, so the long runs were not
-repeated on the present model, and the first would now take more than five
-minutes. BISnps to two lines with two credits above the reserve and no
+error handling. The two long configurations were run again on the present model, with
+its two host queues, the write spare and the snoop's issue step. Both
+passed: the first configuration without its per-run limits in 853 seconds
+(3,632,380 states), and the credit check at reserve 2 in 248 seconds
+(826,160 states). BISnps to two lines with two credits above the reserve and no
 limits are left out: an earlier form of the model, which still parked
 reads, needed 2.6 million states and 279 seconds there, so the case is cut
 into the second and third configurations.
@@ -472,15 +472,15 @@ that stops at a counterexample varies from run to run with thread timing.
      - 271,061
      - 37
    * - ``pipeline-unlimited`` (long)
-     - ``pipeline`` without limits per run, before the snoop's issue step
+     - ``pipeline`` without limits per run
      - pass
-     - 1,804,220
-     - 163
+     - 3,632,380
+     - 853
    * - ``pipeline-decided-conflicts-reserve-two`` (long)
-     - three ways, reserve 2, 5 credits, without BISnps in flight, before the snoop's issue step
+     - three ways, reserve 2, 5 credits, without BISnps in flight
      - pass
-     - 626,000
-     - 81
+     - 826,160
+     - 248
 
 Counterexamples and testbench cases
 -----------------------------------
