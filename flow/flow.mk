@@ -228,5 +228,13 @@ $(LAYOUT_ROOT)/doc/layout.png: $(FINAL_RESULTS)/6_final.odb $(LAYOUT_ROOT)/scrip
 	$(call picture,$(FINAL_RESULTS)/6_final.def)
 	convert $(LAYOUT_REPORTS)/6_final.png -resize 640x -colors 32 $@
 
+# Hold cells of the final block, by where they sit, and what the port
+# contract asks of hold
+.PHONY: flow-hold-report
+flow-hold-report: $(FINAL_RESULTS)/6_final.odb
+	$(call orfs_in,$(FINAL_RESULTS)/..) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/hold_cells.tcl \
+	  RUN_LOG_NAME_STEM=hold_cells HOLD_REPORT=$(FINAL_RESULTS)/../reports/hold_cells.txt
+	cat $(FINAL_RESULTS)/../reports/hold_cells.txt
+
 flow-clean:
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(LAYOUT_BUILD)/objects
