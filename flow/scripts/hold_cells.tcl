@@ -162,5 +162,17 @@ foreach group [lsort [dict keys $groups]] {
     [tcl::mathfunc::max {*}$needs] [expr { [tcl::mathop::+ {*}$needs] / [llength $needs] }] \
     [tcl::mathfunc::min {*}$slacks] $cells]
 }
+# SRAM inputs
+# The SRAM views are typical only. Their arcs carry the 0.90 and 1.10
+# derates of the constraints, and their hold times none.
+puts $report ""
+puts $report "SRAM inputs: worst hold slack at each corner"
+set sram_inputs [get_pins -of_objects [get_cells -filter "ref_name=~fake*"] -filter "direction==input"]
+foreach corner {fast slow} {
+  set path [lindex [find_timing_paths -to $sram_inputs -path_delay min -corner $corner] 0]
+  puts $report [format "%-5s %6.1f ps at %s" $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
 close $report
 utl::info FLW 993 "Hold cells: $total, reported in $::env(HOLD_REPORT)."
