@@ -597,8 +597,12 @@ together. ``clk_reg`` gets a small tree of its own at the register port.
 Test
 ----
 
-Full scan with mux-D flops, stitched by placement. The clock gates' test
-enable is ``scan_en``, and no chain ends on a synchronizer's first stage.
+Full scan with mux-D flops, stitched by placement. Once the clock tree is
+built, each chain keeps its flops but visits its leaf clusters from the
+latest clock arrival to the earliest, so that a scan input rarely captures
+from a flop that clocks before it and needs no hold delay. The clock gates'
+test enable is ``scan_en``, and no chain ends on a synchronizer's first
+stage.
 The pass-through, which the port team owns, is scanned with our chains.
 
 With 48 snoop entries the frozen RTL synthesizes to 12,543 flops, and 66
