@@ -153,6 +153,14 @@ inputs have little wire and need one cell each. Those of the s2m direction
 lie further from their west pins, and the wire gives most of the need.
 The s2m_bisnp registers clock 5 to 7 ps after the mean and need the most.
 
+The clock targets of the port registers were left as they are. At the fast
+corner every input group's registers clock within 7 ps of the mean, so the
+need is mostly the derate, hold time and uncertainty that the contract
+fixes. Clocking the pass-through's entry registers earlier would move the
+same need onto their 576 direct hops to the exit stage, and placing them
+further from their pins would buy hold with wire that setup and routing
+then pay for.
+
 Post-route ECO
 --------------
 
