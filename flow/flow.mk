@@ -123,38 +123,79 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS_ECO) do-gds
 
 # Hand-off views
-# Each corner's Liberty is written in a session of its own, since with
-# several corners loaded every view takes the slow clock-to-output.
-# The signed-off database, which the views are written from
+# The signed-off database, which every view is written from
 FINAL_RESULTS ?= $(ECO_RESULTS)
 
 VIEW_DIR := $(LAYOUT_ROOT)/build/views
+VIEW_ODB = $(FINAL_RESULTS)/6_final.odb
 VIEW_CORNERS := slow typical fast
-VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).lib) \
-  $(addprefix $(VIEW_DIR)/,bih.lef bih.sdc bih.v bih.spef bih.gds)
+VIEW_MODES := func shift
+VIEW_ABSTRACT := $(VIEW_DIR)/bih.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/bih_$(mode).sdc)
+VIEWS := $(VIEW_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).spef) \
+  $(addprefix $(VIEW_DIR)/,bih.v bih_physical.v bih.gds)
 
-$(VIEW_DIR)/bih_undriven.sdc: $(LAYOUT_SDC)
+# Parasitics at each corner, extracted by OpenROAD from the DEF that the
+# final stage writes beside its database
+$(VIEW_DIR)/bih_%.spef: $(VIEW_ODB) $(LAYOUT_ROOT)/flow/scripts/write_spef.tcl
+	mkdir -p $(VIEW_DIR)
+	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_spef.tcl OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_LOG_NAME_STEM=views_$*_spef CORNERS=$* VIEW_DEF=$(FINAL_RESULTS)/6_final.def VIEW_DIR=$(VIEW_DIR)
+
+# Liberty at each corner, each in a session of its own, since with several
+# corners loaded every view takes the slow clock-to-output
+$(VIEW_DIR)/timing_model.sdc: $(LAYOUT_ROOT)/constraints/bih_func.sdc
 	mkdir -p $(VIEW_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEW_DIR)/bih_%.lib: $(FINAL_RESULTS)/6_final.odb $(VIEW_DIR)/bih_undriven.sdc \
+$(VIEW_DIR)/bih_%.lib: $(VIEW_ODB) $(VIEW_DIR)/bih_%.spef $(VIEW_DIR)/timing_model.sdc \
   $(LAYOUT_ROOT)/flow/scripts/write_views.tcl
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  CORNERS=$* VIEW_SDC=$(VIEW_DIR)/bih_undriven.sdc VIEW_DIR=$(VIEW_DIR)
+	  CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_DIR)/bih_$*.spef \
+	  VIEW_SDC=$(VIEW_DIR)/timing_model.sdc VIEW_DIR=$(VIEW_DIR)
 
-# The slow corner's session also writes the LEF and the SDC.
-$(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.sdc: $(VIEW_DIR)/bih_slow.lib
-	test -f $@
+# Constraints of each mode, resolved on the final block
+$(VIEW_DIR)/bih_%.sdc: $(VIEW_ODB) $(LAYOUT_ROOT)/constraints/bih_%.sdc \
+  $(VIEW_DIR)/bih_slow.spef $(VIEW_DIR)/bih_fast.spef $(LAYOUT_ROOT)/flow/scripts/write_sdc.tcl
+	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_sdc.tcl RUN_LOG_NAME_STEM=views_$*_sdc \
+	  CORNERS="slow fast" VIEW_ODB=$(VIEW_ODB) VIEW_MODE=$* \
+	  VIEW_CONSTRAINTS=$(LAYOUT_ROOT)/constraints/bih_$*.sdc VIEW_DIR=$(VIEW_DIR)
 
-$(VIEW_DIR)/bih.v: $(FINAL_RESULTS)/6_final.odb
-	cp $(FINAL_RESULTS)/6_final.v $@
-$(VIEW_DIR)/bih.spef: $(FINAL_RESULTS)/6_final.odb
-	cp $(FINAL_RESULTS)/6_final.spef $@
+# LEF abstract and netlists, then the abstract's own check
+$(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.v $(VIEW_DIR)/bih_physical.v &: $(VIEW_ODB) \
+  $(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl $(LAYOUT_ROOT)/scripts/check_lef.py
+	mkdir -p $(VIEW_DIR)
+	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  CORNERS=slow VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR)
+	$(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/bih.lef --netlist $(VIEW_DIR)/bih.v
+
 $(VIEW_DIR)/bih.gds: $(FINAL_RESULTS)/6_final.gds
+	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-.PHONY: views
+.PHONY: views views-check-fails views-update
 views: $(VIEWS)
+	$(LAYOUT_ROOT)/scripts/liberty_ports.py $(filter %.lib,$(VIEWS))
+
+# The LEF check must reject an abstract with a pin on the wrong edge or
+# layer, an obstruction on a supply layer, or a supply pin off M9, and the
+# Liberty reading a pass-through output 600 ps late.
+views-check-fails: $(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih_slow.lib
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M5 ;/LAYER M4 ;/' $< > $(VIEW_DIR)/bad_pin_layer.lef
+	awk '{ print } /^  OBS$$/ { print "    LAYER M8 ;"; print "     RECT  0 0 10 10 ;" }' $< \
+	  > $(VIEW_DIR)/bad_supply_obstruction.lef
+	sed '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M9 ;/LAYER M7 ;/' $< > $(VIEW_DIR)/bad_supply_layer.lef
+	for bad in bad_pin_layer bad_supply_obstruction bad_supply_layer; do \
+	  ! $(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/$$bad.lef || exit 1; \
+	done
+	$(LAYOUT_ROOT)/tests/cases/late_output.py $(VIEW_DIR)/bih_slow.lib $(VIEW_DIR)/bad_late_output.lib 'dp_m2s_out[0]'
+	! $(LAYOUT_ROOT)/scripts/liberty_ports.py $(VIEW_DIR)/bad_late_output.lib
+
+# Committed abstract: the LEF, the Liberty at each corner and the SDC of
+# each mode, which sign-off compares with a fresh build
+views-update: $(VIEW_ABSTRACT)
+	mkdir -p $(LAYOUT_ROOT)/views
+	cp $(VIEW_ABSTRACT) $(LAYOUT_ROOT)/views/
 
 # DEF and netlist of a stage, for sign-off, the checks and equivalence
 $(LAYOUT_RESULTS)/%.def $(LAYOUT_RESULTS)/%.v &: $(LAYOUT_RESULTS)/%.odb

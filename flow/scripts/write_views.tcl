@@ -1,25 +1,21 @@
-# Hand-off views of the final block at one corner
+# Timing view of the final block at one corner
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEW_ODB)
+read_spef $::env(VIEW_SPEF)
 
 # The constraints without their driving cells. write_timing_model counts a
 # clock port's driving cell into every arc, which would make the block look
 # 25 ps slower to the chip and hide hold misses at its ports.
 set ::clock_tree_built 1
 source $::env(VIEW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FLOW_SCRIPTS)/layer_rc.tcl
-read_spef $::env(RESULTS_DIR)/6_final.spef
 
-set corner $::env(CORNERS)
-set views $::env(VIEW_DIR)
-if { $corner == "slow" } {
-  write_sdc -map_hpins $views/bih.sdc
-  write_abstract_lef -bloat_occupied_layers $views/bih.lef
-}
+# The constraints set port loads, which the timer takes in only when the
+# parasitics are read again.
+read_spef $::env(VIEW_SPEF)
 
 # The chip adds its own source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner $views/bih_$corner.lib
+set corner $::env(CORNERS)
+write_timing_model -corner $corner -library_name bih_$corner $::env(VIEW_DIR)/bih_$corner.lib
