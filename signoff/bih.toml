@@ -207,3 +207,16 @@ sources.VSS = [
   ["M9", 114.16, 131.7], ["M9", 114.16, 137.7], ["M9", 124.96, 131.7], ["M9", 124.96, 137.7],
   ["M9", 168.16, 131.7], ["M9", 168.16, 137.7], ["M9", 178.96, 131.7], ["M9", 178.96, 137.7],
 ]
+
+# Committed abstract, rebuilt by make views from the final database
+[[rebuilt]]
+committed = "views/bih.lef"
+built = "build/views/bih.lef"
+
+[[rebuilt]]
+committed = "views/bih_*.lib"
+built = "build/views/bih_*.lib"
+
+[[rebuilt]]
+committed = "views/bih_*.sdc"
+built = "build/views/bih_*.sdc"
