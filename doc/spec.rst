@@ -568,9 +568,9 @@ um) and M7 (0.064 um). The south edge has no pins.
      - 1,530
      - 0.180 um per layer, one pin in 3.7 M4 or 2.8 M6 tracks
    * - east
-     - ``host_req_`` (98), ``snp_req_`` (82), ``snp_rsp_`` (26),
+     - ``host_req_`` (99), ``snp_req_`` (82), ``snp_rsp_`` (26),
        ``dp_s2m_out``, ``dp_m2s_in`` (1,152)
-     - 1,358
+     - 1,359
      - 0.203 um per layer, one pin in 4.2 M4 or 3.2 M6 tracks
    * - north
      - ``reg_`` (83), clocks and resets (4), ``scan_en``, ``scan_in``,
