@@ -16,6 +16,10 @@ GROUPS = [
 SETUP_UNCERTAINTY = 40
 HOLD_UNCERTAINTY = 10
 
+# The views write clock-to-output without the on-chip variation derate,
+# which the chip then applies to the instance, so the reading does too.
+DERATE = 0.05
+
 TOKENS = re.compile(r'\s*(?:/\*.*?\*/|("(?:[^"\\]|\\.)*")|([{}();:,])|\\\n|([^\s{}();:,"]+))', re.S)
 
 
@@ -110,10 +114,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("liberty", nargs="+")
     parser.add_argument("--slew", type=float, default=20.0, help="clock and data transition, ps")
-    parser.add_argument("--load", type=float, default=5.0, help="output load, fF")
+    parser.add_argument("--load", type=float, default=5.0, help="output load outside the block, fF")
     args = parser.parse_args()
     point = {"related_pin_transition": args.slew, "constrained_pin_transition": args.slew,
-             "input_net_transition": args.slew, "total_output_net_capacitance": args.load}
+             "input_net_transition": args.slew}
 
     faults = 0
     for path in args.liberty:
@@ -126,11 +130,15 @@ def main():
         latency = {}
         for pin in pins(cell):
             name = pin[1][0]
+            # A timer adds an output pin's own capacitance, the wire inside
+            # the block, to the load, and the tables start there.
+            load = args.load + (float(pin[2].get("capacitance", 0)) if pin[2].get("direction") == "output" else 0)
+            here = dict(point, total_output_net_capacitance=load)
             for timing in (child for child in pin[3] if child[0] == "timing"):
                 kind = timing[2].get("timing_type")
                 tables = [table for table in timing[3] if table[0] in
                           ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
-                values = [lookup(table, templates, point) for table in tables]
+                values = [lookup(table, templates, here) for table in tables]
                 if kind in ("min_clock_tree_path", "max_clock_tree_path"):
                     latency.setdefault(name, []).extend(values)
                 elif kind in ("setup_rising", "hold_rising", "rising_edge") and values:
@@ -160,8 +168,8 @@ def main():
             # mean register clock, taken as midway along the clock tree paths.
             setup = worst("setup_rising", max) + insertion
             hold = worst("hold_rising", max) - insertion
-            late = worst("rising_edge", max) - insertion
-            early = worst("early", min) - insertion
+            late = worst("rising_edge", max) * (1 + DERATE) - insertion
+            early = worst("early", min) * (1 - DERATE) - insertion
             room = period - budget
             setup_margin = room - SETUP_UNCERTAINTY - max(setup, late)
             hold_margin = min(-hold, early) - HOLD_UNCERTAINTY
