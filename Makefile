@@ -159,6 +159,25 @@ signoff-early: $$(PLACED_DEF)
 signoff: synth flow-gds views
 	signoff run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) checks; exit $${status:-0}
 
+# Readable excerpts of the last whole sign-off run, naming the run and the
+# commit it was made from
+REPORTS_RUN ?=
+REPORTS_COMMIT ?= HEAD
+
+.PHONY: reports reports-fails
+reports:
+	test -n "$(REPORTS_RUN)" || { echo "name the run: make reports REPORTS_RUN=NAME [REPORTS_COMMIT=REV]"; exit 1; }
+	scripts/handoff_reports.py $(BUILD)/signoff/bih --run $(REPORTS_RUN) --commit $(REPORTS_COMMIT) --out reports
+
+# The excerpts must refuse a run that lacks a section, here the drop.
+reports-fails:
+	rm -rf $(BUILD)/reports-bad && mkdir -p $(BUILD)/reports-bad/bih
+	for part in $(BUILD)/signoff/bih/*; do \
+	  case $$part in */ir) ;; *) ln -s "$$(realpath $$part)" $(BUILD)/reports-bad/bih/ ;; esac; \
+	done
+	! scripts/handoff_reports.py $(BUILD)/reports-bad/bih --run bad --out $(BUILD)/reports-bad/out
+	test ! -e $(BUILD)/reports-bad/out
+
 .PHONY: clean
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/eq $(BUILD)/stamps $(BUILD)/checks-bad

@@ -78,6 +78,8 @@ described in `doc/models.rst`, and faults found in the plan in
 | `scripts/` | own checks and helpers |
 | `signoff/` | sign-off configuration, the specification's limits and the pending list |
 | `runs/` | run table and run records |
+| `views/` | the committed abstract (LEF, Liberty per corner, SDC per mode), rebuilt by `make views` |
+| `reports/` | excerpts of the signed-off run: checks, paths, clocks, port budgets, drop and power (`make reports`) |
 | `tools/` | the tools behind synthesis, the router, the simulator and the equivalence checker, with their versions |
 
 ## Building and testing
