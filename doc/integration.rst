@@ -34,7 +34,7 @@ path can run straight across the chip.
    * - east
      - ``host_req_*``, ``snp_req_*``, ``snp_rsp_*``, ``dp_s2m_out``,
        ``dp_m2s_in``
-     - 1,358
+     - 1,359
      - M4, M6
    * - north
      - ``reg_*``, ``clk_core``, ``clk_reg``, ``rst_core_n``, ``rst_reg_n``,
@@ -195,31 +195,208 @@ and only the delivered netlist has the chains.
 Views
 -----
 
+``make views`` writes every view from the signed-off database (the final
+DEF, database and GDS of the layout flow) into ``build/views``. The
+abstract, that is the LEF, the Liberty views and the SDC, is also committed
+under ``views/``. Sign-off compares every rebuild with the committed files,
+so they always belong to the signed-off layout, and ``make views-update``
+copies a new abstract there. What follows was read from the views of
+route-8.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 12 30 58
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``bih.gds``
      - the routed block. The SRAM and register file instances are empty
        cells, because the kit ships no layout for them, and the chip
        merges the memory layouts.
    * - LEF
-     - abstract with pins, obstructions on M1 to M7, and the M8 and M9
-       supply straps
+     - ``bih.lef``
+     - abstract of 216.432 x 144.720 um, class BLOCK
    * - Liberty
-     - timing views at the slow (SS) and fast (FF) corners, each written
-       with one corner loaded and without a driving cell on the clock port
-   * - netlist
-     - the final Verilog netlist with scan chains, for timing, equivalence
-       and ATPG at chip level
-   * - SPEF
-     - extracted parasitics of the routed block
+     - ``bih_slow.lib``, ``bih_typical.lib``, ``bih_fast.lib``
+     - one cell ``bih`` per corner (SS 0.63 V 100 C, TT 0.70 V 25 C,
+       FF 0.77 V 0 C), in the functional mode
    * - SDC
-     - the block's constraints in ``func`` and ``shift`` mode
+     - ``bih_func.sdc``, ``bih_shift.sdc``
+     - the constraints of each mode as the final block resolves them, with
+       the register that the port budgets count from named as their
+       reference pin
+   * - netlist
+     - ``bih.v``, ``bih_physical.v``
+     - the final netlist with the scan chains. ``bih_physical.v`` also
+       holds the taps, fill and decap cells and the supply connections.
+       Spare cells are logic cells and stand in both.
+   * - SPEF
+     - ``bih_slow.spef``, ``bih_typical.spef``, ``bih_fast.spef``
+     - extracted parasitics at maximum, nominal and minimum RC
 
-The Makefile builds all six from a clean checkout.
+Each Liberty view is written in a session of its own with only its corner
+loaded, on its own corner's SPEF, from the functional constraints without
+their ``set_driving_cell`` lines and with the clocks' source latency at
+zero. With several corners loaded every view would take the slow
+clock-to-output, and a driving cell on the clock port would add its delay
+to every arc. The Liberty views hold the functional mode only, so scan
+shift is timed from the netlist with ``bih_shift.sdc``. Reserved input
+bits that the block never reads and outputs that it drives constant have
+no arcs. The views leave out path exceptions that have a ``-to``. Ours
+all name the two clocks, and every port is registered in its own clock's
+domain, so the port arcs do not depend on them.
+
+**Parasitics.** ASAP7 gives one set of extraction rules. The platform's
+rules file holds a single model, so ``define_process_corner`` has only
+model 0 to choose and ``extract_parasitics`` gives the nominal RC. The
+typical SPEF is that extraction, with the platform's resistance per via
+cut, and equals sign-off's own extraction net by net (163.23 pF of wire
+capacitance in route-8). The slow and fast SPEFs scale it by 1.10 and 0.90
+in resistance, coupling and ground capacitance (``adjust_rc``), which is
+our assumption for the interconnect's spread until the chip's own corner
+rules replace it. Sign-off times every corner on the nominal extraction,
+and its figures are the ones that bind.
+
+**Pins.** The LEF agrees with the floorplan of the specification
+(*Back-invalidate handler*, "Floorplan") and the port lists of *Interface
+of the back-invalidate handler*. ``scripts/check_lef.py`` checks this on
+every build: each port of the netlist is a pin on its edge and layer, M1
+to M7 are blocked over the whole block, and the supply pins lie on M8 and
+M9 alone. The blockages that the router writes on M8 and M9 are taken out,
+so the chip's grid can run over the block and land on its straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Edge
+     - Pins
+     - Layers
+   * - west
+     - 1,530
+     - 765 on M4, 765 on M6
+   * - east
+     - 1,359
+     - 680 on M4, 679 on M6
+   * - north
+     - 122
+     - M5
+   * - south
+     - none
+     -
+   * - ``VDD``
+     - straps, 1.6 um wide
+     - 13 on M8, 19 on M9
+   * - ``VSS``
+     - straps, 1.6 um wide
+     - 13 on M8, 20 on M9
+
+**Port timing.** The Liberty views count from the clock pin and the
+budgets from the mean clock arrival at the block's registers. We take that
+mean as midway between a view's earliest and latest clock tree path, which
+for ``clk_core`` is 329.0 ps at slow (279.6 to 378.4 ps), 223.9 ps at
+typical and 163.6 ps at fast, and refer every figure to it. An input's
+figure is its setup constraint plus that insertion delay, and an output's
+is its clock-to-output less it. The views write clock-to-output without
+the 5% on-chip variation derate, which the chip applies to the instance,
+so we apply it too. The setup and hold constraints already carry it.
+The tables are read at 20 ps transitions and the SDC's 5 fF of outside
+load, to which a timer adds the output pin's own capacitance (its wire
+inside the block). ``scripts/liberty_ports.py`` prints them for all three
+corners, and ``make views`` fails if a margin is negative.
+
+.. list-table:: Setup at the slow corner (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Period less budget
+     - Worst input
+     - Worst output
+     - Margin after 40 ps uncertainty
+     - Sign-off slack, route-8 SS
+   * - ``s2m_*``, ``m2s_*``
+     - 560
+     - 690
+     - 431.3
+     - 437.8
+     - 212.2
+     - 232.4
+   * - ``host_*``, ``snp_*``
+     - 625
+     - 625
+     - 351.2
+     - 400.3
+     - 184.7
+     - 198.5
+   * - ``dp_*``
+     - 500
+     - 750
+     - 511.1
+     - 470.2
+     - 198.9
+     - 210.5
+   * - ``reg_*`` (``clk_reg``)
+     - 4,000
+     - 6,000
+     - 132.0
+     - 216.1
+     - 5,743.9
+     - 5,753.1
+
+.. list-table:: Hold at the fast corner (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Input hold constraint
+     - Earliest output
+     - Margin after 10 ps uncertainty
+     - Sign-off slack, route-8 FF
+   * - ``s2m_*``, ``m2s_*``
+     - -33.0
+     - 41.5
+     - 23.0
+     - 14.2
+   * - ``host_*``, ``snp_*``
+     - -34.8
+     - 58.3
+     - 24.8
+     - 14.3
+   * - ``dp_*``
+     - -28.9
+     - 44.8
+     - 18.9
+     - 10.9
+   * - ``reg_*`` (``clk_reg``)
+     - -32.5
+     - 57.2
+     - 22.5
+     - 15.5
+
+Every port group has margin at every corner. The slow view's setup margins
+lie 9 to 20 ps under sign-off's slacks, from the 10% more RC. The fast
+view's hold margins lie 7 to 11 ps over them, because sign-off launches an
+input from the reference register's early, derated arrival and we from the
+mean. The views' minimum period of ``clk_core`` is 1,204.8 ps at slow,
+847.2 ps at typical and 657.7 ps at fast.
+
+These margins hold for neighbours clocked at the block's mean register
+arrival. A neighbour clocked at either end of the insertion delay's spread
+(99 ps at slow, 47 ps at fast) loses up to half of it, which at fast is
+more than the pass-through's hold margin. The chip must therefore balance
+the neighbours' registers to the mean arrival, which sign-off measured at
+312.0 ps (SS), 220.7 ps (TT) and 168.8 ps (FF) for ``clk_core`` and
+81.9 ps, 58.9 ps and 45.7 ps for ``clk_reg``.
+
+**Constraints.** ``bih_func.sdc`` and ``bih_shift.sdc`` hold the clocks
+with their uncertainty, the port delays bit by bit against the reference
+registers (``u_snoop.entry_snoop_ready[44]`` on ``clk_core`` and
+``u_regs.pin_addr[12]`` on ``clk_reg``), the driving cells and loads, the
+derates, the case analysis on ``scan_en`` and the exceptions with their
+bounds. The written files carry no comments, and the reasons for the
+exceptions stand in the source constraints under ``constraints/``.
 
 What rests on estimates
 -----------------------

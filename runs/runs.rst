@@ -187,3 +187,9 @@ um. The flow now takes that outline as given (``CORE_SIZE``), and the
 floorplan check holds the placed design to it. From here on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit. The record *RTL freeze* gives the state at the freeze.
+
+Hand-off views
+--------------
+
+The views of route-8's database, what was read in them, and the excerpts
+of its whole sign-off run are in the record :doc:`views`.
