@@ -234,7 +234,7 @@ route-8.
        Spare cells are logic cells and stand in both.
    * - SPEF
      - ``bih_slow.spef``, ``bih_typical.spef``, ``bih_fast.spef``
-     - extracted parasitics at maximum, nominal and minimum RC
+     - the final extraction, which sign-off uses at every corner
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, on its own corner's SPEF, from the functional constraints without
@@ -248,16 +248,12 @@ no arcs. The views leave out path exceptions that have a ``-to``. Ours
 all name the two clocks, and every port is registered in its own clock's
 domain, so the port arcs do not depend on them.
 
-**Parasitics.** ASAP7 gives one set of extraction rules. The platform's
-rules file holds a single model, so ``define_process_corner`` has only
-model 0 to choose and ``extract_parasitics`` gives the nominal RC. The
-typical SPEF is that extraction, with the platform's resistance per via
-cut, and equals sign-off's own extraction net by net (163.23 pF of wire
-capacitance in route-8). The slow and fast SPEFs scale it by 1.10 and 0.90
-in resistance, coupling and ground capacitance (``adjust_rc``), which is
-our assumption for the interconnect's spread until the chip's own corner
-rules replace it. Sign-off times every corner on the nominal extraction,
-and its figures are the ones that bind.
+**Parasitics.** ASAP7 gives one set of extraction rules, with a single
+model, and sign-off times the slow, typical and fast corners on that one
+extraction. The three SPEF views are therefore the same file, the final
+stage's extraction with the platform's resistance per via cut, named for
+the corner it serves. The chip should add its own interconnect margin at
+the slow and fast corners if its flow expects one.
 
 **Pins.** The LEF agrees with the floorplan of the specification
 (*Back-invalidate handler*, "Floorplan") and the port lists of *Interface

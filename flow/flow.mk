@@ -135,12 +135,12 @@ VIEW_ABSTRACT := $(VIEW_DIR)/bih.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR
 VIEWS := $(VIEW_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).spef) \
   $(addprefix $(VIEW_DIR)/,bih.v bih_physical.v bih.gds)
 
-# Parasitics at each corner, extracted by OpenROAD from the DEF that the
-# final stage writes beside its database
-$(VIEW_DIR)/bih_%.spef: $(VIEW_ODB) $(LAYOUT_ROOT)/flow/scripts/write_spef.tcl
+# Parasitics at each corner
+# The kit has one set of extraction rules, and sign-off times every corner
+# on it, so each corner's view is the final stage's extraction.
+$(VIEW_DIR)/bih_%.spef: $(VIEW_ODB)
 	mkdir -p $(VIEW_DIR)
-	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_spef.tcl OPENROAD_EXE=$(shell command -v openroad) \
-	  RUN_LOG_NAME_STEM=views_$*_spef CORNERS=$* VIEW_DEF=$(FINAL_RESULTS)/6_final.def VIEW_DIR=$(VIEW_DIR)
+	cp $(FINAL_RESULTS)/6_final.spef $@
 
 # Liberty at each corner, each in a session of its own, since with several
 # corners loaded every view takes the slow clock-to-output

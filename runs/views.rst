@@ -20,12 +20,12 @@ port budgets count from. There was one SDC, of the functional mode, and no
 netlist with the physical cells.
 
 Each view now has a rule of its own in the flow's hand-off part, from
-``FINAL_RESULTS``. The SPEF views come from OpenROAD on the final DEF,
-because the router has no ``adjust_rc``. The platform's rules hold a
-single model, so the typical SPEF is the nominal extraction and the slow
-and fast ones scale it by 1.10 and 0.90. The typical SPEF equals sign-off's
-extraction net by net, 163.23 pF of wire capacitance in both. The LEF
-check was run on the old LEF first:
+``FINAL_RESULTS``. The platform's rules hold a single model, and sign-off
+times every corner on that one extraction, so each corner's SPEF view is
+the final stage's extraction. A first version scaled it by 1.10 and 0.90
+for the slow and fast views, a spread that no kit figure gives, and was
+dropped. The nominal extraction equals sign-off's net by net, 163.23 pF of
+wire capacitance in both. The LEF check was run on the old LEF first:
 
 .. code-block:: text
 
