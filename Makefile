@@ -140,6 +140,31 @@ checks-fail: $(SYNTH_NETLIST)
 	    open(sys.argv[2], "wb").write(data.replace(b"fakeram7_256x32", b"fakeram_256x64_", 1))' \
 	    $(PLACED_ODB) $(BUILD)/checks-bad/withdrawn.odb && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.odb)
 
+# Clock-gating coverage, of the signed-off netlist unless another is named
+CLOCK_GATING_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+CLOCK_GATING_DIR := $(BUILD)/clock_gating
+CLOCK_GATING = scripts/clock_gating.py $(1) --liberty $(EQUIVALENCE_LIBS)
+
+.PHONY: clock-gating clock-gating-fail
+clock-gating:
+	mkdir -p $(CLOCK_GATING_DIR)
+	$(call CLOCK_GATING,$(CLOCK_GATING_NETLIST)) --report $(CLOCK_GATING_DIR)/report.txt
+
+# The count must fail on a statement it can't read, a cell that no Liberty
+# file holds, and an ungated group without a reason.
+clock-gating-fail:
+	mkdir -p $(CLOCK_GATING_DIR)/bad
+	sed '0,/^ *wire /s//  reg spare_flag;\n&/' $(CLOCK_GATING_NETLIST) > $(CLOCK_GATING_DIR)/bad/unparsed.v
+	! $(call CLOCK_GATING,$(CLOCK_GATING_DIR)/bad/unparsed.v) > $(CLOCK_GATING_DIR)/bad/unparsed.log
+	grep -q 'FAIL .*unparsed statement: reg spare_flag' $(CLOCK_GATING_DIR)/bad/unparsed.log
+	sed '0,/ICGx1_ASAP7_75t_R /s//ICGx9_ASAP7_75t_R /' $(CLOCK_GATING_NETLIST) > $(CLOCK_GATING_DIR)/bad/unknown.v
+	! $(call CLOCK_GATING,$(CLOCK_GATING_DIR)/bad/unknown.v) > $(CLOCK_GATING_DIR)/bad/unknown.log
+	grep -q 'FAIL .*cells not in the Liberty files: ICGx9_ASAP7_75t_R (1)' $(CLOCK_GATING_DIR)/bad/unknown.log
+	sed 's/u_ingress\.host_in\[/u_ingress.host_copy[/' $(CLOCK_GATING_NETLIST) > $(CLOCK_GATING_DIR)/bad/reason.v
+	! $(call CLOCK_GATING,$(CLOCK_GATING_DIR)/bad/reason.v) > $(CLOCK_GATING_DIR)/bad/reason.log
+	grep -q 'FAIL ungated group u_ingress.host_copy (78 bits) has no recorded reason' $(CLOCK_GATING_DIR)/bad/reason.log
+	grep -q 'FAIL reason for u_ingress.host_in matches no ungated group' $(CLOCK_GATING_DIR)/bad/reason.log
+
 # what CI runs on every landing
 CI_SIGNOFF := lock,design,bench,coverage,mutants
 CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
