@@ -275,6 +275,8 @@ module bih_egress (
   logic [10:0] drs_tag_q;
   logic [10:0] ndr_tag_q;
   logic [2:0] opcode_q;
+  logic       drs_tag_clk;
+  logic       ndr_tag_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -292,13 +294,30 @@ module bih_egress (
       ndr_opcode_q <= ndr_bad_opcode;
       conflict_q <= m5_valid & m5_conflict;
     end
-    if (drs_in_valid) begin
-      drs_tag_q <= drs_in_tag[10:0];
-    end
-    if (ndr_in_valid) begin
-      ndr_tag_q <= ndr_in_tag[10:0];
-      opcode_q <= ndr_in_opcode;
-    end
+  end
+
+  // Tag and opcode of the last message, for the error capture
+  bih_clock_gate u_drs_tag_gate (
+    .clk(clk),
+    .enable(drs_in_valid),
+    .scan_en(scan_en),
+    .gclk(drs_tag_clk)
+  );
+
+  bih_clock_gate u_ndr_tag_gate (
+    .clk(clk),
+    .enable(ndr_in_valid),
+    .scan_en(scan_en),
+    .gclk(ndr_tag_clk)
+  );
+
+  always_ff @(posedge drs_tag_clk) begin
+    drs_tag_q <= drs_in_tag[10:0];
+  end
+
+  always_ff @(posedge ndr_tag_clk) begin
+    ndr_tag_q <= ndr_in_tag[10:0];
+    opcode_q <= ndr_in_opcode;
   end
 
   assign err_drs_free = drs_free_q;

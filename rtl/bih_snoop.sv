@@ -557,22 +557,51 @@ module bih_snoop #(parameter ENTRIES = 64) (
       table_reading <= table_read;
       built_valid <= (built_valid & ~(issue_load & issue_after)) | table_reading;
     end
-    if (table_start) begin
-      table_request_id <= table_index;
-      table_request_way <= table_way;
-      table_request_count <= table_count;
-      table_request_spare <= table_spare;
-    end
-    if (table_read) begin
-      table_read_id <= table_request_id;
-      table_read_count <= table_request_count;
-      table_read_spare <= table_request_spare;
-    end
-    if (table_reading) begin
-      built_id <= table_read_id;
-      built_count <= table_read_count;
-      built_req_id <= table_read_spare ? spare_req_id : table_req_id;
-    end
+  end
+
+  // Row request, read and built snoop fields
+  logic table_request_clk;
+  logic table_read_clk;
+  logic built_clk;
+
+  bih_clock_gate u_table_request_gate (
+    .clk(clk),
+    .enable(table_start),
+    .scan_en(scan_en),
+    .gclk(table_request_clk)
+  );
+
+  bih_clock_gate u_table_read_gate (
+    .clk(clk),
+    .enable(table_read),
+    .scan_en(scan_en),
+    .gclk(table_read_clk)
+  );
+
+  bih_clock_gate u_built_gate (
+    .clk(clk),
+    .enable(table_reading),
+    .scan_en(scan_en),
+    .gclk(built_clk)
+  );
+
+  always_ff @(posedge table_request_clk) begin
+    table_request_id <= table_index;
+    table_request_way <= table_way;
+    table_request_count <= table_count;
+    table_request_spare <= table_spare;
+  end
+
+  always_ff @(posedge table_read_clk) begin
+    table_read_id <= table_request_id;
+    table_read_count <= table_request_count;
+    table_read_spare <= table_request_spare;
+  end
+
+  always_ff @(posedge built_clk) begin
+    built_id <= table_read_id;
+    built_count <= table_read_count;
+    built_req_id <= table_read_spare ? spare_req_id : table_req_id;
   end
 
   // Snoop responses
@@ -679,19 +708,32 @@ module bih_snoop #(parameter ENTRIES = 64) (
   end
 
   // Quiet time after the core reset
+  logic quiet_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      quiet_count <= '0;
       quiet_time <= 1'b1;
       response_ready <= 1'b0;
     end else begin
       response_ready <= 1'b1;
-      if (quiet_time) begin
-        quiet_count <= quiet_count + 9'd1;
-        if (quiet_count == 9'(QUIET_CYCLES - 1)) begin
-          quiet_time <= 1'b0;
-        end
+      if (quiet_time && quiet_count == 9'(QUIET_CYCLES - 1)) begin
+        quiet_time <= 1'b0;
       end
+    end
+  end
+
+  bih_clock_gate u_quiet_gate (
+    .clk(clk),
+    .enable(rst | quiet_time),
+    .scan_en(scan_en),
+    .gclk(quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk) begin
+    if (rst) begin
+      quiet_count <= '0;
+    end else begin
+      quiet_count <= quiet_count + 9'd1;
     end
   end
 
@@ -719,16 +761,26 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   assign spare_close = |(issue_take & ~decide_take & spare_hit);
 
+  logic resolve_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       resolve_valid_q <= 1'b0;
     end else begin
       resolve_valid_q <= |ack_take;
     end
-    if (|ack_take) begin
-      resolve_set_q <= ack_set;
-      resolve_ways_q <= ack_ways;
-    end
+  end
+
+  bih_clock_gate u_resolve_gate (
+    .clk(clk),
+    .enable(|ack_take),
+    .scan_en(scan_en),
+    .gclk(resolve_clk)
+  );
+
+  always_ff @(posedge resolve_clk) begin
+    resolve_set_q <= ack_set;
+    resolve_ways_q <= ack_ways;
   end
 
   assign resolve_valid = resolve_valid_q;
