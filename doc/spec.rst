@@ -484,6 +484,119 @@ traffic goes on.
 The scan flops are mux-D. Capture uses the functional paths and needs no
 separate timing.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads under an enable takes its clock from
+``bih_clock_gate``, which wraps the kit's latch-based clock gate
+(``ICGx1``). The gate's test enable is ``scan_en``, so every gated flop
+also shifts. We gate each group of 8 bits or more that loads under one
+enable. The enable must settle before the gate's own clock pin rises, and
+that pin sits a level or two of the tree above the flops it feeds, so an
+enable has less of the cycle than a data path to the same flops. The
+placed timing checks it at every gate. The SRAMs are not gated. Their chip
+enables already stop the arrays, and their clock pins hang on the register
+tree.
+
+``make clock-gating`` finds, in the final netlist, the flops whose clock pin
+is driven by a gate through buffers and inverters alone, and lists every
+ungated register group with its reason. It fails on an ungated group of 8
+bits or more that has no recorded reason. On the layout of the run record
+*Clock-gating coverage* it gives the figures below. Without the
+pass-through, whose stages must load every cycle, 6,035 of 10,239 flops
+(58.9%) are gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Flops
+     - Behind a gate
+     - Share
+   * - ``u_snoop``
+     - 5,417
+     - 4,057
+     - 74.9%
+   * - ``u_tracker``
+     - 2,917
+     - 449
+     - 15.4%
+   * - ``u_ingress``
+     - 1,234
+     - 1,026
+     - 83.1%
+   * - ``u_egress``
+     - 412
+     - 330
+     - 80.1%
+   * - ``u_regs`` (62 flops on ``clk_reg``)
+     - 251
+     - 173
+     - 68.9%
+   * - ``u_pass_s2m``, ``u_pass_m2s``
+     - 2,304
+     - 0
+     - 0%
+   * - reset synchronizers
+     - 8
+     - 0
+     - 0%
+   * - block
+     - 12,543
+     - 6,035
+     - 48.1%
+
+The groups of 8 bits or more that stay ungated are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Group
+     - Flops
+     - Reason
+   * - pass-through stages
+     - 2,304
+     - the port team's format names no qualifier bit, so they load every
+       cycle (R10)
+   * - tracker ``valid_bits``, ``open_bits``
+     - 2,048
+     - each way's bit is set and cleared by events of its own, so no
+       enable is shared
+   * - tracker entry count (``u_usage``)
+     - 396
+     - pipelined count, recomputed every cycle
+   * - snoop entry state (``entry_busy`` to ``entry_rsp_in``, 7 x 48)
+     - 336
+     - one bit an entry, each with its own set and clear events
+   * - edge input registers ``host_in``, ``bisnp_in``, ``ndr_in_tag``,
+       ``drs_in_tag``
+     - 182
+     - load every cycle, with no logic between pin and flop
+   * - register port ``pin_addr``, ``pin_wdata``
+     - 24
+     - the same, on ``clk_reg``
+   * - register port ``rdata_out``
+     - 32
+     - on ``clk_reg`` its clock pins draw about 4 uW, and a gate would move
+       the read-data crossing's qualifier from the mux to the gate
+   * - tracker ``port_state`` of both heads
+     - 16
+     - loads every cycle, from the vectors or with the cycle's updates
+   * - ``used_count`` (snoop), ``free_count`` (egress)
+     - 16
+     - recomputed every cycle
+   * - ``err_status``
+     - 8
+     - sticky bits, each with its own error pulse and clear bit
+
+The other 108 ungated groups are under 8 bits, 1,146 flops in all. Most of
+them (960) are the order state of the snoop entries: the hit,
+completion-first and attach masks of 5 bits, the owed count of 3 and the
+BIRsp opcode of 2, each loaded under a condition of its own. The rest are
+valid and control bits, pointers, short counters and the synchronizers.
+
 Floorplan and clocking
 ----------------------
 
