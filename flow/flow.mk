@@ -277,5 +277,13 @@ flow-hold-report: $(FINAL_RESULTS)/6_final.odb
 	  RUN_LOG_NAME_STEM=hold_cells HOLD_REPORT=$(FINAL_RESULTS)/../reports/hold_cells.txt
 	cat $(FINAL_RESULTS)/../reports/hold_cells.txt
 
+# Leakage of the final block at each corner
+.PHONY: flow-leakage
+flow-leakage: $(FINAL_RESULTS)/6_final.odb
+	$(call orfs_in,$(FINAL_RESULTS)/..) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/leakage.tcl \
+	  RUN_LOG_NAME_STEM=leakage CORNERS="slow typical fast" \
+	  LEAKAGE_REPORT=$(FINAL_RESULTS)/../reports/leakage.txt
+	cat $(FINAL_RESULTS)/../reports/leakage.txt
+
 flow-clean:
 	rm -rf $(LAYOUT_RESULTS) $(LAYOUT_LOGS) $(LAYOUT_REPORTS) $(LAYOUT_BUILD)/objects
