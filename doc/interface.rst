@@ -504,12 +504,14 @@ dirty data, however long the writeback waits in the handler's ingress.
 **Pipeline order.** Host requests and BISnps enter one pipeline, one message
 per cycle. Host reads and host writes wait in two queues, each in the order
 received, so a read that waits for a way or a credit never stops a write.
-When a BISnp and a host request are both waiting the arbiter alternates, and
-so it does between a read and a write. A read never enters ahead of a write
-to the same line received before it. A write may enter ahead of a read
-received before it, even to the same line. A message's place in this
-pipeline is its *pipeline order*. M2S Req carries host requests and
-BIConflicts in pipeline order.
+When a BISnp and a host request can both enter, the kind that did not enter
+last goes first, and the arbiter chooses between a read and a write in the
+same way. A head that waits for a way or a credit is not a candidate, and
+the turn between reads and writes passes only when one of them enters. A
+read never enters ahead of a write to the same line received before it. A
+write may enter ahead of a read received before it, even to the same line. A
+message's place in this pipeline is its *pipeline order*. M2S Req carries
+host requests and BIConflicts in pipeline order.
 
 Fixed latencies
 ---------------
@@ -596,6 +598,25 @@ Where requests meet
      - Takes the write spare entry, or waits at the head of the write queue
        while that is taken too. It then waits only for writes, which the
        device completes without waiting for a BIRsp.
+   * - Host read and host write both waiting at their heads for a way of
+       one set (the write because the spare is taken too) when a way of
+       the set is freed
+     - The way is free for both heads in the same cycle, and the turn
+       between reads and writes decides, so the head of the kind that did
+       not enter last takes it. The other head waits on. Its kind keeps
+       the turn until it enters, so it takes the next way freed in the set
+       (or a write the spare, if that frees first), unless the credits
+       then admit only a write. When a read's way and a write's way are
+       freed in the same cycle, both heads enter, and the one with the
+       turn takes the lower way.
+   * - Host request sampled at the port while the other head waits for a
+       way of its set, around the completion that frees one
+     - When nothing else contends (its queue is empty, no BISnp is waiting
+       and both heads have credits), a request sampled at least one edge
+       before the edge that samples the completion (DRS tag or NDR
+       completion) competes for the way as a waiting head, and the turn
+       decides as above. One sampled at that edge or later finds the way
+       taken by the waiting head and waits for the next one.
    * - Host read with M2S Req credits at or below the reserve plus one
      - Waits. The reserve (``CTRL.reserve``, 2 after reset) is kept for
        BIConflicts, and one credit above it for writes. Credits promised to
