@@ -828,7 +828,11 @@ the set.
        with their credits while the writeback takes the spare (R26), the
        read and write credit thresholds, a read behind an earlier write to
        its line, a write passing a waiting read, a write waiting for the
-       spare, and the full tracker with the spare
+       spare, a way freed at a set where both heads wait, taken by the kind
+       that did not enter last with the other head on the next way, a
+       read's way and a write's way freed in one cycle, the other head
+       sampled from 6 edges before to 3 edges after the completion that
+       frees a way, and the full tracker with the spare
      -
    * - ``errors``
      - each error of the interface's table, capture and clearing, tags
