@@ -229,6 +229,7 @@ flow-ci-fails: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 	! $(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=bad_ci_checks \
 	  STAGE_ODB=bad_ci.odb
 	grep -q "FAIL constraints: .*unconstrained endpoint" $(LAYOUT_LOGS)/bad_ci_checks.log
+	grep -q "FAIL constraints: .*unclocked register pins, .*spare_bad_register/CLK" $(LAYOUT_LOGS)/bad_ci_checks.log
 	grep -q "FAIL macros .* overlap" $(LAYOUT_LOGS)/bad_ci_checks.log
 	grep -q "FAIL supply: .* supply pins are unconnected" $(LAYOUT_LOGS)/bad_ci_checks.log
 

@@ -395,16 +395,20 @@ for { set chain 0 } { [$block findBTerm "scan_in\[$chain\]"] != "NULL" } { incr 
 if { $chain != 17 } {
   lappend problems "$chain chains, not 17"
 }
+# Spare flops stay off the chains with their clocks tied until an ECO.
 set plain 0
 set loose 0
+set spare_flops 0
 set enable_loads 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if { [regexp {^DFF} $master_name] } {
     incr plain
   }
-  if { [regexp {^SDF} $master_name] } {
-    if { ![dict exists $chained [$inst getName]] } {
+  if { [regexp {^SDF} $master_name] && ![dict exists $chained [$inst getName]] } {
+    if { [string match spare_* [$inst getName]] && [clock_source $inst] == "" } {
+      incr spare_flops
+    } else {
       incr loose
     }
   }
@@ -423,7 +427,7 @@ set enable_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if { $enable_fanout > 32 } {
   lappend problems "scan_en drives $enable_fanout pins with no tree"
 }
-verdict chains $problems "[dict size $chained] flops in chains of $lengths, scan_en fanout $enable_fanout at the port"
+verdict chains $problems "[dict size $chained] flops in chains of $lengths, $spare_flops spare flops off them, scan_en fanout $enable_fanout at the port"
 
 # Routing layers
 set problems {}

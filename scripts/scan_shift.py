@@ -89,9 +89,17 @@ def trace_chains(netlist, models, count):
             net = netlist.net(pins[output][0])
         chains.append((flops, inversions))
 
+    # Spare flops wait off the chains, clocked by a tie cell, until an ECO.
+    def idle_spare(name):
+        _, pins = netlist.instances[name]
+        if not name.startswith("spare_") or not pins.get("CLK"):
+            return False
+        source = gate_netlist.driver(netlist, loads, models, netlist.net(pins["CLK"][0]))
+        return source is not None and netlist.instances[source[0]][0].startswith("TIE")
+
     scan_flops = [name for name, (cell, _) in netlist.instances.items()
                   if models.direction(cell, "SI") == "input"]
-    off_chain = [name for name in scan_flops if name not in on_chain]
+    off_chain = [name for name in scan_flops if name not in on_chain and not idle_spare(name)]
     if off_chain:
         faults.append(f"{len(off_chain)} scan flops are on no chain, such as {off_chain[0]}")
     plain = [name for name, (cell, _) in netlist.instances.items()

@@ -14,18 +14,55 @@ set stream [open $report]
 set lines [split [read $stream] "\n"]
 close $stream
 
+# A spare flop's clock is tied low until an ECO wires it, so it is the one
+# register allowed no clock: named spare_*, clocked by a tie cell, with its
+# output open.
+proc idle_spare_flop { pin_name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst [file dirname $pin_name]]
+  if { $inst == "NULL" || ![string match spare_* [$inst getName]] } {
+    return 0
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net == "NULL" } {
+    return 0
+  }
+  set tied 0
+  foreach iterm [$clock_net getITerms] {
+    if { [$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+      set tied 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return 0
+    }
+  }
+  return $tied
+}
+
 # check_setup lists endpoints that only a set_max_delay times (the reset
 # synchronizers' first stages), which count as constrained.
 set section ""
 set unconstrained {}
+set unclocked {}
+set spare_flops 0
 foreach line $lines {
   if { [regexp {^Warning: (.*)} $line -> section] } {
-    if { ![string match "*unconstrained endpoint*" $section] } {
+    if { ![string match "*unconstrained endpoint*" $section] && ![string match "*unclocked register*" $section] } {
       lappend failures "constraints: $section"
     }
     continue
   }
   set name [string trim $line]
+  if { $name != "" && [string match "*unclocked register*" $section] } {
+    if { [idle_spare_flop $name] } {
+      incr spare_flops
+    } else {
+      lappend unclocked $name
+    }
+    continue
+  }
   if { $name == "" || ![string match "*unconstrained endpoint*" $section] } {
     continue
   }
@@ -39,6 +76,9 @@ foreach line $lines {
 }
 if { $unconstrained != {} } {
   lappend failures "constraints: [llength $unconstrained] unconstrained endpoints, such as [lindex $unconstrained 0]"
+}
+if { $unclocked != {} } {
+  lappend failures "constraints: [llength $unclocked] unclocked register pins, such as [join [lrange $unclocked 0 2] {, }]"
 }
 
 # Macros
@@ -108,4 +148,4 @@ foreach failure $failures {
 if { $failures != {} } {
   utl::error FLW 950 "[llength $failures] CI checks failed at global placement."
 }
-utl::info FLW 951 "CI checks passed: constraints, [llength $macros] macros, supplies."
+utl::info FLW 951 "CI checks passed: constraints ($spare_flops spare flops with tied clocks), [llength $macros] macros, supplies."

@@ -22,6 +22,15 @@ $register setLocation 40000 40000
 $register setPlacementStatus PLACED
 $tie setLocation 40000 40540
 $tie setPlacementStatus PLACED
+
+# A register named and tied as a spare, whose output is in use
+set spare [odb::dbInst_create $block [[ord::get_db] findMaster $flop] spare_bad_register]
+foreach pin {CLK D SI SE} {
+  [$spare findITerm $pin] connect $tie_net
+}
+[$spare findITerm QN] connect [odb::dbNet_create $block spare_bad_output]
+$spare setLocation 40000 41080
+$spare setPlacementStatus PLACED
 global_connect
 
 # A macro on top of its neighbour
