@@ -407,6 +407,14 @@ class Design:
                 self.inputs[netlist.net(bit)] = bit
         self.traced = {}
 
+    def tied(self, bit):
+        """True where a tie cell drives the net at bit."""
+        driver = self.drivers.get(self.netlist.net(bit))
+        if driver is None:
+            return False
+        kind, _ = self.cells[driver[0]]
+        return kind.function.get(driver[1]) in ("0", "1")
+
     def trace(self, bit, start):
         """(root clock port, [clock gates], inversions) of the clock net at bit."""
         net = self.netlist.net(bit)
@@ -474,11 +482,16 @@ def report(design, out):
     srams = []
     gate_loads = collections.Counter()
     gates = [name for name, (kind, _) in design.cells.items() if kind.kind == "clock_gate"]
+    spares = 0
     for name, (kind, pins) in design.cells.items():
         if kind.kind == "flop":
             clock = kind.clock_pins[0]
             if len(pins.get(clock, ())) != 1:
                 raise Failure(f"flop {name} has no clock connection")
+            # Spare flops wait with their clocks tied until an ECO uses them.
+            if name.startswith("spare_") and design.tied(pins[clock][0]):
+                spares += 1
+                continue
             root, behind, inversions = design.trace(pins[clock][0], name)
             flops.append((name, root, behind, (inversions + kind.clock_inverted) % 2))
             for gate in behind:
@@ -497,6 +510,8 @@ def report(design, out):
     print(file=out)
     print(f"flops {len(flops)}, behind a clock gate {len(gated)} ({percent(len(gated), len(flops))}), "
           f"clock gates {len(gates)}", file=out)
+    if spares:
+        print(f"spare flops with tied clocks, not counted {spares}", file=out)
     negative = sum(1 for flop in flops if flop[3])
     if negative:
         print(f"flops on the inverted clock {negative}", file=out)
