@@ -71,7 +71,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY_LB_ADDON        = 0.20
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
-export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/after_global_place.tcl
 
 # Clock tree, routing and finishing
 include $(PROJECT_DIR)/flow/route.mk

@@ -57,8 +57,9 @@ $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1
 $(LAYOUT_RESULTS)/2_floorplan.odb: $(LAYOUT_RESULTS)/1_synth.odb $(LAYOUT_FLOORPLAN)
 	$(ORFS) do-floorplan
 
-# Global placement and scan stitching
-$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb $(LAYOUT_ROOT)/flow/scripts/scan_stitch.tcl
+# Global placement, scan stitching and spare cells
+$(LAYOUT_RESULTS)/3_3_place_gp.odb: $(LAYOUT_RESULTS)/2_floorplan.odb \
+  $(addprefix $(LAYOUT_ROOT)/flow/scripts/,after_global_place.tcl scan_stitch.tcl spares.tcl)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
