@@ -152,15 +152,16 @@ foreach entry [lsort -index 0 $shares] {
 }
 
 # Bin of each cluster
-# The nearest bin that is all rows, has room for twice the cluster and
-# touches no other cluster's bin
+# The emptiest bin within 8 um of the target that is all rows, has room for
+# twice the cluster and touches no other cluster's bin, or else the nearest
+# such bin
 set bin_area [expr { round($bin_um * $bin_um * 1000) }]
 set taken [dict create]
 set placed_bins {}
 foreach target $targets {
   lassign $target x y
   set best {}
-  set best_distance 1e9
+  set best_score 1e9
   for { set column 0 } { $column < $bin_columns } { incr column } {
     for { set row 0 } { $row < $bin_rows } { incr row } {
       set bin [list $column $row]
@@ -172,9 +173,10 @@ foreach target $targets {
         continue
       }
       set distance [expr { hypot($core_x0 + ($column + 0.5) * $bin_um - $x, $core_y0 + ($row + 0.5) * $bin_um - $y) }]
-      if { $distance < $best_distance } {
+      set score [expr { $distance <= 8.0 ? -$room : $distance }]
+      if { $score < $best_score } {
         set best $bin
-        set best_distance $distance
+        set best_score $score
       }
     }
   }
