@@ -165,6 +165,21 @@ clock-gating-fail:
 	grep -q 'FAIL ungated group u_ingress.host_copy (78 bits) has no recorded reason' $(CLOCK_GATING_DIR)/bad/reason.log
 	grep -q 'FAIL reason for u_ingress.host_in matches no ungated group' $(CLOCK_GATING_DIR)/bad/reason.log
 
+# Placed cells by kind in the final layout
+CELL_DEF ?= $(FINAL_RESULTS)/6_final.def
+
+.PHONY: cell-breakdown cell-breakdown-fails
+cell-breakdown: $(CELL_DEF) $(SYNTH_NETLIST)
+	scripts/cell_breakdown.py $(CELL_DEF) --netlist $(SYNTH_NETLIST)
+
+# The breakdown must reject a cell that no rule names.
+cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
+	mkdir -p $(BUILD)/checks-bad
+	sed '0,/^ *- hold[0-9]* /s/- hold\([0-9]*\) /- stray\1 /' $(CELL_DEF) > $(BUILD)/checks-bad/stray_cell.def
+	! scripts/cell_breakdown.py $(BUILD)/checks-bad/stray_cell.def --netlist $(SYNTH_NETLIST) \
+	    2> $(BUILD)/checks-bad/stray_cell.log
+	grep "no rule for stray" $(BUILD)/checks-bad/stray_cell.log
+
 # what CI runs on every landing
 CI_SIGNOFF := lock,design,bench,coverage,mutants
 CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
