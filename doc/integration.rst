@@ -192,6 +192,37 @@ output, so the data inverts from flop to flop along a chain. The chain
 lengths are in the specification. In the RTL the scan outputs are tied low,
 and only the delivered netlist has the chains.
 
+The netlist also holds 96 spare flops (``spare_*_sdfhx1_*``), which are on
+no chain and have every input tied low. ATPG should take them as unscanned
+registers that hold a constant.
+
+Spare cells and metal-only fixes
+--------------------------------
+
+The routed block holds 48 clusters of spare gates and flops, spread over
+the standard-cell area in proportion to the logic. Their mix and placement
+are in the specification, *Back-invalidate handler*, under *Spare cells*.
+A fix found after the base layers are released is made by rewiring spares
+on the routed database, so that only metal and via layers change.
+
+A fix takes the cluster nearest to the logic it changes (the flow lists the
+cluster centres in ``build/flow/reports/spare_cells.txt``). Each spare that
+it uses is taken off its cluster's tie net ``spare_NN_tie_low``, its inputs
+are connected to the logic, and its output drives the changed net. Inputs
+that the function does not need stay on the tie net, which holds them low.
+For example, an enable that lacks a qualifier is mended with a ``NAND2x1``
+and an ``INVx1`` of one cluster. A constant high comes from a spare
+inverter whose input stays tied, and a 2:1 mux is the ``AO22x1`` with an
+``INVx1`` on the select. A spare flop takes its ``CLK`` from the nearest
+leaf net of the clock tree, one more pin on that leaf. Its ``SE`` and
+``SI`` stay tied, so it stays off the chains and its faults are not tested
+until a full release stitches it in.
+
+Only the nets whose pins change are routed again, and the result is signed
+off with the same limits and a ``[frozen]`` table that keeps the base
+layers, so any cell that moved or changed master fails. The cells the fix
+used are then no longer spares, and the record of the fix names them.
+
 Views
 -----
 

@@ -707,6 +707,80 @@ clock pins hang on the register tree, not on a separate macro tree,
 because the lookup cycle assumes that a macro and stage D are clocked
 together. ``clk_reg`` gets a small tree of its own at the register port.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells so that a late fix can be made in metal
+alone. They come in 48 clusters, each with the cells below, all of the
+flow's first threshold voltage (RVT).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Cell
+     - Per cluster
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - gates, or inverters with both inputs joined
+   * - ``INVx1``, ``INVx3``
+     - 2, 1
+     - inversion, a mux select, or a constant high from the tie
+   * - ``BUFx2``, ``BUFx4f``
+     - 1 each
+     - a buffer for a long or heavy net
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - complex gates
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with an ``INVx1`` on the select, since the library has
+       no mux cell
+   * - ``XOR2x1``
+     - 1
+     - parity, compare, or a selectable inversion
+   * - ``SDFHx1``
+     - 2
+     - a register, the scan flop that the scan swap uses
+   * - ``TIELOx1``
+     - 1
+     - holds every spare input of the cluster low
+
+That is 768 spare gates and flops and 48 tie cells, 816 cells and 104 um2,
+which in the routed design of run spares-3 is 1.2% of its 69,321 placed
+cells and 1.0% of its cell area.
+
+The clusters are placed after global placement and scan stitching. The core
+is divided into 8 x 6 tiles, and each tile gets clusters in proportion to
+the logic cells that global placement put in it, rounded by largest
+remainder. A tile with several clusters splits its cells into equal groups
+along its long side, and each cluster aims at the centre of one group. A
+cluster then takes a 2.7 um bin that lies wholly on rows (so outside every
+macro halo), has room for twice its area among the placed cells, and does
+not touch another cluster's bin. Of such bins it takes the emptiest within
+8 um of its aim, or the nearest if none is that close, because a cluster
+dropped into the densest logic cost up to 21 ps of setup. Its cells are
+placed on four rows of that bin and fixed, so detailed placement moves the
+logic around them and no later step moves them. The pin channels of the tracker
+row are too narrow for a bin, so no cluster lies over the row, and the four
+in the south band stand beside it. The centre of the die gets the most.
+
+Every input of a spare, the flops' ``CLK``, ``D``, ``SI`` and ``SE``
+included, is tied to its cluster's tie cell, and every output is left open.
+The flops' clocks are tied because a spare flop joins a clock net only in
+the fix that uses it. Until then it costs no clock power, is no sink of the
+tree and is outside timing. The clusters are added after the chains are
+stitched, and stitching takes flops by clock, so no spare flop is on a
+chain. The CI, floorplan and scan shift checks pass a scan flop that is off
+the chains only if it is such a spare, with a tied clock and an open output.
+The gates, tie cells and tie nets are kept from repair
+(``dont_touch``), while the flops are left free, because a ``dont_touch``
+register can stop the tree builder. Instances are named
+``spare_NN_CELL_K`` and ``spare_NN_tie``, and the tie net
+``spare_NN_tie_low``, where ``NN`` is the cluster. The flow lists the
+clusters' centres in ``build/flow/reports/spare_cells.txt``.
+
 Test
 ----
 
