@@ -176,6 +176,36 @@ on them is an estimate.
      - 0
      - 10,827
      - :doc:`host_queues`
+   * - spares-1
+     - frozen RTL, 816 spare cells on the nearest bins, flow without the ECO stage
+     - final
+     - +50.6
+     - 0
+     - +13.3
+     - 1,814
+     - 0
+     - 10,937
+     - :doc:`spare_cells`
+   * - spares-2
+     - frozen RTL, 816 spare cells on the emptiest bins
+     - ECO
+     - +48.3
+     - 0
+     - +10.2
+     - 2,562
+     - 0
+     - 10,247
+     - :doc:`spare_cells`
+   * - spares-3
+     - RTL with the added clock gates (eb491ed), 816 spare cells
+     - ECO
+     - +58.2
+     - 0
+     - +10.3
+     - 2,296
+     - 0
+     - 10,274
+     - :doc:`spare_cells`
 
 RTL freeze
 ----------
