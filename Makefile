@@ -117,7 +117,7 @@ NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(LAYOUT_OUTPUTS))
 -include scripts/own_checks.mk
 
 .PHONY: checks check-withdrawn check-vt
-checks: check-withdrawn check-vt own-checks
+checks: check-withdrawn check-vt own-checks clock-gating
 
 check-withdrawn: $(SYNTH_NETLIST)
 	scripts/check_withdrawn.py $(SYNTH_NETLIST) $(LAYOUT_OUTPUTS)
@@ -140,8 +140,8 @@ checks-fail: $(SYNTH_NETLIST)
 	    open(sys.argv[2], "wb").write(data.replace(b"fakeram7_256x32", b"fakeram_256x64_", 1))' \
 	    $(PLACED_ODB) $(BUILD)/checks-bad/withdrawn.odb && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.odb)
 
-# Clock-gating coverage, of the signed-off netlist unless another is named
-CLOCK_GATING_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+# Clock-gating coverage, of the newest layout netlist unless another is named
+CLOCK_GATING_NETLIST ?= $(OWN_LAYOUT_NETLIST)
 CLOCK_GATING_DIR := $(BUILD)/clock_gating
 CLOCK_GATING = scripts/clock_gating.py $(1) --liberty $(EQUIVALENCE_LIBS)
 
@@ -196,8 +196,11 @@ signoff-early: $$(PLACED_DEF)
 
 # Full rebuild to GDS and the hand-off views, and the whole sign-off run
 .PHONY: signoff
+# SIGNOFF_ARGS passes options such as --release and --record.
+SIGNOFF_ARGS ?=
 signoff: synth flow-gds views
-	signoff run $(SIGNOFF_CONFIG) || status=$$?; $(MAKE) checks; exit $${status:-0}
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+	    $(MAKE) checks cell-breakdown flow-hold-report; exit $${status:-0}
 
 # Readable excerpts of the last whole sign-off run, naming the run and the
 # commit it was made from
