@@ -176,6 +176,16 @@ on them is an estimate.
      - 0
      - 10,827
      - :doc:`host_queues`
+   * - route-9
+     - frozen RTL, chains ordered by clock arrival, ECO stage (6a9b574)
+     - sign-off, timing checks
+     - +63.7
+     - 0
+     - +7.2
+     - not kept
+     - 0
+     - not kept
+     - :doc:`hold_cells`
    * - spares-1
      - frozen RTL, 816 spare cells on the nearest bins, flow without the ECO stage
      - final
