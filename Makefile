@@ -154,6 +154,33 @@ signoff-rtl:
 signoff-early: $$(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
+# Supply sources of the sign-off drop
+# The chip's bump map is not known to the block, so sign-off feeds the M9
+# straps at an assumed array of pads, set at the worst alignment found over
+# its period (runs/bump_alignment.rst). The sources follow the layout's
+# straps, and the generator refuses a layout whose die is not BUMP_DIE.
+BUMP_SOURCES := signoff/bih.bumps.toml
+BUMP_DIE := 216.432 144.72
+BUMP_ARRAY := --pad 16 --pitch 54 --offset 36.36 2.7 --stagger 29.2 27 --points 3 --point-step 6
+BUMP_LAYOUT ?= $(LAYOUT_RESULTS)/6_final.def
+bump_sources = scripts/bump_sources.py --def $(1) --die $(BUMP_DIE) $(BUMP_ARRAY)
+
+.PHONY: bump-sources check-bump-sources bump-sources-fails
+bump-sources: $(BUMP_LAYOUT)
+	$(call bump_sources,$<) -o $(BUMP_SOURCES)
+
+# The committed sources must be those of the layout.
+check-bump-sources: $(BUMP_LAYOUT)
+	$(call bump_sources,$<) -o $(BUILD)/bumps.toml
+	diff $(BUMP_SOURCES) $(BUILD)/bumps.toml
+
+# The generator must refuse a die one placement site wider.
+bump-sources-fails: $(BUMP_LAYOUT)
+	mkdir -p $(BUILD)/checks-bad
+	awk '/^DIEAREA/ { $$7 += 432 } { print } /^END SPECIALNETS/ { exit }' $< > $(BUILD)/checks-bad/wide_die.def
+	! $(call bump_sources,$(BUILD)/checks-bad/wide_die.def) > $(BUILD)/checks-bad/wide_die.log 2>&1
+	grep "array is made for" $(BUILD)/checks-bad/wide_die.log
+
 # Full rebuild to GDS and the hand-off views, and the whole sign-off run
 .PHONY: signoff
 signoff: synth flow-gds views

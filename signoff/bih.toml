@@ -1,5 +1,5 @@
 # Sign-off configuration of the back-invalidate handler
-include = "signoff/bih.limits.toml"
+include = ["signoff/bih.limits.toml", "signoff/bih.bumps.toml"]
 design = "design.json"
 patience = 3
 
@@ -158,45 +158,5 @@ reason = "reserved bits of a snoop, driven as zero"
 [power]
 mode = "func"
 workload = "test=workload"
-# The chip feeds the block through its bumps on M9. We need its bump array
-# over the block at least as dense as 16 um pads on a grid of 54 um for each
-# rail (five M9 strap pitches), VSS staggered about half a pitch from VDD,
-# in rows 27 um apart starting at the south edge. Each pad sits between two
-# straps of its rail and feeds both, at up to three points 6 um apart along
-# each.
-sources.VDD = [
-  ["M9", 30.96, 2.7], ["M9", 30.96, 8.7], ["M9", 41.76, 2.7], ["M9", 41.76, 8.7],
-  ["M9", 84.96, 2.7], ["M9", 84.96, 8.7], ["M9", 95.76, 2.7], ["M9", 95.76, 8.7],
-  ["M9", 138.96, 2.7], ["M9", 138.96, 8.7], ["M9", 149.76, 2.7], ["M9", 149.76, 8.7],
-  ["M9", 192.96, 2.7], ["M9", 192.96, 8.7], ["M9", 203.76, 2.7], ["M9", 203.76, 8.7],
-  ["M9", 30.96, 50.7], ["M9", 30.96, 56.7], ["M9", 30.96, 62.7], ["M9", 41.76, 50.7],
-  ["M9", 41.76, 56.7], ["M9", 41.76, 62.7], ["M9", 84.96, 50.7], ["M9", 84.96, 56.7],
-  ["M9", 84.96, 62.7], ["M9", 95.76, 50.7], ["M9", 95.76, 56.7], ["M9", 95.76, 62.7],
-  ["M9", 138.96, 50.7], ["M9", 138.96, 56.7], ["M9", 138.96, 62.7], ["M9", 149.76, 50.7],
-  ["M9", 149.76, 56.7], ["M9", 149.76, 62.7], ["M9", 192.96, 50.7], ["M9", 192.96, 56.7],
-  ["M9", 192.96, 62.7], ["M9", 203.76, 50.7], ["M9", 203.76, 56.7], ["M9", 203.76, 62.7],
-  ["M9", 30.96, 104.7], ["M9", 30.96, 110.7], ["M9", 30.96, 116.7], ["M9", 41.76, 104.7],
-  ["M9", 41.76, 110.7], ["M9", 41.76, 116.7], ["M9", 84.96, 104.7], ["M9", 84.96, 110.7],
-  ["M9", 84.96, 116.7], ["M9", 95.76, 104.7], ["M9", 95.76, 110.7], ["M9", 95.76, 116.7],
-  ["M9", 138.96, 104.7], ["M9", 138.96, 110.7], ["M9", 138.96, 116.7], ["M9", 149.76, 104.7],
-  ["M9", 149.76, 110.7], ["M9", 149.76, 116.7], ["M9", 192.96, 104.7], ["M9", 192.96, 110.7],
-  ["M9", 192.96, 116.7], ["M9", 203.76, 104.7], ["M9", 203.76, 110.7], ["M9", 203.76, 116.7],
-]
-sources.VSS = [
-  ["M9", 6.16, 23.7], ["M9", 6.16, 29.7], ["M9", 6.16, 35.7], ["M9", 16.96, 23.7],
-  ["M9", 16.96, 29.7], ["M9", 16.96, 35.7], ["M9", 60.16, 23.7], ["M9", 60.16, 29.7],
-  ["M9", 60.16, 35.7], ["M9", 70.96, 23.7], ["M9", 70.96, 29.7], ["M9", 70.96, 35.7],
-  ["M9", 114.16, 23.7], ["M9", 114.16, 29.7], ["M9", 114.16, 35.7], ["M9", 124.96, 23.7],
-  ["M9", 124.96, 29.7], ["M9", 124.96, 35.7], ["M9", 168.16, 23.7], ["M9", 168.16, 29.7],
-  ["M9", 168.16, 35.7], ["M9", 178.96, 23.7], ["M9", 178.96, 29.7], ["M9", 178.96, 35.7],
-  ["M9", 6.16, 77.7], ["M9", 6.16, 83.7], ["M9", 6.16, 89.7], ["M9", 16.96, 77.7],
-  ["M9", 16.96, 83.7], ["M9", 16.96, 89.7], ["M9", 60.16, 77.7], ["M9", 60.16, 83.7],
-  ["M9", 60.16, 89.7], ["M9", 70.96, 77.7], ["M9", 70.96, 83.7], ["M9", 70.96, 89.7],
-  ["M9", 114.16, 77.7], ["M9", 114.16, 83.7], ["M9", 114.16, 89.7], ["M9", 124.96, 77.7],
-  ["M9", 124.96, 83.7], ["M9", 124.96, 89.7], ["M9", 168.16, 77.7], ["M9", 168.16, 83.7],
-  ["M9", 168.16, 89.7], ["M9", 178.96, 77.7], ["M9", 178.96, 83.7], ["M9", 178.96, 89.7],
-  ["M9", 6.16, 131.7], ["M9", 6.16, 137.7], ["M9", 16.96, 131.7], ["M9", 16.96, 137.7],
-  ["M9", 60.16, 131.7], ["M9", 60.16, 137.7], ["M9", 70.96, 131.7], ["M9", 70.96, 137.7],
-  ["M9", 114.16, 131.7], ["M9", 114.16, 137.7], ["M9", 124.96, 131.7], ["M9", 124.96, 137.7],
-  ["M9", 168.16, 131.7], ["M9", 168.16, 137.7], ["M9", 178.96, 131.7], ["M9", 178.96, 137.7],
-]
+# The supply sources, at the chip's assumed bump array, stand in
+# signoff/bih.bumps.toml, which make bump-sources writes.
