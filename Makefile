@@ -165,7 +165,7 @@ BUMP_ARRAY := --pad 16 --pitch 54 --offset 36.36 2.7 --stagger 29.2 27 --points 
 BUMP_LAYOUT ?= $(LAYOUT_RESULTS)/6_final.def
 bump_sources = scripts/bump_sources.py --def $(1) --die $(BUMP_DIE) $(BUMP_ARRAY)
 
-.PHONY: bump-sources check-bump-sources bump-sources-fails
+.PHONY: bump-sources check-bump-sources bump-sources-fails bump-sweep
 bump-sources: $(BUMP_LAYOUT)
 	$(call bump_sources,$<) -o $(BUMP_SOURCES)
 
@@ -180,6 +180,24 @@ bump-sources-fails: $(BUMP_LAYOUT)
 	awk '/^DIEAREA/ { $$7 += 432 } { print } /^END SPECIALNETS/ { exit }' $< > $(BUILD)/checks-bad/wide_die.def
 	! $(call bump_sources,$(BUILD)/checks-bad/wide_die.def) > $(BUILD)/checks-bad/wide_die.log 2>&1
 	grep "array is made for" $(BUILD)/checks-bad/wide_die.log
+
+# Drop estimate at every shift of the array over its period, in the steps
+# below, with the instance power of a sign-off run's power check. Its figures
+# only rank alignments, and sign-off's own run decides.
+BUMP_SWEEP := $(BUILD)/bump-sweep
+BUMP_SWEEP_STEPS ?= 2.7 3
+BUMP_SWEEP_POWER ?= $(BUILD)/so-ir/power/instances.tsv
+BUMP_MACRO_W = $(shell python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
+    print(*(f"{name} {watts / 1000}" for name, watts in power["macro_mw"].items()))' signoff/bih.limits.toml)
+
+bump-sweep: $(BUMP_LAYOUT) $(BUMP_SWEEP_POWER)
+	rm -rf $(BUMP_SWEEP) && mkdir -p $(BUMP_SWEEP)
+	$(call bump_sources,$<) --sweep $(BUMP_SWEEP_STEPS) -o $(BUMP_SWEEP)
+	$(ORFS_RUN)=$(abspath scripts/ir_estimate.tcl) RUN_LOG_NAME_STEM=bump_sweep \
+	  IR_ODB=$(LAYOUT_RESULTS)/6_final.odb IR_POWER=$(abspath $(BUMP_SWEEP_POWER)) \
+	  IR_MACRO_W="$(BUMP_MACRO_W)" IR_LIBERTY=$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
+	  IR_SOURCES="$$(ls $(abspath $(BUMP_SWEEP))/*.toml)" IR_REPORT=$(abspath $(BUMP_SWEEP))/drop.txt
+	sort -k5 -n -r $(BUMP_SWEEP)/drop.txt | head -8
 
 # Full rebuild to GDS and the hand-off views, and the whole sign-off run
 .PHONY: signoff
