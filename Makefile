@@ -161,7 +161,7 @@ signoff-early: $$(PLACED_DEF)
 # straps, and the generator refuses a layout whose die is not BUMP_DIE.
 BUMP_SOURCES := signoff/bih.bumps.toml
 BUMP_DIE := 216.432 144.72
-BUMP_ARRAY := --pad 16 --pitch 54 --offset 36.36 2.7 --stagger 29.2 27 --points 3 --point-step 6
+BUMP_ARRAY := --pad 16 --pitch 54 --offset 20.16 13.8 --stagger 29.2 27 --points 3 --point-step 6
 BUMP_LAYOUT ?= $(LAYOUT_RESULTS)/6_final.def
 bump_sources = scripts/bump_sources.py --def $(1) --die $(BUMP_DIE) $(BUMP_ARRAY)
 
