@@ -162,22 +162,24 @@ signoff-early: $$(PLACED_DEF)
 BUMP_SOURCES := signoff/bih.bumps.toml
 BUMP_DIE := 216.432 144.72
 BUMP_ARRAY := --pad 16 --pitch 54 --offset 20.16 13.8 --stagger 29.2 27 --points 3 --point-step 6
-BUMP_LAYOUT ?= $(LAYOUT_RESULTS)/6_final.def
+BUMP_ODB = $(FINAL_RESULTS)/6_final.odb
+BUMP_LAYOUT = $(BUMP_ODB:.odb=.def)
 bump_sources = scripts/bump_sources.py --def $(1) --die $(BUMP_DIE) $(BUMP_ARRAY)
 
 .PHONY: bump-sources check-bump-sources bump-sources-fails bump-sweep
-bump-sources: $(BUMP_LAYOUT)
-	$(call bump_sources,$<) -o $(BUMP_SOURCES)
+bump-sources: $$(BUMP_ODB)
+	$(call bump_sources,$(BUMP_LAYOUT)) -o $(BUMP_SOURCES)
 
 # The committed sources must be those of the layout.
-check-bump-sources: $(BUMP_LAYOUT)
-	$(call bump_sources,$<) -o $(BUILD)/bumps.toml
+check-bump-sources: $$(BUMP_ODB)
+	$(call bump_sources,$(BUMP_LAYOUT)) -o $(BUILD)/bumps.toml
 	diff $(BUMP_SOURCES) $(BUILD)/bumps.toml
 
 # The generator must refuse a die one placement site wider.
-bump-sources-fails: $(BUMP_LAYOUT)
+bump-sources-fails: $$(BUMP_ODB)
 	mkdir -p $(BUILD)/checks-bad
-	awk '/^DIEAREA/ { $$7 += 432 } { print } /^END SPECIALNETS/ { exit }' $< > $(BUILD)/checks-bad/wide_die.def
+	awk '/^DIEAREA/ { $$7 += 432 } { print } /^END SPECIALNETS/ { exit }' $(BUMP_LAYOUT) \
+	    > $(BUILD)/checks-bad/wide_die.def
 	! $(call bump_sources,$(BUILD)/checks-bad/wide_die.def) > $(BUILD)/checks-bad/wide_die.log 2>&1
 	grep "array is made for" $(BUILD)/checks-bad/wide_die.log
 
@@ -190,11 +192,11 @@ BUMP_SWEEP_POWER ?= $(BUILD)/so-ir/power/instances.tsv
 BUMP_MACRO_W = $(shell python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
     print(*(f"{name} {watts / 1000}" for name, watts in power["macro_mw"].items()))' signoff/bih.limits.toml)
 
-bump-sweep: $(BUMP_LAYOUT) $(BUMP_SWEEP_POWER)
+bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 	rm -rf $(BUMP_SWEEP) && mkdir -p $(BUMP_SWEEP)
-	$(call bump_sources,$<) --sweep $(BUMP_SWEEP_STEPS) -o $(BUMP_SWEEP)
+	$(call bump_sources,$(BUMP_LAYOUT)) --sweep $(BUMP_SWEEP_STEPS) -o $(BUMP_SWEEP)
 	$(ORFS_RUN)=$(abspath scripts/ir_estimate.tcl) RUN_LOG_NAME_STEM=bump_sweep \
-	  IR_ODB=$(LAYOUT_RESULTS)/6_final.odb IR_POWER=$(abspath $(BUMP_SWEEP_POWER)) \
+	  IR_ODB=$(abspath $(BUMP_ODB)) IR_POWER=$(abspath $(BUMP_SWEEP_POWER)) \
 	  IR_MACRO_W="$(BUMP_MACRO_W)" IR_LIBERTY=$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 	  IR_SOURCES="$$(ls $(abspath $(BUMP_SWEEP))/*.toml)" IR_REPORT=$(abspath $(BUMP_SWEEP))/drop.txt
 	sort -k5 -n -r $(BUMP_SWEEP)/drop.txt | head -8
