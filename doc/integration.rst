@@ -10,6 +10,19 @@ message fields, registers and ordering rules are in *Interface of the
 back-invalidate handler*, and its design, floorplan and budgets in the
 specification, *Back-invalidate handler*.
 
+Outline and keep-outs
+---------------------
+
+The block is a rectangle with its origin at the lower left corner of the
+die, and its core sits 2.16 um inside each edge. It uses M1 to M7 over the
+whole outline, so the chip may route no signal over it below M8 and must
+keep its own cells and fill out of the outline. M8 and M9 carry the
+block's supply straps, which are its supply pins, and the chip's grid
+runs over them and lands on them. The chip places the block on its
+placement grid unrotated, or mirrored about the vertical axis if a port's
+link layer lies to the east, in which case the west and east pin lists
+swap sides.
+
 Pins
 ----
 
@@ -94,6 +107,29 @@ Clocks and resets
        link layer must be reset by the same signal.
    * - ``rst_reg_n``
      - Active low, asynchronous at the pin, synchronized inside
+
+The clock tree of each clock is inside the block. The chip's tree must
+deliver ``clk_core`` to the block's clock pin so that the block's registers
+clock at the same time as the neighbours' registers that the port budgets
+assume, that is, the chip must balance its own registers at the link layer
+and the mesh stop to the block's mean register arrival. The views give
+the block's insertion delay from the clock pin at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (SS, 0.63 V, 100 C)
+     - Typical (TT, 0.70 V, 25 C)
+     - Fast (FF, 0.77 V, 0 C)
+   * - ``clk_core``, earliest to latest register
+     - 267.1 to 338.7 ps
+     - 188.0 to 244.9 ps
+     - 142.6 to 191.7 ps
+   * - ``clk_reg``, earliest to latest register
+     - 71.3 to 84.4 ps
+     - 54.4 to 62.4 ps
+     - 43.7 to 49.6 ps
 
 Both clocks must run while their reset is asserted, and each reset pin must
 stay low for at least 3 cycles of its clock (``rst_reg_n`` also for at least
@@ -183,14 +219,19 @@ qualifier bit. Their flops are on our scan chains.
 Scan
 ----
 
-The block has 17 mux-D scan chains, stitched by placement. Chains 0 to 15
-are on ``clk_core`` and chain 16 on ``clk_reg``, with ports ``scan_in[i]``
-and ``scan_out[i]``. ``scan_en`` selects shift and is also the clock gates'
-test enable, so the chip must hold it low in functional operation. Shift
-runs both clocks at 100 MHz. The ASAP7 scan flop has only an inverted
-output, so the data inverts from flop to flop along a chain. The chain
-lengths are in the specification. In the RTL the scan outputs are tied low,
-and only the delivered netlist has the chains.
+The block has 17 mux-D scan chains of its 12,543 flops, stitched by
+placement and then ordered within each chain by clock arrival. Chains 0 to
+15 are on ``clk_core``, with 780 flops each but for chains 3, 7 and 11,
+which have 779, and chain 16 is on ``clk_reg`` with 66 flops. Their ports
+are ``scan_in[i]`` and ``scan_out[i]`` on the north edge. ``scan_en``
+selects shift and is also the clock gates' test enable, so the chip must
+hold it low in functional operation. Shift runs both clocks at 100 MHz,
+so a load takes 780 cycles, 7.8 us. The ASAP7 scan flop has only an
+inverted output, so the data inverts from flop to flop along a chain, and
+a chain of 779 flops inverts from ``scan_in`` to ``scan_out``. In the RTL
+the scan outputs are tied low, and only the delivered netlist has the
+chains, whose order the flow writes to
+``build/flow/reports/scan_chains.txt``.
 
 The netlist also holds 96 spare flops (``spare_*_sdfhx1_*``), which are on
 no chain and have every input tied low. ATPG should take them as unscanned
