@@ -18,10 +18,10 @@ die, and its core sits 2.16 um inside each edge. It uses M1 to M7 over the
 whole outline, so the chip may route no signal over it below M8 and must
 keep its own cells and fill out of the outline. M8 and M9 carry the
 block's supply straps, which are its supply pins, and the chip's grid
-runs over them and lands on them. The chip places the block on its
-placement grid unrotated, or mirrored about the vertical axis if a port's
-link layer lies to the east, in which case the west and east pin lists
-swap sides.
+runs over them and lands on them. The block was signed off unrotated
+(R0). A copy mirrored about the vertical axis (MY), for a port whose link
+layer lies to the east, swaps the west and east pin lists, and its pins
+must then be checked against the chip's tracks.
 
 Pins
 ----
