@@ -1197,7 +1197,43 @@ attach masks in every snoop entry (about 1,150) and their wiring at the top
 (about 600). The frozen RTL synthesizes to 56,833 cells, 12,543 of them
 flops. ``SNOOP_ENTRIES`` stays at 48, the fewest the architects accept. The
 run record *Host queues, write spare entry and polynomial set index* gives
-the figures.
+the figures. The clock gates added after the freeze bring it to 56,965.
+
+Layout adds scan replacement, port and clock buffers, repair and the spare
+set, and the placed cells of the signed-off block count as below
+(``make cell-breakdown`` on the final DEF). Taps and SRAMs are counted
+apart because sign-off's placed-cell figure leaves them out, and the fill
+and decap cells are left out altogether.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Placed cells
+   * - logic
+     - 43,270
+   * - scan replacement flops
+     - 12,543
+   * - hold buffers
+     - 1,253
+   * - setup and design repair buffers
+     - 6,839
+   * - port buffers
+     - 2,463
+   * - ``scan_en`` tree
+     - 999
+   * - clock buffers and clock gates
+     - 1,061
+   * - ties
+     - 200
+   * - spares
+     - 816
+   * - placed cells without taps and SRAMs
+     - 69,444
+   * - taps
+     - 5,244
+   * - SRAMs and register files
+     - 16
 
 Goals
 ~~~~~
