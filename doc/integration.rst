@@ -199,13 +199,36 @@ V), with 1.5 mW counted for each single-port SRAM and 1.0 mW for each
 register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
-The block's drop was measured with the supply fed where we take the chip's
-bumps to land: 16 um pads on a 54 um grid for each rail, VSS staggered about
-half a pitch from VDD, three rows of each rail, with VDD along the south edge
-and VSS along the north, and each pad over two straps of its rail. The chip
-must bump the block at least this densely, or the 2.79% read at sign-off no
-longer holds. The worst drop is at the BISnp FIFO's register files by the
-north edge, furthest from the top rows of bumps.
+Assumed bump array
+------------------
+
+The chip's bump map is not known to the block, so its drop is signed off
+with the supply fed at an assumed array of bumps over the block:
+
+- square pads 16 um wide on a 54 um grid for each rail,
+- VSS pads 29.2 um east and 27 um north of the VDD pads, so that rows of
+  the two rails alternate 27 um apart,
+- each pad joined to every M9 strap of its rail whose centre line lies under
+  it, at up to three points 6 um apart along the strap. A pad that overhangs
+  the die feeds only the points that land on the block's straps.
+
+Where the array falls over the block is not known either, so we moved it
+over its whole period and sign off at the worst place found. There the VDD
+pads are centred at (20.16 + 54i, 13.8 + 54j) um and the VSS pads at
+(49.36 + 54i, 40.8 + 54j) um from the die's lower left corner. The top row
+of VSS pads then lies just beyond the north edge and feeds nothing, and the
+nearest VSS pad is 40 um from the BISnp FIFO's register files, which draw
+5.4 mW each against the north edge. The block reads 1.30% (9.1 mV) on VDD
+and 2.49% (17.4 mV) on VSS there, so 3.6 mV of the 21 mV limit is left.
+The worst alignment for VDD alone, with VDD pads at (49.86, 40.8) um, reads
+2.40% (16.8 mV) on VDD.
+
+The chip may therefore place the block at any offset to its bumps, as long
+as the bumps are at least this dense and each pad reaches the M9 straps
+under it. The M9 straps run at 5.4 um, so every such pad covers two or
+three straps of its rail. ``signoff/bih.bumps.toml`` holds the feed points,
+written by ``make bump-sources``, and the run record *Bump alignment and the
+grid at the north edge* gives the alignments we tried.
 
 Pass-through
 ------------
