@@ -379,10 +379,10 @@ so the chip's grid can run over the block and land on its straps.
      -
    * - ``VDD``
      - straps, 1.6 um wide
-     - 13 on M8, 19 on M9
+     - 26 on M8, 39 on M9
    * - ``VSS``
      - straps, 1.6 um wide
-     - 13 on M8, 20 on M9
+     - 26 on M8, 40 on M9
 
 **Port timing.** The Liberty views count from the clock pin and the
 budgets from the mean clock arrival at the block's registers. We take that
