@@ -13,16 +13,16 @@ bih,bench_snoop_entries,48
 bih,bench_stride257_msgs_per_kcycle,464.2
 bih,bench_stride257_occupancy_pct,75
 bih,bisnp_rate_shortfall,0
-bih,cell_area_um2,10826.7
+bih,cell_area_um2,10324.4
 bih,core_area_um2,29780.5
 bih,die_area_um2,31322
 bih,excepted_endpoints,252
 bih,exceptions,14
-bih,hold_slack_ns,0.009008
+bih,hold_slack_ns,0.005372
 bih,max_delays_ns,1.25
 bih,period_ns,1.25
-bih,power_mw,84.6052
-bih,setup_slack_ns,0.053694
-bih,synth_cells,56817
-bih,timed_endpoints,54478
-bih,wire_length_um,880751
+bih,power_mw,83.8247
+bih,setup_slack_ns,0.052543
+bih,synth_cells,56949
+bih,timed_endpoints,54490
+bih,wire_length_um,905824
