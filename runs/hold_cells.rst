@@ -187,3 +187,59 @@ timing check. Setup is +63.7 ps at SS (route-8 +53.7) and hold +7.2 ps at
 FF (route-8 +9.0), at the write data of a conflict-table SRAM, whose 50 ps
 hold time comes from a typical-only view. The flow's own extraction read
 10.1 ps there. The shift mode has the same hold paths.
+
+Route-10
+--------
+
+Route-10 adds the clock gates of the coverage review, the spare cells and
+the 5.4 um M8 and M9 grid to route-9's flow, and is the signed-off layout.
+Its hold report (``make flow-hold-report``) counts 1,253 hold cells: 146 on
+scan hops, 342 at SRAM inputs, 680 on input paths and 85 elsewhere. The
+ECO stage added 119 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Inputs
+     - Need, max (ps)
+     - Need, mean (ps)
+     - Hold cells on the worst paths
+   * - ``dp_m2s_in``
+     - 576
+     - 42.2
+     - 33.3
+     - 470
+   * - ``dp_s2m_in``
+     - 576
+     - 49.8
+     - 33.7
+     - 18
+   * - ``host_req_``
+     - 79
+     - 44.2
+     - 32.6
+     - 16
+   * - ``s2m_bisnp_``
+     - 73
+     - 42.9
+     - 38.9
+     - 119
+   * - other ``clk_core`` inputs
+     - 68
+     - 57.5
+     - 39.4
+     - 25
+   * - ``reg_`` (``clk_reg``)
+     - 26
+     - 19.8
+     - 18.9
+     - 38
+
+The whole sign-off of route-10 passed hold with +5.4 ps at FF, on
+``host_req_data[15]``, which has only its port buffer. The flow's own
+extraction read +10.1 ps after the ECO. The difference is the reference of
+the port budgets: sign-off counts them from the register whose arrival is
+nearest its mean on its own extraction, here 154.2 ps at FF, and the flow
+picks its reference on its own. The SRAM inputs' worst hold is +9.9 ps at
+FF in the flow's report.
