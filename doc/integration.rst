@@ -199,6 +199,14 @@ V), with 1.5 mW counted for each single-port SRAM and 1.0 mW for each
 register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
+On the bench's sustained workload at 800 MHz and the typical corner, the
+route-10 sign-off gives 83.8 mW. The SRAMs and register files count for
+63.9 mW of it at their fixed figures, and of the rest 8.7 mW is in flops,
+7.4 mW in logic and 3.7 mW in the clock trees. Leakage is 2.26 mW at the
+slow corner, 2.08 mW at the typical and 2.08 mW at the fast one
+(``make flow-leakage``), with no leakage for the memories, whose views
+give none.
+
 Assumed bump array
 ------------------
 
@@ -493,8 +501,10 @@ What rests on estimates
 -----------------------
 
 - SRAM and register file timing comes from typical-only models (0.70 V,
-  25 C) with a 10% derate, so every slack through a macro, the lookup cycle
-  above all, is an estimate.
+  25 C) with a 10% derate on their arcs, so every slack through a macro,
+  the lookup cycle above all, is an estimate. Their setup and hold times
+  carry no derate, and the worst hold at an SRAM input is +9.9 ps at the
+  fast corner in the flow's report of route-10.
 - SRAM power is the fixed 1.5 mW and 1.0 mW per instance, not a model
   figure, and the cells' power comes from one workload run, so the IR
   figure is an estimate too.
