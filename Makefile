@@ -110,7 +110,8 @@ $(EQ_DIR)/pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $$(call stamp,eq,$(EQ_NETLIST),to
 
 # own checks on every netlist and placed design
 PLACED_ODB = $(PLACED_DEF:.def=.odb)
-LAYOUT_OUTPUTS = $(wildcard $(BUILD)/flow/results/*.v $(BUILD)/flow/results/*.def $(BUILD)/flow/results/*.odb)
+LAYOUT_OUTPUTS = $(wildcard $(foreach folder,$(BUILD)/flow/results $(FINAL_RESULTS),\
+    $(folder)/*.v $(folder)/*.def $(folder)/*.odb))
 NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(LAYOUT_OUTPUTS))
 
 # scan shift and four-state reset simulations of the netlists
