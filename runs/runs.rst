@@ -216,6 +216,16 @@ on them is an estimate.
      - 0
      - 10,274
      - :doc:`spare_cells`
+   * - route-10
+     - clock-gated RTL (eb491ed), spares, 5.4 um M8 and M9, ECO stage (688cb7a)
+     - sign-off
+     - +52.5
+     - 0
+     - +5.4
+     - 2,546
+     - 0
+     - 10,324
+     - :doc:`hold_cells`, :doc:`release`
 
 RTL freeze
 ----------
@@ -226,7 +236,9 @@ gave for it: a core of 212.112 x 140.400 um in a die of 216.432 x 144.720
 um. The flow now takes that outline as given (``CORE_SIZE``), and the
 floorplan check holds the placed design to it. From here on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
-commit. The record *RTL freeze* gives the state at the freeze.
+commit. The record *RTL freeze* gives the state at the freeze. The only
+change since is the clock gating of seven register groups found by the
+coverage review (commit eb491ed, record *Clock-gating coverage*).
 
 Hand-off views
 --------------
