@@ -11,55 +11,78 @@ rebanked on 256x32 macros.
 
 ![Routed layout of bih](doc/layout.png)
 
-## Targets and results
+## Release 1.0
 
-Figures name the run that made them: `route-8` is the whole sign-off run,
-recorded in `runs/signoff.csv`, on the block built from the frozen RTL
-(commit 14fb674) with the flow of commit a1e830a
-(runs/host_queues.rst), which ended with **SIGNOFF PASS**, and the
-project's own checks on the same build. `make signoff` on a clean clone
-of commit b5db9a4 then rebuilt the block to GDS and gave **SIGNOFF PASS**
-again, with every figure within 2% of that record, and its own checks
-passed. `ci` is `make ci` on a clean clone of b5db9a4 with an empty HOME
-(5 steps passed in about 10 minutes). SRAM timing and power rest on
-typical-only views and are estimates.
+Release 1.0 is the block as signed off at commit @RELEASE@ (tag `v1.0`):
+the frozen RTL with the clock gates of the coverage review (commit
+eb491ed), spare cells, a power grid checked at the worst alignment of the
+assumed bump array, and a post-route timing ECO stage. `release-1.0` is
+`make signoff SIGNOFF_ARGS="--release --record"` on a clean clone of that
+commit with an empty HOME, on 8 threads, which rebuilt the block, its
+views and the sign-off in @TIME@ and ended with **SIGNOFF PASS** and
+nothing open; its figures are recorded in `runs/signoff.csv` and the run
+in `runs/release.rst`. `ci` is `make ci` on a clean clone of the release
+commit with an empty HOME. SRAM timing and power rest on typical-only
+views and are estimates.
+
+## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +53.7 ps (SS, 5% OCV, 40 ps uncertainty), both modes | route-8 |
-| Hold | met at SS and FF, 10 ps uncertainty | +9.0 ps (an SRAM data input at FF) | route-8 |
-| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 19 ps (limit 62.5 ps) | route-8 |
-| SLVT share | at most 25% of cells | 2.4% synthesized, 2.7% placed, 0.9% routed | route-8 |
-| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), 50.3% placed, 54.1% routed | route-8 |
-| Static IR drop | 3% per rail | 2.67% VDD, 2.79% VSS, fed at assumed M9 bumps | route-8 |
-| Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | route-8, ci |
-| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | route-8 |
-| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% on sequential lines (`msgs_per_kcycle`, `occupancy_pct`) | route-8 |
-| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | route-8 |
-| Size | about 50,000 placed cells, 16 SRAMs | 56,817 synthesized, 75,900 placed (8,819 of them hold buffers) | route-8 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | route-8 |
-| Equivalence | placed netlist equal to the RTL | proved | route-8, ci |
-| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | route-8 |
-| Coverage | 90% of RTL lines and branches | 100% of 637 lines, 100% of 244 branches | route-8 |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +@SETUP@ ps (SS, 5% OCV, 40 ps uncertainty), both modes | release-1.0 |
+| Hold | met at SS and FF, 10 ps uncertainty | +@HOLD@ ps (a `host_req_` input at FF); SRAM inputs +9.9 ps at FF in the flow's report | release-1.0 |
+| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew @SKEW@ ps (limit 62.5 ps) | release-1.0 |
+| SLVT share | at most 25% of cells | 2.2% synthesized, 2.7% placed, 0.9% final | release-1.0 |
+| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), @UTIL@% final | release-1.0 |
+| Outline | die at most 31,323 um2 (frozen) | 216.432 x 144.720 um, 31,322 um2 | release-1.0 |
+| Static IR drop | 3% per rail | @VDD@% VDD, @VSS@% VSS at the worst alignment of the assumed bump array | release-1.0 |
+| Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | release-1.0, ci |
+| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | release-1.0 |
+| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% on sequential lines (`msgs_per_kcycle`, `occupancy_pct`) | release-1.0 |
+| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | release-1.0 |
+| Size | about 50,000 placed cells, 16 SRAMs | 56,949 synthesized, @PLACED@ placed without taps (1,253 of them hold buffers, 816 spares) | release-1.0 |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | release-1.0 |
+| Equivalence | final netlist equal to the RTL | proved | release-1.0, ci |
+| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | release-1.0 |
+| Coverage | 90% of RTL lines and branches | 100% of 639 lines, 100% of 232 branches | release-1.0 |
+| Power | (no limit) | @POWER@ mW on the workload at TT, 63.9 mW of it the memories' fixed figures | release-1.0 |
 
+The placed cells by kind (`make cell-breakdown`) are 43,270 logic, 12,543
+scan flops, 1,253 hold buffers, 6,839 setup and design repair buffers,
+2,463 port buffers, 999 in the `scan_en` tree, 1,061 clock buffers and
+gates, 200 ties and 816 spares, with 5,244 taps and 16 SRAMs apart.
 Figures without a goal, from the same bench: uniformly random lines run at
 966.9, 680.6 and 431.9 messages per 1,000 cycles at 25%, 50% and 75%
 occupancy, and a 257-line stride from line 0 at 464.2 at 75%.
 
-The block is signed off, and the RTL is frozen at commit 14fb674
-(runs/rtl_freeze.rst) with a die of 216.432 x 144.720 um and a core of
-212.112 x 140.400 um, the outline that the 48% starting utilization gave.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, named in its commit. Weak points: hold passes by 9.0 ps,
-resting on the SRAMs' typical-only views; the IR figure assumes 16 um bump
-pads on a 54 um grid per rail, which the chip must match or better; a long
-stride that carries between address bits, such as 257 lines, fills the
-tracker's sets about as unevenly as random lines; two mutants survive that
-no port can observe (a conflict-table write-data bit that is never read
-back, and an inverted clock at one snoop entry's record gate, which loads
-the same values half a cycle early). The Murphi models and their limits are
-described in `doc/models.rst`, and faults found in the plan in
-`doc/design_review.rst`.
+The RTL was frozen at commit 14fb674 (runs/rtl_freeze.rst) with a die of
+216.432 x 144.720 um and a core of 212.112 x 140.400 um. The only RTL
+change since, at eb491ed, gates seven register groups that the clock-gating
+review found loading under a shared enable. Open items and weak points:
+
+- Hold passes by @HOLD@ ps at a `host_req_` input, which the port contract
+  (minimum input delay 0 at the mean clock arrival) leaves with only its
+  port buffer. The SRAM inputs pass by 9.9 ps at FF in the flow's own
+  report; the SRAMs' hold times come from typical-only views and carry no
+  derate, while their arcs carry 0.90 and 1.10.
+- Every figure through an SRAM, the lookup cycle above all, and the SRAM
+  power behind the IR figures rest on typical-only views and fixed powers.
+- The IR figure assumes 16 um bump pads on a 54 um grid per rail over the
+  block; it is signed off at the worst alignment of that array found, and
+  the chip must bump at least this densely.
+- Uniformly random lines and a long stride that carries between address
+  bits, such as 257 lines, fill the tracker's sets unevenly and run below
+  one message per cycle; they have no goal.
+- Two mutants survive that no port can observe (a conflict-table
+  write-data bit that is never read back, and an inverted clock at one snoop
+  entry's record gate, which loads the same values half a cycle early).
+- The Liberty views carry no on-chip variation on clock-to-output, and
+  their output tables start at the pin's own wire capacitance; see
+  `doc/integration.rst`.
+
+The Murphi models and their limits are described in `doc/models.rst`,
+faults found in the plan in `doc/design_review.rst`, and what chip
+integration needs in `doc/integration.rst`.
 
 ## What is where
 
@@ -92,10 +115,16 @@ It calls `make ci`: the sign-off command's lock, design, bench and mutant
 checks on the RTL, synthesis and the layout flow through global placement
 with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off run on the placed design, and the project's own checks.
-`make signoff` rebuilds the block from a clean checkout to GDS and the
-hand-off views (LEF, Liberty, netlist, SPEF, SDC; `make views`) and runs the whole
-sign-off and the own checks. `make model` runs the protocol models (it needs
-Debian's `rumur`, and runs outside CI).
+`make signoff` rebuilds the block from a clean checkout to GDS, through the
+post-route ECO stage, and the hand-off views (LEF, Liberty, netlist, SPEF,
+SDC; `make views`), runs the whole sign-off and then the own checks, the
+placed-cell breakdown and the hold report. It takes about 45 minutes on 8
+threads. `make signoff SIGNOFF_ARGS="--release --record"` is the release
+run. The committed abstract under `views/` must equal a rebuild, so after
+a layout change run `make views-update` and commit it; `make reports
+REPORTS_RUN=NAME REPORTS_COMMIT=REV` writes the sign-off report excerpts
+under `reports/` from the last whole run. `make model` runs the protocol
+models (it needs Debian's `rumur`, and runs outside CI).
 
 The project needs the machine's `signoff` command (the sign-off checks), the
 synthesis, place-and-route, simulation and equivalence tools named in
