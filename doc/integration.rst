@@ -296,7 +296,7 @@ abstract, that is the LEF, the Liberty views and the SDC, is also committed
 under ``views/``. Sign-off compares every rebuild with the committed files,
 so they always belong to the signed-off layout, and ``make views-update``
 copies a new abstract there. What follows was read from the views of
-route-8.
+route-10.
 
 .. list-table::
    :header-rows: 1
@@ -378,17 +378,17 @@ so the chip's grid can run over the block and land on its straps.
      - none
      -
    * - ``VDD``
-     - straps, 1.6 um wide
+     - straps, 1.6 um wide at a 5.4 um pitch
      - 26 on M8, 39 on M9
    * - ``VSS``
-     - straps, 1.6 um wide
+     - straps, 1.6 um wide at a 5.4 um pitch
      - 26 on M8, 40 on M9
 
 **Port timing.** The Liberty views count from the clock pin and the
 budgets from the mean clock arrival at the block's registers. We take that
 mean as midway between a view's earliest and latest clock tree path, which
-for ``clk_core`` is 329.0 ps at slow (279.6 to 378.4 ps), 223.9 ps at
-typical and 163.6 ps at fast, and refer every figure to it. An input's
+for ``clk_core`` is 302.9 ps at slow (267.1 to 338.7 ps), 216.4 ps at
+typical and 167.1 ps at fast, and refer every figure to it. An input's
 figure is its setup constraint plus that insertion delay, and an output's
 is its clock-to-output less it. The views write clock-to-output without
 the 5% on-chip variation derate, which the chip applies to the instance,
@@ -407,35 +407,35 @@ corners, and ``make views`` fails if a margin is negative.
      - Worst input
      - Worst output
      - Margin after 40 ps uncertainty
-     - Sign-off slack, route-8 SS
+     - Sign-off slack, route-10 SS
    * - ``s2m_*``, ``m2s_*``
      - 560
      - 690
-     - 431.3
-     - 437.8
-     - 212.2
-     - 232.4
+     - 450.9
+     - 486.6
+     - 163.4
+     - 180.1
    * - ``host_*``, ``snp_*``
      - 625
      - 625
-     - 351.2
-     - 400.3
-     - 184.7
-     - 198.5
+     - 351.4
+     - 397.3
+     - 187.7
+     - 206.8
    * - ``dp_*``
      - 500
      - 750
-     - 511.1
-     - 470.2
-     - 198.9
-     - 210.5
+     - 506.7
+     - 438.9
+     - 203.3
+     - 170.8
    * - ``reg_*`` (``clk_reg``)
      - 4,000
      - 6,000
-     - 132.0
-     - 216.1
-     - 5,743.9
-     - 5,753.1
+     - 141.6
+     - 247.1
+     - 5,712.9
+     - 5,717.7
 
 .. list-table:: Hold at the fast corner (ps)
    :header-rows: 1
@@ -444,47 +444,57 @@ corners, and ``make views`` fails if a margin is negative.
      - Input hold constraint
      - Earliest output
      - Margin after 10 ps uncertainty
-     - Sign-off slack, route-8 FF
+     - Sign-off slack, route-10 FF
    * - ``s2m_*``, ``m2s_*``
-     - -33.0
-     - 41.5
-     - 23.0
-     - 14.2
+     - -36.7
+     - 51.2
+     - 26.7
+     - 11.3
    * - ``host_*``, ``snp_*``
-     - -34.8
-     - 58.3
-     - 24.8
-     - 14.3
+     - -27.5
+     - 58.7
+     - 17.5
+     - 5.4
    * - ``dp_*``
-     - -28.9
-     - 44.8
-     - 18.9
-     - 10.9
+     - -25.0
+     - 47.4
+     - 15.0
+     - 5.7
    * - ``reg_*`` (``clk_reg``)
-     - -32.5
-     - 57.2
-     - 22.5
-     - 15.5
+     - -30.0
+     - 59.6
+     - 20.0
+     - 10.7
 
 Every port group has margin at every corner. The slow view's setup margins
-lie 9 to 20 ps under sign-off's slacks, from the 10% more RC. The fast
-view's hold margins lie 7 to 11 ps over them, because sign-off launches an
-input from the reference register's early, derated arrival and we from the
-mean. The views' minimum period of ``clk_core`` is 1,204.8 ps at slow,
-847.2 ps at typical and 657.7 ps at fast.
+lie 5 to 19 ps under sign-off's slacks, but the pass-through's lies 32 ps
+over them. For setup, sign-off counts inputs and outputs alike from the
+reference register's late, derated clock arrival, which lies after the
+mean (180.3 ps against 167.2 ps in route-10's fast setup report), and we
+count from the midway of the view's clock tree paths, which at slow lies 8
+ps before it. Taking the median of each group, the slow view therefore
+gives the outputs on ``clk_core`` about 21 ps less margin than sign-off
+and the inputs 18 to 46 ps more. The worst port of ``s2m_*``, ``m2s_*``
+and of ``host_*``, ``snp_*`` is thus an output in the view and an input in
+sign-off. The fast view's hold margins lie 9 to 15 ps over sign-off's
+slacks, because sign-off launches an input from the reference register's
+early, derated arrival and we from the mean. The views' minimum period of
+``clk_core`` is 1,209.7 ps at slow, 849.5 ps at typical and 674.5 ps at
+fast.
 
 These margins hold for neighbours clocked at the block's mean register
 arrival. A neighbour clocked at either end of the insertion delay's spread
-(99 ps at slow, 47 ps at fast) loses up to half of it, which at fast is
-more than the pass-through's hold margin. The chip must therefore balance
-the neighbours' registers to the mean arrival, which sign-off measured at
-312.0 ps (SS), 220.7 ps (TT) and 168.8 ps (FF) for ``clk_core`` and
-81.9 ps, 58.9 ps and 45.7 ps for ``clk_reg``.
+(72 ps at slow, 49 ps at fast) loses up to half of it, which at fast is
+more than the hold margin of the pass-through and of the mesh stop. The
+chip must therefore balance the neighbours' registers to the mean arrival,
+which route-10's sign-off measured at 310.9 ps (SS), 219.2 ps (TT) and
+167.2 ps (FF) for ``clk_core`` and 85.0 ps, 61.7 ps and 48.0 ps for
+``clk_reg``.
 
 **Constraints.** ``bih_func.sdc`` and ``bih_shift.sdc`` hold the clocks
 with their uncertainty, the port delays bit by bit against the reference
-registers (``u_snoop.entry_snoop_ready[44]`` on ``clk_core`` and
-``u_regs.pin_addr[12]`` on ``clk_reg``), the driving cells and loads, the
+registers (``u_tracker.dec_payload_q[46]`` on ``clk_core`` and
+``u_regs.rdata_out[31]`` on ``clk_reg``), the driving cells and loads, the
 derates, the case analysis on ``scan_en`` and the exceptions with their
 bounds. The written files carry no comments, and the reasons for the
 exceptions stand in the source constraints under ``constraints/``.

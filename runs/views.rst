@@ -159,3 +159,101 @@ The views were not read into the chip's own timing or placement tools,
 only into OpenSTA in a one-instance top level. The 10% RC spread of the
 slow and fast SPEF views is our assumption, not the kit's. The GDS view is
 the flow's GDS as sign-off checked it, copied unchanged.
+
+Route-10
+--------
+
+Route-10 is the signed-off layout: the RTL with the added clock gates, the
+spare cells, the 5.4 um grid on M8 and M9, scan chains ordered by clock
+arrival and the post-route ECO stage. Its views were written by ``make
+views`` from the ECO stage's final database (``build/flow/eco/results``,
+final DEF ``de1e799f``), the one that sign-off reads, where route-8's came
+from the layout flow's own final stage. The three SPEF views are now one
+file, the ECO stage's nominal extraction, and the slow and fast views are
+no longer scaled by 1.10 and 0.90. The committed abstract equals the built
+one file by file, and route-10's whole sign-off run read the same hashes.
+``scripts/liberty_ports.py`` on the three Liberty views gave at slow:
+
+.. code-block:: text
+
+   clk_core insertion delay 267.1 to 338.7 ps, midway 302.9 ps
+   ports             in   setup    hold   out    late   early   room  setup margin  hold margin
+   s2m_*, m2s_*     112   450.9   -56.9   138   486.6    91.0    690         163.4         46.9
+   host_*, snp_*     91   351.4   -33.9    75   397.3   122.1    625         187.7         23.9
+   dp_*            1152   506.7   -30.4  1152   438.9    96.1    750         203.3         20.4
+   reg_*             26   141.6   -58.0    33   247.1   123.2   6000        5712.9         48.0
+
+Sign-off's slacks by port group were read from route-10's whole run with
+``scripts/handoff_reports.py``, against commit cc4728e, whose 34 tracked
+inputs equal the run's. Some lines of its port budgets at SS:
+
+.. code-block:: text
+
+   port link layer            560 ps in      112   197     180.1     35.8  s2m_drs_tag[0]
+   port link layer            560 ps out     138   181     200.1    112.0  m2s_birsp_data[30]
+   mesh stop                  625 ps in       91   123     206.8      7.3  snp_rsp_data[3]
+   pass-through               500 ps in     1152  1152     170.8     12.0  dp_s2m_in[522]
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-8
+     - route-10
+   * - database of the views
+     - layout flow's final stage
+     - ECO stage's final stage
+   * - SPEF views, slow, typical, fast
+     - nominal extraction times 1.10, 1, 0.90
+     - nominal extraction at every corner
+   * - ``clk_core`` midway of the views' clock tree paths, slow, typical, fast (ps)
+     - 329.0, 223.9, 163.6
+     - 302.9, 216.4, 167.1
+   * - ``clk_core`` spread of the clock tree paths, slow, fast (ps)
+     - 99, 47
+     - 72, 49
+   * - ``clk_core`` mean register arrival in sign-off, SS, TT, FF (ps)
+     - 312.0, 220.7, 168.8
+     - 310.9, 219.2, 167.2
+   * - ``clk_core`` minimum period, slow, typical, fast (ps)
+     - 1,204.8, 847.2, 657.7
+     - 1,209.7, 849.5, 674.5
+   * - smallest setup margin at slow, views and sign-off (ps)
+     - 184.7, 198.5
+     - 163.4 (``s2m_*``, ``m2s_*``), 170.8 (``dp_*``)
+   * - smallest hold margin at fast, views and sign-off (ps)
+     - 18.9, 10.9
+     - 15.0 (``dp_*``), 5.4 (``host_*``, ``snp_*``)
+
+Without the scaling, the slow view's midway lies 8 ps under sign-off's mean
+arrival where route-8's lay 17 ps over it. Its setup margins now lie 5 to
+19 ps under sign-off's slacks for three groups and 32 ps over for the
+pass-through. This comes from where each counts from. For setup, sign-off
+counts inputs and outputs from the reference register's late, derated
+arrival (180.3 ps at ``u_snoop.g_entry[36].line[23]`` in the FF setup
+report, against a mean of 167.2 ps), and the views from their midway.
+Port by port at slow, the median output on ``clk_core`` reads 20 to 22 ps
+under sign-off and the median input 18 to 46 ps over, depending on the
+group, while the ``reg_*`` ports agree within 6 ps. At fast the views'
+hold margins lie 9 to 15 ps over sign-off's slacks, as in route-8.
+
+The SPEF views are the router's extraction of the final stage, and they
+are not sign-off's. Over the same 71,547 nets they hold 184.7 pF of total
+net capacitance against 169.7 pF in sign-off's extraction of route-10,
+8.8% more, with more of it to ground and less as coupling, and 1.6% less
+resistance. The other 141 nets are the inputs that the block never reads.
+The equality with sign-off's extraction that we found for route-8 does not
+hold here, and the Liberty views are timed on the router's figures. We
+have not separated how much of the gaps above comes from it.
+
+Route-10's whole run failed only its rebuilt check, on a stale
+``bih_undriven.sdc`` in the build's view folder, which no rule of ``make
+views`` writes:
+
+.. code-block:: text
+
+   FAIL  rebuilt      4 of 5 items passed, 18 s
+           fail views/bih_*.sdc: 2 files are committed and 3 built: bih_undriven.sdc
+
+The views were not read into a top level, ``make views-check-fails`` was
+not run on them, and the excerpts in ``reports/`` are still route-8's.
