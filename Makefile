@@ -240,7 +240,8 @@ bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 	  IR_ODB=$(abspath $(BUMP_ODB)) IR_POWER=$(abspath $(BUMP_SWEEP_POWER)) \
 	  IR_MACRO_W="$(BUMP_MACRO_W)" IR_LIBERTY=$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 	  IR_SOURCES="$$(ls $(abspath $(BUMP_SWEEP))/*.toml)" IR_REPORT=$(abspath $(BUMP_SWEEP))/drop.txt
-	sort -k5 -n -r $(BUMP_SWEEP)/drop.txt | head -8
+	sort -k5 -n -r $(BUMP_SWEEP)/drop.txt > $(BUMP_SWEEP)/worst.txt
+	head -8 $(BUMP_SWEEP)/worst.txt
 
 # Full rebuild to GDS and the hand-off views, and the whole sign-off run
 .PHONY: signoff
