@@ -224,12 +224,12 @@ Where the array falls over the block is not known either, so we moved it
 over its whole period and sign off at the worst place found. There the VDD
 pads are centred at (20.16 + 54i, 13.8 + 54j) um and the VSS pads at
 (49.36 + 54i, 40.8 + 54j) um from the die's lower left corner. The top row
-of VSS pads then lies just beyond the north edge and feeds nothing, and the
-nearest VSS pad is 40 um from the BISnp FIFO's register files, which draw
-5.4 mW each against the north edge. The block reads 1.30% (9.1 mV) on VDD
-and 2.49% (17.4 mV) on VSS there, so 3.6 mV of the 21 mV limit is left.
-The worst alignment for VDD alone, with VDD pads at (49.86, 40.8) um, reads
-2.40% (16.8 mV) on VDD.
+of VSS pads is then centred 4 um beyond the north edge, and none of its
+points reaches a strap, so the nearest VSS pad is 40 um from the BISnp
+FIFO's register files, which draw 5.4 mW each against the north edge.
+The block reads 1.30% (9.1 mV) on VDD and 2.45% (17.1 mV) on VSS there, so
+3.9 mV of the 21 mV limit is left. The worst alignment for VDD alone, with
+VDD pads at (49.86, 40.8) um, is milder, at about 2.4% on VDD.
 
 The chip may therefore place the block at any offset to its bumps, as long
 as the bumps are at least this dense and each pad reaches the M9 straps

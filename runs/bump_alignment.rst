@@ -198,15 +198,55 @@ leaves 3.6 mV of the 21 mV limit on VSS. The worst point is now a hold
 buffer in the top row between the two register files, 3 um north of the
 last VSS strap on M8.
 
+Merged block
+------------
+
+The same grid and sources then went through the flow of the clock-gated
+RTL, with its spare cells and timing ECO (``make flow-gds NUM_CORES=4`` on
+commit fd5a5df with this record). ``make check-bump-sources`` passed on its
+final DEF, since its die and M9 straps are those above, and
+``make bump-sweep`` with so-ir-main's power put the worst alignment at the
+signed-off one again, 2.37% on VSS in the estimate. Sign-off read 83.8 mW:
+
+.. code-block:: text
+
+   so-ir-main
+   drop/VDD pass 1.2993 % (at most 3), 9.09 mV at u_ingress.u_fifo_info.u_macro (39.76, 134.304)
+   drop/VSS pass 2.4461 % (at most 3), 17.1 mV at u_ingress.u_fifo_addr.u_macro (25.504, 133.536)
+
+That leaves 3.9 mV of the limit on VSS. In short, at the worst alignment
+found over the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Run
+     - Worst rail
+     - Margin to 21 mV
+   * - frozen RTL, route-8 grid
+     - so-ir-worst0
+     - VDD 4.71% (33.0 mV)
+     - -12.0 mV
+   * - frozen RTL, new grid
+     - so-ir-worst
+     - VSS 2.49% (17.4 mV)
+     - 3.6 mV
+   * - clock-gated RTL, spares and ECO, new grid
+     - so-ir-main
+     - VSS 2.45% (17.1 mV)
+     - 3.9 mV
+
 What was not checked
 --------------------
 
-The whole sign-off did not run on the new layout, only the power, drop,
-layout and timing checks above. The SRAM and register file power is
-Liberty's typical figure plus the specification's, and the cells' power
-comes from one workload, so every drop here is an estimate. The drop of
-the chip's own grid above the pads, and pads beyond the die that feed the
-chip's straps next to the block, are left out. The estimate sweeps in
-steps of 2.7 x 3 um, and around the worst shifts in steps of 0.9 x 0.3 um,
-so a worse alignment between its steps is possible, though the drop changes
-only where a point leaves a strap or a strap leaves a pad.
+The whole sign-off did not run on either new layout, only the power and
+drop checks, and on the frozen RTL's the layout and timing checks above.
+The SRAM and register file power is Liberty's typical figure plus the
+specification's, and the cells' power comes from one workload, so every
+drop here is an estimate. The drop of the chip's own grid above the pads,
+and pads beyond the die that feed the chip's straps next to the block, are
+left out. The estimate sweeps in steps of 2.7 x 3 um, and around the worst
+shifts in steps of 0.9 x 0.3 um, so a slightly worse alignment between its
+steps is possible. In x the feed points change only where a strap's centre
+line crosses a pad's edge.
