@@ -203,10 +203,11 @@ Merged block
 
 The same grid and sources then went through the flow of the clock-gated
 RTL, with its spare cells and timing ECO (``make flow-gds NUM_CORES=4`` on
-commit fd5a5df with this record). ``make check-bump-sources`` passed on its
-final DEF, since its die and M9 straps are those above, and
-``make bump-sweep`` with so-ir-main's power put the worst alignment at the
-signed-off one again, 2.37% on VSS in the estimate. Sign-off read 83.8 mW:
+commit fd5a5df with this record). Its final DEF is route-10's, byte for
+byte. ``make check-bump-sources`` passed on it, since its die and M9
+straps are those above, and ``make bump-sweep`` with so-ir-main's power put
+the worst alignment at the signed-off one again, 2.37% on VSS in the
+estimate. Sign-off read 83.8 mW, and route-10's whole run the same drop:
 
 .. code-block:: text
 
