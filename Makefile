@@ -249,7 +249,7 @@ bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 SIGNOFF_ARGS ?=
 signoff: synth flow-gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
-	    $(MAKE) checks cell-breakdown flow-hold-report; exit $${status:-0}
+	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report; exit $${status:-0}
 
 # Readable excerpts of the last whole sign-off run, naming the run and the
 # commit it was made from

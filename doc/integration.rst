@@ -337,7 +337,7 @@ route-10.
        Spare cells are logic cells and stand in both.
    * - SPEF
      - ``bih_slow.spef``, ``bih_typical.spef``, ``bih_fast.spef``
-     - the final extraction, which sign-off uses at every corner
+     - the router's extraction of the final block, the same at every corner
 
 Each Liberty view is written in a session of its own with only its corner
 loaded, on its own corner's SPEF, from the functional constraints without
@@ -352,11 +352,15 @@ all name the two clocks, and every port is registered in its own clock's
 domain, so the port arcs do not depend on them.
 
 **Parasitics.** ASAP7 gives one set of extraction rules, with a single
-model, and sign-off times the slow, typical and fast corners on that one
-extraction. The three SPEF views are therefore the same file, the final
-stage's extraction with the platform's resistance per via cut, named for
-the corner it serves. The chip should add its own interconnect margin at
-the slow and fast corners if its flow expects one.
+model, and sign-off times the slow, typical and fast corners on one
+extraction. The three SPEF views are the same file, the router's
+extraction of the final block, on which the flow's final report and the
+ECO stage time it, named for the corner it serves. It is not sign-off's
+own extraction: on route-10's 71,547 nets it holds 184.7 pF of
+capacitance against sign-off's 169.7 pF, 8.8% more, with 1.6% less
+resistance, so the views read the block somewhat slower than sign-off
+does. The chip should add its own interconnect margin at the slow and fast
+corners if its flow expects one.
 
 **Pins.** The LEF agrees with the floorplan of the specification
 (*Back-invalidate handler*, "Floorplan") and the port lists of *Interface

@@ -1110,7 +1110,7 @@ that density the grid above drops about 6 mV, and the margin to 21 mV has
 to cover the current crowding and vias that this one-dimensional estimate
 leaves out, and the logic. The drop grows with the square of the feeding
 pitch, which makes the upper layers the lever. The layout halves the M7
-pitch to 5.4 um and the M8 and M9 pitch to 10.8 um over the whole core (M8
+pitch to 5.4 um and first set the M8 and M9 pitch to 10.8 um over the whole core (M8
 and M9 carry no signals). M6 stays at 5.4 um, because at 10.8 um it freed
 tracks for the through bus but took the drop over 3%. The core's M5 straps
 are at 2.7 um so that they reach the channel rows of the tracker row, and
@@ -1120,6 +1120,13 @@ placement's own analysis, with the SRAMs' Liberty power and default
 activity, so the figure is an estimate. The run record *Placement:
 pass-through bands, pin channels and grid pitch* gives the steps. Note that
 the drop of the chip's grid above the M9 pins adds to ours.
+
+Sign-off feeds the block at the worst alignment of the assumed bump array
+over its period, where one rail's nearest pad lies 40 um from the BISnp
+FIFO's register files at the north edge. For that, M8 and M9 now run at
+5.4 um, and the register files have a grid of their own with M6 at 2.16 um
+and M7 at 2.7 um. The run record *Bump alignment and the grid at the north
+edge* gives the alignments and the figures.
 
 Throughput and snoop rate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
