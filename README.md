@@ -17,7 +17,7 @@ Release 1.0 is the block as signed off at commit @RELEASE@ (tag `v1.0`):
 the frozen RTL with the clock gates of the coverage review (commit
 eb491ed), spare cells, a power grid checked at the worst alignment of the
 assumed bump array, and a post-route timing ECO stage. `release-1.0` is
-`make signoff SIGNOFF_ARGS="--release --record"` on a clean clone of that
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of that
 commit with an empty HOME, on 8 threads, which rebuilt the block, its
 views and the sign-off in @TIME@ and ended with **SIGNOFF PASS** and
 nothing open; its figures are recorded in `runs/signoff.csv` and the run
@@ -77,8 +77,9 @@ review found loading under a shared enable. Open items and weak points:
   write-data bit that is never read back, and an inverted clock at one snoop
   entry's record gate, which loads the same values half a cycle early).
 - The Liberty views carry no on-chip variation on clock-to-output, and
-  their output tables start at the pin's own wire capacitance; see
-  `doc/integration.rst`.
+  their output tables start at the pin's own wire capacitance. The SPEF
+  views are the router's extraction, with 8.8% more capacitance than
+  sign-off's own. See `doc/integration.rst`.
 
 The Murphi models and their limits are described in `doc/models.rst`,
 faults found in the plan in `doc/design_review.rst`, and what chip
@@ -119,7 +120,7 @@ the early sign-off run on the placed design, and the project's own checks.
 post-route ECO stage, and the hand-off views (LEF, Liberty, netlist, SPEF,
 SDC; `make views`), runs the whole sign-off and then the own checks, the
 placed-cell breakdown and the hold report. It takes about 45 minutes on 8
-threads. `make signoff SIGNOFF_ARGS="--release --record"` is the release
+threads. `make signoff SIGNOFF_ARGS=--release` is the release
 run. The committed abstract under `views/` must equal a rebuild, so after
 a layout change run `make views-update` and commit it; `make reports
 REPORTS_RUN=NAME REPORTS_COMMIT=REV` writes the sign-off report excerpts
