@@ -141,6 +141,12 @@ checks-fail: $(SYNTH_NETLIST)
 	    open(sys.argv[2], "wb").write(data.replace(b"fakeram7_256x32", b"fakeram_256x64_", 1))' \
 	    $(PLACED_ODB) $(BUILD)/checks-bad/withdrawn.odb && ! scripts/check_withdrawn.py $(BUILD)/checks-bad/withdrawn.odb)
 
+# The negative forms of the checks that need the final layout, the views or
+# a whole sign-off run
+.PHONY: layout-checks-fail
+layout-checks-fail: clock-gating-fail cell-breakdown-fails bump-sources-fails views-check-fails \
+  reports-fails
+
 # Clock-gating coverage, of the newest layout netlist unless another is named
 CLOCK_GATING_NETLIST ?= $(OWN_LAYOUT_NETLIST)
 CLOCK_GATING_DIR := $(BUILD)/clock_gating
