@@ -86,6 +86,18 @@ mean.
      - ``clk_reg``
      - 4 ns
 
+The minimum delays are 0 ps at both ends, counted from the same mean
+arrival. An input may therefore change as early as the mean clock arrival
+at the block's registers, and the block holds it long enough with its own
+port buffer and, where needed, hold cells. Likewise an output of the block
+changes no earlier than that mean arrival plus the block's own
+clock-to-output, so a neighbour's register clocked at the mean arrival
+needs no hold delay of its own beyond its hold time and the 10 ps
+uncertainty. Both rest on the chip clocking its registers at the block's
+mean arrival (see *Clocks and resets*). Sign-off holds the block's port
+registers within 62.5 ps of that mean; route-10 has them within 24 ps at
+the slow corner.
+
 Clocks and resets
 -----------------
 
