@@ -13,39 +13,43 @@ rebanked on 256x32 macros.
 
 ## Release 1.0
 
-Release 1.0 is the block as signed off at commit @RELEASE@ (tag `v1.0`):
+Release 1.0 is the block as signed off at commit 65675f6 (tag `v1.0`):
 the frozen RTL with the clock gates of the coverage review (commit
 eb491ed), spare cells, a power grid checked at the worst alignment of the
 assumed bump array, and a post-route timing ECO stage. `release-1.0` is
 `make signoff SIGNOFF_ARGS=--release` on a clean clone of that
 commit with an empty HOME, on 8 threads, which rebuilt the block, its
-views and the sign-off in @TIME@ and ended with **SIGNOFF PASS** and
-nothing open; its figures are recorded in `runs/signoff.csv` and the run
-in `runs/release.rst`. `ci` is `make ci` on a clean clone of the release
-commit with an empty HOME. SRAM timing and power rest on typical-only
-views and are estimates.
+views and the sign-off in 38 minutes and ended with **SIGNOFF PASS** and
+nothing open, its figures equal to those recorded in `runs/signoff.csv`
+from route-10, the same layout built in the working tree. The run is
+described in `runs/release.rst`, and excerpts of its reports stand in
+`reports/`. `ci` is `.ci/run` on a clean clone of commit f866890 with an
+empty HOME (5 steps passed in under 10 minutes). The commits after the
+release commit change only documents, records, the layout picture, report
+excerpts and a make target that gathers the negative forms of the checks.
+SRAM timing and power rest on typical-only views and are estimates.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +@SETUP@ ps (SS, 5% OCV, 40 ps uncertainty), both modes | release-1.0 |
-| Hold | met at SS and FF, 10 ps uncertainty | +@HOLD@ ps (a `host_req_` input at FF); SRAM inputs +9.9 ps at FF in the flow's report | release-1.0 |
-| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew @SKEW@ ps (limit 62.5 ps) | release-1.0 |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +52.5 ps (SS, 5% OCV, 40 ps uncertainty), both modes | release-1.0 |
+| Hold | met at SS and FF, 10 ps uncertainty | +5.4 ps (a `host_req_` input at FF); SRAM inputs +9.9 ps at FF in the flow's report | release-1.0 |
+| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 24 ps (limit 62.5 ps) | release-1.0 |
 | SLVT share | at most 25% of cells | 2.2% synthesized, 2.7% placed, 0.9% final | release-1.0 |
-| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), @UTIL@% final | release-1.0 |
+| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), 52.4% final | release-1.0 |
 | Outline | die at most 31,323 um2 (frozen) | 216.432 x 144.720 um, 31,322 um2 | release-1.0 |
-| Static IR drop | 3% per rail | @VDD@% VDD, @VSS@% VSS at the worst alignment of the assumed bump array | release-1.0 |
+| Static IR drop | 3% per rail | 1.30% VDD, 2.45% VSS at the worst alignment of the assumed bump array | release-1.0 |
 | Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | release-1.0, ci |
 | Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | release-1.0 |
 | Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% on sequential lines (`msgs_per_kcycle`, `occupancy_pct`) | release-1.0 |
 | BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | release-1.0 |
-| Size | about 50,000 placed cells, 16 SRAMs | 56,949 synthesized, @PLACED@ placed without taps (1,253 of them hold buffers, 816 spares) | release-1.0 |
+| Size | about 50,000 placed cells, 16 SRAMs | 56,949 synthesized, 69,444 placed without taps (1,253 of them hold buffers, 816 spares) | release-1.0 |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | release-1.0 |
 | Equivalence | final netlist equal to the RTL | proved | release-1.0, ci |
 | Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | release-1.0 |
 | Coverage | 90% of RTL lines and branches | 100% of 639 lines, 100% of 232 branches | release-1.0 |
-| Power | (no limit) | @POWER@ mW on the workload at TT, 63.9 mW of it the memories' fixed figures | release-1.0 |
+| Power | (no limit) | 83.8 mW on the workload at TT, 63.9 mW of it the memories' fixed figures | release-1.0 |
 
 The placed cells by kind (`make cell-breakdown`) are 43,270 logic, 12,543
 scan flops, 1,253 hold buffers, 6,839 setup and design repair buffers,
@@ -60,7 +64,7 @@ The RTL was frozen at commit 14fb674 (runs/rtl_freeze.rst) with a die of
 change since, at eb491ed, gates seven register groups that the clock-gating
 review found loading under a shared enable. Open items and weak points:
 
-- Hold passes by @HOLD@ ps at a `host_req_` input, which the port contract
+- Hold passes by 5.4 ps at a `host_req_` input, which the port contract
   (minimum input delay 0 at the mean clock arrival) leaves with only its
   port buffer. The SRAM inputs pass by 9.9 ps at FF in the flow's own
   report; the SRAMs' hold times come from typical-only views and carry no
