@@ -243,5 +243,13 @@ coverage review (commit eb491ed, record *Clock-gating coverage*).
 Hand-off views
 --------------
 
-The views of route-8's database, what was read in them, and the excerpts
-of its whole sign-off run are in the record :doc:`views`.
+The views of route-8's and route-10's databases and what was read in them
+are in the record :doc:`views`.
+
+Release 1.0
+-----------
+
+Release 1.0 is route-10, built again from a clean clone of commit 65675f6
+and signed off there with the release bars: SIGNOFF PASS, nothing open,
+every figure equal to route-10's record. The record :doc:`release` gives
+the run, its time and CI, and ``reports/`` holds excerpts of its reports.
