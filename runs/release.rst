@@ -128,6 +128,16 @@ REPORTS_RUN=release-1.0 REPORTS_COMMIT=65675f6`` wrote the excerpts under
    * - power on the workload, TT
      - 83.8 mW
 
+Record run
+----------
+
+After the release run, ``signoff run signoff/bih.toml --record`` on the
+same clean build, in a folder of its own, also ended in SIGNOFF PASS (30
+checks passed, the record check not applicable since it writes the
+record), in 33 minutes. The 27 figures it wrote equal, to the last digit,
+those that route-10 recorded in ``runs/signoff.csv``, so the file was left
+as it stands.
+
 CI
 --
 
