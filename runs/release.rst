@@ -155,6 +155,9 @@ it:
    checks           pass      69 s
    5 passed, 0 failed
 
+The same on a clean clone of commit a611766, the last before this
+record's final edit, passed all 5 steps again in 8 minutes 52 seconds.
+
 Not run for the release: the protocol models (``make model``, outside CI;
 the two long configurations passed on the present model this session), a
 second placement seed, and any chip-level timing of the views.

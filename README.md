@@ -23,8 +23,8 @@ views and the sign-off in 38 minutes and ended with **SIGNOFF PASS** and
 nothing open, its figures equal to those recorded in `runs/signoff.csv`
 from route-10, the same layout built in the working tree. The run is
 described in `runs/release.rst`, and excerpts of its reports stand in
-`reports/`. `ci` is `.ci/run` on a clean clone of commit f866890 with an
-empty HOME (5 steps passed in under 10 minutes). The commits after the
+`reports/`. `ci` is `.ci/run` on a clean clone of commit a611766 with an
+empty HOME (5 steps passed in 9 minutes). The commits after the
 release commit change only documents, records, the layout picture, report
 excerpts and a make target that gathers the negative forms of the checks.
 SRAM timing and power rest on typical-only views and are estimates.
