@@ -117,6 +117,9 @@ NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(LAYOUT_OUTPUTS))
 # scan shift and four-state reset simulations of the netlists
 -include scripts/own_checks.mk
 
+# first functional ECO, release 1.1
+include eco/eco1.mk
+
 .PHONY: checks check-withdrawn check-vt
 checks: check-withdrawn check-vt own-checks clock-gating
 
