@@ -13,12 +13,14 @@ def = "build/eco1/flow/results/6_final.def"
 gds = "build/eco1/flow/results/6_final.gds"
 
 # Release 1.0 after its timing ECO. Only metal and the pins of the reused
-# cells change: no cell is added, removed, moved or resized.
+# cells change: no cell is added, removed, moved or resized. The one
+# exception is the spare flop that becomes bit 9 of the quiet count, which
+# joins the counter's gated clock and so is a new sink of the clock tree.
 [frozen]
 start = "build/flow/eco/results/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-except = []
-reason = "a metal-only change on release 1.0"
+except = ["spare_23_sdfhx1_0"]
+reason = "metal-only change on release 1.0; spare_23_sdfhx1_0, bit 9 of the quiet count, is clocked by the counter's gated clock"
 
 [[mode]]
 name = "func"
