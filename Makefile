@@ -190,9 +190,9 @@ cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
 	    2> $(BUILD)/checks-bad/stray_cell.log
 	grep "no rule for stray" $(BUILD)/checks-bad/stray_cell.log
 
-# what CI runs on every landing
+# what CI runs on every landing, the first functional ECO's bench included
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
+CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks eco1-ci
 
 .PHONY: ci signoff-rtl signoff-early
 ci:

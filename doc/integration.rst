@@ -193,7 +193,9 @@ The handler works only if its neighbours keep these rules, which
 - Let a snoop take effect after every read fill delivered before it.
 - Never send host opcode ``4'hF``.
 - Expect the mesh stop not to be reset with the core. Responses to snoops
-  sent before a core reset are taken and dropped for 512 cycles after it.
+  sent before a core reset are taken and dropped for 1,024 cycles after it
+  (512 in release 1.0), so the mesh stop's longest snoop delay must be under
+  1,000 cycles.
 
 **Register bus.** Use the four-phase handshake on ``clk_reg``, keep the
 request, address and data stable until ``reg_ack`` rises, and start a new
@@ -299,13 +301,43 @@ and an ``INVx1`` of one cluster. A constant high comes from a spare
 inverter whose input stays tied, and a 2:1 mux is the ``AO22x1`` with an
 ``INVx1`` on the select. A spare flop takes its ``CLK`` from the nearest
 leaf net of the clock tree, one more pin on that leaf. Its ``SE`` and
-``SI`` stay tied, so it stays off the chains and its faults are not tested
-until a full release stitches it in.
+``SI`` can stay tied, which leaves it off the chains with its faults
+untested, or join a chain by metal between two neighbouring flops of the
+same leaf, as release 1.1 did.
 
 Only the nets whose pins change are routed again, and the result is signed
 off with the same limits and a ``[frozen]`` table that keeps the base
 layers, so any cell that moved or changed master fails. The cells the fix
 used are then no longer spares, and the record of the fix names them.
+
+Release 1.1
+-----------
+
+Release 1.1 is the first functional ECO, made in metal alone on release
+1.0's routed database. For the chip it changes three things.
+
+- The quiet time after a core reset is 1,024 cycles (512 in release 1.0),
+  so the mesh stop may now take up to 1,000 cycles from a snoop to its
+  response. A mesh stop that meets the old bound of 500 also meets this
+  one.
+- ``ID`` reads ``0xB1C0_0101``.
+- Scan chain 4 has 781 flops, since the quiet counter's new bit joined it
+  between bits 8 and 6. ATPG patterns must be generated again from the
+  release 1.1 netlist, and its scan order is in
+  ``build/eco1/flow/reports/scan_chains.txt``.
+
+Nothing else changes at the pins. The outline, the pins, the LEF, the
+supply grid and the bump sources are release 1.0's, and the LEF rebuilt
+from the ECO's database equals release 1.0's. Take the abstract from
+``views/eco1/`` (LEF, Liberty at each corner, SDC per mode) and the other
+views from ``make eco1-views``, which writes them all into
+``build/eco1/views``. The Liberty views differ from release 1.0's only in
+the small changes of extracted load that the rerouted nets bring.
+
+``make eco1`` builds the ECO from a clean checkout, release 1.0's database
+first, and ``make eco1-signoff`` signs it off with
+``signoff/bih_eco1.toml``. The cells it used are listed in the record of
+the ECO.
 
 Views
 -----

@@ -768,8 +768,8 @@ other address reads as zero and ignores writes. All registers live in the
    * - ``0x0000``
      - ``ID``
      - RO
-     - ``0xB1C0_0100``
-     - Block identifier and version
+     - ``0xB1C0_0101``
+     - Block identifier and version (``0xB1C0_0100`` in release 1.0)
    * - ``0x0004``
      - ``CTRL``
      - RW
@@ -821,11 +821,12 @@ credit counters and the control and status registers clear. While it is
 asserted, ``host_req_rd_ready``, ``host_req_wr_ready`` and
 ``snp_rsp_ready`` are low, no credit is
 returned and nothing is sent. After release the handler returns its initial
-credits as above. For the quiet time of 512 cycles after release, snoop
+credits as above. For the quiet time of 1,024 cycles after release, snoop
 responses are taken and dropped (each counts in ``DROP_COUNT``) and no
-snoop is issued. BISnps and host requests are taken as usual. The mesh
-stop's longest snoop delay, from a snoop to its response, must be under 500
-cycles. A register access that the handler accepted before the core reset
+snoop is issued. BISnps and host requests are taken as usual, and
+``STATUS[24]`` is high for exactly the quiet time. The mesh stop's longest
+snoop delay, from a snoop to its response, must be under 1,000 cycles.
+Release 1.0 had a quiet time of 512 cycles and a bound of 500. A register access that the handler accepted before the core reset
 completes with the data that it read before the reset. A new access waits
 until the core reset has been released. The handler accepts an access in
 the ``clk_core`` cycle after the second ``clk_reg`` edge that samples
@@ -858,7 +859,9 @@ Neighbours' duties
 - After a core reset the port side delivers no S2M message that answers an
   M2S message sent before the reset, and expects no BIRsp for a BISnp sent
   before it.
-- The mesh answers every snoop within 500 cycles. When a snoop finds a
+- The mesh answers every snoop within 1,000 cycles (500 for release 1.0),
+  so that no response to a snoop sent before a core reset arrives after
+  the quiet time. When a snoop finds a
   dirty line, the mesh first sends the line's writeback as a host write.
   It sets ``writeback`` in the response whenever it has sent a writeback of
   the line that the handler had not yet accepted when the response is sent. A snoop takes effect after any

@@ -450,11 +450,14 @@ pin, and both sides restart with zero credits. Each side synchronizes the
 pin itself and may leave reset a cycle apart. Each therefore waits 8 cycles
 after release before it returns its initial credits, one per cycle. The
 mesh stop is not reset, and it may still answer snoops sent before the
-reset. For 512
+reset. For 1,024
 cycles after release the handler takes snoop responses and drops them
 (counting each in ``DROP_COUNT``) and issues no snoop, while it takes BISnps
 and host requests as usual. The mesh's longest snoop delay must therefore
-stay under 500 cycles. A register access accepted before the reset
+stay under 1,000 cycles. Revision 1.1 doubled the quiet time from 512
+cycles, so that a mesh stop with snoop delays of up to 1,000 cycles can be
+attached. The counter gained a tenth bit, made as a metal-only change on
+release 1.0 (see *Releases*). A register access accepted before the reset
 completes with the data it read before the reset, because the core-side
 handshake flops are reset by the register reset, and a new access waits
 until the core reset is released. The pass-through has no reset and keeps
@@ -933,6 +936,12 @@ the set.
        credits of held reads in about half of them, and writes of 0 to 4 to
        ``CTRL.reserve``
      -
+   * - ``quiet_time``
+     - release 1.1 only: a snoop response in the last quiet cycle, the
+       first snoop on the cycle after the quiet time, ``STATUS[24]`` at both
+       edges, a core reset in mid-quiet-time that restarts the count, and
+       the ``ID`` read
+     - ``quiet_cycles``, ``block_id``
 
 The runs are checked on the RTL and on the synthesized and final netlists.
 The project's scripts add a scan shift simulation through each chain, a
@@ -1260,5 +1269,33 @@ Goals
    * - ``bisnp_per_kcycle``
      - at least min(1,000, 12.5 x ``snoop_entries``)
 
+Release 1.1 adds two goals of its own: ``quiet_cycles`` of exactly 1,024
+and ``block_id`` of exactly ``0xB1C0_0101``.
+
 The design review, with the faults found in the plan and the test or run
 that covers each, is in *Design review of the back-invalidate handler*.
+
+Releases
+--------
+
+**Release 1.0** is the design as frozen, with a quiet time of 512 cycles and
+``ID`` ``0xB1C0_0100``. Its RTL, bench and layout scripts stay as they are,
+so that make rebuilds its database.
+
+**Release 1.1** is revision 1.1 of this specification: a quiet time of 1,024
+cycles and ``ID`` ``0xB1C0_0101``. It is made as a functional ECO in metal
+alone on release 1.0's routed database, from its spare cells. The RTL and
+bench changes are patches in ``eco/``, which make applies to a copy, and the
+ECO has its own sign-off configuration with the same limits.
+
+The quiet counter's tenth bit is a spare flop on the counter's gated clock,
+and four spare gates make its next state and the end of the quiet time.
+With ``c`` the carry out of bits 0 to 8 and ``q9`` the new bit, the flop
+takes ``q9 xor c`` outside reset, and the quiet time ends when both are high.
+The flop gives only ``q9`` inverted, so the spare XOR gives
+``not (q9 xor c)``, which equals ``q9`` whenever ``c`` is high, and one NAND
+of it with ``c`` ends the quiet time. Bit 0 of the read data takes one spare
+AOI21 in place of the mux's last gate for that bit, which adds the inverted
+decode of index 0 that the other ``ID`` bits already use. The new flop
+joins the counter's scan chain (chain 4, now 781 flops) between bits 8
+and 6, so that the tester observes it.
