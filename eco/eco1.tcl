@@ -320,6 +320,11 @@ dict for {name entry} $before {
     incr removed
   }
 }
+set net_report [open $::env(REPORTS_DIR)/eco1_nets.txt w]
+foreach name [lsort [dict keys $::touched]] {
+  puts $net_report $name
+}
+close $net_report
 utl::info FLW 970 [format "ECO1: %d cells added, %d removed, %d moved, %d resized, %d nets routed again, %d antenna violations" \
   $added $removed $moved $resized [dict size $::touched] $antenna_violations]
 if { $added + $removed + $moved + $resized > 0 } {
@@ -387,6 +392,19 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 close $chain_report
+
+# Clock arrival at the counter's flops, the new one among them: the latest
+# (slow corner) and the earliest (fast corner)
+set arrival_report [open $::env(REPORTS_DIR)/eco1_clock_arrival.txt w]
+puts $arrival_report [format "%-40s %10s %10s" sink late_ps early_ps]
+foreach pin [get_pins -of_objects [get_nets [$count_clock getName]]] {
+  if { [get_property $pin direction] != "input" } {
+    continue
+  }
+  puts $arrival_report [format "%-40s %10.1f %10.1f" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+close $arrival_report
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
