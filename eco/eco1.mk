@@ -70,7 +70,11 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/6_final.odb
 eco1: $(ECO1_RESULTS)/6_final.gds $(ECO1_SYNTH_NETLIST)
 
 # Equivalence of the ECO's netlist with the patched RTL
+# The checker's copy of the netlist gives the spare flop the name of the
+# register that it now is. Without that, the search found no partner for it
+# and ended without an answer after 26 minutes; with it, the proof took two.
 ECO1_EQ_DIR := $(ECO1_DIR)/eq
+ECO1_NEW_REGISTER := u_snoop.quiet_count[9]$$_SDFF_PP0_
 
 .PHONY: eco1-eqcheck
 eco1-eqcheck: $(ECO1_EQ_DIR)/pass
@@ -81,6 +85,10 @@ $(ECO1_EQ_DIR)/pass: $(ECO1_RESULTS)/6_final.odb $(ECO1_SYNTH_NETLIST) tools/eqc
 	    > $(ECO1_EQ_DIR)/reference.log 2>&1 || { tail -20 $(ECO1_EQ_DIR)/reference.log; exit 1; }
 	scripts/drop_output_port.py $(ECO1_RESULTS)/6_final.v $(ECO1_EQ_DIR)/in/netlist.v --top $(TOP) \
 	    $(addprefix --port ,$(EQUIVALENCE_DROPPED_PORTS))
+	python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+	    assert text.count(f" {old} (") == 1, f"no instance {old}"; \
+	    open(path, "w").write(text.replace(f" {old} (", f" \\{new} ("))' $(ECO1_EQ_DIR)/in/netlist.v \
+	    $$(awk '$$2 ~ /_sdfhx1_/ { print $$2 }' $(ECO1_FLOW)/reports/eco1_spares.txt) '$(ECO1_NEW_REGISTER)'
 	cp -r $(ECO1_SYNTH_DIR)/stages $(ECO1_EQ_DIR)/in/stages
 	$(call equivalence_job,tools/eqcheck_job.yaml,$(ECO1_EQ_DIR)/job.yaml)
 	$(call equivalence_run,$(ECO1_EQ_DIR)) > $(abspath $(ECO1_EQ_DIR))/run.log 2>&1 \

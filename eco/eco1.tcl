@@ -193,6 +193,27 @@ lassign [choose_spares read_id {aoi21x1} \
   id_gate
 close $::spare_report
 
+# Slack at the endpoints that the change reaches, before and after, at
+# each corner, from the worst path to each
+proc endpoint_slack { pin corner delay } {
+  set paths [find_timing_paths -to $pin -corner $corner -path_delay $delay]
+  if { [llength $paths] == 0 } {
+    return "-"
+  }
+  return [format "%.1f" [get_property [lindex $paths 0] slack]]
+}
+
+set endpoints [list [get_pins [$quiet_flop getName]/D] [get_pins [$chain_next getName]/SI] \
+  [get_pins [$read_bit getName]/D]]
+set slack_before [dict create]
+foreach pin $endpoints {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      dict set slack_before [list [get_full_name $pin] $corner $delay] [endpoint_slack $pin $corner $delay]
+    }
+  }
+}
+
 # Cells before the change
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -392,6 +413,21 @@ for { set index 0 } { $index < $chain_count } { incr index } {
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]
 }
 close $chain_report
+
+lappend endpoints [get_pins [$count_top getName]/D]
+set slack_report [open $::env(REPORTS_DIR)/eco1_slack.txt w]
+puts $slack_report [format "%-40s %-6s %-5s %10s %10s" endpoint corner check release_ps eco_ps]
+foreach pin $endpoints {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set key [list [get_full_name $pin] $corner $delay]
+      set before [expr { [dict exists $slack_before $key] ? [dict get $slack_before $key] : "-" }]
+      puts $slack_report [format "%-40s %-6s %-5s %10s %10s" [get_full_name $pin] $corner \
+        [expr { $delay == "max" ? "setup" : "hold" }] $before [endpoint_slack $pin $corner $delay]]
+    }
+  }
+}
+close $slack_report
 
 # Clock arrival at the counter's flops, the new one among them: the latest
 # (slow corner) and the earliest (fast corner)
