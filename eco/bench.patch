@@ -90,7 +90,66 @@
      if (!rst_reg_n) begin
        reg_reset_edges++;
        if (reg_reset_edges > 3) begin
-@@ -3684,6 +3690,238 @@
+@@ -2303,6 +2309,47 @@
+                           write ? "NDR" : "DRS", cmp_at, ack_at, snoop[55], snoop[58:56], snoop[70:59]));
+   endtask
+ 
++  // Two conflicts on the same way of different sets, both waiting for
++  // their acks. A completion in one set orders only that set's conflict.
++  task automatic case_other_set(bit write);
++    bit [7:0]  set = 8'($urandom);
++    bit [45:0] near = line_at(set, {6'h34, 32'($urandom)});
++    bit [45:0] far = line_at(set ^ 8'h80, {6'h34, 32'($urandom)});
++    bit [11:0] near_id = 12'($urandom);
++    int        near_host = queue_host(near, write ? write_op() : read_op(), near_id);
++    int        far_host = queue_host(far, read_op());
++    int        near_snp;
++    int        far_snp;
++    bit [79:0] snoop;
++    wait_forwarded(near_host);
++    wait_forwarded(far_host);
++    if (host_of(near_host).entry % 4 != host_of(far_host).entry % 4)
++      stop("requests of the other-set case in different ways");
++    step(4);
++    near_snp = queue_bisnp(near, 2'd2);
++    far_snp = queue_bisnp(far, 2'd2);
++    wait_decided(near_snp);
++    wait_decided(far_snp);
++    model.check(bisnp_of(near_snp).hit && bisnp_of(far_snp).hit, "BISnp to a line in flight did not collide");
++    conflicts_seen.delete();
++    complete_host(near_host, now() + 2);
++    step(10);
++    schedule_ack(bisnp_of(far_snp).index, now() + 2);
++    schedule_ack(bisnp_of(near_snp).index, now() + 4);
++    wait_answered(near_snp);
++    wait_answered(far_snp);
++    snoop = snoop_data[bisnp_of(far_snp).index];
++    model.check(snoop[58:55] == 0 && snoop[70:59] == 0,
++                $sformatf("%s completion in set %h ordered the conflict in set %h: after %0d count %0d",
++                          write ? "NDR" : "DRS", set, set ^ 8'h80, snoop[55], snoop[58:56]));
++    snoop = snoop_data[bisnp_of(near_snp).index];
++    model.check(snoop[55] && snoop[58:56] == 3'd1 && snoop[70:59] == near_id,
++                $sformatf("%s completion before the ack: snoop after %0d count %0d req_id %h",
++                          write ? "NDR" : "DRS", snoop[55], snoop[58:56], snoop[70:59]));
++    complete_host(far_host, now() + 2);
++    step(20);
++  endtask
++
+   task automatic run_conflicts();
+     ack_auto = 1'b0;
+     cmp_mode = CMP_HOLD;
+@@ -2319,6 +2366,10 @@
+     ack_order_case(1'b0, 0, 5);
+     ack_order_case(1'b1, 6, 0);
+ 
++    // a completion orders only the conflict of its own set
++    case_other_set(1'b0);
++    case_other_set(1'b1);
++
+     // a colliding write holds the BIRsp in either order, also in the spare
+     for (int i = 0; i < 4; i++)
+       case_colliding_write(i[1], i[0]);
+@@ -3684,6 +3735,238 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -329,7 +388,7 @@
    // run
  
    task automatic finish_run();
-@@ -3720,6 +3958,7 @@
+@@ -3720,6 +4003,7 @@
        "reset_core": run_reset_core();
        "reset_reg":  run_reset_reg();
        "passthru":   run_passthru();
