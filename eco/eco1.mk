@@ -21,16 +21,27 @@ $(ECO1_SOURCES): $$(call stamp,eco1-src,,rtl tb $(ECO1_PATCHES))
 	cp $< $@
 
 # Bench on the patched RTL, and the patched bench on the frozen RTL, where
-# the ECO's own cases must fail
+# the ECO's own run must fail. The run stops at its first failed check, the
+# ID, so a second copy of the frozen RTL with only the ID changed shows the
+# quiet-time cases failing too.
 .PHONY: eco1-bench eco1-bench-fails
 eco1-bench: $(ECO1_SOURCES)
 	signoff run $(ECO1_CONFIG) --only design,bench --out $(BUILD)/signoff-eco1-bench
+
+ECO1_ID_ONLY := $(ECO1_DIR)/id_only
 
 eco1-bench-fails: $(ECO1_SOURCES)
 	sed 's|"build/eco1/src/rtl/|"rtl/|' eco/bih_eco1.json > $(ECO1_DIR)/frozen_rtl.json
 	signoff run $(ECO1_CONFIG) --only bench -D design=$(ECO1_DIR)/frozen_rtl.json \
 	    --out $(BUILD)/signoff-eco1-bench-fails > $(ECO1_DIR)/bench_fails.log 2>&1 || true
-	scripts/eco_bench_fails.py $(BUILD)/signoff-eco1-bench-fails/report.json
+	scripts/eco_bench_fails.py $(BUILD)/signoff-eco1-bench-fails/report.json --says "read of 0000 gave b1c00100"
+	rm -rf $(ECO1_ID_ONLY) && mkdir -p $(ECO1_ID_ONLY)
+	cp -r rtl $(ECO1_ID_ONLY)/
+	sed -i "s/32'hB1C0_0100/32'hB1C0_0101/" $(ECO1_ID_ONLY)/rtl/bih_regs.sv
+	sed 's|"build/eco1/src/rtl/|"$(ECO1_ID_ONLY)/rtl/|' eco/bih_eco1.json > $(ECO1_ID_ONLY).json
+	signoff run $(ECO1_CONFIG) --only bench -D design=$(ECO1_ID_ONLY).json \
+	    --out $(BUILD)/signoff-eco1-bench-fails-id > $(ECO1_DIR)/bench_fails_id.log 2>&1 || true
+	scripts/eco_bench_fails.py $(BUILD)/signoff-eco1-bench-fails-id/report.json --says "snoop issued during the quiet time"
 
 # Resynthesis of the patched RTL, the reference of the equivalence checks
 ECO1_SYNTH_DIR := $(ECO1_DIR)/synth

@@ -7,6 +7,7 @@ import sys
 parser = argparse.ArgumentParser()
 parser.add_argument("report")
 parser.add_argument("--run", default="test=quiet_time")
+parser.add_argument("--says", default="", help="text that the run's failure must hold")
 args = parser.parse_args()
 
 try:
@@ -29,6 +30,8 @@ if run.get("status") != "fail":
 # proves nothing.
 if "CHECK FAILED" not in text or "unknown test" in text:
     sys.exit(f"FAIL run {args.run} did not fail on a check: {text[:200]}")
+if args.says not in text:
+    sys.exit(f"FAIL run {args.run} failed on another check than '{args.says}': {text[:200]}")
 failed = sorted(name for name, item in items.items() if item.get("status") == "fail")
 print(f"PASS run {args.run} fails on the frozen RTL: {text[:200]}")
 print(f"failed items: {', '.join(failed)}")
