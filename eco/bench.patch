@@ -90,66 +90,78 @@
      if (!rst_reg_n) begin
        reg_reset_edges++;
        if (reg_reset_edges > 3) begin
-@@ -2303,6 +2309,47 @@
+@@ -2303,6 +2309,57 @@
                            write ? "NDR" : "DRS", cmp_at, ack_at, snoop[55], snoop[58:56], snoop[70:59]));
    endtask
  
-+  // Two conflicts on the same way of different sets, both waiting for
-+  // their acks. A completion in one set orders only that set's conflict.
-+  task automatic case_other_set(bit write);
-+    bit [7:0]  set = 8'($urandom);
-+    bit [45:0] near = line_at(set, {6'h34, 32'($urandom)});
-+    bit [45:0] far = line_at(set ^ 8'h80, {6'h34, 32'($urandom)});
++  // Every snoop entry holds a conflict on way 0 of its own set, waiting
++  // for its ack. A completion in one set orders only that set's conflict.
++  task automatic case_other_sets(bit write, int near);
++    bit [7:0]  base = 8'($urandom);
 +    bit [11:0] near_id = 12'($urandom);
-+    int        near_host = queue_host(near, write ? write_op() : read_op(), near_id);
-+    int        far_host = queue_host(far, read_op());
-+    int        near_snp;
-+    int        far_snp;
++    int        hosts[$];
++    int        snoops[$];
 +    bit [79:0] snoop;
-+    wait_forwarded(near_host);
-+    wait_forwarded(far_host);
-+    if (host_of(near_host).entry % 4 != host_of(far_host).entry % 4)
-+      stop("requests of the other-set case in different ways");
++    ack_auto = 1'b0;
++    cmp_mode = CMP_HOLD;
++    for (int i = 0; i < snoop_entries; i++)
++      if (i == near)
++        hosts.push_back(queue_host(line_at(base + 8'(i), {6'h34, 32'($urandom)}), write ? write_op() : read_op(), near_id));
++      else
++        hosts.push_back(queue_host(line_at(base + 8'(i), {6'h34, 32'($urandom)}), read_op()));
++    foreach (hosts[i])
++      wait_forwarded(hosts[i]);
++    foreach (hosts[i])
++      if (host_of(hosts[i]).entry % 4 != 0)
++        stop("request of the other-set case not in way 0");
 +    step(4);
-+    near_snp = queue_bisnp(near, 2'd2);
-+    far_snp = queue_bisnp(far, 2'd2);
-+    wait_decided(near_snp);
-+    wait_decided(far_snp);
-+    model.check(bisnp_of(near_snp).hit && bisnp_of(far_snp).hit, "BISnp to a line in flight did not collide");
++    foreach (hosts[i])
++      snoops.push_back(queue_bisnp(host_of(hosts[i]).addr, 2'd2));
++    foreach (snoops[i]) begin
++      wait_decided(snoops[i]);
++      model.check(bisnp_of(snoops[i]).hit, "BISnp to a line in flight did not collide");
++    end
 +    conflicts_seen.delete();
-+    complete_host(near_host, now() + 2);
++    complete_host(hosts[near], now() + 2);
 +    step(10);
-+    schedule_ack(bisnp_of(far_snp).index, now() + 2);
-+    schedule_ack(bisnp_of(near_snp).index, now() + 4);
-+    wait_answered(near_snp);
-+    wait_answered(far_snp);
-+    snoop = snoop_data[bisnp_of(far_snp).index];
-+    model.check(snoop[58:55] == 0 && snoop[70:59] == 0,
-+                $sformatf("%s completion in set %h ordered the conflict in set %h: after %0d count %0d",
-+                          write ? "NDR" : "DRS", set, set ^ 8'h80, snoop[55], snoop[58:56]));
-+    snoop = snoop_data[bisnp_of(near_snp).index];
-+    model.check(snoop[55] && snoop[58:56] == 3'd1 && snoop[70:59] == near_id,
-+                $sformatf("%s completion before the ack: snoop after %0d count %0d req_id %h",
-+                          write ? "NDR" : "DRS", snoop[55], snoop[58:56], snoop[70:59]));
-+    complete_host(far_host, now() + 2);
-+    step(20);
++    foreach (snoops[i])
++      schedule_ack(bisnp_of(snoops[i]).index, now() + 2 + i);
++    foreach (snoops[i])
++      wait_answered(snoops[i]);
++    foreach (snoops[i]) begin
++      snoop = snoop_data[bisnp_of(snoops[i]).index];
++      if (i == near)
++        model.check(snoop[55] && snoop[58:56] == 3'd1 && snoop[70:59] == near_id,
++                    $sformatf("%s completion before the ack: snoop after %0d count %0d req_id %h",
++                              write ? "NDR" : "DRS", snoop[55], snoop[58:56], snoop[70:59]));
++      else
++        model.check(snoop[58:55] == 0 && snoop[70:59] == 0,
++                    $sformatf("%s completion in set %h ordered the conflict of entry %0d in set %h", write ? "NDR" : "DRS",
++                              base + 8'(near), bisnp_of(snoops[i]).index, base + 8'(i)));
++    end
++    foreach (hosts[i])
++      if (i != near)
++        complete_host(hosts[i], now() + 2 + i);
++    drain();
 +  endtask
 +
    task automatic run_conflicts();
      ack_auto = 1'b0;
      cmp_mode = CMP_HOLD;
-@@ -2319,6 +2366,10 @@
-     ack_order_case(1'b0, 0, 5);
-     ack_order_case(1'b1, 6, 0);
+@@ -2600,6 +2657,12 @@
  
-+    // a completion orders only the conflict of its own set
-+    case_other_set(1'b0);
-+    case_other_set(1'b1);
+     measure_entries(stream_line(2'b11, 0));
+     drain();
 +
-     // a colliding write holds the BIRsp in either order, also in the spare
-     for (int i = 0; i < 4; i++)
-       case_colliding_write(i[1], i[0]);
-@@ -3684,6 +3735,238 @@
++    // a completion orders only the conflict of its own set, with every
++    // snoop entry open
++    case_other_sets(1'b1, 0);
++    case_other_sets(1'b1, snoop_entries - 1);
++    case_other_sets(1'b0, 0);
+     ack_auto = 1'b0;
+     cmp_mode = CMP_HOLD;
+     entry_sweep();
+@@ -3684,6 +3747,238 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -388,7 +400,7 @@
    // run
  
    task automatic finish_run();
-@@ -3720,6 +4003,7 @@
+@@ -3720,6 +4015,7 @@
        "reset_core": run_reset_core();
        "reset_reg":  run_reset_reg();
        "passthru":   run_passthru();
