@@ -826,7 +826,12 @@ responses are taken and dropped (each counts in ``DROP_COUNT``) and no
 snoop is issued. BISnps and host requests are taken as usual, and
 ``STATUS[24]`` is high for exactly the quiet time. The mesh stop's longest
 snoop delay, from a snoop to its response, must be under 1,000 cycles.
-Release 1.0 had a quiet time of 512 cycles and a bound of 500. A register access that the handler accepted before the core reset
+The quiet time is the 1,024 cycles from the one in which the handler
+leaves reset, the cycle before ``snp_rsp_ready`` first rises. A response
+sampled in any of them is dropped, and the first snoop is issued in the
+cycle after the last one, so it appears at the port 1,024 cycles after
+``snp_rsp_ready`` first rises. Release 1.0 had a quiet time of 512 cycles and a bound
+of 500. A register access that the handler accepted before the core reset
 completes with the data that it read before the reset. A new access waits
 until the core reset has been released. The handler accepts an access in
 the ``clk_core`` cycle after the second ``clk_reg`` edge that samples

@@ -226,6 +226,16 @@ on them is an estimate.
      - 0
      - 10,324
      - :doc:`hold_cells`, :doc:`release`
+   * - eco1-rec
+     - route-10 with ECO 1 in metal: quiet time of 1,024 cycles, ID 0xB1C0_0101
+     - sign-off
+     - +52.5
+     - 0
+     - +6.3
+     - incremental, 16 nets
+     - 0
+     - 10,324
+     - :doc:`eco1`
 
 RTL freeze
 ----------
@@ -253,3 +263,13 @@ Release 1.0 is route-10, built again from a clean clone of commit 65675f6
 and signed off there with the release bars: SIGNOFF PASS, nothing open,
 every figure equal to route-10's record. The record :doc:`release` gives
 the run, its time and CI, and ``reports/`` holds excerpts of its reports.
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's routed database with the first functional
+ECO, made in metal from the spare cells (quiet time of 1,024 cycles, ``ID``
+``0xB1C0_0101``). Eco1-rec is its whole sign-off in the working build,
+recorded in ``runs/signoff.csv`` under ``bih_eco1``. The record
+:doc:`eco1` gives the change, the spares, the timing before and after, the
+bench and the release run.

@@ -26,3 +26,32 @@ bih,setup_slack_ns,0.052543
 bih,synth_cells,56949
 bih,timed_endpoints,54490
 bih,wire_length_um,905824
+bih_eco1,bench_bisnp_per_kcycle,600
+bih_eco1,bench_block_id,2.98215e+09
+bih_eco1,bench_lookup_cycles,5
+bih_eco1,bench_msgs_per_kcycle,1000
+bih_eco1,bench_occupancy_pct,77
+bih_eco1,bench_quiet_cycles,1024
+bih_eco1,bench_random_msgs_per_kcycle_25,966.9
+bih_eco1,bench_random_msgs_per_kcycle_50,680.6
+bih_eco1,bench_random_msgs_per_kcycle_75,431.9
+bih_eco1,bench_random_occupancy_pct_25,25.1
+bih_eco1,bench_random_occupancy_pct_50,50
+bih_eco1,bench_random_occupancy_pct_75,75
+bih_eco1,bench_snoop_entries,48
+bih_eco1,bench_stride257_msgs_per_kcycle,464.2
+bih_eco1,bench_stride257_occupancy_pct,75
+bih_eco1,bisnp_rate_shortfall,0
+bih_eco1,cell_area_um2,10324.4
+bih_eco1,core_area_um2,29780.5
+bih_eco1,die_area_um2,31322
+bih_eco1,excepted_endpoints,252
+bih_eco1,exceptions,14
+bih_eco1,hold_slack_ns,0.006306
+bih_eco1,max_delays_ns,1.25
+bih_eco1,period_ns,1.25
+bih_eco1,power_mw,83.7247
+bih_eco1,setup_slack_ns,0.052543
+bih_eco1,synth_cells,56750
+bih_eco1,timed_endpoints,54494
+bih_eco1,wire_length_um,905880

@@ -29,27 +29,54 @@ release commit change only documents, records, the layout picture, report
 excerpts and a make target that gathers the negative forms of the checks.
 SRAM timing and power rest on typical-only views and are estimates.
 
+## Release 1.1
+
+Release 1.1 is revision 1.1 of the specification: a quiet time of 1,024
+cycles after a core reset (512 in release 1.0), so that a mesh stop whose
+longest snoop delay is under 1,000 cycles can be attached, and `ID` reads
+`0xB1C0_0101`. It is the block's first functional ECO, made in metal alone
+on release 1.0's routed database from its spare cells: five cells of one
+spare cluster give the quiet counter a tenth bit, one spare AOI21 sets bit
+0 of `ID`, and only the 16 changed nets are routed again. No cell is added,
+removed, moved or resized. Release 1.0's RTL, bench and scripts are
+unchanged; the RTL and bench changes are patches in `eco/`, the ECO is
+`eco/eco1.tcl`, and its sign-off configuration is `signoff/bih_eco1.toml`,
+with the same limits. `make eco1` builds it from a clean checkout,
+`make eco1-views` its views, and `make eco1-signoff` signs it off. The
+record is `runs/eco1.rst`, and what changes for the chip is in
+`doc/integration.rst` under *Release 1.1*.
+
+`eco1-rec` is `make eco1-signoff SIGNOFF_ARGS=--record` in the working
+build, on 8 threads: **SIGNOFF PASS** with 30 checks and nothing open, and
+the own checks after it passed (withdrawn shape, SLVT share, scan shift
+through 17 chains of 12,544 flops, reset X, clock gating, bump sources).
+Its figures are recorded under `bih_eco1` in `runs/signoff.csv`, beside
+release 1.0's under `bih`. The ECO's equivalence check and the patched
+bench's failures on the frozen RTL are in the record.
+
 ## Targets and results
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.0 (release-1.0) | Release 1.1 (eco1-rec) |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +52.5 ps (SS, 5% OCV, 40 ps uncertainty), both modes | release-1.0 |
-| Hold | met at SS and FF, 10 ps uncertainty | +5.4 ps (a `host_req_` input at FF); SRAM inputs +9.9 ps at FF in the flow's report | release-1.0 |
-| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 24 ps (limit 62.5 ps) | release-1.0 |
-| SLVT share | at most 25% of cells | 2.2% synthesized, 2.7% placed, 0.9% final | release-1.0 |
-| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), 52.4% final | release-1.0 |
-| Outline | die at most 31,323 um2 (frozen) | 216.432 x 144.720 um, 31,322 um2 | release-1.0 |
-| Static IR drop | 3% per rail | 1.30% VDD, 2.45% VSS at the worst alignment of the assumed bump array | release-1.0 |
-| Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | release-1.0, ci |
-| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | release-1.0 |
-| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% on sequential lines (`msgs_per_kcycle`, `occupancy_pct`) | release-1.0 |
-| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | release-1.0 |
-| Size | about 50,000 placed cells, 16 SRAMs | 56,949 synthesized, 69,444 placed without taps (1,253 of them hold buffers, 816 spares) | release-1.0 |
-| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | release-1.0 |
-| Equivalence | final netlist equal to the RTL | proved | release-1.0, ci |
-| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | release-1.0 |
-| Coverage | 90% of RTL lines and branches | 100% of 639 lines, 100% of 232 branches | release-1.0 |
-| Power | (no limit) | 83.8 mW on the workload at TT, 63.9 mW of it the memories' fixed figures | release-1.0 |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +52.5 ps (SS, 5% OCV, 40 ps uncertainty), both modes | setup +52.5 ps |
+| Hold | met at SS and FF, 10 ps uncertainty | +5.4 ps (a `host_req_` input at FF); SRAM inputs +9.9 ps at FF in the flow's report | +6.3 ps (a `host_req_` input at FF, against another reference register) |
+| Port budgets | 560 / 625 / 500 ps, 4 ns | pass; port-register skew 24 ps (limit 62.5 ps) | pass; skew 24 ps |
+| SLVT share | at most 25% of cells | 2.2% synthesized, 2.7% placed, 0.9% final | 0.9% final |
+| Starting utilization | 48% | 48.0% at the floorplan (scan flops counted), 52.4% final | unchanged |
+| Outline | die at most 31,323 um2 (frozen) | 216.432 x 144.720 um, 31,322 um2 | unchanged (frozen) |
+| Static IR drop | 3% per rail | 1.30% VDD, 2.45% VSS at the worst alignment of the assumed bump array | 1.30% VDD, 2.45% VSS |
+| Withdrawn 256x64 shape | none in any netlist or placed design | none (own check, every netlist, DEF and database) | none |
+| Lookup latency | at most 5 cycles | 5 (`lookup_cycles`) | 5 |
+| Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% on sequential lines (`msgs_per_kcycle`, `occupancy_pct`) | 1,000 at 77% |
+| BISnp rate | snoop entries over 80 cycles | 600 per 1,000 cycles with 48 entries | 600 |
+| Size | about 50,000 placed cells, 16 SRAMs | 56,949 synthesized, 69,444 placed without taps (1,253 of them hold buffers, 816 spares) | 56,750 resynthesized (reference only), 69,444 placed: no cell added, removed, moved or resized |
+| DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | 0 router violations, DRC and LVS pass; 16 nets routed again |
+| Equivalence | final netlist equal to the RTL | proved | proved against the patched RTL |
+| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | 93% (28 of 30), 100% (20 of 20) |
+| Coverage | 90% of RTL lines and branches | 100% of 639 lines, 100% of 232 branches | 100% of lines and branches |
+| Power | (no limit) | 83.8 mW on the workload at TT, 63.9 mW of it the memories' fixed figures | 83.7 mW |
+| Quiet time (release 1.1) | 1,024 cycles after a core reset | 512 | 1,024 (`quiet_cycles`) |
+| `ID` (release 1.1) | `0xB1C0_0101` | `0xB1C0_0100` | `0xB1C0_0101` (`block_id`) |
 
 The placed cells by kind (`make cell-breakdown`) are 43,270 logic, 12,543
 scan flops, 1,253 hold buffers, 6,839 setup and design repair buffers,
@@ -84,6 +111,22 @@ review found loading under a shared enable. Open items and weak points:
   their output tables start at the pin's own wire capacitance. The SPEF
   views are the router's extraction, with 8.8% more capacitance than
   sign-off's own. See `doc/integration.rst`.
+
+Open items and weak points of release 1.1, besides those above:
+
+- The register reads can't tell a `STATUS[24]` that falls one cycle late,
+  since the interface leaves the read's sampling cycle open by one. A
+  hand-made mutant that does so survives; one a cycle early is caught.
+- Release 1.0's reference model placed the quiet time two cycles off the
+  handler at the ports, and no run of its bench reached the boundary. The
+  patched model of release 1.1 is exact there; release 1.0's bench is
+  unchanged.
+- The read mux's old last gate for `ID` bit 0 (a `NOR2xp67`) keeps its
+  inputs and drives nothing, since no cell may be removed.
+- Scan chain 4 has 781 flops, so ATPG patterns must be made again from the
+  release 1.1 netlist.
+- The equivalence checker needs the spare flop to carry the RTL register's
+  name in its copy of the netlist, or it ends without an answer.
 
 The Murphi models and their limits are described in `doc/models.rst`,
 faults found in the plan in `doc/design_review.rst`, and what chip
