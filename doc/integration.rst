@@ -331,8 +331,9 @@ supply grid and the bump sources are release 1.0's, and the LEF rebuilt
 from the ECO's database equals release 1.0's. Take the abstract from
 ``views/eco1/`` (LEF, Liberty at each corner, SDC per mode) and the other
 views from ``make eco1-views``, which writes them all into
-``build/eco1/views``. The Liberty views differ from release 1.0's only in
-the small changes of extracted load that the rerouted nets bring.
+``build/eco1/views``. The SDC views equal release 1.0's. The Liberty views
+are written anew from the ECO's extraction, and their tables differ from
+release 1.0's by a few picoseconds at most (see the record of the ECO).
 
 ``make eco1`` builds the ECO from a clean checkout, release 1.0's database
 first, and ``make eco1-signoff`` signs it off with

@@ -321,9 +321,12 @@ of the equivalence checks: the layout is release 1.0's.
 
 The abstract under ``views/eco1`` is the ECO's. Its LEF equals release
 1.0's, as ``make eco1-views`` checks, since no pin, obstruction or outline
-changed. Its Liberty views differ from release 1.0's only in the last
-digits of some table indices, from the extraction of the rerouted nets,
-and its SDC views are equal.
+changed. Its SDC views are equal to release 1.0's. Its Liberty views are
+written anew from the ECO's extraction: compared table by table with a
+short script that was not kept, tables of equal shape differ by at most
+3.7 ps at SS (a minimum pulse width of ``clk_core``), 1.6 ps at TT and
+1.3 ps at FF, and two tables at SS gained an index point. The script did
+not check that equal shapes have equal indices.
 
 Not run
 -------
