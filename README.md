@@ -147,9 +147,10 @@ integration needs in `doc/integration.rst`.
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, routing and view scripts |
 | `scripts/` | own checks and helpers |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations (`bih.toml` for release 1.0, `bih_eco1.toml` for release 1.1), the specification's limits and the pending list |
 | `runs/` | run table and run records |
-| `views/` | the committed abstract (LEF, Liberty per corner, SDC per mode), rebuilt by `make views` |
+| `views/` | the committed abstract (LEF, Liberty per corner, SDC per mode), rebuilt by `make views`; `views/eco1/` holds release 1.1's, rebuilt by `make eco1-views` |
+| `eco/` | the first functional ECO (release 1.1): the RTL and bench patches, the patched design's description, the ECO script and its make rules |
 | `reports/` | excerpts of the signed-off run: checks, paths, clocks, port budgets, drop and power (`make reports`) |
 | `tools/` | the tools behind synthesis, the router, the simulator and the equivalence checker, with their versions |
 
@@ -160,7 +161,8 @@ The test command, which CI runs on a clean checkout, is
     bash .ci/run
 
 It calls `make ci`: the sign-off command's lock, design, bench and mutant
-checks on the RTL, synthesis and the layout flow through global placement
+checks on the RTL, its lock, design and bench checks on the patched RTL of
+release 1.1, synthesis and the layout flow through global placement
 with its checks, the equivalence check of the placed netlist against the RTL,
 the early sign-off run on the placed design, and the project's own checks.
 `make signoff` rebuilds the block from a clean checkout to GDS, through the
@@ -171,7 +173,14 @@ threads. `make signoff SIGNOFF_ARGS=--release` is the release
 run. The committed abstract under `views/` must equal a rebuild, so after
 a layout change run `make views-update` and commit it; `make reports
 REPORTS_RUN=NAME REPORTS_COMMIT=REV` writes the sign-off report excerpts
-under `reports/` from the last whole run. `make model` runs the protocol
+under `reports/` from the last whole run. For release 1.1, `make
+eco1-signoff` builds release 1.0's database if it is missing, makes the
+ECO and its views, runs the whole sign-off of `signoff/bih_eco1.toml` and
+then the own checks on the ECO's netlist and layout (about 35 minutes once
+release 1.0 is built); `make eco1-eqcheck` and `make eco1-bench-fails` are
+its equivalence check and the patched bench's runs on the frozen RTL, and
+`make eco1-views-update` copies a new abstract to `views/eco1/`.
+`make model` runs the protocol
 models (it needs Debian's `rumur`, and runs outside CI).
 
 The project needs the machine's `signoff` command (the sign-off checks), the
