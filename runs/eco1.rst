@@ -328,6 +328,34 @@ short script that was not kept, tables of equal shape differ by at most
 1.3 ps at FF, and two tables at SS gained an index point. The script did
 not check that equal shapes have equal indices.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit 29bea34, which holds the record above. On a clean
+clone of it with an empty HOME and 8 threads, ``make signoff
+SIGNOFF_ARGS=--release`` rebuilt release 1.0 from nothing and signed it off
+again in 42 minutes, and ``make eco1-signoff SIGNOFF_ARGS=--release`` then
+made the ECO on that database, its views and its sign-off in 37 minutes.
+Both ended in SIGNOFF PASS with nothing open and every figure within the
+record, and the own checks passed after each:
+
+.. code-block:: text
+
+   PASS  record       29 of 29 items passed, 0 s
+   SIGNOFF PASS bih: 31 passed; not applicable: antenna, levels, faults
+   PASS  rebuilt      6 of 6 items passed, 13 s
+   PASS  frozen       8 of 8 items passed, 408 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS bih_eco1: 31 passed; not applicable: antenna, levels, faults
+   SCAN SHIFT PASS: 17 chains, 12544 flops
+
+``make eco1-eqcheck eco1-bench-fails`` on the same clone proved the ECO's
+netlist equal to the patched RTL and saw the ECO's bench run fail on the
+frozen RTL, at the ``ID`` and at the old quiet time. CI (``.ci/run``) on a
+clean clone of the same commit with an empty HOME passed its six steps in
+12 minutes, 131 seconds of it the ECO's lock, design and bench checks.
+
 Not run
 -------
 

@@ -270,6 +270,8 @@ Release 1.1
 Release 1.1 is release 1.0's routed database with the first functional
 ECO, made in metal from the spare cells (quiet time of 1,024 cycles, ``ID``
 ``0xB1C0_0101``). Eco1-rec is its whole sign-off in the working build,
-recorded in ``runs/signoff.csv`` under ``bih_eco1``. The record
-:doc:`eco1` gives the change, the spares, the timing before and after, the
-bench and the release run.
+recorded in ``runs/signoff.csv`` under ``bih_eco1``. Release 1.1 is commit
+29bea34, signed off on a clean clone with the release bars after release
+1.0 was rebuilt and signed off again there. The record :doc:`eco1` gives
+the change, the spares, the timing before and after, the bench and the
+release run.

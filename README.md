@@ -46,6 +46,17 @@ with the same limits. `make eco1` builds it from a clean checkout,
 record is `runs/eco1.rst`, and what changes for the chip is in
 `doc/integration.rst` under *Release 1.1*.
 
+Release 1.1 is commit 29bea34 (tag `v1.1`). `release-1.1` is, on a clean
+clone of that commit with an empty HOME and 8 threads, `make signoff
+SIGNOFF_ARGS=--release` (release 1.0 rebuilt and signed off again: SIGNOFF
+PASS with 31 checks, record 29 of 29, in 42 minutes) followed by `make
+eco1-signoff SIGNOFF_ARGS=--release` (the ECO, its views and its sign-off:
+**SIGNOFF PASS** with 31 checks, nothing open, record 31 of 31, in 37
+minutes), with the own checks passing after each, and `make eco1-eqcheck
+eco1-bench-fails` after them (equivalent; the ECO's run fails on the
+frozen RTL). `ci` is `.ci/run` on a clean clone of the same commit with an
+empty HOME: 6 of 6 steps passed in 12 minutes, the ECO's lock, design and
+bench checks included. The commits after it change only documents.
 `eco1-rec` is `make eco1-signoff SIGNOFF_ARGS=--record` in the working
 build, on 8 threads: **SIGNOFF PASS** with 30 checks and nothing open, and
 the own checks after it passed (withdrawn shape, SLVT share, scan shift
@@ -56,7 +67,7 @@ bench's failures on the frozen RTL are in the record.
 
 ## Targets and results
 
-| Target | Specification | Release 1.0 (release-1.0) | Release 1.1 (eco1-rec) |
+| Target | Specification | Release 1.0 (release-1.0) | Release 1.1 (eco1-rec, release-1.1) |
 |---|---|---|---|
 | Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +52.5 ps (SS, 5% OCV, 40 ps uncertainty), both modes | setup +52.5 ps |
 | Hold | met at SS and FF, 10 ps uncertainty | +5.4 ps (a `host_req_` input at FF); SRAM inputs +9.9 ps at FF in the flow's report | +6.3 ps (a `host_req_` input at FF, against another reference register) |
