@@ -24,9 +24,12 @@ nothing open, its figures equal to those recorded in `runs/signoff.csv`
 from route-10, the same layout built in the working tree. The run is
 described in `runs/release.rst`, and excerpts of its reports stand in
 `reports/`. `ci` is `.ci/run` on a clean clone of commit a611766 with an
-empty HOME (5 steps passed in 9 minutes). The commits after the
-release commit change only documents, records, the layout picture, report
-excerpts and a make target that gathers the negative forms of the checks.
+empty HOME (5 steps passed in 9 minutes). Up to release 1.1 the commits
+after the release commit changed only documents, records, the layout
+picture, report excerpts and a make target that gathers the negative forms
+of the checks. Release 1.1 added its own files beside release 1.0's, whose
+RTL, bench, scripts and configuration it left as they were, and
+`make signoff` on release 1.1's clean clone signed release 1.0 off again.
 SRAM timing and power rest on typical-only views and are estimates.
 
 ## Release 1.1
