@@ -27,9 +27,11 @@ described in `runs/release.rst`, and excerpts of its reports stand in
 empty HOME (5 steps passed in 9 minutes). Up to release 1.1 the commits
 after the release commit changed only documents, records, the layout
 picture, report excerpts and a make target that gathers the negative forms
-of the checks. Release 1.1 added its own files beside release 1.0's, whose
-RTL, bench, scripts and configuration it left as they were, and
-`make signoff` on release 1.1's clean clone signed release 1.0 off again.
+of the checks. Release 1.1 added its own files beside release 1.0's and left
+release 1.0's RTL, bench, flow scripts and configuration as they were. The
+Makefile only gained an include of the ECO's rules and the ECO's CI step,
+and `make signoff` on release 1.1's clean clone signed release 1.0 off
+again.
 SRAM timing and power rest on typical-only views and are estimates.
 
 ## Release 1.1
