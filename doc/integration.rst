@@ -337,8 +337,9 @@ release 1.0's by a few picoseconds at most (see the record of the ECO).
 
 ``make eco1`` builds the ECO from a clean checkout, release 1.0's database
 first, and ``make eco1-signoff`` signs it off with
-``signoff/bih_eco1.toml``. The cells it used are listed in the record of
-the ECO.
+``signoff/bih_eco1.toml``. The six cells it used, five of cluster 23 and
+one of cluster 35, are listed in the record of the ECO, and 810 spares
+remain, 95 of them flops that ATPG should still take as constant.
 
 Views
 -----
