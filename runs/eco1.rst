@@ -359,6 +359,11 @@ clean clone of the same commit with an empty HOME passed its six steps in
 Not run
 -------
 
+The ECO script repeats the timing ECO stage's set-up lines and the chain
+tracer of the scan order step, and its make rules repeat the shape of the
+timing ECO's and of the equivalence rule, because factoring them out would
+change release 1.0's scripts.
+
 ATPG was not run on the new chain. The SRAM figures still rest on
 typical-only views, and the SPEF views are still the router's extraction.
 The scratch mutants above were run once and are not part of any check.
