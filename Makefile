@@ -117,8 +117,6 @@ NETLISTS = $(SYNTH_NETLIST) $(filter %.v,$(LAYOUT_OUTPUTS))
 # scan shift and four-state reset simulations of the netlists
 -include scripts/own_checks.mk
 
-# first functional ECO, release 1.1
-include eco/eco1.mk
 
 .PHONY: checks check-withdrawn check-vt
 checks: check-withdrawn check-vt own-checks clock-gating
@@ -190,9 +188,9 @@ cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
 	    2> $(BUILD)/checks-bad/stray_cell.log
 	grep "no rule for stray" $(BUILD)/checks-bad/stray_cell.log
 
-# what CI runs on every landing, the first functional ECO's bench included
+# what CI runs on every landing
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks eco1-ci
+CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
 
 .PHONY: ci signoff-rtl signoff-early
 ci:

@@ -37,7 +37,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=conflicts",
                  "+test=limits", "+test=errors", "+test=registers", "+test=reset_core",
-                 "+test=reset_reg", "+test=passthru", "+test=mixed +seed=1"]
+                 "+test=reset_reg", "+test=passthru", "+test=mixed +seed=1",
+                 "+test=quiet_time"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/bih_ref.sv",

@@ -33,7 +33,7 @@ module bih_regs (
   output [3:0]   ctrl_reserve
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'hB1C0_0100;
+  localparam logic [31:0] BLOCK_ID = 32'hB1C0_0101;
 
   // Pin registers
   logic        pin_req;

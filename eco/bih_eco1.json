@@ -1,49 +1,0 @@
-{
-  "top": "bih",
-  "files": [
-    "build/eco1/src/rtl/bih_sync.sv",
-    "build/eco1/src/rtl/bih_reset_sync.sv",
-    "build/eco1/src/rtl/bih_clock_gate.sv",
-    "build/eco1/src/rtl/bih_passthru.sv",
-    "build/eco1/src/rtl/bih_sram_256x32.sv",
-    "build/eco1/src/rtl/bih_sram_128x64.sv",
-    "build/eco1/src/rtl/bih_regfile_32x46.sv",
-    "build/eco1/src/rtl/bih_regs.sv",
-    "build/eco1/src/rtl/bih_conflict.sv",
-    "build/eco1/src/rtl/bih_snoop_index.sv",
-    "build/eco1/src/rtl/bih_snoop_pick.sv",
-    "build/eco1/src/rtl/bih_snoop.sv",
-    "build/eco1/src/rtl/bih_credit_return.sv",
-    "build/eco1/src/rtl/bih_usage_count.sv",
-    "build/eco1/src/rtl/bih_set_hash.sv",
-    "build/eco1/src/rtl/bih_host_queue.sv",
-    "build/eco1/src/rtl/bih_ingress.sv",
-    "build/eco1/src/rtl/bih_tracker.sv",
-    "build/eco1/src/rtl/bih_egress.sv",
-    "build/eco1/src/rtl/bih.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
-  ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
-  "bench": {
-    "top": "bih_tb",
-    "files": ["build/eco1/src/tb/bih_ref.sv", "build/eco1/src/tb/bih_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=random", "+test=conflicts",
-                 "+test=limits", "+test=errors", "+test=registers", "+test=reset_core",
-                 "+test=reset_reg", "+test=passthru", "+test=mixed +seed=1", "+test=quiet_time"]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco1/src/tb/bih_ref.sv",
-  "macros": ["fakeram7_256x32", "fakeram7_128x64", "fakeregfile_32x46"],
-  "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/bih_func.sdc"]},
-  "goal": {"figure": "msgs_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}
