@@ -115,6 +115,7 @@ module bih #(
   logic [6:0]   alloc_id;
   logic         alloc;
   logic         rec_valid;
+  logic         rec_head_valid;
   logic [6:0]   rec_id;
   logic [45:0]  rec_addr;
   logic [1:0]   rec_opcode;
@@ -128,6 +129,7 @@ module bih #(
   logic [6:0]   fifo_id;
   logic         fifo_line_open;
   logic         attach_valid;
+  logic         write_head_valid;
   logic [6:0]   attach_id;
   logic [2:0]   attach_way;
   logic [5:0]   held_write_valid;
@@ -235,6 +237,7 @@ module bih #(
     .alloc_id(alloc_id),
     .alloc(alloc),
     .rec_valid(rec_valid),
+    .rec_head_valid(rec_head_valid),
     .rec_id(rec_id),
     .rec_addr(rec_addr),
     .rec_opcode(rec_opcode),
@@ -248,6 +251,7 @@ module bih #(
     .fifo_id(fifo_id),
     .fifo_line_open(fifo_line_open),
     .attach_valid(attach_valid),
+    .write_head_valid(write_head_valid),
     .attach_id(attach_id),
     .attach_way(attach_way),
     .held_write_valid(held_write_valid),
@@ -338,6 +342,7 @@ module bih #(
     .alloc_id(alloc_id),
     .alloc(alloc),
     .rec_valid(rec_valid),
+    .rec_head_valid(rec_head_valid),
     .rec_id(rec_id),
     .rec_addr(rec_addr),
     .rec_opcode(rec_opcode),
@@ -351,6 +356,7 @@ module bih #(
     .fifo_id(fifo_id),
     .fifo_line_open(fifo_line_open),
     .attach_valid(attach_valid),
+    .write_head_valid(write_head_valid),
     .attach_id(attach_id),
     .attach_way(attach_way),
     .held_write_valid(held_write_valid),
@@ -362,8 +368,10 @@ module bih #(
     .dec_write(dec_write),
     .dec_payload(dec_payload),
     .spare_req_id(spare_req_id),
+    .drs_clear(drs_clear),
     .drs_cmp_valid(drs_cmp_valid),
     .drs_cmp_index(drs_index),
+    .ndr_clear(ndr_clear),
     .ndr_cmp_valid(ndr_cmp_valid),
     .ndr_cmp_index(ndr_index),
     .ack_valid(ack_valid),

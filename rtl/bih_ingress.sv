@@ -35,6 +35,7 @@ module bih_ingress #(
   /* verilator lint_on UNUSEDSIGNAL */
   output              alloc,
   output              rec_valid,
+  output              rec_head_valid,
   output        [6:0] rec_id,
   output       [45:0] rec_addr,
   output        [1:0] rec_opcode,
@@ -48,6 +49,7 @@ module bih_ingress #(
   output        [6:0] fifo_id,
   input               fifo_line_open,
   output              attach_valid,
+  output              write_head_valid,
   output        [6:0] attach_id,
   output        [2:0] attach_way,
   output        [5:0] held_write_valid,
@@ -460,6 +462,7 @@ module bih_ingress #(
 
   // Snoop record and attached writes
   assign rec_valid = head_pop;
+  assign rec_head_valid = head_valid;
   assign rec_id = 7'(head_id);
   assign rec_addr = head.addr;
   assign rec_opcode = head.opcode;
@@ -468,6 +471,7 @@ module bih_ingress #(
   assign rec_set = head_set;
 
   assign attach_valid = wr_leave & host_line_open;
+  assign write_head_valid = wr_head_valid;
   assign attach_id = host_line_id;
   assign attach_way = host_way;
 

@@ -15,6 +15,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   // record, written when the BISnp enters stage A (E3); from then on the entry's line counts as open
   input         rec_valid,
+  input         rec_head_valid,   // a BISnp waits at the FIFO output register (rec_valid needs it)
   input  [6:0]  rec_id,
   input  [45:0] rec_addr,
   input  [1:0]  rec_opcode,       // BISnp opcode
@@ -32,6 +33,7 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   // write attached to an open BISnp, when the write enters stage A
   input         attach_valid,
+  input         write_head_valid, // a write waits at the write head (attach_valid needs it)
   input  [6:0]  attach_id,
   input  [2:0]  attach_way,       // way, or 4 for the spare
 
@@ -49,8 +51,10 @@ module bih_snoop #(parameter ENTRIES = 64) (
   input  [11:0] spare_req_id,     // requester ID held by the spare entry
 
   // completions and acks, in the cycle after their input registers
+  input         drs_clear,        // a DRS completion (of any entry)
   input         drs_cmp_valid,    // a DRS completion of a valid tracker entry
   input  [10:0] drs_cmp_index,
+  input         ndr_clear,        // an NDR completion (of any entry)
   input         ndr_cmp_valid,    // an NDR completion of a valid tracker entry
   input  [10:0] ndr_cmp_index,
   input         ack_valid,        // BIConflictAck (reserved tag bits already checked: zero)
@@ -254,39 +258,136 @@ module bih_snoop #(parameter ENTRIES = 64) (
     assign ack_first[i] = |first_final[i];
     assign attach_any[i] = |entry_attach[i];
 
-    // order state
+    // Order state and state bits, behind one clock gate. Its enable is made of
+    // early supersets of the events, such as the waiting BISnp's ID for a record
+    // and the write head's line compare for an attach, so that it settles ahead
+    // of the gate; the attach term relies on at most one open entry per line.
+    logic       entry_clk;
+    logic       entry_load;
+    logic       drs_match;
+    logic       ndr_match;
     logic [4:0] hit;
     logic [4:0] first;
     logic [4:0] attach;
     logic [1:0] birsp_opcode;
     logic [2:0] owed;
     logic       attach_now;
+    logic [4:0] hit_next;
+    logic [4:0] first_next;
+    logic [4:0] attach_next;
+    logic [1:0] birsp_opcode_next;
+    logic [2:0] owed_next;
+    logic       open;
+    logic       wait_ack;
+    logic       wait_table;
+    logic       snoop_ready;
+    logic       wait_rsp;
+    logic       rsp_in;
+    logic [5:0] state_next;
 
-    always_ff @(posedge clk) begin
+    assign drs_match = drs_clear & (drs_cmp_index[10] | (drs_cmp_index[9:2] == entry_set[i]));
+    assign ndr_match = ndr_clear & (ndr_cmp_index[10] | (ndr_cmp_index[9:2] == entry_set[i]));
+
+    assign entry_load = rst
+                      | (rec_head_valid & (rec_id == ID))
+                      | (dec_valid & (dec_id == ID))
+                      | (ack_valid & (ack_id == ID))
+                      | entry_wait_table[i]
+                      | (table_reading & (table_read_id == ID))
+                      | ready_grant[i]
+                      | (response_valid & (response_id == ID))
+                      | (birsp_valid & (birsp_sent_id == ID))
+                      | (write_head_valid & host_match[i])
+                      | (drs_match & entry_wait_ack[i])
+                      | (ndr_match & (entry_wait_ack[i] | attach_any[i]));
+
+    bih_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(entry_load),
+      .scan_en(scan_en),
+      .gclk(entry_clk)
+    );
+
+    always_comb begin
+      hit_next = hit;
       if (decide_take[i]) begin
-        hit <= dec_hit;
+        hit_next = dec_hit;
       end
+      first_next = first;
       if (record_take[i]) begin
-        first <= 5'b00000;
+        first_next = 5'b00000;
       end else if (decide_take[i]) begin
-        first <= (dec_first | first_now[i]) & dec_hit;
+        first_next = (dec_first | first_now[i]) & dec_hit;
       end else if (entry_wait_ack[i]) begin
-        first <= first_final[i];
+        first_next = first_final[i];
       end
       if (record_take[i]) begin
-        attach <= 5'b00000;
+        attach_next = 5'b00000;
       end else begin
-        attach <= ((attach | decide_attach) & ~ndr_ways[i]) | attach_ways[i];
+        attach_next = ((attach | decide_attach) & ~ndr_ways[i]) | attach_ways[i];
       end
+      birsp_opcode_next = birsp_opcode;
+      owed_next = owed;
       if (response_take[i]) begin
-        birsp_opcode <= response_opcode;
-      end
-      if (response_take[i]) begin
-        owed <= (response_owed == 3'd0) ? 3'd0 : response_owed - 3'(attach_now);
+        birsp_opcode_next = response_opcode;
+        owed_next = (response_owed == 3'd0) ? 3'd0 : response_owed - 3'(attach_now);
       end else if (attach_now & (owed != 3'd0)) begin
-        owed <= owed - 3'd1;
+        owed_next = owed - 3'd1;
       end
     end
+
+    always_ff @(posedge entry_clk) begin
+      hit <= hit_next;
+      first <= first_next;
+      attach <= attach_next;
+      birsp_opcode <= birsp_opcode_next;
+      owed <= owed_next;
+    end
+
+    assign state_next[0] = (open & ~released[i]) | record_take[i];
+    assign state_next[1] = (wait_ack | decide_hit[i]) & ~ack_take[i];
+    assign state_next[2] = (wait_table | (ack_take[i] & ack_first[i])) & ~table_take[i];
+    assign state_next[3] = (snoop_ready | decide_miss[i] | (ack_take[i] & ~ack_first[i]) | built_take[i]) & ~issue_take[i];
+    assign state_next[4] = (wait_rsp | issue_take[i]) & ~response_take[i];
+    assign state_next[5] = (rsp_in | response_take[i]) & ~released[i];
+
+    always_ff @(posedge entry_clk) begin
+      if (rst) begin
+        {rsp_in, wait_rsp, snoop_ready, wait_table, wait_ack, open} <= '0;
+      end else begin
+        {rsp_in, wait_rsp, snoop_ready, wait_table, wait_ack, open} <= state_next;
+      end
+    end
+
+    assign entry_open[i] = open;
+    assign entry_wait_ack[i] = wait_ack;
+    assign entry_wait_table[i] = wait_table;
+    assign entry_snoop_ready[i] = snoop_ready;
+    assign entry_wait_rsp[i] = wait_rsp;
+    assign entry_rsp_in[i] = rsp_in;
+
+`ifndef SYNTHESIS
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst === 1'b1) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    // a closed gate must never hide an update, once the state has been reset
+    assert property (@(posedge clk)
+                     (reset_seen && entry_load !== 1'b1)
+                     |-> ({hit_next, first_next, attach_next, birsp_opcode_next, owed_next}
+                          === {hit, first, attach, birsp_opcode, owed}))
+      else $error("order state of entry %0d changed behind a closed clock gate", i);
+    assert property (@(posedge clk)
+                     (reset_seen && entry_load !== 1'b1)
+                     |-> (state_next === {rsp_in, wait_rsp, snoop_ready, wait_table, wait_ack, open}))
+      else $error("state of entry %0d changed behind a closed clock gate", i);
+`endif
 
     // A write in the tracker that the decision hits is attached at once, unless its
     // completion arrives in that cycle, so the BIRsp also waits for it.
@@ -686,24 +787,12 @@ module bih_snoop #(parameter ENTRIES = 64) (
     end
   end
 
-  // Entry state
+  // Busy bits, on the free clock, since allocation comes late in the cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       entry_busy <= '0;
-      entry_open <= '0;
-      entry_wait_ack <= '0;
-      entry_wait_table <= '0;
-      entry_snoop_ready <= '0;
-      entry_wait_rsp <= '0;
-      entry_rsp_in <= '0;
     end else begin
       entry_busy <= (entry_busy & ~released) | alloc_take;
-      entry_open <= (entry_open & ~released) | record_take;
-      entry_wait_ack <= (entry_wait_ack | decide_hit) & ~ack_take;
-      entry_wait_table <= (entry_wait_table | (ack_take & ack_first)) & ~table_take;
-      entry_snoop_ready <= (entry_snoop_ready | decide_miss | (ack_take & ~ack_first) | built_take) & ~issue_take;
-      entry_wait_rsp <= (entry_wait_rsp | issue_take) & ~response_take;
-      entry_rsp_in <= (entry_rsp_in | response_take) & ~released;
     end
   end
 

@@ -158,18 +158,88 @@ module bih_tracker #(
   assign open_set_ways = {4{dec_valid_q}} & dec_hit_q[3:0];
   assign open_clear_ways = {4{resolve_valid}} & resolve_ways;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_bits <= '0;
-      open_bits <= '0;
-    end else begin
-      for (int s = 0; s < 256; s++) begin
-        valid_bits[s] <= (valid_bits[s] & ~(drs_clear_ways & {4{drs_set_hot[s]}}) & ~(ndr_clear_ways & {4{ndr_set_hot[s]}}))
-                       | (valid_set_ways & {4{a_set_hot[s]}});
-        open_bits[s] <= (open_bits[s] & ~(open_clear_ways & {4{resolve_set_hot[s]}}))
-                      | (open_set_ways & {4{dec_set_hot[s]}});
+  logic [255:0][3:0] valid_next;
+  logic [255:0][3:0] open_next;
+
+  always_comb begin
+    for (int s = 0; s < 256; s++) begin
+      valid_next[s] = (valid_bits[s] & ~(drs_clear_ways & {4{drs_set_hot[s]}}) & ~(ndr_clear_ways & {4{ndr_set_hot[s]}}))
+                    | (valid_set_ways & {4{a_set_hot[s]}});
+      open_next[s] = (open_bits[s] & ~(open_clear_ways & {4{resolve_set_hot[s]}}))
+                   | (open_set_ways & {4{dec_set_hot[s]}});
+    end
+  end
+
+  // One clock gate for each group of 16 sets, opened by an update that names the
+  // group. The terms are decodes of flops, not the update vectors, so that the
+  // enables settle early; the open gate skips decisions that hit no way.
+  logic [15:0] valid_group_load;
+  logic [15:0] open_group_load;
+
+  for (genvar g = 0; g < 16; g++) begin : g_set_group
+    logic              valid_clk;
+    logic              open_clk;
+    logic [15:0][3:0]  valid;
+    logic [15:0][3:0]  open;
+
+    assign valid_group_load[g] = rst
+                               | (a_host_q & ~a_way_q[2] & (a_set_q[7:4] == 4'(g)))
+                               | (drs_clear & ~drs_index[10] & (drs_index[9:6] == 4'(g)))
+                               | (ndr_clear & ~ndr_index[10] & (ndr_index[9:6] == 4'(g)));
+    assign open_group_load[g] = rst
+                              | (dec_valid_q & (|dec_hit_q[3:0]) & (dec_set_q[7:4] == 4'(g)))
+                              | (resolve_valid & (resolve_set[7:4] == 4'(g)));
+
+    bih_clock_gate u_valid_gate (
+      .clk(clk),
+      .enable(valid_group_load[g]),
+      .scan_en(scan_en),
+      .gclk(valid_clk)
+    );
+
+    bih_clock_gate u_open_gate (
+      .clk(clk),
+      .enable(open_group_load[g]),
+      .scan_en(scan_en),
+      .gclk(open_clk)
+    );
+
+    always_ff @(posedge valid_clk) begin
+      if (rst) begin
+        valid <= '0;
+      end else begin
+        valid <= valid_next[16*g +: 16];
       end
     end
+
+    always_ff @(posedge open_clk) begin
+      if (rst) begin
+        open <= '0;
+      end else begin
+        open <= open_next[16*g +: 16];
+      end
+    end
+
+    assign valid_bits[16*g +: 16] = valid;
+    assign open_bits[16*g +: 16] = open;
+
+`ifndef SYNTHESIS
+    logic reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge clk) begin
+      if (rst === 1'b1) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    // a closed gate must never hide an update, once the bits have been reset
+    assert property (@(posedge clk) (reset_seen && valid_group_load[g] !== 1'b1) |-> (valid_next[16*g +: 16] === valid))
+      else $error("valid bits of set group %0d changed behind a closed clock gate", g);
+    assert property (@(posedge clk) (reset_seen && open_group_load[g] !== 1'b1) |-> (open_next[16*g +: 16] === open))
+      else $error("open bits of set group %0d changed behind a closed clock gate", g);
+`endif
   end
 
   // The same updates applied to one set's copy, {open, valid}
@@ -506,8 +576,10 @@ module bih_tracker #(
   // Entries in use
   bih_usage_count u_usage (
     .clk(clk),
+    .scan_en(scan_en),
     .in_use(valid_bits | open_bits),
     .spare_in_use(spare_valid | spare_open),
+    .group_load(valid_group_load | open_group_load),
     .count(used)
   );
 

@@ -24,13 +24,12 @@ REASONS = [
      "on clk_reg at 100 MHz, where its 32 flops draw about 4 uW, and a gate would move the read-data "
      "crossing's qualifier from the mux to the clock gate"),
     ("u_regs.err_status", "sticky bits, each set by its own error pulse and cleared by its own write bit"),
-    ("u_tracker.valid_bits",
-     "one bit a way, set and cleared by its own allocation and completion events, so no shared enable"),
-    ("u_tracker.open_bits",
-     "one bit a way, set by a decision and cleared by a resolution of its own set and way, so no shared enable"),
     ("u_tracker.g_head[*].port_state", "loads every cycle, from the vectors or with this cycle's updates"),
-    ("u_tracker.u_usage.*", "pipelined count of the entries in use, recomputed every cycle"),
-    ("u_snoop.entry_*", "one state bit an entry, each with its own set and clear events"),
+    ("u_tracker.u_usage.group_changed",
+     "load flags of the entry count's first stage, one a set group, taken every cycle from the tracker's updates"),
+    ("u_tracker.u_usage.block_changed",
+     "load flags of the entry count's second stage, taken every cycle from the first stage's"),
+    ("u_snoop.entry_busy", "one bit an entry, set by allocation, which settles too late in the cycle for a gate's enable"),
     ("u_snoop.used_count", "occupancy counter, recomputed every cycle from this cycle's events"),
     ("u_egress.free_count", "credit balance, recomputed every cycle from credits and grants"),
 ]

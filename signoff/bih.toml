@@ -180,3 +180,19 @@ built = "build/views/bih_*.lib"
 [[rebuilt]]
 committed = "views/bih_*.sdc"
 built = "build/views/bih_*.sdc"
+
+# Release 1.2 recovers logic power: at least 10% below release 1.1's 19.8 mW
+# on the workload at the typical corner, the memories' fixed figures aside.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.8
+
+[[goal]]
+figure = "power_mw"
+max = 81.7
+
+# The bench's gate assertions must catch an enable that misses an event.
+[[fault]]
+patch = "tests/faults/entry_gate_ndr.patch"
+fails = "bench"
