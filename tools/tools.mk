@@ -36,3 +36,11 @@ equivalence_job = sed -e "s|@TOP@|$(TOP)|" \
 
 # equivalence check, run inside its own folder: $(call equivalence_run,FOLDER)
 equivalence_run = cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml
+
+# The router opens each file it writes with a stamp of its own. The committed
+# views open with a plain line instead: $(call view_stamp,FILE,COMMENT_START,COMMENT_END)
+view_stamp = sed -i -E -e '1s@^(\#|/\*) generated-by: .*@$(2) bih hand-off view, written by make views from the final database; tools/README.rst names the tools$(3)@' $(1) \
+	&& ! head -1 $(1) | grep -q 'generated-by:'
+
+# job file of the equivalence check
+EQUIVALENCE_JOB := tools/eqcheck_job.yaml
