@@ -90,19 +90,19 @@ EQUIVALENCE_LIBS = $(foreach vt,RVT LVT SLVT,$(addprefix $(LIBERTY_DIR)/,\
 	asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
 	asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)) $(foreach macro,$(MACROS),$(LIBERTY_DIR)/$(macro).lib)
 
-.PHONY: eqcheck
-eqcheck: $(EQ_DIR)/pass
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/pass
 
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level down.
-$(EQ_DIR)/pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $$(call stamp,eq,$(EQ_NETLIST),tools/eqcheck_job.yaml scripts/drop_output_port.py)
+$(EQ_DIR)/pass: $(EQ_NETLIST) $(SYNTH_NETLIST) $$(call stamp,eq,$(EQ_NETLIST),$(EQUIVALENCE_JOB) scripts/drop_output_port.py)
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(call reference_run,$(EQ_DIR)/in/reference.v,$(SYNTH_RTL)) > $(EQ_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
 	scripts/drop_output_port.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v --top $(TOP) \
 	    $(addprefix --port ,$(EQUIVALENCE_DROPPED_PORTS))
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	$(call equivalence_job,tools/eqcheck_job.yaml,$(EQ_DIR)/job.yaml)
+	$(call equivalence_job,$(EQUIVALENCE_JOB),$(EQ_DIR)/job.yaml)
 	$(call equivalence_run,$(EQ_DIR)) > $(abspath $(EQ_DIR))/run.log 2>&1 \
 	    || { tail -5 $(abspath $(EQ_DIR))/run.log; exit 1; }
 	grep -h 'Verdict' $(EQ_DIR)/run.log
@@ -190,7 +190,7 @@ cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
 
 # what CI runs on every landing
 CI_SIGNOFF := lock,design,bench,coverage,mutants
-CI_STEPS := signoff-rtl flow-ci eqcheck signoff-early checks
+CI_STEPS := signoff-rtl flow-ci equivalence signoff-early checks
 
 .PHONY: ci signoff-rtl signoff-early
 ci:

@@ -154,6 +154,7 @@ $(VIEW_DIR)/bih_%.lib: $(VIEW_ODB) $(VIEW_DIR)/bih_%.spef $(VIEW_DIR)/timing_mod
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
 	  CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_DIR)/bih_$*.spef \
 	  VIEW_SDC=$(VIEW_DIR)/timing_model.sdc VIEW_DIR=$(VIEW_DIR)
+	$(call view_stamp,$@,/*, */)
 
 # Constraints of each mode, resolved on the final block
 $(VIEW_DIR)/bih_%.sdc: $(VIEW_ODB) $(LAYOUT_ROOT)/constraints/bih_%.sdc \
@@ -161,6 +162,7 @@ $(VIEW_DIR)/bih_%.sdc: $(VIEW_ODB) $(LAYOUT_ROOT)/constraints/bih_%.sdc \
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_sdc.tcl RUN_LOG_NAME_STEM=views_$*_sdc \
 	  CORNERS="slow fast" VIEW_ODB=$(VIEW_ODB) VIEW_MODE=$* \
 	  VIEW_CONSTRAINTS=$(LAYOUT_ROOT)/constraints/bih_$*.sdc VIEW_DIR=$(VIEW_DIR)
+	$(call view_stamp,$@,#,)
 
 # LEF abstract and netlists, then the abstract's own check
 $(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.v $(VIEW_DIR)/bih_physical.v &: $(VIEW_ODB) \
@@ -168,6 +170,7 @@ $(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.v $(VIEW_DIR)/bih_physical.v &: $(VIEW_ODB) 
 	mkdir -p $(VIEW_DIR)
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
 	  CORNERS=slow VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR)
+	$(call view_stamp,$(VIEW_DIR)/bih.lef,#,)
 	$(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/bih.lef --netlist $(VIEW_DIR)/bih.v
 
 $(VIEW_DIR)/bih.gds: $(FINAL_RESULTS)/6_final.gds
