@@ -5,12 +5,14 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. R1 to R10 come from that review.
 R11 to R24 were found later, while the interface, the specification, the
 protocol models and the layout were worked out. R25 to R28 come from a
-second review of the plan, which worked cases through it by reading alone. Each row gives the failing
-case, the fix now in the specification (or why there is none), and the
-testbench run or other check that covers it. The models' counterexamples
-are described as testbench cases in *Protocol models of the
-back-invalidate handler*. Testbench runs are named by their ``+test``
-value.
+second review of the plan, which worked cases through it by reading alone.
+R30 to R41 come from a review of the clock-gating plan of revision 1.2,
+made by reading the RTL, the documents and release 1.0's timing reports.
+Each row gives the failing case, the fix now in the specification (or why
+there is none), and the testbench run or other check that covers it. The
+models' counterexamples are described as testbench cases in *Protocol
+models of the back-invalidate handler*. Testbench runs are named by their
+``+test`` value.
 
 .. list-table::
    :header-rows: 1
@@ -338,3 +340,140 @@ value.
      - pipeline model (held to the BIRsp it deadlocks, cleared at the ack
        the requester ID can be lost, and a mesh that holds snoops behind
        host writes deadlocks), ``limits``
+   * - R30
+     - The plan opened each snoop entry's gate with the arbiter's takes: the
+       record take (the FIFO head's pop with its ID compare, behind the
+       host side's eligibility), the attach take (the write head's leave
+       with the encode of its line match) and the allocation take (the head
+       load). In release 1.0's SS setup report the paths through the record
+       and attach takes already end with under 80 ps of slack. A gate's
+       enable must arrive earlier than a flop's data, because the gate
+       clocks above its flops and its setup is longer, so these terms would
+       fail setup.
+     - medium
+     - The enable takes shallow supersets of the events. A record is
+       covered by a BISnp with the entry's ID waiting at the FIFO head
+       (``rec_head_valid``, ``rec_id``), and an attach by the write head's
+       line compare with the entry (``write_head_valid``, ``host_match``),
+       which holds because at most one entry is open per line.
+       ``entry_busy``, which allocation sets, stays on the free clock.
+     - setup at SS at each gate's enable pin, in the placed and signed-off
+       timing
+   * - R31
+     - The plan's DRS and NDR terms in the entry enable were the
+       completion's way matches, which pass through the 1,024-to-1 read of
+       the entry's ``valid`` bit. In release 1.0 that path already ends at
+       the entries' ``snoop_ready`` and ``wait_table`` flops with about 80
+       ps of slack, and with the tracker gated the ``valid`` bits launch
+       from gated clocks.
+     - medium
+     - The terms use the completion pulse (``drs_clear``, ``ndr_clear``)
+       with the compare of the tag against the entry's set or the spare,
+       ANDed with the entry's ``wait_ack`` bit, and for NDR with
+       ``wait_ack`` or a non-empty attach mask. A spare completion thus no
+       longer opens the gates of idle entries.
+     - gate assertions in every bench run, setup at SS at the enable pins
+   * - R32
+     - In the plan's entry count the spare's change had a load flag of its
+       own beside the eight block flags, and the total's flag was the OR of
+       the block flags alone. With the tracker idle, a write to a full set
+       takes the spare. No set group changes, block 0 takes the spare's
+       change, the total does not, and ``STATUS.used`` reads one low until
+       traffic in some group opens the total. A spare completion does the
+       same, and ``spare_count`` behind a group gate would miss the change
+       itself.
+     - medium
+     - Block 0's load flag includes the spare's change (its state against
+       ``spare_count``), so the total's flag, the OR of the block flags,
+       follows it. ``spare_count`` stays on the free clock.
+     - count assertions in all bench runs
+   * - R33
+     - With the count's load flags reset to zero, a core reset with 300
+       entries in use clears the ``valid`` bits but leaves the flags low,
+       so the first stage keeps its counts from before the reset and
+       ``STATUS.used`` reads 300 until each group sees traffic again.
+     - medium
+     - The load flags are not reset. The tracker's reset opens every group
+       gate, so the flags rise and the count is flushed to zero three edges
+       after the bits clear, as in the ungated count.
+     - ``reset_core`` with the count assertions, four-state reset
+       simulation
+   * - R34
+     - The plan gated the egress credit balance ``free_count``, whose
+       enable would carry the host grant, the arbiter's latest signal, to
+       save the clock of 8 flops.
+     - low
+     - ``free_count`` stays on the free clock, with its recorded reason.
+     - ``make clock-gating``
+   * - R35
+     - The plan's issue and table-read terms were the takes. The issue take
+       carries the pick's ID compare, a mux, the output hold and the quiet
+       time, and the table take the 48-wide table pick, both of medium
+       depth for an enable.
+     - low
+     - The enable uses the entry's grant in the ready pick, a decode of
+       the pick's flops, and its ``wait_table`` bit, which cover both takes.
+     - setup at SS at the enable pins
+   * - R36
+     - An ``ICGx1`` cannot drive the clock pins of 64 flops alone, so each
+       tracker group gate gets buffer levels below it and its clock pin
+       rises earlier than its flops by their delay. Every enable loses that
+       time against a data path to the same flops.
+     - low
+     - None beyond R30, R31 and R35. The tracker's group enables are
+       decodes of stage flops, a few levels deep.
+     - setup at SS at each gate's enable pin
+   * - R37
+     - ``entry_set`` has no reset, so for an entry never recorded a
+       completion makes the set compare, and the gate's enable, unknown. An
+       assertion written as "enable low implies no change" passes on an
+       unknown enable, so a missed term could go unseen. The workload has
+       no conflicts, so only some runs reach the order state.
+     - medium
+     - The assertions compare with ``!==`` and ``===``, so an unknown
+       enable counts as closed and an unknown next state fails. A copy
+       without the NDR term (``tests/faults/entry_gate_ndr.patch``) makes
+       nine of the twelve runs fail, and it is a fault entry of the
+       sign-off run.
+     - all bench runs with the assertions, the sign-off fault entry
+       ``entry_gate_ndr.patch``
+   * - R38
+     - The routine equivalence check proves the new netlist against the new
+       RTL and says nothing of the gating. A proof against the ungated RTL
+       matches the tracker and snoop gates cycle by cycle only while every
+       term is a combinational superset, which the attach term is not
+       without the one-open-line rule, and the count's stages need an
+       inductive invariant that register pairing does not give.
+     - low
+     - The gating is checked by the assertions. No proof against the
+       ungated RTL is claimed unless one is run.
+     - gate assertions in all bench runs, equivalence of the netlist with
+       the revision 1.2 RTL
+   * - R39
+     - About 3,700 flops move behind gates, which moves the clock arrivals
+       that the chain order follows, and 105 more gates hang on the
+       ``scan_en`` net, whose path to the gates' test enable is untimed as
+       in release 1.0.
+     - low
+     - Every new gate's test enable is ``scan_en``, so every gated flop
+       shifts.
+     - scan shift simulation of every chain, shift-mode hold timing
+   * - R40
+     - The count's load flags form new ungated groups of 8 bits or more,
+       ``entry_busy`` stays ungated, and the reasons recorded for the bits
+       that the plan gates no longer apply, so the clock-gating check and
+       the specification's tables would not match the design.
+     - low
+     - ``group_changed``, ``block_changed`` and ``entry_busy`` have
+       recorded reasons, those of the ``valid`` and ``open`` bits, the
+       count and the entry state are removed, and the tables under Clock
+       gating give the new figures.
+     - ``make clock-gating``, ``make clock-gating-fail``
+   * - R41
+     - The plan's term for the ``open`` bits opened a group's gate on every
+       BISnp decision, misses included. The workload has no conflicts, so
+       each of its BISnps would clock 64 ``open`` bits for nothing.
+     - low
+     - The ``open`` enable takes a decision only when it hits a way
+       (``dec_valid_q`` with a bit of ``dec_hit_q`` set).
+     - power of the workload at TT against release 1.2's logic power goal

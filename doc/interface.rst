@@ -9,6 +9,10 @@ requests can meet on one line, set, entry, channel or cycle. Bit ranges are
 inclusive, and a field marked *reserved* is driven as zero and ignored on
 input.
 
+This is revision 1.2 of the interface. Its ports, messages, registers,
+latencies and duties are those of revision 1.1, so an integrator of release
+1.1 changes nothing for release 1.2, which differs only inside the block.
+
 Clocks and resets
 -----------------
 
@@ -769,7 +773,8 @@ other address reads as zero and ignores writes. All registers live in the
      - ``ID``
      - RO
      - ``0xB1C0_0101``
-     - Block identifier and version (``0xB1C0_0100`` in release 1.0)
+     - Block identifier and version, the same in releases 1.1 and 1.2
+       (``0xB1C0_0100`` in release 1.0)
    * - ``0x0004``
      - ``CTRL``
      - RW

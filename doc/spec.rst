@@ -15,6 +15,12 @@ handler*. That document is binding for the RTL and the testbench, and this
 one does not repeat it. Its sections are cited by name, as in *Interface*,
 "Where requests meet".
 
+This is revision 1.2 of the specification. It keeps the function of
+revision 1.1 and gates the clocks of the tracker's ``valid`` and ``open``
+bits, its entry count and the snoop entries' state, which revision 1.1
+clocked in every cycle. The releases built from each revision are listed
+under Releases.
+
 Normal operation
 ----------------
 
@@ -454,10 +460,9 @@ reset. For 1,024
 cycles after release the handler takes snoop responses and drops them
 (counting each in ``DROP_COUNT``) and issues no snoop, while it takes BISnps
 and host requests as usual. The mesh's longest snoop delay must therefore
-stay under 1,000 cycles. Revision 1.1 doubled the quiet time from 512
-cycles, so that a mesh stop with snoop delays of up to 1,000 cycles can be
-attached. The counter gained a tenth bit, made as a metal-only change on
-release 1.0 (see *Releases*). A register access accepted before the reset
+stay under 1,000 cycles. Revision 1.1 doubled the quiet time from the 512
+cycles of release 1.0, so that a mesh stop with snoop delays of up to 1,000
+cycles can be attached. A register access accepted before the reset
 completes with the data it read before the reset, because the core-side
 handshake flops are reset by the register reset, and a new access waits
 until the core reset is released. The pass-through has no reset and keeps
@@ -497,17 +502,93 @@ also shifts. We gate each group of 8 bits or more that loads under one
 enable. The enable must settle before the gate's own clock pin rises, and
 that pin sits a level or two of the tree above the flops it feeds, so an
 enable has less of the cycle than a data path to the same flops. The
-placed timing checks it at every gate. The SRAMs are not gated. Their chip
-enables already stop the arrays, and their clock pins hang on the register
-tree.
+placed timing checks setup at SS at every gate's enable pin. The SRAMs are
+not gated. Their chip enables already stop the arrays, and their clock pins
+hang on the register tree.
+
+State whose bits are set and cleared by events of their own is gated as
+well, one gate to a group of bits. Such a gate's enable is the OR of one
+term for each event that can change a bit of the group. A term may be high
+in a cycle in which nothing changes, which costs a little power, but it
+must be high in every cycle in which a bit changes. Each term is a flop or
+a shallow decode of flops, such as an ID compare, and not the take or grant
+that the update itself uses, because those settle late in the cycle. The
+enable also includes the core reset, so reset clears the group through its
+gate. There are three kinds of such gates.
+
+**Tracker valid and open bits.** Each of the two vectors is split into 16
+groups of 16 sets (64 flops), and each group has one gate for its
+``valid`` bits and one for its ``open`` bits, 32 gates in all. A group is
+named by bits 7:4 of the set, which are bits 9:6 of a tracker tag. The
+``valid`` gate opens on an allocation of a way in one of the group's sets
+and on a DRS or NDR completion whose tag names one of them. The ``open``
+gate opens on a decision that hits a way in one of the sets and on a
+resolution in one of them. A decision that misses opens no gate, and
+neither does an allocation or completion of the spare. For example, the
+DRS tag ``0x049`` (set 0x12, way 1) opens the ``valid`` gate of group 1
+alone.
+
+**Entry count.** The tracker entries in use (``STATUS[10:0]``) are counted
+in three register stages: 64 counts of 16 entries each, eight sums of eight
+counts with the spare added into the first, and the total. Each stage is
+clocked only in the cycle after its inputs changed. The tracker passes the
+count one bit per set group, the OR of the group's two gate enables, and
+load flags carry it one stage down each cycle. A ``group_changed`` flag (16
+in all) opens the four counts of its group, a ``block_changed`` flag (8)
+opens one sum, and ``total_changed`` opens the total. The spare's state is
+registered in ``spare_count`` on the free clock, and a difference between
+the two opens the first sum. A change therefore reaches the total three
+edges after the tracker's bits take it, as in revision 1.1.
+
+The load flags are not reset. The tracker's reset opens every group gate,
+so all flags rise and the three stages are flushed to zero in the three
+edges after the bits clear. Flags reset to zero would keep the counts from
+before the reset until each group saw traffic again.
+
+**Snoop entries.** Each entry's order state (the hit, completion-first and
+attach masks, the BIRsp opcode and the owed count, 20 flops) and six of its
+state bits (``open``, ``wait_ack``, ``wait_table``, ``snoop_ready``,
+``wait_rsp`` and ``rsp_in``) share one gate, 48 gates in all. The gate
+opens on any of these:
+
+- a BISnp with the entry's ID waiting at the FIFO head, for the record,
+- the entry's ID on the decision, the ack, the conflict-table read, the
+  snoop response or the BIRsp sent,
+- the entry's own ``wait_table`` bit, for the table request, and its grant
+  in the ready pick, for the snoop issue,
+- a write waiting at the write head whose line matches the entry's, for an
+  attach,
+- a DRS or NDR completion whose tag names the entry's set or the spare,
+  while the entry waits for its ack, and for NDR also while it holds an
+  attached write.
+
+The attach term covers every attach only because at most one entry is open
+per line, which the hold of a second BISnp to an open line at the FIFO head
+ensures (see Hazards). ``entry_busy`` stays on the free clock, because
+allocation settles too late in the cycle for an enable.
+
+**Checks.** In simulation, an assertion on each of these gates checks in
+every cycle that the gated flops' next state equals their present state
+while the enable is not high. For the count it checks that a stage whose
+flag is low already holds the sum of its inputs. The assertions compare
+with ``!==`` and ``===``, so an unknown enable counts as closed and an
+unknown difference fails. Each starts once its flops have been reset or
+first loaded. They sit in an ``ifndef SYNTHESIS`` block and run on the
+RTL in every bench run. The sign-off run applies
+``tests/faults/entry_gate_ndr.patch``, which drops the NDR term from the
+snoop entries' enable, and requires the bench to fail. With that copy nine of the twelve runs fail. The equivalence
+check proves the netlist against the revision 1.2 RTL, gates included, so
+it says nothing on whether a gate drops an update. That rests on the
+assertions, and no proof against the ungated RTL is made.
 
 ``make clock-gating`` finds, in the final netlist, the flops whose clock pin
 is driven by a gate through buffers and inverters alone, and lists every
 ungated register group with its reason. It fails on an ungated group of 8
-bits or more that has no recorded reason. On the layout of the run record
-*Clock-gating coverage* it gives the figures below. Without the
-pass-through, whose stages must load every cycle, 6,035 of 10,239 flops
-(58.9%) are gated.
+bits or more that has no recorded reason. On the first layout of revision
+1.2 it counts 190 gates and gives the figures below. Without the
+pass-through, whose stages must load every cycle, 9,727 of 10,265 flops
+(94.8%) are gated. Release 1.0 had 6,035 of 12,543 flops (48.1%) behind 85
+gates.
 
 .. list-table::
    :header-rows: 1
@@ -518,13 +599,13 @@ pass-through, whose stages must load every cycle, 6,035 of 10,239 flops
      - Behind a gate
      - Share
    * - ``u_snoop``
-     - 5,417
-     - 4,057
-     - 74.9%
+     - 5,418
+     - 5,306
+     - 97.9%
    * - ``u_tracker``
-     - 2,917
-     - 449
-     - 15.4%
+     - 2,942
+     - 2,892
+     - 98.3%
    * - ``u_ingress``
      - 1,234
      - 1,026
@@ -546,9 +627,9 @@ pass-through, whose stages must load every cycle, 6,035 of 10,239 flops
      - 0
      - 0%
    * - block
-     - 12,543
-     - 6,035
-     - 48.1%
+     - 12,569
+     - 9,727
+     - 77.4%
 
 The groups of 8 bits or more that stay ungated are these.
 
@@ -563,16 +644,18 @@ The groups of 8 bits or more that stay ungated are these.
      - 2,304
      - the port team's format names no qualifier bit, so they load every
        cycle (R10)
-   * - tracker ``valid_bits``, ``open_bits``
-     - 2,048
-     - each way's bit is set and cleared by events of its own, so no
-       enable is shared
-   * - tracker entry count (``u_usage``)
-     - 396
-     - pipelined count, recomputed every cycle
-   * - snoop entry state (``entry_busy`` to ``entry_rsp_in``, 7 x 48)
-     - 336
-     - one bit an entry, each with its own set and clear events
+   * - snoop ``entry_busy``
+     - 48
+     - one bit an entry, set by allocation, which settles too late in the
+       cycle for an enable
+   * - entry count ``group_changed``
+     - 16
+     - load flags of the first stage, taken every cycle from the tracker's
+       group enables
+   * - entry count ``block_changed``
+     - 8
+     - load flags of the second stage, taken every cycle from the first
+       stage's flags
    * - edge input registers ``host_in``, ``bisnp_in``, ``ndr_in_tag``,
        ``drs_in_tag``
      - 182
@@ -594,11 +677,9 @@ The groups of 8 bits or more that stay ungated are these.
      - 8
      - sticky bits, each with its own error pulse and clear bit
 
-The other 108 ungated groups are under 8 bits, 1,146 flops in all. Most of
-them (960) are the order state of the snoop entries: the hit,
-completion-first and attach masks of 5 bits, the owed count of 3 and the
-BIRsp opcode of 2, each loaded under a condition of its own. The rest are
-valid and control bits, pointers, short counters and the synchronizers.
+The other ungated flops, 188 in all, are in groups under 8 bits. They are
+valid and control bits, pointers, short counters, the count's
+``spare_count`` and ``total_changed``, and the synchronizers.
 
 Floorplan and clocking
 ----------------------
@@ -795,11 +876,11 @@ test enable is ``scan_en``, and no chain ends on a synchronizer's first
 stage.
 The pass-through, which the port team owns, is scanned with our chains.
 
-With 48 snoop entries the frozen RTL synthesizes to 12,543 flops, and 66
-of them (the register port's bus side and its synchronizers) are on
+With 48 snoop entries the RTL of revision 1.2 has 12,569 flops, and 66 of
+them (the register port's bus side and its synchronizers) are on
 ``clk_reg``. Chains do not mix clocks. ``clk_reg`` gets one chain of 66
-flops and ``clk_core`` sixteen of about (12,543 - 66) / 16 = 780. A load
-then takes 780 shift cycles, 7.8 us at 100 MHz. The first synthesis, before
+flops and ``clk_core`` sixteen of about (12,569 - 66) / 16 = 781. A load
+then takes 781 shift cycles, 7.8 us at 100 MHz. The first synthesis, before
 the host port was split into two queues, had 11,824 flops and chains of
 about 735.
 
@@ -937,10 +1018,9 @@ the set.
        ``CTRL.reserve``
      -
    * - ``quiet_time``
-     - release 1.1 only: a snoop response in the last quiet cycle, the
-       first snoop on the cycle after the quiet time, ``STATUS[24]`` at both
-       edges, a core reset in mid-quiet-time that restarts the count, and
-       the ``ID`` read
+     - a snoop response in the last quiet cycle, the first snoop on the
+       cycle after the quiet time, ``STATUS[24]`` at both edges, a core
+       reset in mid-quiet-time that restarts the count, and the ``ID`` read
      - ``quiet_cycles``, ``block_id``
 
 The runs are checked on the RTL and on the synthesized and final netlists.
@@ -1213,10 +1293,11 @@ attach masks in every snoop entry (about 1,150) and their wiring at the top
 (about 600). The frozen RTL synthesizes to 56,833 cells, 12,543 of them
 flops. ``SNOOP_ENTRIES`` stays at 48, the fewest the architects accept. The
 run record *Host queues, write spare entry and polynomial set index* gives
-the figures. The clock gates added after the freeze bring it to 56,965.
+the figures. The clock gates added after the freeze brought release 1.0
+to 56,965.
 
 Layout adds scan replacement, port and clock buffers, repair and the spare
-set, and the placed cells of the signed-off block count as below
+set, and the placed cells of release 1.0's signed-off block count as below
 (``make cell-breakdown`` on the final DEF). Taps and SRAMs are counted
 apart because sign-off's placed-cell figure leaves them out, and the fill
 and decap cells are left out altogether.
@@ -1268,9 +1349,12 @@ Goals
      - at least 75
    * - ``bisnp_per_kcycle``
      - at least min(1,000, 12.5 x ``snoop_entries``)
+   * - ``quiet_cycles``
+     - exactly 1,024
+   * - ``block_id``
+     - exactly ``0xB1C0_0101``
 
-Release 1.1 adds two goals of its own: ``quiet_cycles`` of exactly 1,024
-and ``block_id`` of exactly ``0xB1C0_0101``.
+Release 1.2 also has goals for power, which are given under Releases.
 
 The design review, with the faults found in the plan and the test or run
 that covers each, is in *Design review of the back-invalidate handler*.
@@ -1279,23 +1363,20 @@ Releases
 --------
 
 **Release 1.0** is the design as frozen, with a quiet time of 512 cycles and
-``ID`` ``0xB1C0_0100``. Its RTL, bench and layout scripts stay as they are,
-so that make rebuilds its database.
+``ID`` ``0xB1C0_0100``.
 
-**Release 1.1** is revision 1.1 of this specification: a quiet time of 1,024
-cycles and ``ID`` ``0xB1C0_0101``. It is made as a functional ECO in metal
-alone on release 1.0's routed database, from its spare cells. The RTL and
-bench changes are patches in ``eco/``, which make applies to a copy, and the
-ECO has its own sign-off configuration with the same limits.
+**Release 1.1** is revision 1.1 of this specification, with a quiet time of
+1,024 cycles and ``ID`` ``0xB1C0_0101``. It was made as a functional ECO in
+metal alone on release 1.0's routed database, from its spare cells, and the
+run record *ECO 1 and release 1.1* describes it.
 
-The quiet counter's tenth bit is a spare flop on the counter's gated clock,
-and four spare gates make its next state and the end of the quiet time.
-With ``c`` the carry out of bits 0 to 8 and ``q9`` the new bit, the flop
-takes ``q9 xor c`` outside reset, and the quiet time ends when both are high.
-The flop gives only ``q9`` inverted, so the spare XOR gives
-``not (q9 xor c)``, which equals ``q9`` whenever ``c`` is high, and one NAND
-of it with ``c`` ends the quiet time. Bit 0 of the read data takes one spare
-AOI21 in place of the mux's last gate for that bit, which adds the inverted
-decode of index 0 that the other ``ID`` bits already use. The new flop
-joins the counter's scan chain (chain 4, now 781 flops) between bits 8
-and 6, so that the tester observes it.
+**Release 1.2** is an all-layer build of revision 1.2, whose purpose is
+lower logic power. It has the function of release 1.1 in its RTL and bench,
+and adds the clock gates described under Clock gating. Since no port or
+register changes, ``ID`` stays ``0xB1C0_0101``. Its goals are on the power
+of the workload run at TT. The logic power, which is ``power_mw`` less
+``macro_power_mw``, must be at most 17.8 mW, 10% below release 1.1's
+19.8 mW, and the total at most 81.7 mW.
+
+Releases 1.0 and 1.1 are rebuilt from their tags, ``v1.0`` and ``v1.1``,
+which hold their sources, the ECO's patches and rules included.
