@@ -146,7 +146,7 @@ checks-fail: $(SYNTH_NETLIST)
 # a whole sign-off run
 .PHONY: layout-checks-fail
 layout-checks-fail: clock-gating-fail cell-breakdown-fails bump-sources-fails views-check-fails \
-  reports-fails
+  reports-fails lef-pins-fails
 
 # Clock-gating coverage, of the newest layout netlist unless another is named
 CLOCK_GATING_NETLIST ?= $(OWN_LAYOUT_NETLIST)
@@ -256,7 +256,24 @@ bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 SIGNOFF_ARGS ?=
 signoff: synth flow-gds views
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
-	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report; exit $${status:-0}
+	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins; exit $${status:-0}
+
+# The block's pins and their order stay those of release 1.1 (commit
+# 29bea34), whose abstract was release 1.0's.
+PINS_RELEASE := 29bea34:views/eco1/bih.lef
+PINS_REFERENCE := $(BUILD)/pins-reference.lef
+
+.PHONY: lef-pins lef-pins-fails
+lef-pins: $(VIEW_DIR)/bih.lef
+	git show $(PINS_RELEASE) > $(PINS_REFERENCE)
+	scripts/compare_lef_pins.py $(PINS_REFERENCE) $(VIEW_DIR)/bih.lef
+
+# The comparison must fail on a pin moved to another layer.
+lef-pins-fails: $(VIEW_DIR)/bih.lef
+	git show $(PINS_RELEASE) > $(PINS_REFERENCE)
+	mkdir -p $(BUILD)/checks-bad
+	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M5 ;/LAYER M4 ;/' $< > $(BUILD)/checks-bad/pin_layer.lef
+	! scripts/compare_lef_pins.py $(PINS_REFERENCE) $(BUILD)/checks-bad/pin_layer.lef
 
 # Readable excerpts of the last whole sign-off run, naming the run and the
 # commit it was made from
