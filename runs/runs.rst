@@ -225,7 +225,7 @@ on them is an estimate.
      - 2,546
      - 0
      - 10,324
-     - :doc:`hold_cells`, :doc:`release`
+     - :doc:`hold_cells`, :doc:`release`, :doc:`releases`
    * - eco1-rec
      - route-10 with ECO 1 in metal: quiet time of 1,024 cycles, ID 0xB1C0_0101
      - sign-off
@@ -235,7 +235,7 @@ on them is an estimate.
      - incremental, 16 nets
      - 0
      - 10,324
-     - :doc:`eco1`
+     - :doc:`eco1`, :doc:`releases`
 
 RTL freeze
 ----------
@@ -275,3 +275,6 @@ recorded in ``runs/signoff.csv`` under ``bih_eco1``. Release 1.1 is commit
 1.0 was rebuilt and signed off again there. The record :doc:`eco1` gives
 the change, the spares, the timing before and after, the bench and the
 release run.
+
+The record :doc:`releases` holds both releases' targets and results, their
+open items and how each is rebuilt from its tag.
