@@ -11,6 +11,10 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/bih_func.sdc
 
+# Slowest edge a tree buffer may give at the slow corner, in ps: 1.5 times
+# the registers' clock pin limit at the typical corner
+export CLOCK_BUFFER_MAX_SLEW  = 90
+
 # Repair margins in ps
 # Hold is repaired to 5 ps on estimated wires, after the tree and on the
 # global routes, and to 10 ps in the ECO stage, on extracted ones.

@@ -94,6 +94,54 @@ dict for {key pin_names} $sram_pins {
     [$net getName] [expr { double($nearest_distance) / $dbu }]]
 }
 
+# Tree buffers at a slow edge
+# The tree builder balances the ungated branches against the deeper gated
+# ones with its smallest buffers, and an SRAM's buffer may then hang on the
+# net of one of them. One BUFx2 drove a leaf buffer and three SRAM buffers
+# at 125 ps, which put 36 registers, S2M pass-through entry flops among them,
+# 57 ps behind the mean clock arrival that the port budgets count from. A
+# tree buffer whose edge is slower than CLOCK_BUFFER_MAX_SLEW at the slow
+# corner takes the next stronger size, until none is.
+set stronger [dict create \
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R \
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R \
+  BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R]
+set resized 0
+set_propagated_clock [all_clocks]
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set slow {}
+  set slowest 0.0
+  set slowest_name ""
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match clkbuf* [$inst getName]] || [clock_cell_kind [$inst getMaster]] != "buffer" } {
+      continue
+    }
+    set slew [get_property [get_pins [$inst getName]/Y] slew_max]
+    if { $slew > $slowest } {
+      set slowest $slew
+      set slowest_name [$inst getName]
+    }
+    if { $slew > $::env(CLOCK_BUFFER_MAX_SLEW) && [dict exists $stronger $master] } {
+      lappend slow [list $inst $master $slew]
+    }
+  }
+  if { $slow == {} } {
+    break
+  }
+  foreach entry $slow {
+    lassign $entry inst master slew
+    set size [dict get $stronger $master]
+    replace_cell [$inst getName] $size
+    utl::info FLW 964 [format "%s: %s to %s, at %.1f ps" [$inst getName] $master $size $slew]
+    incr resized
+  }
+}
+utl::info FLW 965 [format "Resized %d tree buffers with a slow edge; the slowest left is %.1f ps at %s." \
+  $resized $slowest $slowest_name]
+
 # Port budgets
 # The constraints count port delays from the mean clock arrival at the
 # registers, which exists only once the tree is built.
