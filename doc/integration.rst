@@ -95,8 +95,8 @@ clock-to-output, so a neighbour's register clocked at the mean arrival
 needs no hold delay of its own beyond its hold time and the 10 ps
 uncertainty. Both rest on the chip clocking its registers at the block's
 mean arrival (see *Clocks and resets*). Sign-off holds the block's port
-registers within 62.5 ps of that mean; route-10 has them within 24 ps at
-the slow corner.
+registers within 62.5 ps of that mean. Release 1.2 (rec-12) has them
+within 40.8 ps at the slow corner, and release 1.0 (route-10) had 24 ps.
 
 Clocks and resets
 -----------------
@@ -214,12 +214,13 @@ register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
 On the bench's sustained workload at 800 MHz and the typical corner, the
-route-10 sign-off gives 83.8 mW. The SRAMs and register files count for
-63.9 mW of it at their fixed figures, and of the rest 8.7 mW is in flops,
-7.4 mW in logic and 3.7 mW in the clock trees. Leakage is 2.26 mW at the
-slow corner, 2.08 mW at the typical and 2.08 mW at the fast one
-(``make flow-leakage``), with no leakage for the memories, whose views
-give none.
+rec-12 sign-off of release 1.2 gives 79.6 mW. The SRAMs and register
+files count for 63.9 mW of it at their fixed figures, and of the rest
+5.3 mW is in flops, 7.5 mW in logic and 2.9 mW in the
+clock trees. Release 1.0 drew 83.8 mW (route-10). Leakage is 2.34 mW at the
+slow corner, 2.10 mW at the typical and 2.08 mW at the fast one (``make
+flow-leakage`` on rec-12's database), with no leakage for the memories,
+whose views give none.
 
 Assumed bump array
 ------------------
@@ -264,16 +265,16 @@ qualifier bit. Their flops are on our scan chains.
 Scan
 ----
 
-The block has 17 mux-D scan chains of its 12,543 flops, stitched by
+The block has 17 mux-D scan chains of its 12,569 flops, stitched by
 placement and then ordered within each chain by clock arrival. Chains 0 to
-15 are on ``clk_core``, with 780 flops each but for chains 3, 7 and 11,
-which have 779, and chain 16 is on ``clk_reg`` with 66 flops. Their ports
+15 are on ``clk_core``, with 781 or 782 flops each, and chain 16 is on
+``clk_reg`` with 66 flops. Their ports
 are ``scan_in[i]`` and ``scan_out[i]`` on the north edge. ``scan_en``
 selects shift and is also the clock gates' test enable, so the chip must
 hold it low in functional operation. Shift runs both clocks at 100 MHz,
-so a load takes 780 cycles, 7.8 us. The ASAP7 scan flop has only an
+so a load takes 782 cycles, 7.8 us. The ASAP7 scan flop has only an
 inverted output, so the data inverts from flop to flop along a chain, and
-a chain of 779 flops inverts from ``scan_in`` to ``scan_out``. In the RTL
+a chain of 781 flops inverts from ``scan_in`` to ``scan_out``. In the RTL
 the scan outputs are tied low, and only the delivered netlist has the
 chains, whose order the flow writes to
 ``build/flow/reports/scan_chains.txt``.
@@ -309,6 +310,28 @@ Only the nets whose pins change are routed again, and the result is signed
 off with the same limits and a ``[frozen]`` table that keeps the base
 layers, so any cell that moved or changed master fails. The cells the fix
 used are then no longer spares, and the record of the fix names them.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of revision 1.2, which has revision 1.1's
+function in the RTL and gates the clocks of the tracker's ``valid`` and
+``open`` bits, its entry count and the snoop entries' state. For the chip
+it changes the power, the scan chains and the views. The pins and their
+order, the outline, the supply pins, the timing budgets of every port, the
+quiet time of 1,024 cycles and ``ID`` (``0xB1C0_0101``) are those of
+release 1.1. ``make lef-pins`` compares the new LEF's pins with release
+1.1's abstract, name, order, layer and shape, and they are equal.
+
+- On the workload at TT the block draws 79.6 mW (83.7 mW in
+  release 1.1), of which 15.7 mW is logic (19.8 mW) and 63.9 mW the
+  memories' fixed figures. The static drop is 1.30% on ``VDD`` and 2.43%
+  on ``VSS`` at the same assumed bump array.
+- The scan chains are stitched anew: 17 chains of 12,569 flops. ATPG
+  patterns must be generated from the release 1.2 netlist.
+- Take every view anew: the abstract from ``views/`` and the rest from
+  ``make views``. The Liberty views change by the new clock tree and
+  extraction.
 
 Release 1.1
 -----------
@@ -350,7 +373,10 @@ abstract, that is the LEF, the Liberty views and the SDC, is also committed
 under ``views/``. Sign-off compares every rebuild with the committed files,
 so they always belong to the signed-off layout, and ``make views-update``
 copies a new abstract there. What follows was read from the views of
-route-10.
+route-10, release 1.0's layout. Of release 1.2's views only the pins were
+compared in full (they equal release 1.1's) and the Liberty views' port
+figures checked by ``make views``. Its clock latency, skew and hold
+figures are those of the rec-12 sign-off in ``reports/``.
 
 .. list-table::
    :header-rows: 1

@@ -94,7 +94,7 @@ behind 85 gates, and passed.
        bench figures unchanged (lookup 5 cycles, 1,000 messages per 1,000
        cycles at 77%)
    * - equivalence of the placed netlist with the RTL
-     - ``make eqcheck``
+     - ``make equivalence``
      - EQUIVALENT
    * - scan shift and four-state reset
      - ``make own-checks`` on the final netlist

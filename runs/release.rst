@@ -143,14 +143,15 @@ CI
 
 ``.ci/run`` on a clean clone of commit f866890, with an empty HOME, ran
 ``make ci`` in 9 minutes 36 seconds while the release run went on beside
-it:
+it. The equivalence step is listed under its present make target,
+``equivalence``:
 
 .. code-block:: text
 
    step             result   time
    signoff-rtl      pass     242 s
    flow-ci          pass      61 s
-   eqcheck          pass      23 s
+   equivalence      pass      23 s
    signoff-early    pass     181 s
    checks           pass      69 s
    5 passed, 0 failed

@@ -236,6 +236,46 @@ on them is an estimate.
      - 0
      - 10,324
      - :doc:`eco1`, :doc:`releases`
+   * - base-12
+     - revision 1.2's function before the new gates (4df302b), release flow
+     - final, power and drop checks
+     - +42.2 (flow)
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+     - :doc:`power_recovery`
+   * - gate-12
+     - revision 1.2 with the new clock gates (54e20a6), 58,196 cells
+     - sign-off
+     - +68.9
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - 10,514
+     - :doc:`power_recovery`
+   * - tree-60
+     - gate-12 with tree buffers above 60 ps resized
+     - sign-off, slack check
+     - +25.4
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - not read
+     - :doc:`power_recovery`
+   * - rec-12
+     - gate-12 with tree buffers above 90 ps resized
+     - sign-off
+     - REC_SETUP
+     - 0
+     - REC_HOLD
+     - not read
+     - 0
+     - REC_AREA
+     - :doc:`power_recovery`, :doc:`release_1_2`
 
 RTL freeze
 ----------
@@ -278,3 +318,14 @@ release run.
 
 The record :doc:`releases` holds both releases' targets and results, their
 open items and how each is rebuilt from its tag.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of revision 1.2, whose RTL has revision 1.1's
+function and gates the tracker's valid and open bits, its entry count and
+the snoop entries' state. Base-12 laid out the same function before the
+new gates with the release flow, gate-12 and tree-60 are the steps of the
+power recovery, and rec-12 is the signed-off layout. The record
+:doc:`power_recovery` gives the power before and after, and
+:doc:`release_1_2` the release run and CI.

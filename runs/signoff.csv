@@ -1,8 +1,10 @@
 name,figure,value
 bih,bench_bisnp_per_kcycle,600
+bih,bench_block_id,2.98215e+09
 bih,bench_lookup_cycles,5
 bih,bench_msgs_per_kcycle,1000
 bih,bench_occupancy_pct,77
+bih,bench_quiet_cycles,1024
 bih,bench_random_msgs_per_kcycle_25,966.9
 bih,bench_random_msgs_per_kcycle_50,680.6
 bih,bench_random_msgs_per_kcycle_75,431.9
@@ -13,19 +15,20 @@ bih,bench_snoop_entries,48
 bih,bench_stride257_msgs_per_kcycle,464.2
 bih,bench_stride257_occupancy_pct,75
 bih,bisnp_rate_shortfall,0
-bih,cell_area_um2,10324.4
+bih,cell_area_um2,10452.7
 bih,core_area_um2,29780.5
 bih,die_area_um2,31322
 bih,excepted_endpoints,252
 bih,exceptions,14
-bih,hold_slack_ns,0.005372
+bih,hold_slack_ns,0.006938
+bih,logic_power_mw,15.6916
 bih,max_delays_ns,1.25
 bih,period_ns,1.25
-bih,power_mw,83.8247
-bih,setup_slack_ns,0.052543
-bih,synth_cells,56949
-bih,timed_endpoints,54490
-bih,wire_length_um,905824
+bih,power_mw,79.6019
+bih,setup_slack_ns,0.049691
+bih,synth_cells,58196
+bih,timed_endpoints,54804
+bih,wire_length_um,925359
 bih_eco1,bench_bisnp_per_kcycle,600
 bih_eco1,bench_block_id,2.98215e+09
 bih_eco1,bench_lookup_cycles,5

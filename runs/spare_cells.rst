@@ -141,7 +141,7 @@ their clocks tied, and only those. On spares-3 they gave:
    spare flops with tied clocks, not counted 96
 
 The four-state reset simulation (``make reset-x``) and the equivalence
-check of CI (``make eqcheck`` on the netlist at global placement, spares
+check of CI (``make equivalence`` on the netlist at global placement, spares
 included) passed as well.
 
 Each rejects a look-alike. ``make flow-ci-fails`` adds a flop named
