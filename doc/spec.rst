@@ -1294,42 +1294,56 @@ attach masks in every snoop entry (about 1,150) and their wiring at the top
 flops. ``SNOOP_ENTRIES`` stays at 48, the fewest the architects accept. The
 run record *Host queues, write spare entry and polynomial set index* gives
 the figures. The clock gates added after the freeze brought release 1.0
-to 56,965.
+to 56,965, and those of revision 1.2 bring release 1.2 to 58,196 cells,
+12,569 of them flops.
 
 Layout adds scan replacement, port and clock buffers, repair and the spare
-set, and the placed cells of release 1.0's signed-off block count as below
-(``make cell-breakdown`` on the final DEF). Taps and SRAMs are counted
-apart because sign-off's placed-cell figure leaves them out, and the fill
-and decap cells are left out altogether.
+set, and the placed cells of the signed-off blocks count as below (``make
+cell-breakdown`` on the final DEF of route-10 and rec-12). Taps and SRAMs
+are counted apart because sign-off's placed-cell figure leaves them out,
+and the fill and decap cells are left out altogether.
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
-     - Placed cells
+     - Release 1.0
+     - Release 1.2
    * - logic
      - 43,270
+     - 44,467
    * - scan replacement flops
      - 12,543
+     - 12,569
    * - hold buffers
      - 1,253
+     - 1,464
    * - setup and design repair buffers
      - 6,839
+     - 6,609
    * - port buffers
      - 2,463
+     - 2,373
    * - ``scan_en`` tree
      - 999
+     - 1,130
    * - clock buffers and clock gates
      - 1,061
+     - 1,600
    * - ties
+     - 200
      - 200
    * - spares
      - 816
+     - 816
    * - placed cells without taps and SRAMs
      - 69,444
+     - 71,228
    * - taps
      - 5,244
+     - 5,244
    * - SRAMs and register files
+     - 16
      - 16
 
 Goals
@@ -1376,7 +1390,9 @@ and adds the clock gates described under Clock gating. Since no port or
 register changes, ``ID`` stays ``0xB1C0_0101``. Its goals are on the power
 of the workload run at TT. The logic power, which is ``power_mw`` less
 ``macro_power_mw``, must be at most 17.8 mW, 10% below release 1.1's
-19.8 mW, and the total at most 81.7 mW.
+19.8 mW, and the total at most 81.7 mW. Its signed-off layout draws 15.69
+mW of logic power and 79.60 mW in all, as the run record *Power recovery
+for release 1.2* describes.
 
 Releases 1.0 and 1.1 are rebuilt from their tags, ``v1.0`` and ``v1.1``,
 which hold their sources, the ECO's patches and rules included.

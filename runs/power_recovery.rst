@@ -13,10 +13,12 @@ clocked in every cycle, and laid the block out again.
 Every figure below comes from sign-off's power check (``signoff run
 --only power``) on the final database of the run named, on 8 threads, and
 the breakdowns from ``scripts/power_breakdown.py``, which reads that
-check's per-instance figures and the final netlist. The layout flow takes
-four minutes from the netlist to GDS on this machine, so each change was
-judged on a finished layout and its power check (nine minutes) rather than
-on an estimate at placement.
+check's per-instance figures and the final netlist. It fails on a table
+that lacks the netlist's instances and on a row it can't read, as we saw
+once each with a cut and a damaged copy of rec-12's table. The layout flow
+takes four minutes from the netlist to GDS on this machine, so each change
+was judged on a finished layout and its power check (nine minutes) rather
+than on an estimate at placement.
 
 .. list-table::
    :header-rows: 1

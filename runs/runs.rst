@@ -269,12 +269,12 @@ on them is an estimate.
    * - rec-12
      - gate-12 with tree buffers above 90 ps resized
      - sign-off
-     - REC_SETUP
+     - +49.7
      - 0
-     - REC_HOLD
+     - +6.9
      - not read
      - 0
-     - REC_AREA
+     - 10,453
      - :doc:`power_recovery`, :doc:`release_1_2`
 
 RTL freeze
