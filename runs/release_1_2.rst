@@ -71,6 +71,9 @@ it:
    checks           pass      60 s
    5 passed, 0 failed
 
+The same on a clean clone of commit 7bb37d3, the last before this record's
+final edit, passed all 5 steps again in 9 minutes 33 seconds.
+
 Not run for the release: the protocol models (``make model``, outside
 CI), ATPG on the new chains, a proof of the gated netlist against the
 ungated RTL, and any chip-level timing of the views.
