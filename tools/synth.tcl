@@ -1,6 +1,6 @@
-# Synthesis of bih at the slow corner: gatesyn tools/synth.tcl PLATFORM OUT SDC THREADS DONT_USE SOURCES..
-lassign $argv platform out sdc threads dont_use
-set sources [lrange $argv 5 end]
+# Synthesis at the slow corner: gatesyn tools/synth.tcl TOP PLATFORM OUT SDC THREADS DONT_USE SOURCES..
+lassign $argv top platform out sdc threads dont_use
+set sources [lrange $argv 6 end]
 file mkdir $out $out/reports
 
 set_thread_count $threads
@@ -37,14 +37,14 @@ set_design_rules -same_polarity
 # Modules stay apart only for counting, and logic is still optimized across them.
 set_keep_hierarchy -all -across
 
-read_rtl -top bih {*}$sources
+read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
 
 # netlist
-write_netlist -flat $out/bih.v
-write_netlist $out/reports/bih_modules.v
+write_netlist -flat $out/$top.v
+write_netlist $out/reports/${top}_modules.v
 write_register_record -flat $out/reports/registers.tsv
 
 # reports

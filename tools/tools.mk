@@ -1,4 +1,4 @@
-# Tools of the bih flow and their command lines
+# Tools of the flow and their command lines
 
 SYNTHESIS := gatesyn
 ROUTER := /usr/local/bin/laypnr
@@ -19,7 +19,7 @@ EQUIVALENCE_BUDGET_S ?= 1800
 
 # synthesis: $(call synth_run,OUT,SDC,SOURCES)
 synth_run = $(SYNTHESIS) --run-record $(1)/run.json tools/synth.tcl \
-	$(PLATFORM_DIR) $(1) $(2) $(SYNTH_THREADS) "$(DONT_USE_CELLS)" $(3)
+	$(TOP) $(PLATFORM_DIR) $(1) $(2) $(SYNTH_THREADS) "$(DONT_USE_CELLS)" $(3)
 
 # reference of the RTL for the equivalence check: $(call reference_run,FILE,SOURCES)
 reference_run = $(SYNTHESIS) ref --top $(TOP) \
@@ -39,7 +39,7 @@ equivalence_run = cd "$$(realpath $(1))" && $(EQUIVALENCE) --config job.yaml
 
 # The router opens each file it writes with a stamp of its own. The committed
 # views open with a plain line instead: $(call view_stamp,FILE,COMMENT_START,COMMENT_END)
-view_stamp = sed -i -E -e '1s@^(\#|/\*) generated-by: .*@$(2) bih hand-off view, written by make views from the final database; tools/README.rst names the tools$(3)@' $(1) \
+view_stamp = sed -i -E -e '1s@^(\#|/\*) generated-by: .*@$(2) $(DESIGN) hand-off view, written by make views from the final database; tools/README.rst names the tools$(3)@' $(1) \
 	&& ! head -1 $(1) | grep -q 'generated-by:'
 
 # job file of the equivalence check
