@@ -1,4 +1,4 @@
-# bih: back-invalidate handler block
+# bih: back-invalidate handler block, and bih64, its 64-entry derivative
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -7,13 +7,24 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
 FLOW_HOME ?= /opt/orfs/flow
-BUILD := build
-from_design = $(shell python3 -c 'import json, sys; design = json.load(sys.stdin); print(*$(1))' < design.json)
+
+# The design that the targets build: bih, or bih64 (make DESIGN=bih64 ...).
+# Each has a build folder of its own under build/.
+DESIGN ?= bih
+DESIGNS := bih bih64
+export DESIGN
+ifeq ($(filter $(DESIGN),$(DESIGNS)),)
+$(error DESIGN must be one of $(DESIGNS))
+endif
+BUILD := build/$(DESIGN)
+DESIGN_JSON := $(if $(filter bih,$(DESIGN)),design.json,designs/$(DESIGN).json)
+from_design = $(shell python3 -c 'import json, sys; design = json.load(sys.stdin); print(*$(1))' < $(DESIGN_JSON))
 TOP := $(call from_design,[design["top"]])
 RTL := $(call from_design,design["files"])
 CLOCK_PORTS := $(call from_design,[clock["port"] for clock in design["clocks"]])
 SDC_FUNC := constraints/bih_func.sdc
-SIGNOFF_CONFIG := signoff/bih.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_LIMITS := signoff/$(DESIGN).limits.toml
 
 # The platform's list, and the flops that have no scan twin (DFFHQx4, and the
 # one with asynchronous set and reset). Scan flops and clock gates come only
@@ -26,8 +37,8 @@ stamp = $(shell scripts/content_stamp.sh $(BUILD)/stamps/$(1) "$(2)" $(3))
 
 include tools/tools.mk
 
-# platform copy without the withdrawn SRAM shape
-PLATFORM_DIR := $(abspath $(BUILD))/platform/asap7
+# platform copy without the withdrawn SRAM shape, shared by both designs
+PLATFORM_DIR := $(abspath build)/platform/asap7
 export PLATFORM_DIR
 PLATFORM_DONE := $(PLATFORM_DIR).done
 LIBERTY_DIR = $(realpath $(PLATFORM_DIR))/lib/NLDM
@@ -36,14 +47,14 @@ MACROS := fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46
 .PHONY: platform
 platform: $(PLATFORM_DONE)
 
-$(PLATFORM_DONE): $$(call stamp,platform,,scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7)
-	mkdir -p $(BUILD)/platform
-	scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR) > $(BUILD)/platform/setup.log
+$(PLATFORM_DONE): $$(shell scripts/content_stamp.sh build/stamps/platform "" scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7)
+	mkdir -p build/platform
+	scripts/setup_platform.sh $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR) > build/platform/setup.log
 	cp $< $@
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/bih.v
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_INPUTS = $(RTL) $(SDC_FUNC) tools/synth.tcl
 # Synthesis and the equivalence reference read one copy of the RTL, taken
 # when synthesis starts. The results replace the old ones only when whole.
@@ -63,7 +74,7 @@ $(SYNTH_NETLIST): $$(call stamp,synth,$(call synth_run,,,) $(RTL),$(SYNTH_INPUTS
 
 $(SYNTH_DIR)/cells.txt: $(SYNTH_NETLIST)
 	scripts/netlist_cells.py $< > $@
-	scripts/netlist_cells.py --modules $(SYNTH_DIR)/reports/bih_modules.v | sed -n '/^module/,$$p' >> $@
+	scripts/netlist_cells.py --modules $(SYNTH_DIR)/reports/$(TOP)_modules.v | sed -n '/^module/,$$p' >> $@
 	cat $@
 
 # layout stages, which give PLACED_DEF and PLACED_NETLIST
@@ -151,7 +162,8 @@ layout-checks-fail: clock-gating-fail cell-breakdown-fails bump-sources-fails vi
 # Clock-gating coverage, of the newest layout netlist unless another is named
 CLOCK_GATING_NETLIST ?= $(OWN_LAYOUT_NETLIST)
 CLOCK_GATING_DIR := $(BUILD)/clock_gating
-CLOCK_GATING = scripts/clock_gating.py $(1) --liberty $(EQUIVALENCE_LIBS)
+CLOCK_GATING_SCOPE := $(if $(filter bih,$(DESIGN)),,u_bih.)
+CLOCK_GATING = scripts/clock_gating.py $(1) --liberty $(EQUIVALENCE_LIBS) $(if $(CLOCK_GATING_SCOPE),--scope $(CLOCK_GATING_SCOPE))
 
 .PHONY: clock-gating clock-gating-fail
 clock-gating:
@@ -189,12 +201,22 @@ cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
 	grep "no rule for stray" $(BUILD)/checks-bad/stray_cell.log
 
 # what CI runs on every landing
-CI_SIGNOFF := lock,design,bench,coverage,mutants
-CI_STEPS := signoff-rtl flow-ci equivalence signoff-early checks
+# bih64 gets its bench, synthesis, the flow to global placement with the
+# floorplan check, and the early run. Its coverage, mutants and equivalence
+# run in make signoff.
+CI_SIGNOFF.bih := lock,design,bench,coverage,mutants
+CI_SIGNOFF.bih64 := design,bench
+CI_SIGNOFF := $(CI_SIGNOFF.$(DESIGN))
+CI_STEPS := signoff-rtl flow-ci equivalence signoff-early checks \
+  bih64-signoff-rtl bih64-flow-ci bih64-signoff-early
 
 .PHONY: ci signoff-rtl signoff-early
 ci:
 	scripts/ci_steps.sh $(MAKE) $(CI_STEPS)
+
+# A target of the other design: make bih64-TARGET
+bih64-%:
+	$(MAKE) DESIGN=bih64 $*
 
 signoff-rtl:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF) --out $(BUILD)/signoff-ci
@@ -206,10 +228,14 @@ signoff-early: $$(PLACED_DEF)
 # The chip's bump map is not known to the block, so sign-off feeds the M9
 # straps at an assumed array of pads, set at the worst alignment found over
 # its period (runs/bump_alignment.rst). The sources follow the layout's
-# straps, and the generator refuses a layout whose die is not BUMP_DIE.
-BUMP_SOURCES := signoff/bih.bumps.toml
-BUMP_DIE := 216.432 144.72
-BUMP_ARRAY := --pad 16 --pitch 54 --offset 20.16 13.8 --stagger 29.2 27 --points 3 --point-step 6
+# straps, and the generator refuses a layout whose die is not BUMP_DIE,
+# the frozen core with its margin.
+include flow/$(DESIGN).mk
+BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
+BUMP_DIE := $(shell python3 -c 'import sys; print(*(f"{float(side) + 4.32:g}" for side in sys.argv[1:]))' $(CORE_SIZE))
+BUMP_OFFSET.bih := 20.16 13.8
+BUMP_OFFSET.bih64 := 20.16 22.44
+BUMP_ARRAY := --pad 16 --pitch 54 --offset $(BUMP_OFFSET.$(DESIGN)) --stagger 29.2 27 --points 3 --point-step 6
 BUMP_ODB = $(FINAL_RESULTS)/6_final.odb
 BUMP_LAYOUT = $(BUMP_ODB:.odb=.def)
 bump_sources = scripts/bump_sources.py --def $(1) --die $(BUMP_DIE) $(BUMP_ARRAY)
@@ -238,7 +264,7 @@ BUMP_SWEEP := $(BUILD)/bump-sweep
 BUMP_SWEEP_STEPS ?= 2.7 3
 BUMP_SWEEP_POWER ?= $(BUILD)/so-ir/power/instances.tsv
 BUMP_MACRO_W = $(shell python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
-    print(*(f"{name} {watts / 1000}" for name, watts in power["macro_mw"].items()))' signoff/bih.limits.toml)
+    print(*(f"{name} {watts / 1000}" for name, watts in power["macro_mw"].items()))' $(SIGNOFF_LIMITS))
 
 bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 	rm -rf $(BUMP_SWEEP) && mkdir -p $(BUMP_SWEEP)
@@ -250,48 +276,73 @@ bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 	sort -k5 -n -r $(BUMP_SWEEP)/drop.txt > $(BUMP_SWEEP)/worst.txt
 	head -8 $(BUMP_SWEEP)/worst.txt
 
-# Full rebuild to GDS and the hand-off views, and the whole sign-off run
-.PHONY: signoff
-# SIGNOFF_ARGS passes options such as --release and --record.
+# Full rebuild of both designs to GDS and the hand-off views, and their
+# whole sign-off runs
+# The builds take turns at the flow's 8 threads. The sign-off runs go side
+# by side, each on SIGNOFF_CORES cores, and each design's log goes to
+# build/DESIGN/signoff.log. SIGNOFF_ARGS passes options such as --release
+# and --record.
 SIGNOFF_ARGS ?=
-signoff: synth flow-gds views
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=$$?; \
+SIGNOFF_CORES ?= 7
+SIGNOFF_SIDE_BY_SIDE ?= 2
+
+.PHONY: signoff design-build design-signoff
+signoff:
+	$(MAKE) DESIGN=bih design-build
+	$(MAKE) DESIGN=bih64 design-build
+	$(MAKE) -j $(SIGNOFF_SIDE_BY_SIDE) -O signoff-bih signoff-bih64
+
+signoff-bih signoff-bih64: signoff-%:
+	$(MAKE) DESIGN=$* design-signoff > build/$*/signoff.log 2>&1 || status=$$?; \
+	    grep -E '^SIGNOFF|FAIL|PASS:' build/$*/signoff.log | tail -20; exit $${status:-0}
+
+design-build: synth flow-gds views
+
+design-signoff: design-build
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
 	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins; exit $${status:-0}
 
-# The block's pins and their order stay those of release 1.1 (commit
-# 29bea34), whose abstract was release 1.0's.
-PINS_RELEASE := 29bea34:views/eco1/bih.lef
+# Pins against release 1.2's abstract of bih (commit f2fc878): bih keeps
+# every shape, and bih64 the names, edges and order along each edge.
+PINS_RELEASE := f2fc878:views/bih.lef
 PINS_REFERENCE := $(BUILD)/pins-reference.lef
+PINS_COMPARE = scripts/compare_lef_pins.py $(if $(filter bih,$(DESIGN)),,--sides) $(PINS_REFERENCE)
 
 .PHONY: lef-pins lef-pins-fails
-lef-pins: $(VIEW_DIR)/bih.lef
+lef-pins: $(VIEW_DIR)/$(DESIGN).lef
 	git show $(PINS_RELEASE) > $(PINS_REFERENCE)
-	scripts/compare_lef_pins.py $(PINS_REFERENCE) $(VIEW_DIR)/bih.lef
+	$(PINS_COMPARE) $<
 
-# The comparison must fail on a pin moved to another layer.
-lef-pins-fails: $(VIEW_DIR)/bih.lef
+# The comparison must fail on a pin moved to another layer, and on two pins
+# that swap places.
+lef-pins-fails: $(VIEW_DIR)/$(DESIGN).lef
 	git show $(PINS_RELEASE) > $(PINS_REFERENCE)
 	mkdir -p $(BUILD)/checks-bad
 	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M5 ;/LAYER M4 ;/' $< > $(BUILD)/checks-bad/pin_layer.lef
-	! scripts/compare_lef_pins.py $(PINS_REFERENCE) $(BUILD)/checks-bad/pin_layer.lef
+	! $(PINS_COMPARE) $(BUILD)/checks-bad/pin_layer.lef
+	tests/cases/swap_lef_pins.py $< $(BUILD)/checks-bad/pin_swap.lef 'reg_addr[0]' 'reg_addr[5]'
+	! $(PINS_COMPARE) $(BUILD)/checks-bad/pin_swap.lef
 
 # Readable excerpts of the last whole sign-off run, naming the run and the
 # commit it was made from
 REPORTS_RUN ?=
 REPORTS_COMMIT ?= HEAD
+REPORTS_DIR := reports$(if $(filter bih,$(DESIGN)),,/$(DESIGN))
 
 .PHONY: reports reports-fails
 reports:
 	test -n "$(REPORTS_RUN)" || { echo "name the run: make reports REPORTS_RUN=NAME [REPORTS_COMMIT=REV]"; exit 1; }
-	scripts/handoff_reports.py $(BUILD)/signoff/bih --run $(REPORTS_RUN) --commit $(REPORTS_COMMIT) --out reports
+	scripts/handoff_reports.py build/signoff/$(DESIGN) --run $(REPORTS_RUN) --commit $(REPORTS_COMMIT) \
+	    --config $(SIGNOFF_CONFIG) --limits $(SIGNOFF_LIMITS) --out $(REPORTS_DIR)
 
 # The excerpts must refuse a run that lacks a section, here the drop.
 reports-fails:
-	rm -rf $(BUILD)/reports-bad && mkdir -p $(BUILD)/reports-bad/bih
-	for part in $(BUILD)/signoff/bih/*; do \
-	  case $$part in */ir) ;; *) ln -s "$$(realpath $$part)" $(BUILD)/reports-bad/bih/ ;; esac; \
+	rm -rf $(BUILD)/reports-bad && mkdir -p $(BUILD)/reports-bad/$(DESIGN)
+	for part in build/signoff/$(DESIGN)/*; do \
+	  case $$part in */ir) ;; *) ln -s "$$(realpath $$part)" $(BUILD)/reports-bad/$(DESIGN)/ ;; esac; \
 	done
-	! scripts/handoff_reports.py $(BUILD)/reports-bad/bih --run bad --out $(BUILD)/reports-bad/out
+	! scripts/handoff_reports.py $(BUILD)/reports-bad/$(DESIGN) --run bad --config $(SIGNOFF_CONFIG) \
+	    --limits $(SIGNOFF_LIMITS) --out $(BUILD)/reports-bad/out
 	test ! -e $(BUILD)/reports-bad/out
 
 .PHONY: clean

@@ -474,9 +474,22 @@ mean as midway between a view's earliest and latest clock tree path, which
 for ``clk_core`` is 302.9 ps at slow (267.1 to 338.7 ps), 216.4 ps at
 typical and 167.1 ps at fast, and refer every figure to it. An input's
 figure is its setup constraint plus that insertion delay, and an output's
-is its clock-to-output less it. The views write clock-to-output without
-the 5% on-chip variation derate, which the chip applies to the instance,
-so we apply it too. The setup and hold constraints already carry it.
+is its clock-to-output less it. The timing-model writer takes the 5%
+on-chip variation derate of the constraints into the setup and hold
+constraints and the minimum period, but never into clock-to-output, so
+``make views`` scales the slow view's clock-to-output tables afterwards,
+by 1.05 for the latest arc and 0.95 for the earliest
+(``scripts/liberty_derate.py``). The slow view then times the block's own
+paths as sign-off does at SS: over all 1,415 outputs of release 1.2's
+layout the scaled arcs lie within 1.2 ps of the derated timing report,
+where the writer's own arcs were 10 to 39 ps short. The typical and fast
+views keep the writer's clock-to-output without the derate, so a chip that
+derates the block instance must leave the slow view out of it, or count
+the 5% twice there. The clock tree path arcs carry no derate in any view,
+which leaves the slow view's latest insertion delay of ``clk_core`` 18 ps
+under the derated figure and its earliest 14 ps over it. Our own reading
+below applies the derate to the typical and fast views and not again to
+the slow one.
 The tables are read at 20 ps transitions and the SDC's 5 fF of outside
 load, to which a timer adds the output pin's own capacitance (its wire
 inside the block). ``scripts/liberty_ports.py`` prints them for all three

@@ -1,7 +1,8 @@
-# Layout flow settings for bih (ASAP7)
+# Layout flow settings for bih and bih64 (ASAP7)
 
-export DESIGN_NAME     = bih
-export DESIGN_NICKNAME = bih
+DESIGN ?= bih
+export DESIGN_NAME     = $(DESIGN)
+export DESIGN_NICKNAME = $(DESIGN)
 export PLATFORM        = asap7
 
 export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
@@ -11,7 +12,7 @@ export PLATFORM_DIR ?= $(PROJECT_DIR)/build/platform/asap7
 export NUM_CORES = 8
 
 # Synthesis hand-off
-export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/bih.v
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/$(DESIGN)/synth/$(DESIGN).v
 export SDC_FILE            ?= $(PROJECT_DIR)/constraints/bih_func.sdc
 export ASAP7_USE_VT        ?= RVT LVT SLVT
 
@@ -35,9 +36,8 @@ export CORE_UTILIZATION  = 48
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN       = 2.16
 
-# Outline frozen at RTL freeze (runs/rtl_freeze.rst): the core that 48% gave
-# for the frozen netlist, in a die of 216.432 x 144.720 um.
-export CORE_SIZE = 212.112 140.400
+# The outline of each design, frozen from its first layout
+include $(PROJECT_DIR)/flow/$(DESIGN).mk
 export PRE_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -1,19 +1,21 @@
-# Layout stages of bih, from the netlist to GDS and the hand-off views
+# Layout stages, from the netlist to GDS and the hand-off views
 
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 ifndef ROUTER
 include $(LAYOUT_ROOT)/tools/tools.mk
 endif
 FLOW_HOME ?= /opt/orfs/flow
+DESIGN ?= bih
 
-LAYOUT_BUILD   := $(LAYOUT_ROOT)/build/flow
+LAYOUT_BUILD   := $(LAYOUT_ROOT)/build/$(DESIGN)/flow
 LAYOUT_RESULTS := $(LAYOUT_BUILD)/results
 LAYOUT_LOGS    := $(LAYOUT_BUILD)/logs
 LAYOUT_REPORTS := $(LAYOUT_BUILD)/reports
-LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),$(LAYOUT_ROOT)/build/synth/bih.v)
+LAYOUT_NETLIST ?= $(or $(SYNTH_NETLIST),$(LAYOUT_ROOT)/build/$(DESIGN)/synth/$(DESIGN).v)
 LAYOUT_SDC     ?= $(LAYOUT_ROOT)/constraints/bih_func.sdc
 LAYOUT_FLOORPLAN := $(addprefix $(LAYOUT_ROOT)/flow/scripts/,floorplan.tcl pins.tcl macro_plan.tcl \
-  macros.tcl scan_cells.tcl scan_swap.tcl pdn.tcl) $(LAYOUT_ROOT)/flow/config.mk
+  macros.tcl scan_cells.tcl scan_swap.tcl pdn.tcl) $(LAYOUT_ROOT)/flow/config.mk \
+  $(LAYOUT_ROOT)/flow/$(DESIGN).mk
 
 # The platform's own list replaces DONT_USE_CELLS unless it comes from the
 # command line. DFFHQx4 and the flop with asynchronous set and reset have no
@@ -22,7 +24,7 @@ DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFASRHQNx1_
 
 # The flow's make in a build folder: $(call orfs_in,FOLDER)
 orfs_in = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk \
+  DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/config.mk DESIGN=$(DESIGN) \
   WORK_HOME=$(1) RESULTS_DIR=$(1)/results LOG_DIR=$(1)/logs \
   REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(LAYOUT_BUILD)/objects \
   OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST)) \
@@ -50,7 +52,7 @@ $(LAYOUT_RESULTS)/1_2_yosys.sdc: layout_force
 	cmp -s $(LAYOUT_SDC) $@ || cp $(LAYOUT_SDC) $@
 
 $(LAYOUT_RESULTS)/1_synth.odb: $(LAYOUT_RESULTS)/1_2_yosys.v $(LAYOUT_RESULTS)/1_2_yosys.sdc \
-  $(LAYOUT_ROOT)/flow/config.mk | $(PLATFORM_DONE)
+  $(LAYOUT_ROOT)/flow/config.mk $(LAYOUT_ROOT)/flow/$(DESIGN).mk | $(PLATFORM_DONE)
 	$(ORFS) do-1_synth
 
 # Floorplan: size, pins, scan swap, macros, taps, power grid
@@ -127,19 +129,19 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 # The signed-off database, which every view is written from
 FINAL_RESULTS ?= $(ECO_RESULTS)
 
-VIEW_DIR := $(LAYOUT_ROOT)/build/views
+VIEW_DIR := $(LAYOUT_ROOT)/build/$(DESIGN)/views
 VIEW_ODB = $(FINAL_RESULTS)/6_final.odb
 VIEW_CORNERS := slow typical fast
 VIEW_MODES := func shift
-VIEW_ABSTRACT := $(VIEW_DIR)/bih.lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).lib) \
-  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/bih_$(mode).sdc)
-VIEWS := $(VIEW_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bih_$(corner).spef) \
-  $(addprefix $(VIEW_DIR)/,bih.v bih_physical.v bih.gds)
+VIEW_ABSTRACT := $(VIEW_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(DESIGN)_$(mode).sdc)
+VIEWS := $(VIEW_ABSTRACT) $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(DESIGN)_$(corner).spef) \
+  $(addprefix $(VIEW_DIR)/,$(DESIGN).v $(DESIGN)_physical.v $(DESIGN).gds)
 
 # Parasitics at each corner
 # The kit has one set of extraction rules, and sign-off times every corner
 # on it, so each corner's view is the final stage's extraction.
-$(VIEW_DIR)/bih_%.spef: $(VIEW_ODB)
+$(VIEW_DIR)/$(DESIGN)_%.spef: $(VIEW_ODB)
 	mkdir -p $(VIEW_DIR)
 	cp $(FINAL_RESULTS)/6_final.spef $@
 
@@ -149,31 +151,37 @@ $(VIEW_DIR)/timing_model.sdc: $(LAYOUT_ROOT)/constraints/bih_func.sdc
 	mkdir -p $(VIEW_DIR)
 	grep -v set_driving_cell $< > $@
 
-$(VIEW_DIR)/bih_%.lib: $(VIEW_ODB) $(VIEW_DIR)/bih_%.spef $(VIEW_DIR)/timing_model.sdc \
-  $(LAYOUT_ROOT)/flow/scripts/write_views.tcl
+# The writer derates the setup and hold constraints but never the
+# clock-to-output, so the slow view has the constraints' 5% scaled into its
+# clock-to-output afterwards, as sign-off times setup and hold at SS.
+$(VIEW_DIR)/$(DESIGN)_slow.lib: VIEW_DERATE := --late 1.05 --early 0.95
+
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_ODB) $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/timing_model.sdc \
+  $(LAYOUT_ROOT)/flow/scripts/write_views.tcl $(LAYOUT_ROOT)/scripts/liberty_derate.py
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
-	  CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_DIR)/bih_$*.spef \
+	  CORNERS=$* VIEW_ODB=$(VIEW_ODB) VIEW_SPEF=$(VIEW_DIR)/$(DESIGN)_$*.spef \
 	  VIEW_SDC=$(VIEW_DIR)/timing_model.sdc VIEW_DIR=$(VIEW_DIR)
+	$(if $(VIEW_DERATE),$(LAYOUT_ROOT)/scripts/liberty_derate.py $@ $(VIEW_DERATE))
 	$(call view_stamp,$@,/*, */)
 
 # Constraints of each mode, resolved on the final block
-$(VIEW_DIR)/bih_%.sdc: $(VIEW_ODB) $(LAYOUT_ROOT)/constraints/bih_%.sdc \
-  $(VIEW_DIR)/bih_slow.spef $(VIEW_DIR)/bih_fast.spef $(LAYOUT_ROOT)/flow/scripts/write_sdc.tcl
+$(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_ODB) $(LAYOUT_ROOT)/constraints/bih_%.sdc \
+  $(VIEW_DIR)/$(DESIGN)_slow.spef $(VIEW_DIR)/$(DESIGN)_fast.spef $(LAYOUT_ROOT)/flow/scripts/write_sdc.tcl
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_sdc.tcl RUN_LOG_NAME_STEM=views_$*_sdc \
 	  CORNERS="slow fast" VIEW_ODB=$(VIEW_ODB) VIEW_MODE=$* \
 	  VIEW_CONSTRAINTS=$(LAYOUT_ROOT)/constraints/bih_$*.sdc VIEW_DIR=$(VIEW_DIR)
 	$(call view_stamp,$@,#,)
 
 # LEF abstract and netlists, then the abstract's own check
-$(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih.v $(VIEW_DIR)/bih_physical.v &: $(VIEW_ODB) \
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_physical.v &: $(VIEW_ODB) \
   $(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl $(LAYOUT_ROOT)/scripts/check_lef.py
 	mkdir -p $(VIEW_DIR)
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
 	  CORNERS=slow VIEW_ODB=$(VIEW_ODB) VIEW_DIR=$(VIEW_DIR)
-	$(call view_stamp,$(VIEW_DIR)/bih.lef,#,)
-	$(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/bih.lef --netlist $(VIEW_DIR)/bih.v
+	$(call view_stamp,$(VIEW_DIR)/$(DESIGN).lef,#,)
+	$(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/$(DESIGN).lef --netlist $(VIEW_DIR)/$(DESIGN).v --top $(DESIGN)
 
-$(VIEW_DIR)/bih.gds: $(FINAL_RESULTS)/6_final.gds
+$(VIEW_DIR)/$(DESIGN).gds: $(FINAL_RESULTS)/6_final.gds
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
@@ -184,15 +192,15 @@ views: $(VIEWS)
 # The LEF check must reject an abstract with a pin on the wrong edge or
 # layer, an obstruction on a supply layer, or a supply pin off M9, and the
 # Liberty reading a pass-through output 600 ps late.
-views-check-fails: $(VIEW_DIR)/bih.lef $(VIEW_DIR)/bih_slow.lib
+views-check-fails: $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib
 	sed '/^  PIN clk_core$$/,/^  END clk_core$$/s/LAYER M5 ;/LAYER M4 ;/' $< > $(VIEW_DIR)/bad_pin_layer.lef
 	awk '{ print } /^  OBS$$/ { print "    LAYER M8 ;"; print "     RECT  0 0 10 10 ;" }' $< \
 	  > $(VIEW_DIR)/bad_supply_obstruction.lef
 	sed '/^  PIN VDD$$/,/^  END VDD$$/s/LAYER M9 ;/LAYER M7 ;/' $< > $(VIEW_DIR)/bad_supply_layer.lef
 	for bad in bad_pin_layer bad_supply_obstruction bad_supply_layer; do \
-	  ! $(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/$$bad.lef || exit 1; \
+	  ! $(LAYOUT_ROOT)/scripts/check_lef.py $(VIEW_DIR)/$$bad.lef --top $(DESIGN) || exit 1; \
 	done
-	$(LAYOUT_ROOT)/tests/cases/late_output.py $(VIEW_DIR)/bih_slow.lib $(VIEW_DIR)/bad_late_output.lib 'dp_m2s_out[0]'
+	$(LAYOUT_ROOT)/tests/cases/late_output.py $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/bad_late_output.lib 'dp_m2s_out[0]'
 	! $(LAYOUT_ROOT)/scripts/liberty_ports.py $(VIEW_DIR)/bad_late_output.lib
 
 # Committed abstract: the LEF, the Liberty at each corner and the SDC of
@@ -255,7 +263,7 @@ flow-check-fails:
 	grep -q "not the frozen outline" $(LAYOUT_LOGS)/bad_outline.log
 
 # An outline one placement site wider than the frozen one
-BAD_CORE_SIZE = $(shell awk '/^export CORE_SIZE/ { print $$4 + 0.432, $$5 }' $(LAYOUT_ROOT)/flow/config.mk)
+BAD_CORE_SIZE = $(shell awk '/^export CORE_SIZE/ { print $$4 + 0.432, $$5 }' $(LAYOUT_ROOT)/flow/$(DESIGN).mk)
 
 # Layout picture of a DEF: $(call picture,DEF)
 # The router draws no pictures, so OpenROAD does.
@@ -269,8 +277,9 @@ flow-picture:
 # The committed picture of the final layout, drawn large, since small cells
 # are not drawn at all at a coarse scale, then shrunk to 32 colours
 .PHONY: layout-picture
-layout-picture: $(LAYOUT_ROOT)/doc/layout.png
-$(LAYOUT_ROOT)/doc/layout.png: $(FINAL_RESULTS)/6_final.odb $(LAYOUT_ROOT)/scripts/picture.tcl
+LAYOUT_PICTURE := $(LAYOUT_ROOT)/doc/$(if $(filter bih,$(DESIGN)),layout,layout_$(DESIGN)).png
+layout-picture: $(LAYOUT_PICTURE)
+$(LAYOUT_PICTURE): $(FINAL_RESULTS)/6_final.odb $(LAYOUT_ROOT)/scripts/picture.tcl
 	$(call picture,$(FINAL_RESULTS)/6_final.def)
 	convert $(LAYOUT_REPORTS)/6_final.png -resize 640x -colors 32 $@
 

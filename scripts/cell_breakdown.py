@@ -74,7 +74,7 @@ def kind_of(name, master, synthesized):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/synth/bih.v"),
+    parser.add_argument("--netlist", default=os.path.join(ROOT, "build/bih/synth/bih.v"),
                         help="synthesized netlist, whose instance names count as logic")
     arguments = parser.parse_args()
 

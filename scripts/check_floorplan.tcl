@@ -434,7 +434,7 @@ set problems {}
 if { $::env(MIN_ROUTING_LAYER) != "M2" || $::env(MAX_ROUTING_LAYER) != "M7" } {
   lappend problems "signals are set to $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), not M2 to M7"
 }
-set limits [open $::env(PROJECT_DIR)/signoff/bih.limits.toml]
+set limits [open $::env(PROJECT_DIR)/signoff/$::env(DESIGN_NAME).limits.toml]
 if { [regexp {top_layer\s*=\s*"(M\d)"} [read $limits] -> top_layer] && $top_layer != $::env(MAX_ROUTING_LAYER) } {
   lappend problems "the limits put the top signal layer at $top_layer"
 }

@@ -456,8 +456,14 @@ class Design:
 GENERATE_INDEX = re.compile(r"\.(g_\w+)\[(\d+)\]")
 
 
+# Hierarchy above the units, such as a derivative's instance of the block
+SCOPE = ""
+
+
 def group_of(name):
     """(unit, group, copy, load) of a register instance name."""
+    if SCOPE and name.startswith(SCOPE):
+        name = name[len(SCOPE):]
     base, _, suffix = name.partition("$")
     mark = STORAGE_MARK.match("$" + suffix) if suffix else None
     load = ("enable" if mark.group(1).endswith("E") else "every cycle") if mark else "-"
@@ -598,7 +604,10 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell and macro")
     parser.add_argument("--report", help="also write the report to this file")
+    parser.add_argument("--scope", default="", help="instance path above the units, such as u_bih.")
     arguments = parser.parse_args()
+    global SCOPE
+    SCOPE = arguments.scope
     try:
         library = read_liberty(arguments.liberty)
         design = Design(Netlist(arguments.netlist), library)

@@ -384,7 +384,7 @@ def driver(netlist, loads, models, net):
     return None
 
 
-def latest_netlist(results=os.path.join(ROOT, "build/flow/results")):
+def latest_netlist(results=os.path.join(ROOT, "build/bih/flow/results")):
     """The newest netlist that the layout flow wrote after placement."""
     found = [os.path.join(results, name) for name in LAYOUT_NETLISTS
              if os.path.exists(os.path.join(results, name))]

@@ -158,7 +158,7 @@ def sta_paths(args, mode, corner):
     with tempfile.TemporaryDirectory() as scratch:
         commands = [f"read_liberty {lib}" for lib in libraries]
         commands += [f"read_verilog {os.path.abspath(need(os.path.join(args.signoff, 'layout', 'final.v')))}",
-                     "link_design bih",
+                     f"link_design {json.load(open(config['design']))['top']}",
                      f"read_spef {os.path.abspath(need(os.path.join(args.signoff, 'parasitics', corner + '.spef')))}",
                      "set ::clock_tree_built 1",
                      f"set ::SIGNOFF_MODE {mode}; set ::SIGNOFF_CORNER {corner}; set ::SIGNOFF_ROLE {role}"]

@@ -121,7 +121,10 @@ def main():
 
     faults = 0
     for path in args.liberty:
-        library = parse(open(path).read())
+        text = open(path).read()
+        library = parse(text)
+        # A view whose clock-to-output carries the derate already is not derated again.
+        derate = 0 if "Clock-to-output carries the on-chip variation derate" in text else DERATE
         if library[2].get("time_unit") != "1ps":
             sys.exit(f"{path}: time unit {library[2].get('time_unit')}, not 1ps")
         templates = {child[1][0]: child for child in library[3] if child[0] == "lu_table_template"}
@@ -168,8 +171,8 @@ def main():
             # mean register clock, taken as midway along the clock tree paths.
             setup = worst("setup_rising", max) + insertion
             hold = worst("hold_rising", max) - insertion
-            late = worst("rising_edge", max) * (1 + DERATE) - insertion
-            early = worst("early", min) * (1 - DERATE) - insertion
+            late = worst("rising_edge", max) * (1 + derate) - insertion
+            early = worst("early", min) * (1 - derate) - insertion
             room = period - budget
             setup_margin = room - SETUP_UNCERTAINTY - max(setup, late)
             hold_margin = min(-hold, early) - HOLD_UNCERTAINTY

@@ -3,13 +3,15 @@
 OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(OWN_ROOT)/tools/gate_sim.mk
 
-OWN_CHECKS_DIR := $(OWN_ROOT)/build/own_checks
-OWN_RESULTS := $(OWN_ROOT)/build/flow/results
-SCAN_REPORT ?= $(OWN_ROOT)/build/flow/reports/scan_chains.txt
-RESET_SYNTH_NETLIST ?= $(OWN_ROOT)/build/synth/bih.v
+DESIGN ?= bih
+OWN_BUILD := $(OWN_ROOT)/build/$(DESIGN)
+OWN_CHECKS_DIR := $(OWN_BUILD)/own_checks
+OWN_RESULTS := $(OWN_BUILD)/flow/results
+SCAN_REPORT ?= $(OWN_BUILD)/flow/reports/scan_chains.txt
+RESET_SYNTH_NETLIST ?= $(OWN_BUILD)/synth/$(DESIGN).v
 
 # Netlists under test: by default the newest that placement or routing wrote
-OWN_LAYOUT_NETLIST ?= $(shell ls -t $(OWN_ROOT)/build/flow/eco/results/6_final.v \
+OWN_LAYOUT_NETLIST ?= $(shell ls -t $(OWN_BUILD)/flow/eco/results/6_final.v \
     $(addprefix $(OWN_RESULTS)/,6_final.v 5_route.v 4_cts.v 3_place.v 3_3_place_gp.v) 2>/dev/null | head -1)
 RESET_X_NETLISTS ?= $(RESET_SYNTH_NETLIST) $(OWN_LAYOUT_NETLIST)
 
@@ -19,11 +21,12 @@ own-checks: scan-shift reset-x
 
 scan-shift:
 	@test -n "$(OWN_LAYOUT_NETLIST)" || { echo "no placed or routed netlist"; exit 1; }
-	$(OWN_ROOT)/scripts/scan_shift.py $(OWN_LAYOUT_NETLIST) --report $(SCAN_REPORT) --simulator $(GATE_SIM)
+	$(OWN_ROOT)/scripts/scan_shift.py $(OWN_LAYOUT_NETLIST) --report $(SCAN_REPORT) --simulator $(GATE_SIM) \
+	    --out $(OWN_CHECKS_DIR)/scan_shift/$(notdir $(basename $(OWN_LAYOUT_NETLIST)))
 
 reset-x:
 	@test -n "$(OWN_LAYOUT_NETLIST)" || { echo "no placed or routed netlist"; exit 1; }
-	$(OWN_ROOT)/scripts/reset_x.py $(RESET_X_NETLISTS) --simulator $(GATE_SIM)
+	$(OWN_ROOT)/scripts/reset_x.py $(RESET_X_NETLISTS) --simulator $(GATE_SIM) --out $(OWN_CHECKS_DIR)/reset_x
 
 # Faulty copies
 # Each check must fail on copies of the netlists under test with one fault

@@ -184,7 +184,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlists", nargs="*",
                         help="default: the synthesized netlist and the newest placed or routed one")
-    parser.add_argument("--out", default=os.path.join(ROOT, "build/own_checks/reset_x"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "build/bih/own_checks/reset_x"))
     parser.add_argument("--reset-cycles", type=int, default=8, help="clk_reg cycles of both resets")
     parser.add_argument("--settle-cycles", type=int, default=4,
                         help="clk_reg cycles into the reset before outputs are judged")
@@ -196,7 +196,7 @@ def main():
     parser.add_argument("--time-limit", type=int, default=600, help="seconds for each simulation")
     args = parser.parse_args()
 
-    netlists = args.netlists or [os.path.join(ROOT, "build/synth/bih.v"), gate_netlist.latest_netlist()]
+    netlists = args.netlists or [os.path.join(ROOT, "build/bih/synth/bih.v"), gate_netlist.latest_netlist()]
     failed = []
     for netlist_path in netlists:
         stem = os.path.splitext(os.path.basename(netlist_path))[0]

@@ -234,8 +234,8 @@ def write_bench(path, netlist, lengths, inversions, cycles, seed):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", nargs="?", help="default: the newest placed or routed netlist")
-    parser.add_argument("--report", default=os.path.join(ROOT, "build/flow/reports/scan_chains.txt"))
-    parser.add_argument("--out", help="build folder (default build/own_checks/scan_shift/NETLIST)")
+    parser.add_argument("--report", default=os.path.join(ROOT, "build/bih/flow/reports/scan_chains.txt"))
+    parser.add_argument("--out", help="build folder (default build/bih/own_checks/scan_shift/NETLIST)")
     parser.add_argument("--margin", type=int, default=100, help="bits checked beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulator", default=os.environ.get("GATE_SIM", os.path.join(ROOT, "tools/gate_sim.sh")))
@@ -246,7 +246,7 @@ def main():
     start = time.time()
     netlist_path = os.path.abspath(args.netlist or gate_netlist.latest_netlist())
     stem = os.path.splitext(os.path.basename(netlist_path))[0]
-    out = os.path.abspath(args.out or os.path.join(ROOT, "build/own_checks/scan_shift", stem))
+    out = os.path.abspath(args.out or os.path.join(ROOT, "build/bih/own_checks/scan_shift", stem))
     os.makedirs(out, exist_ok=True)
     print(f"scan shift: {netlist_path}")
 

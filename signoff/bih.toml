@@ -4,14 +4,14 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/bih.v"
-def = "build/flow/eco/results/6_final.def"
-gds = "build/flow/eco/results/6_final.gds"
+synth = "build/bih/synth/bih.v"
+def = "build/bih/flow/eco/results/6_final.def"
+gds = "build/bih/flow/eco/results/6_final.gds"
 
 # The timing ECO may add and resize cells and route their nets again, and
 # nothing else.
 [frozen]
-start = "build/flow/results/6_final.def"
+start = "build/bih/flow/results/6_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the post-route timing ECO repairs the routed block on its extracted parasitics"
 
@@ -162,24 +162,29 @@ names = [
 ]
 reason = "reserved bits of a snoop, driven as zero"
 
+# The run whose activity gives power: the workload, or another bench run
+# for an own measurement (make power-conflicts)
+[vars]
+workload = "test=workload"
+
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$workload"
 # The supply sources, at the chip's assumed bump array, stand in
 # signoff/bih.bumps.toml, which make bump-sources writes.
 
 # Committed abstract, rebuilt by make views from the final database
 [[rebuilt]]
 committed = "views/bih.lef"
-built = "build/views/bih.lef"
+built = "build/bih/views/bih.lef"
 
 [[rebuilt]]
 committed = "views/bih_*.lib"
-built = "build/views/bih_*.lib"
+built = "build/bih/views/bih_*.lib"
 
 [[rebuilt]]
 committed = "views/bih_*.sdc"
-built = "build/views/bih_*.sdc"
+built = "build/bih/views/bih_*.sdc"
 
 # Release 1.2 recovers logic power: at least 10% below release 1.1's 19.8 mW
 # on the workload at the typical corner, the memories' fixed figures aside.

@@ -18,4 +18,5 @@ read_spef $::env(VIEW_SPEF)
 # The chip adds its own source latency.
 set_clock_latency -source 0 [all_clocks]
 set corner $::env(CORNERS)
-write_timing_model -corner $corner -library_name bih_$corner $::env(VIEW_DIR)/bih_$corner.lib
+write_timing_model -corner $corner -library_name $::env(DESIGN_NAME)_$corner \
+  $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.lib
