@@ -9,9 +9,13 @@ requests can meet on one line, set, entry, channel or cycle. Bit ranges are
 inclusive, and a field marked *reserved* is driven as zero and ignored on
 input.
 
-This is revision 1.2 of the interface. Its ports, messages, registers,
+This is revision 1.3 of the interface. Its ports, messages, registers,
 latencies and duties are those of revision 1.1, so an integrator of release
-1.1 changes nothing for release 1.2, which differs only inside the block.
+1.1 changes nothing for releases 1.2 and 1.3 of ``bih``. Revision 1.3 adds
+``bih64``, which has 64 snoop entries in place of 48 and otherwise this
+interface, with its own ``ID`` value so that software can tell the two
+apart. Snoop entry IDs are then 0 to 63, and every other ID in a BISnp
+response or BIConflictAck is one that no entry has.
 
 Clocks and resets
 -----------------
@@ -773,8 +777,9 @@ other address reads as zero and ignores writes. All registers live in the
      - ``ID``
      - RO
      - ``0xB1C0_0101``
-     - Block identifier and version, the same in releases 1.1 and 1.2
-       (``0xB1C0_0100`` in release 1.0)
+     - Block identifier in [31:16] and version in [15:0]. ``bih`` reads
+       ``0xB1C0_0101`` in releases 1.1 to 1.3 (``0xB1C0_0100`` in release
+       1.0), and ``bih64`` reads ``0xB1C1_0101``.
    * - ``0x0004``
      - ``CTRL``
      - RW

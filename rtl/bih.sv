@@ -2,7 +2,8 @@
 // pass-through, register port and the message pipeline (ingress, tracker, snoop
 // engine, egress).
 module bih #(
-  parameter int SNOOP_ENTRIES = 48
+  parameter int SNOOP_ENTRIES = 48,
+  parameter logic [31:0] BLOCK_ID = 32'hB1C0_0101
 ) (
   input          clk_core,
   input          clk_reg,
@@ -468,7 +469,9 @@ module bih #(
                       5'd0, err_ndr_tag,
                       5'd0, err_drs_tag};
 
-  bih_regs u_regs (
+  bih_regs #(
+    .BLOCK_ID(BLOCK_ID)
+  ) u_regs (
     .clk_reg(clk_reg),
     .rst_reg(rst_reg),
     .rst_core_in_reg(rst_core_in_reg),

@@ -1,5 +1,5 @@
 // 64-entry derivative of bih, on an outline of its own. It differs from bih
-// only in the number of snoop entries.
+// only in the number of snoop entries and in the ID register's value.
 module bih64 (
   input          clk_core,
   input          clk_reg,
@@ -52,7 +52,8 @@ module bih64 (
 );
 
   bih #(
-    .SNOOP_ENTRIES(64)
+    .SNOOP_ENTRIES(64),
+    .BLOCK_ID(32'hB1C1_0101)
   ) u_bih (
     .*
   );

@@ -3,7 +3,9 @@
 // while the bus holds address and data stable, and an ack level comes back the
 // same way with the read data held behind it. We reset the core-side handshake
 // with the register reset, so an access the core has taken survives a core reset.
-module bih_regs (
+module bih_regs #(
+  parameter logic [31:0] BLOCK_ID = 32'hB1C0_0101
+) (
   input          clk_reg,
   input          rst_reg,
   input          rst_core_in_reg,
@@ -32,8 +34,6 @@ module bih_regs (
   input          cnt_conflict,
   output [3:0]   ctrl_reserve
 );
-
-  localparam logic [31:0] BLOCK_ID = 32'hB1C0_0101;
 
   // Pin registers
   logic        pin_req;
