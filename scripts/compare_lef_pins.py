@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Compare the pins of two LEF abstracts: names, order, direction, use, layers and shapes.
 
-With --sides, shapes and positions may differ, and each pin must keep its
-edge and its place in the order of the pins along that edge instead.
+With --sides, shapes, positions and the layer of each pin may differ, and
+each pin must keep its edge and its place in the order of the pins along
+that edge instead, and each edge its set of layers.
 """
 import argparse
 import re
@@ -11,6 +12,7 @@ import sys
 PIN = re.compile(r"^  PIN (\S+)\n(.*?)^  END \1$", re.M | re.S)
 SIZE = re.compile(r"^  SIZE (\S+) BY (\S+) ;", re.M)
 RECT = re.compile(r"RECT (\S+) (\S+) (\S+) (\S+) ;")
+SUPPLY = {"USE POWER ;", "USE GROUND ;"}
 
 
 def pins(path):
@@ -40,8 +42,9 @@ def placement(name, lines, size):
     gaps = {"W": x0, "E": width - x1, "S": y0, "N": height - y1}
     edge = min(gaps, key=gaps.get)
     along = (y0 + y1) / 2 if edge in "WE" else (x0 + x1) / 2
-    plain = [line for line in lines if not RECT.search(line)]
-    return edge, along, plain
+    layers = {line.split()[1] for line in lines if line.startswith("LAYER ")}
+    plain = [line for line in lines if not RECT.search(line) and not line.startswith("LAYER ")]
+    return edge, along, plain, layers
 
 
 def compare_sides(reference, candidate):
@@ -49,12 +52,22 @@ def compare_sides(reference, candidate):
     (old_pins, old_size), (new_pins, new_size) = reference, candidate
     old = {name: placement(name, lines, old_size) for name, lines in old_pins}
     new = {name: placement(name, lines, new_size) for name, lines in new_pins}
+
+    # Supply pins are straps over the whole die, so only their layers count.
+    for name in [name for name in old if SUPPLY & set(old[name][2])]:
+        if (old[name][2], old[name][3]) != (new[name][2], new[name][3]):
+            faults.append(f"supply pin {name} differs: {sorted(old[name][3])} against {sorted(new[name][3])}")
+        del old[name], new[name]
     for name in old:
         if old[name][0] != new[name][0]:
             faults.append(f"pin {name} is on edge {new[name][0]}, not {old[name][0]}")
         elif old[name][2] != new[name][2]:
             faults.append(f"pin {name} differs: {old[name][2][:4]} against {new[name][2][:4]}")
     for edge in "WESN":
+        old_layers = set().union(*(place[3] for place in old.values() if place[0] == edge))
+        new_layers = set().union(*(place[3] for place in new.values() if place[0] == edge))
+        if old_layers != new_layers:
+            faults.append(f"edge {edge} has pins on {sorted(new_layers)}, not {sorted(old_layers)}")
         old_order = sorted((place[1], name) for name, place in old.items() if place[0] == edge)
         new_order = sorted((place[1], name) for name, place in new.items() if place[0] == edge)
         if [name for _, name in old_order] != [name for _, name in new_order]:
@@ -90,7 +103,8 @@ def main():
         print(f"LEF pins FAIL: {len(faults)} differences")
         return 1
     if args.sides:
-        print(f"LEF pins PASS: {len(old_names)} pins equal in name, direction, layer, edge and order along it")
+        print(f"LEF pins PASS: {len(old_names)} pins equal in name, direction, edge and order along it, "
+              "and each edge on the same layers")
     else:
         print(f"LEF pins PASS: {len(old_names)} pins equal in name, order, direction, layer and shape")
     return 0

@@ -159,7 +159,9 @@ place_side $west_pins $zone_bounds $m4_slots $m6_slots 0.0
 place_side $east_pins $zone_bounds $m4_slots $m6_slots $die_width
 
 # North edge on M5
-# clk_core enters at the centre. No pin lands over the north-west macros.
+# No pin lands over the north-west macros. clk_core enters after
+# reg_addr[13], which is the centre of bih's north edge, and keeps that place
+# in the order on every outline, so that a derivative's pins keep bih's order.
 set north_keepout 0.0
 foreach macro [macro_plan $block] {
   lassign $macro inst x y orient width height
@@ -173,25 +175,14 @@ set north_pins [expand_buses $block {rst_reg_n clk_reg reg_req reg_write reg_add
 set core_lx [expr { double([$core xMin]) / $dbu }]
 set slots [clear_of_straps [track_slots $block M5 x $north_keepout [expr { $core_ux - 4.0 }] 4] \
   $core_lx $::env(PDN_M5_STRAPS)]
-set count [expr { [llength $north_pins] + 1 }]
+set north_pins [linsert $north_pins [expr { [lsearch -exact $north_pins {reg_addr[13]}] + 1 }] clk_core]
+set count [llength $north_pins]
 if { $count > [llength $slots] } {
   utl::error FLW 924 "The north edge has [llength $slots] slots for $count pins."
 }
-set chosen {}
 for { set k 0 } { $k < $count } { incr k } {
-  lappend chosen [lindex $slots [expr { int(($k + 0.5) * [llength $slots] / $count) }]]
-}
-set centre [expr { $die_width / 2.0 }]
-set clock_index 0
-foreach x $chosen {
-  if { abs($x - $centre) < abs([lindex $chosen $clock_index] - $centre) } {
-    set clock_index [lsearch -exact $chosen $x]
-  }
-}
-place_pin -pin_name clk_core -layer M5 -location [list [lindex $chosen $clock_index] $die_height] \
-  -force_to_die_boundary
-foreach name $north_pins x [lreplace $chosen $clock_index $clock_index] {
-  place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+  set x [lindex $slots [expr { int(($k + 0.5) * [llength $slots] / $count) }]]
+  place_pin -pin_name [lindex $north_pins $k] -layer M5 -location [list $x $die_height] -force_to_die_boundary
 }
 
 # Every port placed
