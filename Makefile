@@ -258,23 +258,43 @@ bump-sources-fails: $$(BUMP_ODB)
 	grep "array is made for" $(BUILD)/checks-bad/wide_die.log
 
 # Drop estimate at every shift of the array over its period, in the steps
-# below, with the instance power of a sign-off run's power check. Its figures
-# only rank alignments, and sign-off's own run decides.
+# below, or within BUMP_SWEEP_SPAN of the offset, with the instance power of
+# a sign-off run's power check. Its figures only rank alignments, and
+# sign-off's own run decides.
 BUMP_SWEEP := $(BUILD)/bump-sweep
 BUMP_SWEEP_STEPS ?= 2.7 3
+BUMP_SWEEP_SPAN ?=
 BUMP_SWEEP_POWER ?= $(BUILD)/so-ir/power/instances.tsv
 BUMP_MACRO_W = $(shell python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb"))["power"]; \
     print(*(f"{name} {watts / 1000}" for name, watts in power["macro_mw"].items()))' $(SIGNOFF_LIMITS))
 
 bump-sweep: $$(BUMP_ODB) $(BUMP_SWEEP_POWER)
 	rm -rf $(BUMP_SWEEP) && mkdir -p $(BUMP_SWEEP)
-	$(call bump_sources,$(BUMP_LAYOUT)) --sweep $(BUMP_SWEEP_STEPS) -o $(BUMP_SWEEP)
+	$(call bump_sources,$(BUMP_LAYOUT)) --sweep $(BUMP_SWEEP_STEPS) $(if $(BUMP_SWEEP_SPAN),--span $(BUMP_SWEEP_SPAN)) \
+	    -o $(BUMP_SWEEP)
 	$(ORFS_RUN)=$(abspath scripts/ir_estimate.tcl) RUN_LOG_NAME_STEM=bump_sweep \
 	  IR_ODB=$(abspath $(BUMP_ODB)) IR_POWER=$(abspath $(BUMP_SWEEP_POWER)) \
 	  IR_MACRO_W="$(BUMP_MACRO_W)" IR_LIBERTY=$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz \
 	  IR_SOURCES="$$(ls $(abspath $(BUMP_SWEEP))/*.toml)" IR_REPORT=$(abspath $(BUMP_SWEEP))/drop.txt
 	sort -k5 -n -r $(BUMP_SWEEP)/drop.txt > $(BUMP_SWEEP)/worst.txt
 	head -8 $(BUMP_SWEEP)/worst.txt
+
+# Power by group and unit of a sign-off run's power check, and of the same
+# check on another bench run, here the conflicts run, in a folder of its own
+POWER_RUN ?= build/signoff/$(DESIGN)
+POWER_BENCH_RUN ?= test=conflicts
+POWER_OTHER := $(BUILD)/power-$(subst test=,,$(POWER_BENCH_RUN))
+power_breakdown = scripts/power_breakdown.py $(1)/power/instances.tsv $(1)/layout/final.v --report $(1)/report.json \
+  $(if $(CLOCK_GATING_SCOPE),--scope $(CLOCK_GATING_SCOPE))
+
+.PHONY: power-breakdown power-other
+power-breakdown:
+	$(call power_breakdown,$(POWER_RUN))
+
+power-other: $$(CELL_DEF)
+	signoff run $(SIGNOFF_CONFIG) --only power -D workload="$(POWER_BENCH_RUN)" --out $(POWER_OTHER)
+	$(call power_breakdown,$(POWER_OTHER)) > $(POWER_OTHER)/breakdown.txt
+	cat $(POWER_OTHER)/breakdown.txt
 
 # Full rebuild of both designs to GDS and the hand-off views, and their
 # whole sign-off runs

@@ -160,6 +160,8 @@ def main():
     parser.add_argument("--ground", default="VSS")
     parser.add_argument("--sweep", nargs=2, type=float, metavar=("XSTEP", "YSTEP"),
                         help="write one file for each shift of the array over its period, in these steps")
+    parser.add_argument("--span", nargs=2, type=float, metavar=("X", "Y"),
+                        help="with --sweep, only the shifts within this far of the offset, in um")
     parser.add_argument("-o", "--output", help="output file, or folder with --sweep; standard output by default")
     args = parser.parse_args()
 
@@ -173,8 +175,11 @@ def main():
         # Shifts that differ by a whole pitch give the same array.
         folder = args.output or "."
         steps = [round(args.pitch / step) for step in args.sweep]
-        for column in range(steps[0]):
-            for row in range(steps[1]):
+        ranges = [range(count) for count in steps]
+        if args.span:
+            ranges = [range(-round(span / step), round(span / step) + 1) for span, step in zip(args.span, args.sweep)]
+        for column in ranges[0]:
+            for row in ranges[1]:
                 shift = (column * args.pitch / steps[0], row * args.pitch / steps[1])
                 offset = [round(base + move, 3) for base, move in zip(args.offset, shift)]
                 sources, pads = array_sources(args, box, straps, offset)

@@ -153,10 +153,14 @@ def main():
     parser.add_argument("--report", help="report.json of that run, for the groups")
     parser.add_argument("--registers", type=int, default=15, help="register groups to list")
     parser.add_argument("--json", help="write the tables here too")
+    parser.add_argument("--scope", default="", help="instance path above the units, such as u_bih.")
     args = parser.parse_args()
     try:
         power = read_power(args.instances)
         cells = read_netlist(args.netlist)
+        if args.scope:
+            power = {name.removeprefix(args.scope): value for name, value in power.items()}
+            cells = {name.removeprefix(args.scope): value for name, value in cells.items()}
         owner = logic_owners(cells)
         missing = [name for name in cells if name not in power]
         if len(missing) > len(cells) // 100:

@@ -163,7 +163,7 @@ names = [
 reason = "reserved bits of a snoop, driven as zero"
 
 # The run whose activity gives power: the workload, or another bench run
-# for an own measurement (make power-conflicts)
+# for an own measurement (make power-other)
 [vars]
 workload = "test=workload"
 

@@ -162,9 +162,14 @@ names = [
 ]
 reason = "reserved bits of a snoop, driven as zero"
 
+# The run whose activity gives power: the workload, or another bench run
+# for an own measurement (make DESIGN=bih64 power-other)
+[vars]
+workload = "test=workload"
+
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "$workload"
 # The supply sources, at the chip's assumed bump array, stand in
 # signoff/bih64.bumps.toml, which make bump-sources writes.
 
