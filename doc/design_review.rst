@@ -8,6 +8,9 @@ protocol models and the layout were worked out. R25 to R28 come from a
 second review of the plan, which worked cases through it by reading alone.
 R30 to R41 come from a review of the clock-gating plan of revision 1.2,
 made by reading the RTL, the documents and release 1.0's timing reports.
+R42 to R46 come from a review of the plan for ``bih64``, the 64-entry
+derivative of revision 1.3, made by reading the requirements, the
+specification, the RTL and testbench, and the first layout's reports.
 Each row gives the failing case, the fix now in the specification (or why
 there is none), and the testbench run or other check that covers it. The
 models' counterexamples are described as testbench cases in *Protocol
@@ -477,3 +480,62 @@ models of the back-invalidate handler*. Testbench runs are named by their
      - The ``open`` enable takes a decision only when it hits a way
        (``dec_valid_q`` with a bit of ``dec_hit_q`` set).
      - power of the workload at TT against release 1.2's logic power goal
+   * - R42
+     - The plan searches the worst bump alignment again at the new die, but
+       the configuration kept ``bih``'s offset and sources, made for the
+       216.432 x 144.720 um die. At ``bih64``'s die that offset puts a VSS
+       feed about 4 um from the BISnp FIFO, where in ``bih`` the same row
+       fed nothing and left the FIFO 40 um from VSS, which set ``bih``'s
+       2.43%. Sign-off would have read the drop near the best alignment.
+     - high
+     - ``bih64`` has an offset of its own, first ``bih``'s moved north by
+       the 8.64 um of added height, then the worst that the sweep finds on
+       its layout, and its sources are made from its own final layout.
+     - ``make DESIGN=bih64 bump-sweep``, ``make DESIGN=bih64
+       check-bump-sources``, sign-off ``ir`` of ``bih64``
+   * - R43
+     - The drop budget named the tracker row as the spot that sets the
+       drop, but ``bih``'s worst points are the FIFO's register files at
+       the north edge. The placement's own analysis reads 20% more VSS drop
+       there in ``bih64`` than in ``bih``, which applied to ``bih``'s 17.0
+       mV gives 20.4 mV against the limit of 21 mV.
+     - medium
+     - The specification names the FIFO as the spot, and the drop is judged
+       by sign-off at the worst alignment with ``bih64``'s workload. The
+       north-west grid is made denser only if that leaves under 0.2% of
+       margin.
+     - sign-off ``ir`` of ``bih64`` at the worst alignment
+   * - R44
+     - Each scan chain runs from its latest-clocked flops to its earliest,
+       so the flop behind each ``scan_in`` pin, a port register, is among
+       the latest of the whole tree. In release 1.2 the worst port register
+       at TT and FF is the first flop of a chain, a snoop entry's gated
+       flop. In ``bih64`` five chains again start on gated entry flops, so
+       any late branch among the 128 entry gates adds to the port-register
+       skew.
+     - medium
+     - None unless the skew comes near its limit. Then each chain would
+       start on an ungated flop near its ``scan_in`` pin.
+     - sign-off ``clocks`` (port registers) of ``bih64`` at SS, TT and FF
+   * - R45
+     - ``bih64`` read the same ``ID`` as ``bih``. On a chip with both,
+       software could not tell 48 entries from 64, and ``STATUS[23:16]`` =
+       48 means every entry busy on one port and 16 free on the other.
+     - medium
+     - ``ID`` is a parameter of ``bih`` with ``bih``'s value as its
+       default, and ``bih64`` sets it to ``0xB1C1_0101``. The interface
+       gives both values.
+     - ``registers`` on each design, with the bench's expected ``ID``
+       given by its description
+   * - R46
+     - Figures of the derivative's section did not add up: 16.6% was
+       given as the growth in cells where it is that of cell area (cells
+       grow 14.8%), 14% of layout growth gives 76,200 placed cells and not
+       82,000, the added height is 32 rows and not four, and release 1.2's
+       synthesized cells were given as two different figures.
+     - low
+     - Corrected: 14.8% more cells and 16.6% more cell area, the 22.4% of
+       release 1.2 and about 82,000 placed cells, and 32 rows. The two
+       cell counts differ by the 16 macros, which synthesis counts and
+       sign-off's figure leaves out, and the section now says so.
+     - none (document)

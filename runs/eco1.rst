@@ -225,7 +225,8 @@ Equivalence
 
 Sign-off's ``equiv`` compares the ECO's netlist with a fresh synthesis of
 the patched RTL, and ``rtl`` with the patched RTL; both passed.
-``make eco1-eqcheck`` proves the same with the equivalence checker. Its
+Release 1.1's make target for the ECO's equivalence check, whose name
+``tools/README.rst`` gives, proves the same with the equivalence checker. Its
 first run ended without an answer after 26 minutes, since no register of
 the RTL had the new flop's name. The checker's copy of the netlist now
 gives the spare flop the register's name, and the proof took 48 seconds.
@@ -350,8 +351,8 @@ record, and the own checks passed after each:
    SIGNOFF PASS bih_eco1: 31 passed; not applicable: antenna, levels, faults
    SCAN SHIFT PASS: 17 chains, 12544 flops
 
-``make eco1-eqcheck eco1-bench-fails`` on the same clone proved the ECO's
-netlist equal to the patched RTL and saw the ECO's bench run fail on the
+The ECO's equivalence target and ``make eco1-bench-fails`` on the same
+clone proved the ECO's netlist equal to the patched RTL and saw the ECO's bench run fail on the
 frozen RTL, at the ``ID`` and at the old quiet time. CI (``.ci/run``) on a
 clean clone of the same commit with an empty HOME passed its six steps in
 12 minutes, 131 seconds of it the ECO's lock, design and bench checks.

@@ -74,9 +74,9 @@ threads. ``make signoff SIGNOFF_ARGS=--release`` rebuilt release 1.0 and
 signed it off again in 42 minutes (SIGNOFF PASS with 31 checks, record 29
 of 29). ``make eco1-signoff SIGNOFF_ARGS=--release`` then made the ECO, its
 views and its sign-off in 37 minutes (SIGNOFF PASS with 31 checks, nothing
-open, record 31 of 31). The own checks passed after each. ``make
-eco1-eqcheck eco1-bench-fails`` after them proved the ECO's netlist equal
-to the patched RTL and saw the ECO's bench run fail on the frozen RTL. CI
+open, record 31 of 31). The own checks passed after each. The ECO's
+equivalence target and ``make eco1-bench-fails`` after them proved the
+ECO's netlist equal to the patched RTL and saw the ECO's bench run fail on the frozen RTL. CI
 on a clean clone of the same commit with an empty HOME passed 6 of 6 steps
 in 12 minutes, the ECO's lock, design and bench checks included. Until the
 sources took in revision 1.1 (commit 4df302b), the commits after 29bea34

@@ -276,6 +276,36 @@ on them is an estimate.
      - 0
      - 10,453
      - :doc:`power_recovery`, :doc:`release_1_2`
+   * - bih64-1
+     - ``bih64``, 64 entries, 66,855 cells
+     - sign-off without the function group
+     - +71.2
+     - 0
+     - +7.0
+     - 4,311
+     - 0
+     - 11,979
+     - :doc:`bih64`
+   * - bih64-2
+     - ``bih64`` with its own ``ID``, 66,852 cells
+     - final, flow's extraction
+     - +33.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 3,536
+     - 0
+     - not read
+     - :doc:`bih64`
+   * - bih64-3
+     - bih64-2 with ``bih``'s north pin order
+     - final, power and drop checks
+     - +39.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 2,545
+     - 0
+     - not read
+     - :doc:`bih64`
 
 RTL freeze
 ----------
