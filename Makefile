@@ -202,13 +202,13 @@ cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
 
 # what CI runs on every landing
 # bih64 gets its bench, synthesis, the flow to global placement with the
-# floorplan check, and the early run. Its coverage, mutants and equivalence
-# run in make signoff.
+# floorplan check, the equivalence check and the early run. Its coverage,
+# mutants and own checks run in make signoff.
 CI_SIGNOFF.bih := lock,design,bench,coverage,mutants
 CI_SIGNOFF.bih64 := design,bench
 CI_SIGNOFF := $(CI_SIGNOFF.$(DESIGN))
 CI_STEPS := signoff-rtl flow-ci equivalence signoff-early checks \
-  bih64-signoff-rtl bih64-flow-ci bih64-signoff-early
+  bih64-signoff-rtl bih64-flow-ci bih64-equivalence bih64-signoff-early
 
 .PHONY: ci signoff-rtl signoff-early
 ci:
