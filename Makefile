@@ -300,10 +300,12 @@ power-other: $$(CELL_DEF)
 # whole sign-off runs
 # The builds take turns at the flow's 8 threads. The sign-off runs go side
 # by side, each on SIGNOFF_CORES cores, and each design's log goes to
-# build/DESIGN/signoff.log. SIGNOFF_ARGS passes options such as --release
-# and --record.
+# build/DESIGN/signoff.log. Two runs on 7 cores each ran out of the
+# machine's 47 GB in their first minutes, so each takes 4. With
+# SIGNOFF_SIDE_BY_SIDE=1 they take turns. SIGNOFF_ARGS passes options such
+# as --release and --record.
 SIGNOFF_ARGS ?=
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 4
 SIGNOFF_SIDE_BY_SIDE ?= 2
 
 .PHONY: signoff design-build design-signoff
@@ -320,7 +322,8 @@ design-build: synth flow-gds views
 
 design-signoff: design-build
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins; exit $${status:-0}
+	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins \
+	    OWN_LAYOUT_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v; exit $${status:-0}
 
 # Pins against release 1.2's abstract of bih (commit f2fc878): bih keeps
 # every shape, and bih64 the names, edges and order along each edge.

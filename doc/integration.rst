@@ -2,7 +2,9 @@ Integration notes for the back-invalidate handler
 =================================================
 
 ``bih`` is delivered as one hard macro, placed once per CXL x8 port, eight
-times on the chip. Its west edge faces the port's link layer, its east edge
+times on the chip. A derivative with 64 snoop entries, ``bih64``, can take
+the place of ``bih`` at ports that need the higher BISnp rate, and the
+section on it gives what differs. Its west edge faces the port's link layer, its east edge
 the mesh stop and its north edge the register bus, and the south edge has
 no pins. The outline is frozen: a die of 216.432 x 144.720 um with a core
 of 212.112 x 140.400 um, long edges north and south. The macro's ports,
@@ -311,6 +313,62 @@ off with the same limits and a ``[frozen]`` table that keeps the base
 layers, so any cell that moved or changed master fails. The cells the fix
 used are then no longer spares, and the record of the fix names them.
 
+The 64-entry derivative, bih64
+------------------------------
+
+``bih64`` is ``bih`` with 64 snoop entries in place of 48, for ports whose
+devices back-invalidate heavily: it sustains 800 BISnps per 1,000 cycles
+where ``bih`` sustains 600. Everything that the chip sees is ``bih``'s
+except the items below, and both blocks can stand on one chip, since the
+netlists' top modules differ and each netlist has only its top module.
+
+- **Slot.** The die is 225.504 x 153.360 um (34,584 um2) with a core of
+  221.184 x 149.040 um, 2.16 um inside each edge, long edges north and
+  south, in place of 216.432 x 144.720 um. Keep-outs, the use of M1 to M7
+  over the whole outline, and the supply pins on M8 and M9 are as for
+  ``bih``.
+- **Pins.** The same 3,013 pins on the same edges and in the same order
+  along each edge, west and east on M4 and M6 and north on M5, spread over
+  the longer edges. The layer of a west or east pin may differ from its
+  layer in ``bih``, and ``clk_core`` stands 3.4 um west of the north
+  edge's centre. ``make DESIGN=bih64 lef-pins`` compares the abstract with
+  release 1.2's ``bih`` abstract by name, edge and order.
+- **Registers.** ``ID`` reads ``0xB1C1_0101`` in place of
+  ``0xB1C0_0101``, and ``STATUS[23:16]`` counts up to 64 snoop entries in
+  use. Snoop entry IDs are 0 to 63.
+- **Timing.** The port budgets, the zero minimum delays and the rule that
+  the chip balances the neighbours to the block's mean register arrival
+  are ``bih``'s. The views give ``clk_core``'s insertion delay as 290.2 to
+  405.9 ps at slow, 208.6 to 284.4 ps at typical and 160.1 to 217.5 ps at
+  fast (``bih``: 279.6 to 375.0, 200.0 to 265.0 and 153.8 to 202.5 ps), so
+  the chip balances the neighbours of a ``bih64`` port to a mean arrival
+  about 20 ps later than at a ``bih`` port.
+- **Power and drop.** On the workload at TT the block draws 80.5 mW, of
+  which 16.6 mW is logic and 63.9 mW the memories' fixed figures. The
+  static drop is 1.23% on ``VDD`` and 2.60% on ``VSS`` at the worst
+  alignment found of the same assumed bump array, whose pads then stand at
+  (20.16 + 54i, 22.44 + 54j) um for ``VDD`` and (49.36 + 54i, 49.44 + 54j)
+  um for ``VSS`` (``signoff/bih64.bumps.toml``).
+- **Scan.** 17 chains of 14,281 flops in all, 16 of 888 or 889 flops and
+  one of 66, behind the same ports. ATPG patterns are made from ``bih64``'s
+  netlist.
+- **Views.** Take ``views/bih64.lef``, ``views/bih64_slow.lib``,
+  ``views/bih64_typical.lib``, ``views/bih64_fast.lib``,
+  ``views/bih64_func.sdc`` and ``views/bih64_shift.sdc``, and the GDS,
+  netlists and SPEF from ``make DESIGN=bih64 views``, which writes them
+  into ``build/bih64/views``. The views are made as ``bih``'s are, and the
+  slow view carries the derate on clock-to-output as ``bih``'s does.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``bih64``. ``bih``'s RTL function, netlist and layout are
+release 1.2's, rebuilt byte for byte from the same sources, and its pins,
+outline, supply pins, budgets and ``ID`` are unchanged. Of its abstract
+only the slow Liberty view changes: its clock-to-output now carries the 5%
+derate, as described under Views. The LEF, the SDC and the typical and
+fast views equal release 1.2's.
+
 Release 1.2
 -----------
 
@@ -368,7 +426,8 @@ Views
 -----
 
 ``make views`` writes every view from the signed-off database (the final
-DEF, database and GDS of the layout flow) into ``build/views``. The
+DEF, database and GDS of the layout flow) into ``build/bih/views``, and
+``make DESIGN=bih64 views`` those of ``bih64`` into ``build/bih64/views``. The
 abstract, that is the LEF, the Liberty views and the SDC, is also committed
 under ``views/``. Sign-off compares every rebuild with the committed files,
 so they always belong to the signed-off layout, and ``make views-update``

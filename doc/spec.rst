@@ -1378,56 +1378,65 @@ The 64-entry derivative
 -----------------------
 
 ``bih64`` is ``bih`` with 64 snoop entries in place of 48, for ports whose
-devices back-invalidate heavily. Its top module sets ``SNOOP_ENTRIES`` to 64
-on an instance ``u_bih`` of ``bih`` and does nothing else, so the RTL, ports,
-clocks, modes, memories, pipeline and budgets are those of ``bih``, and the
-chip can take both blocks side by side. Its netlist has the top module
-``bih64``, and its cells and registers carry the prefix ``u_bih.``.
+devices back-invalidate heavily. Its top module sets ``SNOOP_ENTRIES`` to
+64 and ``ID`` to ``0xB1C1_0101`` on an instance ``u_bih`` of ``bih`` and
+does nothing else, so the RTL, ports, clocks, modes, memories, pipeline
+and budgets are those of ``bih``, and the chip can take both blocks side by
+side. Its netlist has the top module ``bih64``, and its cells and registers
+carry the prefix ``u_bih.``. Its goals are ``bih``'s without the die area,
+with ``snoop_entries`` exactly 64, so the BISnp rate must reach 800 per
+1,000 cycles.
 
 **Size and rate.** The sustained BISnp rate is the number of entries over
 the 80-cycle host snoop round trip, 64 / 80 = 800 per 1,000 cycles against
-``bih``'s 600. The first synthesis of ``bih64`` gives 66,855 cells with the 16 macros, 14,281
-of them flops and 222 clock gates, against 58,212, 12,569 and 190 for
-``bih`` (58,196 without the macros, as sign-off counts), that is 14.8% more cells and 16.6% more cell area. Each added
-entry costs about 540 cells and 107 flops, as the first synthesis at two
-sizes predicted (Size and snoop entries), and two clock gates. With the
-22.4% that layout added to release 1.2 (58,196 synthesized, 71,228 placed),
-about 82,000 placed cells are expected, under the ceiling of 100,000.
+``bih``'s 600. The first synthesis of ``bih64`` gives 66,855 cells with the
+16 macros, 14,281 of them flops and 222 clock gates, against 58,212, 12,569
+and 190 for ``bih`` (58,196 without the macros, as sign-off counts). That
+is 14.8% more cells and 16.6% more cell area. Each added entry costs about
+540 cells and 107 flops, as the first synthesis at two sizes predicted
+(Size and snoop entries), and two clock gates. With the 22.4% that layout
+added to release 1.2 (58,196 synthesized, 71,228 placed), about 82,000
+placed cells are expected, under the ceiling of 100,000.
 
 **Outline.** The floorplan script sizes the core from ``bih64``'s own
 netlist as it did for ``bih``: 10,660 um2 of cells with every flop at its
 scan size and 5,140 um2 of macros, at 48% and 3:2 with the long edges north
 and south, give a core of 221.184 x 149.040 um (47.9%) in a die of 225.504
 x 153.360 um, 34,584 um2. That is 9.07 um wider and 8.64 um higher than
-``bih``, 10.4% more area for 16.6% more cell area. The outline is frozen from
-this first synthesis, and the floorplan check holds the placed design to it.
+``bih``, 10.4% more area for 16.6% more cell area. The outline is frozen
+from this first synthesis, and the floorplan check holds the placed design
+to it.
 
 **Where the entries go.** The macros keep their places relative to the
-core: the tracker row is centred on the south edge and the BISnp FIFO and
-conflict table stand flush north, 20 um from the west edge. The snoop
-engine's band in the centre and toward the east takes the added entries,
-about 1,500 um2 of cells, which the 3,184 um2 of added core holds at the
-same utilization. The added 8.64 um of height falls between the tracker row
-and the north-west macros, so the channel of the 1,152 pass-through bits
-grows by 32 rows of cells, from 76.8 um to 85.4 um of M4, while its pin
-zones grow with the edges. The
-entries are not fenced, and the placer puts them with the rest of the
-snoop engine.
+core: the tracker row is centred on the south edge, and the BISnp FIFO and
+the conflict table stand flush north, 20 um from the west edge. The
+placer puts the snoop entries west of x = 140 um in both designs, over the
+tracker's ways 0 and 1 and under the north-west macros, and the added
+entries, about 1,500 um2 of cells, spread over the same area, which the
+3,184 um2 of added core holds at the same utilization. The added 8.64 um
+of height falls between the tracker row and the north-west macros, so the
+channel of the 1,152 pass-through bits grows by 32 rows of cells, from
+76.8 um to 85.4 um of M4, while its pin zones grow with the edges. The
+entries are not fenced.
 
-**Pins.** Every pin keeps ``bih``'s name, edge, layer and order along its
-edge, and the pin script spreads each edge's zones over the longer edges.
-On the west edge that is 149.04 um / 765 = 0.195 um per layer (0.180 um in
-``bih``), on the east 0.219 um, and the north edge has 9 um more for its
-122 pins. ``make lef-pins`` holds the abstract to the names, edges and order
-of release 1.2's ``bih`` abstract.
+**Pins.** Every pin keeps ``bih``'s name, edge and order along its edge,
+and each edge keeps its layers. The pin script spreads each edge's zones
+over the longer edges, on the west edge 149.04 um / 765 = 0.195 um per
+layer (0.180 um in ``bih``), on the east 0.219 um, and the north edge has
+9 um more for its 122 pins. Each zone splits its pins between M4 and M6 by
+the tracks that fall in it, so a pin's layer may differ from ``bih``'s.
+``clk_core`` keeps its place after ``reg_addr[13]``, which puts it 3.4 um
+west of the die's centre. ``make DESIGN=bih64 lef-pins`` holds the
+abstract to the names, edges and order of release 1.2's ``bih`` abstract.
 
 **Clock tree.** The tree has the structure of ``bih``'s, built by the same
-scripts: ``clk_core`` enters at the north centre, the SRAM clock pins hang
-on the register tree, and the port registers of both short edges must
-arrive within 62.5 ps of their mean. The 32 added gated branches, one
-record gate and one state gate per entry, are the kind that raised
-``bih``'s port-register skew from 24 ps to 40.8 ps in release 1.2, so the
-skew is the tree's main risk here.
+scripts: ``clk_core`` enters at the north edge, the SRAM clock pins hang on
+the register tree, and the port registers of both short edges must arrive
+within 62.5 ps of their mean. The 32 added gated branches, one record gate
+and one state gate per entry, are the kind that raised ``bih``'s
+port-register skew from 24 ps to 40.8 ps in release 1.2, and the flop
+behind each ``scan_in`` pin, a port register, is often such an entry flop
+(R44), so the skew is the tree's main risk here.
 
 **Drop budget.** The grid keeps ``bih``'s strap widths and pitches, which
 the scripts lay from the core's edges, so the density of straps is the
@@ -1439,7 +1448,12 @@ per rail), not by the tracker row, and the placement's own analysis of
 ``bih64`` reads 20% more drop there than ``bih``'s, which scaled from
 ``bih``'s figure leaves little of the 3% (R43). The worst alignment moves
 with the die, so it is searched again over the array's period on
-``bih64``'s layout, and sign-off feeds the block there.
+``bih64``'s layout, and sign-off feeds the block there. It lies at
+``bih``'s offset moved north by the added height, where the ``VSS`` row
+nearest the FIFO falls beyond the north edge.
+
+The run record *The 64-entry derivative, bih64* gives the layouts and the
+figures.
 
 Releases
 --------

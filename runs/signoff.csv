@@ -29,6 +29,36 @@ bih,setup_slack_ns,0.049691
 bih,synth_cells,58196
 bih,timed_endpoints,54804
 bih,wire_length_um,925359
+bih64,bench_bisnp_per_kcycle,800
+bih64,bench_block_id,2.98222e+09
+bih64,bench_lookup_cycles,5
+bih64,bench_msgs_per_kcycle,1000
+bih64,bench_occupancy_pct,77
+bih64,bench_quiet_cycles,1024
+bih64,bench_random_msgs_per_kcycle_25,966.9
+bih64,bench_random_msgs_per_kcycle_50,680.6
+bih64,bench_random_msgs_per_kcycle_75,431.9
+bih64,bench_random_occupancy_pct_25,25.1
+bih64,bench_random_occupancy_pct_50,50
+bih64,bench_random_occupancy_pct_75,75
+bih64,bench_snoop_entries,64
+bih64,bench_stride257_msgs_per_kcycle,464.2
+bih64,bench_stride257_occupancy_pct,75
+bih64,bisnp_rate_shortfall,0
+bih64,cell_area_um2,12085.6
+bih64,core_area_um2,32965.3
+bih64,die_area_um2,34583.3
+bih64,excepted_endpoints,252
+bih64,exceptions,14
+bih64,hold_slack_ns,0.003537
+bih64,logic_power_mw,16.5816
+bih64,max_delays_ns,1.25
+bih64,period_ns,1.25
+bih64,power_mw,80.4917
+bih64,setup_slack_ns,0.04922
+bih64,synth_cells,66836
+bih64,timed_endpoints,61716
+bih64,wire_length_um,1.0209e+06
 bih_eco1,bench_bisnp_per_kcycle,600
 bih_eco1,bench_block_id,2.98215e+09
 bih_eco1,bench_lookup_cycles,5

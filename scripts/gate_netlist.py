@@ -22,8 +22,8 @@ DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1",
 SKIPPED = {"timescale", "parameter", "localparam", "defparam"}
 
 # Cells that the chain and driver traces pass through: input A, output Y
-REPEATER = re.compile(r"^(BUF|INV|HB)\w*_ASAP7_75t_\w+$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
+REPEATER = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*_ASAP7_75t_\w+$")
+INVERTER = re.compile(r"^(INV|CKINVDC)\w*_ASAP7_75t_\w+$")
 VT_FLAVOUR = re.compile(r"^(\w+_ASAP7_75t_)(L|SL)$")
 
 
