@@ -1300,7 +1300,8 @@ to 56,965, and those of revision 1.2 bring release 1.2 to 58,196 cells,
 
 Layout adds scan replacement, port and clock buffers, repair and the spare
 set, and the placed cells of the signed-off blocks count as below (``make
-cell-breakdown`` on the final DEF of route-10 and rec-12). Taps and SRAMs
+cell-breakdown`` on the final DEF of route-10, rec-12 and rec-13, the last
+of them ``bih64``). Taps and SRAMs
 are counted apart because sign-off's placed-cell figure leaves them out,
 and the fill and decap cells are left out altogether.
 
@@ -1310,40 +1311,53 @@ and the fill and decap cells are left out altogether.
    * - Kind
      - Release 1.0
      - Release 1.2
+     - ``bih64``, release 1.3
    * - logic
      - 43,270
      - 44,467
+     - 50,948
    * - scan replacement flops
      - 12,543
      - 12,569
+     - 14,281
    * - hold buffers
      - 1,253
      - 1,464
+     - 1,790
    * - setup and design repair buffers
      - 6,839
      - 6,609
+     - 9,421
    * - port buffers
      - 2,463
      - 2,373
+     - 2,361
    * - ``scan_en`` tree
      - 999
      - 1,130
+     - 1,171
    * - clock buffers and clock gates
      - 1,061
      - 1,600
+     - 1,570
    * - ties
+     - 200
      - 200
      - 200
    * - spares
      - 816
      - 816
+     - 816
    * - placed cells without taps and SRAMs
      - 69,444
      - 71,228
+     - 82,558
    * - taps
      - 5,244
      - 5,244
+     - 5,436
    * - SRAMs and register files
+     - 16
      - 16
      - 16
 

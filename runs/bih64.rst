@@ -241,13 +241,113 @@ and ``signoff/bih64.bumps.toml`` is made from the final layout there. Both
 rails stay under 3%, 2.60% against 2.43% for ``bih``, with 2.8 mV of
 margin on ``VSS``, so the north-west grid was left as it is (R43).
 
+Rec-13
+------
+
+``make signoff SIGNOFF_ARGS=--record`` at commit bc6a033 rebuilt bih64-3
+(the flow is deterministic at 8 threads, and the committed abstract
+equalled the rebuilt one) and signed it off whole, with the bench that
+the release carries:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 348 s
+   N/A   record       30 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS bih64: 31 passed; not applicable: antenna, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rec-13
+     - ``bih`` (rec-12)
+   * - Setup, SS
+     - +49.2 ps
+     - +49.7 ps
+   * - Hold, FF
+     - +3.5 ps
+     - +6.9 ps
+   * - Power, workload at TT
+     - 80.49 mW, 16.58 mW of it logic
+     - 79.60 mW, 15.69 mW
+   * - Drop
+     - 1.23% ``VDD``, 2.60% ``VSS``
+     - 1.30%, 2.43%
+   * - Synthesized cells, cell area
+     - 66,836, 12,086 um2
+     - 58,196, 10,453 um2
+   * - Bench
+     - 64 entries, 800 BISnps and 1,000 messages per 1,000 cycles, lookup
+       5 cycles
+     - 48, 600, 1,000, 5
+   * - Mutants
+     - 29 of 30, 19 of 20
+     - 28 of 30, 20 of 20
+
+The own checks failed once on the scan chains. Make had taken the newest
+netlist of the build, which was the placed one that an earlier early run
+had written after the routed one, and whose chains the tree stage has
+since reordered. The own checks now take the final netlist by name. On it
+the chain tracer found two flops of the ``snoop_req`` output register
+clocked by nothing, because the tree builder had driven their gated
+branch through two clock inverters (``INVx2`` and ``CKINVDCx5p33``), a
+cell the tracer did not follow. With clock inverters counted as
+inverters, the scan shift passes through all 17 chains of 14,281 flops
+and ``bih``'s 12,569 pass as before.
+
+``bih64`` draws 0.89 mW more logic power than ``bih`` on its workload,
+of which 1.33 mW more in repair buffers (3.73 mW against 2.41 mW), 0.20
+mW more in the snoop engine and 0.80 mW less in port buffers
+(``make DESIGN=bih64 power-breakdown`` on the release run):
+
+.. list-table:: Logic power by unit on the workload at TT (mW)
+   :header-rows: 1
+
+   * - Unit
+     - ``bih64``
+     - ``bih``
+   * - repair buffers
+     - 3.73
+     - 2.41
+   * - clock tree
+     - 2.71
+     - 2.80
+   * - port buffers
+     - 2.31
+     - 3.11
+   * - pass-through stages
+     - 4.16
+     - 3.97
+   * - ``u_snoop``
+     - 0.95
+     - 0.75
+   * - ``u_ingress``
+     - 0.90
+     - 0.94
+   * - ``u_tracker``
+     - 0.68
+     - 0.75
+   * - hold buffers
+     - 0.34
+     - 0.34
+   * - other
+     - 0.80
+     - 0.62
+   * - logic in all
+     - 16.58
+     - 15.69
+
 Not run or not checked
 ----------------------
 
 - The estimate sweeps in steps, so a slightly worse alignment between
   its steps is possible, as for ``bih``.
-- The three runs were not signed off whole. bih64-1 passed every check of
-  the logic, timing, layout and decks groups, and the release run's whole
-  sign-off of the final layout is in the release record.
+- Bih64-1 to bih64-3 were not signed off whole. Bih64-1 passed every check
+  of the logic, timing, layout and decks groups, and rec-13 is bih64-3
+  signed off whole.
 - The congestion column at x = 60 to 80 um was read but not changed,
   because the router finished clean in every run and setup held.
+- The repair buffers draw 1.3 mW more than in ``bih``. Where the repair
+  put them was not read, and no power recovery was tried, since
+  ``bih64`` has no power goal.

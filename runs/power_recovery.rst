@@ -487,4 +487,53 @@ What was not done or not measured
   proof against the ungated RTL was run. The equivalence check proves the
   final netlist against the gated RTL.
 - The workload has no conflicts, so the saving of the ``open`` bits and
-  the order state is larger than on conflict-heavy traffic.
+  the order state is larger than on conflict-heavy traffic. The figure
+  under *Power on the conflicts run* measures the only conflict-heavy run
+  of the bench, which runs below the full message rate.
+
+Power on the conflicts run
+--------------------------
+
+``make power-other`` runs sign-off's power check on rec-12's layout with
+the activity of the ``conflicts`` run in place of the workload's, in a
+folder of its own (``build/bih/power-conflicts``), and breaks it down as
+above. It took 10 minutes on 4 cores. The ``conflicts`` run is the bench's
+directed run of colliding BISnps, host requests, acks and completions,
+each entry's order state taken through every case, over 59.8 us against
+the workload's 13.8 us, and it carries far fewer messages per cycle.
+
+.. list-table:: Rec-12 on two bench runs (mW)
+   :header-rows: 1
+
+   * - Group or unit
+     - Workload
+     - ``conflicts``
+   * - clock
+     - 2.87
+     - 2.54
+   * - sequential
+     - 5.35
+     - 4.71
+   * - combinational
+     - 7.47
+     - 6.72
+   * - logic, all but the memories
+     - 15.69
+     - 13.97
+   * - ``u_tracker``, logic
+     - 0.753
+     - 0.244
+   * - ``u_snoop``, logic
+     - 0.752
+     - 0.535
+   * - pass-through stages
+     - 3.97
+     - 3.97
+
+The conflicts run draws less logic power than the workload, because the
+pass-through and the port buffers toggle alike in both and the tracker is
+far less busy. The snoop engine draws 0.535 mW, of it 0.149 mW in flops,
+against 0.752 mW and 0.278 mW on the workload, so even with every BISnp
+colliding its order state does not bring the block near the goal of
+17.8 mW. The run does not bound conflict-heavy traffic at the full
+message rate, which the bench has no run for.

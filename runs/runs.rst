@@ -306,6 +306,16 @@ on them is an estimate.
      - 0
      - not read
      - :doc:`bih64`
+   * - rec-13
+     - bih64-3, signed off whole and recorded
+     - sign-off
+     - +49.2
+     - 0
+     - +3.5
+     - 2,545
+     - 0
+     - 12,086
+     - :doc:`bih64`, :doc:`release_1_3`
 
 RTL freeze
 ----------
@@ -359,3 +369,14 @@ new gates with the release flow, gate-12 and tree-60 are the steps of the
 power recovery, and rec-12 is the signed-off layout. The record
 :doc:`power_recovery` gives the power before and after, and
 :doc:`release_1_2` the release run and CI.
+
+Release 1.3
+-----------
+
+Release 1.3 adds ``bih64``, the 64-entry derivative on an outline of its
+own. Bih64-1 to bih64-3 are its layouts, and rec-13 is its signed-off
+layout, recorded in ``runs/signoff.csv`` under ``bih64``. ``bih`` is
+rebuilt byte for byte from release 1.2's sources, so its figures stay
+rec-12's. The record :doc:`bih64` gives the derivative's runs, and
+:doc:`release_1_3` the release run and CI.
+
