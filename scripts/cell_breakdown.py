@@ -53,6 +53,20 @@ def read_def(path):
     return components
 
 
+def master_areas(lef_files):
+    """Area in um2 of each macro that the LEF files define."""
+    areas = {}
+    for path in lef_files:
+        text = open(path).read()
+        for name, body in re.findall(r"^MACRO (\S+)\n(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.M)
+            if size:
+                areas[name] = float(size.group(1)) * float(size.group(2))
+    if not areas:
+        sys.exit("cell breakdown: the LEF files define no macro with a size")
+    return areas
+
+
 def synthesized_names(path):
     modules = read_modules(path)
     return {name.lstrip("\\") for instances in modules.values() for _, name in instances}
@@ -76,11 +90,15 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/bih/synth/bih.v"),
                         help="synthesized netlist, whose instance names count as logic")
+    parser.add_argument("--lef", nargs="+", default=[],
+                        help="LEF files that give the cells' sizes; with them, the area of each kind in um2")
     arguments = parser.parse_args()
+    areas = master_areas(arguments.lef) if arguments.lef else None
 
     components = read_def(arguments.def_file)
     synthesized = synthesized_names(arguments.netlist)
     counts = collections.Counter()
+    area = collections.Counter()
     fill = 0
     unknown = []
     for name, master in components:
@@ -92,6 +110,11 @@ def main():
             unknown.append(f"{name} ({master})")
         else:
             counts[kind] += 1
+            if areas is not None:
+                if master not in areas:
+                    unknown.append(f"{name} ({master}, a master without a size)")
+                else:
+                    area[kind] += areas[master]
 
     if unknown:
         for cell in unknown[:10]:
@@ -100,10 +123,20 @@ def main():
 
     total = sum(counts.values())
     print(f"{arguments.def_file}")
-    for kind in KINDS:
-        print(f"{kind:<28}{counts[kind]:>9,}")
-    print(f"{'total':<28}{total:>9,}")
-    print(f"{'without taps and SRAMs':<28}{total - counts['taps'] - counts['SRAM macros']:>9,}")
+    if areas is None:
+        for kind in KINDS:
+            print(f"{kind:<28}{counts[kind]:>9,}")
+        print(f"{'total':<28}{total:>9,}")
+        print(f"{'without taps and SRAMs':<28}{total - counts['taps'] - counts['SRAM macros']:>9,}")
+    else:
+        print(f"{'kind':<28}{'cells':>9}{'um2':>11}")
+        for kind in KINDS:
+            print(f"{kind:<28}{counts[kind]:>9,}{area[kind]:>11,.1f}")
+        print(f"{'total':<28}{total:>9,}{sum(area.values()):>11,.1f}")
+        print(f"{'without taps and SRAMs':<28}{total - counts['taps'] - counts['SRAM macros']:>9,}"
+              f"{sum(area.values()) - area['taps'] - area['SRAM macros']:>11,.1f}")
+        print(f"{'standard cells':<28}{total - counts['SRAM macros']:>9,}"
+              f"{sum(area.values()) - area['SRAM macros']:>11,.1f}")
     print(f"{'fill and decap (excluded)':<28}{fill:>9,}")
     print(f"{'components in the DEF':<28}{len(components):>9,}")
 

@@ -1,0 +1,155 @@
+#!/usr/bin/env python3
+"""Placement density of a DEF in square bins, overall and around each unit.
+
+A bin's density is the area of the standard cells whose origin lies in it
+(taps included, fill and decap left out) over the bin's free area, the part
+of the bin outside the macros' halos. The report gives the distribution of
+the bins, the densest bins with the unit that has most cells there, and for
+each unit the mean density of the bins that hold its cells, weighted by its
+cells, and its 90th percentile. Synthesis keeps the names of registers and
+memories but not of gates, so a unit counts its registers, and the gates
+stand under "other".
+"""
+import argparse
+import collections
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_breakdown import master_areas  # noqa: E402
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(.*?);", re.M | re.S)
+PLACED = re.compile(r"\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+FILL = re.compile(r"^(FILLER|DECAP)")
+
+# Units by instance name, first match wins; the rest counts as the top's glue.
+UNITS = [
+    ("ingress", r"u_ingress\."),
+    ("snoop entries", r"u_snoop\.g_entry"),
+    ("snoop engine", r"u_snoop\."),
+    ("tracker", r"u_tracker\."),
+    ("egress", r"u_egress\."),
+    ("pass-through", r"u_pass_"),
+    ("registers", r"u_regs\."),
+    ("hold buffers", r"hold\d+$"),
+    ("repair buffers", r"(rebuffer|split|wire|load_slew|remap)\d+$"),
+    ("port buffers", r"(input|output)\d+$"),
+    ("clock tree", r"clkbuf_|sram_clock_buffer"),
+    ("taps", r"TAP_|PHY_EDGE"),
+    ("spares", r"spare_"),
+]
+
+
+def read_def(path):
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(\d+)\s+(\d+)\s*\)\s+\(\s*(\d+)\s+(\d+)\s*\)", text, re.M)
+    section = re.search(r"^COMPONENTS\b.*?^END COMPONENTS", text, re.S | re.M)
+    if not (units and die and section):
+        sys.exit(f"density map: {path} lacks UNITS, DIEAREA or COMPONENTS")
+    dbu = float(units.group(1))
+    cells = []
+    for name, master, rest in COMPONENT.findall(section.group(0)):
+        placed = PLACED.search(rest)
+        if placed is None:
+            sys.exit(f"density map: {name} is not placed")
+        cells.append((name.replace("\\", ""), master, int(placed.group(1)) / dbu,
+                      int(placed.group(2)) / dbu, placed.group(3)))
+    return dbu, tuple(int(value) / dbu for value in die.groups()), cells
+
+
+def unit_of(name):
+    for unit, pattern in UNITS:
+        if re.match(pattern, name):
+            return unit
+    return "other"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files that give the cells' sizes")
+    parser.add_argument("--bin", type=float, default=10.8, help="bin side in um (default 10.8, five rows)")
+    parser.add_argument("--halo", type=float, default=1.08, help="macro halo in um")
+    parser.add_argument("--top", type=int, default=8, help="densest bins to list")
+    arguments = parser.parse_args()
+
+    areas = master_areas(arguments.lef)
+    dbu, (die_lx, die_ly, die_ux, die_uy), cells = read_def(arguments.def_file)
+    side = arguments.bin
+    columns = int((die_ux - die_lx) / side + 0.999)
+    rows = int((die_uy - die_ly) / side + 0.999)
+
+    def bin_of(x, y):
+        return min(int((x - die_lx) / side), columns - 1), min(int((y - die_ly) / side), rows - 1)
+
+    # Free area of each bin: the bin less its overlap with each macro and halo
+    free = {(i, j): side * side for i in range(columns) for j in range(rows)}
+    for i in range(columns):
+        width = min(side, die_ux - die_lx - i * side)
+        for j in range(rows):
+            height = min(side, die_uy - die_ly - j * side)
+            free[i, j] = width * height
+    macros = []
+    used = collections.Counter()
+    by_unit = collections.defaultdict(collections.Counter)
+    missing = set()
+    for name, master, x, y, orient in cells:
+        if FILL.match(master):
+            continue
+        if master not in areas:
+            missing.add(master)
+            continue
+        if master.startswith(("fakeram", "fakeregfile")):
+            macros.append((name, master, x, y))
+            continue
+        cell_bin = bin_of(x, y)
+        used[cell_bin] += areas[master]
+        by_unit[unit_of(name)][cell_bin] += 1
+    if missing:
+        sys.exit(f"density map: no size for {', '.join(sorted(missing))}")
+    lef_text = "".join(open(path).read() for path in arguments.lef)
+    for name, master, x, y in macros:
+        size = re.search(rf"^MACRO {master}\n.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", lef_text, re.M | re.S)
+        width, height = float(size.group(1)), float(size.group(2))
+        lx, ly = x - arguments.halo, y - arguments.halo
+        ux, uy = x + width + arguments.halo, y + height + arguments.halo
+        for i in range(columns):
+            for j in range(rows):
+                bx, by = die_lx + i * side, die_ly + j * side
+                overlap_x = max(0.0, min(ux, bx + side) - max(lx, bx))
+                overlap_y = max(0.0, min(uy, by + side) - max(ly, by))
+                free[i, j] -= overlap_x * overlap_y
+
+    density = {key: used[key] / free[key] for key in free if free[key] > 0.25 * side * side}
+    values = sorted(density.values())
+    if not values:
+        sys.exit("density map: no bin has free area")
+
+    def percentile(sorted_values, fraction):
+        return sorted_values[min(len(sorted_values) - 1, int(fraction * len(sorted_values)))]
+
+    total_free = sum(free[key] for key in density)
+    total_used = sum(used[key] for key in density)
+    print(f"{arguments.def_file}: {columns} x {rows} bins of {side:g} um; "
+          f"{total_used:,.0f} um2 of cells over {total_free:,.0f} um2 free, {100 * total_used / total_free:.1f}%")
+    print("bins: median {:.0f}%, 90th percentile {:.0f}%, 98th {:.0f}%, densest {:.0f}%; {} of {} over 70%".format(
+        100 * percentile(values, 0.5), 100 * percentile(values, 0.9), 100 * percentile(values, 0.98),
+        100 * values[-1], sum(1 for value in values if value > 0.7), len(values)))
+    print(f"densest bins (lower left corner in um, density, unit with most cells):")
+    for key in sorted(density, key=density.get, reverse=True)[:arguments.top]:
+        owner = max(by_unit, key=lambda unit: by_unit[unit][key])
+        print(f"  ({die_lx + key[0] * side:6.1f}, {die_ly + key[1] * side:6.1f})  {100 * density[key]:4.0f}%  {owner}")
+    print(f"{'unit':<16}{'cells':>8}{'mean %':>8}{'p90 %':>7}  centre (um)")
+    for unit, bins in sorted(by_unit.items(), key=lambda item: -sum(item[1].values())):
+        count = sum(bins.values())
+        weighted = [(density.get(key, 0.0), number) for key, number in bins.items()]
+        mean = sum(value * number for value, number in weighted) / count
+        expanded = sorted(value for value, number in weighted for _ in range(number))
+        cx = sum((die_lx + (key[0] + 0.5) * side) * number for key, number in bins.items()) / count
+        cy = sum((die_ly + (key[1] + 0.5) * side) * number for key, number in bins.items()) / count
+        print(f"{unit:<16}{count:>8,}{100 * mean:>8.0f}{100 * percentile(expanded, 0.9):>7.0f}  ({cx:.0f}, {cy:.0f})")
+
+if __name__ == "__main__":
+    main()
