@@ -3,7 +3,8 @@
 
 With --sides, shapes, positions and the layer of each pin may differ, and
 each pin must keep its edge and its place in the order of the pins along
-that edge instead, and each edge its set of layers.
+that edge instead, and each edge its set of layers. With --layers as well,
+each pin must also keep its own layers.
 """
 import argparse
 import re
@@ -47,7 +48,7 @@ def placement(name, lines, size):
     return edge, along, plain, layers
 
 
-def compare_sides(reference, candidate):
+def compare_sides(reference, candidate, layers=False):
     faults = []
     (old_pins, old_size), (new_pins, new_size) = reference, candidate
     old = {name: placement(name, lines, old_size) for name, lines in old_pins}
@@ -63,6 +64,8 @@ def compare_sides(reference, candidate):
             faults.append(f"pin {name} is on edge {new[name][0]}, not {old[name][0]}")
         elif old[name][2] != new[name][2]:
             faults.append(f"pin {name} differs: {old[name][2][:4]} against {new[name][2][:4]}")
+        elif layers and old[name][3] != new[name][3]:
+            faults.append(f"pin {name} is on {sorted(new[name][3])}, not {sorted(old[name][3])}")
     for edge in "WESN":
         old_layers = set().union(*(place[3] for place in old.values() if place[0] == edge))
         new_layers = set().union(*(place[3] for place in new.values() if place[0] == edge))
@@ -81,7 +84,11 @@ def main():
     parser.add_argument("candidate")
     parser.add_argument("--sides", action="store_true",
                         help="compare edges and order along each edge, not shapes")
+    parser.add_argument("--layers", action="store_true",
+                        help="with --sides, each pin must also keep its layers")
     args = parser.parse_args()
+    if args.layers and not args.sides:
+        parser.error("--layers goes with --sides")
     reference = pins(args.reference)
     candidate = pins(args.candidate)
     faults = []
@@ -92,7 +99,7 @@ def main():
         faults.append(f"pin names or order differ ({len(old_names)} against {len(new_names)} pins; "
                       f"{len(names)} names in one only, such as {sorted(names)[:3]})")
     elif args.sides:
-        faults = compare_sides(reference, candidate)
+        faults = compare_sides(reference, candidate, args.layers)
     else:
         for (name, old), (_, new) in zip(reference[0], candidate[0]):
             if old != new:
@@ -102,7 +109,9 @@ def main():
     if faults:
         print(f"LEF pins FAIL: {len(faults)} differences")
         return 1
-    if args.sides:
+    if args.sides and args.layers:
+        print(f"LEF pins PASS: {len(old_names)} pins equal in name, direction, edge, order along it and layer")
+    elif args.sides:
         print(f"LEF pins PASS: {len(old_names)} pins equal in name, direction, edge and order along it, "
               "and each edge on the same layers")
     else:
