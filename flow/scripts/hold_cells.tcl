@@ -120,8 +120,19 @@ foreach key [lsort [dict keys $chains]] {
 # mean, plus the register's hold time and the 10 ps uncertainty.
 puts $report ""
 puts $report "Inputs at the fast corner: delay needed from the port (late capture clock less the"
-puts $report "input's arrival, plus hold time and uncertainty) and the hold cells on the way"
-puts $report [format "%-16s %6s %10s %10s %10s %8s" group inputs "need max" "need mean" "slack min" cells]
+puts $report "input's arrival, plus hold time and uncertainty), the hold cells on the way, and"
+puts $report "how far from the port the hold cells and the capturing registers sit (mean, um)"
+puts $report [format "%-16s %6s %10s %10s %10s %8s %10s %10s" group inputs "need max" "need mean" "slack min" cells \
+  "cells at" "register at"]
+
+proc distance_um { block pin_name port } {
+  set inst [$block findInst $pin_name]
+  set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set dx [expr { [lindex [$inst getLocation] 0] - ([$box xMin] + [$box xMax]) / 2 }]
+  set dy [expr { [lindex [$inst getLocation] 1] - ([$box yMin] + [$box yMax]) / 2 }]
+  return [expr { hypot($dx, $dy) / $dbu }]
+}
 set groups [dict create]
 foreach port [all_inputs] {
   set name [get_full_name $port]
@@ -134,6 +145,8 @@ foreach group [lsort [dict keys $groups]] {
   set needs {}
   set slacks {}
   set cells 0
+  set cell_distances {}
+  set register_distances {}
   foreach port [dict get $groups $group] {
     set paths [find_timing_paths -from $port -path_delay min -corner fast]
     if { [llength $paths] == 0 } {
@@ -150,17 +163,23 @@ foreach group [lsort [dict keys $groups]] {
       if { [get_property $pin is_port] } {
         continue
       }
-      if { [string match hold* [get_full_name [get_property $pin instance]]] && [get_property $pin direction] == "output" } {
+      set instance [get_full_name [get_property $pin instance]]
+      if { [string match hold* $instance] && [get_property $pin direction] == "output" } {
         incr cells
+        lappend cell_distances [distance_um $block $instance $port]
       }
     }
+    set end_instance [get_full_name [get_property [get_property $end_point pin] instance]]
+    lappend register_distances [distance_um $block $end_instance $port]
   }
   if { [llength $needs] == 0 } {
     continue
   }
-  puts $report [format "%-16s %6d %10.1f %10.1f %10.1f %8d" $group [llength $needs] \
+  set cells_at [expr { $cells > 0 ? [format %.1f [expr { [tcl::mathop::+ {*}$cell_distances] / $cells }]] : "-" }]
+  puts $report [format "%-16s %6d %10.1f %10.1f %10.1f %8d %10s %10.1f" $group [llength $needs] \
     [tcl::mathfunc::max {*}$needs] [expr { [tcl::mathop::+ {*}$needs] / [llength $needs] }] \
-    [tcl::mathfunc::min {*}$slacks] $cells]
+    [tcl::mathfunc::min {*}$slacks] $cells $cells_at \
+    [expr { [tcl::mathop::+ {*}$register_distances] / [llength $register_distances] }]]
 }
 # SRAM inputs
 # The SRAM views are typical only. Their arcs carry the 0.90 and 1.10
