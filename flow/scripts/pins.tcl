@@ -155,8 +155,129 @@ proc place_side { pins_by_zone zone_bounds m4_slots m6_slots x } {
   }
 }
 
-place_side $west_pins $zone_bounds $m4_slots $m6_slots 0.0
-place_side $east_pins $zone_bounds $m4_slots $m6_slots $die_width
+# Pins that keep the layers of a reference outline
+# With PIN_REFERENCE_CORE_HEIGHT, each west and east pin keeps the layer that
+# the spreading above gives it on a core of that height with the M6 straps of
+# PIN_REFERENCE_M6_STRAPS, the same core edge and the same tracks, and the
+# pins keep their order along the edge.
+
+# Every step-th track of a layer from low to high, continued past the
+# block's own grid at the grid's pitch
+proc reference_slots { block layer_name low high step } {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  set dbu [$block getDbUnitsPerMicron]
+  set coords [$grid getGridY]
+  set origin [expr { double([lindex $coords 0]) / $dbu }]
+  set pitch [expr { double([lindex $coords 1] - [lindex $coords 0]) / $dbu }]
+  set slots {}
+  set count 0
+  for { set i 0 } { $origin + $i * $pitch <= $high + 1e-9 } { incr i } {
+    set um [expr { $origin + $i * $pitch }]
+    if { $um < $low } {
+      continue
+    }
+    if { $count % $step == 0 } {
+      lappend slots [expr { round($um * $dbu) / double($dbu) }]
+    }
+    incr count
+  }
+  return $slots
+}
+
+# The layer of each pin of each zone, south to north, on the reference, whose
+# zone bounds follow the west edge's pin counts as above
+proc reference_layers { block pins_by_zone bound_zones total core_ly height } {
+  set core_uy [expr { $core_ly + $height }]
+  set m4 [reference_slots $block M4 $core_ly $core_uy 2]
+  set m6 [clear_of_straps [reference_slots $block M6 $core_ly $core_uy 2] $core_ly $::env(PIN_REFERENCE_M6_STRAPS)]
+  set layers {}
+  set placed_count 0
+  set low $core_ly
+  foreach names $pins_by_zone bound_names $bound_zones {
+    incr placed_count [llength $bound_names]
+    set high [expr { $core_ly + $height * $placed_count / $total }]
+    set zone {}
+    foreach slot [zone_slots $m4 $m6 $low $high [llength $names]] {
+      lappend zone [lindex $slot 1]
+    }
+    lappend layers $zone
+    set low $high
+  }
+  return $layers
+}
+
+proc place_side_keeping_layers { pins_by_zone layers_by_zone zone_bounds m4_slots m6_slots x } {
+  foreach names $pins_by_zone layers $layers_by_zone bounds $zone_bounds {
+    lassign $bounds low high
+    set count [llength $names]
+    foreach layer {M4 M6} slots [list $m4_slots $m6_slots] {
+      set inside($layer) {}
+      foreach y $slots {
+        if { $y >= $low && $y < $high } {
+          lappend inside($layer) $y
+        }
+      }
+    }
+    # Latest place of each pin: from the zone's top down, each pin takes the
+    # highest slot of its layer below the pin above it.
+    set latest {}
+    set above 1e9
+    for { set k [expr { $count - 1 }] } { $k >= 0 } { incr k -1 } {
+      set y {}
+      foreach slot [lreverse $inside([lindex $layers $k])] {
+        if { $slot < $above } {
+          set y $slot
+          break
+        }
+      }
+      if { $y == {} } {
+        utl::error FLW 927 "A zone of $count pins has too few slots of its pins' layers, at pin [lindex $names $k]."
+      }
+      set latest [linsert $latest 0 $y]
+      set above $y
+    }
+    # From the bottom up, each pin takes the first slot of its layer at or
+    # above its even share of the zone and above the pin before it, but no
+    # later than its latest place, so that the pins above keep their slots.
+    set previous -1e9
+    for { set k 0 } { $k < $count } { incr k } {
+      set layer [lindex $layers $k]
+      set target [expr { max($previous + 1e-6, $low + ($k + 0.5) * ($high - $low) / $count) }]
+      set y [lindex $latest $k]
+      foreach slot $inside($layer) {
+        if { $slot >= $target } {
+          set y [expr { min($slot, $y) }]
+          break
+        }
+      }
+      if { $y <= $previous } {
+        utl::error FLW 928 "No $layer slot is left above [format %.3f $previous] um for pin [lindex $names $k]."
+      }
+      place_pin -pin_name [lindex $names $k] -layer $layer -location [list $x $y] -force_to_die_boundary
+      set previous $y
+    }
+  }
+}
+
+if { [info exists ::env(PIN_REFERENCE_CORE_HEIGHT)] } {
+  # The reference's layers come in runs, such as the M4 pins beside each M6
+  # strap, that need about the reference's own height at two tracks a pin.
+  # On a shorter edge, M6 pins may therefore take neighbouring tracks.
+  set m6_slots [clear_of_straps [track_slots $block M6 y $core_ly $core_uy 1] $core_ly $::env(PDN_M6_STRAPS)]
+  foreach side {west east} x [list 0.0 $die_width] {
+    set pins [set ${side}_pins]
+    set layers [reference_layers $block $pins $west_pins $west_total $core_ly $::env(PIN_REFERENCE_CORE_HEIGHT)]
+    foreach names $pins zone $layers {
+      if { [llength $names] != [llength $zone] } {
+        utl::error FLW 929 "The reference gives [llength $zone] layers for a zone of [llength $names] pins."
+      }
+    }
+    place_side_keeping_layers $pins $layers $zone_bounds $m4_slots $m6_slots $x
+  }
+} else {
+  place_side $west_pins $zone_bounds $m4_slots $m6_slots 0.0
+  place_side $east_pins $zone_bounds $m4_slots $m6_slots $die_width
+}
 
 # North edge on M5
 # No pin lands over the north-west macros. clk_core enters after
