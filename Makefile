@@ -186,11 +186,14 @@ clock-gating-fail:
 	grep -q 'FAIL reason for u_ingress.host_in matches no ungated group' $(CLOCK_GATING_DIR)/bad/reason.log
 
 # Placed cells by kind in the final layout
+# and their area, from the sizes in the kit's and the SRAMs' LEF files
 CELL_DEF ?= $(FINAL_RESULTS)/6_final.def
+CELL_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_*.lef) \
+  $(foreach master,fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(master).lef)
 
 .PHONY: cell-breakdown cell-breakdown-fails
 cell-breakdown: $(CELL_DEF) $(SYNTH_NETLIST)
-	scripts/cell_breakdown.py $(CELL_DEF) --netlist $(SYNTH_NETLIST)
+	scripts/cell_breakdown.py $(CELL_DEF) --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS)
 
 # The breakdown must reject a cell that no rule names.
 cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
@@ -230,10 +233,12 @@ signoff-early: $$(PLACED_DEF)
 # its period (runs/bump_alignment.rst). The sources follow the layout's
 # straps, and the generator refuses a layout whose die is not BUMP_DIE,
 # the frozen core with its margin.
-include flow/$(DESIGN).mk
+# The outline is read from the design's settings, not included, so that the
+# other settings there stay out of the environment of a make for bih64.
+CORE_SIZE := $(shell awk '/^export CORE_SIZE/ { print $$4, $$5 }' flow/$(DESIGN).mk)
 BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
 BUMP_DIE := $(shell python3 -c 'import sys; print(*(f"{float(side) + 4.32:g}" for side in sys.argv[1:]))' $(CORE_SIZE))
-BUMP_OFFSET.bih := 20.16 13.8
+BUMP_OFFSET.bih := 49.86 32.1
 BUMP_OFFSET.bih64 := 20.16 22.44
 BUMP_ARRAY := --pad 16 --pitch 54 --offset $(BUMP_OFFSET.$(DESIGN)) --stagger 29.2 27 --points 3 --point-step 6
 BUMP_ODB = $(FINAL_RESULTS)/6_final.odb
@@ -325,19 +330,20 @@ design-signoff: design-build
 	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins \
 	    OWN_LAYOUT_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v; exit $${status:-0}
 
-# Pins against release 1.2's abstract of bih (commit f2fc878): bih keeps
-# every shape, and bih64 the names, edges and order along each edge.
-PINS_RELEASE := f2fc878:views/bih.lef
+# Pins against release 1.3's abstract of each design (commit a59b42e): bih
+# keeps each pin's name, edge, order along the edge and layer on its new
+# outline, and bih64, whose outline stays, every shape.
+PINS_RELEASE := a59b42e:views/$(DESIGN).lef
 PINS_REFERENCE := $(BUILD)/pins-reference.lef
-PINS_COMPARE = scripts/compare_lef_pins.py $(if $(filter bih,$(DESIGN)),,--sides) $(PINS_REFERENCE)
+PINS_COMPARE = scripts/compare_lef_pins.py $(if $(filter bih,$(DESIGN)),--sides --layers) $(PINS_REFERENCE)
 
 .PHONY: lef-pins lef-pins-fails
 lef-pins: $(VIEW_DIR)/$(DESIGN).lef
 	git show $(PINS_RELEASE) > $(PINS_REFERENCE)
 	$(PINS_COMPARE) $<
 
-# The comparison must fail on a pin moved to another layer, and on two pins
-# that swap places.
+# The comparison must fail on a pin moved to another layer, on two pins that
+# swap places, and on a west pin that changes between M4 and M6.
 lef-pins-fails: $(VIEW_DIR)/$(DESIGN).lef
 	git show $(PINS_RELEASE) > $(PINS_REFERENCE)
 	mkdir -p $(BUILD)/checks-bad
@@ -345,6 +351,10 @@ lef-pins-fails: $(VIEW_DIR)/$(DESIGN).lef
 	! $(PINS_COMPARE) $(BUILD)/checks-bad/pin_layer.lef
 	tests/cases/swap_lef_pins.py $< $(BUILD)/checks-bad/pin_swap.lef 'reg_addr[0]' 'reg_addr[5]'
 	! $(PINS_COMPARE) $(BUILD)/checks-bad/pin_swap.lef
+	sed '/^  PIN dp_s2m_in\[0\]$$/,/^  END dp_s2m_in\[0\]$$/{s/LAYER M4 ;/LAYER M6 ;/;t;s/LAYER M6 ;/LAYER M4 ;/}' $< \
+	    > $(BUILD)/checks-bad/pin_other_layer.lef
+	! cmp -s $< $(BUILD)/checks-bad/pin_other_layer.lef
+	! $(PINS_COMPARE) $(BUILD)/checks-bad/pin_other_layer.lef
 
 # Readable excerpts of the last whole sign-off run, naming the run and the
 # commit it was made from

@@ -12,8 +12,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC        = $(PROJECT_DIR)/constraints/bih_func.sdc
 
 # Slowest edge a tree buffer may give at the slow corner, in ps: 1.5 times
-# the registers' clock pin limit at the typical corner
-export CLOCK_BUFFER_MAX_SLEW  = 90
+# the registers' clock pin limit at the typical corner, unless the design's
+# settings give another
+export CLOCK_BUFFER_MAX_SLEW  ?= 90
 
 # Repair margins in ps
 # Hold is repaired to 5 ps on estimated wires, after the tree and on the

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Placement density of a DEF in square bins, overall and around each unit.
 
-A bin's density is the area of the standard cells whose origin lies in it
-(taps included, fill and decap left out) over the bin's free area, the part
-of the bin outside the macros' halos. The report gives the distribution of
+The bins cover the core, the rows' bounding box. A bin's density is the
+area of the standard cells whose origin lies in it (taps included, fill and
+decap left out) over the bin's free area, the part of the bin outside the
+macros and their halos. The report gives the distribution of
 the bins, the densest bins with the unit that has most cells there, and for
 each unit the mean density of the bins that hold its cells, weighted by its
 cells, and its 90th percentile. Synthesis keeps the names of registers and
@@ -49,6 +50,14 @@ def read_def(path):
     if not (units and die and section):
         sys.exit(f"density map: {path} lacks UNITS, DIEAREA or COMPONENTS")
     dbu = float(units.group(1))
+    rows = re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)", text, re.M)
+    if not rows:
+        sys.exit(f"density map: {path} has no rows")
+    heights = sorted({int(y) for _, y, _, _ in rows})
+    row_height = min(b - a for a, b in zip(heights, heights[1:]))
+    core = (min(int(x) for x, _, _, _ in rows) / dbu, heights[0] / dbu,
+            max(int(x) + int(count) * int(step) for x, _, count, step in rows) / dbu,
+            (heights[-1] + row_height) / dbu)
     cells = []
     for name, master, rest in COMPONENT.findall(section.group(0)):
         placed = PLACED.search(rest)
@@ -56,7 +65,31 @@ def read_def(path):
             sys.exit(f"density map: {name} is not placed")
         cells.append((name.replace("\\", ""), master, int(placed.group(1)) / dbu,
                       int(placed.group(2)) / dbu, placed.group(3)))
-    return dbu, tuple(int(value) / dbu for value in die.groups()), cells
+    return dbu, core, cells
+
+
+def union_area(rectangles, window):
+    """Area of the union of rectangles within a window, all as (lx, ly, ux, uy)."""
+    clipped = []
+    for lx, ly, ux, uy in rectangles:
+        lx, ly = max(lx, window[0]), max(ly, window[1])
+        ux, uy = min(ux, window[2]), min(uy, window[3])
+        if ux > lx and uy > ly:
+            clipped.append((lx, ly, ux, uy))
+    edges = sorted({value for box in clipped for value in (box[0], box[2])})
+    area = 0.0
+    for left, right in zip(edges, edges[1:]):
+        spans = sorted((box[1], box[3]) for box in clipped if box[0] <= left and box[2] >= right)
+        covered, top = 0.0, None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
 
 
 def unit_of(name):
@@ -77,6 +110,7 @@ def main():
 
     areas = master_areas(arguments.lef)
     dbu, (die_lx, die_ly, die_ux, die_uy), cells = read_def(arguments.def_file)
+    core_lx, core_ly, core_ux, core_uy = die_lx, die_ly, die_ux, die_uy
     side = arguments.bin
     columns = int((die_ux - die_lx) / side + 0.999)
     rows = int((die_uy - die_ly) / side + 0.999)
@@ -110,17 +144,17 @@ def main():
     if missing:
         sys.exit(f"density map: no size for {', '.join(sorted(missing))}")
     lef_text = "".join(open(path).read() for path in arguments.lef)
+    blocked = []
     for name, master, x, y in macros:
         size = re.search(rf"^MACRO {master}\n.*?^\s*SIZE\s+(\S+)\s+BY\s+(\S+)", lef_text, re.M | re.S)
         width, height = float(size.group(1)), float(size.group(2))
-        lx, ly = x - arguments.halo, y - arguments.halo
-        ux, uy = x + width + arguments.halo, y + height + arguments.halo
-        for i in range(columns):
-            for j in range(rows):
-                bx, by = die_lx + i * side, die_ly + j * side
-                overlap_x = max(0.0, min(ux, bx + side) - max(lx, bx))
-                overlap_y = max(0.0, min(uy, by + side) - max(ly, by))
-                free[i, j] -= overlap_x * overlap_y
+        blocked.append((x - arguments.halo, y - arguments.halo,
+                        x + width + arguments.halo, y + height + arguments.halo))
+    for i in range(columns):
+        for j in range(rows):
+            bx, by = die_lx + i * side, die_ly + j * side
+            window = (bx, by, min(bx + side, die_ux), min(by + side, die_uy))
+            free[i, j] -= union_area(blocked, window)
 
     density = {key: used[key] / free[key] for key in free if free[key] > 0.25 * side * side}
     values = sorted(density.values())
@@ -132,8 +166,10 @@ def main():
 
     total_free = sum(free[key] for key in density)
     total_used = sum(used[key] for key in density)
-    print(f"{arguments.def_file}: {columns} x {rows} bins of {side:g} um; "
-          f"{total_used:,.0f} um2 of cells over {total_free:,.0f} um2 free, {100 * total_used / total_free:.1f}%")
+    all_free = sum(free.values())
+    all_used = sum(used.values())
+    print(f"{arguments.def_file}: core {die_ux - die_lx:.3f} x {die_uy - die_ly:.3f} um, {columns} x {rows} bins "
+          f"of {side:g} um; {all_used:,.0f} um2 of cells over {all_free:,.0f} um2 free, {100 * all_used / all_free:.1f}%")
     print("bins: median {:.0f}%, 90th percentile {:.0f}%, 98th {:.0f}%, densest {:.0f}%; {} of {} over 70%".format(
         100 * percentile(values, 0.5), 100 * percentile(values, 0.9), 100 * percentile(values, 0.98),
         100 * values[-1], sum(1 for value in values if value > 0.7), len(values)))
