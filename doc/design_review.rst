@@ -11,6 +11,10 @@ made by reading the RTL, the documents and release 1.0's timing reports.
 R42 to R46 come from a review of the plan for ``bih64``, the 64-entry
 derivative of revision 1.3, made by reading the requirements, the
 specification, the RTL and testbench, and the first layout's reports.
+R47 to R56 come from a review of the area recovery of release 1.4, made by
+reading the requirements, the specification's floorplan and its
+derivation of the new outline, and the layouts of release 1.3 and of the
+new outline, with a timing session of its own on the final databases.
 Each row gives the failing case, the fix now in the specification (or why
 there is none), and the testbench run or other check that covers it. The
 models' counterexamples are described as testbench cases in *Protocol
@@ -538,4 +542,115 @@ models of the back-invalidate handler*. Testbench runs are named by their
        release 1.2 and about 82,000 placed cells, and 32 rows. The two
        cell counts differ by the 16 macros, which synthesis counts and
        sign-off's figure leaves out, and the section now says so.
+     - none (document)
+   * - R47
+     - The channel's density limit of 45% was derived as the ratio of the
+       channel's M2 and M4 height to the height beside the north-west group
+       (76%) times a placer target of 0.60. It left out M6 and the through
+       traffic, which take the same tracks at both cuts, and the targets
+       that the placer used were 0.54 (rec-12), 0.60 (area-1) and 0.65 with
+       the blockage (area-3). The blockage acts in global placement only,
+       and the channel ends at 31%, not 45%.
+     - medium
+     - The limit is derived from the tracks left for the cells' own wiring
+       after the through traffic (1,462 in the channel against 1,912
+       beside it, 76%) and the target of the outline without a blockage
+       (0.60, area-1). The specification gives the final density of the
+       channel and where the cells went.
+     - global route and ``scripts/density_map.py`` of each run, in the run
+       record
+   * - R48
+     - The blockage moves overflow onto the tracker row (45% of what is
+       left) and pushes the bins that hold the snoop entries and the
+       ingress to 70% and 75% at the 90th percentile, past the 65% that
+       the specification named as what repair needs.
+     - medium
+     - The specification no longer takes 65% as a bound: density is judged
+       by setup after the tree, which held (+42.2 ps in area-3, +41.0 ps
+       in area-5, +42.6 ps in rec-12). The tracker row's overflow is given
+       in the run record.
+     - setup after the tree (``4_cts`` report) and sign-off ``slack``
+   * - R49
+     - The channel was named as the figure that limits the outline, but the
+       outline was only the largest that meets the goal, and one row step
+       smaller (area-4) also routed with no violation. The rule that
+       rejected area-4 was not in the specification.
+     - medium
+     - The specification states the rule that every layout has followed,
+       a global route as clean as the last release's before routing, and
+       gives area-4 as the outline that crosses it (4,388 tracks against
+       4,006).
+     - global route of area-4
+   * - R50
+     - The run record that the specification cites did not exist, and the
+       specification's floorplan section and the integration notes still
+       gave the old outline, pin spacing and track counts.
+     - low
+     - The record is committed with the skew, drop, density and hold
+       figures, and both documents give the new outline.
+     - none (documents)
+   * - R51
+     - To keep each pin's layer, 265 M6 pins on the west edge and 218 on
+       the east now sit on the track next to another M6 pin. A neighbour
+       must then arrive on the same track, and the block must sit on the
+       chip's M4 and M6 tracks, where two tracks a pin forgave a half-track
+       offset.
+     - medium
+     - The integration notes give the rule: the block's origin on a
+       multiple of 0.192 um in y, and each west and east pin met on its own
+       track. The pins stay on their tracks by construction, from the
+       block's track grid.
+     - ``make lef-pins`` (names, edges, order and layers against release
+       1.3), detailed routing of the block with no violation
+   * - R52
+     - The bump sources were made again at release 1.3's offset, which on
+       the new die is milder (the nearest VSS pad 32 um from the register
+       files, not 40 um), and no sweep had been run.
+     - high
+     - The sweep over the whole period and a finer pass around its worst
+       point, then sign-off at the candidates, put the offset at (49.86,
+       32.1) um, where ``VDD`` reads 2.43%. The sources are made from the
+       final layout there.
+     - ``make bump-sweep``, ``make check-bump-sources``, sign-off ``ir``
+   * - R53
+     - The specification held the worst drop to be local to the register
+       files and not set by density. Release 1.3's report shows cells 5 to
+       8 um away at 14.4 of the 17.0 mV, so most of it is shared and grows
+       with density, and the smaller die holds as few as 3 x 2 pads of a
+       rail against 4 x 2.
+     - medium
+     - Corrected in the specification. The drop is judged by sign-off at
+       the worst alignment found on the new die.
+     - sign-off ``ir`` at the committed bump sources
+   * - R54
+     - On area-3 the port registers' clock arrival spread to about 64 ps
+       from the mean at SS, against 62.5 ps. The late ones are S2M
+       pass-through stages in the tracker row's channels behind a BUFx2 of
+       the tree with an 89.6 ps edge. Sign-off read 65.6 ps with 19
+       registers over.
+     - high
+     - The tree repair resizes every buffer slower than 75 ps for ``bih``
+       (90 ps before), from the 8 ps by which routed edges read slower than
+       the placement's estimate. Area-5 reads about 50 ps on the flow's
+       extraction, and its sign-off (rec-14) 44.3 ps with no register
+       over.
+     - sign-off ``clocks`` (``port_skew/func/SS/clk_core``)
+   * - R55
+     - The hold that the mesh-side inputs need grows on the smaller die:
+       ``host_req`` needs up to 64.8 ps of delay from its pins (43.8 ps in
+       rec-12), and the hold cells grow from 1,464 to 1,904, placed by the
+       ECO into dense bins.
+     - medium
+     - None in the plan. The ECO stage repairs hold to 10 ps on extracted
+       wires, and the record gives the need, the cells and where they sit
+       for each input group. Rec-14 has 1,683 hold cells, and sign-off
+       reads +12.2 ps on ``host_req_data`` at FF and +5.6 ps at worst.
+     - sign-off ``slack`` (hold at FF and SS), ``make flow-hold-report``
+   * - R56
+     - Smaller errors: the tracker row is 150.06 um long on the 0.432 um
+       grid, not 148.3 um; release 1.3's drop appeared as three figures
+       from three runs; the free area left out the overlap of halos and
+       was 808 um2 too large.
+     - low
+     - Corrected, with the run named for each figure.
      - none (document)

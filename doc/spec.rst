@@ -15,12 +15,13 @@ handler*. That document is binding for the RTL and the testbench, and this
 one does not repeat it. Its sections are cited by name, as in *Interface*,
 "Where requests meet".
 
-This is revision 1.3 of the specification. It keeps the function of
+This is revision 1.4 of the specification. It keeps the function of
 revision 1.2, which gates the clocks of the tracker's ``valid`` and ``open``
-bits, its entry count and the snoop entries' state, and adds ``bih64``, a
-derivative with 64 snoop entries on an outline of its own, described under
-The 64-entry derivative. The releases built from each revision are listed
-under Releases.
+bits, its entry count and the snoop entries' state, and ``bih64`` of
+revision 1.3, a derivative with 64 snoop entries on an outline of its own,
+described under The 64-entry derivative. It gives ``bih`` a smaller
+outline, derived under Area recovery. The releases built from each
+revision are listed under Releases.
 
 Normal operation
 ----------------
@@ -703,7 +704,10 @@ the through bus.
 flops, which at 48% gives a core of 212.112 x 140.400 um in a die of
 216.432 x 144.720 um (2.16 um margin). From RTL freeze on, the flow takes
 this outline as given and no longer derives it from the netlist, and the
-floorplan check holds the placed design to it.
+floorplan check holds the placed design to it. Release 1.4 replaces it
+with a core of 197.424 x 131.760 um in a die of 201.744 x 136.080 um,
+derived under Area recovery, and the figures in this section are given
+for that outline where they depend on it.
 
 **Tracker row.** The 12 ``fakeram7_256x32`` stand in a row flush with the
 south core edge, in six facing pairs. All their pins are on the left edge,
@@ -750,7 +754,9 @@ pins to the stages and the crossing between the stages is short.
 track pitch) and M6 (0.064 um), split evenly between them, ordered by bus
 and spread over the edge. Bit i of each pass-through direction enters and
 leaves at the same height. The north edge needs vertical layers, M5 (0.048
-um) and M7 (0.064 um). The south edge has no pins.
+um) and M7 (0.064 um). The south edge has no pins. From release 1.4 on,
+each west and east pin keeps the layer that it had in release 1.3, and an
+M6 pin may then sit on the track next to another M6 pin (Area recovery).
 
 .. list-table::
    :header-rows: 1
@@ -764,21 +770,21 @@ um) and M7 (0.064 um). The south edge has no pins.
      - ``s2m_bisnp_``, ``s2m_ndr_``, ``m2s_req_``, ``m2s_birsp_`` (90
        each), ``s2m_drs_`` (18), ``dp_s2m_in``, ``dp_m2s_out`` (1,152)
      - 1,530
-     - 0.180 um per layer, one pin in 3.7 M4 or 2.8 M6 tracks
+     - 0.172 um per layer, one pin in 3.6 M4 or 2.7 M6 tracks
    * - east
      - ``host_req_`` (99), ``snp_req_`` (82), ``snp_rsp_`` (26),
        ``dp_s2m_out``, ``dp_m2s_in`` (1,152)
      - 1,359
-     - 0.203 um per layer, one pin in 4.2 M4 or 3.2 M6 tracks
+     - 0.194 um per layer, one pin in 4.0 M4 or 3.0 M6 tracks
    * - north
      - ``reg_`` (83), clocks and resets (4), ``scan_en``, ``scan_in``,
        ``scan_out`` (35)
      - 122
-     - 1.7 um on M5 alone
+     - 0.87 um on M5 alone, from x = 89.6 to 195.4 um
 
 The spacing per layer is the edge length over half the pins, for example
-137.6 um / 765 = 0.180 um on the west edge. The short edges have 2,866 M4
-and 2,150 M6 tracks, of which the west edge uses 30%.
+131.76 um / 765 = 0.172 um on the west edge. The short edges have 2,745 M4
+and 2,058 M6 tracks, of which the west edge uses 32%.
 
 **Power.** M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the
 SRAMs' M4 rails, and M7 to M9 straps. M8 and M9 are the chip's grid and
@@ -1469,6 +1475,198 @@ nearest the FIFO falls beyond the north edge.
 The run record *The 64-entry derivative, bih64* gives the layouts and the
 figures.
 
+Area recovery
+-------------
+
+The chip places eight copies of ``bih``, so each square micron of its slot
+counts eight times. Release 1.3 keeps the outline frozen at RTL freeze, a
+core of 212.112 x 140.400 um in a die of 216.432 x 144.720 um (31,322 um2),
+which the starting utilization of 48% gave. Its signed-off layout (rec-12)
+holds 10,453 um2 of standard cells without taps and 5,140 um2 of macros in
+a core of 29,780 um2. Release 1.4 takes the same RTL, function, pins and
+limits into a smaller outline, with a goal of at most 27,500 um2 of die
+(12% less) at 3:2, the long edges north and south. ``bih64`` keeps its
+outline.
+
+**Cells.** The frozen netlist is 9,281 um2 of cells with every flop at its
+scan size (the floorplan script's count). Layout adds, in rec-12's final
+layout (``make cell-breakdown``, which now gives the area of each kind):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - um2
+   * - logic
+     - 44,467
+     - 4,590.7
+   * - scan flops
+     - 12,569
+     - 4,584.0
+   * - setup and design repair
+     - 6,609
+     - 450.0
+   * - clock buffers and clock gates
+     - 1,600
+     - 261.2
+   * - port buffers
+     - 2,373
+     - 183.7
+   * - ``scan_en`` tree
+     - 1,130
+     - 153.2
+   * - hold buffers
+     - 1,464
+     - 117.5
+   * - spares
+     - 816
+     - 103.6
+   * - ties
+     - 200
+     - 8.7
+   * - taps
+     - 5,244
+     - 152.9
+   * - standard cells
+     - 76,472
+     - 10,605.6
+
+Repair, the tree, hold, spares and taps add 1,430 um2, 15% of the scan-size
+netlist. Taps follow the rows, so they shrink with the core; the rest does
+not shrink with the outline, and the repair buffers grow where wires get
+longer, which they do not here.
+
+**Free area and density.** The core less the macros and their 1.08 um
+halos leaves 23,627 um2 for cells in release 1.3, of which the standard
+cells, taps included, fill 44.9% (``scripts/density_map.py`` on rec-12's
+final DEF). In 10.8 um bins over the core, the median is 52% and the 90th
+percentile 59%, and the bins that hold the snoop entries and the ingress
+are no denser than the rest. The placer aims at its lower bound plus 0.20,
+0.54 in rec-12. A run in this kit that had to repair a missed clock lost
+130 ps in legalisation from 65% of the free area, while one that met
+timing lost nothing, so the density that the outline can take is set by
+whether setup after the tree holds, not by a fixed figure. At a mean of
+60% the free area would be 17,700 um2, a core of about 23,900 um2.
+
+**Macro rows.** The tracker row is 150.06 um long with every macro on the
+0.432 um grid, and 42 um high, flush south and centred; the north-west
+group, the BISnp FIFO's register files and the conflict table, is 61.6 um
+long and 21.6 um high, flush north 20 um from the west edge. The row fixes
+the least core width: it needs about 20 um at each end for the pins' M4
+wires to turn north and for the logic of the edge bands, so a core under
+about 190 um wide cuts into the bands.
+
+**Horizontal tracks.** The 1,152 pass-through bits cross every vertical
+cut of the block between their pins, the west and east message buses (378
+and 207 bits) most of the way, and the horizontal layers are M2 (0.036 um
+pitch), M4 (0.048) and M6 (0.064). Both macro groups take M1 to M4, so
+between the tracker row and the north-west group, over the group's 62 um,
+M2 and M4 have only the height between them: 76.8 um at release 1.3's
+core height, against 98.4 um beside the group. M6 runs over everything but
+gives 13.6% of its tracks to the straps at 5.4 um. At release 1.3's height
+a cut through the channel has 1,600 M4 and 1,896 M6 tracks, and the
+pass-through takes a third of them. The snoop entries are placed there too,
+around (54, 82) um, because they talk to the conflict table and the FIFO.
+rec-12's global route shows it: 75% of its horizontal overflow (3,010 of
+4,006 tracks on the router's adjusted capacity) lies in that channel, and
+its tightest spot, (76.4, 93.5) um, too. The demand across a cut hardly
+changes with the outline, since a cell's wires shrink with the die as much
+as the die does, while the channel's M2 and M4 tracks fall with the core
+height less 63.6 um of macros. The channel is therefore the first place to
+overflow.
+
+**Pins.** The west edge has 1,530 pins and the east 1,359, half on M4 and
+half on M6, in three zones whose heights follow the west edge's counts, the
+pass-through in the middle one. Each pin keeps its name, edge, order and
+layer. On release 1.3's core, a zone's M4 pins took every second M4 track
+(0.096 um) and its M6 pins every second M6 track (0.128 um) clear of the
+straps, spread evenly per layer, and the layers so fell in runs, such as
+the M4 pins beside each M6 strap. Those runs need about the height they
+had at two tracks a pin, so on a shorter edge the M6 pins may take
+neighbouring tracks (0.064 um); each pin then takes the first slot of its
+layer at or above its even share of the zone, no later than the pins above
+it allow. At 0.096 um for M4 and 0.064 um for M6, the three zones place
+down to a core height of 123 um. The 122 north pins on M5 at four tracks
+(0.192 um) need 29 um of the north edge east of the north-west group, which
+any outline here has.
+
+**Drop.** Release 1.3's drop at the worst alignment of the assumed bump
+array is 1.30% on VDD and 2.43% on VSS (17.0 mV, release-1.3 run), both
+at the BISnp FIFO's register files at the north edge, where the nearest
+VSS pad is about 40 um away. Cells 5 to 8 um from the register files read
+14.4 mV, so most of that drop is the path from the pad, which the
+surrounding logic loads as much as the register files do, and it grows
+with the power density, by the ratio of the cores (1.145 for the outline
+below), to about 19.5 mV or 2.8%. The die also holds fewer pads: at 3.7
+by 2.5 pitches of the 54 um array, as few as 3 x 2 pads of a rail lie over
+it, against 4 x 2 on release 1.3's die, and which rows fall on it depends
+on the alignment. So the worst alignment is searched again over the whole
+period on the new die, and sign-off judges the drop there. Where it read
+over 3%, the register files' own grid (M6 at 2.16 um and M7 at 2.7 um) and
+the M8 and M9 straps over them would be the first lever.
+
+**The limiting figure and the outline.** The layout has held one rule
+since release 1.0: an outline or setting is routed only when its global
+route is as clean as the last release's and setup is nearly met. For this
+release that is release 1.2's global route, 4,006 tracks over the router's
+adjusted capacity on 3,517 edges and 5.5% of the die over 100%. The bounds
+are then, from the least binding: the drop (searched on the layout, below),
+the pins (a core at least 123 um high, from the pin rule worked on paper
+for shorter edges, not run), the density (a core of about 23,900 um2 at a
+mean of 60%) and the channel's horizontal tracks, which bind first, since
+release 1.3 already has its worst global routing there at a core height of
+140.4 um. Every micron of height counts in the channel, so the outline is
+the largest at 3:2 on the floorplan's grid (2.16 um in y, 0.432 um in x)
+whose die meets the goal: a core of 197.424 x 131.760 um in a die of
+201.744 x 136.080 um, 27,453 um2, 12.4% below release 1.3, with a free
+area of 19,860 um2 (53.7% filled). Its channel is 68.2 um high against
+89.8 um beside the group. One row step less (a core of 194.400 x 129.600
+um) overflowed 4,388 tracks, past the rule, so this outline is also the
+smallest that meets it.
+
+**What the channel needs.** On that outline with release 1.3's settings
+(run area-1), the global route overflowed 5,927 tracks on 5,197 edges,
+9.3% of the die over the router's capacity, 82% of it in the channel, and
+the tightest spot was (65.0, 71.8) um at 113%. M6 straps at 10.8 um (run
+area-2) freed 8.6% of M6 but cut the overflow only to 5,381, so the grid
+keeps 5.4 um, which also keeps the SRAM row's feed. The remedy is fewer
+cells in the channel. A cut through it has 1,420 M4 and 1,779 M6 tracks,
+and a cut beside the group 1,870 and 1,779. The through traffic (1,152
+pass-through bits and up to 585 message bits) takes the same 1,737 tracks
+at both, which leaves the cells' own wiring 1,462 tracks in the channel
+against 1,912 beside it, 76%. The placer's target on this outline without
+a blockage was 0.60 (area-1), so the channel's cells are held to 76% of
+it, 45% (``CHANNEL_MAX_DENSITY`` in the outline's settings), by a partial
+blockage for global placement that the next step removes, because the
+detailed placer would take it for a hard one. The blockage raises the
+placer's own target elsewhere to 0.65, and legalisation does not fill the
+channel again, so it ends at 31% of its free area (55% in rec-12), and
+about 1,000 um2 of cells, mostly snoop entries, go east of it. The bins
+that hold the entries and the ingress then reach 70% and 75% at the 90th
+percentile (59% in rec-12), and setup after the tree is still +42.2 ps
+(rec-12: +42.6 ps), so the denser bins cost no slack. With it (run area-3)
+the global route overflowed 3,350 tracks on 3,181 edges, 3.9% of the die,
+8.5% of it in the channel, with setup at +38.1 ps against +16.8 ps in
+release 1.2. The largest share of the overflow that is left, 45%, lies
+over the tracker row, where only M6 runs east and west, and the tightest
+spot is over way 0's payload macro at 114%.
+
+**Clock tree.** The port registers of both short edges must be clocked
+within 62.5 ps of the mean arrival at SS. Shorter wires do not make that
+easier here, because the latest port registers are S2M pass-through stages
+that the placer puts in the tracker row's channels at the far south edge,
+fuller on the new outline (55% against 31%), at the end of the longest
+branches from ``clk_core``'s pin. On area-3 a BUFx2 of the tree's seventh
+level, 81.6 ps on the placement's estimate and 89.6 ps once routed, put
+them 65.6 ps after the mean. The tree repair resizes every tree buffer
+whose edge is slower than a bound, judged on the estimate, and routed
+edges read up to 8 ps slower, with up to 3 ps more from the repairs that
+follow. For ``bih`` on this outline the bound is therefore 75 ps, under
+90 - 8 - 3 = 79 ps, where ``bih64`` keeps 90 ps. That resized four tree
+buffers instead of one (run area-5). The run record *Area recovery for
+release 1.4* gives every run and the before-and-after table.
+
 Releases
 --------
 
@@ -1496,6 +1694,13 @@ and signed off again, and its goals on power still hold. ``bih64`` is
 built, signed off and handed off from the same scripts, with its own
 outline, sign-off configuration and views. Both are rebuilt from tag
 ``v1.3``.
+
+**Release 1.4** is revision 1.4, which puts ``bih`` into the outline
+derived under Area recovery, a die of 201.744 x 136.080 um, with release 1.3's RTL, bench,
+pins and limits, and a goal of at most 27,500 um2 of die besides the goals
+on power. Its pins keep their names, edges, order and layers, at positions
+that follow the shorter edges. ``bih64`` keeps release 1.3's outline and
+layout, rebuilt byte for byte from the changed scripts.
 
 Releases 1.0 and 1.1 are rebuilt from their tags, ``v1.0`` and ``v1.1``,
 which hold their sources, the ECO's patches and rules included.
