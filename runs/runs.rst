@@ -316,6 +316,67 @@ on them is an estimate.
      - 0
      - 12,086
      - :doc:`bih64`, :doc:`release_1_3`
+   * - area-1
+     - release 1.3's ``bih`` on a core of 197.424 x 131.760 um
+     - global route
+     - +23.5
+     - 0
+     - +5.1
+     - 5,927
+     - not run
+     - not read
+     - :doc:`area_recovery`
+   * - area-2
+     - area-1 with M6 straps at 10.8 um and pins on their release 1.3 layers
+     - global route
+     - +18.9
+     - 0
+     - +5.0
+     - 5,381
+     - not run
+     - not read
+     - :doc:`area_recovery`
+   * - area-3
+     - area-2's pins, M6 at 5.4 um, the channel held to 45% in global
+       placement
+     - sign-off, clocks and slack
+     - +92.9
+     - 0
+     - +6.8
+     - 3,350
+     - 0
+     - 10,518
+     - :doc:`area_recovery`
+   * - area-4
+     - area-3 on a core of 194.400 x 129.600 um
+     - final, flow's extraction
+     - +34.8 (flow)
+     - 0
+     - +10.1 (flow)
+     - 4,388
+     - 0
+     - 10,434
+     - :doc:`area_recovery`
+   * - area-5
+     - area-3 with the tree's buffers resized above 75 ps
+     - final, flow's extraction
+     - +36.9 (flow)
+     - 0
+     - +10.1 (flow)
+     - 3,450
+     - 0
+     - 10,485
+     - :doc:`area_recovery`
+   * - rec-14
+     - area-5, signed off whole and recorded
+     - sign-off
+     - +46.0
+     - 0
+     - +5.6
+     - 3,450
+     - 0
+     - 10,485
+     - :doc:`area_recovery`
 
 RTL freeze
 ----------
@@ -380,3 +441,13 @@ rebuilt byte for byte from release 1.2's sources, so its figures stay
 rec-12's. The record :doc:`bih64` gives the derivative's runs, and
 :doc:`release_1_3` the release run and CI.
 
+Release 1.4
+-----------
+
+Release 1.4 puts ``bih`` into a smaller outline with the same RTL, pins
+and limits. Area-1 to area-5 are its layouts on the new outline (area-4
+one row step smaller), and rec-14 is its signed-off layout, recorded in
+``runs/signoff.csv``. ``bih64`` is rebuilt byte for byte from release
+1.3's sources, so its figures stay rec-13's. The record
+:doc:`area_recovery` gives the derivation, the runs and the figures before
+and after.

@@ -15,20 +15,20 @@ bih,bench_snoop_entries,48
 bih,bench_stride257_msgs_per_kcycle,464.2
 bih,bench_stride257_occupancy_pct,75
 bih,bisnp_rate_shortfall,0
-bih,cell_area_um2,10452.7
-bih,core_area_um2,29780.5
-bih,die_area_um2,31322
+bih,cell_area_um2,10484.7
+bih,core_area_um2,26012.6
+bih,die_area_um2,27453.3
 bih,excepted_endpoints,252
 bih,exceptions,14
-bih,hold_slack_ns,0.006938
-bih,logic_power_mw,15.6916
+bih,hold_slack_ns,0.005565
+bih,logic_power_mw,15.4793
 bih,max_delays_ns,1.25
 bih,period_ns,1.25
-bih,power_mw,79.6019
-bih,setup_slack_ns,0.049691
+bih,power_mw,79.3976
+bih,setup_slack_ns,0.046001
 bih,synth_cells,58196
 bih,timed_endpoints,54804
-bih,wire_length_um,925359
+bih,wire_length_um,911948
 bih64,bench_bisnp_per_kcycle,800
 bih64,bench_block_id,2.98222e+09
 bih64,bench_lookup_cycles,5
