@@ -6,8 +6,10 @@ times on the chip. A derivative with 64 snoop entries, ``bih64``, can take
 the place of ``bih`` at ports that need the higher BISnp rate, and the
 section on it gives what differs. Its west edge faces the port's link layer, its east edge
 the mesh stop and its north edge the register bus, and the south edge has
-no pins. The outline is frozen: a die of 216.432 x 144.720 um with a core
-of 212.112 x 140.400 um, long edges north and south. The macro's ports,
+no pins. From release 1.4 the outline is a die of 201.744 x 136.080 um
+with a core of 197.424 x 131.760 um, long edges north and south (216.432 x
+144.720 um in releases 1.0 to 1.3), and the section on release 1.4 gives
+what changed for the chip. The macro's ports,
 message fields, registers and ordering rules are in *Interface of the
 back-invalidate handler*, and its design, floorplan and budgets in the
 specification, *Back-invalidate handler*.
@@ -31,7 +33,14 @@ Pins
 Signal pins stand on M4 and M6 on the west and east edges and on M5 on the
 north edge. Within an edge they are grouped by bus, and bit i of each
 pass-through direction enters and leaves at the same height, so the data
-path can run straight across the chip.
+path can run straight across the chip. Every pin lies on one of the
+block's own tracks, which start at the die's lower left corner: M4 at y =
+0.012 + 0.048k um, M6 at y = 0.016 + 0.064k um and M5 at x = 0.012 +
+0.048k um. Place the block so that these fall on the chip's tracks, which
+for the west and east edges means an origin on a multiple of 0.192 um in
+y. From release 1.4, 265 M6 pins on the west edge and 218 on the east
+stand on the track next to another M6 pin, so the wire to each such pin
+must arrive on the pin's own track, with no jog or via beside the pin.
 
 .. list-table::
    :header-rows: 1
@@ -216,13 +225,13 @@ register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
 On the bench's sustained workload at 800 MHz and the typical corner, the
-rec-12 sign-off of release 1.2 gives 79.6 mW. The SRAMs and register
-files count for 63.9 mW of it at their fixed figures, and of the rest
-5.3 mW is in flops, 7.5 mW in logic and 2.9 mW in the
-clock trees. Release 1.0 drew 83.8 mW (route-10). Leakage is 2.34 mW at the
-slow corner, 2.10 mW at the typical and 2.08 mW at the fast one (``make
-flow-leakage`` on rec-12's database), with no leakage for the memories,
-whose views give none.
+rec-14 sign-off of release 1.4 gives 79.40 mW (rec-12 of release 1.3:
+79.60 mW). The SRAMs and register files count for 63.92 mW of it at their
+fixed figures, and of the rest 5.32 mW is in flops, 7.53 mW in logic and
+2.63 mW in the clock trees. Release 1.0 drew 83.8 mW (route-10). Leakage
+is 2.28 mW at the slow corner, 2.09 mW at the typical and 2.08 mW at the
+fast one (``make flow-leakage`` on rec-14's database), with no leakage for
+the memories, whose views give none.
 
 Assumed bump array
 ------------------
@@ -238,22 +247,27 @@ with the supply fed at an assumed array of bumps over the block:
   the die feeds only the points that land on the block's straps.
 
 Where the array falls over the block is not known either, so we moved it
-over its whole period and sign off at the worst place found. There the VDD
-pads are centred at (20.16 + 54i, 13.8 + 54j) um and the VSS pads at
-(49.36 + 54i, 40.8 + 54j) um from the die's lower left corner. The top row
-of VSS pads is then centred 4 um beyond the north edge, and none of its
-points reaches a strap, so the nearest VSS pad is 40 um from the BISnp
-FIFO's register files, which draw 5.4 mW each against the north edge.
-The block reads 1.30% (9.1 mV) on VDD and 2.45% (17.1 mV) on VSS there, so
-3.9 mV of the 21 mV limit is left. The worst alignment for VDD alone, with
-VDD pads at (49.86, 40.8) um, is milder, at about 2.4% on VDD.
+over its whole period and sign off at the worst place found. On the die of
+release 1.4 the VDD pads are then centred at (49.86 + 54i, 32.1 + 54j) um
+and the VSS pads at (79.06 + 54i, 59.1 + 54j) um from the die's lower left
+corner, and 6 VDD and 12 VSS pads reach the block's straps. The top row of
+VDD pads is centred 4 um beyond the north edge, and none of its points
+reaches a strap, so the BISnp FIFO's register files, which draw 5.4 mW
+each against the north edge, are fed from the row at y = 86.1 um. The
+block reads 2.43% (17.0 mV) on VDD there, at the address FIFO's register
+file, and 1.14% (8.0 mV) on VSS, so 4 mV of the 21 mV limit is left
+(rec-14). Release 1.3's worst place, VDD pads at (20.16, 13.8) um, read
+1.28% on VDD and 1.95% on VSS on run area-3's layout of the new die. On the die of releases 1.0
+to 1.3 the worst place had the VSS pads beyond the north edge instead,
+and release 1.3 read 2.43% on VSS there (rec-12).
 
 The chip may therefore place the block at any offset to its bumps, as long
 as the bumps are at least this dense and each pad reaches the M9 straps
 under it. The M9 straps run at 5.4 um, so every such pad covers two or
 three straps of its rail. ``signoff/bih.bumps.toml`` holds the feed points,
-written by ``make bump-sources``, and the run record *Bump alignment and the
-grid at the north edge* gives the alignments we tried.
+written by ``make bump-sources``, and the run records *Bump alignment and
+the grid at the north edge* and *Area recovery for release 1.4* give the
+alignments we tried.
 
 Pass-through
 ------------
@@ -358,6 +372,34 @@ netlists' top modules differ and each netlist has only its top module.
   netlists and SPEF from ``make DESIGN=bih64 views``, which writes them
   into ``build/bih64/views``. The views are made as ``bih``'s are, and the
   slow view carries the derate on clock-to-output as ``bih``'s does.
+
+Release 1.4
+-----------
+
+Release 1.4 gives ``bih`` a smaller slot with the same function, ports,
+budgets, supply pins and ``ID`` (``0xB1C0_0101``). ``bih64`` is unchanged
+from release 1.3. For the chip, ``bih`` changes in these ways.
+
+- The die is 201.744 x 136.080 um (27,453 um2) with a core of 197.424 x
+  131.760 um, in place of 216.432 x 144.720 um (31,322 um2). Eight copies
+  free 31,096 um2.
+- Every pin keeps its name, edge, order along the edge and layer, and the
+  positions follow the shorter edges: west and east pins within 2.16 um to
+  133.92 um of the south edge, north pins from x = 89.6 to 195.4 um. Bit i
+  of each pass-through direction still enters and leaves at the same
+  height. Some M6 pins now stand on neighbouring tracks, as given under
+  Pins, and ``make lef-pins`` compares the abstract with release 1.3's.
+- On the workload at TT the block draws 79.40 mW, of which 15.48 mW is
+  logic (release 1.3: 79.60 and 15.69 mW). The static drop at the worst
+  alignment of the assumed bump array on the new die is 2.43% on ``VDD``
+  and 1.14% on ``VSS``, as given under Assumed bump array.
+- The port registers arrive within 44.3 ps of their mean at SS (40.8 ps
+  in release 1.3), against the 62.5 ps that the budgets allow.
+- The scan chains keep their count and lengths but are stitched anew by
+  place, so ATPG patterns must be made from the release 1.4 netlist. The
+  spare cells keep their kinds and number at new places.
+- Take every view anew: the abstract from ``views/`` and the rest from
+  ``make views``.
 
 Release 1.3
 -----------

@@ -9,47 +9,51 @@ directions. The block is one flat level on ASAP7 at 800 MHz, built for the
 SRAM release that withdraws the 256x64 shape: the tracker's tag array is
 rebanked on 256x32 macros.
 
-![Routed layout of bih, release 1.3](doc/layout.png)
+![Routed layout of bih, release 1.4](doc/layout.png)
 
-Release 1.3 adds `bih64`, the same RTL with 64 snoop entries in place of
+Release 1.4 puts `bih` into a smaller outline, a die of 201.744 x 136.080
+um (27,453 um2, 12.4% less than release 1.3's 31,322 um2), with the same
+RTL, pins and limits, since the chip places eight copies. The
+specification's section *Area recovery* derives the outline, and
+`runs/area_recovery.rst` gives the runs and the figures before and after.
+`bih64` keeps its outline and release 1.3's layout, rebuilt byte for byte.
+
+Release 1.3 added `bih64`, the same RTL with 64 snoop entries in place of
 48, on an outline of its own, for ports whose devices back-invalidate
 heavily: it sustains 800 BISnps per 1,000 cycles where `bih` sustains 600.
 Its top module sets the entry count and its own `ID` (`0xB1C1_0101`) on an
 instance of `bih`, and the same scripts build, sign off and hand off both
-designs (`make DESIGN=bih64 ...`). `bih` is release 1.2's design, rebuilt
-byte for byte. The derivative's plan is in the specification, its runs in
-`runs/bih64.rst`, and what the chip takes in `doc/integration.rst`
-([layout of bih64](doc/layout_bih64.png)).
+designs (`make DESIGN=bih64 ...`). The derivative's plan is in the
+specification, its runs in `runs/bih64.rst`, and what the chip takes in
+`doc/integration.rst` ([layout of bih64](doc/layout_bih64.png)).
 
 ## Targets and results
 
 The figures come from the whole sign-off of each layout recorded in
-`runs/signoff.csv`: rec-12 for `bih`, whose layout release 1.3 rebuilds
-unchanged, and rec-13 for `bih64`. Release-1.3, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of a59b42e with an empty HOME,
-rebuilt both designs and their views, repeated every recorded figure and
-ended in **SIGNOFF PASS** for both, each with 32 checks and nothing open,
-in 95 minutes, with the own checks passing after them. CI (`.ci/run`)
-passed its 9 steps in 20.5 minutes on a clean clone of the same commit.
+`runs/signoff.csv`: rec-14 for `bih`, release 1.4's layout, and rec-13 for
+`bih64`, whose synthesized and final netlists and final DEF release 1.4
+rebuilds equal to release 1.3's (`runs/area_recovery.rst`). Rec-14, `make
+signoff SIGNOFF_ARGS=--record` from an empty `build/`, ended in **SIGNOFF
+PASS** for both designs, with the own checks passing after them.
 
-| Target | Specification | `bih` (rec-12) | `bih64` (rec-13) |
+| Target | Specification | `bih` (rec-14) | `bih64` (rec-13) |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +49.7 ps (SS, 5% OCV, 40 ps uncertainty), both modes | setup +49.2 ps |
-| Hold | met at SS and FF, 10 ps uncertainty | +6.9 ps at FF (an SRAM input) | +3.5 ps at FF |
-| Port budgets | 560 / 625 / 500 ps, 4 ns; port registers within 62.5 ps of the mean arrival | pass; port-register skew 40.8 ps | pass; port-register skew 43.2 ps |
-| Logic power | `bih`: at most 17.8 mW on the workload at TT; `bih64`: no goal | 15.69 mW | 16.58 mW |
-| Power | `bih`: at most 81.7 mW | 79.60 mW, 63.9 mW of it the memories' fixed figures | 80.49 mW, 63.9 mW of it the memories' |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +46.0 ps (SS, 5% OCV, 40 ps uncertainty), both modes | setup +49.2 ps |
+| Hold | met at SS and FF, 10 ps uncertainty | +5.6 ps at FF (an SRAM input); `host_req_data` +12.2 ps | +3.5 ps at FF (`host_req_data`) |
+| Port budgets | 560 / 625 / 500 ps, 4 ns; port registers within 62.5 ps of the mean arrival | pass; port-register skew 44.3 ps | pass; port-register skew 43.2 ps |
+| Logic power | `bih`: at most 17.8 mW on the workload at TT; `bih64`: no goal | 15.48 mW | 16.58 mW |
+| Power | `bih`: at most 81.7 mW | 79.40 mW, 63.9 mW of it the memories' fixed figures | 80.49 mW, 63.9 mW of it the memories' |
 | Clock gating | gate every group that loads under an enable | 77.4% of flops behind 190 gates | 80.0% behind 222 gates |
-| SLVT share | at most 25% of cells | 2.6% final | 0.9% final |
-| Outline | `bih`: die at most 31,323 um2 (frozen); `bih64`: from its first synthesis at 48% | 216.432 x 144.720 um | 225.504 x 153.360 um |
-| Static IR drop | 3% per rail | 1.30% VDD, 2.43% VSS at the worst alignment of the assumed bump array | 1.23% VDD, 2.60% VSS at the worst alignment |
+| SLVT share | at most 25% of cells | 1.2% final | 0.9% final |
+| Outline | `bih`: die at most 31,323 um2 (locked), goal at most 27,500 um2 from release 1.4, 3:2; `bih64`: from its first synthesis at 48% | 201.744 x 136.080 um, 27,453 um2 (release 1.3: 216.432 x 144.720 um, 31,322 um2) | 225.504 x 153.360 um in both releases |
+| Static IR drop | 3% per rail | 2.43% VDD, 1.14% VSS at the worst alignment of the assumed bump array | 1.23% VDD, 2.60% VSS at the worst alignment |
 | Withdrawn 256x64 shape | none in any netlist or placed design | none | none |
 | Lookup latency | at most 5 cycles | 5 | 5 |
 | Message rate | 1,000 per 1,000 cycles at 75% occupancy | 1,000 at 77% | 1,000 at 77% |
 | Snoop entries, BISnp rate | entries over 80 cycles; `bih64`: 64 entries | 48, 600 per 1,000 cycles | 64, 800 per 1,000 cycles |
 | Quiet time, `ID` | 1,024 cycles; `ID` per design | 1,024, `0xB1C0_0101` | 1,024, `0xB1C1_0101` |
-| Pins | `bih`: release 1.2's; `bih64`: `bih`'s names, edges and order | equal (`make lef-pins`) | equal (`make DESIGN=bih64 lef-pins`) |
-| Size | about 50,000 placed cells (ceiling 100,000), 16 SRAMs | 58,196 synthesized, 71,228 placed | 66,836 synthesized, 82,558 placed |
+| Pins | `bih`: release 1.3's names, edges, order and layers; `bih64`: release 1.3's shapes | equal (`make lef-pins`) | equal (`make DESIGN=bih64 lef-pins`) |
+| Size | about 50,000 placed cells (ceiling 100,000), 16 SRAMs | 58,196 synthesized, 71,774 placed | 66,836 synthesized, 82,558 placed |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | the same |
 | Equivalence | final netlist equal to the RTL | proved | proved |
 | Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | 97% (29 of 30), 95% (19 of 20) |
@@ -63,12 +67,13 @@ passed its 9 steps in 20.5 minutes on a clean clone of the same commit.
 | 1.1 | 29bea34 | `v1.1` | revision 1.1 as a metal-only functional ECO on release 1.0's layout | release-1.1 |
 | 1.2 | f2fc878 | `v1.2` | revision 1.2, a new layout with finer clock gating for lower power | release-1.2 |
 | 1.3 | a59b42e | `v1.3` | revision 1.3: `bih` unchanged, and `bih64`, the 64-entry derivative | release-1.3 |
+| 1.4 | the tagged commit | `v1.4` | revision 1.4: `bih` in a 12.4% smaller outline with the same RTL, pins and limits; `bih64` unchanged | release-1.4 |
 
 Release 1.0 is rebuilt by `make signoff` at tag `v1.0`, release 1.1 by
 `make signoff` then `make eco1-signoff` at tag `v1.1`, and releases 1.2
-and 1.3 by `make signoff` at their tags. Their runs, figures and weak
-points are in `runs/releases.rst`, `runs/release_1_2.rst` and
-`runs/release_1_3.rst`.
+to 1.4 by `make signoff` at their tags. Their runs, figures and weak
+points are in `runs/releases.rst`, `runs/release_1_2.rst`,
+`runs/release_1_3.rst` and `runs/area_recovery.rst`.
 
 ## Open points
 
@@ -90,9 +95,30 @@ points are in `runs/releases.rst`, `runs/release_1_2.rst` and
   15.69 mW on the workload (`make power-other`), but that run carries fewer
   messages per cycle, so conflict-heavy traffic at the full rate was not
   measured.
-- `bih`'s port-register skew is 40.8 ps and `bih64`'s 43.2 ps, against 24 ps
-  in release 1.0, because the tree builder balances the ungated branches
-  against the deeper gated ones.
+- `bih`'s port-register skew is 44.3 ps (40.8 ps in release 1.3) and
+  `bih64`'s 43.2 ps, against 24 ps in release 1.0, because the tree builder
+  balances the ungated branches against the deeper gated ones. The runs of
+  release 1.4 judged it first with a timing session of our own, which read
+  1.4 to 4.6 ps higher than sign-off on three layouts.
+- On release 1.4's outline 265 west and 218 east M6 pins of `bih` stand on
+  the track next to another M6 pin, so the chip's wires must reach them on
+  their own tracks.
+- `bih`'s outline is the smallest of the three tried whose global route
+  was as clean as release 1.2's. One row step smaller (run area-4)
+  overflowed 10% more than release 1.2 and was not signed off, although it
+  routed with no violation, so a smaller slot was not ruled out by
+  sign-off.
+- On the smaller die `bih`'s hold repair needs more: 88 hold cells at the
+  `host_req` inputs against 55, and a largest need of 63.3 ps against
+  43.8 ps on the flow's extraction, and the worst hold is +5.6 ps against
+  +6.9 ps. The bins of the ingress and the snoop entries reach 70% to 75%
+  at their 90th percentile, against 59% in release 1.3, which leaves less
+  room there for an ECO.
+- `bih`'s drop on `VDD` is 2.43%, 4 mV from the limit, at the BISnp FIFO's
+  register files, where the top row of `VDD` pads falls beyond the north
+  edge at the worst alignment.
+- The search for cells that serve no path was made on two final netlists
+  by a script that was not kept, so it cannot be repeated as it ran.
 - SRAM timing and power rest on typical-only views and fixed figures. The
   IR figures assume 16 um bump pads on a 54 um grid per rail, signed off at
   the worst alignment found; the chip must bump at least as densely.
@@ -123,7 +149,7 @@ to `make signoff`.
 the post-route ECO stage, and their hand-off views (`make views`), runs
 each design's whole sign-off, side by side on 4 cores each, and then the
 own checks, the placed-cell breakdown, the hold report and the pin
-comparison with release 1.2's abstract. It takes about 90 minutes, and
+comparison with each design's release 1.3 abstract. It takes about 90 minutes, and
 `make signoff SIGNOFF_ARGS=--release` is the release run. `make
 DESIGN=bih64 TARGET` runs any other target for `bih64` (`bih` is the
 default), such as `views-update`, which copies a new abstract to `views/`,
