@@ -157,7 +157,7 @@ checks-fail: $(SYNTH_NETLIST)
 # a whole sign-off run
 .PHONY: layout-checks-fail
 layout-checks-fail: clock-gating-fail cell-breakdown-fails bump-sources-fails views-check-fails \
-  reports-fails lef-pins-fails
+  reports-fails lef-pins-fails unloaded-cells-fails
 
 # Clock-gating coverage, of the newest layout netlist unless another is named
 CLOCK_GATING_NETLIST ?= $(OWN_LAYOUT_NETLIST)
@@ -202,6 +202,22 @@ cell-breakdown-fails: $(CELL_DEF) $(SYNTH_NETLIST)
 	! scripts/cell_breakdown.py $(BUILD)/checks-bad/stray_cell.def --netlist $(SYNTH_NETLIST) \
 	    2> $(BUILD)/checks-bad/stray_cell.log
 	grep "no rule for stray" $(BUILD)/checks-bad/stray_cell.log
+
+# Cells of the final netlist that serve no path: none may be left
+UNLOADED_NETLIST ?= $(FINAL_RESULTS)/6_final.v
+.PHONY: unloaded-cells unloaded-cells-fails
+unloaded-cells: $(UNLOADED_NETLIST)
+	scripts/unloaded_cells.py $< --lef $(CELL_LEFS)
+
+# The search must find a buffer that drives nothing and the buffer that
+# drives only it.
+unloaded-cells-fails: $(UNLOADED_NETLIST)
+	mkdir -p $(BUILD)/checks-bad
+	sed 's/^endmodule/ wire stray_net_a;\n wire stray_net_b;\n BUFx2_ASAP7_75t_R stray_a (.A(scan_en), .Y(stray_net_a));\n BUFx2_ASAP7_75t_R stray_b (.A(stray_net_a), .Y(stray_net_b));\nendmodule/' \
+	    $< > $(BUILD)/checks-bad/unloaded.v
+	! scripts/unloaded_cells.py $(BUILD)/checks-bad/unloaded.v > $(BUILD)/checks-bad/unloaded.log
+	grep -q '^  stray_a ' $(BUILD)/checks-bad/unloaded.log
+	grep -q '^  stray_b ' $(BUILD)/checks-bad/unloaded.log
 
 # what CI runs on every landing
 # bih64 gets its bench, synthesis, the flow to global placement with the
@@ -327,7 +343,7 @@ design-build: synth flow-gds views
 
 design-signoff: design-build
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=$$?; \
-	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins \
+	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins unloaded-cells \
 	    OWN_LAYOUT_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v; exit $${status:-0}
 
 # Pins against release 1.3's abstract of each design (commit a59b42e): bih
