@@ -159,15 +159,29 @@ for { set index 0 } { $index < $chain_count } { incr index } {
 }
 close $report
 
-# Buffers that were left with no load by the new order
+# Buffers that were left with no load by the new order. A buffer that fed
+# only another such buffer has no load once that one is gone, so the
+# removal repeats until a pass removes nothing.
 set removed 0
-foreach buffer [lsort -unique $::scan_path_buffers] {
-  set output [[$buffer findITerm Y] getNet]
-  if { [llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1 } {
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr removed
+set left [lsort -unique $::scan_path_buffers]
+while { 1 } {
+  set kept {}
+  set pass 0
+  foreach buffer $left {
+    set output [[$buffer findITerm Y] getNet]
+    if { [llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1 } {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      incr pass
+    } else {
+      lappend kept $buffer
+    }
   }
+  incr removed $pass
+  if { $pass == 0 } {
+    break
+  }
+  set left $kept
 }
 utl::info FLW 985 "Removed $removed buffers that no longer drive anything."
 utl::info FLW 984 "Scan chains ordered by clock arrival: of $total_hops hops, $late_hops_before went to a clock over 2 ps later, now $late_hops_after."
