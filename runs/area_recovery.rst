@@ -45,6 +45,10 @@ overflow, congestion map, density map) before any detailed routing.
    * - rec-14
      - area-5, signed off whole and recorded
      - ``make signoff SIGNOFF_ARGS=--record``
+   * - rec-15
+     - rec-14 with the scan reorder's buffer removal repeated until none
+       is left, both designs signed off whole and recorded
+     - ``make signoff SIGNOFF_ARGS=--record`` at commit 88bec54
 
 area-1: the goal's outline with release 1.3's settings
 ------------------------------------------------------
@@ -231,6 +235,41 @@ The port registers' spread is 44.3 ps, 5.6 ps less than our proxy read on
 the same layout, and the latest register is the one the proxy named. The
 worst setup path ends where the flow's extraction put it (+36.9 ps there).
 
+rec-15: the scan reorder's removal repeated
+-------------------------------------------
+
+After rec-14 the search for cells that serve no path, given under Cells,
+found one buffer that the scan reorder had left without a load. The
+reorder now repeats its removal until a pass removes nothing. That
+changes both designs after the tree: ``bih``'s reorder removed 28 buffers
+in place of 22, and ``bih64``'s 33 in place of 27. ``make signoff
+SIGNOFF_ARGS=--record`` then rebuilt both layouts and ended in **SIGNOFF
+PASS** for each, with 31 checks passed and antenna, levels and record not
+applicable, and the own checks passing after them, the search for cells
+that serve no path among them (none in either design). The committed
+timing views of both designs were renewed from ``make views``, and the
+abstracts did not change.
+
+.. code-block:: text
+
+   bih, rec-15
+   setup/func/SS        +61.8 ps  u_ingress.host_in[39] to u_ingress.u_write_queue.hash_set_q[1]
+   hold/func/FF          +5.9 ps  u_tracker.dec_payload_q[110] to u_snoop.u_conflict.u_high.u_macro/wd_in[46]
+   hold/func/SS         +15.6 ps  u_ingress.head[44] to u_snoop.g_entry[36].line[44]
+   port_skew/func/SS    47.8 ps   u_pass_s2m.entry_stage[209], 0 of 2745 port registers over 62.5 ps
+   drop/VDD             2.43%     17 mV at u_ingress.u_fifo_addr.u_macro
+   drop/VSS             1.14%     7.96 mV at u_ingress.u_fifo_info.u_macro
+   die_area_um2         27453     (at most 27500, and the locked 31323)
+   power_mw             79.41     (at most 81.7); logic_power_mw 15.49 (at most 17.8)
+   unloaded cells       0 of 70930
+
+The global route of ``bih`` overflowed 3,269 tracks on 3,143 edges, 3.9%
+of the die, with the tightest spot over the tracker row, and detailed
+routing ended with no violation and 911,947 um of wire. The flow's
+extraction read setup +52.4 ps after the ECO, which added 132 hold cells,
+and hold +10.1 ps at the fast corner. The port registers' spread grew from
+44.3 ps to 47.8 ps, still 14.7 ps under the bound. Release 1.4 is rec-15.
+
 Bump alignment on the new die
 -----------------------------
 
@@ -297,6 +336,9 @@ at the fast corner, on the flow's extraction:
    host_req      79      63.3       44.0       10.6     88      40.9         59.2   rec-14
    dp_s2m       576      63.0       39.8       10.7    170      31.4        151.9   rec-14
    dp_m2s       576      50.8       43.5       10.1    641      52.2         57.6   rec-14
+   host_req      79      63.9       44.2       10.4     85      40.2         59.2   rec-15
+   dp_s2m       576      67.2       40.8       13.8    168      31.6        151.9   rec-15
+   dp_m2s       576      50.9       43.5       10.2    639      52.2         57.6   rec-15
 
 The need is the late capture clock less the input's arrival, which the
 constraints put at the mean clock arrival, plus hold time and
@@ -310,15 +352,22 @@ largest need is still 63.3 ps, set by the latest ``host_in`` register's
 clock. At sign-off the thinnest ``host_req_data`` hold is +12.2 ps at FF
 (``host_req_data[34]`` to ``u_ingress.host_in[34]``) and +31.1 ps at SS,
 against ``bih64``'s +3.5 ps at FF in rec-13, and the design's thinnest
-hold, +5.6 ps, is at a conflict-table SRAM's write data.
+hold, +5.6 ps, is at a conflict-table SRAM's write data. Rec-15 keeps the
+same picture: 85 ``host_req`` hold cells 40.2 um from the pins, the
+registers at 59.2 um, a largest need of 63.9 ps, and at sign-off +11.9
+ps on ``host_req_data[19]`` at FF and +29.0 ps at SS, with the thinnest
+hold +5.9 ps at the same SRAM's write data. ``bih64``'s rec-15 reads +3.7
+ps at FF on ``host_req_data[77]``, still the thinnest of both designs.
 
 Cells
 -----
 
 ``make cell-breakdown`` now gives the area of each kind. On the final
-layout, the smaller die adds 32 um2 of cells: 24.5 um2 of repair buffers
-and 18.3 um2 of hold cells, less 8.2 um2 of logic that repair sized down
-and 5.3 um2 of clock buffers.
+layout of rec-14 the smaller die added 32 um2 of cells: 24.5 um2 of repair
+buffers and 18.3 um2 of hold cells, less 8.2 um2 of logic that repair
+sized down and 5.3 um2 of clock buffers. In rec-15 it adds 27.7 um2: 42.1
+um2 of repair buffers, 17.0 um2 of hold cells and 2.6 um2 of port
+buffers, less 28.7 um2 of logic and 5.3 um2 of clock buffers.
 
 .. list-table::
    :header-rows: 1
@@ -328,12 +377,18 @@ and 5.3 um2 of clock buffers.
      - rec-12 um2
      - rec-14 cells
      - rec-14 um2
+     - rec-15 cells
+     - rec-15 um2
    * - logic
      - 44,467
      - 4,590.7
      - 44,292
      - 4,582.5
+     - 44,100
+     - 4,562.0
    * - scan flops
+     - 12,569
+     - 4,584.0
      - 12,569
      - 4,584.0
      - 12,569
@@ -343,17 +398,25 @@ and 5.3 um2 of clock buffers.
      - 450.0
      - 7,264
      - 474.5
+     - 7,375
+     - 492.1
    * - hold buffers
      - 1,464
      - 117.5
      - 1,683
      - 135.8
+     - 1,672
+     - 134.5
    * - port buffers
      - 2,373
      - 183.7
      - 2,411
      - 186.4
+     - 2,411
+     - 186.3
    * - ``scan_en`` tree
+     - 1,130
+     - 153.2
      - 1,130
      - 153.2
      - 1,130
@@ -363,7 +426,11 @@ and 5.3 um2 of clock buffers.
      - 261.2
      - 1,409
      - 255.9
+     - 1,409
+     - 255.9
    * - spares
+     - 816
+     - 103.6
      - 816
      - 103.6
      - 816
@@ -373,39 +440,68 @@ and 5.3 um2 of clock buffers.
      - 8.7
      - 200
      - 8.7
+     - 200
+     - 8.7
    * - standard cells without taps
      - 71,228
      - 10,452.7
      - 71,774
      - 10,484.7
+     - 71,682
+     - 10,480.4
    * - taps
      - 5,244
      - 152.9
      - 4,726
      - 137.8
+     - 4,726
+     - 137.8
 
-We looked for cells that serve no path: outputs that drive no load and no
-port, in the final netlists of rec-12 and area-3, by a script of the moment
-that was not kept. Both hold the same kinds: 180 SRAM output bits that the
+We first looked for cells that serve no path, outputs that drive no load
+and no port, in the final netlists of rec-12 and area-3, by a script of the
+moment that was not kept. Both hold the same kinds: 180 SRAM output bits that the
 RTL leaves unread, 22 full adders in area-3 (23 in rec-12) whose inverted
 carry goes unused while their sum is read, and the buffers in front of
 the ``scan_out`` ports, which drive them through assignments that the
 script did not follow. No hold or repair buffer drives nothing. The tie
 cell that held the ``scan_out`` ports before stitching still drives
 reserved output bits. The repair and hold buffers that the smaller die
-added serve paths that miss without them, so we found no cause to remove
-and the cell area stays as the flow leaves it.
+added serve paths that miss without them, so that search found no cause to
+remove.
+
+That search only looked one cell deep. ``make unloaded-cells``
+(``scripts/unloaded_cells.py``) now repeats the search until no cell
+drops out, so that a buffer whose only load serves no path is found too,
+and it runs after each whole sign-off. On rec-14's final netlist it found
+one such cell, and none in ``bih64``'s:
+
+.. code-block:: text
+
+   cell                              count       um2
+   BUFx2_ASAP7_75t_R                     1      0.07
+     load_slew10923 (BUFx2_ASAP7_75t_R)
+   FAIL 1 of 71022 cells serve no path (at most 0)
+
+The buffer was put in by design repair at placement, in front of a second
+one, ``load_slew10924``, that fed the scan input of
+``u_tracker.e4_addr_q[18]``. The scan reorder after the tree stitched that
+input to another flop and removed the buffers it left without a load, in
+one pass in name order: ``load_slew10923`` still had a load when it was
+looked at, and none once ``load_slew10924`` was gone. The removal now
+repeats until a pass removes nothing. With that, rec-15's final netlists hold no cell
+that serves no path in either design.
 
 ``bih64`` from the changed scripts
 ----------------------------------
 
 ``bih64`` keeps release 1.3's outline and settings, and the scripts that
-release 1.4 changed keep their old path for it: the pin placement without
-a reference outline, the tree bound of 90 ps, no channel blockage. To show
-that its layout did not move, a clone at release 1.3's commit (a59b42e)
-ran ``make DESIGN=bih64 synth flow-gds`` on 21 December 2026, and its
-results were compared with those of the rec-14 run, which rebuilt
-``bih64`` from this release's scripts:
+release 1.4 changed for the outline keep their old path for it: the pin
+placement without a reference outline, the tree bound of 90 ps, no channel
+blockage. To show that its layout did not move with them, a clone at
+release 1.3's commit (a59b42e) ran ``make DESIGN=bih64 synth flow-gds`` on
+21 December 2026, and its results were compared with those of the rec-14
+run, which rebuilt ``bih64`` from release 1.4's scripts before the scan
+reorder fix:
 
 .. code-block:: text
 
@@ -416,10 +512,26 @@ results were compared with those of the rec-14 run, which rebuilt
    flow/eco/results/6_final.spef     759d0ad8a7e9e2ec
 
 The synthesized and final netlists, the final DEF and the router's
-extraction are equal byte for byte. The final GDS files have the same
-length and differ in 288 records, every one a library or structure
-header's creation and modification date. ``bih64``'s figures therefore
-stay rec-13's.
+extraction were equal byte for byte, and the final GDS files had the same
+length and differed in 288 records, every one a library or structure
+header's creation and modification date.
+
+The scan reorder fix then moved ``bih64``'s layout after the tree (33
+buffers removed in place of 27), so rec-15 signed it off again, whole, and
+recorded it. Its synthesized netlist is still release 1.3's
+(``ee8cf78b833ea97c``).
+
+.. code-block:: text
+
+   bih64            rec-13 (release 1.3)    rec-15 (release 1.4)
+   setup at SS      +49.2 ps                +42.1 ps
+   hold at FF       +3.5 ps                 +3.7 ps (host_req_data[77])
+   port skew at SS  43.2 ps                 42.1 ps
+   drop VDD, VSS    1.23%, 2.60%            1.23%, 2.60%
+   power, logic     80.49 mW, 16.58 mW      80.42 mW, 16.51 mW
+   cell area        12,085.6 um2            11,992.1 um2
+   global route     2,545 tracks over       2,230 tracks over
+   wire length      1.0209e6 um             1.0213e6 um
 
 Before and after
 ----------------
@@ -434,7 +546,7 @@ positions, which are the flow's hold report.
 
    * - Figure
      - rec-12 (release 1.3)
-     - rec-14 (release 1.4)
+     - rec-15 (release 1.4)
    * - die
      - 216.432 x 144.720 um, 31,322 um2
      - 201.744 x 136.080 um, 27,453 um2 (-12.4%)
@@ -443,7 +555,7 @@ positions, which are the flow's hold report.
      - 197.424 x 131.760 um, 26,013 um2
    * - standard cells without taps (by kind under Cells)
      - 71,228 cells, 10,452.7 um2
-     - 71,774 cells, 10,484.7 um2
+     - 71,682 cells, 10,480.4 um2
    * - macros
      - 16, 5,140.0 um2
      - 16, 5,140.0 um2
@@ -452,13 +564,13 @@ positions, which are the flow's hold report.
      - 60.1%
    * - setup at SS, worst
      - +49.7 ps
-     - +46.0 ps
+     - +61.8 ps
    * - hold at FF, worst
      - +6.9 ps
-     - +5.6 ps
+     - +5.9 ps
    * - global route overflow
      - 4,006 tracks on 3,517 edges, 5.5% of the die
-     - 3,450 tracks on 3,300 edges, 4.0% of the die
+     - 3,269 tracks on 3,143 edges, 3.9% of the die
    * - router violations
      - 0
      - 0
@@ -467,10 +579,10 @@ positions, which are the flow's hold report.
      - 2.43% ``VDD``, 1.14% ``VSS``
    * - power on the workload at TT
      - 79.60 mW, logic 15.69 mW
-     - 79.40 mW, logic 15.48 mW
+     - 79.41 mW, logic 15.49 mW
    * - port-register skew at SS
      - 40.8 ps
-     - 44.3 ps
+     - 47.8 ps
    * - wire length
      - 925,359 um
-     - 911,948 um
+     - 912,073 um

@@ -377,6 +377,27 @@ on them is an estimate.
      - 0
      - 10,485
      - :doc:`area_recovery`
+   * - rec-15
+     - rec-14 with the scan reorder's buffer removal repeated until none
+       is left, signed off whole and recorded
+     - sign-off
+     - +61.8
+     - 0
+     - +5.9
+     - 3,269
+     - 0
+     - 10,480
+     - :doc:`area_recovery`
+   * - rec-15 (``bih64``)
+     - rec-13 with the same fix, signed off whole and recorded
+     - sign-off
+     - +42.1
+     - 0
+     - +3.7
+     - 2,230
+     - 0
+     - 11,992
+     - :doc:`area_recovery`
 
 RTL freeze
 ----------
@@ -446,8 +467,10 @@ Release 1.4
 
 Release 1.4 puts ``bih`` into a smaller outline with the same RTL, pins
 and limits. Area-1 to area-5 are its layouts on the new outline (area-4
-one row step smaller), and rec-14 is its signed-off layout, recorded in
-``runs/signoff.csv``. ``bih64`` is rebuilt byte for byte from release
-1.3's sources, so its figures stay rec-13's. The record
+one row step smaller), and rec-14 signed off area-5. The search for cells
+that serve no path then found one buffer in rec-14 that the scan reorder
+had left without a load, and with its cause removed rec-15 signed off and
+recorded both designs in ``runs/signoff.csv``: ``bih``'s release 1.4
+layout and ``bih64``'s, which the fix moved after the tree. The record
 :doc:`area_recovery` gives the derivation, the runs and the figures before
 and after.
