@@ -632,8 +632,8 @@ models of the back-invalidate handler*. Testbench runs are named by their
      - The tree repair resizes every buffer slower than 75 ps for ``bih``
        (90 ps before), from the 8 ps by which routed edges read slower than
        the placement's estimate. Area-5 reads about 50 ps on the flow's
-       extraction, and its sign-off (rec-14) 44.3 ps with no register
-       over.
+       extraction, and its sign-off 44.3 ps (rec-14) and 47.8 ps
+       (rec-15, the release) with no register over.
      - sign-off ``clocks`` (``port_skew/func/SS/clk_core``)
    * - R55
      - The hold that the mesh-side inputs need grows on the smaller die:
@@ -643,8 +643,9 @@ models of the back-invalidate handler*. Testbench runs are named by their
      - medium
      - None in the plan. The ECO stage repairs hold to 10 ps on extracted
        wires, and the record gives the need, the cells and where they sit
-       for each input group. Rec-14 has 1,683 hold cells, and sign-off
-       reads +12.2 ps on ``host_req_data`` at FF and +5.6 ps at worst.
+       for each input group. Rec-15, the release, has 1,672 hold cells,
+       and sign-off reads +11.9 ps on ``host_req_data`` at FF and +5.9 ps
+       at worst.
      - sign-off ``slack`` (hold at FF and SS), ``make flow-hold-report``
    * - R56
      - Smaller errors: the tracker row is 150.06 um long on the 0.432 um

@@ -136,7 +136,8 @@ deliver ``clk_core`` to the block's clock pin so that the block's registers
 clock at the same time as the neighbours' registers that the port budgets
 assume, that is, the chip must balance its own registers at the link layer
 and the mesh stop to the block's mean register arrival. The views give
-the block's insertion delay from the clock pin at each corner:
+the block's insertion delay from the clock pin at each corner (release
+1.4's views, read by ``scripts/liberty_ports.py`` at 20 ps transitions):
 
 .. list-table::
    :header-rows: 1
@@ -146,13 +147,13 @@ the block's insertion delay from the clock pin at each corner:
      - Typical (TT, 0.70 V, 25 C)
      - Fast (FF, 0.77 V, 0 C)
    * - ``clk_core``, earliest to latest register
-     - 267.1 to 338.7 ps
-     - 188.0 to 244.9 ps
-     - 142.6 to 191.7 ps
+     - 274.7 to 380.1 ps
+     - 197.5 to 271.0 ps
+     - 150.6 to 208.8 ps
    * - ``clk_reg``, earliest to latest register
-     - 71.3 to 84.4 ps
-     - 54.4 to 62.4 ps
-     - 43.7 to 49.6 ps
+     - 79.3 to 93.9 ps
+     - 61.2 to 70.3 ps
+     - 49.9 to 56.7 ps
 
 Both clocks must run while their reset is asserted, and each reset pin must
 stay low for at least 3 cycles of its clock (``rst_reg_n`` also for at least
@@ -225,12 +226,12 @@ register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
 On the bench's sustained workload at 800 MHz and the typical corner, the
-rec-14 sign-off of release 1.4 gives 79.40 mW (rec-12 of release 1.3:
+rec-15 sign-off of release 1.4 gives 79.41 mW (rec-12 of release 1.3:
 79.60 mW). The SRAMs and register files count for 63.92 mW of it at their
-fixed figures, and of the rest 5.32 mW is in flops, 7.53 mW in logic and
+fixed figures, and of the rest 5.32 mW is in flops, 7.55 mW in logic and
 2.63 mW in the clock trees. Release 1.0 drew 83.8 mW (route-10). Leakage
-is 2.28 mW at the slow corner, 2.09 mW at the typical and 2.08 mW at the
-fast one (``make flow-leakage`` on rec-14's database), with no leakage for
+is 2.29 mW at the slow corner, 2.09 mW at the typical and 2.08 mW at the
+fast one (``make flow-leakage`` on rec-15's database), with no leakage for
 the memories, whose views give none.
 
 Assumed bump array
@@ -256,7 +257,7 @@ reaches a strap, so the BISnp FIFO's register files, which draw 5.4 mW
 each against the north edge, are fed from the row at y = 86.1 um. The
 block reads 2.43% (17.0 mV) on VDD there, at the address FIFO's register
 file, and 1.14% (8.0 mV) on VSS, so 4 mV of the 21 mV limit is left
-(rec-14). Release 1.3's worst place, VDD pads at (20.16, 13.8) um, read
+(rec-15). Release 1.3's worst place, VDD pads at (20.16, 13.8) um, read
 1.28% on VDD and 1.95% on VSS on run area-3's layout of the new die. On the die of releases 1.0
 to 1.3 the worst place had the VSS pads beyond the north edge instead,
 and release 1.3 read 2.43% on VSS there (rec-12).
@@ -352,13 +353,13 @@ netlists' top modules differ and each netlist has only its top module.
   use. Snoop entry IDs are 0 to 63.
 - **Timing.** The port budgets, the zero minimum delays and the rule that
   the chip balances the neighbours to the block's mean register arrival
-  are ``bih``'s. The views give ``clk_core``'s insertion delay as 290.2 to
-  405.9 ps at slow, 208.6 to 284.4 ps at typical and 160.1 to 217.5 ps at
-  fast (``bih``: 279.6 to 375.0, 200.0 to 265.0 and 153.8 to 202.5 ps), so
-  the chip balances the neighbours of a ``bih64`` port to a mean arrival
-  about 20 ps later than at a ``bih`` port.
-- **Power and drop.** On the workload at TT the block draws 80.5 mW, of
-  which 16.6 mW is logic and 63.9 mW the memories' fixed figures. The
+  are ``bih``'s. Release 1.4's views give ``clk_core``'s insertion delay as
+  288.9 to 404.7 ps at slow, 206.9 to 283.2 ps at typical and 159.2 to
+  216.4 ps at fast (``bih``: 274.7 to 380.1, 197.5 to 271.0 and 150.6 to
+  208.8 ps), so the chip balances the neighbours of a ``bih64`` port to a
+  mean arrival about 20 ps later than at a ``bih`` port.
+- **Power and drop.** On the workload at TT the block draws 80.4 mW, of
+  which 16.5 mW is logic and 63.9 mW the memories' fixed figures. The
   static drop is 1.23% on ``VDD`` and 2.60% on ``VSS`` at the worst
   alignment found of the same assumed bump array, whose pads then stand at
   (20.16 + 54i, 22.44 + 54j) um for ``VDD`` and (49.36 + 54i, 49.44 + 54j)
@@ -377,8 +378,12 @@ Release 1.4
 -----------
 
 Release 1.4 gives ``bih`` a smaller slot with the same function, ports,
-budgets, supply pins and ``ID`` (``0xB1C0_0101``). ``bih64`` is unchanged
-from release 1.3. For the chip, ``bih`` changes in these ways.
+budgets, supply pins and ``ID`` (``0xB1C0_0101``). ``bih64`` keeps its
+outline, pins, abstract and synthesized netlist; a fix to the scan
+reorder, which had left one buffer without a load in ``bih``, moved its
+cells after the tree, so its timing views, netlists, GDS and scan chain
+order are new and must be taken again (setup +42.1 ps, hold +3.7 ps at FF,
+80.42 mW). For the chip, ``bih`` changes in these ways.
 
 - The die is 201.744 x 136.080 um (27,453 um2) with a core of 197.424 x
   131.760 um, in place of 216.432 x 144.720 um (31,322 um2). Eight copies
@@ -389,12 +394,15 @@ from release 1.3. For the chip, ``bih`` changes in these ways.
   of each pass-through direction still enters and leaves at the same
   height. Some M6 pins now stand on neighbouring tracks, as given under
   Pins, and ``make lef-pins`` compares the abstract with release 1.3's.
-- On the workload at TT the block draws 79.40 mW, of which 15.48 mW is
+- On the workload at TT the block draws 79.41 mW, of which 15.49 mW is
   logic (release 1.3: 79.60 and 15.69 mW). The static drop at the worst
   alignment of the assumed bump array on the new die is 2.43% on ``VDD``
   and 1.14% on ``VSS``, as given under Assumed bump array.
-- The port registers arrive within 44.3 ps of their mean at SS (40.8 ps
-  in release 1.3), against the 62.5 ps that the budgets allow.
+- The port registers arrive within 47.8 ps of their mean at SS (40.8 ps
+  in release 1.3), against the 62.5 ps that the budgets allow. The slow
+  view's mean insertion delay of ``clk_core`` is 327.4 ps against 327.3
+  ps, so the neighbours stay balanced as before; the spread from earliest
+  to latest register is 274.7 to 380.1 ps against 279.6 to 375.0 ps.
 - The scan chains keep their count and lengths but are stitched anew by
   place, so ATPG patterns must be made from the release 1.4 netlist. The
   spare cells keep their kinds and number at new places.

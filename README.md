@@ -29,20 +29,20 @@ specification, its runs in `runs/bih64.rst`, and what the chip takes in
 
 ## Targets and results
 
-The figures come from the whole sign-off of each layout recorded in
-`runs/signoff.csv`: rec-14 for `bih`, release 1.4's layout, and rec-13 for
-`bih64`, whose synthesized and final netlists and final DEF release 1.4
-rebuilds equal to release 1.3's (`runs/area_recovery.rst`). Rec-14, `make
-signoff SIGNOFF_ARGS=--record` from an empty `build/`, ended in **SIGNOFF
-PASS** for both designs, with the own checks passing after them.
+The figures come from rec-15, the whole sign-off of both release 1.4
+layouts recorded in `runs/signoff.csv` (`make signoff
+SIGNOFF_ARGS=--record`), which ended in **SIGNOFF PASS** for both designs,
+with the own checks passing after them. `bih64` keeps release 1.3's
+outline and synthesized netlist; the scan reorder's fix moved its layout
+after the tree, so it was signed off again (`runs/area_recovery.rst`).
 
-| Target | Specification | `bih` (rec-14) | `bih64` (rec-13) |
+| Target | Specification | `bih` (rec-15) | `bih64` (rec-15) |
 |---|---|---|---|
-| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +46.0 ps (SS, 5% OCV, 40 ps uncertainty), both modes | setup +49.2 ps |
-| Hold | met at SS and FF, 10 ps uncertainty | +5.6 ps at FF (an SRAM input); `host_req_data` +12.2 ps | +3.5 ps at FF (`host_req_data`) |
-| Port budgets | 560 / 625 / 500 ps, 4 ns; port registers within 62.5 ps of the mean arrival | pass; port-register skew 44.3 ps | pass; port-register skew 43.2 ps |
-| Logic power | `bih`: at most 17.8 mW on the workload at TT; `bih64`: no goal | 15.48 mW | 16.58 mW |
-| Power | `bih`: at most 81.7 mW | 79.40 mW, 63.9 mW of it the memories' fixed figures | 80.49 mW, 63.9 mW of it the memories' |
+| Clock | `clk_core` 800 MHz, `clk_reg` 100 MHz | setup +61.8 ps (SS, 5% OCV, 40 ps uncertainty), both modes | setup +42.1 ps |
+| Hold | met at SS and FF, 10 ps uncertainty | +5.9 ps at FF (an SRAM input); `host_req_data` +11.9 ps | +3.7 ps at FF (`host_req_data`) |
+| Port budgets | 560 / 625 / 500 ps, 4 ns; port registers within 62.5 ps of the mean arrival | pass; port-register skew 47.8 ps | pass; port-register skew 42.1 ps |
+| Logic power | `bih`: at most 17.8 mW on the workload at TT; `bih64`: no goal | 15.49 mW | 16.51 mW |
+| Power | `bih`: at most 81.7 mW | 79.41 mW, 63.9 mW of it the memories' fixed figures | 80.42 mW, 63.9 mW of it the memories' |
 | Clock gating | gate every group that loads under an enable | 77.4% of flops behind 190 gates | 80.0% behind 222 gates |
 | SLVT share | at most 25% of cells | 1.2% final | 0.9% final |
 | Outline | `bih`: die at most 31,323 um2 (locked), goal at most 27,500 um2 from release 1.4, 3:2; `bih64`: from its first synthesis at 48% | 201.744 x 136.080 um, 27,453 um2 (release 1.3: 216.432 x 144.720 um, 31,322 um2) | 225.504 x 153.360 um in both releases |
@@ -53,7 +53,7 @@ PASS** for both designs, with the own checks passing after them.
 | Snoop entries, BISnp rate | entries over 80 cycles; `bih64`: 64 entries | 48, 600 per 1,000 cycles | 64, 800 per 1,000 cycles |
 | Quiet time, `ID` | 1,024 cycles; `ID` per design | 1,024, `0xB1C0_0101` | 1,024, `0xB1C1_0101` |
 | Pins | `bih`: release 1.3's names, edges, order and layers; `bih64`: release 1.3's shapes | equal (`make lef-pins`) | equal (`make DESIGN=bih64 lef-pins`) |
-| Size | about 50,000 placed cells (ceiling 100,000), 16 SRAMs | 58,196 synthesized, 71,774 placed | 66,836 synthesized, 82,558 placed |
+| Size | about 50,000 placed cells (ceiling 100,000), 16 SRAMs | 58,196 synthesized, 71,682 placed | 66,836 synthesized, 82,218 placed |
 | DRC, LVS, routing | clean | 0 router violations, DRC and LVS pass | the same |
 | Equivalence | final netlist equal to the RTL | proved | proved |
 | Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 100% (20 of 20) | 97% (29 of 30), 95% (19 of 20) |
@@ -85,7 +85,7 @@ points are in `runs/releases.rst`, `runs/release_1_2.rst`,
   conflict-table write on a miss decision, which writes a row that is
   never read and delays a snoop's build by one cycle, a timing that the
   interface leaves free.
-- `bih64`'s hold passes by 3.5 ps at FF and its drop by 0.4% of the 3% on
+- `bih64`'s hold passes by 3.7 ps at FF and its drop by 0.4% of the 3% on
   `VSS`, the smallest margins of either design. Its layouts varied by 15
   ps of setup at global route between runs that changed only the netlist's
   constants or three pins, which is the placer's noise on this design.
@@ -95,8 +95,8 @@ points are in `runs/releases.rst`, `runs/release_1_2.rst`,
   15.69 mW on the workload (`make power-other`), but that run carries fewer
   messages per cycle, so conflict-heavy traffic at the full rate was not
   measured.
-- `bih`'s port-register skew is 44.3 ps (40.8 ps in release 1.3) and
-  `bih64`'s 43.2 ps, against 24 ps in release 1.0, because the tree builder
+- `bih`'s port-register skew is 47.8 ps (40.8 ps in release 1.3) and
+  `bih64`'s 42.1 ps, against 24 ps in release 1.0, because the tree builder
   balances the ungated branches against the deeper gated ones. The runs of
   release 1.4 judged it first with a timing session of our own, which read
   1.4 to 4.6 ps higher than sign-off on three layouts.
@@ -110,15 +110,17 @@ points are in `runs/releases.rst`, `runs/release_1_2.rst`,
   sign-off.
 - On the smaller die `bih`'s hold repair needs more: 88 hold cells at the
   `host_req` inputs against 55, and a largest need of 63.3 ps against
-  43.8 ps on the flow's extraction, and the worst hold is +5.6 ps against
+  43.8 ps on the flow's extraction, and the worst hold is +5.9 ps against
   +6.9 ps. The bins of the ingress and the snoop entries reach 70% to 75%
   at their 90th percentile, against 59% in release 1.3, which leaves less
   room there for an ECO.
 - `bih`'s drop on `VDD` is 2.43%, 4 mV from the limit, at the BISnp FIFO's
   register files, where the top row of `VDD` pads falls beyond the north
   edge at the worst alignment.
-- The search for cells that serve no path was made on two final netlists
-  by a script that was not kept, so it cannot be repeated as it ran.
+- The search for cells that serve no path (`make unloaded-cells`) judges
+  cells by their outputs' loads only: a cell whose load is logic with no
+  effect on any output is not found, and the spares, whose outputs are
+  open, are not judged.
 - SRAM timing and power rest on typical-only views and fixed figures. The
   IR figures assume 16 um bump pads on a 54 um grid per rail, signed off at
   the worst alignment found; the chip must bump at least as densely.
@@ -148,8 +150,10 @@ to `make signoff`.
 `make signoff` rebuilds both designs from a clean checkout to GDS, through
 the post-route ECO stage, and their hand-off views (`make views`), runs
 each design's whole sign-off, side by side on 4 cores each, and then the
-own checks, the placed-cell breakdown, the hold report and the pin
-comparison with each design's release 1.3 abstract. It takes about 90 minutes, and
+own checks, the placed-cell breakdown, the hold report, the search for
+cells that serve no path (`make unloaded-cells`) and the pin comparison
+with each design's release 1.3 abstract. `make layout-checks-fail` runs
+the negative forms of the checks that need the final layout. It takes about 90 minutes, and
 `make signoff SIGNOFF_ARGS=--release` is the release run. `make
 DESIGN=bih64 TARGET` runs any other target for `bih64` (`bih` is the
 default), such as `views-update`, which copies a new abstract to `views/`,
