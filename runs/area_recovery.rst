@@ -317,6 +317,13 @@ drop at ``u_fifo_addr``, 4 mV from the limit, the same figure as
 ``VSS`` at release 1.3's worst alignment, so the register files' grid is
 left as it is.
 
+The drop was judged on area-3 by this sweep's estimate and by sign-off,
+and on rec-14 and rec-15 by sign-off. Areas 1, 2, 4 and 5 had no drop
+figure of their own. The layout flow's own analysis after placement
+(``3_place_ir_VDD.csv``, 5.31% worst on ``VDD`` for rec-15) is fed as the
+flow sets it up, not from the assumed bump array, and was not used to
+judge the runs.
+
 Hold at the mesh-side inputs
 ----------------------------
 

@@ -473,4 +473,4 @@ had left without a load, and with its cause removed rec-15 signed off and
 recorded both designs in ``runs/signoff.csv``: ``bih``'s release 1.4
 layout and ``bih64``'s, which the fix moved after the tree. The record
 :doc:`area_recovery` gives the derivation, the runs and the figures before
-and after.
+and after, and :doc:`release_1_4` the release run and CI.

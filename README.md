@@ -34,7 +34,15 @@ layouts recorded in `runs/signoff.csv` (`make signoff
 SIGNOFF_ARGS=--record`), which ended in **SIGNOFF PASS** for both designs,
 with the own checks passing after them. `bih64` keeps release 1.3's
 outline and synthesized netlist; the scan reorder's fix moved its layout
-after the tree, so it was signed off again (`runs/area_recovery.rst`).
+after the tree, so it was signed off again (`runs/area_recovery.rst`). Release-1.4, `make signoff
+SIGNOFF_ARGS=--release` on a clean clone of 0634837 with an empty HOME,
+rebuilt both designs and their views, repeated every recorded figure and
+ended in **SIGNOFF PASS** for both, each with 31 checks and nothing open,
+in 91 minutes, with the own checks passing after them. The clone had no
+specification lock beside it, so that run's lock check was not applicable,
+and the lock check passed on its own on the same commit
+(`runs/release_1_4.rst`). CI (`.ci/run`) passed its 9 steps in 20 minutes
+on a clean clone of the same commit.
 
 | Target | Specification | `bih` (rec-15) | `bih64` (rec-15) |
 |---|---|---|---|
@@ -67,13 +75,14 @@ after the tree, so it was signed off again (`runs/area_recovery.rst`).
 | 1.1 | 29bea34 | `v1.1` | revision 1.1 as a metal-only functional ECO on release 1.0's layout | release-1.1 |
 | 1.2 | f2fc878 | `v1.2` | revision 1.2, a new layout with finer clock gating for lower power | release-1.2 |
 | 1.3 | a59b42e | `v1.3` | revision 1.3: `bih` unchanged, and `bih64`, the 64-entry derivative | release-1.3 |
-| 1.4 | the tagged commit | `v1.4` | revision 1.4: `bih` in a 12.4% smaller outline with the same RTL, pins and limits; `bih64` unchanged | release-1.4 |
+| 1.4 | 0634837 | `v1.4` | revision 1.4: `bih` in a 12.4% smaller outline with the same RTL, pins and limits; `bih64` unchanged | release-1.4 |
 
 Release 1.0 is rebuilt by `make signoff` at tag `v1.0`, release 1.1 by
 `make signoff` then `make eco1-signoff` at tag `v1.1`, and releases 1.2
 to 1.4 by `make signoff` at their tags. Their runs, figures and weak
 points are in `runs/releases.rst`, `runs/release_1_2.rst`,
-`runs/release_1_3.rst` and `runs/area_recovery.rst`.
+`runs/release_1_3.rst`, `runs/release_1_4.rst` and
+`runs/area_recovery.rst`.
 
 ## Open points
 
