@@ -71,9 +71,9 @@ abstracts and timing views equal the rebuilt ones, the bump sources equal
 the committed ones, and clock gating passed for both designs.
 ``signoff/pending`` is empty.
 
-The clone had no ``../shared/lock`` beside it, so the lock check had
-nothing to compare and was not applicable, where release 1.3's run
-compared it. ``signoff run signoff/DESIGN.toml --only lock`` for each
+The clone had no copy of the specification's lock beside it, so the lock
+check had nothing to compare and was not applicable, where release 1.3's
+run compared it. ``signoff run signoff/DESIGN.toml --only lock`` for each
 design, and ``signoff lock``, on a clone of the same commit beside the
 lock then passed: 0 of 4 locked files missing or changed, and no pending
 row off the locked list. The rec-15 run in the working tree also passed
