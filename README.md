@@ -16,7 +16,9 @@ um (27,453 um2, 12.4% less than release 1.3's 31,322 um2), with the same
 RTL, pins and limits, since the chip places eight copies. The
 specification's section *Area recovery* derives the outline, and
 `runs/area_recovery.rst` gives the runs and the figures before and after.
-`bih64` keeps its outline and release 1.3's layout, rebuilt byte for byte.
+`bih64` keeps its outline, pins and synthesized netlist; a fix to the scan
+reorder, which had left one buffer without a load in `bih`, moved its
+cells after the tree, so it was signed off again.
 
 Release 1.3 added `bih64`, the same RTL with 64 snoop entries in place of
 48, on an outline of its own, for ports whose devices back-invalidate
@@ -34,8 +36,8 @@ layouts recorded in `runs/signoff.csv` (`make signoff
 SIGNOFF_ARGS=--record`), which ended in **SIGNOFF PASS** for both designs,
 with the own checks passing after them. `bih64` keeps release 1.3's
 outline and synthesized netlist; the scan reorder's fix moved its layout
-after the tree, so it was signed off again (`runs/area_recovery.rst`). Release-1.4, `make signoff
-SIGNOFF_ARGS=--release` on a clean clone of 0634837 with an empty HOME,
+after the tree, so it was signed off again (`runs/area_recovery.rst`).
+Release-1.4, `make signoff SIGNOFF_ARGS=--release` on a clean clone of 0634837 with an empty HOME,
 rebuilt both designs and their views, repeated every recorded figure and
 ended in **SIGNOFF PASS** for both, each with 31 checks and nothing open,
 in 91 minutes, with the own checks passing after them. The clone had no
