@@ -1696,11 +1696,13 @@ outline, sign-off configuration and views. Both are rebuilt from tag
 ``v1.3``.
 
 **Release 1.4** is revision 1.4, which puts ``bih`` into the outline
-derived under Area recovery, a die of 201.744 x 136.080 um, with release 1.3's RTL, bench,
-pins and limits, and a goal of at most 27,500 um2 of die besides the goals
+derived under Area recovery, a die of 201.744 x 136.080 um, with
+release 1.3's RTL, bench, pins and limits, and a goal of at most 27,500 um2 of die besides the goals
 on power. Its pins keep their names, edges, order and layers, at positions
-that follow the shorter edges. ``bih64`` keeps release 1.3's outline and
-layout, rebuilt byte for byte from the changed scripts.
+that follow the shorter edges. ``bih64`` keeps release 1.3's outline, pins
+and synthesized netlist; the scan reorder, which now removes every buffer
+that it leaves without a load, moves its cells after the tree, so it is
+signed off again.
 
 Releases 1.0 and 1.1 are rebuilt from their tags, ``v1.0`` and ``v1.1``,
 which hold their sources, the ECO's patches and rules included.
