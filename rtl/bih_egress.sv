@@ -113,14 +113,33 @@ module bih_egress (
   // Reads leave one credit above the reserve to writes, since a device may hold reads
   // until a BIRsp that waits for a write.
   logic [2:0] bisnp_promised;
-  logic [4:0] credit_floor;
   logic [4:0] read_floor;
+  logic [4:0] write_floor;
 
   assign bisnp_promised = 3'(head_bisnp) + 3'(a_bisnp_busy) + 3'(e4_bisnp_busy) + 3'(m5_valid & m5_conflict);
-  assign credit_floor = 5'(ctrl_reserve) + 5'(bisnp_promised);
-  assign read_floor = credit_floor + 5'd1;
-  assign write_credit_ok = free_count > $signed({3'd0, credit_floor});
+  assign read_floor = 5'(ctrl_reserve) + 5'(bisnp_promised) + 5'd1;
   assign read_credit_ok = free_count > $signed({3'd0, read_floor});
+
+  // Write reserve
+  // Reads that a device holds keep the credits they took under an older reserve. A raised
+  // reserve therefore reaches writes only in a cycle whose credits would admit a read
+  // under it, so that writes keep the credit that the read check left them. A lowered
+  // one applies from the next cycle.
+  logic [3:0] write_reserve;
+  logic [3:0] reserve_low;
+
+  assign reserve_low = (ctrl_reserve < write_reserve) ? ctrl_reserve : write_reserve;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_reserve <= 4'd2;
+    end else begin
+      write_reserve <= read_credit_ok ? ctrl_reserve : reserve_low;
+    end
+  end
+
+  assign write_floor = 5'(write_reserve) + 5'(bisnp_promised);
+  assign write_credit_ok = free_count > $signed({3'd0, write_floor});
 
   //--------------------------------------------------------------------------
   // Queue and output register

@@ -1,8 +1,11 @@
 // One kind of host request behind the shared input register: a three-entry skid,
 // the hash stage and the head that arbitrates for stage A. The set comes with the
 // request from the input register. Ready is kept for the requests that the last two
-// ready cycles may still bring.
-module bih_host_queue (
+// ready cycles may still bring. With COUNT_AHEAD each entry also counts the requests
+// of the other queue that were received ahead of it and are still queued.
+module bih_host_queue #(
+  parameter bit COUNT_AHEAD = 1'b0
+) (
   input                clk,
   input                rst,
   input                scan_en,
@@ -12,6 +15,15 @@ module bih_host_queue (
   input         [7:0]  in_set,
   input                leave,
   output               ready,
+
+  // other queue: its requests ahead of the one coming in, and its head leaving
+  /* verilator lint_off UNUSEDSIGNAL */
+  input         [2:0]  in_ahead,
+  input                ahead_leave,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output         [8:0] skid_ahead,
+  output         [2:0] hash_ahead,
+  output         [2:0] head_ahead,
 
   output         [2:0] skid_held,
   output       [137:0] skid_addr,
@@ -177,6 +189,71 @@ module bih_host_queue (
       hash_valid_q <= hash_load | (hash_valid_q & ~head_load);
       head_valid_q <= head_load | (head_valid_q & ~leave);
     end
+  end
+
+  // Requests of the other queue ahead of each entry. Every count drops by one
+  // as the other head leaves, because that head is the oldest of its queue.
+  // We take that leave from a register and apply it a cycle late, on the count
+  // read out, so the late arbiter grant drives one flop here. A new entry
+  // therefore starts from the other queue's count before the edge.
+  if (COUNT_AHEAD) begin : g_ahead
+    logic       ahead_left;
+    logic [2:0] skid_ahead_count [SKID_DEPTH];
+    logic [2:0] hash_ahead_count;
+    logic [2:0] head_ahead_count;
+    logic [2:0] skid_ahead_now [SKID_DEPTH];
+    logic [2:0] skid_head_ahead_now;
+    logic [2:0] hash_ahead_now;
+    logic [2:0] head_ahead_now;
+
+    function automatic logic [2:0] after_leave(logic [2:0] count, logic left);
+      return count - 3'(left & (count != 3'd0));
+    endfunction
+
+    always_comb begin
+      skid_head_ahead_now = '0;
+      for (int i = 0; i < SKID_DEPTH; i++) begin
+        skid_ahead_now[i] = after_leave(skid_ahead_count[i], ahead_left);
+        if (skid_read_ptr == 2'(i)) begin
+          skid_head_ahead_now = skid_ahead_now[i];
+        end
+      end
+    end
+
+    assign hash_ahead_now = after_leave(hash_ahead_count, ahead_left);
+    assign head_ahead_now = after_leave(head_ahead_count, ahead_left);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        ahead_left <= 1'b0;
+        for (int i = 0; i < SKID_DEPTH; i++) begin
+          skid_ahead_count[i] <= '0;
+        end
+        hash_ahead_count <= '0;
+        head_ahead_count <= '0;
+      end else begin
+        ahead_left <= ahead_leave;
+        for (int i = 0; i < SKID_DEPTH; i++) begin
+          skid_ahead_count[i] <= (skid_fill & (skid_write_ptr == 2'(i))) ? in_ahead : skid_ahead_now[i];
+        end
+        if (hash_load) begin
+          hash_ahead_count <= skid_empty ? in_ahead : skid_head_ahead_now;
+        end else begin
+          hash_ahead_count <= hash_ahead_now;
+        end
+        head_ahead_count <= head_load ? hash_ahead_now : head_ahead_now;
+      end
+    end
+
+    for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_out
+      assign skid_ahead[3 * i +: 3] = skid_ahead_now[i];
+    end
+    assign hash_ahead = hash_ahead_now;
+    assign head_ahead = head_ahead_now;
+  end else begin : g_no_ahead
+    assign skid_ahead = '0;
+    assign hash_ahead = '0;
+    assign head_ahead = '0;
   end
 
   assign hash_valid = hash_valid_q;

@@ -124,10 +124,13 @@ module bih_ingress #(
   logic          rd_head_valid;
   host_request_t rd_head_req;
   logic [7:0]    rd_head_set;
-  /* verilator lint_off UNUSEDSIGNAL */
   logic          rd_hash_valid;
   logic [2:0]    rd_skid_held;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [137:0]  rd_skid_addr;
+  logic [8:0]    rd_skid_ahead;
+  logic [2:0]    rd_hash_ahead;
+  logic [2:0]    rd_head_ahead;
   /* verilator lint_on UNUSEDSIGNAL */
 
   logic          wr_leave;
@@ -139,6 +142,10 @@ module bih_ingress #(
   logic          wr_head_valid;
   host_request_t wr_head_req;
   logic [7:0]    wr_head_set;
+  logic [2:0]    reads_queued;
+  logic [8:0]    wr_skid_ahead;
+  logic [2:0]    wr_hash_ahead;
+  logic [2:0]    wr_head_ahead;
 
   bih_host_queue u_read_queue (
     .clk(clk),
@@ -149,6 +156,11 @@ module bih_ingress #(
     .in_set(host_in_set),
     .leave(rd_leave),
     .ready(host_req_rd_ready),
+    .in_ahead(3'd0),
+    .ahead_leave(1'b0),
+    .skid_ahead(rd_skid_ahead),
+    .hash_ahead(rd_hash_ahead),
+    .head_ahead(rd_head_ahead),
     .skid_held(rd_skid_held),
     .skid_addr(rd_skid_addr),
     .hash_valid(rd_hash_valid),
@@ -160,7 +172,9 @@ module bih_ingress #(
     .head_set(rd_head_set)
   );
 
-  bih_host_queue u_write_queue (
+  bih_host_queue #(
+    .COUNT_AHEAD(1'b1)
+  ) u_write_queue (
     .clk(clk),
     .rst(rst),
     .scan_en(scan_en),
@@ -169,6 +183,11 @@ module bih_ingress #(
     .in_set(host_in_set),
     .leave(wr_leave),
     .ready(host_req_wr_ready),
+    .in_ahead(reads_queued),
+    .ahead_leave(rd_leave),
+    .skid_ahead(wr_skid_ahead),
+    .hash_ahead(wr_hash_ahead),
+    .head_ahead(wr_head_ahead),
     .skid_held(wr_skid_held),
     .skid_addr(wr_skid_addr),
     .hash_valid(wr_hash_valid),
@@ -184,21 +203,27 @@ module bih_ingress #(
   assign port_set = {wr_head_set, rd_head_set};
 
   // Writes held ahead of stage A: input register, write skid, hash stage and head.
-  // A snoop response is compared with them, because the mesh reports a writeback
-  // only while the port has not accepted it.
+  // A snoop response is compared with them, because the mesh no longer reports a
+  // writeback that the port took before the response.
   assign held_write_valid = {wr_head_valid, wr_hash_valid, wr_skid_held, host_in_valid & host_in_write};
   assign held_write_addr = {wr_head_req.addr, wr_hash_addr, wr_skid_addr, host_in.addr};
 
   // Read behind a write to its line
   // Every write that came before a read is in the write queue or past it by the
-  // time the read reaches the hash stage. The flag is registered for the read that
-  // will be at the head, from the writes queued now, so a write leaving in this
-  // cycle still holds the read for one cycle.
+  // time the read reaches the hash stage. Each queued write counts the reads that
+  // were received ahead of it and are still queued, so only a write at a count of
+  // zero holds the read at the head, and at most one (the head's read) the read at
+  // the hash stage. Later writes of the line never hold a read. The flag is
+  // registered for the read that will be at the head, from the writes queued now,
+  // so a write leaving in this cycle still holds the read for one cycle.
   logic [4:0]  queued_write_valid;
   logic [45:0] queued_write_addr [5];
+  logic [2:0]  queued_write_ahead [5];
   logic        rd_hash_behind;
   logic        rd_head_behind;
   logic        rd_blocked;
+
+  assign reads_queued = 3'(rd_skid_held[0]) + 3'(rd_skid_held[1]) + 3'(rd_skid_held[2]) + 3'(rd_hash_valid) + 3'(rd_head_valid);
 
   assign queued_write_valid = {wr_head_valid, wr_hash_valid, wr_skid_held};
   assign queued_write_addr[0] = wr_skid_addr[45:0];
@@ -206,13 +231,20 @@ module bih_ingress #(
   assign queued_write_addr[2] = wr_skid_addr[137:92];
   assign queued_write_addr[3] = wr_hash_addr;
   assign queued_write_addr[4] = wr_head_req.addr;
+  assign queued_write_ahead[0] = wr_skid_ahead[2:0];
+  assign queued_write_ahead[1] = wr_skid_ahead[5:3];
+  assign queued_write_ahead[2] = wr_skid_ahead[8:6];
+  assign queued_write_ahead[3] = wr_hash_ahead;
+  assign queued_write_ahead[4] = wr_head_ahead;
 
   always_comb begin
     rd_hash_behind = 1'b0;
     rd_head_behind = 1'b0;
     for (int i = 0; i < 5; i++) begin
-      rd_hash_behind = rd_hash_behind | (queued_write_valid[i] & (queued_write_addr[i] == rd_hash_addr));
-      rd_head_behind = rd_head_behind | (queued_write_valid[i] & (queued_write_addr[i] == rd_head_req.addr));
+      rd_hash_behind = rd_hash_behind | (queued_write_valid[i] & (queued_write_addr[i] == rd_hash_addr)
+                                         & (queued_write_ahead[i] <= 3'(rd_head_valid)));
+      rd_head_behind = rd_head_behind | (queued_write_valid[i] & (queued_write_addr[i] == rd_head_req.addr)
+                                         & (queued_write_ahead[i] == 3'd0));
     end
   end
 

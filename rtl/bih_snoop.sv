@@ -1,16 +1,18 @@
 // Snoop engine. Every BISnp holds one entry from its FIFO read to its BIRsp, and the
 // entry keeps its record, hit entries (four ways and the spare), completion order and
 // attached writes in flops, so that host addresses, completions and acks are matched
-// against all entries in one cycle. A miss competes for the snoop port in its decision
-// cycle, a hit waits for its ack (and for its conflict table row when entries completed
-// first), and the BIRsp leaves two cycles after the snoop response is sampled, once
-// every write attached to the entry has completed.
+// against all entries in one cycle. A miss takes the snoop port in its decision cycle
+// unless another entry already waits for it, a hit waits for its ack (and for its
+// conflict table row when entries completed first), and the BIRsp leaves two cycles
+// after the snoop response is sampled, once every write attached to the entry has
+// completed. Entries are reserved, snooped, read from the table and answered in turn
+// by index, so that none of them waits without bound.
 module bih_snoop #(parameter ENTRIES = 64) (
   input clk, input rst, input scan_en,
 
   // allocation at the FIFO read (E2)
   output        alloc_ready,      // an entry is free this cycle (already excludes an entry allocated at the previous edge)
-  output [6:0]  alloc_id,         // lowest free entry, valid with alloc_ready
+  output [6:0]  alloc_id,         // next free entry in turn, valid with alloc_ready
   input         alloc,            // the pipeline reserves alloc_id at the next edge (only when alloc_ready)
 
   // record, written when the BISnp enters stage A (E3); from then on the entry's line counts as open
@@ -187,15 +189,14 @@ module bih_snoop #(parameter ENTRIES = 64) (
     credit_return <= m2s_birsp_crd;
   end
 
-  // Writes held in the ingress
-  // A write that the port took before the response is one the mesh no longer reports
-  // as a writeback, so each held write to the responding entry's line is owed to the
-  // BIRsp, as the flag's writeback is. The line is selected by the registered response
-  // ID and the count is registered with the response, so the BIRsp still leaves at
-  // R + 2 otherwise. The mesh has at most one writeback of a line in flight, so a flag
-  // with held writes already counted adds none.
+  // Writes owed at the response
+  // Writes of the line in the write skid, hash stage and head were taken before the
+  // response, and each is owed. A write of the line in the input register was taken
+  // at the response's own edge and is the writeback that a set flag names, so the two
+  // are ORed and owed once. The count is registered with the response, so the BIRsp
+  // still leaves at R + 2 otherwise.
   logic [45:0] response_line;
-  logic [2:0]  response_held_count;
+  logic [5:0]  response_held;
   logic [2:0]  response_owed;
 
   always_comb begin
@@ -206,14 +207,17 @@ module bih_snoop #(parameter ENTRIES = 64) (
   end
 
   always_comb begin
-    response_held_count = '0;
     for (int j = 0; j < 6; j++) begin
-      response_held_count = response_held_count
-                          + 3'(held_write_valid[j] & (held_write_addr[46 * j +: 46] == response_line));
+      response_held[j] = held_write_valid[j] & (held_write_addr[46 * j +: 46] == response_line);
     end
   end
 
-  assign response_owed = (response_held_count == 3'd0) ? {2'b00, response_writeback} : response_held_count;
+  always_comb begin
+    response_owed = 3'(response_writeback | response_held[0]);
+    for (int j = 1; j < 6; j++) begin
+      response_owed = response_owed + 3'(response_held[j]);
+    end
+  end
 
   // Shared decodes; a completion of the spare (0x400) is way 4 of every set
   logic [4:0] drs_way_onehot;
@@ -393,9 +397,8 @@ module bih_snoop #(parameter ENTRIES = 64) (
     // completion arrives in that cycle, so the BIRsp also waits for it.
     assign decide_attach = {5{decide_take[i]}} & dec_write & ~drs_ways[i];
 
-    // Writes owed to the BIRsp (reported by the flag or held in the ingress at the
-    // response) hold it until each has been attached; attach_any then holds it until
-    // every attached write has completed.
+    // Writes owed to the BIRsp hold it until each has been attached; attach_any then
+    // holds it until every attached write has completed.
     assign attach_now = |attach_ways[i];
     assign writeback_hold[i] = owed != 3'd0;
 
@@ -435,13 +438,36 @@ module bih_snoop #(parameter ENTRIES = 64) (
 
   // Allocation
   // An entry is released in the cycle after its BIRsp is sent and can be allocated in
-  // that same cycle.
+  // that same cycle. Free entries are handed out in turn, from the one above the entry
+  // reserved last, and from entry 0 after a reset. An entry reserved at the last edge is
+  // taken from a copy of alloc_id registered at that edge, not from alloc, which comes
+  // late, so that the search starts early.
   logic [ENTRIES-1:0] alloc_grant;
+  logic [ENTRIES-1:0] alloc_ahead;
+  logic [6:0]         alloc_id_q;
+  logic [6:0]         alloc_last;
+  logic [6:0]         alloc_from;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_last <= 7'(ENTRIES - 1);
+    end else if (alloc_done) begin
+      alloc_last <= alloc_id_q;
+    end
+    alloc_id_q <= alloc_id;
+  end
+
+  assign alloc_from = alloc_done ? alloc_id_q : alloc_last;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_alloc_ahead
+    assign alloc_ahead[i] = 7'(i) > alloc_from;
+  end
 
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_alloc_pick (
     .request(~entry_busy | released),
+    .ahead(alloc_ahead),
     .grant(alloc_grant),
     .any(alloc_ready),
     .index(alloc_id)
@@ -485,17 +511,26 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [11:0]        issue_req_id;
   logic               snoop_clk;
 
-  // The lowest ready entry is registered so that the output mux gets its select early,
-  // and an entry that turns ready competes from the cycle after. The search runs without
-  // the current candidate, which is kept unless it leaves or a lower entry turned ready.
-  logic       other_any;
-  logic [6:0] other_index;
-  logic       ready_taken;
+  // The next entry to snoop is chosen a cycle ahead and registered, so that the output
+  // mux gets its select early, and an entry that turns ready competes from the cycle
+  // after. The choice is kept until its snoop is issued. The search runs without it and
+  // takes the first ready entry above it, wrapping around, or the lowest ready entry
+  // when there is no choice.
+  logic [ENTRIES-1:0] ready_ahead;
+  logic               other_any;
+  logic [6:0]         other_index;
+  logic               ready_taken;
+  logic               ready_move;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_ready_ahead
+    assign ready_ahead[i] = ready_any & (7'(i) > ready_index);
+  end
 
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_ready_pick (
     .request(entry_snoop_ready & ~ready_grant),
+    .ahead(ready_ahead),
     /* verilator lint_off PINCONNECTEMPTY */
     .grant(),
     /* verilator lint_on PINCONNECTEMPTY */
@@ -503,18 +538,9 @@ module bih_snoop #(parameter ENTRIES = 64) (
     .index(other_index)
   );
 
-  always_comb begin
-    if (ready_taken | ~ready_any) begin
-      ready_next_any = other_any;
-      ready_next_index = other_index;
-    end else if (other_any & (other_index < ready_index)) begin
-      ready_next_any = 1'b1;
-      ready_next_index = other_index;
-    end else begin
-      ready_next_any = 1'b1;
-      ready_next_index = ready_index;
-    end
-  end
+  assign ready_move = ready_taken | ~ready_any;
+  assign ready_next_any = ~ready_move | other_any;
+  assign ready_next_index = ready_move ? other_index : ready_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -529,9 +555,10 @@ module bih_snoop #(parameter ENTRIES = 64) (
     assign ready_grant[i] = ready_any & (ready_index == 7'(i));
   end
 
-  // A miss competes in its decision cycle, so its snoop leaves from E6.
+  // A miss goes in its decision cycle when no entry is chosen, so its snoop leaves from
+  // E6. Otherwise it turns ready and waits for its turn.
   assign miss_now = dec_valid & ~|dec_hit;
-  assign miss_first = miss_now & (~ready_any | (dec_id < ready_index));
+  assign miss_first = miss_now & ~ready_any;
   assign issue_grant = miss_first ? decide_miss : ready_grant;
   assign issue_any = ready_any | miss_now;
   assign issue_index = miss_first ? dec_id : ready_index;
@@ -594,10 +621,27 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [2:0]         table_count;
   logic [11:0]        table_req_id;
 
+  // Rows are read in turn, from the entry above the one requested last.
+  logic [ENTRIES-1:0] table_ahead;
+  logic [6:0]         table_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_last <= 7'(ENTRIES - 1);
+    end else if (table_request) begin
+      table_last <= table_request_id;
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_table_ahead
+    assign table_ahead[i] = 7'(i) > table_last;
+  end
+
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_table_pick (
     .request(entry_wait_table),
+    .ahead(table_ahead),
     .grant(table_grant),
     .any(table_any),
     .index(table_index)
@@ -728,10 +772,32 @@ module bih_snoop #(parameter ENTRIES = 64) (
   logic [45:0]        birsp_line;
   logic               birsp_clk;
 
+  // Entries answer in turn, from the one above the entry of the last BIRsp sent: the one
+  // on the pins, or else the one registered from them. Taking it from the pins rather
+  // than from the load keeps a load that an attach cancels from moving the turn.
+  logic [ENTRIES-1:0] birsp_ahead;
+  logic [6:0]         birsp_last;
+  logic [6:0]         birsp_from;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      birsp_last <= 7'(ENTRIES - 1);
+    end else if (birsp_valid) begin
+      birsp_last <= birsp_sent_id;
+    end
+  end
+
+  assign birsp_from = birsp_valid ? birsp_sent_id : birsp_last;
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_birsp_ahead
+    assign birsp_ahead[i] = 7'(i) > birsp_from;
+  end
+
   bih_snoop_pick #(
     .WIDTH(ENTRIES)
   ) u_birsp_pick (
     .request(entry_rsp_in & ~attach_any & ~writeback_hold & ~released),
+    .ahead(birsp_ahead),
     .grant(birsp_grant),
     .any(birsp_any),
     .index(birsp_index)

@@ -32,6 +32,9 @@ REASONS = [
     ("u_snoop.entry_busy", "one bit an entry, set by allocation, which settles too late in the cycle for a gate's enable"),
     ("u_snoop.used_count", "occupancy counter, recomputed every cycle from this cycle's events"),
     ("u_egress.free_count", "credit balance, recomputed every cycle from credits and grants"),
+    ("u_ingress.u_write_queue.g_ahead.skid_ahead_count",
+     "reads queued ahead of each write-skid entry, stepped down in every cycle in which the read head "
+     "leaves, which is most cycles under read traffic"),
 ]
 
 OUTPUT_PINS = ("output",)
