@@ -10,12 +10,12 @@ states. Both run in rumur (v2025.02.02-1, Debian package ``rumur``), whose C
 output is compiled with ``gcc -O2 -mcx16`` and run on 4 threads.
 
 ``make model`` (or ``make -C model``) builds everything under
-``build/model/`` and runs twenty-seven configurations. Each one either must
+``build/model/`` and runs thirty-two configurations. Each one either must
 pass, or must find one named counterexample that we keep on record. The
 target fails if any result differs, if a model does not build, or if a run
 takes more than five minutes. Each run leaves its log, with the full trace
 of a counterexample, in ``build/model/NAME.log``. The message runs take a
-few seconds together and the pipeline runs about fourteen minutes with
+few seconds together and the pipeline runs about twenty-four minutes with
 their compilation. ``make -C model long`` adds two longer pipeline runs, each with a limit of
 four hours.
 
@@ -87,15 +87,17 @@ of ``WAYS`` ways (``valid``, ``open``, tag and kind), the host input
 register, a BISnp FIFO of two with its output register, stage A, the array
 stage (E4) with the lookup's snapshot, the decision at stage D (E5), the
 M2S Req queue with its credit counter and promised count, ``ENTRIES`` snoop
-entries with hit mask, order state and attached-write mask, and a device
-that holds reads of a line with an outstanding BISnp. At the decision every
-hit way that holds a write still valid is attached, beside the writes that
-enter stage A while their line is open. Host requests name
-lines A and B, read or write, and BISnps name A, B or C (C never has host
-traffic, so a third BISnp can be outstanding). In each step the environment
-may present one host request, one BISnp, one DRS completion, one NDR
-message (Cmp or ack) and one snoop response, in any combination that the
-neighbours' duties allow.
+entries with hit mask, order state and attached-write mask, the registers
+that keep the entries' turns, and a device that holds reads of a line with
+an outstanding BISnp. At the decision every hit way that holds a write
+still valid is attached, beside the writes that enter stage A while their
+line is open. Host requests name lines A and B, read or write, and BISnps
+name A, B or C (C never has host traffic, so a third BISnp can be
+outstanding). In each step the environment may present one host request,
+one BISnp, one DRS completion, one NDR message (Cmp or ack) and one snoop
+response, in any combination that the neighbours' duties allow, and sets
+the mesh's snoop ready. With ``BIRSP_CREDIT_GAPS`` it may also withhold
+the link's BIRsp credit.
 
 The edges line up with the interface's fixed latencies, counted for each
 message from the edge that samples it:
@@ -128,9 +130,24 @@ message from the edge that samples it:
 A completion or ack changes state at the edge after its input register, so
 a DRS tag sampled at E4 acts at E5. After its ack an entry waits for the
 mesh's snoop ready, which the environment may hold low for any number of
-cycles but not for ever, and one snoop is issued per edge, lowest entry
-first. A BISnp that hits nothing has no ``open`` bit set, so the model
-folds its snoop's issue into the response. The model checks:
+cycles but not for ever, and one snoop is issued per edge. A miss is
+issued at its decision while no entry is chosen for the snoop port, and
+otherwise it waits like an entry after its ack.
+
+Snoop entries take turns by index, as in the handler. A BISnp leaving the
+FIFO reserves the first free entry above the one reserved last, and a BIRsp
+goes to the first entry ready to answer above the one answered last. The
+snoop port keeps its chosen entry until that entry's snoop is issued, and
+then chooses the first waiting entry above it, or the lowest waiting entry
+while none is chosen. Each turn wraps around to entry 0, and every turn
+starts at entry 0 in the start state. The handler registers its choice a
+cycle ahead, and the model folds that register into the issue, so an entry
+can be issued at the edge after it turns ready. With one snoop entry there
+is nothing to choose, and a miss's snoop is folded into its response, which
+loses nothing because the port then serves no other entry. ``TURNS`` at
+false gives every pick to the lowest entry instead: a lower waiting entry
+displaces the choice, and a miss goes ahead of a higher one. The model
+checks:
 
 - R1: no snoop entry is taken twice, no way is written while it is valid or
   open, and a host request that reaches the head of the M2S Req queue finds
@@ -146,21 +163,29 @@ folds its snoop's issue into the response. The model checks:
   the drain check below makes every BISnp get one;
 - deadlock: at any time the environment may stop sending new requests and
   BISnps, and from then on the pipeline must drain. A state from which
-  only the idle clock is left is reported as a deadlock.
+  only the idle clock is left is reported as a deadlock;
+- turns: with ``COUNT_TURNS``, once an entry waits for the snoop port, at
+  most ``ENTRIES`` snoops of other entries are issued before its own, and
+  once it is ready to answer, at most ``ENTRIES`` - 1 BIRsps of other
+  entries are sent before its own. These are the bounds that
+  *Specification* gives under "Snoop engine".
 
 Cover points make the run fail unless it reaches a completion between read
 and decision, every snoop entry taken with a BISnp waiting, a set full with
 a request waiting, a request held at the credit reserve, a BIConflict
 waiting for a credit, a BIRsp waiting for an attached write, one BISnp
-hitting two ways, a read held by the device and a colliding write attached
-at the decision. Where a configuration cannot reach one of them, the cover
+hitting two ways, a read held by the device, a colliding write attached
+at the decision and a miss waiting for the snoop of the chosen entry. With
+``COUNT_TURNS`` they also need an entry passed by a snoop and by a BIRsp of
+another entry. Where a configuration cannot reach one of them, the cover
 is written to hold there.
 
 The host side can be built in two ways. With ``HOST_QUEUES`` at 1 it is one
 in-order queue of ``PORT_DEPTH`` entries, the plan's port. With 2 it is a
 read queue and a write queue of one entry each, sampled through their own
 ready: the heads alternate when both can go, a write may pass a waiting
-read, and a read waits while the write queue holds a write to its line.
+read, and a read waits while the write queue holds a write to its line that
+came before it.
 ``SPARE`` adds the write spare entry as a tracker entry beside the set, which
 only writes take and which lookups compare like a way. ``WRITE_CREDIT`` keeps
 that many credits above the reserve for writes, so a read needs credits
@@ -171,12 +196,20 @@ until a write attached to the entry has completed, as for a response with
 clears: ``AT_ACK`` like a way's, ``AT_ISSUE`` when the colliding BISnp's
 snoop is issued, as the specification states, or ``AT_BIRSP``.
 ``SNOOPS_WAIT_FOR_WRITES`` gives a mesh that takes no snoop while the write
-queue is full. The host-queue runs cover a write passing a waiting read,
-a read waiting for a write to its line, a write taking the spare while the
-set is full and a read waits, a BISnp hitting the spare, a write passing a
-read that waits at the credit kept for writes, a BIRsp held for a write
-in a host queue, and a write that waits for the spare while the set is full
-and the spare's snoop waits to be issued.
+queue is full. ``RESERVE_WRITTEN`` lets software switch ``CTRL.reserve``
+between ``RESERVE`` and that value between any two edges until arrivals
+stop. Reads are checked against the reserve, and writes against the write
+reserve, the lowest reserve since the last edge at which the credits would
+have admitted a read. ``WRITE_RESERVE_LAGS`` at false checks writes against
+the reserve as it stands. The host-queue runs cover a write passing a
+waiting read, a read waiting for an earlier write to its line, a read
+beside a later one that does not hold it, a write taking the spare while
+the set is full and a read waits, a BISnp hitting the spare, a write
+passing a read that waits at the credit kept for writes, a BIRsp held for
+a write in a host queue, and a write that waits for the spare while the
+set is full and the spare's snoop waits to be issued. With a reserve
+written they also cover a write that the write reserve admits below a
+raised reserve.
 
 Three configurations carry the checks, and all three pass:
 
@@ -187,9 +220,13 @@ Three configurations carry the checks, and all three pass:
   only and no limit per run. Two host requests are in flight, back to back.
 - ``pipeline-three-ways``: 3 ways, 4 credits, BISnps to A and B, three host
   requests and two BISnps per run. Two undecided BISnps can stand ahead of
-  an admitted host request.
+  an admitted host request. This run folds a miss's snoop into its response
+  (``MISSES_AT_PORT`` at false), which admits every order of the other
+  entry's snoop that the port admits, and more. With misses at the port it
+  needs 1,035,882 states and about 270 seconds, too close to the limit.
 
-These three keep one host input register, no spare and no writeback hold.
+These three keep one host input register, no spare and no writeback hold,
+and the link never holds back a BIRsp credit.
 The host-queue configurations check the host side against a device that
 holds reads of a line with an outstanding BISnp, together with their
 credits, until the BIRsp. They use 2 ways, since the model has only the one
@@ -221,21 +258,41 @@ per run:
   its requester ID (case 14).
 - ``pipeline-snoops-behind-writes``: the design's rule with a mesh that
   takes no snoop while the write queue is full deadlocks (case 15).
+- ``pipeline-reserve-written``: ``pipeline-host-queues`` with software
+  switching the reserve between 1 and 2 at any time. It passes.
+- ``pipeline-reserve-raised-at-once``: the same with writes checked
+  against the reserve as it stands deadlocks (case 16).
+
+The turn configurations count, for each waiting entry, the snoops and
+BIRsps of the other entry. They use 2 ways, 2 snoop entries, reserve 1 and
+one credit above it, BISnps to A and B with no limit per run, and two host
+requests per run, so most BISnps miss and the misses load the snoop port
+as a BISnp flood does in the handler:
+
+- ``pipeline-turns``: the link may also hold back the BIRsp credit for any
+  number of edges (``BIRSP_CREDIT_GAPS``). It passes, and no entry waits
+  behind more than one snoop or one BIRsp of the other entry.
+- ``pipeline-lowest-first-snoops``: lowest entry first, with every BIRsp
+  credit in hand. Entry 1 waits for the snoop port while three snoops of
+  entry 0 are issued ahead of it (case 17).
+- ``pipeline-lowest-first-birsps``: lowest entry first with gaps in the
+  BIRsp credit, and three BISnps per run so that only the BIRsp bound can
+  fail. Entry 1 is ready to answer while entry 0 is answered twice
+  (case 18).
 
 The pipeline model leaves out the mesh's writebacks and the ``writeback``
 flag (it answers any issued snoop at any time). A writeback waiting in the
 handler holds the BIRsp only through ``WRITEBACK_HOLD``, which stands for
 both. It also leaves out the queues' depth of three (one entry each here),
-the set hash, BIRsp channel contention, the conflict table's port, a second
-BISnp to an open line (R12, which the device never sends here), resets and
-error handling. The two long configurations were run again on the present model, with
-its two host queues, the write spare and the snoop's issue step. Both
-passed: the first configuration without its per-run limits in 853 seconds
-(3,632,380 states), and the credit check at reserve 2 in 248 seconds
-(826,160 states). BISnps to two lines with two credits above the reserve and no
-limits are left out: an earlier form of the model, which still parked
-reads, needed 2.6 million states and 279 seconds there, so the case is cut
-into the second and third configurations.
+the set hash, BIRsp channel contention other than the credit gaps of the
+turn runs, the conflict table's port and its turn, a second BISnp to an
+open line (R12, which the device never sends here), resets and error
+handling. The two long configurations pass: the first configuration
+without its per-run limits in 1,678 seconds (9,447,620 states), and the
+credit check at reserve 2 in 232 seconds (907,146 states). BISnps to two
+lines with two credits above the reserve and no limits are left out for
+their size, and the case is cut into the second and third
+configurations.
 
 Decisions
 ---------
@@ -301,8 +358,11 @@ must state, and the ones marked *new* are not in it yet.
        so do the read head and the write head.
    * - Host queues
      - A read waits at its head while the write queue holds a write to its
-       line. A write whose set is full takes the spare, and a read leaves
-       one credit above the reserve to writes.
+       line that came before it, and a later write does not hold it. A
+       write whose set is full takes the spare, and a read leaves one
+       credit above the reserve to writes. Writes are checked against the
+       write reserve, so a raised reserve reaches them only once the
+       credits would admit a read under it (case 16).
    * - Spare and ``open``
      - The spare's ``open`` bit clears when the colliding BISnp's snoop is
        issued, neither at the ack nor at the BIRsp (cases 13 and 14).
@@ -315,11 +375,16 @@ must state, and the ones marked *new* are not in it yet.
    * - Back-to-back requests
      - A new host request can be sampled in the cycle in which the one
        before it leaves the input register, or the head of its queue.
+   * - Snoop entry turns
+     - A free entry, the snoop port and the BIRsp each go to the first
+       entry above the one served last, wrapping around to entry 0, so
+       that no entry waits without bound. A miss is issued at its decision
+       only while no entry is chosen for the snoop port.
    * - Entry release
-     - One BIRsp per cycle, lowest entry first. The model sends the BIRsp
-       and frees the entry at the edge at which the response arrives,
-       earlier than the interface's R + 2 and R + 3, which only shortens
-       the turnaround.
+     - One BIRsp per cycle. With a credit in hand the model sends the
+       BIRsp and frees the entry at the edge at which the response
+       arrives, earlier than the interface's R + 2 and R + 3, which only
+       shortens the turnaround.
 
 Results
 -------
@@ -349,12 +414,12 @@ that stops at a counterexample varies from run to run with thread timing.
    * - ``messages-held-read``
      - read held at the port (plan)
      - deadlock
-     - 594
+     - 128
      - 0
    * - ``messages-parked-reads``
      - one-entry read park, two reads
      - deadlock
-     - 4,203
+     - 5,082
      - 0
    * - ``messages-device-serves-reads``
      - device serves reads during its BISnp
@@ -374,113 +439,138 @@ that stops at a counterexample varies from run to run with thread timing.
    * - ``messages-eviction-in-ingress``
      - no compare with the ingress
      - stale data
-     - 184
+     - 404
      - 0
    * - ``messages-eviction-in-mesh``
      - flag only for a dirty line found
      - stale data
-     - 241
+     - 371
      - 0
    * - ``messages-flag-for-eviction``
      - flag for every earlier eviction
      - deadlock
-     - 511
+     - 475
      - 0
    * - ``messages-write-ack-first``
      - only writes arriving while open are attached
      - stale data
-     - 639
+     - 628
      - 0
    * - ``pipeline``
      - 2 ways, reserve 1 + 1, BISnps to A, B, C, 3 + 3 per run
      - pass
-     - 625,412
-     - 119
+     - 1,003,258
+     - 204
    * - ``pipeline-two-credits``
      - 2 ways, reserve 1 + 2, BISnps to A
      - pass
-     - 70,210
-     - 13
+     - 148,980
+     - 29
    * - ``pipeline-three-ways``
-     - 3 ways, 4 credits, BISnps to A, B, 3 + 2 per run
+     - 3 ways, 4 credits, BISnps to A, B, 3 + 2 per run, misses folded
      - pass
-     - 785,836
-     - 227
+     - 856,494
+     - 240
    * - ``pipeline-no-exclusion``
      - two credits, no free-way exclusion
      - pass
-     - 70,210
-     - 12
+     - 148,980
+     - 28
    * - ``pipeline-no-forwarding``
      - two credits, no forwarding into the decision
      - order wrong
-     - 790
-     - 0
+     - 4,240
+     - 1
    * - ``pipeline-decided-conflicts-only``
      - three ways, credit check without BISnps in flight
      - credit spent
-     - 329,002
-     - 67
+     - 337,493
+     - 64
    * - ``pipeline-no-reserve``
      - reserve 0, 2 credits, BISnps to A, B
      - pass
-     - 331,596
-     - 59
+     - 431,902
+     - 70
    * - ``pipeline-no-reserve-credits-held``
      - the same, device keeps held reads' credits
      - deadlock
-     - 52,066
-     - 5
+     - 57,842
+     - 6
    * - ``pipeline-host-queues``
      - two queues, spare, write credit, device keeps held reads' credits, spare closed at the snoop's issue, 4 + 2 per run
      - pass
-     - 598,108
-     - 98
+     - 605,228
+     - 96
    * - ``pipeline-one-host-queue``
      - one in-order queue (plan)
      - deadlock
-     - 28,823
+     - 30,069
      - 1
    * - ``pipeline-one-queue-with-spare``
      - one in-order queue with spare and write credit
      - deadlock
-     - 16,994
-     - 1
+     - 74,097
+     - 7
    * - ``pipeline-no-spare``
      - two queues without the spare
      - deadlock
-     - 14,416
-     - 0
+     - 44,656
+     - 3
    * - ``pipeline-no-write-credit``
      - two queues, 3 credits, no write credit
      - deadlock
-     - 30,266
-     - 3
+     - 27,330
+     - 2
    * - ``pipeline-spare-open-to-birsp``
      - spare closed at the BIRsp
      - deadlock
-     - 451,310
-     - 64
+     - 475,828
+     - 66
    * - ``pipeline-spare-open-to-ack``
      - spare closed at the ack
      - spare rewritten
-     - 95,937
-     - 10
+     - 213,836
+     - 25
    * - ``pipeline-snoops-behind-writes``
      - mesh takes no snoop while the write queue is full
      - deadlock
-     - 271,061
-     - 37
+     - 314,622
+     - 42
+   * - ``pipeline-reserve-written``
+     - host queues, reserve switched between 1 and 2
+     - pass
+     - 1,575,992
+     - 240
+   * - ``pipeline-reserve-raised-at-once``
+     - the same, writes checked against the reserve as it stands
+     - deadlock
+     - 147,987
+     - 14
+   * - ``pipeline-turns``
+     - turns counted, BIRsp credit gaps, BISnps to A, B, 2 + unlimited
+     - pass
+     - 307,590
+     - 105
+   * - ``pipeline-lowest-first-snoops``
+     - the same, lowest entry first, no credit gaps
+     - snoop wait
+     - 71,119
+     - 11
+   * - ``pipeline-lowest-first-birsps``
+     - lowest entry first, credit gaps, 2 + 3 per run
+     - BIRsp wait
+     - 61,115
+     - 14
    * - ``pipeline-unlimited`` (long)
      - ``pipeline`` without limits per run
      - pass
-     - 3,632,380
-     - 853
+     - 9,447,620
+     - 1,678
    * - ``pipeline-decided-conflicts-reserve-two`` (long)
-     - three ways, reserve 2, 5 credits, without BISnps in flight
+     - three ways, reserve 2, 5 credits, without BISnps in flight, misses folded
      - pass
-     - 826,160
-     - 248
+     - 907,146
+     - 232
 
 Counterexamples and testbench cases
 -----------------------------------
@@ -642,6 +732,43 @@ second write to take the spare after it. The mesh model must keep
 ``snp_req_ready`` independent of ``host_req_rd_ready`` and
 ``host_req_wr_ready``.
 
+**16. Reserve raised under held reads.** Two reads of X fill set(X), the
+device holds them with their credits until the BIRsp of BISnpInv(X), and
+2 credits are left at a reserve of 1, one above the reserve for writes.
+The writeback of X waits in the write queue and holds the BIRsp. Software
+then raises the reserve to 2. A write check against the reserve as it
+stands needs 3 credits, so the writeback never enters
+(``pipeline-reserve-raised-at-once``). With the write reserve, which stays
+at 1 until the credits would admit a read under 2, the run passes. In the
+handler, set ``CTRL.reserve`` to 1, drive BISnpInv to seven lines in sets
+of their own, hold their responses, and send four reads of each line,
+which the device model holds with their credits, so that 4 credits are
+left. Write 15 to ``CTRL.reserve`` and let every snoop find its line dirty.
+Expect the seven writebacks to take the spare one after another and each
+BIRsp after its writeback's Cmp. Repeat with the reserve lowered from 15 to
+1 while the reads of three lines wait for credits, and with random values
+written throughout.
+
+**17. Misses ahead of a waiting entry.** With the lowest entry first, entry
+1 waits for the snoop port while the mesh holds its ready low. Entry 0
+answers its BISnp, takes the next BISnp from the FIFO, misses, and its
+snoop leaves at the decision ahead of entry 1, as a lower entry than the
+choice. This repeats for as long as BISnps arrive
+(``pipeline-lowest-first-snoops``). With turns the miss waits while entry 1
+is chosen. In the handler, keep the BISnp FIFO full of misses, answer each
+snoop 72 cycles after it is taken, and raise ``snp_req_ready`` one cycle in
+two (``+test=snoop_fairness``). Expect every entry ready to snoop to see at
+most ``SNOOP_ENTRIES`` other snoops before its own.
+
+**18. BIRsps ahead of an entry ready to answer.** With the lowest entry
+first and gaps in the BIRsp credit, entries 0 and 1 are ready to answer at
+the same edge and entry 0 goes. Entry 0 then takes a new BISnp, is
+answered again at the next credit, and entry 1 still waits
+(``pipeline-lowest-first-birsps``). In the handler, drive the traffic of
+case 17 with ``snp_req_ready`` high and a BIRsp credit returned every third
+cycle. Expect every entry ready to answer to see at most
+``SNOOP_ENTRIES`` - 1 other BIRsps before its own.
+
 Findings
 --------
 
@@ -692,6 +819,19 @@ Findings
   *Specification* now states, every host-queue check passes. A write may
   then wait for the issue, so the mesh must take snoops while a host write
   waits, or it deadlocks (case 15).
+- A reserve that reaches writes at once lets software take from writes
+  the credit that the read check left them. Raised while the device holds
+  reads with their credits, it deadlocks the writeback that the BIRsp
+  waits for (case 16). Writes checked against the lowest reserve since the
+  credits last admitted a read pass.
+- Lowest entry first lets an entry wait without bound whenever an output
+  runs slower than the BISnp demand, at the snoop port (case 17) and at
+  the BIRsp (case 18), because a low entry is always ready again before a
+  high one gets its turn. With turns by index, as *Specification* now
+  states under "Snoop engine", every BISnp is answered within a bound:
+  ``pipeline-turns`` passes with no limit on BISnps, and with two entries
+  an entry never waits behind more than one snoop or one BIRsp of the
+  other entry.
 - The pipeline model does not check R12 (a second BISnp to an open line)
   and has R13's queueing at stage D built in, so it covers neither case on
   its own. The message model does cover R14 (cases 2 and

@@ -24,10 +24,12 @@ messages:
 
 # pipeline model, cycle by cycle
 TWO_CREDITS := CREDITS=3 BISNP_LINES=1 HOST_BUDGET=0 BISNP_BUDGET=0
-THREE_WAYS := WAYS=3 CREDITS=4 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
+# misses folded into their responses to keep the run within five minutes
+THREE_WAYS := WAYS=3 CREDITS=4 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2 MISSES_AT_PORT=false
 NO_RESERVE := RESERVE=0 CREDITS=2 BISNP_LINES=2 HOST_BUDGET=3 BISNP_BUDGET=2
 HELD_READS := WAYS=2 ENTRIES=1 BISNP_LINES=1 RESERVE=1 CREDITS=4 HOST_BUDGET=4 BISNP_BUDGET=2 WRITEBACK_HOLD=true HELD_READS_KEEP_CREDITS=true
 TWO_QUEUES := $(HELD_READS) HOST_QUEUES=2 SPARE=1 WRITE_CREDIT=1 SPARE_CLOSE=AT_ISSUE
+TURNS_COUNTED := COUNT_TURNS=true BISNP_LINES=2 HOST_BUDGET=2 BISNP_BUDGET=0
 pipeline:
 	$(CHECK) pipeline pipeline.m stuttering pass
 	$(CHECK) pipeline-two-credits pipeline.m stuttering pass $(TWO_CREDITS)
@@ -45,6 +47,11 @@ pipeline:
 	$(CHECK) pipeline-spare-open-to-birsp pipeline.m stuttering "deadlock" $(TWO_QUEUES) SPARE_CLOSE=AT_BIRSP
 	$(CHECK) pipeline-spare-open-to-ack pipeline.m stuttering "spare rewritten before its snoop took the requester ID" $(TWO_QUEUES) SPARE_CLOSE=AT_ACK
 	$(CHECK) pipeline-snoops-behind-writes pipeline.m stuttering "deadlock" $(TWO_QUEUES) SNOOPS_WAIT_FOR_WRITES=true
+	$(CHECK) pipeline-reserve-written pipeline.m stuttering pass $(TWO_QUEUES) RESERVE_WRITTEN=2
+	$(CHECK) pipeline-reserve-raised-at-once pipeline.m stuttering "deadlock" $(TWO_QUEUES) RESERVE_WRITTEN=2 WRITE_RESERVE_LAGS=false
+	$(CHECK) pipeline-turns pipeline.m stuttering pass $(TURNS_COUNTED) BIRSP_CREDIT_GAPS=1
+	$(CHECK) pipeline-lowest-first-snoops pipeline.m stuttering "entry waits for more than ENTRIES other snoops" $(TURNS_COUNTED) TURNS=false
+	$(CHECK) pipeline-lowest-first-birsps pipeline.m stuttering "entry waits for more than ENTRIES - 1 other BIRsps" $(TURNS_COUNTED) TURNS=false BIRSP_CREDIT_GAPS=1 BISNP_BUDGET=3
 
 # longer runs, outside all: the pipeline without per-run limits, and the
 # credit check without in-flight BISnps at reserve 2

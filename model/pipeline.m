@@ -4,6 +4,10 @@ const
   WAYS : 2;
   ENTRIES : 2;
   RESERVE : 1;
+  -- a value that software may write to the reserve, and back, until arrivals stop (RESERVE for none)
+  RESERVE_WRITTEN : RESERVE;
+  -- false checks writes against the reserve as it is now, not against the write reserve
+  WRITE_RESERVE_LAGS : true;
   CREDITS : 2;
   FIFO_DEPTH : 2;
   QUEUE_DEPTH : 4;
@@ -40,7 +44,18 @@ const
   SPARE_CLOSE : AT_ISSUE;
   -- true: the mesh takes no snoop while the write queue is full
   SNOOPS_WAIT_FOR_WRITES : false;
+  -- false gives every pick among snoop entries to the lowest entry, instead of turns by index
+  TURNS : true;
+  -- 1 lets the link hold back the M2S BIRsp credit for any number of edges
+  BIRSP_CREDIT_GAPS : 0;
+  -- true counts the snoops and BIRsps of other entries while an entry waits for its own
+  COUNT_TURNS : false;
+  -- false folds a miss's snoop into its response and leaves the snoop port to hits
+  MISSES_AT_PORT : true;
   TRACKER : WAYS + SPARE;
+  -- A miss of the only entry has the snoop port to itself, so its snoop is
+  -- folded into its response there at no loss.
+  MISS_SNOOPS_WAIT : MISSES_AT_PORT & ENTRIES > 1;
 
 type
   Line : enum { LineA, LineB, LineC };
@@ -58,6 +73,10 @@ type
   FifoIndex : 0..FIFO_DEPTH - 1;
   QueueIndex : 0..QUEUE_DEPTH - 1;
   WayMask : array [Way] of boolean;
+  EntryMask : array [Entry] of boolean;
+  ReserveValue : 0..15;
+  -- the mesh's snoop ready in bit 0, and the link's BIRsp credit missing in bit 1
+  Outputs : 0..2 * BIRSP_CREDIT_GAPS + 1;
 
   HostRequest : record
     full : boolean;
@@ -104,10 +123,12 @@ var
   kind : array [Way] of Kind;
 
   -- host port (the read queue with two queues), the entry behind its head,
-  -- the write queue, and the read park
+  -- the write queue, whether its write came before the read at the port,
+  -- and the read park
   port : HostRequest;
   port_next : HostRequest;
   write_port : HostRequest;
+  write_before_read : boolean;
   last_write : boolean;
   park : HostRequest;
 
@@ -127,9 +148,16 @@ var
   queue_count : 0..QUEUE_DEPTH;
   credit : 0..CREDITS;
   promised : 0..QUEUE_DEPTH + 2;
+  reserve : ReserveValue;
+  write_reserve : ReserveValue;
 
-  -- snoop engine
+  -- snoop engine, and its turns
   snoop : array [Entry] of SnoopEntry;
+  reserved_last : Entry;
+  chosen : EntryOrNone;
+  answered_last : Entry;
+  snoops_passed : array [Entry] of 0..ENTRIES;
+  birsps_passed : array [Entry] of 0..ENTRIES - 1;
 
   -- device, and the end of new arrivals for the deadlock check
   quiet : boolean;
@@ -224,6 +252,8 @@ begin
   return n;
 end;
 
+-- Reads are checked against the reserve, writes against the lowest reserve
+-- since the last edge at which the credits would have admitted a read.
 function CreditFree(k : Kind) : boolean;
 var
   spent : 0..QUEUE_DEPTH + 2 + ENTRIES + WRITE_CREDIT;
@@ -233,9 +263,12 @@ begin
     spent := spent + BisnpsInFlight();
   end;
   if k = Read then
-    spent := spent + WRITE_CREDIT;
+    return credit > spent + WRITE_CREDIT + reserve;
   end;
-  return credit > spent + RESERVE;
+  if WRITE_RESERVE_LAGS then
+    return credit > spent + write_reserve;
+  end;
+  return credit > spent + reserve;
 end;
 
 function Admissible(r : HostRequest) : boolean;
@@ -243,8 +276,8 @@ begin
   if PARK_READS & r.kind = Read & OpenEntry(r.line) != ENTRIES then
     return false;
   end;
-  -- no read passes a waiting write to its line
-  if r.kind = Read & write_port.full then
+  -- no read passes a waiting write to its line that came before it
+  if r.kind = Read & write_port.full & write_before_read then
     if write_port.line = r.line then
       return false;
     end;
@@ -341,14 +374,55 @@ begin
   return false;
 end;
 
-function FreeEntry() : EntryOrNone;
+-- the first entry in asks above after, wrapping around to entry 0
+function Turn(asks : EntryMask; after : EntryOrNone) : EntryOrNone;
 begin
+  if TURNS then
+    for s : Entry do
+      if s > after & asks[s] then
+        return s;
+      end;
+    end;
+  end;
   for s : Entry do
-    if snoop[s].state = Free then
+    if asks[s] then
       return s;
     end;
   end;
   return ENTRIES;
+end;
+
+function FreeEntry() : EntryOrNone;
+var
+  free : EntryMask;
+begin
+  for s : Entry do
+    free[s] := snoop[s].state = Free;
+  end;
+  return Turn(free, reserved_last);
+end;
+
+function Answerable(s : Entry) : boolean;
+begin
+  return snoop[s].state = WaitWrites & !(snoop[s].flagged & !snoop[s].written)
+    & forall w : Way do !snoop[s].attached[w] end;
+end;
+
+function MissDecided() : boolean;
+begin
+  return MISS_SNOOPS_WAIT & stage_m.full & stage_m.bisnp & forall w : Way do !lookup.hit[w] end;
+end;
+
+-- The miss at the decision goes at once only while no entry is chosen.
+function MissFirst() : boolean;
+begin
+  if !MissDecided() then
+    return false;
+  end;
+  if chosen = ENTRIES | !TURNS & stage_m.entry < chosen then
+    return true;
+  end;
+  return false;
 end;
 
 function HeadFreed() : boolean;
@@ -384,6 +458,8 @@ begin
   end;
   snoop[s].flagged := false;
   snoop[s].written := false;
+  snoops_passed[s] := 0;
+  birsps_passed[s] := 0;
 end;
 
 procedure Enqueue(m : Message);
@@ -510,6 +586,7 @@ begin
   ClearRequest(port);
   ClearRequest(port_next);
   ClearRequest(write_port);
+  write_before_read := false;
   last_write := false;
   ClearRequest(park);
   for i : FifoIndex do
@@ -525,10 +602,15 @@ begin
   queue_count := 0;
   credit := CREDITS;
   promised := 0;
+  reserve := RESERVE;
+  write_reserve := RESERVE;
   for s : Entry do
     ClearEntry(s);
     device_conflict[s] := false;
   end;
+  reserved_last := ENTRIES - 1;
+  chosen := ENTRIES;
+  answered_last := ENTRIES - 1;
   for l : Line do
     outstanding[l] := false;
   end;
@@ -536,11 +618,12 @@ end;
 
 -- one clock edge
 
-ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone; ready : boolean do
+ruleset h : HostIn; b : BisnpIn; drs : WayOrNone; ndr : 0..TRACKER + ENTRIES; response : EntryOrNone; outputs : Outputs do
 rule "clock"
-  InputsLegal(h, b, drs, ndr, response, ready)
+  InputsLegal(h, b, drs, ndr, response, outputs % 2 = 1)
 ==>
 var
+  ready : boolean;
   open_before : WayMask;
   completed_now : WayMask;
   source : HostSource;
@@ -552,15 +635,23 @@ var
   fifo_read : boolean;
   new_entry : EntryOrNone;
   send : boolean;
-  issued : boolean;
-  birsp_sent : boolean;
+  waiting : EntryMask;
+  miss_first : boolean;
+  candidate : EntryOrNone;
+  issued : EntryOrNone;
+  answerable : EntryMask;
+  answered : EntryOrNone;
   any_hit : boolean;
   host : HostRequest;
   entry : EntryOrNone;
   m : Message;
+  read_credit : boolean;
 begin
+  ready := outputs % 2 = 1;
+
   -- decisions of the cycle, all on the state before the edge
   open_before := open;
+  read_credit := CreditFree(Read);
   source := ChosenHost();
   bisnp_wins := BisnpWins();
   port_parks := PortParks();
@@ -571,6 +662,26 @@ begin
   send := queue_count > 0 & credit > 0;
   if queue_count > 0 & credit = 0 then
     assert queue[0].conflict "credit promised to a host request was spent";
+  end;
+
+  -- snoop port: a miss at its decision while no entry is chosen, else the
+  -- chosen entry. With none chosen the lowest waiting entry goes, which the
+  -- handler would first register as its choice.
+  for s : Entry do
+    waiting[s] := snoop[s].state = WaitIssue;
+  end;
+  miss_first := MissFirst();
+  candidate := chosen;
+  if candidate = ENTRIES then
+    candidate := Turn(waiting, ENTRIES);
+  end;
+  issued := ENTRIES;
+  if ready then
+    if miss_first then
+      issued := stage_m.entry;
+    else
+      issued := candidate;
+    end;
   end;
 
   -- completions, matched in the cycle after their input register
@@ -607,21 +718,36 @@ begin
     end;
   end;
 
-  -- snoop issue after the ack, lowest entry first, when the mesh is ready.
-  -- A miss has no open way, so its issue is folded into its response.
-  issued := false;
-  if ready then
-    for s : Entry do
-      if !issued & snoop[s].state = WaitIssue then
-        issued := true;
-        snoop[s].state := WaitResponse;
-        for w : Way do
-          if w >= WAYS & snoop[s].hit[w] & SPARE_CLOSE = AT_ISSUE then
-            open[w] := false;
-          end;
-        end;
+  -- The next choice is made from the entries waiting before this edge: the
+  -- first above the one issued, or the lowest while none is chosen. With one
+  -- entry there is nothing to choose between, so none is kept.
+  if issued != ENTRIES & !miss_first then
+    snoop[issued].state := WaitResponse;
+    for w : Way do
+      if w >= WAYS & snoop[issued].hit[w] & SPARE_CLOSE = AT_ISSUE then
+        open[w] := false;
       end;
     end;
+    waiting[issued] := false;
+    chosen := Turn(waiting, issued);
+  elsif chosen = ENTRIES then
+    if ENTRIES > 1 then
+      chosen := Turn(waiting, ENTRIES);
+    end;
+  elsif !TURNS then
+    waiting[chosen] := false;
+    if Turn(waiting, ENTRIES) < chosen then
+      chosen := Turn(waiting, ENTRIES);
+    end;
+  end;
+  if COUNT_TURNS & issued != ENTRIES then
+    for s : Entry do
+      if s != issued & snoop[s].state = WaitIssue then
+        assert snoops_passed[s] < ENTRIES "entry waits for more than ENTRIES other snoops";
+        snoops_passed[s] := snoops_passed[s] + 1;
+      end;
+    end;
+    snoops_passed[issued] := 0;
   end;
 
   -- BIConflictAck, after a DRS completion of the same cycle
@@ -654,26 +780,40 @@ begin
     end;
   end;
 
-  -- BIRsp, lowest entry first
-  birsp_sent := false;
+  -- BIRsp, the first entry ready to answer above the one answered last
   for s : Entry do
-    if !birsp_sent & snoop[s].state = WaitWrites & !(snoop[s].flagged & !snoop[s].written) then
-      if forall w : Way do !snoop[s].attached[w] end then
-        birsp_sent := true;
-        assert outstanding[snoop[s].line] "BIRsp for a BISnp that was already answered";
-        outstanding[snoop[s].line] := false;
-        for w : Way do
-          if device_request[w] = Blocked then
-            if device_line[w] = snoop[s].line then
-              device_request[w] := Pending;
-            end;
-          end;
-          if w >= WAYS & snoop[s].hit[w] & SPARE_CLOSE = AT_BIRSP then
-            open[w] := false;
-          end;
-        end;
-        ClearEntry(s);
+    answerable[s] := Answerable(s);
+  end;
+  answered := ENTRIES;
+  if outputs < 2 then
+    answered := Turn(answerable, answered_last);
+  end;
+  if COUNT_TURNS then
+    for s : Entry do
+      if !answerable[s] then
+        birsps_passed[s] := 0;
+      elsif answered != ENTRIES & s != answered then
+        assert birsps_passed[s] < ENTRIES - 1 "entry waits for more than ENTRIES - 1 other BIRsps";
+        birsps_passed[s] := birsps_passed[s] + 1;
       end;
+    end;
+  end;
+  if answered != ENTRIES then
+    assert outstanding[snoop[answered].line] "BIRsp for a BISnp that was already answered";
+    outstanding[snoop[answered].line] := false;
+    for w : Way do
+      if device_request[w] = Blocked then
+        if device_line[w] = snoop[answered].line then
+          device_request[w] := Pending;
+        end;
+      end;
+      if w >= WAYS & snoop[answered].hit[w] & SPARE_CLOSE = AT_BIRSP then
+        open[w] := false;
+      end;
+    end;
+    ClearEntry(answered);
+    if TURNS then
+      answered_last := answered;
     end;
   end;
 
@@ -704,8 +844,10 @@ begin
         m.entry := entry;
         Enqueue(m);
         promised := promised + 1;
-      else
+      elsif !MISS_SNOOPS_WAIT | miss_first & ready then
         snoop[entry].state := WaitResponse;
+      else
+        snoop[entry].state := WaitIssue;
       end;
     else
       m.conflict := false;
@@ -793,6 +935,9 @@ begin
     port := port_next;
     ClearRequest(port_next);
   end;
+  if !port.full | !write_port.full then
+    write_before_read := false;
+  end;
 
   -- FIFO read reserves the snoop entry
   if bisnp_wins then
@@ -806,6 +951,9 @@ begin
     head.entry := new_entry;
     snoop[new_entry].state := Reserved;
     snoop[new_entry].line := fifo[0];
+    if TURNS then
+      reserved_last := new_entry;
+    end;
     for i : FifoIndex do
       if i + 1 < fifo_count then
         fifo[i] := fifo[i + 1];
@@ -843,6 +991,11 @@ begin
     FreeWayIfIdle(w);
   end;
 
+  -- write reserve
+  if read_credit | reserve < write_reserve then
+    write_reserve := reserve;
+  end;
+
   -- arrivals
   if b != NoBisnp then
     fifo[fifo_count] := BisnpLine(b);
@@ -863,11 +1016,24 @@ begin
       write_port := host;
     elsif !port.full then
       port := host;
+      write_before_read := write_port.full;
     else
       port_next := host;
     end;
   end;
 end;
+end;
+
+-- CTRL write between two edges
+rule "reserve written"
+  !quiet & RESERVE_WRITTEN != RESERVE
+==>
+begin
+  if reserve = RESERVE then
+    reserve := RESERVE_WRITTEN;
+  else
+    reserve := RESERVE;
+  end;
 end;
 
 -- Deadlock check: once arrivals stop, the pipeline must drain. A state
@@ -924,7 +1090,9 @@ cover "BIRsp held for a write in a host queue"
 cover "write passes a waiting read"
   HOST_QUEUES = 1 | port.full & stage_a.full & !stage_a.bisnp & stage_a.kind = Write;
 cover "read waits for a write to its line"
-  HOST_QUEUES = 1 | port.full & write_port.full & port.line = write_port.line;
+  HOST_QUEUES = 1 | port.full & write_port.full & port.line = write_port.line & write_before_read;
+cover "read beside a later write to its line"
+  HOST_QUEUES = 1 | port.full & write_port.full & port.line = write_port.line & !write_before_read;
 cover "write takes the spare with the set full and a read waiting"
   SPARE = 0 | valid[TRACKER - 1] & port.full & forall w : Way do valid[w] | open[w] end;
 cover "BISnp hits the spare"
@@ -935,3 +1103,13 @@ cover "write waits for the spare until the snoop's issue"
     & exists s : Entry do snoop[s].state = WaitIssue & snoop[s].hit[TRACKER - 1] end;
 cover "write passes a read held by the credit kept for writes"
   WRITE_CREDIT = 0 | port.full & write_port.full & !CreditFree(Read) & CreditFree(Write);
+cover "write admitted under a raised reserve by the write reserve"
+  RESERVE_WRITTEN <= RESERVE | !WRITE_RESERVE_LAGS | HOST_QUEUES = 1
+    | write_port.full & write_reserve < reserve & CreditFree(Write) & !(credit > promised + BisnpsInFlight() + reserve);
+cover "miss waits for the chosen entry's snoop"
+  !MISS_SNOOPS_WAIT | BISNP_LINES < 2 | exists s : Entry do snoop[s].state = WaitIssue & chosen != ENTRIES & chosen != s
+    & forall w : Way do !snoop[s].hit[w] end end;
+cover "snoop of another entry while one waits"
+  !COUNT_TURNS | exists s : Entry do snoops_passed[s] > 0 end;
+cover "BIRsp of another entry while one is ready to answer"
+  !COUNT_TURNS | exists s : Entry do birsps_passed[s] > 0 end;
