@@ -22,10 +22,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM views are typical only, so their arcs carry twice the derate.
+# The SRAM views are typical only, so their arcs carry twice the derate, and
+# their setup and hold checks grow by the same 10% (-late sets setup, -early hold).
 foreach macro {fakeram7_256x32 fakeram7_128x64 fakeregfile_32x46} {
     set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
     set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -early 1.10 -cell_check [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_check [get_lib_cells */$macro]
 }
 
 # port budgets from the mean clock arrival at the registers
