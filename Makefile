@@ -254,7 +254,7 @@ signoff-early: $$(PLACED_DEF)
 CORE_SIZE := $(shell awk '/^export CORE_SIZE/ { print $$4, $$5 }' flow/$(DESIGN).mk)
 BUMP_SOURCES := signoff/$(DESIGN).bumps.toml
 BUMP_DIE := $(shell python3 -c 'import sys; print(*(f"{float(side) + 4.32:g}" for side in sys.argv[1:]))' $(CORE_SIZE))
-BUMP_OFFSET.bih := 49.86 32.1
+BUMP_OFFSET.bih := 20.16 13.8
 BUMP_OFFSET.bih64 := 20.16 22.44
 BUMP_ARRAY := --pad 16 --pitch 54 --offset $(BUMP_OFFSET.$(DESIGN)) --stagger 29.2 27 --points 3 --point-step 6
 BUMP_ODB = $(FINAL_RESULTS)/6_final.odb
@@ -346,12 +346,11 @@ design-signoff: design-build
 	    $(MAKE) checks check-bump-sources cell-breakdown flow-hold-report lef-pins unloaded-cells \
 	    OWN_LAYOUT_NETLIST=$(abspath $(FINAL_RESULTS))/6_final.v; exit $${status:-0}
 
-# Pins against release 1.3's abstract of each design (commit a59b42e): bih
-# keeps each pin's name, edge, order along the edge and layer on its new
-# outline, and bih64, whose outline stays, every shape.
+# Pins against release 1.3's abstract of each design (commit a59b42e), on
+# the same outline: every shape stays.
 PINS_RELEASE := a59b42e:views/$(DESIGN).lef
 PINS_REFERENCE := $(BUILD)/pins-reference.lef
-PINS_COMPARE = scripts/compare_lef_pins.py $(if $(filter bih,$(DESIGN)),--sides --layers) $(PINS_REFERENCE)
+PINS_COMPARE = scripts/compare_lef_pins.py $(PINS_REFERENCE)
 
 .PHONY: lef-pins lef-pins-fails
 lef-pins: $(VIEW_DIR)/$(DESIGN).lef

@@ -214,6 +214,7 @@ $(LAYOUT_RESULTS)/%.def $(LAYOUT_RESULTS)/%.v &: $(LAYOUT_RESULTS)/%.odb
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=$*_write STAGE_ODB=$*.odb
 
 flow-floorplan: $(LAYOUT_RESULTS)/2_floorplan.def
+	$(call check_start,$<)
 flow-global-place: $(PLACED_DEF)
 flow-place: $(LAYOUT_RESULTS)/3_place.def
 	$(call check_floorplan,$<,1)
@@ -228,8 +229,9 @@ flow-eco: $(ECO_RESULTS)/6_1_fill.odb
 # CI: through global placement, then the checks that must hold there
 UNMATCHED = "WARNING STA-[0-9]+\] .*(not found|does nothing)"
 
-flow-ci: $(PLACED_DEF) $(PLACED_NETLIST)
+flow-ci: $(PLACED_DEF) $(PLACED_NETLIST) $(LAYOUT_RESULTS)/2_floorplan.def
 	! grep -E $(UNMATCHED) $(LAYOUT_LOGS)/1_synth.log $(LAYOUT_LOGS)/[23]_*.log
+	$(call check_start,$(LAYOUT_RESULTS)/2_floorplan.def)
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/flow/scripts/ci_checks.tcl RUN_LOG_NAME_STEM=3_ci_checks \
 	  STAGE_ODB=3_3_place_gp.odb
 	$(call check_floorplan,$(PLACED_DEF),0)
@@ -250,17 +252,23 @@ flow-ci-fails: $(LAYOUT_RESULTS)/3_3_place_gp.odb
 check_floorplan = $(ORFS_RUN)=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
   RUN_LOG_NAME_STEM=check_$(basename $(notdir $(1))) CHECK_DEF=$(1) CHECK_LEGAL=$(2)
 
+# The starting utilization on the floorplan: $(call check_start,DEF)
+check_start = $(ORFS_RUN)=$(LAYOUT_ROOT)/scripts/check_floorplan.tcl \
+  RUN_LOG_NAME_STEM=check_start CHECK_DEF=$(1) CHECK_LEGAL=0 CHECK_START=1
+
 LAYOUT_DEF ?= $(lastword $(wildcard $(PLACED_DEF) $(LAYOUT_RESULTS)/3_place.def))
 flow-check:
 	$(call check_floorplan,$(LAYOUT_DEF),$(if $(findstring 3_place.def,$(LAYOUT_DEF)),1,0))
 
 # The check must reject a floorplan that breaks its targets.
-flow-check-fails:
+flow-check-fails: $(LAYOUT_RESULTS)/2_floorplan.def
 	$(ORFS_RUN)=$(LAYOUT_ROOT)/tests/cases/bad_floorplan.tcl RUN_LOG_NAME_STEM=bad_floorplan \
 	  CHECK_DEF=$(LAYOUT_DEF) BAD_DEF=$(LAYOUT_RESULTS)/bad_floorplan.def
 	! $(call check_floorplan,$(LAYOUT_RESULTS)/bad_floorplan.def,0)
 	! $(call check_floorplan,$(LAYOUT_DEF),0) RUN_LOG_NAME_STEM=bad_outline CORE_SIZE="$(BAD_CORE_SIZE)"
 	grep -q "not the frozen outline" $(LAYOUT_LOGS)/bad_outline.log
+	! $(call check_start,$(LAYOUT_RESULTS)/2_floorplan.def) RUN_LOG_NAME_STEM=bad_start CORE_UTILIZATION=50
+	grep -q "utilization .* is outside 50% -1/+1" $(LAYOUT_LOGS)/bad_start.log
 
 # An outline one placement site wider than the frozen one
 BAD_CORE_SIZE = $(shell awk '/^export CORE_SIZE/ { print $$4 + 0.432, $$5 }' $(LAYOUT_ROOT)/flow/$(DESIGN).mk)

@@ -27,6 +27,20 @@ proc verdict { name problems figure } {
   }
 }
 
+proc summary {} {
+  set failed 0
+  foreach result $::results {
+    lassign $result state name figure
+    puts [format "%-4s %-12s %s" $state $name $figure]
+    if { $state == "FAIL" } {
+      incr failed
+    }
+  }
+  if { $failed > 0 } {
+    utl::error FLW 960 "$failed of [llength $::results] floorplan checks failed on $::env(CHECK_DEF)."
+  }
+}
+
 proc box_um { box } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   return [list [expr { double([$box xMin]) / $dbu }] [expr { double([$box yMin]) / $dbu }] \
@@ -69,12 +83,25 @@ if { [info exists ::env(CORE_SIZE)] } {
   }
 }
 set utilization [expr { 100.0 * ($cell_area + $macro_area) / ($core_width * $core_height) }]
+# The start, the floorplan with every flop at its scan size, must be the
+# target within a point. Placement adds port buffers, the scan_en tree,
+# spares and ties, up to four points more.
+set start [expr { [info exists ::env(CHECK_START)] && $::env(CHECK_START) }]
 set target $::env(CORE_UTILIZATION)
-if { $utilization < $target - 2 || $utilization > $target + 12 } {
-  lappend problems [format "utilization %.1f%% is outside %s%% -2/+12" $utilization $target]
+set above [expr { $start ? 1 : 4 }]
+if { $utilization < $target - 1 || $utilization > $target + $above } {
+  lappend problems [format "utilization %.1f%% is outside %s%% -1/+%d" $utilization $target $above]
 }
 verdict utilization $problems [format "core %.2f x %.2f um, %.1f%% (cells %.0f um2, macros %.0f um2)" \
   $core_width $core_height $utilization $cell_area $macro_area]
+
+# The floorplan has no chains and no legal cells yet, so only the start is
+# judged there.
+if { $start } {
+  puts "The start alone is judged on a floorplan. The other checks run on placed designs."
+  summary
+  exit
+}
 
 # Keep-outs
 # No row and no cell inside a macro's halo, and no macro near the west or
@@ -478,16 +505,6 @@ foreach layer {M1 M2 M5 M6 M7 M8 M9} {
 }
 verdict layers $problems "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), supply on [lsort [dict keys $supply_layers]]"
 
-# Summary
-set failed 0
-foreach result $results {
-  lassign $result state name figure
-  puts [format "%-4s %-12s %s" $state $name $figure]
-  if { $state == "FAIL" } {
-    incr failed
-  }
-}
-if { $failed > 0 } {
-  utl::error FLW 960 "$failed of [llength $results] floorplan checks failed on $::env(CHECK_DEF)."
-}
+summary
+
 utl::info FLW 961 "All [llength $results] floorplan checks passed on $::env(CHECK_DEF)."

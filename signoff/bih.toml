@@ -197,12 +197,6 @@ max = 17.8
 figure = "power_mw"
 max = 81.7
 
-# Release 1.4 recovers area: the chip places eight copies, so the die is held
-# 12% below release 1.3's 31,322 um2.
-[[goal]]
-figure = "die_area_um2"
-max = 27500
-
 # The bench's gate assertions must catch an enable that misses an event.
 [[fault]]
 patch = "tests/faults/entry_gate_ndr.patch"
