@@ -15,6 +15,9 @@ R47 to R56 come from a review of the area recovery of release 1.4, made by
 reading the requirements, the specification's floorplan and its
 derivation of the new outline, and the layouts of release 1.3 and of the
 new outline, with a timing session of its own on the final databases.
+R57 to R63 were found in release 1.4 by working cases through its RTL in
+simulation and by setting its targets and constraints against the
+requirements.
 Each row gives the failing case, the fix now in the specification (or why
 there is none), and the testbench run or other check that covers it. The
 models' counterexamples are described as testbench cases in *Protocol
@@ -655,3 +658,72 @@ models of the back-invalidate handler*. Testbench runs are named by their
      - low
      - Corrected, with the run named for each figure.
      - none (document)
+   * - R57
+     - A cache writes X back and keeps it (W1, held at the write head at
+       the response), the snoop then finds X dirty, and the response has
+       ``writeback`` set for the mesh's W2, sent 40 cycles later. The owed
+       count took the held W1 for the flag's writeback, and the BIRsp went
+       once W1 completed, ahead of W2's data.
+     - high
+     - The BIRsp waits for every write of the line taken before the
+       response's edge and for the flagged writeback. A write taken at the
+       response's own edge is the flagged writeback, owed once, and the
+       mesh sends no other write of the line in that cycle.
+     - ``conflicts`` (also alone as ``writeback_order``), ``mixed``
+   * - R58
+     - ``CTRL.reserve`` at 1, seven snooped lines with four reads each held
+       by the device with their M2S Req credits, 4 credits left. Software
+       writes 15, and every snoop finds its line dirty. Each writeback
+       needed more than 15 credits, none was forwarded, no BIRsp went and
+       the device returned no credit: a deadlock.
+     - high
+     - Writes are checked against a write reserve, the lowest value that
+       the reserve has held since the last cycle in which the credits
+       would have admitted a read, so no write of the reserve takes from
+       writes the credit that reads left them.
+     - ``limits`` (reserve raised, lowered and written at random, and the
+       write reserve's thresholds), model run ``pipeline-reserve-written``
+   * - R59
+     - Ten writes of X, then a read of X, while the mesh keeps offering
+       writes of X: the read was held by every write of X in the queue,
+       later ones too, and waited 3,000 cycles.
+     - medium
+     - Each queued write counts the reads received ahead of it and still
+       queued, and only a write with none ahead holds a read, so a read
+       waits only for the writes of its line received before it.
+     - ``limits`` (also alone as ``read_behind_writes``), model run
+       ``pipeline-host-queues``
+   * - R60
+     - With the snoop port ready one cycle in two, or a BIRsp credit one
+       cycle in three, and the FIFO kept full of misses, the lowest index
+       went first at the snoop port, the BIRsp and the reservation, and an
+       entry near the top waited the whole run (7,956 cycles).
+     - high
+     - Entries take turns by index at the reservation, the snoop port, the
+       conflict table and the BIRsp, each turn starting above the last one
+       served, so every entry's wait is bounded by the entry count.
+     - ``limits`` (also alone as ``snoop_fairness``)
+   * - R61
+     - The rate goal was judged on sequential lines alone, while the
+       requirement names no address pattern. The 257-line stride and
+       random lines run below one message per cycle.
+     - medium
+     - The limits carry goals of 1,000 on the stride and on random lines
+       at 25%, 50% and 75%. They are missed, because the in-order read
+       queue stops behind a read to a full set, and stand on the pending
+       list.
+     - sign-off ``goals``
+   * - R62
+     - Release 1.4's core held 54.9% to 55.4% at scan size against the
+       required start of 48%, and the floorplan check took 46% to 60%.
+     - medium
+     - The outline is release 1.3's again, 48.5% at the floorplan, and the
+       check holds the start to 48% within a point.
+     - ``make flow-ci`` (start on the floorplan), ``make flow-check-fails``
+   * - R63
+     - The SRAM derate scaled the macros' delays only. Their setup and hold
+       checks stayed at the typical views' 50 ps.
+     - medium
+     - The checks carry the same 10% (``-cell_check``, early and late) in
+       both modes, 55 ps.
+     - sign-off ``slack`` (library hold time 55 ps at the SRAM pins)

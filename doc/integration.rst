@@ -6,10 +6,10 @@ times on the chip. A derivative with 64 snoop entries, ``bih64``, can take
 the place of ``bih`` at ports that need the higher BISnp rate, and the
 section on it gives what differs. Its west edge faces the port's link layer, its east edge
 the mesh stop and its north edge the register bus, and the south edge has
-no pins. From release 1.4 the outline is a die of 201.744 x 136.080 um
-with a core of 197.424 x 131.760 um, long edges north and south (216.432 x
-144.720 um in releases 1.0 to 1.3), and the section on release 1.4 gives
-what changed for the chip. The macro's ports,
+no pins. The outline is a die of 216.432 x 144.720 um with a core of
+212.112 x 140.400 um, long edges north and south, as in releases 1.0 to
+1.3, and the section on release 1.5 gives what changed for the chip. The
+macro's ports,
 message fields, registers and ordering rules are in *Interface of the
 back-invalidate handler*, and its design, floorplan and budgets in the
 specification, *Back-invalidate handler*.
@@ -38,9 +38,7 @@ block's own tracks, which start at the die's lower left corner: M4 at y =
 0.012 + 0.048k um, M6 at y = 0.016 + 0.064k um and M5 at x = 0.012 +
 0.048k um. Place the block so that these fall on the chip's tracks, which
 for the west and east edges means an origin on a multiple of 0.192 um in
-y. From release 1.4, 265 M6 pins on the west edge and 218 on the east
-stand on the track next to another M6 pin, so the wire to each such pin
-must arrive on the pin's own track, with no jog or via beside the pin.
+y.
 
 .. list-table::
    :header-rows: 1
@@ -137,7 +135,7 @@ clock at the same time as the neighbours' registers that the port budgets
 assume, that is, the chip must balance its own registers at the link layer
 and the mesh stop to the block's mean register arrival. The views give
 the block's insertion delay from the clock pin at each corner (release
-1.4's views, read by ``scripts/liberty_ports.py`` at 20 ps transitions):
+1.5's views, read by ``scripts/liberty_ports.py`` at 20 ps transitions):
 
 .. list-table::
    :header-rows: 1
@@ -147,13 +145,13 @@ the block's insertion delay from the clock pin at each corner (release
      - Typical (TT, 0.70 V, 25 C)
      - Fast (FF, 0.77 V, 0 C)
    * - ``clk_core``, earliest to latest register
-     - 274.7 to 380.1 ps
-     - 197.5 to 271.0 ps
-     - 150.6 to 208.8 ps
+     - 273.6 to 362.8 ps
+     - 197.1 to 257.7 ps
+     - 150.1 to 199.8 ps
    * - ``clk_reg``, earliest to latest register
-     - 79.3 to 93.9 ps
-     - 61.2 to 70.3 ps
-     - 49.9 to 56.7 ps
+     - 70.4 to 81.8 ps
+     - 53.0 to 60.9 ps
+     - 42.5 to 48.6 ps
 
 Both clocks must run while their reset is asserted, and each reset pin must
 stay low for at least 3 cycles of its clock (``rst_reg_n`` also for at least
@@ -198,10 +196,14 @@ The handler works only if its neighbours keep these rules, which
   from the one sent, though never a read ahead of an earlier write to its
   line.
 - Take snoops without waiting for the handler to take a host request.
-- Answer every snoop within 500 cycles. When a snoop finds a dirty line,
-  send the line's writeback as a host write first and then the response
-  with ``writeback`` set. Set it also when the line was already evicted
-  but its writeback has not yet been taken by the host port.
+- Answer every snoop within 1,000 cycles. When a snoop finds a dirty line,
+  send the line's writeback as a host write first and then the response.
+  Set ``writeback`` in the response as *Interface* defines the field, also
+  when the line was already evicted but its writeback has not yet been
+  taken by the host port. In the cycle in which a response with
+  ``writeback`` set is sent, send no write of that line other than the
+  flagged writeback, because the handler takes such a write as the
+  flagged one.
 - Let a snoop take effect after every read fill delivered before it.
 - Never send host opcode ``4'hF``.
 - Expect the mesh stop not to be reset with the core. Responses to snoops
@@ -212,7 +214,8 @@ The handler works only if its neighbours keep these rules, which
 **Register bus.** Use the four-phase handshake on ``clk_reg``, keep the
 request, address and data stable until ``reg_ack`` rises, and start a new
 access only after ``reg_ack`` has fallen. ``CTRL.reserve`` takes 1 to
-15, and a write of 0 stores 1.
+15, and a write of 0 stores 1. It may be changed at any time, also while
+the device holds reads with their credits.
 
 Power
 -----
@@ -226,13 +229,13 @@ register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
 On the bench's sustained workload at 800 MHz and the typical corner, the
-rec-15 sign-off of release 1.4 gives 79.41 mW (rec-12 of release 1.3:
-79.60 mW). The SRAMs and register files count for 63.92 mW of it at their
-fixed figures, and of the rest 5.32 mW is in flops, 7.55 mW in logic and
-2.63 mW in the clock trees. Release 1.0 drew 83.8 mW (route-10). Leakage
-is 2.29 mW at the slow corner, 2.09 mW at the typical and 2.08 mW at the
-fast one (``make flow-leakage`` on rec-15's database), with no leakage for
-the memories, whose views give none.
+rec-16 sign-off of release 1.5 gives 79.68 mW. The SRAMs and register
+files count for 63.92 mW of it at their fixed figures, and of the rest
+5.46 mW is in flops, 7.54 mW in logic and 2.77 mW in the clock trees.
+Release 1.0 drew 83.8 mW (route-10). Leakage is 2.29 mW at the slow
+corner, 2.09 mW at the typical and 2.08 mW at the fast one (``make
+flow-leakage`` on rec-16's database), with no leakage for the memories,
+whose views give none.
 
 Assumed bump array
 ------------------
@@ -248,27 +251,22 @@ with the supply fed at an assumed array of bumps over the block:
   the die feeds only the points that land on the block's straps.
 
 Where the array falls over the block is not known either, so we moved it
-over its whole period and sign off at the worst place found. On the die of
-release 1.4 the VDD pads are then centred at (49.86 + 54i, 32.1 + 54j) um
-and the VSS pads at (79.06 + 54i, 59.1 + 54j) um from the die's lower left
-corner, and 6 VDD and 12 VSS pads reach the block's straps. The top row of
-VDD pads is centred 4 um beyond the north edge, and none of its points
-reaches a strap, so the BISnp FIFO's register files, which draw 5.4 mW
-each against the north edge, are fed from the row at y = 86.1 um. The
-block reads 2.43% (17.0 mV) on VDD there, at the address FIFO's register
-file, and 1.14% (8.0 mV) on VSS, so 4 mV of the 21 mV limit is left
-(rec-15). Release 1.3's worst place, VDD pads at (20.16, 13.8) um, read
-1.28% on VDD and 1.95% on VSS on run area-3's layout of the new die. On the die of releases 1.0
-to 1.3 the worst place had the VSS pads beyond the north edge instead,
-and release 1.3 read 2.43% on VSS there (rec-12).
+over its whole period and sign off at the worst place found. There the VDD
+pads are centred at (20.16 + 54i, 13.8 + 54j) um and the VSS pads at
+(49.36 + 54i, 40.8 + 54j) um from the die's lower left corner. The top row
+of VSS pads is then centred 4 um beyond the north edge, and none of its
+points reaches a strap, so the nearest VSS pad is 40 um from the BISnp
+FIFO's register files, which draw 5.4 mW each against the north edge.
+The block reads 1.30% (9.1 mV) on VDD and 2.44% (17.1 mV) on VSS there, at
+the address FIFO's register file, so 3.9 mV of the 21 mV limit is left
+(rec-16).
 
 The chip may therefore place the block at any offset to its bumps, as long
 as the bumps are at least this dense and each pad reaches the M9 straps
 under it. The M9 straps run at 5.4 um, so every such pad covers two or
 three straps of its rail. ``signoff/bih.bumps.toml`` holds the feed points,
-written by ``make bump-sources``, and the run records *Bump alignment and
-the grid at the north edge* and *Area recovery for release 1.4* give the
-alignments we tried.
+written by ``make bump-sources``, and the run record *Bump alignment and
+the grid at the north edge* gives the alignments we tried.
 
 Pass-through
 ------------
@@ -282,16 +280,16 @@ qualifier bit. Their flops are on our scan chains.
 Scan
 ----
 
-The block has 17 mux-D scan chains of its 12,569 flops, stitched by
+The block has 17 mux-D scan chains of its 12,620 flops, stitched by
 placement and then ordered within each chain by clock arrival. Chains 0 to
-15 are on ``clk_core``, with 781 or 782 flops each, and chain 16 is on
+15 are on ``clk_core``, with 784 or 785 flops each, and chain 16 is on
 ``clk_reg`` with 66 flops. Their ports
 are ``scan_in[i]`` and ``scan_out[i]`` on the north edge. ``scan_en``
 selects shift and is also the clock gates' test enable, so the chip must
 hold it low in functional operation. Shift runs both clocks at 100 MHz,
-so a load takes 782 cycles, 7.8 us. The ASAP7 scan flop has only an
+so a load takes 785 cycles, 7.9 us. The ASAP7 scan flop has only an
 inverted output, so the data inverts from flop to flop along a chain, and
-a chain of 781 flops inverts from ``scan_in`` to ``scan_out``. In the RTL
+a chain of 785 flops inverts from ``scan_in`` to ``scan_out``. In the RTL
 the scan outputs are tied low, and only the delivered netlist has the
 chains, whose order the flow writes to
 ``build/flow/reports/scan_chains.txt``.
@@ -347,24 +345,24 @@ netlists' top modules differ and each netlist has only its top module.
   the longer edges. The layer of a west or east pin may differ from its
   layer in ``bih``, and ``clk_core`` stands 3.4 um west of the north
   edge's centre. ``make DESIGN=bih64 lef-pins`` compares the abstract with
-  release 1.2's ``bih`` abstract by name, edge and order.
+  release 1.3's ``bih64`` abstract, shape for shape.
 - **Registers.** ``ID`` reads ``0xB1C1_0101`` in place of
   ``0xB1C0_0101``, and ``STATUS[23:16]`` counts up to 64 snoop entries in
   use. Snoop entry IDs are 0 to 63.
 - **Timing.** The port budgets, the zero minimum delays and the rule that
   the chip balances the neighbours to the block's mean register arrival
-  are ``bih``'s. Release 1.4's views give ``clk_core``'s insertion delay as
-  288.9 to 404.7 ps at slow, 206.9 to 283.2 ps at typical and 159.2 to
-  216.4 ps at fast (``bih``: 274.7 to 380.1, 197.5 to 271.0 and 150.6 to
-  208.8 ps), so the chip balances the neighbours of a ``bih64`` port to a
-  mean arrival about 20 ps later than at a ``bih`` port.
-- **Power and drop.** On the workload at TT the block draws 80.4 mW, of
-  which 16.5 mW is logic and 63.9 mW the memories' fixed figures. The
-  static drop is 1.23% on ``VDD`` and 2.60% on ``VSS`` at the worst
+  are ``bih``'s. Release 1.5's views give ``clk_core``'s insertion delay as
+  274.2 to 365.6 ps at slow, 195.5 to 256.7 ps at typical and 149.7 to
+  197.8 ps at fast (``bih``: 273.6 to 362.8, 197.1 to 257.7 and 150.1 to
+  199.8 ps), so the chip balances the neighbours of a ``bih64`` port to
+  about the same mean arrival as at a ``bih`` port.
+- **Power and drop.** On the workload at TT the block draws 80.0 mW, of
+  which 16.1 mW is logic and 63.9 mW the memories' fixed figures. The
+  static drop is 1.22% on ``VDD`` and 2.57% on ``VSS`` at the worst
   alignment found of the same assumed bump array, whose pads then stand at
   (20.16 + 54i, 22.44 + 54j) um for ``VDD`` and (49.36 + 54i, 49.44 + 54j)
   um for ``VSS`` (``signoff/bih64.bumps.toml``).
-- **Scan.** 17 chains of 14,281 flops in all, 16 of 888 or 889 flops and
+- **Scan.** 17 chains of 14,332 flops in all, 16 of 891 or 892 flops and
   one of 66, behind the same ports. ATPG patterns are made from ``bih64``'s
   netlist.
 - **Views.** Take ``views/bih64.lef``, ``views/bih64_slow.lib``,
@@ -374,40 +372,45 @@ netlists' top modules differ and each netlist has only its top module.
   into ``build/bih64/views``. The views are made as ``bih``'s are, and the
   slow view carries the derate on clock-to-output as ``bih``'s does.
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of both designs from revision 1.5's RTL. The
+ports, messages, registers, fixed latencies, budgets, supply pins and
+``ID`` values are release 1.4's. For the chip it changes these things.
+
+- ``bih`` is back in the slot of releases 1.0 to 1.3, a die of 216.432 x
+  144.720 um (31,322 um2), and its pins equal release 1.3's abstract shape
+  for shape, as ``bih64``'s do (``make lef-pins``). The neighbouring-track
+  M6 pins of release 1.4 are gone.
+- The mesh stop's writeback duty is exact at the response's own cycle. A
+  write of a line that the mesh sends in the cycle in which it sends that
+  line's snoop response with ``writeback`` set is taken as the flagged
+  writeback (*Interface*, "Snoop response"), so in that cycle the mesh
+  sends no other write of the line, as under Neighbours' duties.
+- ``CTRL.reserve`` may be written at any time, and a raise can no longer
+  stop writebacks while the device holds reads with their credits.
+- The handler serves its snoop entries in turn, so under a slow mesh or
+  link every BISnp is answered within a bound (*Interface*, "Where
+  requests meet"). A read is no longer held by writes of its line received
+  after it.
+- On the workload at TT ``bih`` draws 79.68 mW, of which 15.76 mW is
+  logic, and ``bih64`` 80.01 mW (16.11 mW). The static drop at the worst
+  alignment of the assumed bump array, 2.44% and 2.57% on ``VSS``, is
+  given under Assumed bump array and under The 64-entry derivative.
+- ``bih`` has 12,620 flops and ``bih64`` 14,332, 51 more each from the
+  repairs of release 1.5.
+- The scan chains keep their count and are stitched anew by place, so
+  ATPG patterns must be made from the release 1.5 netlists.
+- Take every view of both designs anew: the abstract from ``views/`` and
+  the rest from ``make views``.
+
 Release 1.4
 -----------
 
-Release 1.4 gives ``bih`` a smaller slot with the same function, ports,
-budgets, supply pins and ``ID`` (``0xB1C0_0101``). ``bih64`` keeps its
-outline, pins, abstract and synthesized netlist; a fix to the scan
-reorder, which had left one buffer without a load in ``bih``, moved its
-cells after the tree, so its timing views, netlists, GDS and scan chain
-order are new and must be taken again (setup +42.1 ps, hold +3.7 ps at FF,
-80.42 mW). For the chip, ``bih`` changes in these ways.
-
-- The die is 201.744 x 136.080 um (27,453 um2) with a core of 197.424 x
-  131.760 um, in place of 216.432 x 144.720 um (31,322 um2). Eight copies
-  free 31,096 um2.
-- Every pin keeps its name, edge, order along the edge and layer, and the
-  positions follow the shorter edges: west and east pins within 2.16 um to
-  133.92 um of the south edge, north pins from x = 89.6 to 195.4 um. Bit i
-  of each pass-through direction still enters and leaves at the same
-  height. Some M6 pins now stand on neighbouring tracks, as given under
-  Pins, and ``make lef-pins`` compares the abstract with release 1.3's.
-- On the workload at TT the block draws 79.41 mW, of which 15.49 mW is
-  logic (release 1.3: 79.60 and 15.69 mW). The static drop at the worst
-  alignment of the assumed bump array on the new die is 2.43% on ``VDD``
-  and 1.14% on ``VSS``, as given under Assumed bump array.
-- The port registers arrive within 47.8 ps of their mean at SS (40.8 ps
-  in release 1.3), against the 62.5 ps that the budgets allow. The slow
-  view's mean insertion delay of ``clk_core`` is 327.4 ps against 327.3
-  ps, so the neighbours stay balanced as before; the spread from earliest
-  to latest register is 274.7 to 380.1 ps against 279.6 to 375.0 ps.
-- The scan chains keep their count and lengths but are stitched anew by
-  place, so ATPG patterns must be made from the release 1.4 netlist. The
-  spare cells keep their kinds and number at new places.
-- Take every view anew: the abstract from ``views/`` and the rest from
-  ``make views``.
+Release 1.4 put ``bih`` into a smaller slot, a die of 201.744 x 136.080 um,
+with the same function, pins in the same order and on the same layers, and
+the same budgets. Release 1.5 returns to the slot of release 1.3.
 
 Release 1.3
 -----------

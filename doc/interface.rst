@@ -9,13 +9,16 @@ requests can meet on one line, set, entry, channel or cycle. Bit ranges are
 inclusive, and a field marked *reserved* is driven as zero and ignored on
 input.
 
-This is revision 1.3 of the interface. Its ports, messages, registers,
-latencies and duties are those of revision 1.1, so an integrator of release
-1.1 changes nothing for releases 1.2 and 1.3 of ``bih``. Revision 1.3 adds
-``bih64``, which has 64 snoop entries in place of 48 and otherwise this
-interface, with its own ``ID`` value so that software can tell the two
-apart. Snoop entry IDs are then 0 to 63, and every other ID in a BISnp
-response or BIConflictAck is one that no entry has.
+This is revision 1.5 of the interface. Its ports, messages, registers and
+latencies are those of revision 1.1, and ``bih64`` of revision 1.3 has 64
+snoop entries in place of 48 and otherwise this interface, with its own
+``ID`` value so that software can tell the two apart. Snoop entry IDs are
+then 0 to 63, and every other ID in a BISnp response or BIConflictAck is
+one that no entry has. Revision 1.5 makes four rules exact: the writes
+that a response with ``writeback`` set holds the BIRsp for, with the
+mesh's duty in the response's own cycle, the write reserve that a write of
+``CTRL.reserve`` leaves to writes, a read waiting only for earlier writes
+of its line, and the turns that snoop entries take.
 
 Clocks and resets
 -----------------
@@ -430,9 +433,12 @@ Snoop response (``snp_rsp_data``, 24 bits)
    * - 9
      - ``writeback``
      - 1 when the mesh has a writeback of the line for ``host_req`` that
-       the handler had not yet accepted (``host_req_wr_ready`` low) when
-       the mesh sent this response: a snoop that found the line dirty, or
-       an eviction still waiting at the port
+       the handler had not taken before the edge that samples this
+       response: a snoop that found the line dirty, or an eviction still
+       waiting at the port. A write of the line that the handler takes at
+       that same edge is the writeback that the flag names. In the cycle
+       in which the mesh sends a response with ``writeback`` set, a write
+       of that line that it sends must therefore be the flagged writeback.
    * - 23:10
      - reserved
      -
@@ -504,10 +510,15 @@ while the BISnp's line is open, and when the BISnp collides with it and its
 completion has not arrived by the decision. The BIRsp thus waits for the
 completion of a colliding write whichever of ack and completion comes
 first, since the device has not yet stored the data that the host caches
-gave up. When the response has ``writeback`` set,
-the BIRsp also waits until at least one write has been attached to the
-BISnp and has completed, so the device never gets the BIRsp ahead of the
-dirty data, however long the writeback waits in the handler's ingress.
+gave up. The BIRsp also waits for the writes of the line that the handler
+holds between the port and stage A at the edge that samples the response,
+and, when the response has ``writeback`` set, for the flagged writeback. A
+write of the line taken at that edge is waited for once, as the flagged
+writeback when the flag is set. With the flag set and no such write, the
+BIRsp waits for the next write of the line that the handler takes. Each
+of these writes must be attached to the BISnp and complete, so the device
+never gets the BIRsp ahead of the dirty data, however long the writeback
+waits in the handler's ingress.
 
 **Pipeline order.** Host requests and BISnps enter one pipeline, one message
 per cycle. Host reads and host writes wait in two queues, each in the order
@@ -583,15 +594,24 @@ Where requests meet
    * - Host write to a line with an open BISnp
      - Never held for the BISnp. It is forwarded as usual and attached to
        the BISnp, whose BIRsp waits for the write's NDR completion.
-   * - Snoop response with ``writeback`` set arriving before the writeback
-       has entered the pipeline (it may wait for a free way or a credit)
-     - The BIRsp waits until the write has been attached and has completed.
-   * - Snoop response (``writeback`` clear) while a host write to the same
-       line has been accepted at the port but has not yet entered the
-       pipeline
+   * - Snoop response with ``writeback`` set, the writeback not yet taken
+       at the port
+     - The BIRsp waits until the next write of the line that the port
+       takes has been attached and has completed, and also for the writes
+       of the next row.
+   * - Snoop response while host writes to the same line, taken at the
+       port before the response's edge, have not yet entered the pipeline
+       (they may wait for a free way or a credit)
      - The handler compares the response's line with every write it holds
-       between the port and stage A. On a match the BIRsp waits until that
-       write has been attached and has completed, as for ``writeback``.
+       between the port and stage A. The BIRsp waits until each matching
+       write has been attached and has completed, whatever the
+       ``writeback`` bit.
+   * - Snoop response sampled at the edge at which the port takes a write
+       of its line
+     - The BIRsp waits until the write has been attached and has
+       completed, and counts it once. With ``writeback`` set it is the
+       flagged writeback, so no later write is waited for. With
+       ``writeback`` clear it is held as in the row above.
    * - Host write to an open line entering stage A at the edge at which that
        line's BIRsp is sent
      - Not attached: the BISnp is answered, and the write is forwarded as
@@ -629,8 +649,9 @@ Where requests meet
      - Waits. The reserve (``CTRL.reserve``, 2 after reset) is kept for
        BIConflicts, and one credit above it for writes. Credits promised to
        requests and BIConflicts already in the pipeline count as spent.
-   * - Host write with M2S Req credits at or below the reserve
-     - Waits, counting promised credits as for a read.
+   * - Host write with M2S Req credits at or below the write reserve
+     - Waits, counting promised credits as for a read. The write reserve
+       is described with ``CTRL`` under Registers.
    * - Host read received after a host write to the same line that has not
        yet entered the pipeline
      - Waits until the write has entered.
@@ -648,6 +669,10 @@ Where requests meet
    * - BISnp with no snoop entry free
      - Waits at the FIFO head. Entries are reserved when a BISnp leaves the
        FIFO, so a BISnp that has left the FIFO always has one.
+   * - BISnp leaving the FIFO while several snoop entries are free
+     - It reserves the first free entry above the entry reserved last,
+       wrapping around from the highest entry to entry 0. The first BISnp
+       after a core reset reserves entry 0.
    * - Completion of a colliding entry between the lookup's read and its
        decision
      - Counts as completion first.
@@ -672,7 +697,25 @@ Where requests meet
      - Never. The free-way search treats every way that a BISnp between
        its read and its decision may hit as taken.
    * - Several snoop entries ready to snoop, or to answer
-     - The lowest index goes first.
+     - They take turns by entry index. A BIRsp goes to the first entry
+       ready to answer above the entry of the last BIRsp, wrapping around
+       to entry 0. The next entry to snoop is chosen in the cycle in which
+       the previous snoop is issued, as the first entry then ready above
+       it, and keeps its turn until its own snoop is issued. While no entry
+       is chosen, the lowest ready entry is chosen, and a miss is issued in
+       its decision cycle. After a core reset every turn starts at entry 0.
+       Once an entry is ready to snoop, at most ``SNOOP_ENTRIES`` snoops of
+       other entries are issued before its own. An entry whose response
+       was sampled at edge R, with no write holding its BIRsp, sees at most
+       ``SNOOP_ENTRIES`` - 1 other BIRsps driven from R + 2 before its own.
+       Both bounds hold whatever the rates of ``snp_req_ready`` and of
+       BIRsp credits.
+   * - Several hits whose completions came first, each waiting for its
+       conflict table row
+     - Rows are read one at a time, each for the first waiting entry above
+       the one read last. Once an entry waits, the row in hand and at most
+       ``SNOOP_ENTRIES`` - 1 other rows are read before its own, and the
+       entry is then ready to snoop.
    * - Snoop responses for the same entry twice
      - The second finds the entry not waiting and is an error.
 
@@ -690,10 +733,14 @@ Credits
      - One credit returned per BISnp read from the FIFO.
    * - S2M NDR
      - 8
-     - One credit returned in the cycle after each NDR message is taken.
+     - One credit per message. ``crd`` is high in the second cycle after the
+       one in which the message is valid, or later while the initial credits
+       are still being returned.
    * - S2M DRS
      - 8
-     - One credit returned in the cycle after each DRS tag is taken.
+     - One credit per message. ``crd`` is high in the second cycle after the
+       one in which the message is valid, or later while the initial credits
+       are still being returned.
    * - M2S Req
      - up to 32
      - Counter starts at zero, one added per ``m2s_req_crd`` cycle, one
@@ -702,8 +749,9 @@ Credits
      - up to 32
      - As for M2S Req.
 
-After the core reset is released, the handler waits 8 cycles and then
-returns its initial receive credits one per cycle on each of its three
+After the core reset is released, the handler waits 8 cycles, counting the
+cycle in which it leaves reset, so its first credit is high 7 cycles after
+``snp_rsp_ready`` first rises. It then returns its initial receive credits one per cycle on each of its three
 receive channels (32 on BISnp, 8 on NDR and 8 on DRS). The link layer must
 do the same for M2S Req and M2S BIRsp, because its own synchronizer can
 release a cycle apart from the handler's.
@@ -712,7 +760,9 @@ Errors
 ------
 
 Each error drops the message without any change of state, sets its sticky
-bit in ``ERR_STATUS`` and, if no error is captured yet, fills ``ERR_CAPTURE``.
+bit in ``ERR_STATUS`` and, if no error is captured yet, fills ``ERR_CAPTURE``
+(of errors in one cycle, the lowest-numbered). An NDR or DRS message dropped
+as an error still returns its credit.
 
 .. list-table::
    :header-rows: 1
@@ -786,7 +836,14 @@ other address reads as zero and ignores writes. All registers live in the
      - ``0x0000_0002``
      - [3:0] ``reserve``: M2S Req credits kept for BIConflicts (1 to 15; a write of 0 stores 1, because with no reserve a
        device that holds reads with their credits could starve the
-       BIConflicts).
+       BIConflicts). Reads are checked against this value. Writes are
+       checked against the write reserve, the lowest value that
+       ``reserve`` has held since the last cycle in which the credits
+       would have admitted a read. A lowered value reaches writes in the
+       next cycle, and a raised one only once the credits in hand exceed
+       it plus one plus those promised. The field may be written at any
+       time, and no value takes from writes the credit that reads left
+       them.
        Other bits read as zero.
    * - ``0x0008``
      - ``STATUS``
@@ -805,7 +862,9 @@ other address reads as zero and ignores writes. All registers live in the
      - RO
      - 0
      - [15:0] captured value, [18:16] the error's bit number, [31] valid.
-       Cleared when ``ERR_STATUS`` becomes zero.
+       Cleared when ``ERR_STATUS`` becomes zero. An error in the cycle in
+       which a write clears the last set bit keeps its bit set, and
+       ``ERR_CAPTURE`` keeps its value.
    * - ``0x0014``
      - ``DROP_COUNT``
      - RO
@@ -816,7 +875,8 @@ other address reads as zero and ignores writes. All registers live in the
      - ``BISNP_COUNT``
      - RO
      - 0
-     - BISnps taken, wrapping
+     - BISnps written into the FIFO (not one dropped as ``bisnp_over``),
+       wrapping
    * - ``0x001C``
      - ``CONFLICT_COUNT``
      - RO
@@ -837,10 +897,10 @@ snoop is issued. BISnps and host requests are taken as usual, and
 ``STATUS[24]`` is high for exactly the quiet time. The mesh stop's longest
 snoop delay, from a snoop to its response, must be under 1,000 cycles.
 The quiet time is the 1,024 cycles from the one in which the handler
-leaves reset, the cycle before ``snp_rsp_ready`` first rises. A response
-sampled in any of them is dropped, and the first snoop is issued in the
-cycle after the last one, so it appears at the port 1,024 cycles after
-``snp_rsp_ready`` first rises. Release 1.0 had a quiet time of 512 cycles and a bound
+leaves reset, the cycle before ``snp_rsp_ready`` first rises. A snoop
+response sampled at the edge at which ``snp_rsp_ready`` first rises, or at
+any of the 1,022 edges after it, is dropped, and the first snoop appears at
+the port 1,024 cycles after ``snp_rsp_ready`` first rises. Release 1.0 had a quiet time of 512 cycles and a bound
 of 500. A register access that the handler accepted before the core reset
 completes with the data that it read before the reset. A new access waits
 until the core reset has been released. The handler accepts an access in
@@ -851,7 +911,9 @@ after it leaves the access to complete with pre-reset data.
 
 **Register reset alone.** The ``clk_reg`` side of the register port clears:
 ``reg_ack`` and ``reg_rdata`` go low, and no access starts while it is
-asserted. The core-side handshake flops are reset by this reset,
+asserted. The bus may raise ``reg_req`` in any ``clk_reg`` cycle after
+``rst_reg_n`` rises, and the access starts once the synchronized reset has
+released. The core-side handshake flops are reset by this reset,
 synchronized into ``clk_core``, so an access in flight is dropped and its
 write may or may not have taken effect. Nothing else changes.
 
@@ -878,9 +940,9 @@ Neighbours' duties
   so that no response to a snoop sent before a core reset arrives after
   the quiet time. When a snoop finds a
   dirty line, the mesh first sends the line's writeback as a host write.
-  It sets ``writeback`` in the response whenever it has sent a writeback of
-  the line that the handler had not yet accepted when the response is sent. A snoop takes effect after any
-  read fill that the mesh delivered before it.
+  It sets ``writeback`` in the response, and sends writes of the line in
+  the response's cycle, as that field's description states. A snoop takes
+  effect after any read fill that the mesh delivered before it.
 - The mesh takes snoops without waiting for the handler to take a host
   request, because a write that waits for the spare entry may wait for a
   snoop's issue.

@@ -15,13 +15,18 @@ handler*. That document is binding for the RTL and the testbench, and this
 one does not repeat it. Its sections are cited by name, as in *Interface*,
 "Where requests meet".
 
-This is revision 1.4 of the specification. It keeps the function of
+This is revision 1.5 of the specification. It keeps the function of
 revision 1.2, which gates the clocks of the tracker's ``valid`` and ``open``
 bits, its entry count and the snoop entries' state, and ``bih64`` of
 revision 1.3, a derivative with 64 snoop entries on an outline of its own,
-described under The 64-entry derivative. It gives ``bih`` a smaller
-outline, derived under Area recovery. The releases built from each
-revision are listed under Releases.
+described under The 64-entry derivative. Revision 1.5 sets four rules: a
+response with ``writeback`` set holds the BIRsp for every write of its
+line held at the response and for the flagged writeback, writes keep the
+credit that reads left them whenever ``CTRL.reserve`` is written, a read
+waits only for the writes of its line received before it, and snoop
+entries take turns by index. ``bih`` keeps the outline that the starting
+utilization of 48% gave. The releases built from each revision are listed
+under Releases.
 
 Normal operation
 ----------------
@@ -67,18 +72,24 @@ fetch the line that the device is taking back. A host write to an open line
 is a writeback that the snoop may depend on. It is forwarded as usual and
 attached to the BISnp, whose BIRsp then waits for the write's NDR
 completion. A mesh that finds the line dirty sends its writeback first and
-then a response with ``writeback`` set. Such a response also holds the
-BIRsp until a write has been attached and has completed, which covers a
-writeback still waiting in ingress for a way or a credit. A host write that
-the BISnp collides with, and that has not completed by the decision, is
-attached in the same way, whichever of ack and completion comes first. The
-device thus sees the data before the BIRsp.
+then a response, with ``writeback`` set when the port has not taken that
+writeback before the response. The BIRsp waits for the writes of the line
+that the handler holds at the response and, with the flag, for the
+flagged writeback, each attached and completed (*Interface*, "Normal
+operation"). This covers a writeback still waiting in ingress for a way
+or a credit, and a line with two writes in flight, as when a cache writes
+it back, keeps it and dirties it again before the snoop. A host write
+that the BISnp collides with, and that has not completed by the decision,
+is attached in the same way, whichever of ack and completion comes first.
+The device thus sees the data before the BIRsp.
 
 **Reads and writes apart.** Host reads and host writes wait in two queues,
 and each kind has its own ready on the host port. A read that waits for a
 way or a credit therefore never stops a write. A write whose set is full
 takes the tracker's write spare entry, and one M2S Req credit above the
-BIConflict reserve is kept for writes. A writeback thus always gets in,
+BIConflict reserve is kept for writes. Writes take a raised reserve only
+once the credits would admit a read under it, so a change of the reserve
+never takes that credit away. A writeback thus always gets in,
 even when the device holds every read of a line, with its credit, until
 the BIRsp that waits for that writeback.
 
@@ -243,9 +254,10 @@ update made between a check and its use must reach the message.
   taken later. A BISnp takes its snoop entry, and with it its conflict table
   row, when it leaves the FIFO. A host request takes its way (or the
   spare) and its M2S Req credit as it enters stage A. The set-full check
-  counts the ways reserved ahead of it. The credit check admits a write
-  only while the credits in hand exceed the reserve plus all that is
-  promised, and a read only while they exceed that by two: host requests from stage A
+  counts the ways reserved ahead of it. The credit check admits a read
+  only while the credits in hand exceed the reserve plus one plus all that
+  is promised, and a write only while they exceed the write reserve (see
+  Host request rules) plus all that is promised: host requests from stage A
   on, queued BIConflicts, and each BISnp between its FIFO read and its
   decision, which may still need one (at the FIFO head, in stage A, at E4,
   and a BIConflict at E5). All of these terms are flops, so the check adds
@@ -261,9 +273,12 @@ update made between a check and its use must reach the message.
   snoop entries, which covers BISnps from stage A on, and decides whether
   the write is attached. Reads are not checked against snoop entries.
 - A read at the read head is compared with the writes in the write queue
-  and waits while one of them is to its line, so no read passes an earlier
-  write to its line. A later write in the queue holds it too, which costs
-  only a few cycles.
+  and waits while one of them that was received before it is to its line,
+  so no read passes an earlier write to its line. Each queued write counts
+  the reads received ahead of it that are still queued, and only a write
+  with no read left ahead of it holds the read at the head. A later write
+  never holds the read, so however many writes of its line follow, the
+  read waits only for those received before it.
 - A BISnp at the FIFO head whose line is already open waits there, with the
   BISnps behind it, until the first one's BIRsp has gone. The device must
   not send such a BISnp, but one ``open`` bit per entry could not carry two
@@ -304,16 +319,45 @@ Snoop engine
 
 Each entry holds the line address, BITag, BI-ID, opcode, set, hit-way mask,
 completion-first mask, attached-write mask (each of five bits, the spare
-being the fifth) and response state, about 125 flops. The response state includes the response's ``writeback`` flag and a
-bit that is set when an attached write completes, and a BIRsp with the flag
-set waits for that bit. The entries are in flops because a host write or a
-BISnp at the FIFO head is compared with all open lines, and a completion
-or ack with all open entries, in one cycle. ``SNOOP_ENTRIES`` may be 48 to
+being the fifth) and response state, about 125 flops. The response state
+is the BIRsp opcode and a 3-bit owed count. The count is loaded at the
+response with the writes of the line in the write skid, hash stage and head
+(five at most), plus one for a set ``writeback`` flag or a write of the
+line in the host input register, which the port took at the response's own
+edge. Each write attached after that takes one off. The BIRsp waits until
+the count is zero and every attached write has completed. The entries are
+in flops because a host write or a BISnp at the FIFO head is compared with
+all open lines, and a completion or ack with all open entries, in one
+cycle. ``SNOOP_ENTRIES`` may be 48 to
 96, and the first synthesis set it to 48. The snoop ID is 7 bits for any
-value, and the conflict table's 128 rows cover the largest. When several
-entries are ready to snoop or to answer, the lowest index goes first. A
-write that enters stage A at the edge at which its snoop entry sends the
-BIRsp is not attached, and the freed entry starts clean.
+value, and the conflict table's 128 rows cover the largest. A write that
+enters stage A at the edge at which its snoop entry sends the BIRsp is not
+attached, and the freed entry starts clean.
+
+Where entries compete, they take turns by index, so that none waits without
+bound however slowly the mesh takes snoops or the link returns BIRsp
+credits. A BISnp leaving the FIFO reserves the first free entry above the
+one reserved last, the conflict table reads the row of the first waiting
+entry above the one read last, and a BIRsp goes to the first entry ready to
+answer above the one answered last. Each turn wraps around from the highest
+entry to entry 0, and after a core reset every turn starts at entry 0. The
+snoop port keeps its next entry in a register, so that the output mux gets
+its select early. That entry is chosen in the cycle in which the previous
+snoop is issued, as the first entry then ready above it, and it keeps its
+turn until its own snoop is issued. While no entry is chosen, the lowest
+ready entry is chosen, and a miss is issued in its decision cycle, so an
+uncontended snoop still leaves from E6. Otherwise the miss turns ready and
+waits for its turn.
+
+Once an entry is ready to snoop, at most ``SNOOP_ENTRIES`` snoops of other
+entries are issued before its own. These are the entry chosen at that
+moment, or a miss issued in that cycle, and at most one snoop of each other
+entry as the turn comes round. Once an entry waits for its table row, the
+row in hand and at most ``SNOOP_ENTRIES`` - 1 other rows are read before
+its own, and once it is ready to answer, at most ``SNOOP_ENTRIES`` - 1
+other BIRsps are sent before its own. With the mesh taking a snoop every
+second cycle, for example, a ready entry of ``bih`` waits for at most 48
+other snoops, or about 100 cycles.
 
 Host request rules
 ~~~~~~~~~~~~~~~~~~
@@ -321,12 +365,12 @@ Host request rules
 Host reads and writes to an open line are forwarded, as described under
 Normal operation. A read waits at the read head while its set has no free
 way, while M2S Req has no more than the reserve plus one credit
-(``CTRL.reserve``, 2 after reset), and while a write to its line waits in
-the write queue. A write waits at the write head while its set has no free
-way and the spare is taken, and while M2S Req has no credit above the
-reserve. BIConflicts need only a credit in hand. A device that withholds
-credits from host reads therefore cannot stall a conflict handshake or a
-writeback.
+(``CTRL.reserve``, 2 after reset), and while a write to its line received
+before it waits in the write queue. A write waits at the write head while
+its set has no free way and the spare is taken, and while M2S Req has no
+credit above the write reserve. BIConflicts need only a credit in hand. A
+device that withholds credits from host reads therefore cannot stall a
+conflict handshake or a writeback.
 
 The queues keep a writeback moving when the device holds reads. Take
 BISnpInv(X) open, X dirty in a host cache, and four reads of X forwarded
@@ -342,6 +386,23 @@ The reserve is at least 1, and a write of 0 stores 1. With no reserve, two
 reads of X forwarded ahead of BISnpInv(X) could take the last two credits,
 and a device that held them with their credits until the BIRsp would leave
 the BIConflict without one (R22).
+
+Software may write ``CTRL.reserve`` at any time, so writes are checked
+against a write reserve of their own. It is the lowest value that the
+reserve has held since the last cycle in which the credit check would have
+admitted a read, and it is kept in a register beside the credit counter. A
+lowered reserve reaches writes in the next cycle. A raised one reaches them
+only once the credits would admit a read under it, while reads take it at
+once. Every read enters in a cycle whose credits exceed the reserve plus
+one plus all that is promised, and the write reserve is never above the
+reserve of that cycle until the next such cycle. Once the device has
+returned every credit but those of the reads it holds, and no BISnp is in
+flight, the credits in hand therefore exceed the write reserve. Take the
+reserve at 1, seven open lines with four reads each held by the device with
+their credits, 4 credits left, and the reserve then raised to 15. Reads now
+wait for 17 credits, but the writebacks still see a reserve of 1, take the
+spare one after another and complete, and each BIRsp frees its line's
+reads.
 
 Neighbours
 ~~~~~~~~~~
@@ -418,8 +479,9 @@ are ANDed. Tag and payload now use one shape and share one address bus.
 The flow's setup step makes a run-time copy of the platform's views without
 ``fakeram_256x64`` and with nothing else changed, and a check holds the
 netlists and placed designs free of it. The SRAM Liberty files are
-typical-only (0.70 V, 25 C). SRAM timing carries a 10% derate, and the
-figures that rest on it are marked as estimates.
+typical-only (0.70 V, 25 C). SRAM timing carries a 10% derate, on the
+macros' delays and on their setup and hold checks alike (50 ps becomes
+55 ps), and the figures that rest on it are marked as estimates.
 
 Clocks, resets and modes
 ------------------------
@@ -458,10 +520,10 @@ pin, and both sides restart with zero credits. Each side synchronizes the
 pin itself and may leave reset a cycle apart. Each therefore waits 8 cycles
 after release before it returns its initial credits, one per cycle. The
 mesh stop is not reset, and it may still answer snoops sent before the
-reset. For 1,024
-cycles after release the handler takes snoop responses and drops them
-(counting each in ``DROP_COUNT``) and issues no snoop, while it takes BISnps
-and host requests as usual. The mesh's longest snoop delay must therefore
+reset. For the quiet time after release (*Interface*, "Resets") the
+handler takes snoop responses and drops them (counting each in
+``DROP_COUNT``) and issues no snoop, while it takes BISnps and host
+requests as usual. The mesh's longest snoop delay must therefore
 stay under 1,000 cycles. Revision 1.1 doubled the quiet time from the 512
 cycles of release 1.0, so that a mesh stop with snoop delays of up to 1,000
 cycles can be attached. A register access accepted before the reset
@@ -704,10 +766,9 @@ the through bus.
 flops, which at 48% gives a core of 212.112 x 140.400 um in a die of
 216.432 x 144.720 um (2.16 um margin). From RTL freeze on, the flow takes
 this outline as given and no longer derives it from the netlist, and the
-floorplan check holds the placed design to it. Release 1.4 replaces it
-with a core of 197.424 x 131.760 um in a die of 201.744 x 136.080 um,
-derived under Area recovery, and the figures in this section are given
-for that outline where they depend on it.
+floorplan check holds the placed design to it. The check also holds the
+start to 48% within a point, counted at scan size after global placement,
+and the placed design to at most 4 points above it.
 
 **Tracker row.** The 12 ``fakeram7_256x32`` stand in a row flush with the
 south core edge, in six facing pairs. All their pins are on the left edge,
@@ -754,9 +815,7 @@ pins to the stages and the crossing between the stages is short.
 track pitch) and M6 (0.064 um), split evenly between them, ordered by bus
 and spread over the edge. Bit i of each pass-through direction enters and
 leaves at the same height. The north edge needs vertical layers, M5 (0.048
-um) and M7 (0.064 um). The south edge has no pins. From release 1.4 on,
-each west and east pin keeps the layer that it had in release 1.3, and an
-M6 pin may then sit on the track next to another M6 pin (Area recovery).
+um) and M7 (0.064 um). The south edge has no pins.
 
 .. list-table::
    :header-rows: 1
@@ -770,21 +829,21 @@ M6 pin may then sit on the track next to another M6 pin (Area recovery).
      - ``s2m_bisnp_``, ``s2m_ndr_``, ``m2s_req_``, ``m2s_birsp_`` (90
        each), ``s2m_drs_`` (18), ``dp_s2m_in``, ``dp_m2s_out`` (1,152)
      - 1,530
-     - 0.172 um per layer, one pin in 3.6 M4 or 2.7 M6 tracks
+     - 0.180 um per layer, one pin in 3.7 M4 or 2.8 M6 tracks
    * - east
      - ``host_req_`` (99), ``snp_req_`` (82), ``snp_rsp_`` (26),
        ``dp_s2m_out``, ``dp_m2s_in`` (1,152)
      - 1,359
-     - 0.194 um per layer, one pin in 4.0 M4 or 3.0 M6 tracks
+     - 0.203 um per layer, one pin in 4.2 M4 or 3.2 M6 tracks
    * - north
      - ``reg_`` (83), clocks and resets (4), ``scan_en``, ``scan_in``,
        ``scan_out`` (35)
      - 122
-     - 0.87 um on M5 alone, from x = 89.6 to 195.4 um
+     - 0.99 um on M5 alone, from x = 89.8 to 209.8 um
 
 The spacing per layer is the edge length over half the pins, for example
-131.76 um / 765 = 0.172 um on the west edge. The short edges have 2,745 M4
-and 2,058 M6 tracks, of which the west edge uses 32%.
+137.6 um / 765 = 0.180 um on the west edge. The short edges have 2,866 M4
+and 2,150 M6 tracks, of which the west edge uses 30%.
 
 **Power.** M1 and M2 rails, M5 and M6 straps, a macro grid on M5 over the
 SRAMs' M4 rails, and M7 to M9 straps. M8 and M9 are the chip's grid and
@@ -929,7 +988,13 @@ when the spare's ``open`` bit is held until the BIRsp (R29), lets a new
 write overwrite the spare's requester ID before a delayed snoop has taken
 it when the bit clears at the ack, and passes when it clears at the
 snoop's issue. A mesh that takes no snoop while a host write waits closes
-a loop through the spare and deadlocks, hence that duty. These runs use
+a loop through the spare and deadlocks, hence that duty. A reserve raised
+while the device holds reads with their credits deadlocks the writeback
+when writes take it at once, and passes with the write reserve under Host
+request rules. With two snoop entries and the lowest index first, an entry
+waits while the other's snoops or BIRsps go ahead of it without bound, and
+with the turns under Snoop engine no entry waits behind more than the
+bounds given there. These runs use
 a set of two ways, filled by two held reads as four fill a set of the
 handler. It also shows that under the E4 rule the free-way
 exclusion never acts, since every way that a BISnp in flight hits is still
@@ -958,8 +1023,8 @@ the set.
        on a 257-line stride from line 0 at 768 in flight
      - ``msgs_per_kcycle``, ``occupancy_pct``, ``bisnp_per_kcycle`` from
        the sequential window, ``snoop_entries``,
-       ``stride257_msgs_per_kcycle`` and ``stride257_occupancy_pct`` with
-       no goal
+       ``stride257_msgs_per_kcycle`` (goal missed) and
+       ``stride257_occupancy_pct``
    * - ``latency``
      - uncontended misses and hits
      - ``lookup_cycles``
@@ -968,7 +1033,7 @@ the set.
        below one request in 80 cycles, with the device completing a request
        of a full set for a waiting head, and again when the other head
        takes the way it freed
-     - ``random_msgs_per_kcycle_25``, ``_50``, ``_75``, no goal
+     - ``random_msgs_per_kcycle_25``, ``_50``, ``_75`` (goals missed)
    * - ``conflicts``
      - ack and completion in both orders and in one cycle, on DRS and NDR,
        four-way hits, colliding BISnps back to back, eviction during a
@@ -981,7 +1046,10 @@ the set.
        and taken again while the snoop waits for ``snp_req_ready``, the
        spare and way 3 both completed first, a writeback passing a
        read that waits on a full set or on credits, with the response ahead
-       of its entry (R27)
+       of its entry (R27), a writeback-flagged response behind held writes
+       of its line and with a write of the line at its own edge (also alone
+       as ``writeback_order``), and an entry sweep that steers the
+       reservation so that each case lands on every entry in turn
      -
    * - ``limits``
      - one free snoop entry, one free way, credit at reserve + 1 with
@@ -992,12 +1060,25 @@ the set.
        at reserve 0, the device holding four reads of a snooped dirty line
        with their credits while the writeback takes the spare (R26), the
        read and write credit thresholds, a read behind an earlier write to
-       its line, a write passing a waiting read, a write waiting for the
-       spare, a way freed at a set where both heads wait, taken by the kind
-       that did not enter last with the other head on the next way, a
-       read's way and a write's way freed in one cycle, the other head
-       sampled from 6 edges before to 3 edges after the completion that
-       frees a way, and the full tracker with the spare
+       its line, a read of X behind ten writes of X while a write of X is
+       offered every 2 or 4 cycles for 3,000 cycles, which must reach M2S
+       Req within 40 cycles of the last earlier write, a write of X sampled
+       1 to 5 edges after a read of another line with a read of X behind it,
+       2,000 cycles of reads and writes of eight lines in two sets (these
+       three also alone as ``read_behind_writes``), a write passing a
+       waiting read, a write waiting for the spare, a way freed at a set
+       where both heads wait, taken by the kind that did not enter last
+       with the other head on the next way, a read's way and a write's way
+       freed in one cycle, the other head sampled from 6 edges before to 3
+       edges after the completion that frees a way, the full tracker with
+       the spare, the reserve raised from 1 to 15, lowered from 15 to 1 and
+       written at random while the device holds four reads of each of seven
+       snooped lines with their credits and every snoop finds its line
+       dirty, the write reserve's thresholds, snoop entries queueing for a
+       snoop port ready one cycle in two, a BIRsp credit every third cycle
+       and the conflict table, and each entry in turn the last to answer
+       with ready entries on both sides (these also alone as
+       ``snoop_fairness``)
      -
    * - ``errors``
      - each error of the interface's table, capture and clearing, tags
@@ -1245,11 +1326,17 @@ the spare is taken.
 
 A long stream at a stride that carries between address bits, such as the
 padded 257-line stride, fills the sets about as unevenly as random lines.
-The bench reports its rate at 75% occupancy as a figure without a goal.
 With the plan's XOR fold it fell to about 5 messages per 1,000 cycles, all
-in one set. Parking such requests
-would take about 64 entries in flops, which the size target rules out, so
-the random figures are reported without a goal.
+in one set.
+
+The requirement names no address pattern, so the limits hold the stride
+and random lines to one message per cycle too, and the design misses them.
+The read queue is in order, so a read to a full set stops every read
+behind it. The bench measures 464.2 messages per 1,000 cycles on the
+stride at 75% occupancy, and 966.9, 680.6 and 431.9 on random lines at
+25%, 50% and 75%. Parking the reads that wait would take about 64 entries
+in flops, which the size target rules out. The four figures stand as
+misses on the pending list.
 
 **BISnps.** A BISnp holds a snoop entry from its FIFO read until its BIRsp
 has gone and the entry can be reserved again. From *Interface*, "Fixed
@@ -1380,6 +1467,9 @@ Goals
      - at most 5
    * - ``msgs_per_kcycle``
      - at least 1,000
+   * - ``stride257_msgs_per_kcycle``, ``random_msgs_per_kcycle_25``,
+       ``_50`` and ``_75``
+     - at least 1,000 (missed, under Throughput and snoop rate)
    * - ``occupancy_pct``
      - at least 75
    * - ``bisnp_per_kcycle``
@@ -1475,198 +1565,6 @@ nearest the FIFO falls beyond the north edge.
 The run record *The 64-entry derivative, bih64* gives the layouts and the
 figures.
 
-Area recovery
--------------
-
-The chip places eight copies of ``bih``, so each square micron of its slot
-counts eight times. Release 1.3 keeps the outline frozen at RTL freeze, a
-core of 212.112 x 140.400 um in a die of 216.432 x 144.720 um (31,322 um2),
-which the starting utilization of 48% gave. Its signed-off layout (rec-12)
-holds 10,453 um2 of standard cells without taps and 5,140 um2 of macros in
-a core of 29,780 um2. Release 1.4 takes the same RTL, function, pins and
-limits into a smaller outline, with a goal of at most 27,500 um2 of die
-(12% less) at 3:2, the long edges north and south. ``bih64`` keeps its
-outline.
-
-**Cells.** The frozen netlist is 9,281 um2 of cells with every flop at its
-scan size (the floorplan script's count). Layout adds, in rec-12's final
-layout (``make cell-breakdown``, which now gives the area of each kind):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Kind
-     - Cells
-     - um2
-   * - logic
-     - 44,467
-     - 4,590.7
-   * - scan flops
-     - 12,569
-     - 4,584.0
-   * - setup and design repair
-     - 6,609
-     - 450.0
-   * - clock buffers and clock gates
-     - 1,600
-     - 261.2
-   * - port buffers
-     - 2,373
-     - 183.7
-   * - ``scan_en`` tree
-     - 1,130
-     - 153.2
-   * - hold buffers
-     - 1,464
-     - 117.5
-   * - spares
-     - 816
-     - 103.6
-   * - ties
-     - 200
-     - 8.7
-   * - taps
-     - 5,244
-     - 152.9
-   * - standard cells
-     - 76,472
-     - 10,605.6
-
-Repair, the tree, hold, spares and taps add 1,430 um2, 15% of the scan-size
-netlist. Taps follow the rows, so they shrink with the core; the rest does
-not shrink with the outline, and the repair buffers grow where wires get
-longer, which they do not here.
-
-**Free area and density.** The core less the macros and their 1.08 um
-halos leaves 23,627 um2 for cells in release 1.3, of which the standard
-cells, taps included, fill 44.9% (``scripts/density_map.py`` on rec-12's
-final DEF). In 10.8 um bins over the core, the median is 52% and the 90th
-percentile 59%, and the bins that hold the snoop entries and the ingress
-are no denser than the rest. The placer aims at its lower bound plus 0.20,
-0.54 in rec-12. A run in this kit that had to repair a missed clock lost
-130 ps in legalisation from 65% of the free area, while one that met
-timing lost nothing, so the density that the outline can take is set by
-whether setup after the tree holds, not by a fixed figure. At a mean of
-60% the free area would be 17,700 um2, a core of about 23,900 um2.
-
-**Macro rows.** The tracker row is 150.06 um long with every macro on the
-0.432 um grid, and 42 um high, flush south and centred; the north-west
-group, the BISnp FIFO's register files and the conflict table, is 61.6 um
-long and 21.6 um high, flush north 20 um from the west edge. The row fixes
-the least core width: it needs about 20 um at each end for the pins' M4
-wires to turn north and for the logic of the edge bands, so a core under
-about 190 um wide cuts into the bands.
-
-**Horizontal tracks.** The 1,152 pass-through bits cross every vertical
-cut of the block between their pins, the west and east message buses (378
-and 207 bits) most of the way, and the horizontal layers are M2 (0.036 um
-pitch), M4 (0.048) and M6 (0.064). Both macro groups take M1 to M4, so
-between the tracker row and the north-west group, over the group's 62 um,
-M2 and M4 have only the height between them: 76.8 um at release 1.3's
-core height, against 98.4 um beside the group. M6 runs over everything but
-gives 13.6% of its tracks to the straps at 5.4 um. At release 1.3's height
-a cut through the channel has 1,600 M4 and 1,896 M6 tracks, and the
-pass-through takes a third of them. The snoop entries are placed there too,
-around (54, 82) um, because they talk to the conflict table and the FIFO.
-rec-12's global route shows it: 75% of its horizontal overflow (3,010 of
-4,006 tracks on the router's adjusted capacity) lies in that channel, and
-its tightest spot, (76.4, 93.5) um, too. The demand across a cut hardly
-changes with the outline, since a cell's wires shrink with the die as much
-as the die does, while the channel's M2 and M4 tracks fall with the core
-height less 63.6 um of macros. The channel is therefore the first place to
-overflow.
-
-**Pins.** The west edge has 1,530 pins and the east 1,359, half on M4 and
-half on M6, in three zones whose heights follow the west edge's counts, the
-pass-through in the middle one. Each pin keeps its name, edge, order and
-layer. On release 1.3's core, a zone's M4 pins took every second M4 track
-(0.096 um) and its M6 pins every second M6 track (0.128 um) clear of the
-straps, spread evenly per layer, and the layers so fell in runs, such as
-the M4 pins beside each M6 strap. Those runs need about the height they
-had at two tracks a pin, so on a shorter edge the M6 pins may take
-neighbouring tracks (0.064 um); each pin then takes the first slot of its
-layer at or above its even share of the zone, no later than the pins above
-it allow. At 0.096 um for M4 and 0.064 um for M6, the three zones place
-down to a core height of 123 um. The 122 north pins on M5 at four tracks
-(0.192 um) need 29 um of the north edge east of the north-west group, which
-any outline here has.
-
-**Drop.** Release 1.3's drop at the worst alignment of the assumed bump
-array is 1.30% on VDD and 2.43% on VSS (17.0 mV, release-1.3 run), both
-at the BISnp FIFO's register files at the north edge, where the nearest
-VSS pad is about 40 um away. Cells 5 to 8 um from the register files read
-14.4 mV, so most of that drop is the path from the pad, which the
-surrounding logic loads as much as the register files do, and it grows
-with the power density, by the ratio of the cores (1.145 for the outline
-below), to about 19.5 mV or 2.8%. The die also holds fewer pads: at 3.7
-by 2.5 pitches of the 54 um array, as few as 3 x 2 pads of a rail lie over
-it, against 4 x 2 on release 1.3's die, and which rows fall on it depends
-on the alignment. So the worst alignment is searched again over the whole
-period on the new die, and sign-off judges the drop there. Where it read
-over 3%, the register files' own grid (M6 at 2.16 um and M7 at 2.7 um) and
-the M8 and M9 straps over them would be the first lever.
-
-**The limiting figure and the outline.** The layout has held one rule
-since release 1.0: an outline or setting is routed only when its global
-route is as clean as the last release's and setup is nearly met. For this
-release that is release 1.2's global route, 4,006 tracks over the router's
-adjusted capacity on 3,517 edges and 5.5% of the die over 100%. The bounds
-are then, from the least binding: the drop (searched on the layout, below),
-the pins (a core at least 123 um high, from the pin rule worked on paper
-for shorter edges, not run), the density (a core of about 23,900 um2 at a
-mean of 60%) and the channel's horizontal tracks, which bind first, since
-release 1.3 already has its worst global routing there at a core height of
-140.4 um. Every micron of height counts in the channel, so the outline is
-the largest at 3:2 on the floorplan's grid (2.16 um in y, 0.432 um in x)
-whose die meets the goal: a core of 197.424 x 131.760 um in a die of
-201.744 x 136.080 um, 27,453 um2, 12.4% below release 1.3, with a free
-area of 19,860 um2 (53.7% filled). Its channel is 68.2 um high against
-89.8 um beside the group. One row step less (a core of 194.400 x 129.600
-um) overflowed 4,388 tracks, past the rule, so this outline is also the
-smallest that meets it.
-
-**What the channel needs.** On that outline with release 1.3's settings
-(run area-1), the global route overflowed 5,927 tracks on 5,197 edges,
-9.3% of the die over the router's capacity, 82% of it in the channel, and
-the tightest spot was (65.0, 71.8) um at 113%. M6 straps at 10.8 um (run
-area-2) freed 8.6% of M6 but cut the overflow only to 5,381, so the grid
-keeps 5.4 um, which also keeps the SRAM row's feed. The remedy is fewer
-cells in the channel. A cut through it has 1,420 M4 and 1,779 M6 tracks,
-and a cut beside the group 1,870 and 1,779. The through traffic (1,152
-pass-through bits and up to 585 message bits) takes the same 1,737 tracks
-at both, which leaves the cells' own wiring 1,462 tracks in the channel
-against 1,912 beside it, 76%. The placer's target on this outline without
-a blockage was 0.60 (area-1), so the channel's cells are held to 76% of
-it, 45% (``CHANNEL_MAX_DENSITY`` in the outline's settings), by a partial
-blockage for global placement that the next step removes, because the
-detailed placer would take it for a hard one. The blockage raises the
-placer's own target elsewhere to 0.65, and legalisation does not fill the
-channel again, so it ends at 31% of its free area (55% in rec-12), and
-about 1,000 um2 of cells, mostly snoop entries, go east of it. The bins
-that hold the entries and the ingress then reach 70% and 75% at the 90th
-percentile (59% in rec-12), and setup after the tree is still +42.2 ps
-(rec-12: +42.6 ps), so the denser bins cost no slack. With it (run area-3)
-the global route overflowed 3,350 tracks on 3,181 edges, 3.9% of the die,
-8.5% of it in the channel, with setup at +38.1 ps against +16.8 ps in
-release 1.2. The largest share of the overflow that is left, 45%, lies
-over the tracker row, where only M6 runs east and west, and the tightest
-spot is over way 0's payload macro at 114%.
-
-**Clock tree.** The port registers of both short edges must be clocked
-within 62.5 ps of the mean arrival at SS. Shorter wires do not make that
-easier here, because the latest port registers are S2M pass-through stages
-that the placer puts in the tracker row's channels at the far south edge,
-fuller on the new outline (55% against 31%), at the end of the longest
-branches from ``clk_core``'s pin. On area-3 a BUFx2 of the tree's seventh
-level, 81.6 ps on the placement's estimate and 89.6 ps once routed, put
-them 65.6 ps after the mean. The tree repair resizes every tree buffer
-whose edge is slower than a bound, judged on the estimate, and routed
-edges read up to 8 ps slower, with up to 3 ps more from the repairs that
-follow. For ``bih`` on this outline the bound is therefore 75 ps, under
-90 - 8 - 3 = 79 ps, where ``bih64`` keeps 90 ps. That resized four tree
-buffers instead of one (run area-5). The run record *Area recovery for
-release 1.4* gives every run and the before-and-after table.
-
 Releases
 --------
 
@@ -1695,14 +1593,21 @@ built, signed off and handed off from the same scripts, with its own
 outline, sign-off configuration and views. Both are rebuilt from tag
 ``v1.3``.
 
-**Release 1.4** is revision 1.4, which puts ``bih`` into the outline
-derived under Area recovery, a die of 201.744 x 136.080 um, with
-release 1.3's RTL, bench, pins and limits, and a goal of at most 27,500 um2 of die besides the goals
-on power. Its pins keep their names, edges, order and layers, at positions
+**Release 1.4** is revision 1.4, which puts ``bih`` into a smaller outline,
+a die of 201.744 x 136.080 um derived in the run record *Area recovery for
+release 1.4*, with release 1.3's RTL, bench, pins and limits, and a goal of
+at most 27,500 um2 of die besides the goals on power. Its pins keep their names, edges, order and layers, at positions
 that follow the shorter edges. ``bih64`` keeps release 1.3's outline, pins
 and synthesized netlist; the scan reorder, which now removes every buffer
 that it leaves without a load, moves its cells after the tree, so it is
 signed off again.
+
+**Release 1.5** is revision 1.5. Both designs are laid out again from its
+RTL, ``bih`` on the outline of releases 1.0 to 1.3 (a die of 216.432 x
+144.720 um), and the SRAMs' setup and hold checks carry the 10% derate.
+The pins of both designs are those of release 1.3, shape for shape. The
+goals on the rate of unevenly spread traffic are missed, as given under
+Throughput and snoop rate.
 
 Releases 1.0 and 1.1 are rebuilt from their tags, ``v1.0`` and ``v1.1``,
 which hold their sources, the ECO's patches and rules included.
