@@ -398,6 +398,106 @@ on them is an estimate.
      - 0
      - 11,992
      - :doc:`area_recovery`
+   * - base-15
+     - release 1.4's RTL on release 1.3's outline (48%), SRAM checks derated
+     - final, flow's extraction
+     - +24.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 2,103
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - base-15 (``bih64``)
+     - the same, ``bih64``
+     - final, flow's extraction
+     - -2.2 (flow)
+     - 0
+     - +10.1 (flow)
+     - 4,470
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - turns-15
+     - with snoop entries taking turns
+     - final, flow's extraction
+     - +40.6 (flow)
+     - 0
+     - +10.1 (flow)
+     - 3,382
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - turns-15 (``bih64``)
+     - the same, ``bih64``
+     - final, flow's extraction
+     - +27.4 (flow)
+     - 0
+     - +10.1 (flow)
+     - 5,722
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - order-15
+     - also with the write reserve and the read order
+     - final, flow's extraction
+     - +40.8 (flow)
+     - 0
+     - +10.2 (flow)
+     - 1,902
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - order-15 (``bih64``)
+     - the same, ``bih64``
+     - final, flow's extraction
+     - +52.2 (flow)
+     - 0
+     - +10.1 (flow)
+     - 4,691
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - final-15
+     - release 1.5's RTL (also the owed count)
+     - final, flow's extraction
+     - +46.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 3,345
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - final-15 (``bih64``)
+     - the same, ``bih64``
+     - final, flow's extraction
+     - +39.3 (flow)
+     - 0
+     - +10.1 (flow)
+     - 1,671
+     - 0
+     - not read
+     - :doc:`release_1_5`
+   * - rec-16
+     - final-15, signed off whole and recorded
+     - sign-off
+     - +56.8
+     - 0
+     - +6.1
+     - 3,345
+     - 0
+     - 10,544
+     - :doc:`release_1_5`
+   * - rec-16 (``bih64``)
+     - final-15 (``bih64``), signed off whole and recorded
+     - sign-off
+     - +50.8
+     - 0
+     - +1.5
+     - 1,671
+     - 0
+     - 11,941
+     - :doc:`release_1_5`
 
 RTL freeze
 ----------
@@ -474,3 +574,15 @@ recorded both designs in ``runs/signoff.csv``: ``bih``'s release 1.4
 layout and ``bih64``'s, which the fix moved after the tree. The record
 :doc:`area_recovery` gives the derivation, the runs and the figures before
 and after, and :doc:`release_1_4` the release run and CI.
+
+Release 1.5
+-----------
+
+Release 1.5 repairs four faults of the RTL and restores three eased
+targets in one new layout of each design. Base-15 is release 1.4's RTL on
+release 1.3's outline of ``bih`` with the SRAM checks derated, turns-15
+adds the snoop entries' turns, order-15 the write reserve and the read
+order, and final-15 the owed count of a flagged response, which is
+release 1.5's RTL. Rec-16 signed off final-15's layouts of both designs
+and recorded them in ``runs/signoff.csv``. The record :doc:`release_1_5`
+gives the faults, the runs and the figures before and after.

@@ -15,20 +15,20 @@ bih,bench_snoop_entries,48
 bih,bench_stride257_msgs_per_kcycle,464.2
 bih,bench_stride257_occupancy_pct,75
 bih,bisnp_rate_shortfall,0
-bih,cell_area_um2,10480.4
-bih,core_area_um2,26012.6
-bih,die_area_um2,27453.3
+bih,cell_area_um2,10544.3
+bih,core_area_um2,29780.5
+bih,die_area_um2,31322
 bih,excepted_endpoints,252
 bih,exceptions,14
-bih,hold_slack_ns,0.005896
-bih,logic_power_mw,15.4934
+bih,hold_slack_ns,0.006079
+bih,logic_power_mw,15.7649
 bih,max_delays_ns,1.25
 bih,period_ns,1.25
-bih,power_mw,79.4114
-bih,setup_slack_ns,0.061771
-bih,synth_cells,58196
-bih,timed_endpoints,54804
-bih,wire_length_um,912073
+bih,power_mw,79.682
+bih,setup_slack_ns,0.056768
+bih,synth_cells,58872
+bih,timed_endpoints,55006
+bih,wire_length_um,947135
 bih64,bench_bisnp_per_kcycle,800
 bih64,bench_block_id,2.98222e+09
 bih64,bench_lookup_cycles,5
@@ -45,20 +45,20 @@ bih64,bench_snoop_entries,64
 bih64,bench_stride257_msgs_per_kcycle,464.2
 bih64,bench_stride257_occupancy_pct,75
 bih64,bisnp_rate_shortfall,0
-bih64,cell_area_um2,11992
+bih64,cell_area_um2,11941
 bih64,core_area_um2,32965.3
 bih64,die_area_um2,34583.3
 bih64,excepted_endpoints,252
 bih64,exceptions,14
-bih64,hold_slack_ns,0.003742
-bih64,logic_power_mw,16.5077
+bih64,hold_slack_ns,0.001549
+bih64,logic_power_mw,16.1144
 bih64,max_delays_ns,1.25
 bih64,period_ns,1.25
-bih64,power_mw,80.4185
-bih64,setup_slack_ns,0.042054
-bih64,synth_cells,66836
-bih64,timed_endpoints,61716
-bih64,wire_length_um,1.02132e+06
+bih64,power_mw,80.0148
+bih64,setup_slack_ns,0.050811
+bih64,synth_cells,68257
+bih64,timed_endpoints,61918
+bih64,wire_length_um,1.02158e+06
 bih_eco1,bench_bisnp_per_kcycle,600
 bih_eco1,bench_block_id,2.98215e+09
 bih_eco1,bench_lookup_cycles,5
