@@ -229,12 +229,12 @@ register file. The chip grid's drop above those pins adds to it and must be
 budgeted at chip level.
 
 On the bench's sustained workload at 800 MHz and the typical corner, the
-rec-16 sign-off of release 1.5 gives 79.68 mW. The SRAMs and register
+rec-17 sign-off of release 1.5 gives 79.68 mW. The SRAMs and register
 files count for 63.92 mW of it at their fixed figures, and of the rest
 5.46 mW is in flops, 7.54 mW in logic and 2.77 mW in the clock trees.
 Release 1.0 drew 83.8 mW (route-10). Leakage is 2.29 mW at the slow
 corner, 2.09 mW at the typical and 2.08 mW at the fast one (``make
-flow-leakage`` on rec-16's database), with no leakage for the memories,
+flow-leakage`` on rec-17's database), with no leakage for the memories,
 whose views give none.
 
 Assumed bump array
@@ -259,7 +259,7 @@ points reaches a strap, so the nearest VSS pad is 40 um from the BISnp
 FIFO's register files, which draw 5.4 mW each against the north edge.
 The block reads 1.30% (9.1 mV) on VDD and 2.44% (17.1 mV) on VSS there, at
 the address FIFO's register file, so 3.9 mV of the 21 mV limit is left
-(rec-16).
+(rec-17).
 
 The chip may therefore place the block at any offset to its bumps, as long
 as the bumps are at least this dense and each pad reaches the M9 straps

@@ -287,9 +287,11 @@ both. It also leaves out the queues' depth of three (one entry each here),
 the set hash, BIRsp channel contention other than the credit gaps of the
 turn runs, the conflict table's port and its turn, a second BISnp to an
 open line (R12, which the device never sends here), resets and error
-handling. The two long configurations pass: the first configuration
-without its per-run limits in 1,678 seconds (9,447,620 states), and the
-credit check at reserve 2 in 232 seconds (907,146 states). BISnps to two
+handling. The two long configurations pass (``make -C model long``, 4
+threads each, on the model with the write reserve, the read order and the
+turns): the first configuration without its per-run limits in 1,892
+seconds (9,447,620 states), and the credit check at reserve 2 in 248
+seconds (907,146 states). BISnps to two
 lines with two credits above the reserve and no limits are left out for
 their size, and the case is cut into the second and third
 configurations.
@@ -565,12 +567,12 @@ that stops at a counterexample varies from run to run with thread timing.
      - ``pipeline`` without limits per run
      - pass
      - 9,447,620
-     - 1,678
+     - 1,892
    * - ``pipeline-decided-conflicts-reserve-two`` (long)
      - three ways, reserve 2, 5 credits, without BISnps in flight, misses folded
      - pass
      - 907,146
-     - 232
+     - 248
 
 Counterexamples and testbench cases
 -----------------------------------

@@ -498,6 +498,26 @@ on them is an estimate.
      - 0
      - 11,941
      - :doc:`release_1_5`
+   * - rec-17
+     - rec-16 rebuilt from an empty build on the final testbench, signed off whole and recorded
+     - sign-off
+     - +56.8
+     - 0
+     - +6.1
+     - 3,345
+     - 0
+     - 10,544
+     - :doc:`release_1_5`
+   * - rec-17 (``bih64``)
+     - the same, ``bih64``
+     - sign-off
+     - +50.8
+     - 0
+     - +1.5
+     - 1,671
+     - 0
+     - 11,941
+     - :doc:`release_1_5`
 
 RTL freeze
 ----------
@@ -584,5 +604,7 @@ release 1.3's outline of ``bih`` with the SRAM checks derated, turns-15
 adds the snoop entries' turns, order-15 the write reserve and the read
 order, and final-15 the owed count of a flagged response, which is
 release 1.5's RTL. Rec-16 signed off final-15's layouts of both designs
-and recorded them in ``runs/signoff.csv``. The record :doc:`release_1_5`
-gives the faults, the runs and the figures before and after.
+and recorded them in ``runs/signoff.csv``, and rec-17 rebuilt both from an
+empty build with the final testbench and repeated every recorded figure.
+The record :doc:`release_1_5` gives the faults, the runs and the figures
+before and after.
