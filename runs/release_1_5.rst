@@ -296,7 +296,24 @@ report excerpts under ``reports/`` and the layout pictures are rec-17's
 CI
 --
 
-CI was run on a clean clone of the release commit after it was made; its result is added here in a later commit.
+``.ci/run`` on a clean clone of the release commit e9f4b8e, with an
+empty HOME, passed its 9 steps in 13 minutes:
+
+.. code-block:: text
+
+   signoff-rtl      pass     233 s
+   flow-ci          pass      37 s
+   equivalence      pass      18 s
+   signoff-early    pass     128 s
+   checks           pass      43 s
+   bih64-signoff-rtl pass     117 s
+   bih64-flow-ci    pass      52 s
+   bih64-equivalence pass      25 s
+   bih64-signoff-early pass     147 s
+   9 passed, 0 failed
+
+Release 1.5 is commit e9f4b8e, tagged ``v1.5``. The commits after it
+change only the README's release row and this record.
 
 Not run or weak
 ---------------

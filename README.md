@@ -87,6 +87,7 @@ rate*).
 | 1.2 | f2fc878 | `v1.2` | revision 1.2, a new layout with finer clock gating for lower power | release-1.2 |
 | 1.3 | a59b42e | `v1.3` | revision 1.3: `bih` unchanged, and `bih64`, the 64-entry derivative | release-1.3 |
 | 1.4 | 0634837 | `v1.4` | revision 1.4: `bih` in a 12.4% smaller outline with the same RTL, pins and limits; `bih64` unchanged | release-1.4 |
+| 1.5 | e9f4b8e | `v1.5` | revision 1.5: four RTL faults repaired and `bih` back on the 48% outline, both designs laid out again; the rate goals on uneven traffic missed | rec-17 (SIGNOFF OPEN) |
 
 Release 1.0 is rebuilt by `make signoff` at tag `v1.0`, release 1.1 by
 `make signoff` then `make eco1-signoff` at tag `v1.1`, and releases 1.2
